@@ -1,0 +1,38 @@
+// Behavioural model of the kit macro fakeregfile_64x64 with the ports of its LEF and Liberty:
+// masked write on wclk, registered read on rclk. A read of the word written at the same edge
+// returns the old word. The output holds while ren_in is low.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [0:63];
+
+  initial begin
+    if ($test$plusargs("sram_random")) begin
+      for (int i = 0; i < 64; i++) begin
+        mem[i] = {$urandom, $urandom};
+      end
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
