@@ -224,12 +224,13 @@ module dfu_bank
     end
   end
 
-  // The record register clocks only to take a HIT, to clear the previous one and
-  // during reset, so it holds zero whenever rsp_hit is low.
+  // The record register clocks for every lookup, to clear the previous HIT and
+  // during reset, so it holds zero whenever rsp_hit is low. The gate enable leaves
+  // out the compare because the gate wants its enable early in the cycle.
   logic record_load;
   logic record_clk;
 
-  assign record_load = hit || rsp_hit || !reset_n_q;
+  assign record_load = data_read || rsp_hit || !reset_n_q;
 
   dfu_clock_gate u_record_gate (
     .clk(clk),
