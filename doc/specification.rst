@@ -1,0 +1,937 @@
+=================================
+Thiers-DFU descriptor fetch unit
+=================================
+
+Thiers-DFU is the descriptor fetch unit of one graphics cluster. It accepts one
+ray query per cycle, resolves the query's heap index to the root of a top-level
+acceleration structure through a descriptor cache, forms the line address of
+the instance record, and returns that 64-byte record to the traversal units in
+the order the queries were accepted. Records are cached in four banks. Rays that
+ask for the same instance while it is in flight share one bank lookup and, on a
+miss, one L2 fetch. The unit runs at 1.0 GHz in ASAP7 and is built as three
+hardened levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 24 12
+
+   * - Level
+     - Instances
+     - Contents
+     - Macros
+     - Planned cells
+   * - ``dfu_fe``
+     - ``u_fe``
+     - query input, descriptor cache, address adder, tracker, request
+       scheduler, reorder buffer, result output
+     - 1 fakeram_256x64, 1 fakeram7_256x32, 8 fakeregfile_64x64
+     - 22,000
+   * - ``dfu_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - request input, tag and record read, mask test, install, response output
+     - 4 fakeram_256x128, 1 fakeram7_256x34
+     - 20,000 each
+   * - ``dfu_top``
+     -
+     - request and response stations, L2 link with fill buffer and credits,
+       APB registers and counters, reset synchronizers, query ready register
+     - none
+     - 11,000
+
+That is 30 macros and about 113,000 cells. The cell counts are estimates at
+the default tracker size, and the synthesized counts replace them in
+`Tracker size`_. The four banks are identical and take no parameter override.
+Ports, registers and the outcome of requests that meet on one address are
+specified in the companion document *Thiers-DFU interface*.
+
+Formats
+=======
+
+A query carries four fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - ``query_data`` bits
+     - Use
+   * - ``ray_id``
+     - 23:0
+     - returned with the result
+   * - ``heap_index``
+     - 55:24
+     - bits 7:0 index the descriptor cache, bits 31:8 are its tag
+   * - ``instance_index``
+     - 87:56
+     - added to the descriptor's base line
+   * - ``ray_mask``
+     - 95:88
+     - ANDed with the record's mask
+
+Memory is addressed in 64-byte lines by a 42-bit line address. Line bits 1:0
+select the bank, bits 9:2 the set within the bank, and bits 41:10 are the
+bank's tag. ``HEAP_BASE`` is also a line address. The descriptor for heap index
+``h`` is 64-bit word ``h[2:0]`` of line ``HEAP_BASE + h[31:3]``, where word
+``w`` is line bits ``64w+63:64w``. A descriptor holds ``base_line`` in bits
+41:0 and ``count`` in bits 63:42.
+
+The instance line is ``base_line + instance_index``, a 42-bit add that wraps.
+A query whose ``instance_index`` is at or above ``count`` (unsigned, with
+``count`` zero-extended) is a fault and makes no bank lookup. For example,
+with ``base_line`` 0x4000 and ``count`` 100, instance index 7 gives line
+0x4007, which is bank 3, set 0x01, tag 0x10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Record field
+     - Bits
+     - Content
+   * - transform
+     - 383:0
+     - 3x4 matrix of FP32
+   * - ``blas_root``
+     - 447:384
+     - bottom-level root
+   * - ``instance_id``
+     - 479:448
+     -
+   * - mask
+     - 487:480
+     - instance mask
+   * - reserved
+     - 511:488
+     - zero
+
+A result is the record in bits 511:0, ``ray_id`` in 535:512 and a status byte
+in 543:536. Status bit 0 is visible, set when ``record.mask & ray_mask`` is not
+zero, and bit 1 is fault. A fault result has an all-zero record and status
+0x02.
+
+Both caches keep a valid bit and an even parity bit beside each tag. A lookup
+hits when the word is valid, its parity checks and the tags are equal. An
+all-zero word is invalid with correct parity, which is what the INIT sweep
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Tag word
+     - Width
+     - Layout
+   * - bank tag
+     - 34
+     - ``{parity, valid, tag[31:0]}``, parity = ``^{valid, tag}``
+   * - descriptor tag
+     - 32
+     - ``{6'b0, parity, valid, tag[23:0]}``, parity = ``^{valid, tag}``
+
+Every L2 fetch carries a 6-bit tag. Tags 0 to ``TRACKER_ENTRIES-1`` name a
+tracker entry and fetch an instance line. Tags 56 to 63 fetch a descriptor
+line, and 56 + ``w`` asks for word ``w`` of it. ``TRACKER_ENTRIES`` may go up
+to 48, so the two ranges never meet.
+
+Operation
+=========
+
+Front-end pipeline
+------------------
+
+A query is accepted in a cycle in which ``query_valid`` and ``query_ready`` are
+both high. It takes the next reorder-buffer slot when it enters F1, so results
+leave in acceptance order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Front end, for one query
+   * - skid
+     - two-entry skid queue ahead of F1, empty and bypassed in steady flow
+   * - F1
+     - input register, reorder slot allocated
+   * - F2
+     - descriptor tag and data SRAMs read at the F1 address
+   * - F3
+     - SRAM data registered, tag compare, descriptor selected
+   * - F4
+     - instance line added, bounds checked
+   * - F5
+     - tracker match against every entry, then allocate or join, in this one
+       cycle
+
+``query_ready`` is a register in the top whose D input, ``query_ready_next``,
+the front end derives from registered state only: the skid-queue occupancy and
+the flags for configuration loaded and sweep done. The front end keeps its own
+register of the same D, so it knows which cycles can carry a query. Because
+``query_ready`` lags by a cycle, a hold decided at F3 or F5 can still meet
+queries that were offered while ready was high, and the skid queue takes them.
+F1 also holds while all 64 reorder slots are busy.
+
+Between F4 and F5 sits a two-entry elastic buffer with a registered ready. A
+hold at F5 therefore reaches F4 only a cycle later, and never the descriptor
+SRAM address pins in the cycle it is decided. F5 holds when no tracker entry is
+free, when the set is taken (see `Tracker`_), or when its READ loses the
+request port.
+
+Descriptor cache
+----------------
+
+The descriptor cache has 256 direct-mapped entries indexed by
+``heap_index[7:0]``, in one 256x64 data SRAM and one 256x32 tag SRAM, both
+single-port. A stalled F2 reads its own address again every cycle.
+
+A descriptor miss blocks the pipeline. F3 holds, and the front end sends a
+fetch for line ``HEAP_BASE + heap_index[31:3]`` with tag 56 +
+``heap_index[2:0]``. When the completion with that tag arrives, it writes tag
+and descriptor in one cycle. The F3 query then reads again (one cycle), and
+after it the F2 query, in order, so that no query uses a row read before the
+write. A descriptor fill with an error writes nothing, and the held query
+completes with the fault status.
+
+For example, take heap indices 0x10 and 0x11 in consecutive cycles, both
+absent. The first misses at F3 while the second reads at F2. After the write
+of entry 0x10, the first reads again and hits. The second reads entry 0x11,
+which is still invalid, and fetches the same line again with tag 57. Had the
+second query also used index 0x10, its second read would hit and one fetch
+would have served both.
+
+Bank lookup
+-----------
+
+Every request to a bank comes from one scheduler in the front end, at most one
+per cycle. A bank serves its requests in issue order with a fixed latency, and
+the four banks share that latency, so responses reach the front end in issue
+order and never collide. The crossbars need no arbitration and no backpressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Bank lookup, from the front end's request register
+   * - L0
+     - front end ``req_`` register
+   * - L1
+     - top request station, in the channel above bank 0. For INSTALL the top's
+       fill register loads fill buffer entry ``req_fill_index``, which is then
+       freed
+   * - L2
+     - bank input register (request, and ``fill_data`` for INSTALL)
+   * - L3
+     - tag and four data SRAMs clocked: READ reads, INSTALL writes the tag
+       word ``{parity, 1, tag}`` and the record, CLEAR writes tag words to zero
+   * - L4
+     - bank data register
+   * - L5
+     - tag compare, mask test, bank ``rsp_`` register (READ only)
+   * - L6
+     - top response station, the OR of the four banks' ``rsp_`` buses
+   * - L7
+     - front-end response register
+   * - L8
+     - reorder buffer written
+
+A hit therefore takes 8 cycles from the request register to the reorder
+buffer, against the limit of 11, so layout can add up to three stations before
+the architecture changes. A READ issued in cycle T is seen by the tracker in
+cycle T+7. INSTALL and CLEAR give no response. A CLEAR occupies every bank for
+256 cycles, one tag word a cycle, and no other request is issued meanwhile.
+
+Tracker
+-------
+
+The tracker holds every distinct instance line in flight, hit or miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Entry field
+     - Meaning
+   * - ``valid``
+     - entry in use
+   * - ``state``
+     - LOOKUP, FETCHING, INSTALLED or FAILED
+   * - ``line``
+     - instance line, 42 bits
+   * - ``reads``
+     - READs issued and not yet answered
+   * - ``slots``
+     - reorder slots attached and not yet complete
+   * - ``filled``, ``fill_index``
+     - fill arrived, and the fill buffer entry that holds it
+   * - ``refetched``
+     - one refetch already made since allocation
+   * - ``fetch_pending``
+     - a fetch waits for the fetch port
+
+At F5 the query's line is compared with every valid entry in one cycle, and
+the first of these rules that applies is taken:
+
+1. A fault query takes no entry and completes with the fault status.
+2. The same line is in a valid entry: the query joins it.
+3. A valid entry holds another line with the same bank and set (line bits
+   9:0): the query holds at F5.
+4. A free entry exists: it is allocated in LOOKUP with ``refetched`` clear, and
+   the query leads it.
+5. No entry is free: the query holds at F5.
+
+Rule 3 exists because each bank is direct mapped. An install evicts whatever
+the set held, and the hold keeps an install from evicting a record that a live
+entry still reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Meaning
+   * - LOOKUP
+     - allocated, READs in flight, no miss seen yet
+   * - FETCHING
+     - a miss was seen, and the fetch is pending or outstanding
+   * - INSTALLED
+     - the fill has been written into the bank, and every READ issued since
+       sees it
+   * - FAILED
+     - the fill came back with an error, or a refetch did not cure a miss
+
+Every event on an entry and its outcome are listed below. "Waits" means the
+slot stays attached until a replay or a fault completes it. Each READ adds one
+to ``reads`` and each response takes one off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 38 16
+
+   * - Event
+     - State before
+     - Action
+     - State after
+   * - query allocates
+     - free
+     - send READ, ``slots`` = 1
+     - LOOKUP
+   * - query joins
+     - LOOKUP or INSTALLED
+     - send READ, ``slots`` + 1
+     - unchanged
+   * - query joins
+     - FETCHING
+     - no READ, ``slots`` + 1, slot waits
+     - FETCHING
+   * - query joins
+     - FAILED
+     - slot completes with fault
+     - FAILED
+   * - HIT
+     - any
+     - slot completes with the record, ``slots`` - 1
+     - unchanged
+   * - MISS
+     - LOOKUP
+     - slot waits, set ``fetch_pending``
+     - FETCHING
+   * - MISS
+     - FETCHING
+     - slot waits
+     - FETCHING
+   * - MISS
+     - INSTALLED, ``refetched`` clear
+     - slot waits, set ``refetched`` and ``fetch_pending``
+     - FETCHING
+   * - MISS
+     - INSTALLED, ``refetched`` set
+     - this slot and every waiting slot complete with fault
+     - FAILED
+   * - MISS
+     - FAILED
+     - slot completes with fault
+     - FAILED
+   * - fill without error
+     - FETCHING
+     - set ``filled``, keep ``fill_index``
+     - FETCHING
+   * - INSTALL sent (``filled`` and ``reads`` = 0)
+     - FETCHING
+     - every waiting slot is marked for replay
+     - INSTALLED
+   * - replay
+     - INSTALLED
+     - send READ for one marked slot
+     - INSTALLED
+   * - fill with error
+     - FETCHING
+     - every waiting slot completes with fault
+     - FAILED
+   * - ``reads`` = 0 and ``slots`` = 0
+     - any
+     - entry freed (counts include changes in the same cycle)
+     - free
+
+The INSTALL waits until no READ of the entry is outstanding, so no READ can
+cross it in the bank, and every READ issued afterwards sees the new record.
+That is why the waiting slots replay one READ a cycle after the install rather
+than waiting for anything else.
+
+A MISS on an INSTALLED entry can then only mean that the bank lost the tag word
+that the INSTALL wrote, most likely through a parity error. We fetch the line
+once more. If the refetch's install also misses, the entry fails and its slots
+complete with fault. A bad tag word thus costs one refetch and some fault
+results, where a plain replay would loop for ever. The next allocation of the
+line starts again with ``refetched`` clear.
+
+Request scheduling
+------------------
+
+The front end issues at most one bank request a cycle, in this priority:
+
+1. CLEAR, during the INIT sweep
+2. INSTALL
+3. replay READ, one marked slot a cycle
+4. the READ of the query at F5, which holds at F5 when it loses
+
+It sends at most one fetch a cycle, and only while ``fetch_ready`` is high.
+The descriptor fetch goes first, then the pending instance fetches, among which
+the order is free.
+
+Reorder buffer and results
+--------------------------
+
+The reorder buffer has 64 slots. Their state (busy, complete, waiting, replay,
+entry, ``ray_id``, ``ray_mask``, status) is kept in flops, and the records in
+eight 64x64 two-port register files written at L8 with the response's record.
+A result leaves when the oldest slot is complete, and a fault slot's record is
+forced to zero at the output. ``result_ready`` can stall the output in any
+cycle without losing a result.
+
+L2 link
+-------
+
+Fetches from the front end go into an 8-entry queue of 48-bit requests in the
+top, and from there to ``l2_req_data`` as ``{tag, line}``. The top sends a
+request only while it holds a request credit. Its count starts at 8 on each
+rise of ``l2_link_up``, gains one for each cycle with ``l2_req_credit`` high
+and loses one for each request sent.
+
+A fill is two 256-bit beats, record bits 255:0 first and bits 511:256 second
+with ``l2_fill_last`` high. An error on either beat makes the whole fill an
+error fill. The beats of one fill are never interleaved with those of another,
+though a gap between them is allowed.
+
+The top keeps fills in a 4-entry fill buffer of 512-bit records. One fill
+credit stands for one 256-bit beat. L2 starts with 8 credits (two per entry) on
+each rise of ``l2_link_up`` and spends one per beat. The top returns two
+credits, as two cycles with ``l2_fill_credit`` high, for every entry it
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Fill
+     - Entry released
+   * - instance line, no error
+     - at its INSTALL, when the top's fill register loads the entry (L1)
+   * - instance line, error
+     - when the completion is reported to the front end
+   * - descriptor line
+     - when the completion, with the selected word, is reported to the front
+       end
+
+For each completed fill the top pulses ``filled_valid`` to the front end with
+the tag, the error flag, and either the fill buffer entry (instance fills
+without error) or the descriptor word.
+
+Link start and link down
+------------------------
+
+The top drives ``l2_link_up`` low during a core reset and for 16 cycles after
+its reset ends, and then high. While it is low the top sends no request,
+ignores ``l2_fill_*`` and ``l2_req_credit``, and drops its queued requests and
+both credit counts. L2 must cancel every request it has accepted when the link
+goes down, including reads already in progress, and must never deliver their
+data later.
+
+The rule matters most for a short core reset. Fetch tags are tracker entry
+numbers, and the tracker starts again from entry 0, so a late fill for a
+request from before the reset would be installed under whatever line the entry
+now holds. The 16 cycles of link down after reset give L2 a clear window to
+drop such requests.
+
+Configuration and COMMIT
+------------------------
+
+``HEAP_BASE`` lives in two APB registers, and the core works from its own copy.
+The copy changes only when the top loads it over the handshake from the APB
+side, which happens after every core reset and at every COMMIT. Writing the
+registers alone never changes it, for two reasons. The 42-bit base takes two
+APB writes, so a copy that followed each write could use a mixed base for a
+while. And the descriptor cache would keep descriptors read from the old heap,
+with no other way to drop them. COMMIT is also the only invalidate of both
+caches, for example after software rewrites instance records in memory.
+
+A commit runs in this order:
+
+1. Software writes ``HEAP_BASE_LO`` and ``HEAP_BASE_HI``, then writes 1 to
+   ``CONTROL.COMMIT``.
+2. ``cfg_commit`` rises at the front end, and ``query_ready`` falls.
+3. The front end drains until no accepted query is left anywhere, the tracker
+   is empty and no fetch is outstanding, and then raises ``evt_drained``.
+   Results must still be taken at the result port for the drain to finish.
+4. The top loads the copy and pulses ``cfg_load``.
+5. The front end runs the INIT sweep and then accepts queries again.
+
+``CONTROL.COMMIT`` reads 1 from the write until the top has loaded the copy in
+step 4.
+
+INIT sweep
+----------
+
+SRAMs power up with random contents, and a word with valid set and correct
+parity would give a false hit, so the tag words must be cleared before the
+first lookup. The INIT sweep runs after every core reset and every COMMIT, as
+soon as the copy is loaded. The front end writes its 256 descriptor tag words
+to zero, one a cycle, and issues one CLEAR that reaches all four banks, each of
+which writes its 256 tag words to zero. The front end counts 260 cycles: 256
+writes, three cycles for the CLEAR to reach the bank SRAMs (L0 to L3), and one
+spare. ``query_ready_next`` stays low until the copy is loaded and the sweep is
+done.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 14 46
+
+   * - Clock
+     - Pin
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``, south centre
+     - 1.0 ns
+     - everything except the APB registers
+   * - ``pclk``
+     - ``pclk``, east
+     - 10 ns
+     - APB registers, asynchronous to ``clk``
+
+The modes are ``func`` and ``scan``. In ``scan`` both clocks shift at 10 ns
+with ``scan_en`` high. The flow stitches eight chains, and the RTL ties
+``scan_out`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Chains
+     - Registers
+   * - 0, 1
+     - ``u_fe``
+   * - 2 to 5
+     - ``u_bank0`` to ``u_bank3``
+   * - 6
+     - top, ``clk`` domain
+   * - 7
+     - top, ``pclk`` domain
+
+Resets
+------
+
+``rst_n`` resets the core and ``preset_n`` the APB side. Both are active low
+and asynchronous at the pins. Each is synchronized in the top by a two-flop
+synchronizer without reset. The core reset then passes through one
+distribution register per consumer (``u_fe``, each bank and the top's own
+logic), and each partition registers it once more at its boundary. The top's
+logic uses a copy delayed by the same extra stage, so every level leaves reset
+in the same cycle. All flops have synchronous resets, because the ASAP7 scan
+flops have no asynchronous one. A reset therefore takes effect about five
+cycles after its pin changes, and must be held for at least two cycles of its
+clock.
+
+No port accepts a transfer while the logic behind it is in reset. Either reset
+can come alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - ``clk`` domain
+     - ``pclk`` domain
+   * - ``rst_n`` alone
+     - Queries and results in flight are lost, the counters clear and the link
+       goes down. After the reset the top loads the copy from the APB
+       registers as they stand, committed or not, and the front end sweeps
+       before it accepts a query.
+     - Registers keep their values. ``STATUS.READY`` and ``STATUS.LINK_UP``
+       fall. A commit that was pending completes with the load after the
+       reset.
+   * - ``preset_n`` alone
+     - Keeps running with its copy of ``HEAP_BASE``. The counters keep
+       counting.
+     - Registers return to their defaults. An access waits with
+       ``apb_pready`` low until the reset ends.
+
+The load after a core reset needs an answer from the APB side, so
+``query_ready`` also stays low while ``preset_n`` holds the APB side in reset.
+An APB reset during a commit may end it either way. The commit is dropped and
+the core keeps its copy, or it completes with whatever the registers hold when
+the core loads, which is the default unless software has written them since.
+Software repeats a commit after an APB reset.
+
+Clock-domain crossings
+----------------------
+
+Every crossing between ``clk`` and ``pclk`` is a four-phase level handshake,
+with request and acknowledge each passing a ``dfu_sync``. The data is held in
+a register of the sending domain for the whole handshake. Single status levels
+pass through ``dfu_sync`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Crossing
+     - Scheme
+     - Content
+   * - configuration load
+     - ``clk`` asks, ``pclk`` answers
+     - ``HEAP_BASE``, 42 bits
+   * - commit
+     - ``pclk`` asks, ``clk`` answers after the load
+     - none
+   * - counter snapshot
+     - ``pclk`` asks again as soon as each round ends, ``clk`` answers
+     - six 32-bit counters
+   * - status
+     - ``dfu_sync``
+     - READY, LINK_UP
+   * - resets
+     - ``dfu_sync`` without reset
+     - ``rst_n``, ``preset_n``
+
+Every crossing path is bounded at 1.0 ns without clock latency.
+
+Sizes
+=====
+
+Partition areas
+---------------
+
+We size each partition for 52% utilization, counting synthesized cells at
+0.15 um\ :sup:`2` each plus the macros, and then fit a 200 um wide outline on
+the 0.27 um row grid. The macro outlines come from the kit's LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20
+
+   * - Macro
+     - Outline (um)
+     - Area (um\ :sup:`2`)
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 1,404.5
+   * - fakeram7_256x34
+     - 8.93 x 42.0
+     - 375.1
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 702.2
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - 351.1
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 234.1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 14 16 16
+
+   * - Level
+     - Cells (um\ :sup:`2`)
+     - Macros (um\ :sup:`2`)
+     - At 52% (um\ :sup:`2`)
+     - Outline (um)
+     - Utilization
+   * - ``dfu_bank``
+     - 20,000 x 0.15 = 3,000
+     - 4 x 1,404.5 + 375.1 = 5,993
+     - 17,294
+     - 200 x 86.4 (320 rows)
+     - 52.0%
+   * - ``dfu_fe``
+     - 22,000 x 0.15 = 3,300
+     - 702.2 + 351.1 + 8 x 234.1 = 2,926
+     - 11,973
+     - 200 x 60.48 (224 rows)
+     - 51.5%
+   * - ``dfu_top``
+     - 11,000 x 0.15 = 1,650
+     -
+     - 3,173
+     - strips and channels, 12,448
+     - 13%
+
+The bank's 17,294 um\ :sup:`2` over 200 um gives 86.47 um, and 320 rows
+(86.4 um) is the nearest height on the grid. The front end needs 59.87 um, and
+we take 224 rows (60.48 um), which leaves room for two stacked 28 um register
+files. A height of 60.5 um would be 224.07 rows and would cost the north strip
+a row.
+
+The top is not sized by its cells. Its strips and channels are set by what
+they carry, and its 1,650 um\ :sup:`2` of cells fill about 13% of them. The
+south strip is the densest. Its fill buffer, fill register and request queue
+hold 2,944 flops, about 860 um\ :sup:`2` at 0.29 um\ :sup:`2` a flop, which is
+27% of the strip before any multiplexer.
+
+Die outline
+-----------
+
+The levels stand in one column from the north ports to the south L2 link (see
+`Floorplan`_). The heights add up as follows, every one a whole number of
+0.27 um rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - From north
+     - Height (um)
+     - Rows
+   * - north strip
+     - 5.4
+     - 20
+   * - ``u_fe``
+     - 60.48
+     - 224
+   * - channel with the request and response stations
+     - 10.8
+     - 40
+   * - four banks
+     - 4 x 86.4 = 345.6
+     - 1,280
+   * - three channels between banks
+     - 3 x 5.4 = 16.2
+     - 60
+   * - south strip
+     - 16.2
+     - 60
+   * - total
+     - 454.68
+     - 1,684
+
+The width is 200 um of partition plus a 6 um strip on the east side for APB and
+scan wiring, which we round up to about 210 um. The die is therefore about
+210 x 455 um, an aspect ratio of 2.2. The widest channel is 10.8 um, within the
+12 um limit.
+
+Tracker size
+------------
+
+``TRACKER_ENTRIES`` (default 32, allowed 16 to 48) sets how many distinct
+misses can be in flight. It is chosen after the first synthesis to bring the
+total nearest 113,000 cells, and is fixed only once the one-cycle F5 match has
+been timed in a placed front end at that size. The allowed range moves the
+total by about 2,800 cells, so the timing of the match, not the count alone,
+decides between close candidates. The figures below are filled in from the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Estimate
+     - First synthesis
+   * - ``dfu_bank``, each
+     - 20,000
+     - not yet run
+   * - ``dfu_fe`` at 32 entries
+     - 22,000
+     - not yet run
+   * - ``dfu_top``
+     - 11,000
+     - not yet run
+   * - total
+     - 113,000
+     - not yet run
+   * - ``TRACKER_ENTRIES``
+     - 32
+     - not yet chosen
+   * - reason for the chosen size
+     -
+     - not yet recorded
+
+Floorplan
+=========
+
+Over the partitions the top owns only M7, which runs vertically, so its wide
+buses must travel north and south. We therefore stack the levels in one column
+along the path from the query and result ports on the north edge to the L2
+link on the south edge. This follows the straight band that section
+"Path-Constrained Floorplanning" of *Path-Constrained and Incremental
+Floorplanning Using Sequence Pairs* (C. Yu, M.S. thesis, University of
+Tennessee, Knoxville, 2000) keeps macros to along a pin-to-pin critical path.
+When sizes change after synthesis, the macros keep their relative places, in
+the manner of the section "Incremental Floorplanning" of the same work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Content
+   * - north strip
+     - ``query_ready`` register, port buffers
+   * - ``u_fe``
+     - query and result pins north, ``req_``, ``rsp_``, ``fetch_`` and
+       ``filled_`` pins south
+   * - channel
+     - request and response stations
+   * - ``u_bank0`` to ``u_bank3``
+     - ``req_`` and ``rsp_`` pins north, ``fill_`` pins south
+   * - south strip
+     - L2 request queue, fill buffer, credits, reset synchronizers, APB block
+       at the east end
+   * - east strip
+     - APB and scan wiring
+
+All four banks share one abstract, so their ``rsp_`` pins line up and the
+response crossbar is an OR of buses that are zero when idle, running up the
+channels into one station. Over the middle banks run about 530 response, 512
+fill and 200 request, fetch and completion wires on M7. At the 0.064 um M7
+pitch a 200 um partition offers 3,125 tracks, so these 1,242 wires take about
+40% of them.
+
+In a bank the four data SRAMs, 84 um tall in one row, form two facing pairs,
+each pair's pins turned toward a logic column between them, because
+fakeram_256x128 has all its signal pins on one edge. The tag SRAM stands beside
+the central logic. The macros take 75.8 um of the 200 um width and leave 1.2 um
+above and below them. In the front end the reorder buffer lies between the
+south response pins and the north result pins.
+
+Partitions route M1 to M6, with their supply pins on M6. The top routes to M7,
+and M8 and M9 carry power.
+
+.. include:: floorplan.rst
+
+Clock tree
+==========
+
+The top tree runs north from the clock pin at south centre along a spine whose
+buffers stand in the channels. Every partition's clock pin is delivered at the
+same time, and each partition balances its own tree below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Segment, at SS
+     - Budget
+     - Limit
+   * - top, clock pin to partition clock pins
+     - 220 ps
+     -
+   * - partition, clock pin to flop
+     - 200 ps
+     -
+   * - total to any flop or SRAM clock pin
+     - 420 ps
+     - 595 ps
+   * - skew across core-clock flops, flat
+     - under 60 ps
+     - 100 ps
+   * - SRAM clock pins, relative to their partition's flops
+     - about 40 ps early
+     -
+   * - ``query_ready`` branch, clock root to register
+     - at most 170 ps
+     - 350 ps path sum
+
+That leaves 175 ps of insertion margin and 40 ps of skew margin. The top's own
+flops are balanced to the same 420 ps arrival.
+
+The SRAM clock pins come about 40 ps early because the macros need about 50 ps
+of input hold. With late SRAM clocks, hold at FF would need about 57 ps of
+padding on every SRAM input, roughly five BUFx2 a pin. Early clocks cost
+40 ps on flop-to-SRAM setup paths, which have over 600 ps of slack.
+
+The ``query_ready`` output has 650 ps outside, so 350 ps remain from the clock
+pin, and that includes insertion and uncertainty. The balanced 420 ps alone
+would exceed it, so the register, in the north strip, takes its own branch
+from the clock root and is listed as an offset sink outside the skew group.
+Its path is budgeted as a sum at SS: a branch of at most 170 ps, 30 ps of
+uncertainty, and 150 ps for the register's clock-to-output, the wire and the
+port buffer. The branch runs about 450 um, which takes about 215 ps with LVT
+buffers, so the branch buffers, the register and the port buffer are SLVT.
+
+Both top stations are clocked from the front end's branch. The hop from bank 0
+into the response station, and from the request station into bank 0, then
+crosses between trees, and we budget one hold buffer a bit on it.
+
+Latency and port budgets
+========================
+
+.. include:: budgets.rst
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Budget
+   * - setup
+     - 30 ps uncertainty and 5% OCV at SS, 0.63 V, 100 C. SRAM timing that is
+       typical only gets a 10% derate
+   * - hold
+     - 8 ps uncertainty at SS and FF. Hold buffers under 10% of cell area at
+       each level
+   * - IR drop
+     - 1.0% in each partition and 2.0% in the top, 3% in total
+   * - macro power
+     - 3 mW per 256x128 or 256x64 SRAM, 1.5 mW per other macro, at full access
+       rate
+   * - threshold voltage
+     - LVT base, SLVT on at most 28% of cells
+   * - crossings
+     - at most 1.0 ns
+
+Hold buffers may take about 300 um\ :sup:`2` in a bank, 330 um\ :sup:`2` in
+the front end and 165 um\ :sup:`2` in the top, 10% of the cell areas above.
+The station hops need about 580 BUFx2 at 0.073 um\ :sup:`2`, or
+42 um\ :sup:`2` of the top's share.
+
+IR drop adds across the levels, so the 3% limit is split as 1.0% for a
+partition and 2.0% for the top's grid, that is 7 mV and 14 mV at the 0.7 V
+typical supply. Each bank's macros draw 4 x 3 + 1.5 = 13.5 mW and the front
+end's 3 + 1.5 + 8 x 1.5 = 16.5 mW, 70.5 mW for the whole unit.
+
+Protocol models
+===============
+
+.. include:: protocol_model.rst
+
+Verification
+============
+
+A reference model and this specification come before the RTL. One
+self-checking testbench at ``dfu_top`` covers every level, and its workload
+run measures the sustained hit rate of one query per cycle and gives the
+activity for power. The runs that cover each hazard are listed in
+*Thiers-DFU design review*. Sign-off runs at each level in both modes, and the
+project's own scripts cover flat timing, insertion and skew, utilization and
+channels, hold buffer area, SLVT share, scan shift and the four-state reset
+check.
