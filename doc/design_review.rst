@@ -1,0 +1,234 @@
+========================
+Thiers-DFU design review
+========================
+
+The architecture of Thiers-DFU was reviewed before any design work by readers
+who had only the requirements and the architecture. They worked concrete cases
+through it, recomputed its budgets, and reported only faults that they could
+show with a failing case. The architecture was then fixed, and the fixes are
+part of *Thiers-DFU descriptor fetch unit*. A second reading of the fixed
+architecture found five more cases, listed as DR14 to DR18.
+
+A fault is serious when it can give a wrong result, lose a query or hang the
+unit, and minor when it costs margin, area or layout quality. A test named
+``+test=NAME`` is a run of the top-level testbench.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - The leader misses, the fill returns, and the INSTALL issues in cycle T
+       and writes in T+3. A joiner's READ issued in T-2 reads the SRAMs in
+       T+1, misses, and its MISS reaches the front end in T+5, after the
+       waiting slots were replayed. Nothing replays it and the result port
+       stops. If the entry was freed at the replay, the MISS lands on a
+       reallocated entry and returns another line's record. Error fills have
+       the same hole.
+     - serious
+     - Entry states LOOKUP, FETCHING, INSTALLED and FAILED with counts of
+       outstanding READs and incomplete slots. A joiner of a FETCHING entry
+       sends no READ, the INSTALL waits until no READ is outstanding, and an
+       entry is freed only when both counts are zero.
+     - protocol model of the tracker pipeline with the 7-cycle response
+       latency, ``+test=tracker`` (a joiner READ in each of the seven cycles
+       before an INSTALL, and the same around an error fill)
+   * - DR2
+     - Q0 misses at F3 while Q1 has read the descriptor SRAMs at F2. The row
+       held for Q1 is lost or is Q0's. With heap indices 0x10 and 0x11, which
+       share a tag, Q1 hits on Q0's descriptor and returns the wrong record. A
+       same-index Q1 behind a registered F2 misses again and fetches the line
+       twice.
+     - serious
+     - After the descriptor write, the held query and every query that read
+       before the write read again, in order.
+     - ``+test=descriptor`` (a miss followed by a same-index query and by a
+       neighbouring-index query)
+   * - DR3
+     - A descriptor fetch returns ``l2_fill_error``. If nothing is installed
+       and the lookup is repeated, it misses and fetches again without end,
+       and ``query_ready`` never rises.
+     - serious
+     - An error descriptor fill writes nothing, and the held query completes
+       with the fault status.
+     - ``+test=descriptor`` (an error descriptor fill, then a normal query in
+       the next cycle)
+   * - DR4
+     - Q0 misses at F3 in cycle 3 and F1 to F3 hold, but ``query_ready`` in
+       cycle 3 was computed in cycle 2. Q3 is accepted with F1 full and is
+       dropped or overwrites Q2.
+     - serious
+     - A two-entry skid queue ahead of F1, with ``query_ready_next`` taken from
+       its registered occupancy only. This also keeps the F5 compare out of
+       the path to the early ready register.
+     - ``+test=stalls`` (a hold at F3 and at F5 in every cycle phase with
+       ``query_valid`` held high, checking that no query is lost or doubled)
+   * - DR5
+     - ``rst_n`` pulses alone with fetches out. Fill beats arrive at logic in
+       reset and are lost, unused request credits are lost for good, L2 keeps
+       stale fill credits and can overrun the fill buffer, and an old fill
+       with a reused tag installs the wrong record.
+     - serious
+     - A new output ``l2_link_up``, low in core reset. While it is low the
+       unit ignores fills and credits, and on its rise both credit counts
+       restart from fixed values.
+     - ``+test=core_reset`` (``rst_n`` pulsed with fills and credits in
+       flight), ``+test=link`` (a credit and a fill in the first cycle after
+       ``l2_link_up`` rises)
+   * - DR6
+     - With ``HEAP_BASE`` = H, ``rst_n`` pulses alone. The core's copy resets
+       to 0 while APB still reads H, and the next descriptor miss fetches from
+       the wrong base.
+     - serious
+     - The core loads its copy from the registers after every core reset, and
+       ``query_ready`` stays low until the load is done. An APB reset alone
+       leaves the core's copy in use.
+     - ``+test=core_reset`` (a descriptor miss on the first query after the
+       reset), ``+test=apb_reset`` (an APB reset in mid-traffic)
+   * - DR7
+     - With SRAM clocks 40 ps late, FF hold at each SRAM input needs about
+       57 ps of padding, five BUFx2 a pin. That is about 217 um\ :sup:`2` in a
+       bank and 270 um\ :sup:`2` in the front end, most of the 10% hold-buffer
+       budget before any boundary hop.
+     - serious
+     - SRAM clock pins about 40 ps before their partition's flops.
+     - flat hold at SS and FF, hold-buffer area script at each level
+   * - DR8
+     - The rule that a station is clocked from the branch of the sending
+       partition names four branches for the response station, and either
+       choice leaves a short hop between different trees.
+     - minor
+     - Both stations are clocked from the front end's branch, and the hop from
+       bank 0 is budgeted one hold buffer a bit.
+     - flat hold report on the station hops
+   * - DR9
+     - The allowed tracker sizes, 16 to 48, move the total by about 2,800
+       cells, so cell count alone would pick the size.
+     - minor
+     - None to the rule, which keeps the size within the allowed range. The
+       one-cycle match is timed at the chosen size before it is fixed, and the
+       reason is recorded.
+     - placed timing of the F5 match at the chosen size
+   * - DR10
+     - fakeram_256x128 has all its signal pins on one edge, so two side by side
+       at a partition edge leave the outer one's pins against the inner one's
+       obstruction.
+     - minor
+     - Two facing pairs, each with a logic column between them.
+     - floorplan check (macro orientation and pin sides), pin access report
+   * - DR11
+     - The sign-off limits give 40,000, 44,000 and 22,000 cells against
+       estimates of 20,000, 22,000 and 11,000.
+     - minor
+     - None. The limit is a ceiling at twice each estimate, because synthesis
+       settings alone move the count by half. The project's own script holds
+       synthesized cells and utilization to the specification.
+     - cell count and utilization script
+   * - DR12
+     - A 200 ps branch at a 1.05 derate, SDFHx1 clock-to-output, the port
+       buffer and 30 ps uncertainty reach 344 to 354 ps against 350 ps, and a
+       450 um branch takes about 215 ps in LVT.
+     - minor
+     - The path is budgeted as a sum, with the branch at most 170 ps at SS
+       and SLVT on the branch buffers, the register and the port buffer.
+     - ``query_ready`` output slack at SS in flat timing
+   * - DR13
+     - A front end 60.5 um tall is 224.07 rows, so the north strip loses a
+       row.
+     - minor
+     - 60.48 um (224 rows).
+     - floorplan check
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR14
+     - Nothing clears the valid bits of either cache after power-up. A tag
+       word that powers up valid with correct parity gives a false hit and a
+       random record. An all-ones start does this for every word, with bank
+       tag 0xFFFF_FFFF and descriptor tag 0xFF_FFFF.
+     - serious
+     - An INIT sweep after every core reset writes every tag word in both
+       caches to zero, and ``query_ready`` stays low until it is done.
+     - ``+test=core_reset``, and the gate-level runs from an all-ones start
+       with a query for those tags
+   * - DR15
+     - Software moves the heap by writing ``HEAP_BASE``. Descriptors cached
+       from the old heap stay valid and there is no invalidate, so queries
+       keep resolving through the old table. The 42-bit base also takes two
+       APB writes, and a core that followed each write could use a mixed base.
+     - serious
+     - A COMMIT command applies ``HEAP_BASE``. The core drains, loads its copy
+       and runs the INIT sweep, and a register write alone changes nothing
+       in the core.
+     - ``+test=commit`` (a new base, a ``HEAP_BASE`` write during a commit,
+       and a second ``COMMIT`` write while busy)
+   * - DR16
+     - A short core reset while entry 3's fetch is outstanding. After the
+       reset entry 3 is allocated to a new line, and the old fill with tag 3
+       arrives and is installed under the new address.
+     - serious
+     - Link-down cancels every request that L2 has accepted, including reads
+       in progress, whose data is never delivered. The unit holds
+       ``l2_link_up`` low for the reset and 16 cycles after it.
+     - ``+test=core_reset`` (a reset of a few cycles with fills in progress)
+   * - DR17
+     - The fill credit had no unit. If L2 counted beats and the unit returned
+       one credit per line, the link would stall after a few fills. If L2
+       counted lines against a count meant as beats, eight fills could meet a
+       4-entry fill buffer.
+     - serious
+     - One credit is one 256-bit beat. L2 starts with 8 on each rise of
+       ``l2_link_up``, and the unit returns two for every released fill buffer
+       entry, descriptor and error fills included.
+     - ``+test=link`` (fills back to back until the credits run out, with
+       descriptor and error fills among them)
+   * - DR18
+     - A bank tag word takes a parity error after its INSTALL. Every READ of
+       the INSTALLED entry misses, each MISS is replayed at once, and the
+       oldest slot never completes, so the unit hangs.
+     - serious
+     - The first MISS from any reader moves LOOKUP or INSTALLED to FETCHING
+       and fetches the line again. A second MISS after the refetch's install
+       moves the entry to FAILED, and its slots complete with a fault.
+     - ``+test=parity`` (a single error, and an error that stays after the
+       refetch)
+
+Protocol models
+===============
+
+Findings of the protocol models of the tracker and of the front-end pipeline
+are listed here in the same form, each with the test that its counterexample
+became.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PM
+     - none recorded yet
+     -
+     -
+     -
