@@ -203,7 +203,7 @@ There is no ready. The unit sends a request only while ``l2_link_up`` is high
 and it holds a request credit. It holds 8 credits in the first cycle that
 ``l2_link_up`` is high, gains one for each later cycle with ``l2_req_credit``
 high, and spends one per request. So L2 must be able to take 8 requests at
-link-up, and the number of requests sent never exceeds 8 plus the credits
+link-up, and the number of requests sent does not exceed 8 plus the credits
 returned so far. The cycle in which a returned credit is first used is free.
 
 .. list-table::
@@ -250,13 +250,13 @@ cycles of ``rst_n`` falling and at no other time.
 While ``l2_link_up`` is low, ``l2_req_valid`` and ``l2_fill_credit`` are low,
 and ``l2_fill_*`` and ``l2_req_credit`` are ignored. When it falls, L2 must
 cancel every request that it has accepted, including reads in progress, and
-must never deliver their data later. Both credit counts start again at 8 in the
+must not deliver their data later. Both credit counts start again at 8 in the
 first cycle that it is high, and inputs in that cycle are taken.
 
 APB
 ---
 
-The APB port has no wait states. ``apb_pready`` is high in every ``pclk``
+The APB port has no wait states. ``apb_pready`` is high in each ``pclk``
 cycle while the APB side is out of reset, so each access ends in its first
 access cycle, and low during the APB reset, so an access then waits. A write
 takes effect at the end of its access cycle. A read returns the value in the
@@ -343,10 +343,10 @@ taken in one ``clk`` cycle and refreshed continuously, so a read returns a
 value at most 1 us old. An APB reset does not clear them.
 
 ``HEAP_BASE`` written alone changes nothing in the core. The core loads it at
-a commit and after every core reset (see *Thiers-DFU descriptor fetch unit*,
+a commit and after each core reset (see *Thiers-DFU descriptor fetch unit*,
 section "Configuration and COMMIT"). Software writes both halves and then
 ``CONTROL.COMMIT``, and polls until ``COMMIT`` reads 0. A commit stops new
-queries and completes only when every accepted query has been delivered, so
+queries and completes only when all accepted queries have been delivered, so
 the result port must keep taking results.
 
 Resets
@@ -388,7 +388,7 @@ lost with the rest of the traffic.
      - 0 (APB reset)
      - per access
 
-A core reset alone drops every query and result in flight, clears the
+A core reset alone drops all queries and results in flight, clears the
 counters and takes the link down. The APB registers keep their values. After
 it the core loads ``HEAP_BASE`` as the registers hold it, committed or not,
 then runs the INIT sweep and raises ``query_ready``. The load needs an answer
@@ -465,7 +465,7 @@ Front end
    * - ``req_bank``
      - out
      - 2
-     - line bits 1:0, ignored for CLEAR, which goes to every bank
+     - line bits 1:0, ignored for CLEAR, which goes to all banks
    * - ``req_set``, ``req_tag``
      - out
      - 8, 32
@@ -540,13 +540,13 @@ Front end
      - 1
      - level: in a commit, and drained
 
-The front end takes a query in a cycle where ``query_valid`` and its own copy
+The front end takes a query in a cycle where ``query_valid`` and its copy
 of the ready register are both high. A READ that leaves ``req_`` in cycle T
 returns at ``rsp_`` in cycle T+6. INSTALL and CLEAR get no response. The front
 end issues no request for 256 cycles after a CLEAR.
 
-The top pushes every ``fetch_valid`` cycle into its request queue, and the
-queue must never overflow. ``filled_valid`` comes once per fill, after its last
+The top pushes each ``fetch_valid`` cycle into its request queue, and the
+queue must not overflow. ``filled_valid`` comes once per fill, after its last
 beat, and fills complete in the order of their last beats. ``cfg_heap_base``
 is stable from its ``cfg_load`` pulse to the next. ``cfg_commit`` falls in the
 cycle of the ``cfg_load`` pulse that answers it. ``evt_drained`` falls after
@@ -606,15 +606,15 @@ Bank
 
 A request at the bank's pins in cycle T is answered at ``rsp_`` in cycle T+4
 for a READ. The bank serves requests in order, so a READ presented after an
-INSTALL to the same set reads the new tag and record. A CLEAR writes every tag
-word to zero over the next 256 cycles, and no request may reach the bank until
+INSTALL to the same set reads the new tag and record. A CLEAR writes all tag
+words to zero over the next 256 cycles, and no request may reach the bank until
 256 cycles after the CLEAR. A READ hits when the tag word is valid, its parity
 checks and its tag equals ``req_tag``. A parity error reads as a miss.
 
 Requests that meet
 ==================
 
-The outcome of every case where two requests meet on one address or resource
+The outcome of each case where two requests meet on one address or resource
 is given below. Where the order is free, every listed outcome is correct.
 
 .. list-table::
@@ -631,14 +631,14 @@ is given below. Where the order is free, every listed outcome is correct.
    * - a query for a line whose fetch is outstanding
      - It sends no READ and completes after the install, by replay.
    * - two lines with the same bank and set but different tags
-     - The second query holds, with every query behind it, until the first
+     - The second query holds, with the queries behind it, until the first
        line's entry is freed. It then misses and its install evicts the first
        line. Results stay in acceptance order.
    * - a READ and an INSTALL of the same line
      - They never overlap. The INSTALL is issued only when no READ of the line
-       is outstanding, and every READ issued after it sees the new record.
+       is outstanding, and READs issued after it see the new record.
    * - a descriptor write and lookups behind it
-     - The held query and every query that read the descriptor SRAMs before
+     - The held query and the queries that read the descriptor SRAMs before
        the write read them again, in order. A query with the same heap index
        uses the new entry, so one request serves both. A query with another
        index on the same line makes its own request (tag 56 + its word).
@@ -647,7 +647,7 @@ is given below. Where the order is free, every listed outcome is correct.
        normally. A later query with the same heap index misses and requests
        the line again.
    * - an instance fill with an error
-     - Every waiting query of that line, and every query that joins before the
+     - The waiting queries of that line, and any query that joins before the
        entry is freed, completes with a fault. A query after that requests the
        line again.
    * - a tag parity error on a line with a live entry

@@ -129,10 +129,10 @@ writes.
      - 32
      - ``{6'b0, parity, valid, tag[23:0]}``, parity = ``^{valid, tag}``
 
-Every L2 fetch carries a 6-bit tag. Tags 0 to ``TRACKER_ENTRIES-1`` name a
+An L2 fetch carries a 6-bit tag. Tags 0 to ``TRACKER_ENTRIES-1`` name a
 tracker entry and fetch an instance line. Tags 56 to 63 fetch a descriptor
 line, and 56 + ``w`` asks for word ``w`` of it. ``TRACKER_ENTRIES`` may go up
-to 48, so the two ranges never meet.
+to 48, so the two ranges stay apart.
 
 Operation
 =========
@@ -161,29 +161,29 @@ leave in acceptance order.
    * - F4
      - instance line added, bounds checked
    * - F5
-     - tracker match against every entry, then allocate or join, in this one
+     - tracker match against all entries, then allocate or join, in this one
        cycle
 
 ``query_ready`` is a register in the top whose D input, ``query_ready_next``,
 the front end derives from registered state only: the skid-queue occupancy and
-the flags for configuration loaded and sweep done. The front end keeps its own
-register of the same D, so it knows which cycles can carry a query. Because
-``query_ready`` lags by a cycle, a hold decided at F3 or F5 can still meet
+the flags for configuration loaded and sweep done. The front end keeps a
+second register of the same D, so it knows which cycles can carry a query.
+Because ``query_ready`` lags by a cycle, a hold decided at F3 or F5 can still meet
 queries that were offered while ready was high, and the skid queue takes them.
 F1 also holds while all 64 reorder slots are busy.
 
 Between F4 and F5 sits a two-entry elastic buffer with a registered ready. A
-hold at F5 therefore reaches F4 only a cycle later, and never the descriptor
-SRAM address pins in the cycle it is decided. F5 holds when no tracker entry is
-free, when the set is taken (see `Tracker`_), or when its READ loses the
-request port.
+hold at F5 therefore reaches F4 only a cycle later, and cannot reach the
+descriptor SRAM address pins in the cycle it is decided. F5 holds when no
+tracker entry is free, when the set is taken (see `Tracker`_), or when its READ
+loses the request port.
 
 Descriptor cache
 ----------------
 
 The descriptor cache has 256 direct-mapped entries indexed by
 ``heap_index[7:0]``, in one 256x64 data SRAM and one 256x32 tag SRAM, both
-single-port. A stalled F2 reads its own address again every cycle.
+single-port. A stalled F2 reads its address again in each cycle.
 
 A descriptor miss blocks the pipeline. F3 holds, and the front end sends a
 fetch for line ``HEAP_BASE + heap_index[31:3]`` with tag 56 +
@@ -203,7 +203,7 @@ would have served both.
 Bank lookup
 -----------
 
-Every request to a bank comes from one scheduler in the front end, at most one
+All requests to the banks come from one scheduler in the front end, at most one
 per cycle. A bank serves its requests in issue order with a fixed latency, and
 the four banks share that latency, so responses reach the front end in issue
 order and never collide. The crossbars need no arbitration and no backpressure.
@@ -239,13 +239,13 @@ order and never collide. The crossbars need no arbitration and no backpressure.
 A hit therefore takes 8 cycles from the request register to the reorder
 buffer, against the limit of 11, so layout can add up to three stations before
 the architecture changes. A READ issued in cycle T is seen by the tracker in
-cycle T+7. INSTALL and CLEAR give no response. A CLEAR occupies every bank for
+cycle T+7. INSTALL and CLEAR give no response. A CLEAR occupies all four banks for
 256 cycles, one tag word a cycle, and no other request is issued meanwhile.
 
 Tracker
 -------
 
-The tracker holds every distinct instance line in flight, hit or miss.
+The tracker holds each distinct instance line in flight, hit or miss.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ The tracker holds every distinct instance line in flight, hit or miss.
    * - ``fetch_pending``
      - a fetch waits for the fetch port
 
-At F5 the query's line is compared with every valid entry in one cycle, and
+At F5 the query's line is compared with all valid entries in one cycle, and
 the first of these rules that applies is taken:
 
 1. A fault query takes no entry and completes with the fault status.
@@ -296,12 +296,12 @@ entry still reads.
    * - FETCHING
      - a miss was seen, and the fetch is pending or outstanding
    * - INSTALLED
-     - the fill has been written into the bank, and every READ issued since
-       sees it
+     - the fill has been written into the bank, and READs issued since then
+       see it
    * - FAILED
      - the fill came back with an error, or a refetch did not cure a miss
 
-Every event on an entry and its outcome are listed below. "Waits" means the
+The events on an entry and their outcomes are listed below. "Waits" means the
 slot stays attached until a replay or a fault completes it. Each READ adds one
 to ``reads`` and each response takes one off.
 
@@ -347,7 +347,7 @@ to ``reads`` and each response takes one off.
      - FETCHING
    * - MISS
      - INSTALLED, ``refetched`` set
-     - this slot and every waiting slot complete with fault
+     - this slot and all waiting slots complete with fault
      - FAILED
    * - MISS
      - FAILED
@@ -359,7 +359,7 @@ to ``reads`` and each response takes one off.
      - FETCHING
    * - INSTALL sent (``filled`` and ``reads`` = 0)
      - FETCHING
-     - every waiting slot is marked for replay
+     - all waiting slots are marked for replay
      - INSTALLED
    * - replay
      - INSTALLED
@@ -367,7 +367,7 @@ to ``reads`` and each response takes one off.
      - INSTALLED
    * - fill with error
      - FETCHING
-     - every waiting slot completes with fault
+     - all waiting slots complete with fault
      - FAILED
    * - ``reads`` = 0 and ``slots`` = 0
      - any
@@ -375,7 +375,7 @@ to ``reads`` and each response takes one off.
      - free
 
 The INSTALL waits until no READ of the entry is outstanding, so no READ can
-cross it in the bank, and every READ issued afterwards sees the new record.
+cross it in the bank, and READs issued afterwards see the new record.
 That is why the waiting slots replay one READ a cycle after the install rather
 than waiting for anything else.
 
@@ -421,13 +421,13 @@ and loses one for each request sent.
 
 A fill is two 256-bit beats, record bits 255:0 first and bits 511:256 second
 with ``l2_fill_last`` high. An error on either beat makes the whole fill an
-error fill. The beats of one fill are never interleaved with those of another,
+error fill. The beats of one fill are not interleaved with those of another,
 though a gap between them is allowed.
 
 The top keeps fills in a 4-entry fill buffer of 512-bit records. One fill
 credit stands for one 256-bit beat. L2 starts with 8 credits (two per entry) on
 each rise of ``l2_link_up`` and spends one per beat. The top returns two
-credits, as two cycles with ``l2_fill_credit`` high, for every entry it
+credits, as two cycles with ``l2_fill_credit`` high, for each entry it
 releases.
 
 .. list-table::
@@ -467,10 +467,10 @@ drop such requests.
 Configuration and COMMIT
 ------------------------
 
-``HEAP_BASE`` lives in two APB registers, and the core works from its own copy.
+``HEAP_BASE`` lives in two APB registers, and the core works from a copy.
 The copy changes only when the top loads it over the handshake from the APB
-side, which happens after every core reset and at every COMMIT. Writing the
-registers alone never changes it, for two reasons. The 42-bit base takes two
+side, which happens after each core reset and at each COMMIT. Writing the
+registers alone does not change it, for two reasons. The 42-bit base takes two
 APB writes, so a copy that followed each write could use a mixed base for a
 while. And the descriptor cache would keep descriptors read from the old heap,
 with no other way to drop them. COMMIT is also the only invalidate of both
@@ -495,7 +495,7 @@ INIT sweep
 
 SRAMs power up with random contents, and a word with valid set and correct
 parity would give a false hit, so the tag words must be cleared before the
-first lookup. The INIT sweep runs after every core reset and every COMMIT, as
+first lookup. The INIT sweep runs after each core reset and each COMMIT, as
 soon as the copy is loaded. The front end writes its 256 descriptor tag words
 to zero, one a cycle, and issues one CLEAR that reaches all four banks, each of
 which writes its 256 tag words to zero. The front end counts 260 cycles: 256
@@ -548,13 +548,13 @@ Resets
 ``rst_n`` resets the core and ``preset_n`` the APB side. Both are active low
 and asynchronous at the pins. Each is synchronized in the top by a two-flop
 synchronizer without reset. The core reset then passes through one
-distribution register per consumer (``u_fe``, each bank and the top's own
+distribution register per consumer (``u_fe``, each bank and the top
 logic), and each partition registers it once more at its boundary. The top's
-logic uses a copy delayed by the same extra stage, so every level leaves reset
+logic uses a copy delayed by the same extra stage, so all levels leave reset
 in the same cycle. All flops have synchronous resets, because the ASAP7 scan
-flops have no asynchronous one. A reset therefore takes effect about five
-cycles after its pin changes, and must be held for at least two cycles of its
-clock.
+flops have no asynchronous one. The core reset therefore takes effect about
+five cycles after its pin changes, and the APB reset about three ``pclk``
+cycles after. Each must be held for at least two cycles of its clock.
 
 No port accepts a transfer while the logic behind it is in reset. Either reset
 can come alone.
@@ -590,7 +590,7 @@ Software repeats a commit after an APB reset.
 Clock-domain crossings
 ----------------------
 
-Every crossing between ``clk`` and ``pclk`` is a four-phase level handshake,
+Each crossing between ``clk`` and ``pclk`` is a four-phase level handshake,
 with request and acknowledge each passing a ``dfu_sync``. The data is held in
 a register of the sending domain for the whole handshake. Single status levels
 pass through ``dfu_sync`` alone.
@@ -618,7 +618,7 @@ pass through ``dfu_sync`` alone.
      - ``dfu_sync`` without reset
      - ``rst_n``, ``preset_n``
 
-Every crossing path is bounded at 1.0 ns without clock latency.
+All crossing paths are bounded at 1.0 ns without clock latency.
 
 Sizes
 =====
@@ -698,8 +698,8 @@ Die outline
 -----------
 
 The levels stand in one column from the north ports to the south L2 link (see
-`Floorplan`_). The heights add up as follows, every one a whole number of
-0.27 um rows:
+`Floorplan`_). The heights add up as follows, each a whole number of 0.27 um
+rows:
 
 .. list-table::
    :header-rows: 1
@@ -778,12 +778,13 @@ Floorplan
 Over the partitions the top owns only M7, which runs vertically, so its wide
 buses must travel north and south. We therefore stack the levels in one column
 along the path from the query and result ports on the north edge to the L2
-link on the south edge. This follows the straight band that section
-"Path-Constrained Floorplanning" of *Path-Constrained and Incremental
-Floorplanning Using Sequence Pairs* (C. Yu, M.S. thesis, University of
-Tennessee, Knoxville, 2000) keeps macros to along a pin-to-pin critical path.
-When sizes change after synthesis, the macros keep their relative places, in
-the manner of the section "Incremental Floorplanning" of the same work.
+link on the south edge. This is the approach of the section "Path-Constrained
+Floorplanning" in *Path-Constrained and Incremental Floorplanning Using
+Sequence Pairs* (C. Yu, M.S. thesis, University of Tennessee, Knoxville,
+2000), which places the modules of a critical path in a straight line from an
+input pin to an output pin. When sizes change after synthesis, the macros keep
+their relative places, as in the section "Incremental Floorplanning" of the
+same work.
 
 .. list-table::
    :header-rows: 1
@@ -829,8 +830,8 @@ Clock tree
 ==========
 
 The top tree runs north from the clock pin at south centre along a spine whose
-buffers stand in the channels. Every partition's clock pin is delivered at the
-same time, and each partition balances its own tree below it.
+buffers stand in the channels. All partition clock pins are delivered at the
+same time, and each partition balances the tree below its pin.
 
 .. list-table::
    :header-rows: 1
@@ -858,18 +859,18 @@ same time, and each partition balances its own tree below it.
      - at most 170 ps
      - 350 ps path sum
 
-That leaves 175 ps of insertion margin and 40 ps of skew margin. The top's own
+That leaves 175 ps of insertion margin and 40 ps of skew margin. The top's
 flops are balanced to the same 420 ps arrival.
 
 The SRAM clock pins come about 40 ps early because the macros need about 50 ps
 of input hold. With late SRAM clocks, hold at FF would need about 57 ps of
-padding on every SRAM input, roughly five BUFx2 a pin. Early clocks cost
+padding on each SRAM input, roughly five BUFx2 a pin. Early clocks cost
 40 ps on flop-to-SRAM setup paths, which have over 600 ps of slack.
 
 The ``query_ready`` output has 650 ps outside, so 350 ps remain from the clock
 pin, and that includes insertion and uncertainty. The balanced 420 ps alone
-would exceed it, so the register, in the north strip, takes its own branch
-from the clock root and is listed as an offset sink outside the skew group.
+would exceed it, so the register, in the north strip, takes a separate
+branch from the clock root and is listed as an offset sink outside the skew group.
 Its path is budgeted as a sum at SS: a branch of at most 170 ps, 30 ps of
 uncertainty, and 150 ps for the register's clock-to-output, the wire and the
 port buffer. The branch runs about 450 um, which takes about 215 ps with LVT
@@ -928,10 +929,10 @@ Verification
 ============
 
 A reference model and this specification come before the RTL. One
-self-checking testbench at ``dfu_top`` covers every level, and its workload
+self-checking testbench at ``dfu_top`` covers all levels, and its workload
 run measures the sustained hit rate of one query per cycle and gives the
 activity for power. The runs that cover each hazard are listed in
 *Thiers-DFU design review*. Sign-off runs at each level in both modes, and the
-project's own scripts cover flat timing, insertion and skew, utilization and
+project's scripts cover flat timing, insertion and skew, utilization and
 channels, hold buffer area, SLVT share, scan shift and the four-state reset
 check.
