@@ -151,16 +151,23 @@ module dfu_fill_buffer
     fill_data <= {entry_high[req_fill_index], entry_low[req_fill_index]};
   end
 
-  // Descriptor word
+  // Descriptor word. It is gated rather than held by a mux, to keep the late
+  // beat controls off 64 register inputs.
   logic [DESC_WIDTH-1:0] desc_word;
   logic                  desc_beat;
+  logic                  desc_clk;
 
   assign desc_beat = beat && descriptor_fill && l2_fill_tag[2] == l2_fill_last;
 
-  always_ff @(posedge clk) begin
-    if (desc_beat) begin
-      desc_word <= l2_fill_data[l2_fill_tag[1:0]*DESC_WIDTH +: DESC_WIDTH];
-    end
+  dfu_clock_gate u_desc_gate (
+    .clk(clk),
+    .enable(desc_beat),
+    .test_enable(scan_en),
+    .gated_clk(desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc_word <= l2_fill_data[l2_fill_tag[1:0]*DESC_WIDTH +: DESC_WIDTH];
   end
 
   assign filled_desc = desc_word;
