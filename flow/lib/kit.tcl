@@ -1,0 +1,44 @@
+# ASAP7 views for one corner
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+if {![info exists corner]} {
+  set corner SS
+}
+
+set_thread_count $::env(THREADS)
+
+# Physical views
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+foreach macro $::env(MACROS) {
+  read_lef $lef_dir/$macro.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+
+# Timing views
+# The sequential file goes first for its time unit. LVT is the base and SLVT
+# is allowed in repair. Of RVT only the buffers are read, because the outside
+# driver in the constraints is an RVT buffer; no RVT cell is placed.
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+  }
+}
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+foreach lib $::env(BLOCK_LIBS_$corner) {
+  read_liberty $lib
+}
+
+# Cells kept out of repair
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
