@@ -1,0 +1,22 @@
+# dfu_bank, functional mode
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_latency -source 220 [get_clocks clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+# Scan enable is held low so that only the functional D paths of the scan
+# flops are timed here. Shift is timed in the scan mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# Scan ports
+# The chains are idle in this mode. Their ports keep the share of the period
+# that the top gives them in shift, so that they are timed without exceptions.
+set_input_delay {*}$core_clock -max 500 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

@@ -1,0 +1,145 @@
+include = "signoff/dfu_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dfu_top/synth.v"
+def = "build/dfu_top/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfu_top/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/dfu_top/scan.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "dfu_fe"
+lef = "build/dfu_fe/dfu_fe.lef"
+gds = "build/dfu_fe/dfu_fe.gds"
+lib = { slow = "build/dfu_fe/dfu_fe_ss.lib", fast = "build/dfu_fe/dfu_fe_ff.lib" }
+
+[[macro]]
+name = "dfu_bank"
+lef = "build/dfu_bank/dfu_bank.lef"
+gds = "build/dfu_bank/dfu_bank.gds"
+lib = { slow = "build/dfu_bank/dfu_bank_ss.lib", fast = "build/dfu_bank/dfu_bank_ff.lib" }
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the floorplan, and the RTL ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+modes = ["func"]
+reason = "outside pins, asynchronous to both clocks, each entering a two-flop dfu_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "preset_n"]
+modes = ["scan"]
+reason = "in shift the synchroniser flops take SI through their scan mux, and the chains are checked by the scan shift simulation"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.u_load_ask.req_out", "u_apb_regs.u_load_answer.ack_out", "u_apb_regs.u_commit_ask.req_out", "u_cfg_core.u_commit_answer.ack_out", "u_apb_regs.u_counter_ask.req_out", "u_counters.u_snapshot_answer.ack_out"]
+reason = "request and acknowledge levels of the four-phase handshakes, each through dfu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.heap_snapshot", "u_counters.snapshot"]
+reason = "held stable by the sender while its request is high, and loaded only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["query_ready", "u_reset_ctrl.link_up"]
+reason = "status levels READY and LINK_UP, read over APB through dfu_sync"
+
+# The ready register has its own early branch for the port's pin budget
+[[timing.offset]]
+name = ["query_ready"]
+reason = "clocked from its own early branch, so that query_ready meets its budget from the clock pin"
+
+# Ports that the specification's limits leave open
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "preset_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = "query_*"
+modes = ["scan"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "result_*"
+modes = ["scan"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "l2_*"
+modes = ["scan"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
