@@ -1,6 +1,7 @@
 # Installed tools: synthesis (gatesyn), layout (laypnr), equivalence (eqcheck)
 
 THREADS ?= 6
+BUILD ?= build
 PYTHON ?= python3
 
 # $(call synthesize,LEVEL) from the project root, with the SYNTH_* variables exported
@@ -22,3 +23,30 @@ endef
 define check_layout_log
 $(PYTHON) tools/log_check.py $(BUILD)/$1/logs/$2.log $(BUILD)/$1/reports/check_setup.rpt
 endef
+
+# Equivalence of a placed level with its RTL
+# The checker refuses inputs in its own folder and paths through links, so it
+# runs in the real build folder with its inputs one folder below. Scan
+# outputs are taken off both sides: the RTL ties them low, the layout drives
+# them from the chains. scan_en is held low, so the scan muxes pass D.
+EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+eq_dir = $(realpath $(BUILD))/$1/equivalence
+eq_libs = $(EQ_LIBS) $(foreach macro,$(MACROS_$1),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+comma := ,
+space := $(subst x,,x x)
+yaml_list = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$1)))
+
+.PHONY: eqcheck-dfu_bank eqcheck-dfu_fe
+eqcheck-dfu_bank eqcheck-dfu_fe: eqcheck-%: $(BUILD)/%/place.v
+	rm -rf $(call eq_dir,$*) && mkdir -p $(call eq_dir,$*)/in
+	gatesyn ref --top $* $(addprefix --lib ,$(call eq_libs,$*)) --remove-port scan_out \
+	  -o $(call eq_dir,$*)/in/reference.v $(RTL_FILES) > $(call eq_dir,$*)/reference.log 2>&1
+	$(PYTHON) tools/eqcheck_netlist.py $(BUILD)/$*/place.v $(call eq_dir,$*)/in/netlist.v scan_out
+	cp -r $(BUILD)/$*/stages $(call eq_dir,$*)/in/stages
+	sed -e 's|@TOP@|$*|g' -e "s|@LIBS@|$(call yaml_list,$(call eq_libs,$*))|" \
+	  tools/eqcheck_job.yaml > $(call eq_dir,$*)/job.yaml
+	cd $(call eq_dir,$*) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -4 eqcheck.log; exit $$status
