@@ -2,7 +2,9 @@
 // every core reset and for every commit, and each load is announced to the front
 // end by a cfg_load pulse. A commit is passed on as cfg_commit once the core has
 // a copy, and it is answered with the first load asked after the commit arrived,
-// which also answers a commit left pending across a core reset.
+// which also answers a commit left pending across a core reset. cfg_commit is
+// never high in the cycle of a cfg_load, so the front end can take a load that
+// comes with the commit level high as the answer to that commit.
 module dfu_cfg_core
   import dfu_pkg::*;
 (
@@ -90,7 +92,7 @@ module dfu_cfg_core
       need_load <= need_load && !load_start;
       configured <= configured || load_done;
       cfg_load <= load_done;
-      cfg_commit <= commit_asked && !commit_answer && (configured || load_done);
+      cfg_commit <= commit_asked && !commit_answer && configured;
     end
   end
 
