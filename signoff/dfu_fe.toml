@@ -43,17 +43,17 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "query_*"
-input_ns = [0.0, 0.68]
+input_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "result_ready"
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "result_*"
-output_ns = [0.0, 0.48]
+output_ns = [0.0, 0.5]
 load_ff = 5.0
 
 [[timing.port]]

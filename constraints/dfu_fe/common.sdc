@@ -23,19 +23,19 @@ set core_clock [at_mean_arrival clk]
 
 # Query interface
 set query_inputs [get_ports {query_valid query_data*}]
-set_input_delay {*}$core_clock -max 680 $query_inputs
+set_input_delay {*}$core_clock -max 700 $query_inputs
 set_input_delay {*}$core_clock -min 0 $query_inputs
 
-# query_ready_next is captured by the top's ready register, whose early
-# branch clocks it about 300 ps before this partition's flops.
+# query_ready_next is captured by the top's ready register, which sits on an
+# early branch and is clocked up to 300 ps before the flops of this partition.
 set_output_delay {*}$core_clock -max 350 [get_ports query_ready_next]
 set_output_delay {*}$core_clock -min 0 [get_ports query_ready_next]
 
 # Result interface
 set result_outputs [get_ports {result_valid result_data*}]
-set_output_delay {*}$core_clock -max 480 $result_outputs
+set_output_delay {*}$core_clock -max 500 $result_outputs
 set_output_delay {*}$core_clock -min 0 $result_outputs
-set_input_delay {*}$core_clock -max 480 [get_ports result_ready]
+set_input_delay {*}$core_clock -max 500 [get_ports result_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports result_ready]
 
 # Bank requests and responses, through the top's stations
