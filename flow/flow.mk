@@ -40,7 +40,8 @@ endef
 FORCE:
 
 .PRECIOUS: $(BUILD)/%/synth.sum $(BUILD)/%/floorplan.sum $(BUILD)/%/place.sum $(BUILD)/%/abstract.sum \
-  $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/place.odb $(BUILD)/%_ss.lib $(BUILD)/%_ff.lib \
+  $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/place.v \
+  $(BUILD)/%_ss.lib $(BUILD)/%_ff.lib \
   $(BUILD)/%.lef
 
 # Synthesis
