@@ -133,7 +133,8 @@ module dfu_fe
   logic                            response_fault;
   logic                            response_wait;
 
-  logic                            replay_any;
+  logic                            replay_pending;
+  logic                            replay_valid;
   logic [SLOT_WIDTH-1:0]           replay_slot;
   logic [ENTRY_WIDTH-1:0]          replay_entry;
   logic [RAY_MASK_WIDTH-1:0]       replay_mask;
@@ -217,6 +218,7 @@ module dfu_fe
   // Skid queue and F1
   dfu_fe_query u_query (
     .clk(clk),
+    .rst_n_port(rst_n),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
     .query_valid(query_valid),
@@ -352,7 +354,8 @@ module dfu_fe
     .install_fill_index(install_fill_index),
     .request_line(request_line),
     .install_go(install_go),
-    .replay_any(replay_any),
+    .replay_pending(replay_pending),
+    .replay_valid(replay_valid),
     .replay_failed(replay_failed),
     .replay_mask(replay_mask),
     .replay_slot(replay_slot),
@@ -423,7 +426,8 @@ module dfu_fe
     .response_entry(response_entry),
     .response_fault(response_fault),
     .response_wait(response_wait),
-    .replay_any(replay_any),
+    .replay_pending(replay_pending),
+    .replay_valid(replay_valid),
     .replay_slot(replay_slot),
     .replay_entry(replay_entry),
     .replay_mask(replay_mask),

@@ -1,11 +1,12 @@
 // Query input: a two-entry skid queue ahead of F1, where the reorder slot is allocated.
-// query_ready_next comes only from registered state, so a hold decided at F3 or F5 in the
-// cycle of an acceptance is absorbed by the skid queue. An accepted query goes straight into
+// query_ready_next is a flop fed only by the queue occupancy and the accepting flag, so a
+// hold decided at F3 or F5 in the cycle of an acceptance is absorbed by the skid queue. An accepted query goes straight into
 // F1 when the queue is empty and F1 is free, so the queue stays empty at full rate.
 module dfu_fe_query
   import dfu_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       rst_n_port,
   input  logic                       rst_n,
   input  logic                       scan_en,
 
@@ -27,8 +28,10 @@ module dfu_fe_query
   output logic [SLOT_WIDTH-1:0]      f1_slot
 );
 
+  logic                   ready_source;
   logic                   ready_q;
   logic                   skid0_valid;
+  logic                   skid0_valid_next;
   logic                   skid1_valid;
   logic [QUERY_WIDTH-1:0] skid0;
   logic [QUERY_WIDTH-1:0] skid1;
@@ -41,15 +44,20 @@ module dfu_fe_query
   logic                   skid1_clk;
   logic                   f1_clk;
 
-  // Ready register copy
-  assign query_ready_next = rst_n & accepting & ~skid0_valid;
+  // Ready, and our copy of the top's ready register. The port's rst_n goes straight into
+  // the source flop, so query_ready_next is already low in the first cycle of reset.
+  always_ff @(posedge clk) begin
+    ready_source <= rst_n_port & accepting & ~skid0_valid_next;
+  end
+
+  assign query_ready_next = ready_source;
   assign accept = query_valid & ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= query_ready_next;
+      ready_q <= ready_source;
     end
   end
 
@@ -64,12 +72,14 @@ module dfu_fe_query
   assign skid0_load = (pop & (skid1_valid | push)) | (~skid0_valid & push);
   assign skid1_load = push & skid0_valid & ~pop;
 
+  assign skid0_valid_next = push | skid1_valid | (skid0_valid & ~pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid0_valid <= 1'b0;
       skid1_valid <= 1'b0;
     end else begin
-      skid0_valid <= push | skid1_valid | (skid0_valid & ~pop);
+      skid0_valid <= skid0_valid_next;
       skid1_valid <= (skid1_valid | (push & skid0_valid)) & ~pop;
     end
   end

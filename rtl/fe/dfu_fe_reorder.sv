@@ -42,7 +42,8 @@ module dfu_fe_reorder
   input  logic                      response_wait,
 
   // Replay pass
-  output logic                      replay_any,
+  output logic                      replay_pending,
+  output logic                      replay_valid,
   output logic [SLOT_WIDTH-1:0]     replay_slot,
   output logic [ENTRY_WIDTH-1:0]    replay_entry,
   output logic [RAY_MASK_WIDTH-1:0] replay_mask,
@@ -86,6 +87,10 @@ module dfu_fe_reorder
   logic [RECORD_WIDTH-1:0]   rsp_record_q;
 
   logic [SLOT_COUNT-1:0]     replay_select;
+  logic                      replay_pick;
+  logic [SLOT_WIDTH-1:0]     pick_slot;
+  logic [ENTRY_WIDTH-1:0]    pick_entry;
+  logic [RAY_MASK_WIDTH-1:0] pick_mask;
 
   // Response input register
   always_ff @(posedge clk) begin
@@ -127,20 +132,38 @@ module dfu_fe_reorder
     end
   end
 
-  // Replay pick, lowest slot first
-  assign replay_any = |replay;
+  // Replay pick, lowest slot first. The picked slot waits in a register for its turn on
+  // req_, which keeps the 64-way pick out of the request and count paths.
+  assign replay_pending = (|replay) | replay_valid;
   assign replay_select = replay & (~replay + 1'b1);
+  assign replay_pick = (|replay) & (~replay_valid | replay_go);
 
   always_comb begin
-    replay_slot = '0;
-    replay_entry = '0;
-    replay_mask = '0;
+    pick_slot = '0;
+    pick_entry = '0;
+    pick_mask = '0;
     for (int s = 0; s < SLOT_COUNT; s++) begin
       if (replay_select[s]) begin
-        replay_slot = replay_slot | SLOT_WIDTH'(s);
-        replay_entry = replay_entry | entry[s];
-        replay_mask = replay_mask | ray_mask[s];
+        pick_slot = pick_slot | SLOT_WIDTH'(s);
+        pick_entry = pick_entry | entry[s];
+        pick_mask = pick_mask | ray_mask[s];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else begin
+      replay_valid <= replay_pick | (replay_valid & ~replay_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_pick) begin
+      replay_slot <= pick_slot;
+      replay_entry <= pick_entry;
+      replay_mask <= pick_mask;
     end
   end
 
@@ -159,7 +182,7 @@ module dfu_fe_reorder
 
     assign f5_here = f5_go & (f5_slot == SLOT_WIDTH'(s));
     assign rsp_here = rsp_valid_q & (rsp_slot_q == SLOT_WIDTH'(s));
-    assign replay_here = replay_go & replay_select[s];
+    assign replay_here = replay_go & (replay_slot == SLOT_WIDTH'(s));
     assign read_here = read_enable & (head[SLOT_WIDTH-1:0] == SLOT_WIDTH'(s));
     // Only the entry installed or failed this cycle releases its slots, and slots of other
     // entries keep waiting. A slot made waiting in this same cycle never belongs to it,
@@ -188,7 +211,7 @@ module dfu_fe_reorder
 
         if (release_slot) begin
           replay[s] <= 1'b1;
-        end else if (replay_here) begin
+        end else if (replay_pick && replay_select[s]) begin
           replay[s] <= 1'b0;
         end
       end

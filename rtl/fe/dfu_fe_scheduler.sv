@@ -15,7 +15,8 @@ module dfu_fe_scheduler
   input  logic [LINE_WIDTH-1:0]       request_line,
   output logic                        install_go,
 
-  input  logic                        replay_any,
+  input  logic                        replay_pending,
+  input  logic                        replay_valid,
   input  logic                        replay_failed,
   input  logic [RAY_MASK_WIDTH-1:0]   replay_mask,
   input  logic [SLOT_WIDTH-1:0]       replay_slot,
@@ -44,8 +45,8 @@ module dfu_fe_scheduler
 
   // Priority
   assign install_go = install_valid & ~clear_request;
-  assign replay_go = replay_any & ~clear_request & ~install_valid;
-  assign f5_allowed = ~clear_request & ~install_valid & ~replay_any;
+  assign replay_go = replay_valid & ~clear_request & ~install_valid;
+  assign f5_allowed = ~clear_request & ~install_valid & ~replay_pending;
 
   // A replayed slot of a failed entry completes without a request
   assign send = clear_request | install_go | (replay_go & ~replay_failed) | f5_read;
@@ -61,7 +62,7 @@ module dfu_fe_scheduler
     end
   end
 
-  assign line = (install_valid | replay_any) ? request_line : f5_line;
+  assign line = (install_valid | replay_valid) ? request_line : f5_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,8 +84,8 @@ module dfu_fe_scheduler
     req_bank <= line[1:0];
     req_set <= line[BANK_SET_WIDTH+1:2];
     req_tag <= line[LINE_WIDTH-1:BANK_SET_WIDTH+2];
-    req_mask <= replay_any ? replay_mask : f5_mask;
-    req_slot <= replay_any ? replay_slot : f5_slot;
+    req_mask <= replay_valid ? replay_mask : f5_mask;
+    req_slot <= replay_valid ? replay_slot : f5_slot;
     req_fill_index <= install_fill_index;
   end
 

@@ -251,6 +251,8 @@ module dfu_fe_tracker
     logic                   done_by_replay;
     logic [COUNT_WIDTH-1:0] reads_left;
     logic [COUNT_WIDTH-1:0] slots_left;
+    logic [COUNT_WIDTH-1:0] reads_more;
+    logic [COUNT_WIDTH-1:0] slots_more;
     logic                   release_entry;
     logic                   line_clk;
     logic [LINE_WIDTH-1:0]  line_q;
@@ -267,6 +269,10 @@ module dfu_fe_tracker
     assign done_by_replay = replay_select[i] & replay_failed;
     assign reads_left = reads[i] - COUNT_WIDTH'(rsp_select[i]);
     assign slots_left = slots[i] - COUNT_WIDTH'(done_by_response) - COUNT_WIDTH'(done_by_replay);
+
+    // The F5 increment comes last in the cycle, so it only selects between two sums
+    assign reads_more = reads_left + COUNT_WIDTH'(1);
+    assign slots_more = slots_left + COUNT_WIDTH'(1);
 
     // Counts reaching zero in the cycle F5 joins are kept alive by the join's increment
     assign release_entry = ~read_up & ~slot_up & (reads_left == '0) & (slots_left == '0);
@@ -290,8 +296,8 @@ module dfu_fe_tracker
         refetched[i] <= 1'b0;
         fetch_pending[i] <= 1'b0;
       end else begin
-        reads[i] <= reads_left + COUNT_WIDTH'(read_up);
-        slots[i] <= slots_left + COUNT_WIDTH'(slot_up);
+        reads[i] <= read_up ? reads_more : reads_left;
+        slots[i] <= slot_up ? slots_more : slots_left;
 
         if (failing[i]) begin
           state[i] <= FAILED;
