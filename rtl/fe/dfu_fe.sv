@@ -1,7 +1,7 @@
 module dfu_fe
   import dfu_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 48
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
