@@ -57,6 +57,7 @@ module dfu_fe_descriptor
   logic [SLOT_WIDTH-1:0]             f2_slot;
 
   logic                              f3_valid;
+  logic                              f3_refilled;
   logic [HEAP_INDEX_WIDTH-1:0]       f3_heap;
   logic                              f3_tag_parity;
   logic                              f3_tag_valid;
@@ -150,7 +151,7 @@ module dfu_fe_descriptor
     phase_next = phase;
     case (phase)
       COMPARE: begin
-        if (f3_valid && !tag_hit && !f3_fault) begin
+        if (f3_valid && !tag_hit && !f3_fault && !f3_refilled) begin
           phase_next = FETCH;
         end
       end
@@ -193,6 +194,18 @@ module dfu_fe_descriptor
       f3_fault <= 1'b0;
     end else if ((phase == WAIT_FILL) && desc_fill && filled_error) begin
       f3_fault <= 1'b1;
+    end else if ((phase == COMPARE) && f3_valid && !tag_hit && f3_refilled) begin
+      f3_fault <= 1'b1;
+    end
+  end
+
+  // A word that still misses after its own fill has a broken tag cell. The query then
+  // ends with the fault status, so that the word can't loop descriptor fetches forever.
+  always_ff @(posedge clk) begin
+    if (f2_advance) begin
+      f3_refilled <= 1'b0;
+    end else if (phase == REREAD) begin
+      f3_refilled <= 1'b1;
     end
   end
 
