@@ -24,6 +24,7 @@
     "files": [
       "rtl/common/dfu_rf_2p.sv",
       "rtl/common/dfu_sync.sv",
+      "rtl/fe/dfu_fe_control.sv",
       "rtl/fe/dfu_fe_query.sv",
       "rtl/fe/dfu_fe_descriptor.sv",
       "rtl/fe/dfu_fe_address.sv",
@@ -33,7 +34,6 @@
       "rtl/fe/dfu_fe_fetch.sv",
       "rtl/fe/dfu_fe_reorder.sv",
       "rtl/fe/dfu_fe_result.sv",
-      "rtl/fe/dfu_fe_control.sv",
       "rtl/fe/dfu_fe.sv",
       "rtl/top/dfu_reset_ctrl.sv",
       "rtl/top/dfu_handshake_ask.sv",

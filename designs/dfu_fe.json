@@ -5,6 +5,7 @@
     "rtl/common/dfu_sram_sp.sv",
     "rtl/common/dfu_rf_2p.sv",
     "rtl/common/dfu_clock_gate.sv",
+    "rtl/fe/dfu_fe_control.sv",
     "rtl/fe/dfu_fe_query.sv",
     "rtl/fe/dfu_fe_descriptor.sv",
     "rtl/fe/dfu_fe_address.sv",
@@ -14,7 +15,6 @@
     "rtl/fe/dfu_fe_fetch.sv",
     "rtl/fe/dfu_fe_reorder.sv",
     "rtl/fe/dfu_fe_result.sv",
-    "rtl/fe/dfu_fe_control.sv",
     "rtl/fe/dfu_fe.sv"
   ],
   "inc": [],

@@ -1,6 +1,10 @@
 include = "signoff/dfu_top.limits.toml"
 design = "design.json"
 
+# Where the partitions' views are read from (-D views=FOLDER for another build)
+[vars]
+views = "build"
+
 [files]
 synth = "build/dfu_top/synth.v"
 def = "build/dfu_top/place.def"
@@ -16,15 +20,15 @@ sdc = ["constraints/dfu_top/scan.sdc"]
 # Hardened partitions
 [[macro]]
 name = "dfu_fe"
-lef = "build/dfu_fe/dfu_fe.lef"
-gds = "build/dfu_fe/dfu_fe.gds"
-lib = { slow = "build/dfu_fe/dfu_fe_ss.lib", fast = "build/dfu_fe/dfu_fe_ff.lib" }
+lef = "$views/dfu_fe/dfu_fe.lef"
+gds = "$views/dfu_fe/dfu_fe.gds"
+lib = { slow = "$views/dfu_fe/dfu_fe_ss.lib", typical = "$views/dfu_fe/dfu_fe_tt.lib", fast = "$views/dfu_fe/dfu_fe_ff.lib" }
 
 [[macro]]
 name = "dfu_bank"
-lef = "build/dfu_bank/dfu_bank.lef"
-gds = "build/dfu_bank/dfu_bank.gds"
-lib = { slow = "build/dfu_bank/dfu_bank_ss.lib", fast = "build/dfu_bank/dfu_bank_ff.lib" }
+lef = "$views/dfu_bank/dfu_bank.lef"
+gds = "$views/dfu_bank/dfu_bank.gds"
+lib = { slow = "$views/dfu_bank/dfu_bank_ss.lib", typical = "$views/dfu_bank/dfu_bank_tt.lib", fast = "$views/dfu_bank/dfu_bank_ff.lib" }
 
 # SRAMs inside the partitions
 [[macro]]
