@@ -11,7 +11,8 @@ UNCONSTRAINED = re.compile(r"There (is|are) (\d+) unconstrained endpoints?")
 
 
 def main():
-    log_path, setup_path = sys.argv[1], sys.argv[2]
+    log_path = sys.argv[1]
+    setup_path = sys.argv[2] if len(sys.argv) > 2 else None
     failures = []
 
     with open(log_path) as log:
@@ -19,16 +20,17 @@ def main():
             if UNMATCHED.search(line):
                 failures.append(f"{log_path}: {line.strip()}")
 
-    with open(setup_path) as report:
-        text = report.read()
-    for match in UNCONSTRAINED.finditer(text):
-        failures.append(f"{setup_path}: {match.group(2)} unconstrained endpoints")
+    if setup_path:
+        with open(setup_path) as report:
+            text = report.read()
+        for match in UNCONSTRAINED.finditer(text):
+            failures.append(f"{setup_path}: {match.group(2)} unconstrained endpoints")
 
     for failure in failures:
         print(failure)
     if failures:
         sys.exit(1)
-    print(f"constraints: every object matched, no unconstrained endpoint ({log_path})")
+    print(f"constraints: every object matched{', no unconstrained endpoint' if setup_path else ''} ({log_path})")
 
 
 if __name__ == "__main__":
