@@ -40,21 +40,23 @@ SUPPLY_PIN_LAYER = {"dfu_bank": "M6", "dfu_fe": "M6"}
 # taps add to that.
 UTILIZATION = (0.45, 0.68)
 
+# Levels whose macros are partitions; their own rows are only held to the upper bound
+TOP_LEVELS = {"dfu_top"}
+
 # Free width in front of a macro's pin edge, in um
 PIN_EDGE_CLEARANCE = 8.0
 
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
-def read_sizes():
-    """Cell and macro sizes, and the pin edge of each macro, from the kit's LEF."""
+def read_sizes(extra_lefs):
+    """Cell and macro sizes, and the pin edge of each macro, from the kit's LEF and the abstracts."""
     sizes = {}
     pin_edges = {}
-    for name in os.listdir(KIT_LEF):
-        if not name.endswith(".lef"):
-            continue
+    paths = [os.path.join(KIT_LEF, name) for name in os.listdir(KIT_LEF) if name.endswith(".lef")]
+    for path in paths + extra_lefs:
         macro = None
-        with open(os.path.join(KIT_LEF, name)) as lef:
+        with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
@@ -151,9 +153,9 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check(level, def_path, flow):
+def check(level, def_path, flow, extra_lefs):
     failures = []
-    sizes, west_pinned = read_sizes()
+    sizes, west_pinned = read_sizes(extra_lefs)
     design = read_def(def_path)
     settings = read_settings(flow, level)
     units = design["units"]
@@ -223,11 +225,15 @@ def check(level, def_path, flow):
     if intruders:
         failures.append(f"{intruders} cells stand inside a macro keep-out")
 
-    # Utilization
+    # Utilization; at the top, of the rows around the partitions
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values()) / units ** 2
     core_area = (die[2] - die[0]) * (die[3] - die[1]) / units ** 2
-    utilization = (cell_area + macro_area) / core_area
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+    if level in TOP_LEVELS:
+        utilization = cell_area / (core_area - macro_area)
+    else:
+        utilization = (cell_area + macro_area) / core_area
+    lowest = 0.0 if level in TOP_LEVELS else UTILIZATION[0]
+    if not lowest <= utilization <= UTILIZATION[1]:
         failures.append(f"utilization {utilization:.1%} outside {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%}")
 
     # Pins: sides, layers, supply pins
@@ -269,14 +275,15 @@ def check(level, def_path, flow):
     masters = {name: comp["master"] for name, comp in design["components"].items()}
 
     def scan_loads(net):
-        # SI pins fed by the net, through the buffers and inverters that repair added
+        # SI pins, or a partition's scan_in, fed by the net through the
+        # buffers and inverters that repair added
         found = []
         pending = [net]
         while pending:
             current = pending.pop()
             for inst, pin in design["nets"].get(current, []):
-                if pin == "SI":
-                    found.append(inst)
+                if pin == "SI" or (pin.startswith("scan_in") and inst in macros):
+                    found.append((inst, pin))
                 elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
                     driven = net_of_term.get((inst, "Y"))
                     if driven:
@@ -305,20 +312,23 @@ def check(level, def_path, flow):
             followers = scan_loads(net)
             if len(followers) != 1:
                 break
-            flop = followers[0]
-            if flop in chained:
+            flop, pin = followers[0]
+            if flop in chained and flop not in macros:
                 failures.append(f"chain from {port} loops at {flop}")
                 break
             chained.add(flop)
             length += 1
-            net = net_of_term.get((flop, "QN"))
+            if flop in macros:
+                net = net_of_term.get((flop, pin.replace("scan_in", "scan_out")))
+            else:
+                net = net_of_term.get((flop, "QN"))
             if net is None:
                 break
         if out_port not in design["pins"] or not reaches_port(net, design["pins"][out_port]["net"]):
             failures.append(f"chain from {port} does not reach {out_port} ({length} flops)")
         else:
             print(f"chain {port} -> {out_port}: {length} flops")
-    if flops - chained:
+    if flops - chained - set(macros):
         failures.append(f"{len(flops - chained)} scan flops are on no chain")
 
     print(f"{level}: utilization {utilization:.1%}, {len(boxes)} macros, {len(design['pins'])} pins, "
@@ -331,11 +341,12 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(PIN_SIDES))
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--lef", action="append", default=[], help="abstract of a partition")
     parser.add_argument("--expect-fail", metavar="TEXT",
                         help="pass only if the layout is rejected with a failure that contains TEXT")
     args = parser.parse_args()
 
-    failures = check(args.level, args.def_path, args.flow)
+    failures = check(args.level, args.def_path, args.flow, args.lef)
     groups = {}
     for failure in failures:
         groups.setdefault(failure.split(":")[0], []).append(failure)

@@ -77,8 +77,11 @@ $(BUILD)/%/place.sum: $(BUILD)/%/floorplan.odb FORCE
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	$(call layout_env,$*) $(call layout,flow/lib/place.tcl,$(BUILD)/$*/logs/place.log)
-	$(call check_layout_log,$*,place)
 	@cat $(BUILD)/$*/reports/place_wns.rpt $(BUILD)/$*/reports/place_tns.rpt
+
+# Constraints that match nothing and unconstrained endpoints fail the level
+check-constraints-%: $(BUILD)/%/place.odb
+	$(call check_layout_log,$*,place)
 
 $(BUILD)/%/place.def $(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
 
@@ -97,15 +100,19 @@ $(BUILD)/%_ff.lib:
 
 $(BUILD)/%.lef: $(BUILD)/%_ss.lib ;
 
-# Pictures of the placed levels
+# Pictures of the placed levels, in um a pixel
+PICTURE_RESOLUTION_dfu_bank := 0.25
+PICTURE_RESOLUTION_dfu_fe := 0.25
+PICTURE_RESOLUTION_dfu_top := 0.4
 runs/%_place.png: $(BUILD)/%/place.def
 	QT_QPA_PLATFORM=offscreen MACROS="$(MACROS_$*)" BLOCK_LEFS="$(abspath $(BLOCK_LEFS_$*))" \
-	  PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	  PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
 	  openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
 # Floorplan and scan targets on the placed design
 check-floorplan-%: $(BUILD)/%/place.def
-	$(PYTHON) checks/floorplan_check.py --level $* --def $(BUILD)/$*/place.def --flow flow
+	$(PYTHON) checks/floorplan_check.py --level $* --def $(BUILD)/$*/place.def --flow flow \
+	  $(addprefix --lef ,$(BLOCK_LEFS_$*))
 
 # The check must reject a bank whose west SRAM has its pins against the die edge
 .PHONY: check-floorplan-rejects
@@ -116,8 +123,17 @@ check-floorplan-rejects:
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.odb
-$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb runs/%_place.png check-floorplan-%
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb runs/%_place.png check-constraints-% check-floorplan-%
 
 # Continuous integration: the front end through placement, its checks, equivalence
 .PHONY: ci-flow
-ci-flow: place-dfu_fe check-floorplan-rejects eqcheck-dfu_fe
+ci-flow: place-dfu_fe check-floorplan-rejects check-constraints-rejects eqcheck-dfu_fe
+
+# The constraint check must reject a bank constraint file that names a missing port
+.PHONY: check-constraints-rejects
+check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb
+	$(call layout_env,dfu_bank) SDC=$(abspath tests/cases/bank_unmatched.sdc) \
+	  PROBE_REPORT=$(BUILD)/dfu_bank/reports/probe_setup.rpt \
+	  $(call layout,flow/lib/constraints_probe.tcl,$(BUILD)/dfu_bank/logs/probe.log)
+	! $(PYTHON) tools/log_check.py $(BUILD)/dfu_bank/logs/probe.log
+	@echo "tests/cases/bank_unmatched.sdc rejected as expected"

@@ -1,10 +1,11 @@
 # Front-end partition settings
 
 # Outline
-# 224 rows of 0.27 um. The first synthesis came within 2% of the planned
-# cell count, so the planned outline stands (53% at synthesis).
+# 262 rows of 0.27 um. With 48 tracker entries the synthesis holds 30% more
+# than the planned cells, so the front end is taller than planned to stay
+# at 52% (cells plus macros) in the planned width.
 set die_width 199.962
-set die_height 60.48
+set die_height 70.74
 
 # Macro columns, west to east
 # The descriptor pair (256x64 data mirrored, a logic column, 256x32 tag)
@@ -19,7 +20,7 @@ set descriptor_y [expr {$die_height - 42.0 - 1.08}]
 set record_column 13.068
 set record_pair_width [expr {2 * 8.36 + $record_column}]
 set record_pairs_x [expr {$site_width * floor(($die_width - 4 * $record_pair_width - 0.3) / $site_width)}]
-set record_y 16.2
+set record_y 21.6
 
 # Rows stop this far from the macros, so their pin edge stays reachable
 set sram_halo_x 2.0

@@ -11,6 +11,9 @@ read_db $build/floorplan.odb
 source $flow/$block_name/setup.tcl
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 # The platform's clock wire is an average of thin layers; the tree will run on M5
 set_wire_rc -clock -layer M5
 
@@ -40,7 +43,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max > $reports/place_wns.rpt
 report_tns > $reports/place_tns.rpt
-report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 \
   > $reports/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_design_area > $reports/place_area.rpt

@@ -1,0 +1,7 @@
+# Top pin regions
+
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports {query_* result_*}] -region top:*
+set_io_pin_constraint -pin_names [get_ports l2_*] -region bottom:*
+set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
+set_io_pin_constraint -pin_names [get_ports {apb_* pclk preset_n scan_*}] -region right:*
