@@ -1,6 +1,7 @@
 // Behavioural model of the kit macro fakeram7_256x32: a write replaces the word, a read
 // returns the word one clock later, and the output holds while ce_in is low or a write is done.
 // +sram_random fills the array with random words at time zero, as after power-up.
+// +sram_poison=TAG fills every word with a valid descriptor tag word of TAG[23:0] and good parity.
 module fakeram7_256x32 (
   input  logic         clk,
   input  logic         ce_in,
@@ -11,6 +12,7 @@ module fakeram7_256x32 (
 );
 
   logic [31:0] mem [0:255];
+  logic [31:0] poison_tag;
 
   initial begin
     if ($test$plusargs("sram_random")) begin
@@ -18,6 +20,11 @@ module fakeram7_256x32 (
         for (int b = 0; b < 32; b++) begin
           mem[i][b] = 1'($urandom);
         end
+      end
+    end
+    if ($value$plusargs("sram_poison=%h", poison_tag)) begin
+      for (int i = 0; i < 256; i++) begin
+        mem[i] = {6'b0, ^{1'b1, poison_tag[23:0]}, 1'b1, poison_tag[23:0]};
       end
     end
   end

@@ -1,0 +1,290 @@
+// L2 side of the request and fill links, enforcing their credit and cancellation rules
+module dfu_l2_model
+  import dfu_ref_pkg::*;
+(
+  input  logic         clk,
+  input  logic         l2_link_up,
+  input  logic         l2_req_valid,
+  input  logic [47:0]  l2_req_data,
+  output logic         l2_req_credit,
+  output logic         l2_fill_valid,
+  output logic [255:0] l2_fill_data,
+  output logic [5:0]   l2_fill_tag,
+  output logic         l2_fill_last,
+  output logic         l2_fill_error,
+  input  logic         l2_fill_credit
+);
+
+  typedef struct {
+    logic [5:0] tag;
+    line_t      line;
+    longint     ready;
+    bit         error_first;
+    bit         error_second;
+  } read_t;
+
+  // Settings, changed by the tests between phases
+  int latency = 20;
+  int jitter = 0;
+  int credit_delay = 2;
+  int beat_gap = 0;
+  bit in_order = 0;
+  bit stale = 0;
+
+  // Counts since the last rise of l2_link_up
+  int request_owed;
+  int beat_credits;
+  bit link;
+
+  // Counts since the bench last cleared them, cancelled reads aside
+  int instance_requests;
+  int descriptor_requests;
+  int fills;
+  int error_fills;
+  int cancelled;
+  int max_instance_outstanding;
+  int requests_per_line [line_t];
+  line_t first_descriptor_line;
+  logic [5:0] first_descriptor_tag;
+  line_t last_descriptor_line;
+  logic [5:0] first_tag_of_line [line_t];
+  logic [5:0] last_tag_of_line [line_t];
+  logic [5:0] last_instance_tag;
+
+  read_t  reads [$];
+  longint credit_times [$];
+  read_t  current;
+  bit     in_fill;
+  int     gap_left;
+
+  logic         real_req_credit;
+  logic         real_fill_valid;
+  logic [255:0] real_fill_data;
+  logic [5:0]   real_fill_tag;
+  logic         real_fill_last;
+  logic         real_fill_error;
+
+  logic         junk_req_credit;
+  logic         junk_fill_valid;
+  logic [255:0] junk_fill_data;
+  logic [5:0]   junk_fill_tag;
+  logic         junk_fill_last;
+  logic         junk_fill_error;
+
+  // Stale traffic is gated by the link as seen at the pins in the same cycle, so it
+  // stops exactly at the rise. The DUT must ignore all of it while the link is low.
+  wire show_junk = stale && (l2_link_up !== 1'b1);
+  assign l2_req_credit = show_junk ? junk_req_credit : real_req_credit;
+  assign l2_fill_valid = show_junk ? junk_fill_valid : real_fill_valid;
+  assign l2_fill_data  = show_junk ? junk_fill_data  : real_fill_data;
+  assign l2_fill_tag   = show_junk ? junk_fill_tag   : real_fill_tag;
+  assign l2_fill_last  = show_junk ? junk_fill_last  : real_fill_last;
+  assign l2_fill_error = show_junk ? junk_fill_error : real_fill_error;
+
+  initial begin
+    real_req_credit = 1'b0;
+    real_fill_valid = 1'b0;
+    real_fill_data = '0;
+    real_fill_tag = '0;
+    real_fill_last = 1'b0;
+    real_fill_error = 1'b0;
+    junk_req_credit = 1'b0;
+    junk_fill_valid = 1'b0;
+    junk_fill_data = '0;
+    junk_fill_tag = '0;
+    junk_fill_last = 1'b0;
+    junk_fill_error = 1'b0;
+  end
+
+  function automatic void clear_counts();
+    instance_requests = 0;
+    descriptor_requests = 0;
+    fills = 0;
+    error_fills = 0;
+    max_instance_outstanding = 0;
+    requests_per_line.delete();
+    first_tag_of_line.delete();
+    last_tag_of_line.delete();
+  endfunction
+
+  function automatic int outstanding();
+    return reads.size() + (in_fill ? 1 : 0);
+  endfunction
+
+  function automatic int instance_outstanding();
+    int count;
+    count = 0;
+    foreach (reads[i]) begin
+      if (reads[i].tag < DESCRIPTOR_TAG_BASE) count++;
+    end
+    if (in_fill && current.tag < DESCRIPTOR_TAG_BASE) count++;
+    return count;
+  endfunction
+
+  function automatic bit tag_in_use(logic [5:0] tag);
+    foreach (reads[i]) begin
+      if (reads[i].tag == tag) return 1'b1;
+    end
+    return in_fill && current.tag == tag;
+  endfunction
+
+  function automatic int pick_ready();
+    int best;
+    best = -1;
+    foreach (reads[i]) begin
+      if (reads[i].ready <= cycle) begin
+        if (in_order) return (i == 0) ? 0 : -1;
+        if (best < 0 || reads[i].ready < reads[best].ready) best = i;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void accept_request(logic [47:0] data);
+    read_t   read;
+    record_t unused;
+    int      pick;
+
+    read.tag = data[47:42];
+    read.line = data[41:0];
+    if (read.tag >= 6'(tracker_entries) && read.tag < DESCRIPTOR_TAG_BASE) begin
+      fail($sformatf("L2 request with tag %0d, which is neither a tracker entry nor a descriptor fetch", read.tag));
+    end
+    if (tag_in_use(read.tag)) begin
+      fail($sformatf("L2 request reuses tag %0d while a read with that tag is outstanding", read.tag));
+    end
+    request_owed++;
+    if (request_owed > REQUEST_CREDITS) begin
+      fail("L2 request sent without a request credit");
+    end
+
+    read.ready = cycle + longint'(latency) + (jitter > 0 ? longint'($urandom_range(jitter, 0)) : 0);
+    read.error_first = 1'b0;
+    read.error_second = 1'b0;
+    if (is_error(read.line)) begin
+      pick = $urandom_range(2, 0);
+      read.error_first = (pick != 1);
+      read.error_second = (pick != 0);
+    end
+    reads.push_back(read);
+    credit_times.push_back(cycle + longint'(credit_delay) + longint'($urandom_range(credit_delay, 0)));
+
+    if (read.tag >= DESCRIPTOR_TAG_BASE) begin
+      if (descriptor_requests == 0) begin
+        first_descriptor_line = read.line;
+        first_descriptor_tag = read.tag;
+      end
+      descriptor_requests++;
+      last_descriptor_line = read.line;
+    end else begin
+      instance_requests++;
+      last_instance_tag = read.tag;
+    end
+    if (requests_per_line.exists(read.line)) begin
+      requests_per_line[read.line]++;
+    end else begin
+      requests_per_line[read.line] = 1;
+      first_tag_of_line[read.line] = read.tag;
+    end
+    last_tag_of_line[read.line] = read.tag;
+    if (instance_outstanding() > max_instance_outstanding) begin
+      max_instance_outstanding = instance_outstanding();
+    end
+  endfunction
+
+  function automatic void drive_beat(bit second);
+    record_t data;
+    data = line_data(current.line);
+    real_fill_valid <= 1'b1;
+    real_fill_tag <= current.tag;
+    real_fill_last <= second;
+    real_fill_error <= second ? current.error_second : current.error_first;
+    if (current.error_first || current.error_second) begin
+      real_fill_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end else begin
+      real_fill_data <= second ? data[511:256] : data[255:0];
+    end
+    beat_credits--;
+  endfunction
+
+  always @(posedge clk) begin
+    real_req_credit <= 1'b0;
+    real_fill_valid <= 1'b0;
+    real_fill_last <= 1'b0;
+    real_fill_error <= 1'b0;
+    real_fill_tag <= 6'($urandom);
+    real_fill_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+
+    // Link-down cancels everything, reads in progress included
+    if (l2_link_up !== 1'b1) begin
+      if (link) begin
+        cancelled += outstanding();
+      end
+      link = 1'b0;
+      reads.delete();
+      credit_times.delete();
+      in_fill = 1'b0;
+      if (l2_req_valid === 1'b1) begin
+        fail("l2_req_valid while l2_link_up is low");
+      end
+      if (l2_fill_credit === 1'b1) begin
+        fail("l2_fill_credit while l2_link_up is low");
+      end
+    end else begin
+      if (!link) begin
+        request_owed = 0;
+        beat_credits = BEAT_CREDITS;
+      end
+      link = 1'b1;
+
+      // Returns from the DUT
+      if (l2_fill_credit === 1'b1) begin
+        beat_credits++;
+        if (beat_credits > BEAT_CREDITS) begin
+          fail("DUT returned more beat credits than it consumed");
+        end
+      end
+      if (l2_req_valid === 1'b1) begin
+        accept_request(l2_req_data);
+      end
+
+      // Request credits, one pulse a cycle
+      if (credit_times.size() > 0 && credit_times[0] <= cycle) begin
+        void'(credit_times.pop_front());
+        real_req_credit <= 1'b1;
+        request_owed--;
+      end
+
+      // Fill beats, never interleaved between fills
+      if (in_fill) begin
+        if (gap_left > 0) begin
+          gap_left--;
+        end else if (beat_credits > 0) begin
+          drive_beat(1'b1);
+          in_fill = 1'b0;
+          fills++;
+          if (current.error_first || current.error_second) error_fills++;
+        end
+      end else if (beat_credits > 0) begin
+        int pick;
+        pick = pick_ready();
+        if (pick >= 0) begin
+          current = reads[pick];
+          reads.delete(pick);
+          drive_beat(1'b0);
+          in_fill = 1'b1;
+          gap_left = beat_gap > 0 ? $urandom_range(beat_gap, 0) : 0;
+        end
+      end
+    end
+
+    // Junk for the link-down window
+    junk_req_credit <= 1'($urandom);
+    junk_fill_valid <= 1'($urandom);
+    junk_fill_tag <= 6'($urandom_range(3, 0));
+    junk_fill_last <= 1'($urandom);
+    junk_fill_error <= 1'b0;
+    junk_fill_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  end
+
+endmodule
