@@ -127,7 +127,8 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb runs/%_place.png ch
 
 # Continuous integration: the front end through placement, its checks, equivalence
 .PHONY: ci-flow
-ci-flow: place-dfu_fe check-floorplan-rejects check-constraints-rejects eqcheck-dfu_fe
+ci-flow: $(BUILD)/dfu_fe/place.odb check-constraints-dfu_fe check-floorplan-dfu_fe check-floorplan-rejects \
+  check-constraints-rejects eqcheck-dfu_fe
 
 # The constraint check must reject a bank constraint file that names a missing port
 .PHONY: check-constraints-rejects

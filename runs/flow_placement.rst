@@ -86,6 +86,10 @@ bank whose west SRAM is not mirrored, with its pins against the die edge.
 The constraint check rejects bank constraints with a false path from a
 missing port (``fill_valid``), on the message that the port was not found.
 
+The early sign-off run on the placed front end (``signoff run --early`` on
+its DEF) passed its lock, tap, exception, constrained and SDC checks
+(SIGNOFF PARTIAL, 155 s), with 34,970 timed endpoints.
+
 Continuous integration
 ----------------------
 
@@ -101,6 +105,5 @@ Not run
 No clock tree, hold repair, routing or sign-off timing has been run. Hold
 buffers at the SRAM inputs, the clock tree's insertion and the top's long
 buses will move these slacks. The placed timing uses only the functional
-mode; scan shift was not timed. Repeated placements of the front end on 6
-threads gave slacks that differed by a few ps, so the layout tool's
-multithreaded repair is not exactly repeatable.
+mode; scan shift was not timed. Two placements of the bank, and two of the
+front end, from the same floorplan on 6 threads gave identical DEF files.
