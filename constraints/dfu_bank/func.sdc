@@ -2,6 +2,7 @@
 
 # Core clock
 create_clock -name clk -period 1000 [get_ports clk]
+# The top's tree reaches this clock pin 220 ps after the top's own clk pin.
 set_clock_latency -source 220 [get_clocks clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -14,8 +15,9 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] common.sdc]
 
 # Scan ports
-# The chains are idle in this mode. Their ports keep the share of the period
-# that the top gives them in shift, so that they are timed without exceptions.
+# The chains are idle in this mode. Their pins keep the top's 40% of the
+# period, as in shift, plus 100 ps of the top's wiring, so that they are timed
+# without exceptions.
 set_input_delay {*}$core_clock -max 500 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]

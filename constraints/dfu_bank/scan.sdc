@@ -2,6 +2,7 @@
 
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
+# The top's tree reaches this clock pin 220 ps after the top's own clk pin.
 set_clock_latency -source 220 [get_clocks clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
