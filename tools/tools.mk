@@ -39,8 +39,8 @@ comma := ,
 space := $(subst x,,x x)
 yaml_list = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$1)))
 
-.PHONY: eqcheck-dfu_bank eqcheck-dfu_fe
-eqcheck-dfu_bank eqcheck-dfu_fe: eqcheck-%: $(BUILD)/%/place.v
+.PHONY: equivalence-dfu_bank equivalence-dfu_fe
+equivalence-dfu_bank equivalence-dfu_fe: equivalence-%: $(BUILD)/%/place.v
 	rm -rf $(call eq_dir,$*) && mkdir -p $(call eq_dir,$*)/in
 	gatesyn ref --top $* $(addprefix --lib ,$(call eq_libs,$*)) --remove-port scan_out \
 	  -o $(call eq_dir,$*)/in/reference.v $(RTL_FILES) > $(call eq_dir,$*)/reference.log 2>&1
