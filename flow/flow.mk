@@ -128,7 +128,7 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb runs/%_place.png ch
 # Continuous integration: the front end through placement, its checks, equivalence
 .PHONY: ci-flow
 ci-flow: $(BUILD)/dfu_fe/place.odb check-constraints-dfu_fe check-floorplan-dfu_fe check-floorplan-rejects \
-  check-constraints-rejects eqcheck-dfu_fe
+  check-constraints-rejects equivalence-dfu_fe
 
 # The constraint check must reject a bank constraint file that names a missing port
 .PHONY: check-constraints-rejects
