@@ -58,17 +58,13 @@ stage = "layout"
 reason = "the scan chains are stitched after the floorplan, and the RTL ties scan_out low"
 
 # Clock-domain crossings
+# The scan mode only shifts, and the crossing search leaves it out, so the
+# reset entry names the functional mode alone and the scan mode needs none.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 modes = ["func"]
 reason = "outside pins, asynchronous to both clocks, each entering a two-flop dfu_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "preset_n"]
-modes = ["scan"]
-reason = "in shift the synchroniser flops take SI through their scan mux, and the chains are checked by the scan shift simulation"
 
 [[crossing]]
 scheme = "synchroniser"
