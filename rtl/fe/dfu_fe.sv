@@ -215,7 +215,7 @@ module dfu_fe
     .drained(drained)
   );
 
-  // Skid queue and F1
+  // Query input, skid queue and F1
   dfu_fe_query u_query (
     .clk(clk),
     .rst_n_port(rst_n),

@@ -1,7 +1,8 @@
-// Query input: a two-entry skid queue ahead of F1, where the reorder slot is allocated.
-// query_ready_next is a flop fed only by the queue occupancy and the accepting flag, so a
-// hold decided at F3 or F5 in the cycle of an acceptance is absorbed by the skid queue. An accepted query goes straight into
-// F1 when the queue is empty and F1 is free, so the queue stays empty at full rate.
+// Query input: the boundary register, a three-entry skid queue and F1, where the reorder
+// slot is allocated. Every accepted query lands in the boundary register and moves on in
+// the next cycle, straight into F1 when the queue is empty and F1 is free, otherwise into
+// the queue. query_ready_next is a flop fed only by the queue occupancy and the accepting
+// flag, so a hold decided at F3 or F5 in the cycle of an acceptance is absorbed by the queue.
 module dfu_fe_query
   import dfu_pkg::*;
 (
@@ -30,18 +31,30 @@ module dfu_fe_query
 
   logic                   ready_source;
   logic                   ready_q;
+  logic                   input_valid;
+  logic [QUERY_WIDTH-1:0] input_query;
   logic                   skid0_valid;
-  logic                   skid0_valid_next;
   logic                   skid1_valid;
+  logic                   skid2_valid;
+  logic                   skid0_valid_next;
+  logic                   skid1_valid_next;
+  logic                   skid2_valid_next;
   logic [QUERY_WIDTH-1:0] skid0;
   logic [QUERY_WIDTH-1:0] skid1;
+  logic [QUERY_WIDTH-1:0] skid2;
   logic                   f1_free;
   logic                   pop;
   logic                   push;
+  logic                   push_at0;
+  logic                   push_at1;
+  logic                   push_at2;
   logic                   skid0_load;
   logic                   skid1_load;
+  logic                   skid2_load;
+  logic                   input_clk;
   logic                   skid0_clk;
   logic                   skid1_clk;
+  logic                   skid2_clk;
   logic                   f1_clk;
 
   // Ready, and our copy of the top's ready register. The port's rst_n goes straight into
@@ -51,7 +64,6 @@ module dfu_fe_query
   end
 
   assign query_ready_next = ready_source;
-  assign accept = query_valid & ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,26 +73,60 @@ module dfu_fe_query
     end
   end
 
+  // Boundary register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= query_valid & ready_q;
+    end
+  end
+
+  dfu_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(ready_q),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_query <= query_data;
+  end
+
+  assign accept = input_valid;
+
   // Skid queue
+  // Three entries: ready is decided from the next cycle's occupancy and reaches the pins
+  // two registers later, and a query accepted then waits a cycle in the boundary register.
+  // If F1 stops right after ready was decided with the queue empty, the queries accepted
+  // in that cycle and the two after it all land here before ready is seen low.
   assign f1_free = ~f1_valid | f2_ready;
-  assign f1_load = f1_free & ~slot_full & (skid0_valid | accept);
+  assign f1_load = f1_free & ~slot_full & (skid0_valid | input_valid);
   assign pop = f1_load & skid0_valid;
-  assign push = accept & (skid0_valid | ~f1_load);
+  assign push = input_valid & (skid0_valid | ~f1_load);
 
-  // A push never meets a full queue: ready was only given with the queue empty a cycle
-  // earlier, so at most one entry can have arrived since.
-  assign skid0_load = (pop & (skid1_valid | push)) | (~skid0_valid & push);
-  assign skid1_load = push & skid0_valid & ~pop;
+  // Position of the pushed query, counted after the pop
+  assign push_at0 = push & (~skid0_valid | (pop & ~skid1_valid));
+  assign push_at1 = push & ((skid0_valid & ~skid1_valid & ~pop) | (pop & skid1_valid & ~skid2_valid));
+  assign push_at2 = push & ((skid1_valid & ~skid2_valid & ~pop) | (pop & skid2_valid));
 
-  assign skid0_valid_next = push | skid1_valid | (skid0_valid & ~pop);
+  assign skid0_load = (pop & skid1_valid) | push_at0;
+  assign skid1_load = (pop & skid2_valid) | push_at1;
+  assign skid2_load = push_at2;
+
+  assign skid0_valid_next = push | (pop ? skid1_valid : skid0_valid);
+  assign skid1_valid_next = push ? (pop ? skid1_valid : skid0_valid) : (pop ? skid2_valid : skid1_valid);
+  assign skid2_valid_next = push ? (pop ? skid2_valid : skid1_valid) : (~pop & skid2_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid0_valid <= 1'b0;
       skid1_valid <= 1'b0;
+      skid2_valid <= 1'b0;
     end else begin
       skid0_valid <= skid0_valid_next;
-      skid1_valid <= (skid1_valid | (push & skid0_valid)) & ~pop;
+      skid1_valid <= skid1_valid_next;
+      skid2_valid <= skid2_valid_next;
     end
   end
 
@@ -98,12 +144,23 @@ module dfu_fe_query
     .gated_clk(skid1_clk)
   );
 
+  dfu_clock_gate u_skid2_gate (
+    .clk(clk),
+    .enable(skid2_load),
+    .test_enable(scan_en),
+    .gated_clk(skid2_clk)
+  );
+
   always_ff @(posedge skid0_clk) begin
-    skid0 <= skid1_valid ? skid1 : query_data;
+    skid0 <= skid1_valid ? skid1 : input_query;
   end
 
   always_ff @(posedge skid1_clk) begin
-    skid1 <= query_data;
+    skid1 <= skid2_valid ? skid2 : input_query;
+  end
+
+  always_ff @(posedge skid2_clk) begin
+    skid2 <= input_query;
   end
 
   // F1
@@ -125,10 +182,10 @@ module dfu_fe_query
   );
 
   always_ff @(posedge f1_clk) begin
-    f1_query <= skid0_valid ? skid0 : query_data;
+    f1_query <= skid0_valid ? skid0 : input_query;
     f1_slot <= tail_slot;
   end
 
-  assign input_idle = ~ready_q & ~skid0_valid;
+  assign input_idle = ~ready_q & ~input_valid & ~skid0_valid;
 
 endmodule
