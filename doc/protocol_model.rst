@@ -85,7 +85,7 @@ the effects are merged at the clock edge:
 - The result port retires the oldest slot if it is complete.
 - F5 matches its query against the registered tracker and decides to join,
   allocate or hold.
-- The scheduler grants req_ to an INSTALL (``filled`` and ``reads`` = 0), else
+- The scheduler grants ``req_`` to an INSTALL (``filled`` and ``reads`` = 0), else
   to a replay READ, else to the F5 READ. F5 holds when its READ loses.
 - The response in the FE response register (L7) is applied, then the F5 join,
   the replay, the INSTALL and the fill.
@@ -95,7 +95,7 @@ the effects are merged at the clock edge:
   enters L3, and the stations L0 to L7 shift.
 
 A request therefore reaches the FE response register exactly 7 cycles after
-it was in req_, and a READ issued after an INSTALL sees the new record. Covers
+it was in ``req_``, and a READ issued after an INSTALL sees the new record. Covers
 in the model require each same-cycle race to be reached: a MISS in the cycle
 F5 joins the entry, counts that would reach zero in the cycle F5 joins, a fill
 or an error fill in the cycle of a MISS, and an INSTALL or an error fill in

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Build and run one protocol model, or one of its seeded faults.
-# Usage: run_model.sh NAME FAULT [MESSAGE]. With FAULT 0 the run must pass;
-# otherwise it must stop on an error whose text contains MESSAGE.
+# Build and run one protocol model (FAULT 0, must pass) or seeded fault (must stop on MESSAGE)
 set -euo pipefail
 
 name=$1
