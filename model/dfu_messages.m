@@ -88,7 +88,7 @@ var
   corruptions_left: 0..CORRUPTIONS;
   resets_left: 0..RESETS;
 
--- Helpers
+-- Common functions
 
 function SetOf(line: Line): Set;
 begin

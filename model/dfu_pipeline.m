@@ -84,7 +84,7 @@ var
   bank: array [Set] of BankSet;
   corruptions_left: 0..CORRUPTIONS;
 
--- Helpers
+-- Common functions
 
 function SetOf(line: Line): Set;
 begin
