@@ -57,43 +57,13 @@ module dfu_l2_model
   bit     in_fill;
   int     gap_left;
 
-  logic         real_req_credit;
-  logic         real_fill_valid;
-  logic [255:0] real_fill_data;
-  logic [5:0]   real_fill_tag;
-  logic         real_fill_last;
-  logic         real_fill_error;
-
-  logic         junk_req_credit;
-  logic         junk_fill_valid;
-  logic [255:0] junk_fill_data;
-  logic [5:0]   junk_fill_tag;
-  logic         junk_fill_last;
-  logic         junk_fill_error;
-
-  // Stale traffic is gated by the link as seen at the pins in the same cycle, so it
-  // stops exactly at the rise. The DUT must ignore all of it while the link is low.
-  wire show_junk = stale && (l2_link_up !== 1'b1);
-  assign l2_req_credit = show_junk ? junk_req_credit : real_req_credit;
-  assign l2_fill_valid = show_junk ? junk_fill_valid : real_fill_valid;
-  assign l2_fill_data  = show_junk ? junk_fill_data  : real_fill_data;
-  assign l2_fill_tag   = show_junk ? junk_fill_tag   : real_fill_tag;
-  assign l2_fill_last  = show_junk ? junk_fill_last  : real_fill_last;
-  assign l2_fill_error = show_junk ? junk_fill_error : real_fill_error;
-
   initial begin
-    real_req_credit = 1'b0;
-    real_fill_valid = 1'b0;
-    real_fill_data = '0;
-    real_fill_tag = '0;
-    real_fill_last = 1'b0;
-    real_fill_error = 1'b0;
-    junk_req_credit = 1'b0;
-    junk_fill_valid = 1'b0;
-    junk_fill_data = '0;
-    junk_fill_tag = '0;
-    junk_fill_last = 1'b0;
-    junk_fill_error = 1'b0;
+    l2_req_credit = 1'b0;
+    l2_fill_valid = 1'b0;
+    l2_fill_data = '0;
+    l2_fill_tag = '0;
+    l2_fill_last = 1'b0;
+    l2_fill_error = 1'b0;
   end
 
   function automatic void clear_counts();
@@ -195,25 +165,27 @@ module dfu_l2_model
   function automatic void drive_beat(bit second);
     record_t data;
     data = line_data(current.line);
-    real_fill_valid <= 1'b1;
-    real_fill_tag <= current.tag;
-    real_fill_last <= second;
-    real_fill_error <= second ? current.error_second : current.error_first;
+    l2_fill_valid = 1'b1;
+    l2_fill_tag = current.tag;
+    l2_fill_last = second;
+    l2_fill_error = second ? current.error_second : current.error_first;
     if (current.error_first || current.error_second) begin
-      real_fill_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      l2_fill_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end else begin
-      real_fill_data <= second ? data[511:256] : data[255:0];
+      l2_fill_data = second ? data[511:256] : data[255:0];
     end
     beat_credits--;
   endfunction
 
-  always @(posedge clk) begin
-    real_req_credit <= 1'b0;
-    real_fill_valid <= 1'b0;
-    real_fill_last <= 1'b0;
-    real_fill_error <= 1'b0;
-    real_fill_tag <= 6'($urandom);
-    real_fill_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  // Inputs are sampled and outputs driven at the falling edge, so both hold the values
+  // that the DUT sees at the next rising edge.
+  always @(negedge clk) begin
+    l2_req_credit = 1'b0;
+    l2_fill_valid = 1'b0;
+    l2_fill_last = 1'b0;
+    l2_fill_error = 1'b0;
+    l2_fill_tag = 6'($urandom);
+    l2_fill_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
 
     // Link-down cancels everything, reads in progress included
     if (l2_link_up !== 1'b1) begin
@@ -229,6 +201,14 @@ module dfu_l2_model
       end
       if (l2_fill_credit === 1'b1) begin
         fail("l2_fill_credit while l2_link_up is low");
+      end
+
+      // Stale beats and credits, which the DUT must ignore while the link is down
+      if (stale) begin
+        l2_req_credit = 1'($urandom);
+        l2_fill_valid = 1'($urandom);
+        l2_fill_tag = 6'($urandom_range(3, 0));
+        l2_fill_last = 1'($urandom);
       end
     end else begin
       if (!link) begin
@@ -251,7 +231,7 @@ module dfu_l2_model
       // Request credits, one pulse a cycle
       if (credit_times.size() > 0 && credit_times[0] <= cycle) begin
         void'(credit_times.pop_front());
-        real_req_credit <= 1'b1;
+        l2_req_credit = 1'b1;
         request_owed--;
       end
 
@@ -277,14 +257,6 @@ module dfu_l2_model
         end
       end
     end
-
-    // Junk for the link-down window
-    junk_req_credit <= 1'($urandom);
-    junk_fill_valid <= 1'($urandom);
-    junk_fill_tag <= 6'($urandom_range(3, 0));
-    junk_fill_last <= 1'($urandom);
-    junk_fill_error <= 1'b0;
-    junk_fill_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   end
 
 endmodule

@@ -6,8 +6,8 @@ package dfu_ref_pkg;
   typedef logic [95:0]  query_t;
   typedef logic [543:0] result_t;
 
-  // The design's TRACKER_ENTRIES, which the bench can't read from the DUT
-  int tracker_entries = 32;
+  // Must equal TRACKER_ENTRIES of dfu_fe, which the bench can't read from the DUT
+  int tracker_entries = 48;
   localparam int REQUEST_CREDITS = 8;
   localparam int BEAT_CREDITS = 8;
   localparam logic [5:0] DESCRIPTOR_TAG_BASE = 6'h38;

@@ -163,6 +163,8 @@ module dfu_tb;
   longint ready_rise_cycle;
   bit     watch_link;
   bit     watch_ready;
+  bit     link_armed;
+  bit     ready_armed;
   bit     apb_wait_allowed;
 
   // Statistics
@@ -177,7 +179,6 @@ module dfu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout=%d", timeout_cycles));
-    void'($value$plusargs("tracker_entries=%d", tracker_entries));
     void'($urandom(seed));
     salt = 32'h5eed_0000 + 32'(seed);
     fork
@@ -189,7 +190,9 @@ module dfu_tb;
     join_none
   end
 
-  always @(negedge clk) begin
+  // Ports are driven and sampled at the falling edge, half a cycle from the edge that
+  // the DUT uses, to avoid races with its clock tree in gate-level runs.
+  always @(posedge clk) begin
     cycle++;
     if (cycle > timeout_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, timeout_cycles));
@@ -215,7 +218,7 @@ module dfu_tb;
     item.data = data;
     item.gap = gap;
     item.fault = fault;
-    if (send_queue.size() == 0 && query_valid !== 1'b1) begin
+    if (send_queue.size() == 0) begin
       gap_left = gap;
     end
     send_queue.push_back(item);
@@ -228,7 +231,15 @@ module dfu_tb;
     return query;
   endfunction
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
+    if (send_queue.size() > 0 && gap_left == 0) begin
+      query_valid = 1'b1;
+      query_data = send_queue[0].data;
+    end else begin
+      query_valid = 1'b0;
+      query_data = {$urandom, $urandom, $urandom};
+    end
+
     if (query_valid === 1'b1 && query_ready === 1'b1) begin
       expect_t item;
       if (send_queue.size() == 0 || send_queue[0].data !== query_data) begin
@@ -247,21 +258,21 @@ module dfu_tb;
     end else if (query_valid !== 1'b1 && gap_left > 0) begin
       gap_left--;
     end
-
-    if (send_queue.size() > 0 && gap_left == 0) begin
-      query_valid <= 1'b1;
-      query_data <= send_queue[0].data;
-    end else begin
-      query_valid <= 1'b0;
-      query_data <= {$urandom, $urandom, $urandom};
-    end
   end
 
   function automatic string describe(result_t result);
     return $sformatf("ray %06h status %02h record %h", result[535:512], result[543:536], result[511:0]);
   endfunction
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
+    if (ready_block) begin
+      result_ready = 1'b0;
+    end else if (ready_toggle > 0) begin
+      result_ready = ((cycle / ready_toggle) % 2) == 0;
+    end else begin
+      result_ready = ($urandom_range(99, 0) < ready_percent);
+    end
+
     if (result_valid === 1'b1 && result_ready === 1'b1) begin
       expect_t item;
       if (expect_queue.size() == 0) begin
@@ -298,20 +309,12 @@ module dfu_tb;
     end
     was_stalled = (result_valid === 1'b1) && (result_ready !== 1'b1) && rst_n === 1'b1;
     stalled_data = result_data;
-
-    if (ready_block) begin
-      result_ready <= 1'b0;
-    end else if (ready_toggle > 0) begin
-      result_ready <= ((cycle / ready_toggle) % 2) == 0;
-    end else begin
-      result_ready <= ($urandom_range(99, 0) < ready_percent);
-    end
   end
 
   // ------------------------------------------------------------------
   // Ports in reset, link-up and ready timing, commits
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     reset_low_cycles = (rst_n === 1'b0) ? reset_low_cycles + 1 : 0;
     if (reset_low_cycles == 1) begin
       link_drop_deadline = cycle + RESET_SETTLE;
@@ -330,20 +333,25 @@ module dfu_tb;
       if (l2_fill_credit !== 1'b0) fail("l2_fill_credit not low in core reset");
     end
 
-    if (watch_link && l2_link_up === 1'b1) begin
+    // A rise counts once the reset has been seen at the output
+    if (watch_link && l2_link_up === 1'b0) link_armed = 1'b1;
+    if (watch_ready && query_ready === 1'b0) ready_armed = 1'b1;
+    if (watch_link && link_armed && l2_link_up === 1'b1) begin
       link_rise_cycle = cycle;
       watch_link = 1'b0;
+      link_armed = 1'b0;
       if (cycle - core_reset_release < LINK_DELAY || cycle - core_reset_release > LINK_RISE_LIMIT) begin
         fail($sformatf("l2_link_up rose %0d cycles after rst_n, outside %0d..%0d",
                        cycle - core_reset_release, LINK_DELAY, LINK_RISE_LIMIT));
       end
     end
-    if (!watch_link && rst_n === 1'b1 && link_rise_cycle > 0 && l2_link_up !== 1'b1) begin
+    if (!watch_link && !in_core_reset && rst_n === 1'b1 && link_rise_cycle > 0 && l2_link_up !== 1'b1) begin
       fail("l2_link_up fell without a core reset");
     end
-    if (watch_ready && query_ready === 1'b1) begin
+    if (watch_ready && ready_armed && query_ready === 1'b1) begin
       ready_rise_cycle = cycle;
       watch_ready = 1'b0;
+      ready_armed = 1'b0;
       if (cycle - core_reset_release < SWEEP_CYCLES) begin
         fail($sformatf("query_ready rose %0d cycles after rst_n, before the init sweep could finish",
                        cycle - core_reset_release));
@@ -359,7 +367,7 @@ module dfu_tb;
     end
   end
 
-  always @(posedge pclk) begin
+  always @(negedge pclk) begin
     preset_low_cycles = (preset_n === 1'b0) ? preset_low_cycles + 1 : 0;
     if (preset_low_cycles >= 4) begin
       if (apb_pready !== 1'b0) fail("apb_pready not low in APB reset");
@@ -379,20 +387,22 @@ module dfu_tb;
     apb_pwdata = '0;
   end
 
+  // Setup and access phases start at falling edges. The response is sampled a quarter
+  // period before the rising edge that ends the access, after any decode has settled.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output logic error);
     int waits;
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? write_data : $urandom;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : $urandom;
+    @(negedge pclk);
+    apb_penable = 1'b1;
     waits = 0;
     forever begin
-      @(posedge pclk);
+      #(pclk_period / 4.0);
       if (apb_pready === 1'b1) break;
       waits++;
       if (!apb_wait_allowed) begin
@@ -401,14 +411,16 @@ module dfu_tb;
       if (waits > 8) begin
         fail($sformatf("APB access to %03h did not complete", address));
       end
+      @(negedge pclk);
     end
     read_data = apb_prdata;
     error = apb_pslverr;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'($urandom);
-    apb_paddr <= 12'($urandom);
-    apb_pwdata <= $urandom;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 12'($urandom);
+    apb_pwdata = $urandom;
     if (write && !error) begin
       if (address == ADDR_HEAP_BASE_LO) apb_heap_base[31:0] = write_data;
       if (address == ADDR_HEAP_BASE_HI) apb_heap_base[41:32] = write_data[9:0];
@@ -547,8 +559,8 @@ module dfu_tb;
   // Core reset at the pin. Results may still leave while the reset travels in, after
   // which the expected queue is dropped. The core copy of the base is reloaded afterward.
   task automatic core_reset(int length);
-    @(posedge clk);
-    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
     in_core_reset = 1'b1;
     clocks(length < RESET_SETTLE ? RESET_SETTLE : length);
     expect_queue.delete();
@@ -558,23 +570,24 @@ module dfu_tb;
     if (length < RESET_SETTLE) begin
       fail("core_reset needs the release before the queue is dropped");
     end
-    rst_n <= 1'b1;
-    core_reset_release = cycle + 1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_release = cycle;
     watch_link = 1'b1;
     watch_ready = 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     in_core_reset = 1'b0;
     last_progress = cycle;
   endtask
 
   // Short core reset: released before the reset has reached the ports
   task automatic short_core_reset(int length);
-    @(posedge clk);
-    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
     in_core_reset = 1'b1;
-    clocks(length);
-    rst_n <= 1'b1;
-    core_reset_release = cycle + 1;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_release = cycle;
     watch_link = 1'b1;
     watch_ready = 1'b1;
     clocks(RESET_SETTLE);
@@ -587,10 +600,10 @@ module dfu_tb;
   endtask
 
   task automatic apb_reset(int length);
-    @(posedge pclk);
-    preset_n <= 1'b0;
-    repeat (length) @(posedge pclk);
-    preset_n <= 1'b1;
+    @(negedge pclk);
+    preset_n = 1'b0;
+    repeat (length) @(negedge pclk);
+    preset_n = 1'b1;
     apb_heap_base = '0;
   endtask
 
@@ -602,11 +615,11 @@ module dfu_tb;
     preset_n = 1'b0;
     result_ready = 1'b0;
     clocks(20);
-    @(posedge pclk);
-    preset_n <= 1'b1;
-    @(posedge clk);
-    rst_n <= 1'b1;
-    core_reset_release = cycle + 1;
+    @(negedge pclk);
+    preset_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_release = cycle;
     watch_link = 1'b1;
     watch_ready = 1'b1;
     last_progress = cycle;
@@ -861,7 +874,7 @@ module dfu_tb;
 
     // Tracker full: more lines in flight than entries
     l2.latency = 300;
-    l2.clear_counts();
+    l2.max_instance_outstanding = 0;
     for (int i = 0; i < 64; i++) push(region_query(4, i, 8'($urandom)));
     wait_idle();
     $display("tracker: %0d instance fetches outstanding at most", l2.max_instance_outstanding);
@@ -977,8 +990,8 @@ module dfu_tb;
     push(region_query(0, 778, 8'hff));
     push(region_query(0, 777, 8'hff));
     wait_idle();
-    $display("short reset: held tag %0d, tag after reset %0d", held_tag, l2.last_instance_tag);
-    if (l2.last_instance_tag != held_tag) begin
+    $display("short reset: held tag %0d, first tag after reset %0d", held_tag, l2.first_tag_of_line[region_line(0, 778)]);
+    if (l2.first_tag_of_line[region_line(0, 778)] != held_tag) begin
       $display("note: the fetch after the short reset used another tag, so tag reuse was not exercised");
     end
 
