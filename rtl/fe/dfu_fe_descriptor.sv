@@ -59,6 +59,7 @@ module dfu_fe_descriptor
   logic                              f3_valid;
   logic                              f3_refilled;
   logic [HEAP_INDEX_WIDTH-1:0]       f3_heap;
+  logic [LINE_WIDTH-1:0]             f3_desc_line;
   logic                              f3_tag_parity;
   logic                              f3_tag_valid;
   logic [DESC_TAG_WIDTH-1:0]         f3_tag;
@@ -233,6 +234,7 @@ module dfu_fe_descriptor
 
   always_ff @(posedge f3_clk) begin
     f3_heap <= f2_heap;
+    f3_desc_line <= heap_base + LINE_WIDTH'(f2_heap[HEAP_INDEX_WIDTH-1:3]);
     f3_instance <= f2_instance;
     f3_mask <= f2_mask;
     f3_slot <= f2_slot;
@@ -256,8 +258,10 @@ module dfu_fe_descriptor
   end
 
   // Descriptor fetch
+  // The line is summed on the way into F3, off the fetch register's path. heap_base only
+  // changes at a cfg_load, and the front end is empty then.
   assign desc_request = (phase == FETCH);
-  assign desc_line = heap_base + LINE_WIDTH'(f3_heap[HEAP_INDEX_WIDTH-1:3]);
+  assign desc_line = f3_desc_line;
   assign desc_word = f3_heap[2:0];
 
 endmodule
