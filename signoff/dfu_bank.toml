@@ -25,7 +25,7 @@ model = ["tb/macros/fakeram7_256x34.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chain is stitched after the floorplan, and the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
 
 # Port budgets, derived in the specification's section on latency and port budgets
 [[timing.port]]

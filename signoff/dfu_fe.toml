@@ -29,7 +29,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after the floorplan, and the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
 
 # Port budgets, derived in the specification's section on latency and port budgets
 [[timing.port]]

@@ -55,7 +55,7 @@ model = ["tb/macros/fakeram7_256x34.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after the floorplan, and the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
 
 # Clock-domain crossings
 # The scan mode only shifts, and the crossing search leaves it out, so the
@@ -68,7 +68,14 @@ reason = "outside pins, asynchronous to both clocks, each entering a two-flop df
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_core.u_load_ask.req_out", "u_apb_regs.u_load_answer.ack_out", "u_apb_regs.u_commit_ask.req_out", "u_cfg_core.u_commit_answer.ack_out", "u_apb_regs.u_counter_ask.req_out", "u_counters.u_snapshot_answer.ack_out"]
+from = [
+  "u_cfg_core.u_load_ask.req_out",
+  "u_apb_regs.u_load_answer.ack_out",
+  "u_apb_regs.u_commit_ask.req_out",
+  "u_cfg_core.u_commit_answer.ack_out",
+  "u_apb_regs.u_counter_ask.req_out",
+  "u_counters.u_snapshot_answer.ack_out",
+]
 reason = "request and acknowledge levels of the four-phase handshakes, each through dfu_sync"
 
 [[crossing]]
