@@ -96,7 +96,7 @@
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64", "fakeram_256x128", "fakeram7_256x34"],
+  "macros": ["dfu_fe", "dfu_bank", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64", "fakeram_256x128", "fakeram7_256x34"],
   "platform": "asap7",
   "flow": null,
   "goal": null,
