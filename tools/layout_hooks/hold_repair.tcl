@@ -1,0 +1,6 @@
+# Hold repair in the layout tool's own terms
+
+# -hold_missed_only pads only the ends under the margin. Without it the tool
+# also pads every end that meets the margin narrowly, which at the partitions'
+# 600 boundary inputs costs more hold buffer area than the level may spend.
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50 -hold_missed_only
