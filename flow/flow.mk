@@ -11,8 +11,9 @@ MACROS_dfu_bank := fakeram_256x128 fakeram7_256x34
 MACROS_dfu_fe := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 MACROS_dfu_top :=
 
-# The top sees the partitions through their placed abstracts
+# The top sees the partitions through their routed abstracts
 BLACKBOXES_dfu_top := $(PARTITIONS)
+BLOCKS_dfu_top := $(PARTITIONS)
 BLOCK_LEFS_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef)
 BLOCK_LIBS_SS_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_ss.lib)
 BLOCK_LIBS_FF_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_ff.lib)
@@ -25,7 +26,7 @@ sdc_files = $(wildcard constraints/$1/*.sdc)
 layout_env = BLOCK=$1 BUILD_DIR=$(abspath $(BUILD)/$1) FLOW_DIR=$(FLOW_DIR) \
   SDC=$(abspath $(call sdc,$1)) THREADS=$(THREADS) MACROS="$(MACROS_$1)" \
   BLOCK_LEFS="$(abspath $(BLOCK_LEFS_$1))" BLOCK_LIBS_SS="$(abspath $(BLOCK_LIBS_SS_$1))" \
-  BLOCK_LIBS_FF="$(abspath $(BLOCK_LIBS_FF_$1))"
+  BLOCK_LIBS_FF="$(abspath $(BLOCK_LIBS_FF_$1))" LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage depends on a sum file that is rewritten only when the sums differ.
@@ -40,6 +41,8 @@ endef
 FORCE:
 
 .PRECIOUS: $(BUILD)/%/synth.sum $(BUILD)/%/floorplan.sum $(BUILD)/%/place.sum $(BUILD)/%/abstract.sum \
+  $(BUILD)/%/cts.sum $(BUILD)/%/cts.odb $(BUILD)/%/grt.sum $(BUILD)/%/grt.odb $(BUILD)/%/route.sum \
+  $(BUILD)/%/route.odb $(BUILD)/%/final.sum $(BUILD)/%/final.odb $(BUILD)/%/final.gds \
   $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/place.v \
   $(BUILD)/%_ss.lib $(BUILD)/%_ff.lib \
   $(BUILD)/%.lef
@@ -58,12 +61,15 @@ $(BUILD)/%/synth.v: export SYNTH_BOX_LIBS = $(BLOCK_LIBS_SS_$*)
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	$(call synthesize,$*)
 
+# Settings of a level that the floorplan and placement read
+level_settings = $(addprefix flow/$1/,floorplan.tcl pdn.tcl pins.tcl setup.tcl)
+
 # Floorplan, taps, power grid and scan flops
 FLOORPLAN_SCRIPTS := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan_swap.tcl \
   flow/lib/pdn_partition.tcl
 
 $(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v FORCE
-	$(call content_sum,$(FLOORPLAN_SCRIPTS) $(wildcard flow/$*/*.tcl) $(call sdc_files,$*) $(BLOCK_LEFS_$*))
+	$(call content_sum,$(FLOORPLAN_SCRIPTS) $(call level_settings,$*) $(call sdc_files,$*) $(BLOCK_LEFS_$*))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 	mkdir -p $(BUILD)/$*/logs
@@ -73,11 +79,61 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl
 
 $(BUILD)/%/place.sum: $(BUILD)/%/floorplan.odb FORCE
-	$(call content_sum,$(BUILD)/$*/floorplan.def $(PLACE_SCRIPTS) $(wildcard flow/$*/*.tcl) $(call sdc_files,$*))
+	$(call content_sum,$(BUILD)/$*/floorplan.def $(PLACE_SCRIPTS) $(call level_settings,$*) $(call sdc_files,$*))
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	$(call layout_env,$*) $(call layout,flow/lib/place.tcl,$(BUILD)/$*/logs/place.log)
 	@cat $(BUILD)/$*/reports/place_wns.rpt $(BUILD)/$*/reports/place_tns.rpt
+
+# Clock tree, SRAM clocks and repair at both corners
+CTS_SCRIPTS := flow/lib/kit.tcl flow/lib/cts.tcl flow/lib/clock_report.tcl flow/lib/hold_repair.tcl \
+  tools/layout_hooks/clock_tree.tcl tools/layout_hooks/hold_repair.tcl
+
+$(BUILD)/%/cts.sum: $(BUILD)/%/place.odb FORCE
+	$(call content_sum,$(BUILD)/$*/place.def $(CTS_SCRIPTS) $(call level_settings,$*) flow/$*/clock.tcl \
+	  $(call sdc_files,$*))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
+	$(call layout_env,$*) $(call layout,flow/lib/cts.tcl,$(BUILD)/$*/logs/cts.log)
+	@cat $(BUILD)/$*/reports/cts_summary.rpt $(BUILD)/$*/reports/cts_insertion.rpt
+
+# Global routing and repair on routed wires
+GRT_SCRIPTS := flow/lib/kit.tcl flow/lib/grt.tcl flow/lib/clock_report.tcl flow/lib/hold_repair.tcl tools/layout_hooks/hold_repair.tcl
+
+$(BUILD)/%/grt.sum: $(BUILD)/%/cts.odb FORCE
+	$(call content_sum,$(BUILD)/$*/cts.def $(GRT_SCRIPTS) flow/$*/clock.tcl flow/$*/route.tcl $(call sdc_files,$*))
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/grt.sum
+	$(call layout_env,$*) $(call layout,flow/lib/grt.tcl,$(BUILD)/$*/logs/grt.log)
+	@cat $(BUILD)/$*/reports/grt_summary.rpt $(BUILD)/$*/reports/grt_cells.rpt
+
+# Detailed routing and fillers
+ROUTE_SCRIPTS := flow/lib/kit.tcl flow/lib/route.tcl
+
+$(BUILD)/%/route.sum: $(BUILD)/%/grt.odb FORCE
+	$(call content_sum,$(BUILD)/$*/grt.def $(ROUTE_SCRIPTS) flow/$*/route.tcl)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.sum
+	$(call layout_env,$*) $(call layout,flow/lib/route.tcl,$(BUILD)/$*/logs/route.log)
+
+# Extraction, final timing, netlist and parasitics
+FINAL_SCRIPTS := flow/lib/kit.tcl flow/lib/final.tcl flow/lib/clock_report.tcl
+
+$(BUILD)/%/final.sum: $(BUILD)/%/route.odb FORCE
+	$(call content_sum,$(BUILD)/$*/route.def $(FINAL_SCRIPTS) $(call sdc_files,$*))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sum
+	$(call layout_env,$*) $(call layout,flow/lib/final.tcl,$(BUILD)/$*/logs/final.log)
+	@cat $(BUILD)/$*/reports/final_summary.rpt $(BUILD)/$*/reports/final_insertion.rpt $(BUILD)/$*/reports/final_cells.rpt
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
+# GDS: the routed DEF with the cells' layouts, merged by KLayout
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/lib/gds_merge.py
+	$(PYTHON_EXE) flow/lib/gds_merge.py --def $(BUILD)/$*/final.def --out $@ \
+	  $(addprefix --lef ,$(abspath $(BLOCK_LEFS_$*))) $(addprefix --macro ,$(MACROS_$*)) \
+	  $(addprefix --block-gds ,$(foreach part,$(BLOCKS_$*),$(BUILD)/$(part)/final.gds)) \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 
 # Constraints that match nothing and unconstrained endpoints fail the level
 check-constraints-%: $(BUILD)/%/place.odb
@@ -85,9 +141,9 @@ check-constraints-%: $(BUILD)/%/place.odb
 
 $(BUILD)/%/place.def $(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
 
-# Abstracts of a placed partition, one session a corner
-$(BUILD)/%/abstract.sum: $(BUILD)/%/place.odb FORCE
-	$(call content_sum,$(BUILD)/$*/place.def flow/lib/abstract.tcl $(call sdc_files,$*))
+# Abstracts of a routed partition, one session a corner
+$(BUILD)/%/abstract.sum: $(BUILD)/%/final.odb FORCE
+	$(call content_sum,$(BUILD)/$*/final.def $(BUILD)/$*/final.spef flow/lib/abstract.tcl $(call sdc_files,$*))
 
 $(BUILD)/dfu_bank/dfu_bank_ss.lib $(BUILD)/dfu_bank/dfu_bank_ff.lib $(BUILD)/dfu_bank/dfu_bank.lef: $(BUILD)/dfu_bank/abstract.sum
 $(BUILD)/dfu_fe/dfu_fe_ss.lib $(BUILD)/dfu_fe/dfu_fe_ff.lib $(BUILD)/dfu_fe/dfu_fe.lef: $(BUILD)/dfu_fe/abstract.sum
@@ -109,6 +165,11 @@ runs/%_place.png: $(BUILD)/%/place.def
 	  PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
 	  openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
+runs/%_final.png: $(BUILD)/%/final.def
+	QT_QPA_PLATFORM=offscreen MACROS="$(MACROS_$*)" BLOCK_LEFS="$(abspath $(BLOCK_LEFS_$*))" \
+	  PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	  openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
+
 # Floorplan and scan targets on the placed design
 check-floorplan-%: $(BUILD)/%/place.def
 	$(PYTHON) checks/floorplan_check.py --level $* --def $(BUILD)/$*/place.def --flow flow \
@@ -120,10 +181,18 @@ check-floorplan-rejects:
 	$(PYTHON) checks/floorplan_check.py --level dfu_bank --def tests/cases/bank_macro_turned.def \
 	  --flow flow --expect-fail "pin edge against the die edge"
 
-.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
+  $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS)) \
+  $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.odb
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb runs/%_place.png check-constraints-% check-floorplan-%
+$(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/cts.odb
+$(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/grt.odb
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.odb
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb $(BUILD)/%/final.gds runs/%_final.png
+$(foreach part,$(PARTITIONS),$(eval views-$(part): $(BUILD)/$(part)/$(part)_ss.lib $(BUILD)/$(part)/$(part)_ff.lib \
+  $(BUILD)/$(part)/$(part).lef final-$(part)))
 
 # Continuous integration: the front end through placement, its checks, equivalence
 .PHONY: ci-flow

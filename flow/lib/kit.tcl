@@ -1,10 +1,16 @@
-# ASAP7 views for one corner
+# ASAP7 views for one corner, or for SS and FF together when corners is set
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
 if {![info exists corner]} {
   set corner SS
+}
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
 
 set_thread_count $::env(THREADS)
@@ -24,20 +30,30 @@ foreach lef $::env(BLOCK_LEFS) {
 # Timing views
 # The sequential file goes first for its time unit. LVT is the base and SLVT
 # is allowed in repair. Of RVT only the buffers are read, because the outside
-# driver in the constraints is an RVT buffer; no RVT cell is placed.
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  foreach group {SIMPLE AO OA} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+# driver in the constraints is an RVT buffer; no RVT cell is placed. The
+# SRAMs have only a typical view, which serves every corner.
+proc read_corner_liberty {corner_name file} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $corner_name $file
+  } else {
+    read_liberty $file
   }
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach lib $::env(BLOCK_LIBS_$corner) {
-  read_liberty $lib
+foreach corner_name $corners {
+  foreach vt {LVT SLVT} {
+    read_corner_liberty $corner_name $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_220123.lib
+    read_corner_liberty $corner_name $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_name}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      read_corner_liberty $corner_name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_211120.lib.gz
+    }
+  }
+  read_corner_liberty $corner_name $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner_name}_nldm_220122.lib.gz
+  foreach macro $::env(MACROS) {
+    read_corner_liberty $corner_name $lib_dir/$macro.lib
+  }
+  foreach lib $::env(BLOCK_LIBS_$corner_name) {
+    read_corner_liberty $corner_name $lib
+  }
 }
 
 # Cells kept out of repair

@@ -1,0 +1,63 @@
+# Clock tree stage: register tree on M5, SRAM clocks ahead of the registers, repair at SS and FF
+
+set block_name $::env(BLOCK)
+set build $::env(BUILD_DIR)
+set flow $::env(FLOW_DIR)
+set reports $build/reports
+file mkdir $reports
+
+set corners {SS FF}
+source $flow/lib/kit.tcl
+source $flow/lib/clock_report.tcl
+read_db $build/place.odb
+source $flow/$block_name/setup.tcl
+source $flow/$block_name/clock.tcl
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM clock lead
+# The SRAM clock pins are asked to come ahead of the registers, which covers
+# most of their 50 ps input hold. The tree builder makes this lead part of
+# the tree and removes the latency again, so the pins are timed propagated.
+set sram_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $::env(MACROS)} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        lappend sram_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {[llength $sram_pins]} {
+  set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_pins]
+}
+
+# Register tree
+source $::env(LAYOUT_HOOKS)/clock_tree.tcl
+report_cts -out_file $reports/cts_tree.rpt
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion $reports/cts_insertion_tree.rpt
+
+# Repair against budgets that follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+source $flow/lib/hold_repair.tcl
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+
+write_db $build/cts.odb
+write_def $build/cts.def

@@ -1,0 +1,29 @@
+# Final stage: extracted parasitics, timing at SS and FF, netlist and SPEF
+
+set block_name $::env(BLOCK)
+set build $::env(BUILD_DIR)
+set flow $::env(FLOW_DIR)
+set reports $build/reports
+file mkdir $reports
+
+set corners {SS FF}
+source $flow/lib/kit.tcl
+source $flow/lib/clock_report.tcl
+read_db $build/route.odb
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+report_stage final
+check_setup -verbose > $reports/final_check_setup.rpt
