@@ -13,34 +13,30 @@ hardened levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 40 24 12
+   :widths: 12 16 44 28
 
    * - Level
      - Instances
      - Contents
      - Macros
-     - Planned cells
    * - ``dfu_fe``
      - ``u_fe``
      - query input, descriptor cache, address adder, tracker, request
        scheduler, reorder buffer, result output
      - 1 fakeram_256x64, 1 fakeram7_256x32, 8 fakeregfile_64x64
-     - 22,000
    * - ``dfu_bank``
      - ``u_bank0`` to ``u_bank3``
      - request input, tag and record read, mask test, install, response output
      - 4 fakeram_256x128, 1 fakeram7_256x34
-     - 20,000 each
    * - ``dfu_top``
      -
      - request and response stations, L2 link with fill buffer and credits,
        APB registers and counters, reset synchronizers, query ready register
      - none
-     - 11,000
 
-That is 30 macros and about 113,000 cells. The cell counts are estimates at
-the default tracker size, and the synthesized counts replace them in
-`Tracker size`_. The four banks are identical and take no parameter override.
+That is 30 macros and about 54,000 cells at synthesis with 48 tracker
+entries, against the 113,000 of the plan (see `Partition areas`_). The four
+banks are identical and take no parameter override.
 Ports, registers and the outcome of requests that meet on one address are
 specified in the companion document *Thiers-DFU interface*.
 
@@ -150,10 +146,12 @@ leave in acceptance order.
 
    * - Cycle
      - Front end, for one query
+   * - input
+     - boundary register of ``query_valid`` and ``query_data``
    * - skid
-     - two-entry skid queue ahead of F1, empty and bypassed in steady flow
+     - three-entry skid queue ahead of F1, empty and bypassed in steady flow
    * - F1
-     - input register, reorder slot allocated
+     - query register, reorder slot allocated
    * - F2
      - descriptor tag and data SRAMs read at the F1 address
    * - F3
@@ -165,18 +163,27 @@ leave in acceptance order.
        cycle
 
 ``query_ready`` is a register in the top whose D input, ``query_ready_next``,
-the front end derives from registered state only: the skid-queue occupancy and
-the flags for configuration loaded and sweep done. The front end keeps a
-second register of the same D, so it knows which cycles can carry a query.
-Because ``query_ready`` lags by a cycle, a hold decided at F3 or F5 can still meet
-queries that were offered while ready was high, and the skid queue takes them.
-F1 also holds while all 64 reorder slots are busy.
+comes straight from a flop in the front end. That flop is set when the front
+end is accepting (configuration loaded, sweep done, no commit) and the skid
+queue will be empty in the next cycle. The front end keeps its own copy of
+the top's register, and its boundary register takes ``query_valid`` qualified
+by that copy, together with ``query_data``. An accepted query moves on in the
+next cycle, straight into F1 when the queue is empty and F1 is free, and into
+the queue otherwise. F1 also holds while all 64 reorder slots are busy.
+
+The queue needs three entries because ready reaches the pins two registers
+after it is decided, and an accepted query then waits a cycle in the boundary
+register. If F1 stops just after ready was decided with the queue empty, the
+queries accepted in that cycle and in the two after it all arrive before the
+low ready takes effect, and the queue holds them. A hold decided at F3 or F5
+therefore never reaches ``query_ready_next`` in the cycle it is made.
 
 Between F4 and F5 sits a two-entry elastic buffer with a registered ready. A
 hold at F5 therefore reaches F4 only a cycle later, and cannot reach the
 descriptor SRAM address pins in the cycle it is decided. F5 holds when no
-tracker entry is free, when the set is taken (see `Tracker`_), or when its READ
-loses the request port.
+tracker entry is free, when the set is taken (see `Tracker`_), and in every
+cycle in which the request port is kept for a CLEAR, an INSTALL or a replay
+(see `Request scheduling`_).
 
 Descriptor cache
 ----------------
@@ -187,11 +194,18 @@ single-port. A stalled F2 reads its address again in each cycle.
 
 A descriptor miss blocks the pipeline. F3 holds, and the front end sends a
 fetch for line ``HEAP_BASE + heap_index[31:3]`` with tag 56 +
-``heap_index[2:0]``. When the completion with that tag arrives, it writes tag
-and descriptor in one cycle. The F3 query then reads again (one cycle), and
-after it the F2 query, in order, so that no query uses a row read before the
-write. A descriptor fill with an error writes nothing, and the held query
-completes with the fault status.
+``heap_index[2:0]``. The line is summed as the query enters F3, so the 42-bit
+add stays off the path into the fetch register. This is safe because
+``HEAP_BASE`` changes only at a ``cfg_load``, when the front end is empty.
+When the completion with that tag arrives, it writes tag and descriptor in one
+cycle. The F3 query then reads again (one cycle), and after it the F2 query,
+in order, so that no query uses a row read before the write.
+
+A descriptor fill with an error writes nothing, and the held query completes
+with the fault status. A word that still misses on the read after its own
+fill has a broken tag cell. The held query then completes with the fault
+status too, and no second fetch is sent, because a refetch would only write
+the same broken cell again and the pipeline would loop on it.
 
 For example, take heap indices 0x10 and 0x11 in consecutive cycles, both
 absent. The first misses at F3 while the second reads at F2. After the write
@@ -367,7 +381,8 @@ to ``reads`` and each response takes one off.
      - INSTALLED
    * - fill with error
      - FETCHING
-     - all waiting slots complete with fault
+     - all waiting slots are marked, and each completes with fault at its
+       replay, without a request
      - FAILED
    * - ``reads`` = 0 and ``slots`` = 0
      - any
@@ -386,6 +401,41 @@ complete with fault. A bad tag word thus costs one refetch and some fault
 results, where a plain replay would loop for ever. The next allocation of the
 line starts again with ``refetched`` clear.
 
+A slot marked for replay keeps its mark if its entry goes back to FETCHING
+after a refetch MISS, or to FAILED. Its replay then sends a READ that is
+counted like any other, or, on a FAILED entry, completes the slot with fault
+without a request.
+
+Same-cycle rules
+~~~~~~~~~~~~~~~~
+
+Several events can reach one entry in the same cycle, and the protocol models
+(see `Protocol models`_) fixed how they combine. The front end follows these
+rules:
+
+1. F5 decides on the registered tracker state. A response at L7 is not
+   bypassed into the match, so a joiner that sees LOOKUP or INSTALLED sends
+   its READ even if the entry turns FETCHING in that cycle. The READ is
+   counted in ``reads``, so the INSTALL waits for its response.
+2. The INSTALL is eligible on the registered ``reads`` = 0. A response that
+   brings ``reads`` to zero lets the INSTALL go in the next cycle.
+3. An entry freed in a cycle is seen as free from the next cycle, by the
+   match, the set check and the allocation alike. A query held by it waits one
+   more cycle.
+4. The slots that an INSTALL marks for replay, and the slots that an error
+   fill completes with fault, include the slot that F5 joins to the entry in
+   that cycle and the slot whose MISS for the entry is at L7 in that cycle.
+   Otherwise that slot would wait for a release that has already passed, and
+   the result port would stop at it.
+
+The front end meets rule 4 without looking at the slot table's next state.
+F5 holds in every cycle in which an INSTALL is ready or a replay is pending,
+so no query joins in the cycle of an INSTALL, and an entry ready to install
+has no READ at L7. A join or a MISS that meets an error fill for its entry
+in the same cycle is treated as if the entry were already FAILED, so the slot
+completes with fault at once. An error fill also holds every INSTALL back for
+that cycle, so at most one entry releases its waiting slots in a cycle.
+
 Request scheduling
 ------------------
 
@@ -394,11 +444,20 @@ The front end issues at most one bank request a cycle, in this priority:
 1. CLEAR, during the INIT sweep
 2. INSTALL
 3. replay READ, one marked slot a cycle
-4. the READ of the query at F5, which holds at F5 when it loses
+4. the READ of the query at F5
 
-It sends at most one fetch a cycle, and only while ``fetch_ready`` is high.
-The descriptor fetch goes first, then the pending instance fetches, among which
-the order is free.
+F5 holds in any cycle in which one of the first three is ready, whether or not
+its own query needs a READ. When several entries could install, or several
+slots replay, the lowest index goes first, though the order is free.
+
+Fetches go to the top's L2 request queue. The top raises ``fetch_ready`` while
+the queue has 2 or more free entries, and the front end registers it once
+more and sends at most one fetch every other cycle. A fetch decision thus
+reaches the queue's count only after a loop of three registers, and sending
+every other cycle keeps the fetches that the count has not yet seen within the
+two free entries. The rate costs nothing, because the fill link carries at
+most half a line a cycle. The descriptor fetch goes first, then the pending
+instance fetches, among which the order is free.
 
 Reorder buffer and results
 --------------------------
@@ -626,9 +685,9 @@ Sizes
 Partition areas
 ---------------
 
-We size each partition for 52% utilization, counting synthesized cells at
-0.15 um\ :sup:`2` each plus the macros, and then fit a 200 um wide outline on
-the 0.27 um row grid. The macro outlines come from the kit's LEF files.
+We size each partition for 52% utilization at synthesis, counting the
+synthesized cells and the macros, and fit its outline on the 0.27 um row
+grid. The macro outlines come from the kit's LEF files.
 
 .. list-table::
    :header-rows: 1
@@ -653,124 +712,111 @@ the 0.27 um row grid. The macro outlines come from the kit's LEF files.
      - 8.36 x 28.0
      - 234.1
 
+The plan sized the partitions from estimated cell counts at
+0.15 um\ :sup:`2` a cell and a 200 um width. The first synthesis of each
+level replaced those estimates (runs/flow_first_synthesis.rst).
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 14 16 16
+   :widths: 16 14 18 22 22
 
    * - Level
-     - Cells (um\ :sup:`2`)
-     - Macros (um\ :sup:`2`)
-     - At 52% (um\ :sup:`2`)
+     - Planned cells
+     - Synthesized cells
+     - Planned outline (um)
      - Outline (um)
-     - Utilization
    * - ``dfu_bank``
-     - 20,000 x 0.15 = 3,000
-     - 4 x 1,404.5 + 375.1 = 5,993
-     - 17,294
-     - 200 x 86.4 (320 rows)
-     - 52.0%
+     - 20,000
+     - 3,591
+     - 200 x 86.4
+     - 144.612 x 86.4
    * - ``dfu_fe``
-     - 22,000 x 0.15 = 3,300
-     - 702.2 + 351.1 + 8 x 234.1 = 2,926
-     - 11,973
-     - 200 x 60.48 (224 rows)
-     - 51.5%
+     - 22,000
+     - 28,885
+     - 200 x 60.48
+     - 199.962 x 70.74
    * - ``dfu_top``
-     - 11,000 x 0.15 = 1,650
+     - 11,000
+     - 10,348
+     - 210 x 455
+     - 210.006 x 464.94
+   * - total
+     - 113,000
+     - 53,597
      -
-     - 3,173
-     - strips and channels, 12,448
-     - 13%
+     -
 
-The bank's 17,294 um\ :sup:`2` over 200 um gives 86.47 um, and 320 rows
-(86.4 um) is the nearest height on the grid. The front end needs 59.87 um, and
-we take 224 rows (60.48 um), which leaves room for two stacked 28 um register
-files. A height of 60.5 um would be 224.07 rows and would cost the north strip
-a row.
-
-The top is not sized by its cells. Its strips and channels are set by what
-they carry, and its 1,650 um\ :sup:`2` of cells fill about 13% of them. The
-south strip is the densest. Its fill buffer, fill register and request queue
-hold 2,944 flops, about 860 um\ :sup:`2` at 0.29 um\ :sup:`2` a flop, which is
-27% of the strip before any multiplexer.
+The estimates were off mostly in the bank. Its logic is almost only the 1,740
+registers of its record path (fill, read data and response), each with an
+AND gate or an inverter, so it came out at a fifth of its estimate. No logic
+was added to any level to reach a planned size. The bank keeps the height of
+its 84 um SRAMs in one row and narrows to 144.612 um. The front end with 48
+tracker entries is 30% over its estimate, so it keeps the planned width and
+grows from 224 to 262 rows. The top is close to its estimate. The arithmetic
+of each outline is given with the floorplan below.
 
 Die outline
 -----------
 
-The levels stand in one column from the north ports to the south L2 link (see
-`Floorplan`_). The heights add up as follows, each a whole number of 0.27 um
-rows:
+The levels stand in one column from the north ports to the south L2 link, as
+the floorplan below shows. From the north, the column is a 20-row strip, the front end's
+262 rows, a 40-row channel for the stations, four banks of 320 rows with
+20-row channels between them, and a 60-row south strip. That is 1,722 rows,
+or 464.94 um. The width is 210.006 um, which is the front end's 199.962 um, a
+6 um strip on its east side for APB and scan wiring, and margins of about
+2 um. The die is therefore 210.006 x 464.94 um, an aspect ratio of 2.2, where
+the plan had 210 x 455 um. The widest channel is 10.8 um, within the 12 um
+limit.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20
-
-   * - From north
-     - Height (um)
-     - Rows
-   * - north strip
-     - 5.4
-     - 20
-   * - ``u_fe``
-     - 60.48
-     - 224
-   * - channel with the request and response stations
-     - 10.8
-     - 40
-   * - four banks
-     - 4 x 86.4 = 345.6
-     - 1,280
-   * - three channels between banks
-     - 3 x 5.4 = 16.2
-     - 60
-   * - south strip
-     - 16.2
-     - 60
-   * - total
-     - 454.68
-     - 1,684
-
-The width is 200 um of partition plus a 6 um strip on the east side for APB and
-scan wiring, which we round up to about 210 um. The die is therefore about
-210 x 455 um, an aspect ratio of 2.2. The widest channel is 10.8 um, within the
-12 um limit.
+The banks stand flush with the front end's east side, which leaves a region
+55 um wide west of them. The top's logic, such as the fill buffer and the L2
+request queue, is placed there beside the channels its buses use, and the
+top's 10,348 cells fill 5.4% of its rows at synthesis.
 
 Tracker size
 ------------
 
-``TRACKER_ENTRIES`` (default 32, allowed 16 to 48) sets how many distinct
-misses can be in flight. It is chosen after the first synthesis to bring the
-total nearest 113,000 cells, and is fixed only once the one-cycle F5 match has
-been timed in a placed front end at that size. The allowed range moves the
-total by about 2,800 cells, so the timing of the match, not the count alone,
-decides between close candidates. The figures below are filled in from the
-first synthesis.
+``TRACKER_ENTRIES`` (16 to 48) sets how many distinct lines can be in flight.
+It was to be chosen after the first synthesis to bring the total nearest the
+planned 113,000 cells, and fixed only once the one-cycle F5 match had been
+timed in a placed front end at that size. The whole unit is about 54,000 cells
+at synthesis, so the largest size comes nearest, and 48 is the default of
+``dfu_fe``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 46 18 18 18
 
-   * - Item
-     - Estimate
-     - First synthesis
-   * - ``dfu_bank``, each
-     - 20,000
-     - not yet run
-   * - ``dfu_fe`` at 32 entries
-     - 22,000
-     - not yet run
-   * - ``dfu_top``
-     - 11,000
-     - not yet run
-   * - total
-     - 113,000
-     - not yet run
-   * - ``TRACKER_ENTRIES``
-     - 32
-     - not yet chosen
-   * - reason for the chosen size
-     -
-     - not yet recorded
+   * - Cells at each size
+     - 16 entries
+     - 32 entries
+     - 48 entries
+   * - ``dfu_fe``, synthesized alone, no layout
+     - 18,179
+     - 24,064
+     - 30,110
+   * - ``dfu_fe``, first synthesis of the flow
+     - not run
+     - 22,401
+     - 28,885
+   * - whole unit, first synthesis of the flow
+     - not run
+     - 47,113
+     - 53,597
+
+The second and third rows come from runs/flow_first_synthesis.rst, and the
+whole unit adds four banks of 3,591 cells and the top's 10,348. The first row
+is from a synthesis of the front end alone at each size, for which no run
+record is kept. The two front-end rows differ by 1,200 to 1,700 cells at the
+same size, and the choice does not depend on that difference. The range moves
+the front end by about 11,900 cells, where the plan expected about 2,800.
+
+At 48 entries the F5 match (the 42-bit compare against every entry, the join
+or allocate decision and the slot count update, 26 cells deep) was timed at
+placement with +64.0 ps of slack at the slow corner (runs/flow_placement.rst).
+That placement was made before the query input gained its boundary register
+and before the descriptor line moved into F3, and it has not been repeated
+since. No clock tree or routing has been run at this size.
 
 Floorplan
 =========
@@ -811,14 +857,14 @@ All four banks share one abstract, so their ``rsp_`` pins line up and the
 response crossbar is an OR of buses that are zero when idle, running up the
 channels into one station. Over the middle banks run about 530 response, 512
 fill and 200 request, fetch and completion wires on M7. At the 0.064 um M7
-pitch a 200 um partition offers 3,125 tracks, so these 1,242 wires take about
-40% of them.
+pitch a 144.612 um bank offers 2,259 tracks, so these 1,242 wires take about
+55% of them.
 
 In a bank the four data SRAMs, 84 um tall in one row, form two facing pairs,
 each pair's pins turned toward a logic column between them, because
 fakeram_256x128 has all its signal pins on one edge. The tag SRAM stands beside
-the central logic. The macros take 75.8 um of the 200 um width and leave 1.2 um
-above and below them. In the front end the reorder buffer lies between the
+the central logic. The macros take 75.8 um of the bank's 144.612 um width and
+leave about 1.2 um above and below them. In the front end the reorder buffer lies between the
 south response pins and the north result pins.
 
 Partitions route M1 to M6, with their supply pins on M6. The top routes to M7,
@@ -910,10 +956,13 @@ Budgets
    * - crossings
      - at most 1.0 ns
 
-Hold buffers may take about 300 um\ :sup:`2` in a bank, 330 um\ :sup:`2` in
-the front end and 165 um\ :sup:`2` in the top, 10% of the cell areas above.
-The station hops need about 580 BUFx2 at 0.073 um\ :sup:`2`, or
-42 um\ :sup:`2` of the top's share.
+At the synthesized cell areas of 626, 4,483 and 1,812 um\ :sup:`2`
+(runs/flow_first_synthesis.rst), hold buffers may take about
+63 um\ :sup:`2` in a bank, 448 um\ :sup:`2` in the front end and
+181 um\ :sup:`2` in the top. The station hops need about 580 BUFx2 at
+0.073 um\ :sup:`2`, or 42 um\ :sup:`2` of the top's share. The bank's share
+is small because its logic is, so its SRAM inputs must meet hold through
+their early clocks rather than through padding.
 
 IR drop adds across the levels, so the 3% limit is split as 1.0% for a
 partition and 2.0% for the top's grid, that is 7 mV and 14 mV at the 0.7 V
@@ -929,10 +978,54 @@ Verification
 ============
 
 A reference model and this specification come before the RTL. One
-self-checking testbench at ``dfu_top`` covers all levels, and its workload
-run measures the sustained hit rate of one query per cycle and gives the
-activity for power. The runs that cover each hazard are listed in
-*Thiers-DFU design review*. Sign-off runs at each level in both modes, and the
-project's scripts cover flat timing, insertion and skew, utilization and
-channels, hold buffer area, SLVT share, scan shift and the four-state reset
-check.
+self-checking testbench at ``dfu_top`` covers all levels. It checks every
+result against the reference model, and its L2 model enforces both credit
+counts and the cancellation at link-down in every run. A run is selected with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``workload``
+     - sustained hits at one query a cycle, which gives the hit rate and the
+       activity for power
+   * - ``joins``
+     - joins back to back, the fill swept over a stream of joiners with good
+       and error fills, set conflicts
+   * - ``descriptors``
+     - descriptor misses with queries behind them, error descriptor fills,
+       bounds, ``HEAP_BASE`` written alone and then committed
+   * - ``holds``
+     - holds at F3 and F5 at every position of a stream, tracker and reorder
+       buffer full, stall patterns on ``result_ready``
+   * - ``core_reset``
+     - core reset alone in mid-traffic, a short one while L2 holds a read,
+       stale beats and credits while the link is down
+   * - ``apb``
+     - registers, unmapped addresses, a commit, counters, an APB reset alone
+       in mid-traffic
+   * - ``sram_random``
+     - power-up with random SRAM contents and tag words poisoned valid
+       (``+sram_random +sram_poison=00001234``)
+   * - ``tag_flip``
+     - bank tag parity bit flipped at chosen installs
+       (``+tag_flip_writes=d +tag_flip_bit=33``)
+   * - ``random``
+     - random mix with error lines and L2 timing, and a commit in mid-traffic
+       on even seeds (``+seed=1`` and ``+seed=2``)
+
+The runs that cover each hazard are listed in *Thiers-DFU design review*.
+Sign-off runs at each level in both modes, and the project's scripts cover
+flat timing, insertion and skew, utilization and channels, hold buffer area,
+SLVT share, scan shift and the four-state reset check.
+
+So far the flow has run through placement on every level
+(runs/flow_placement.rst), and the protocol models have run as described in
+`Protocol models`_. No clock tree, routing or sign-off timing has been run,
+and no run record of the testbench is kept yet. What is not met is kept in a
+single open-items list with the sign-off configurations, a row for each miss
+with its figure and cause. The sign-off command accepts only one such list,
+so the testbench's misses go into it as well.
