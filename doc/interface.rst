@@ -420,7 +420,7 @@ can OR the four banks together.
 Front end
 ---------
 
-``dfu_fe`` has one parameter, ``TRACKER_ENTRIES`` (default 32, 16 to 48).
+``dfu_fe`` has one parameter, ``TRACKER_ENTRIES`` (default 48, 16 to 48).
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +441,11 @@ Front end
    * - ``query_valid``, ``query_data``
      - in
      - 1, 96
-     - from the top pins
+     - from the top pins, taken into the boundary register
    * - ``query_ready_next``
      - out
      - 1
-     - D of the top's ``query_ready`` register, from registered state only
+     - D of the top's ``query_ready`` register, straight from a flop
    * - ``result_valid``, ``result_data``
      - out
      - 1, 544
@@ -498,7 +498,7 @@ Front end
      - in
      - 1
      - top register, high while the L2 request queue has at least 2 free
-       entries
+       entries, low while the link is down
    * - ``filled_valid``
      - in
      - 1
@@ -541,12 +541,18 @@ Front end
      - level: in a commit, and drained
 
 The front end takes a query in a cycle where ``query_valid`` and its copy
-of the ready register are both high. A READ that leaves ``req_`` in cycle T
-returns at ``rsp_`` in cycle T+6. INSTALL and CLEAR get no response. The front
-end issues no request for 256 cycles after a CLEAR.
+of the ready register are both high, and its boundary register holds
+``query_valid`` qualified by that copy, with ``query_data``. A READ that
+leaves ``req_`` in cycle T returns at ``rsp_`` in cycle T+6. INSTALL and CLEAR
+get no response. The front end issues no request for 256 cycles after a
+CLEAR.
 
 The top pushes each ``fetch_valid`` cycle into its request queue, and the
-queue must not overflow. ``filled_valid`` comes once per fill, after its last
+queue must not overflow. The front end registers ``fetch_ready`` once more
+and has ``fetch_valid`` high in at most every other cycle. Between the queue's
+count and the next push there are then three registers, and at most two
+fetches are sent that the count has not yet seen, which the two free entries
+take. ``filled_valid`` comes once per fill, after its last
 beat, and fills complete in the order of their last beats. ``cfg_heap_base``
 is stable from its ``cfg_load`` pulse to the next. ``cfg_commit`` falls in the
 cycle of the ``cfg_load`` pulse that answers it. ``evt_drained`` falls after
@@ -646,10 +652,15 @@ is given below. Where the order is free, every listed outcome is correct.
      - The held query completes with a fault, and the next query goes on
        normally. A later query with the same heap index misses and requests
        the line again.
-   * - an instance fill with an error
-     - The waiting queries of that line, and any query that joins before the
-       entry is freed, completes with a fault. A query after that requests the
+   * - a descriptor tag word that still misses after its own fill
+     - The held query completes with a fault, and no second request is sent
+       for it. A later query with the same heap index misses and requests the
        line again.
+   * - an instance fill with an error
+     - The waiting queries of that line, a query that joins in the cycle the
+       error reaches the front end, a query whose READ misses in that cycle,
+       and any query that joins before the entry is freed, complete with a
+       fault. A query after that requests the line again.
    * - a tag parity error on a line with a live entry
      - The miss sends one more request for the same line with the same tag,
        and the waiting queries complete after its install. If a READ misses
