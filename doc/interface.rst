@@ -549,10 +549,10 @@ CLEAR.
 
 The top pushes each ``fetch_valid`` cycle into its request queue, and the
 queue must not overflow. The front end registers ``fetch_ready`` once more
-and has ``fetch_valid`` high in at most every other cycle. Between the queue's
-count and the next push there are then three registers, and at most two
-fetches are sent that the count has not yet seen, which the two free entries
-take. ``filled_valid`` comes once per fill, after its last
+and has ``fetch_valid`` high in at most every other cycle. The queue's count
+reaches the send decision through two registers and the fetch reaches the
+queue through a third, so at most two fetches are sent that the count has not
+yet seen, and the two free entries take them. ``filled_valid`` comes once per fill, after its last
 beat, and fills complete in the order of their last beats. ``cfg_heap_base``
 is stable from its ``cfg_load`` pulse to the next. ``cfg_commit`` falls in the
 cycle of the ``cfg_load`` pulse that answers it. ``evt_drained`` falls after
