@@ -38,9 +38,8 @@ First review
        outstanding READs and incomplete slots. A joiner of a FETCHING entry
        sends no READ, the INSTALL waits until no READ is outstanding, and an
        entry is freed only when both counts are zero.
-     - protocol model of the tracker pipeline with the 7-cycle response
-       latency, ``+test=tracker`` (a joiner READ in each of the seven cycles
-       before an INSTALL, and the same around an error fill)
+     - protocol models of the tracker, ``+test=joins`` (the fill swept over a
+       stream of joiners, with good and error fills)
    * - DR2
      - Q0 misses at F3 while Q1 has read the descriptor SRAMs at F2. The row
        held for Q1 is lost or is Q0's. With heap indices 0x10 and 0x11, which
@@ -50,7 +49,7 @@ First review
      - serious
      - After the descriptor write, the held query and every query that read
        before the write read again, in order.
-     - ``+test=descriptor`` (a miss followed by a same-index query and by a
+     - ``+test=descriptors`` (a miss followed by a same-index query and by a
        neighbouring-index query)
    * - DR3
      - A descriptor fetch returns ``l2_fill_error``. If nothing is installed
@@ -58,19 +57,24 @@ First review
        and ``query_ready`` never rises.
      - serious
      - An error descriptor fill writes nothing, and the held query completes
-       with the fault status.
-     - ``+test=descriptor`` (an error descriptor fill, then a normal query in
-       the next cycle)
+       with the fault status. A word that still misses after its own fill,
+       from a broken tag cell, ends the held query with the fault status in
+       the same way and sends no second fetch.
+     - ``+test=descriptors`` (an error descriptor fill, then a normal query in
+       the next cycle). The broken tag cell has no directed case yet, and one
+       is to be added
    * - DR4
      - Q0 misses at F3 in cycle 3 and F1 to F3 hold, but ``query_ready`` in
        cycle 3 was computed in cycle 2. Q3 is accepted with F1 full and is
        dropped or overwrites Q2.
      - serious
-     - A two-entry skid queue ahead of F1, with ``query_ready_next`` taken from
-       its registered occupancy only. This also keeps the F5 compare out of
-       the path to the early ready register.
-     - ``+test=stalls`` (a hold at F3 and at F5 in every cycle phase with
-       ``query_valid`` held high, checking that no query is lost or doubled)
+     - A skid queue ahead of F1, with ``query_ready_next`` taken straight
+       from a flop. The query input has a boundary register, so the queue has
+       three entries. This also keeps the F5 compare out of the path to the
+       early ready register.
+     - ``+test=holds`` (a hold at F3 and at F5 at every position of a stream
+       with ``query_valid`` held high, checking that no query is lost or
+       doubled)
    * - DR5
      - ``rst_n`` pulses alone with fetches out. Fill beats arrive at logic in
        reset and are lost, unused request credits are lost for good, L2 keeps
@@ -81,8 +85,7 @@ First review
        unit ignores fills and credits, and on its rise both credit counts
        restart from fixed values.
      - ``+test=core_reset`` (``rst_n`` pulsed with fills and credits in
-       flight), ``+test=link`` (a credit and a fill in the first cycle after
-       ``l2_link_up`` rises)
+       flight, stale beats and credits while the link is down)
    * - DR6
      - With ``HEAP_BASE`` = H, ``rst_n`` pulses alone. The core's copy resets
        to 0 while APB still reads H, and the next descriptor miss fetches from
@@ -92,7 +95,7 @@ First review
        ``query_ready`` stays low until the load is done. An APB reset alone
        leaves the core's copy in use.
      - ``+test=core_reset`` (a descriptor miss on the first query after the
-       reset), ``+test=apb_reset`` (an APB reset in mid-traffic)
+       reset), ``+test=apb`` (an APB reset in mid-traffic)
    * - DR7
      - With SRAM clocks 40 ps late, FF hold at each SRAM input needs about
        57 ps of padding, five BUFx2 a pin. That is about 217 um\ :sup:`2` in a
@@ -115,8 +118,9 @@ First review
      - minor
      - None to the rule, which keeps the size within the allowed range. The
        one-cycle match is timed at the chosen size before it is fixed, and the
-       reason is recorded.
-     - placed timing of the F5 match at the chosen size
+       reason is recorded. The size is 48.
+     - placed timing of the F5 match at 48 entries, +64.0 ps
+       (runs/flow_placement.rst)
    * - DR10
      - fakeram_256x128 has all its signal pins on one edge, so two side by side
        at a partition edge leave the outer one's pins against the inner one's
@@ -130,7 +134,8 @@ First review
      - minor
      - None. The limit is a ceiling at twice each estimate, because synthesis
        settings alone move the count by half. The project's own script holds
-       synthesized cells and utilization to the specification.
+       synthesized cells and utilization to the specification. The first
+       synthesis gave 3,591, 28,885 and 10,348 cells.
      - cell count and utilization script
    * - DR12
      - A 200 ps branch at a 1.05 derate, SDFHx1 clock-to-output, the port
@@ -144,7 +149,8 @@ First review
      - A front end 60.5 um tall is 224.07 rows, so the north strip loses a
        row.
      - minor
-     - 60.48 um (224 rows).
+     - Every height is a whole number of rows. The plan's front end became
+       60.48 um (224 rows), and the synthesized one is 70.74 um (262 rows).
      - floorplan check
 
 Second reading
@@ -167,8 +173,9 @@ Second reading
      - serious
      - An INIT sweep after every core reset writes every tag word in both
        caches to zero, and ``query_ready`` stays low until it is done.
-     - ``+test=core_reset``, and the gate-level runs from an all-ones start
-       with a query for those tags
+     - ``+test=core_reset``, ``+test=sram_random`` (random SRAM contents at
+       power-up, and tag words poisoned valid with one tag and good parity),
+       and the four-state reset check
    * - DR15
      - Software moves the heap by writing ``HEAP_BASE``. Descriptors cached
        from the old heap stay valid and there is no invalidate, so queries
@@ -178,8 +185,10 @@ Second reading
      - A COMMIT command applies ``HEAP_BASE``. The core drains, loads its copy
        and runs the INIT sweep, and a register write alone changes nothing
        in the core.
-     - ``+test=commit`` (a new base, a ``HEAP_BASE`` write during a commit,
-       and a second ``COMMIT`` write while busy)
+     - ``+test=descriptors`` (``HEAP_BASE`` written alone, then a commit in
+       mid-traffic), ``+test=apb``, ``+test=random +seed=2`` (a commit in
+       mid-traffic). A ``HEAP_BASE`` write and a second ``COMMIT`` write
+       during a commit have no directed case yet, and one is to be added
    * - DR16
      - A short core reset while entry 3's fetch is outstanding. After the
        reset entry 3 is allocated to a new line, and the old fill with tag 3
@@ -188,7 +197,8 @@ Second reading
      - Link-down cancels every request that L2 has accepted, including reads
        in progress, whose data is never delivered. The unit holds
        ``l2_link_up`` low for the reset and 16 cycles after it.
-     - ``+test=core_reset`` (a reset of a few cycles with fills in progress)
+     - ``+test=core_reset`` (a reset of a few cycles while L2 holds an
+       accepted read)
    * - DR17
      - The fill credit had no unit. If L2 counted beats and the unit returned
        one credit per line, the link would stall after a few fills. If L2
@@ -198,8 +208,9 @@ Second reading
      - One credit is one 256-bit beat. L2 starts with 8 on each rise of
        ``l2_link_up``, and the unit returns two for every released fill buffer
        entry, descriptor and error fills included.
-     - ``+test=link`` (fills back to back until the credits run out, with
-       descriptor and error fills among them)
+     - the L2 model's credit checks in every run, ``+test=holds`` (a full
+       tracker, whose fills come back to back), ``+test=random`` (descriptor
+       and error fills among them)
    * - DR18
      - A bank tag word takes a parity error after its INSTALL. Every READ of
        the INSTALLED entry misses, each MISS is replayed at once, and the
@@ -208,15 +219,17 @@ Second reading
      - The first MISS from any reader moves LOOKUP or INSTALLED to FETCHING
        and fetches the line again. A second MISS after the refetch's install
        moves the entry to FAILED, and its slots complete with a fault.
-     - ``+test=parity`` (a single error, and an error that stays after the
-       refetch)
+     - ``+test=tag_flip +tag_flip_writes=d +tag_flip_bit=33`` (a single
+       error, and an error that stays after the refetch)
 
 Protocol models
 ===============
 
-Findings of the protocol models of the tracker and of the front-end pipeline
-are listed here in the same form, each with the test that its counterexample
-became.
+The protocol models of the tracker and of the front-end pipeline found the
+cases below, each from a seeded fault or a cover, and each became a case for
+the testbench. Lines A and B share a bank and set with different tags, and C
+and D share another set. The models and their seeded faults are described in
+*Thiers-DFU descriptor fetch unit*, section "Protocol models".
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +240,84 @@ became.
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - PM
-     - none recorded yet
-     -
-     -
-     -
+   * - PM1
+     - Q0 on A misses and its fill returns. Q1 on A reaches F5 in the cycle
+       the INSTALL of A is issued, joins the FETCHING entry and waits. The
+       INSTALL marks only the slots that were already waiting, so Q1 waits for
+       good and the result port stops (pipeline model, FAULT 2).
+     - serious
+     - The INSTALL's marking must include the slot joined in its cycle. The
+       front end holds F5 in every cycle in which an INSTALL is ready or a
+       replay is pending, so no slot joins in that cycle.
+     - ``+test=joins`` (the fill swept over a stream of 20 joiners at gaps of
+       0 to 2 cycles, L2 latency 0 to 13)
+   * - PM2
+     - As PM1, but the fill has an error and Q1 reaches F5 in the cycle its
+       completion reaches the front end. The error fill completes only the
+       registered waiting slots, and Q1 waits for good (pipeline model,
+       FAULT 4).
+     - serious
+     - A join that meets an error fill for its entry in the same cycle is
+       treated as a join of a FAILED entry, and the slot completes with fault
+       at once.
+     - ``+test=joins`` (the same sweep with error fills)
+   * - PM3
+     - Q0 and Q1 on A are accepted close together, so Q1 joins in LOOKUP and
+       sends a READ. Q0 misses and the fetch goes out. The error fill reaches
+       the front end in the cycle Q1's MISS is at L7, Q1's slot starts to wait
+       in that cycle, and the error fill does not complete it (pipeline model,
+       FAULT 4).
+     - serious
+     - A MISS that meets an error fill for its entry in the same cycle
+       completes its slot with fault.
+     - ``+test=joins`` at L2 latency 0 comes nearest. The fill must reach the
+       front end within about 7 cycles of the fetch, and whether the top's
+       L2 path allows that is not yet known. A directed case with a cover is
+       to be added
+   * - PM4
+     - Q0 on C hits on an installed entry. Q1 on C reaches F5 in the cycle
+       Q0's HIT is at L7, when the entry's counts would reach zero without the
+       join. Freeing the entry then leaves Q1's READ on a free entry, and a
+       later query on D can take it (pipeline model, FAULT 3).
+     - serious
+     - An entry is freed only when its counts are zero after this cycle's
+       changes, the F5 join included.
+     - directed case to be added (Q1 accepted 1 to 12 cycles after Q0, and
+       a query on D right behind Q1)
+   * - PM5
+     - Q0, Q1 and Q2 on A, with Q2 reaching F5 in the last cycle before Q0's
+       MISS is applied, so it joins in LOOKUP and sends a READ. An INSTALL
+       that goes while that READ is in the bank makes Q2 miss on an
+       INSTALLED entry whose tag is intact, and the line is fetched again
+       (both models, FAULT 1).
+     - serious
+     - F5 decides on the registered tracker state, the joiner's READ is
+       counted in ``reads``, and the INSTALL waits for the registered
+       ``reads`` = 0.
+     - ``+test=joins`` (the same sweep, every result checked). A check that
+       the line is fetched exactly once is to be added
+   * - PM6
+     - Q0 on A misses. Q1 on B is accepted while A's entry is valid, and its
+       install evicts A under a live entry (message model, FAULT 2).
+     - serious
+     - Q1 holds at F5 while a valid entry holds another line of the same bank
+       and set.
+     - ``+test=joins`` (set conflicts with L2 latencies of 30 to 50 cycles),
+       ``+test=holds`` (a set conflict at each position of a stream)
+   * - PM7
+     - Q0 on A misses, and its fetch is outstanding when ``rst_n`` pulses.
+       After the link comes up, Q1 on B takes the same entry and tag, and A's
+       late fill is installed as B (message model, FAULT 3).
+     - serious
+     - L2 cancels every accepted request at link-down, as DR16 requires.
+     - ``+test=core_reset`` (a short reset while L2 holds a read, then a
+       query on another line). The L2 model cancels the read and flags a tag
+       sent again while a read with it is outstanding
+   * - PM8
+     - A is installed and the parity bit of its bank tag word is flipped. The
+       first MISS must refetch A once, and a second flip after the refetch
+       must fail the entry (message model, cover of a MISS after the
+       refetch).
+     - serious
+     - The refetch rule of DR18.
+     - ``+test=tag_flip +tag_flip_writes=d +tag_flip_bit=33``
