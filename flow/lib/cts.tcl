@@ -37,6 +37,13 @@ if {[llength $sram_pins]} {
   set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_pins]
 }
 
+# Registers that a level clocks early on purpose, with their lead in ps
+if {[info exists early_clock_pins]} {
+  foreach {pin lead} $early_clock_pins {
+    set_clock_latency [expr {-$lead}] [get_pins $pin]
+  }
+}
+
 # Register tree
 source $::env(LAYOUT_HOOKS)/clock_tree.tcl
 report_cts -out_file $reports/cts_tree.rpt

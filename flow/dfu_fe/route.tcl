@@ -1,0 +1,13 @@
+# Front-end routing settings
+
+# Clock nets keep to M4 to M6, so their trunks run on M5 as estimated
+set clock_layers M4-M6
+
+# Below the reorder buffer the response bits fan out east and west to their
+# columns, and with half of M2 held back global routing left one track of
+# overflow on 16 edges there. M2 and M4 keep a little more of their tracks.
+set layer_adjustments {M2 0.4 M3 0.3 M4 0.15 M5 0.1 M6 0.1}
+
+# Hold repair on routed wires pads the ends that miss by a small margin,
+# which covers the step from routed estimates to extraction
+set routed_hold_margin 2
