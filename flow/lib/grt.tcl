@@ -28,7 +28,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
