@@ -42,7 +42,8 @@ FORCE:
 
 .PRECIOUS: $(BUILD)/%/synth.sum $(BUILD)/%/floorplan.sum $(BUILD)/%/place.sum $(BUILD)/%/abstract.sum \
   $(BUILD)/%/cts.sum $(BUILD)/%/cts.odb $(BUILD)/%/grt.sum $(BUILD)/%/grt.odb $(BUILD)/%/route.sum \
-  $(BUILD)/%/route.odb $(BUILD)/%/final.sum $(BUILD)/%/final.odb $(BUILD)/%/final.gds \
+  $(BUILD)/%/route.odb $(BUILD)/%/final.sum $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.def \
+  $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/grt.def $(BUILD)/%/cts.def $(BUILD)/%/route.def \
   $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/place.v \
   $(BUILD)/%_ss.lib $(BUILD)/%_ff.lib \
   $(BUILD)/%.lef
