@@ -1,9 +1,12 @@
 # Top clock tree and repair settings
 
 # The tree balances every top register with the partitions' registers,
-# counting each partition's own insertion from its timing view.
-set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# counting each partition's own insertion from its timing view. The front
+# end's clock pin lies about 470 um from the clk pin, and with LVT buffers
+# the tree reached it at 318 ps, which put every balanced register near the
+# 595 ps limit. The top's tree is therefore built of SLVT buffers.
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size 32
 set cts_cluster_diameter 60
 set cts_max_skew 30
