@@ -5,5 +5,6 @@ set clock_layers M4-M6
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1}
 
 # Hold repair on routed wires pads the ends that miss by a small margin,
-# which covers the step from routed estimates to extraction
-set routed_hold_margin 2
+# which covers the step from routed estimates to extraction. At 2 ps the
+# sign-off extraction left one SRAM data pin 0.2 ps short at FF.
+set routed_hold_margin 4
