@@ -89,7 +89,7 @@
       "+test=core_reset",
       "+test=apb",
       "+test=sram_random +sram_random +sram_poison=00001234",
-      "+test=tag_flip +tag_flip_writes=d +tag_flip_bit=33",
+      "+test=tag_flip +tag_flip_writes=ffffff000fff +tag_flip_bit=33",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -25,6 +25,7 @@ module dfu_l2_model
 
   // Settings, changed by the tests between phases
   int latency = 20;
+  int error_latency = -1;
   int jitter = 0;
   int credit_delay = 2;
   int beat_gap = 0;
@@ -131,6 +132,9 @@ module dfu_l2_model
     read.ready = cycle + longint'(latency) + (jitter > 0 ? longint'($urandom_range(jitter, 0)) : 0);
     read.error_first = 1'b0;
     read.error_second = 1'b0;
+    if (is_error(read.line) && error_latency >= 0) begin
+      read.ready = cycle + longint'(error_latency);
+    end
     if (is_error(read.line)) begin
       pick = $urandom_range(2, 0);
       read.error_first = (pick != 1);

@@ -123,7 +123,6 @@ module dfu_tb;
 
   send_t  send_queue [$];
   int     gap_left;
-  logic [23:0] next_ray_id = 24'h1;
 
   // Scoreboard
   typedef struct {
@@ -151,7 +150,6 @@ module dfu_tb;
   line_t apb_heap_base;
   bit    commit_pending;
   int    ready_low_run;
-  int    ready_low_longest;
 
   // Reset bookkeeping
   int     reset_low_cycles;
@@ -166,10 +164,6 @@ module dfu_tb;
   bit     link_armed;
   bit     ready_armed;
   bit     apb_wait_allowed;
-
-  // Statistics
-  int     longest_stall;
-  int     max_outstanding;
 
   // ------------------------------------------------------------------
   // Clocks
@@ -190,8 +184,7 @@ module dfu_tb;
     join_none
   end
 
-  // Ports are driven and sampled at the falling edge, half a cycle from the edge that
-  // the DUT uses, to avoid races with its clock tree in gate-level runs.
+  // Watchdogs
   always @(posedge clk) begin
     cycle++;
     if (cycle > timeout_cycles) begin
@@ -226,11 +219,12 @@ module dfu_tb;
 
   function automatic query_t new_query(logic [31:0] heap_index, logic [31:0] instance_index, logic [7:0] ray_mask);
     query_t query;
-    query = make_query(next_ray_id, heap_index, instance_index, ray_mask);
-    next_ray_id++;
+    query = make_query(24'($urandom), heap_index, instance_index, ray_mask);
     return query;
   endfunction
 
+  // Ports are driven and sampled at the falling edge, half a cycle from the edge that
+  // the DUT uses, to avoid races with its clock tree in gate-level runs.
   always @(negedge clk) begin
     if (send_queue.size() > 0 && gap_left == 0) begin
       query_valid = 1'b1;
@@ -254,7 +248,6 @@ module dfu_tb;
       last_progress = cycle;
       void'(send_queue.pop_front());
       gap_left = send_queue.size() > 0 ? send_queue[0].gap : 0;
-      if (expect_queue.size() > max_outstanding) max_outstanding = expect_queue.size();
     end else if (query_valid !== 1'b1 && gap_left > 0) begin
       gap_left--;
     end
@@ -360,7 +353,6 @@ module dfu_tb;
 
     // The core takes the committed base once it has stopped accepting for a whole sweep
     ready_low_run = (query_ready === 1'b1) ? 0 : ready_low_run + 1;
-    if (ready_low_run > ready_low_longest) ready_low_longest = ready_low_run;
     if (commit_pending && ready_low_run >= SWEEP_CYCLES - 20) begin
       heap_base = apb_heap_base;
       commit_pending = 1'b0;
@@ -732,6 +724,22 @@ module dfu_tb;
       end
     end
 
+    // Joiners that arrive after another entry's error fill, while their own entry still
+    // fetches. Each phase fills the tracker and joins a third of the lines late.
+    l2.latency = 700;
+    l2.error_latency = 30;
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int i = 0; i < 48; i++) begin
+        set_error(region_line(6, 64 * phase + i), (i / 16 != phase) && (i % 4 == 1));
+      end
+      for (int i = 0; i < 48; i++) push(region_query(6, 64 * phase + i, 8'($urandom)));
+      for (int i = 16 * phase; i < 16 * phase + 16; i++) begin
+        push(region_query(6, 64 * phase + i, 8'($urandom)), i == 16 * phase ? 150 : 0);
+      end
+      wait_idle();
+    end
+    l2.error_latency = -1;
+
     // Set conflicts: same bank and set, other tag, in flight together
     l2.latency = 30;
     l2.jitter = 20;
@@ -798,6 +806,17 @@ module dfu_tb;
       push(new_query(32'h42, latency, 8'hff));
       wait_idle();
     end
+
+    // Descriptor misses while the L2 request queue is full and credits come back slowly
+    l2.latency = 10;
+    l2.credit_delay = 120;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 20; i++) push(new_query(32'h45, 4000 + 40 * round + i, 8'hff));
+      for (int i = 0; i < 4; i++) push(new_query(32'h2000 + 64 * round + 8 * i + round, i, 8'hff));
+      for (int i = 20; i < 40; i++) push(new_query(32'h45, 4000 + 40 * round + i, 8'hff));
+    end
+    wait_idle();
+    l2.credit_delay = 2;
 
     // Bounds: count 0, 1, 5, 64, the largest count, and a base that wraps
     l2.latency = 8;
@@ -872,14 +891,31 @@ module dfu_tb;
       wait_idle();
     end
 
-    // Tracker full: more lines in flight than entries
+    // Tracker full: more lines in flight than entries, each with joiners, and error fills
+    // arriving while every entry is live
     l2.latency = 300;
     l2.max_instance_outstanding = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (i % 5 == 3) set_error(region_line(4, i), 1'b1);
+    end
+    for (int i = 0; i < 48; i++) push(region_query(4, i, 8'($urandom)));
+    for (int i = 0; i < 64; i += 2) push(region_query(4, i, 8'($urandom)));
+    for (int i = 48; i < 64; i++) push(region_query(4, i, 8'($urandom)));
     for (int i = 0; i < 64; i++) push(region_query(4, i, 8'($urandom)));
     wait_idle();
+    for (int i = 0; i < 64; i++) set_error(region_line(4, i), 1'b0);
     $display("tracker: %0d instance fetches outstanding at most", l2.max_instance_outstanding);
     if (l2.max_instance_outstanding != tracker_entries) begin
       fail($sformatf("%0d instance fetches outstanding at most, expected %0d with a full tracker",
+                     l2.max_instance_outstanding, tracker_entries));
+    end
+
+    // Again with lines of the same sets, so an entry that was never freed shows
+    l2.max_instance_outstanding = 0;
+    for (int i = 0; i < 64; i++) push(region_query(4, i + 1024, 8'($urandom)));
+    wait_idle();
+    if (l2.max_instance_outstanding != tracker_entries) begin
+      fail($sformatf("%0d instance fetches outstanding at most in the second round, expected %0d",
                      l2.max_instance_outstanding, tracker_entries));
     end
 
@@ -1126,34 +1162,49 @@ module dfu_tb;
     finish_test();
   endtask
 
-  // Bank tag word corrupted at install. Flipped on the first, third and fourth valid writes
-  // of a bank (+tag_flip_writes=d): the first line recovers by refetch, the second faults.
+  // Bank tag words corrupted at install (+tag_flip_writes=ffffff000fff). In each bank the
+  // first twelve installs are bad, so twelve lines a bank refetch once and then hit. The
+  // next twelve lines a bank are bad at both installs and fault. Every tracker entry takes
+  // part, because the 48 leaders of a phase are in flight together. Only 16 joiners fit
+  // beside them in the reorder buffer.
   task automatic test_tag_flip();
-    line_t first_line;
-    line_t second_line;
+    line_t line;
 
-    first_line = region_line(0, 32'h100);
-    second_line = region_line(0, 32'h200);
+    // The latency outlasts the query stream, so every first install comes before any refetch
+    l2.latency = 600;
+    l2.jitter = 20;
+    for (int i = 0; i < 48; i++) push(region_query(0, 32'h100 + i, 8'($urandom)));
+    for (int i = 0; i < 48; i++) push(region_query(0, 32'h100 + i, 8'($urandom)), i % 3);
+    wait_idle();
+    for (int i = 0; i < 48; i++) begin
+      line = region_line(0, 32'h100 + i);
+      if (l2.requests_per_line[line] != 2) begin
+        fail($sformatf("line %h with a bad tag word fetched %0d times, expected 2", line, l2.requests_per_line[line]));
+      end
+      if (l2.first_tag_of_line[line] != l2.last_tag_of_line[line]) begin
+        fail($sformatf("the refetch of line %h after a tag parity error used another tag", line));
+      end
+    end
+
+    for (int i = 0; i < 48; i++) push(region_query(0, 32'h200 + i, 8'($urandom)), 0, 1'b1);
+    for (int i = 0; i < 16; i++) push(region_query(0, 32'h200 + 3 * i, 8'($urandom)), i % 3, 1'b1);
+    wait_idle();
+    for (int i = 0; i < 48; i++) begin
+      line = region_line(0, 32'h200 + i);
+      if (l2.requests_per_line[line] != 2) begin
+        fail($sformatf("line %h with a tag word bad twice fetched %0d times, expected 2", line, l2.requests_per_line[line]));
+      end
+    end
+
+    // The faulted lines are fetched once more and now install cleanly
     l2.latency = 20;
-    for (int i = 0; i < 8; i++) push(region_query(0, 32'h100, 8'($urandom)), i % 2);
+    for (int i = 0; i < 48; i++) push(region_query(0, 32'h200 + i, 8'($urandom)));
+    for (int i = 0; i < 48; i++) push(region_query(0, 32'h100 + i, 8'($urandom)));
     wait_idle();
-    if (l2.requests_per_line[first_line] != 2) begin
-      fail($sformatf("line with a bad tag word fetched %0d times, expected 2", l2.requests_per_line[first_line]));
-    end
-    if (l2.first_tag_of_line[first_line] != l2.last_tag_of_line[first_line]) begin
-      fail("the refetch after a tag parity error used another tag");
-    end
-    for (int i = 0; i < 8; i++) push(region_query(0, 32'h200, 8'($urandom)), i % 3, 1'b1);
-    wait_idle();
-    if (l2.requests_per_line[second_line] != 2) begin
-      fail($sformatf("line with a tag word bad twice fetched %0d times, expected 2",
-                     l2.requests_per_line[second_line]));
-    end
-    for (int i = 0; i < 4; i++) push(region_query(0, 32'h200, 8'($urandom)));
-    for (int i = 0; i < 4; i++) push(region_query(0, 32'h100, 8'($urandom)));
-    wait_idle();
-    if (l2.requests_per_line[second_line] != 3 || l2.requests_per_line[first_line] != 2) begin
-      fail("the faulted line was not fetched once more, or the good line was fetched again");
+    for (int i = 0; i < 48; i++) begin
+      if (l2.requests_per_line[region_line(0, 32'h200 + i)] != 3 || l2.requests_per_line[region_line(0, 32'h100 + i)] != 2) begin
+        fail("a faulted line was not fetched once more, or a good line was fetched again");
+      end
     end
     finish_test();
   endtask
