@@ -203,6 +203,7 @@ ci-flow: $(BUILD)/dfu_fe/place.odb check-constraints-dfu_fe check-floorplan-dfu_
 # The constraint check must reject a bank constraint file that names a missing port
 .PHONY: check-constraints-rejects
 check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb
+	mkdir -p $(BUILD)/dfu_bank/reports $(BUILD)/dfu_bank/logs
 	$(call layout_env,dfu_bank) SDC=$(abspath tests/cases/bank_unmatched.sdc) \
 	  PROBE_REPORT=$(BUILD)/dfu_bank/reports/probe_setup.rpt \
 	  $(call layout,flow/lib/constraints_probe.tcl,$(BUILD)/dfu_bank/logs/probe.log)
