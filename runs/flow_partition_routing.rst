@@ -16,19 +16,19 @@ Results
 =========================  ==============  ==============
 figure                     ``dfu_bank``    ``dfu_fe``
 =========================  ==============  ==============
-setup WNS at SS            +127.6 ps       +34.4 ps
+setup WNS at SS            +128.0 ps       +34.4 ps
 setup TNS at SS            0               0
-hold WNS at SS             +10.2 ps        +7.9 ps
-hold WNS at FF             +0.2 ps         +1.2 ps
+hold WNS at SS             +10.5 ps        +7.9 ps
+hold WNS at FF             +0.3 ps         +1.2 ps
 insertion at SS (mean)     180 ps          248 ps
 register spread SS / FF    13.6 / 9.0 ps   21.6 / 11.7 ps
 SRAM pins, SS / FF         -31 to -35 /    -33 to -38 /
                            -19 to -20 ps   -17 to -23 ps
-hold buffers               7.6% of area    4.1% of area
+hold buffers               8.0% of area    4.1% of area
 SLVT cells                 0.07%           2.9%
 global route overflow      0               2 tracks on 2 edges
 router violations          0               0
-standard cells             4,555           35,726
+standard cells             4,616           35,726
 =========================  ==============  ==============
 
 Insertion is the mean clock arrival at the registers less the 220 ps source
@@ -78,10 +78,28 @@ area), reached the repair's buffer limit and still missed by 34 ps. The
 kit's HB delay cells are now freed for hold repair only, which met hold with
 8.9%. At global routing the repair then padded every end that met hold
 narrowly (675 more cells, 13.4%), so hold repair now pads only the ends that
-miss its margin (5 ps after the tree, 2 ps on routed wires, 4 ps in the front
-end). That left 7.6% in the bank. Extraction moved one bank scan input and
-one front-end register file pin to -0.7 and -0.5 ps at FF, which the routed
-margins above now cover.
+miss its margin (5 ps after the tree, 4 ps on routed wires). That left 7.6%
+in the bank at a routed margin of 2 ps. Extraction then moved one bank scan
+input and one front-end register file pin to -0.7 and -0.5 ps at FF, and
+sign-off's extraction left one bank SRAM data pin 0.2 ps short, so both
+levels now use 4 ps on routed wires (8.0% in the bank).
+
+Sign-off timing
+---------------
+
+The sign-off timing groups ran on the routed bank (its final DEF and GDS in
+place of the placed DEF that ``signoff/dfu_bank.toml`` names), in both modes
+at SS and FF:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: req_op[0], req_valid
+   figures: period_ns=1 setup_slack_ns=0.12689 hold_slack_ns=0.00032
+
+The two inputs drive logic straight from their pins, because placement puts
+no buffer on the ports. The front end was not run through sign-off.
 
 Front-end insertion and congestion
 ----------------------------------
@@ -116,8 +134,8 @@ setup WNS at SS, global route          +37.6 ps        +28.6 ps
 Not run
 -------
 
-The scan mode was not timed at these stages, and no sign-off group has run
-on the routed partitions. The routed netlists were not checked for
+The flow timed only the functional mode at these stages, and sign-off ran
+only its timing groups, on the bank. The routed netlists were not checked for
 equivalence. The kit ships no layout for the fakeram and fakeregfile macros,
 so the GDS draws them from their LEF (pins and obstructions), and it holds no
 metal fill because the platform has no fill rules. The global router warns
