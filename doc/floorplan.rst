@@ -110,10 +110,10 @@ descriptor is read in the second cycle after a query arrives.
 
 The reorder buffer's register files stand in one row along the middle of
 the partition (y = 21.6 um), between the response pins on the south edge and
-the result pins on the north edge, as four facing pairs with 13.068 um
+the result pins on the north edge, as four facing pairs with 16.2 um
 columns. ``g_record[w]`` holds record bits 64w+63:64w, so pair k serves
 bits 128k+127:128k from ``rsp_record`` below to ``result_data`` above. The
-pairs fill the east 119 um of the partition. The tracker, scheduler and
+pairs fill the east 132 um of the partition. The tracker, scheduler and
 fetch logic take the open rows between the descriptor pair and the reorder
 buffer, above the request, fetch and completion pins.
 
