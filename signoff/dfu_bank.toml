@@ -3,7 +3,8 @@ design = "designs/dfu_bank.json"
 
 [files]
 synth = "build/dfu_bank/synth.v"
-def = "build/dfu_bank/place.def"
+def = "build/dfu_bank/final.def"
+gds = "build/dfu_bank/final.gds"
 
 [[mode]]
 name = "func"

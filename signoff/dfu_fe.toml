@@ -3,7 +3,8 @@ design = "designs/dfu_fe.json"
 
 [files]
 synth = "build/dfu_fe/synth.v"
-def = "build/dfu_fe/place.def"
+def = "build/dfu_fe/final.def"
+gds = "build/dfu_fe/final.gds"
 
 [[mode]]
 name = "func"
