@@ -738,6 +738,23 @@ module dfu_tb;
       end
       wait_idle();
     end
+
+    // Joiners around an error fill, with the failing entry at each depth of the tracker,
+    // and new lines right behind them that may take the entry once it is free. The line
+    // is good again afterwards, so an entry left in FAILED shows as a fault.
+    l2.latency = 500;
+    l2.error_latency = 0;
+    for (int depth = 0; depth < tracker_entries; depth += 2) begin
+      line = region_line(7, 8192 + 64 * depth + 56);
+      set_error(line, 1'b1);
+      for (int i = 0; i < depth; i++) push(region_query(7, 64 * depth + i, 8'($urandom)));
+      for (int i = 0; i < 16; i++) push(region_query(7, 8192 + 64 * depth + 56, 8'($urandom)));
+      for (int i = 48; i < 56; i++) push(region_query(7, 64 * depth + i, 8'($urandom)));
+      wait_idle();
+      set_error(line, 1'b0);
+      for (int i = 0; i < 2; i++) push(region_query(7, 8192 + 64 * depth + 56, 8'($urandom)));
+      wait_idle();
+    end
     l2.error_latency = -1;
 
     // Set conflicts: same bank and set, other tag, in flight together
