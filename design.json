@@ -80,7 +80,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=joins",

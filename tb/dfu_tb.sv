@@ -551,17 +551,17 @@ module dfu_tb;
   // Core reset at the pin. Results may still leave while the reset travels in, after
   // which the expected queue is dropped. The core copy of the base is reloaded afterward.
   task automatic core_reset(int length);
+    if (length < RESET_SETTLE) begin
+      fail("core_reset needs the release after the queue is dropped");
+    end
     @(negedge clk);
     rst_n = 1'b0;
     in_core_reset = 1'b1;
-    clocks(length < RESET_SETTLE ? RESET_SETTLE : length);
+    clocks(length);
     expect_queue.delete();
     clear_counts();
     heap_base = apb_heap_base;
     commit_pending = 1'b0;
-    if (length < RESET_SETTLE) begin
-      fail("core_reset needs the release before the queue is dropped");
-    end
     @(negedge clk);
     rst_n = 1'b1;
     core_reset_release = cycle;
@@ -591,10 +591,12 @@ module dfu_tb;
     last_progress = cycle;
   endtask
 
+  // Released at a rising edge, so that an access started right after has its setup
+  // phase in the first cycle out of reset
   task automatic apb_reset(int length);
     @(negedge pclk);
     preset_n = 1'b0;
-    repeat (length) @(negedge pclk);
+    repeat (length) @(posedge pclk);
     preset_n = 1'b1;
     apb_heap_base = '0;
   endtask
@@ -1120,7 +1122,7 @@ module dfu_tb;
       push(new_query(32'h40 + (i % 8) + 256 * (i % 3), i, 8'($urandom)), $urandom_range(3, 0) == 0);
     end
     clocks(150);
-    apb_reset(3);
+    apb_reset(6);
     apb_wait_allowed = 1'b1;
     apb_read(ADDR_HEAP_BASE_LO, data);
     apb_wait_allowed = 1'b0;
