@@ -129,3 +129,6 @@ targets-rejects: targets-copy-dfu_bank
 	$(PYTHON) $(TARGET_CHECKS)/clock_tree.py --level dfu_bank --dir $(REJECT_BUILD)/tight_clock --corners SS \
 	  --max-insertion 400; \
 	  $(call expect_miss,an insertion limit of 400 ps)
+	$(PYTHON) $(TARGET_CHECKS)/clock_tree.py --level dfu_bank --dir $(REJECT_BUILD)/tight_clock --corners SS \
+	  --max-spread 5; \
+	  $(call expect_miss,a register spread limit of 5 ps)
