@@ -28,7 +28,7 @@ OFFSET_dfu_top = --offset 'query_ready$$*'
 .PHONY: $(addprefix targets-copy-,$(LEVELS))
 $(addprefix targets-copy-,$(LEVELS)): targets-copy-%:
 	test $(BUILD)/$*/final.spef -nt $(BUILD)/$*/final.v || \
-	  { echo "$(BUILD)/$*/final.spef is older than final.v"; exit 1; }
+	  { echo "$(BUILD)/$*/final.spef is missing or older than final.v"; exit 1; }
 	mkdir -p $(TARGET_INPUTS)/$*
 	for name in final.v final.spef $(if $(filter $*,$(PARTITIONS)),synth.v floorplan.def); do \
 	  cmp -s $(BUILD)/$*/$$name $(TARGET_INPUTS)/$*/$$name || cp $(BUILD)/$*/$$name $(TARGET_INPUTS)/$*/$$name || exit 1; \
