@@ -7,6 +7,7 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/targets.mk
 include model/model.mk
 include tb/tb.mk
 include tools/xcheck.mk
