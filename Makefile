@@ -22,7 +22,7 @@ help:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/dfu_top.toml --only lock,design,bench
+	signoff run signoff/dfu_top.toml --only lock,design,bench,mutants
 
 # Constraints and taps before routing: the placed front end, the synthesized bank and top
 early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/synth.v
