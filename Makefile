@@ -11,6 +11,7 @@ include flow/targets.mk
 include model/model.mk
 include tb/tb.mk
 include tools/xcheck.mk
+include tools/scan.mk
 
 .PHONY: help ci signoff-ci early-ci
 
