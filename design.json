@@ -84,7 +84,7 @@
     "plusargs": [
       "+test=workload",
       "+test=joins",
-      "+test=descriptors",
+      "+test=descriptors +desc_tag_broken=99",
       "+test=holds",
       "+test=core_reset",
       "+test=apb",

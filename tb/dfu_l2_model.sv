@@ -19,6 +19,7 @@ module dfu_l2_model
     logic [5:0] tag;
     line_t      line;
     longint     ready;
+    longint     accepted;
     bit         error_first;
     bit         error_second;
   } read_t;
@@ -31,6 +32,7 @@ module dfu_l2_model
   int beat_gap = 0;
   bit in_order = 0;
   bit stale = 0;
+  int line_latency [line_t];
 
   // Counts since the last rise of l2_link_up
   int request_owed;
@@ -51,6 +53,8 @@ module dfu_l2_model
   logic [5:0] first_tag_of_line [line_t];
   logic [5:0] last_tag_of_line [line_t];
   logic [5:0] last_instance_tag;
+  longint last_request_cycle [line_t];
+  int shortest_turn = -1;
 
   read_t  reads [$];
   longint credit_times [$];
@@ -76,6 +80,7 @@ module dfu_l2_model
     requests_per_line.delete();
     first_tag_of_line.delete();
     last_tag_of_line.delete();
+    last_request_cycle.delete();
   endfunction
 
   function automatic int outstanding();
@@ -97,6 +102,13 @@ module dfu_l2_model
       if (reads[i].tag == tag) return 1'b1;
     end
     return in_fill && current.tag == tag;
+  endfunction
+
+  function automatic bit line_in_flight(line_t line);
+    foreach (reads[i]) begin
+      if (reads[i].line == line) return 1'b1;
+    end
+    return in_fill && current.line == line;
   endfunction
 
   function automatic int pick_ready();
@@ -124,12 +136,19 @@ module dfu_l2_model
     if (tag_in_use(read.tag)) begin
       fail($sformatf("L2 request reuses tag %0d while a read with that tag is outstanding", read.tag));
     end
+    if (read.tag < DESCRIPTOR_TAG_BASE && line_in_flight(read.line)) begin
+      fail($sformatf("line %h requested again while L2 still holds a read of it", read.line));
+    end
     request_owed++;
     if (request_owed > REQUEST_CREDITS) begin
       fail("L2 request sent without a request credit");
     end
 
+    read.accepted = cycle;
     read.ready = cycle + longint'(latency) + (jitter > 0 ? longint'($urandom_range(jitter, 0)) : 0);
+    if (line_latency.exists(read.line)) begin
+      read.ready = cycle + longint'(line_latency[read.line]);
+    end
     read.error_first = 1'b0;
     read.error_second = 1'b0;
     if (is_error(read.line) && error_latency >= 0) begin
@@ -161,6 +180,7 @@ module dfu_l2_model
       first_tag_of_line[read.line] = read.tag;
     end
     last_tag_of_line[read.line] = read.tag;
+    last_request_cycle[read.line] = cycle;
     if (instance_outstanding() > max_instance_outstanding) begin
       max_instance_outstanding = instance_outstanding();
     end
@@ -246,6 +266,9 @@ module dfu_l2_model
         end else if (beat_credits > 0) begin
           drive_beat(1'b1);
           in_fill = 1'b0;
+          if (shortest_turn < 0 || cycle - current.accepted < shortest_turn) begin
+            shortest_turn = int'(cycle - current.accepted);
+          end
           fills++;
           if (current.error_first || current.error_second) error_fills++;
         end

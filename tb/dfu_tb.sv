@@ -138,6 +138,7 @@ module dfu_tb;
   query_t  first_query;
   longint  last_progress;
   bit      in_core_reset;
+  longint  watched [logic [23:0]];
 
   // Result sink
   int ready_percent = 100;
@@ -287,6 +288,7 @@ module dfu_tb;
         end
       end
       delivered_count++;
+      if (watched.exists(result_data[535:512])) watched[result_data[535:512]] = cycle;
       if (item.result[543:536] == STATUS_FAULT) fault_count++;
       last_progress = cycle;
     end
@@ -721,6 +723,9 @@ module dfu_tb;
           for (int i = 0; i < 20; i++) push(region_query(1, set, 8'($urandom)), gap);
           push(region_query(1, set + 1024, 8'($urandom)));
           wait_idle();
+          if (!error && l2.requests_per_line[line] != 1) begin
+            fail($sformatf("line %h fetched %0d times for one stream of joiners", line, l2.requests_per_line[line]));
+          end
           set++;
         end
       end
@@ -759,6 +764,11 @@ module dfu_tb;
     end
     l2.error_latency = -1;
 
+    joins_count_race();
+    joins_install_race();
+    joins_error_race();
+    joins_split_replay();
+
     // Set conflicts: same bank and set, other tag, in flight together
     l2.latency = 30;
     l2.jitter = 20;
@@ -772,10 +782,148 @@ module dfu_tb;
     finish_test();
   endtask
 
+  // Q0 hits on C, and Q1 reaches F5 around the cycle Q0's HIT is at L7, when C's counts would
+  // reach zero without the join. Q2 on D, with C's bank and set, must hold until Q1 is done.
+  task automatic joins_count_race();
+    logic [31:0] index;
+    logic [23:0] ray;
+    line_t       c_line;
+    line_t       d_line;
+
+    l2.latency = 6;
+    l2.jitter = 0;
+    for (int distance = 1; distance <= 12; distance++) begin
+      index = 400 + distance;
+      c_line = region_line(1, index);
+      d_line = region_line(1, index + 1024);
+      push(region_query(1, index, 8'($urandom)));
+      wait_idle();
+      ray = 24'hc0_0000 + 24'(distance);
+      watched[ray] = 0;
+      push(region_query(1, index, 8'($urandom)));
+      push(make_query(ray, 32'h41, index, 8'($urandom)), distance - 1);
+      push(region_query(1, index + 1024, 8'($urandom)));
+      wait_idle();
+      if (l2.requests_per_line[c_line] != 1 || l2.requests_per_line[d_line] != 1) begin
+        fail($sformatf("C fetched %0d times and D %0d times, expected once each",
+                       l2.requests_per_line[c_line], l2.requests_per_line[d_line]));
+      end
+      if (l2.last_request_cycle[d_line] <= watched[ray]) begin
+        fail($sformatf("D fetched in cycle %0d, before Q1 on C completed in cycle %0d",
+                       l2.last_request_cycle[d_line], watched[ray]));
+      end
+      watched.delete(ray);
+    end
+  endtask
+
+  // Q0 and Q1 on A back to back, and Q2 on A swept up to and past A's INSTALL. A READ that
+  // crossed the INSTALL would miss on an intact tag and refetch, so A must be fetched once.
+  task automatic joins_install_race();
+    logic [31:0] index;
+    int          requests_before;
+
+    l2.latency = 0;
+    for (int delay = 1; delay <= 40; delay++) begin
+      index = 500 + delay;
+      requests_before = l2.instance_requests;
+      push(region_query(1, index, 8'($urandom)));
+      push(region_query(1, index, 8'($urandom)));
+      push(region_query(1, index, 8'($urandom)), delay - 1);
+      wait_idle();
+      if (l2.instance_requests - requests_before != 1) begin
+        fail($sformatf("%0d instance fetches for three queries on one line, Q2 %0d cycles behind",
+                       l2.instance_requests - requests_before, delay));
+      end
+    end
+  endtask
+
+  // Q0 and Q1 on A, 1 to 7 cycles apart, so Q1 sends its own READ, and A's error fill at
+  // L2's shortest turns. At a turn of one cycle the fill reaches the front end 7 cycles after
+  // Q0's MISS, in the cycle that Q1's MISS is at L7 when Q1 is 7 cycles behind. The longer
+  // turns keep the race covered if the fill path gets shorter.
+  task automatic joins_error_race();
+    logic [31:0] index;
+    line_t       line;
+    longint      accepted;
+    longint      fault_seen;
+    logic [23:0] ray;
+
+    l2.shortest_turn = -1;
+    index = 600;
+    for (int latency = 0; latency < 4; latency++) begin
+      l2.latency = latency;
+      l2.error_latency = latency;
+      for (int distance = 1; distance <= 7; distance++) begin
+        index++;
+        line = region_line(1, index);
+        set_error(line, 1'b1);
+        ray = 24'he0_0000 + 24'(index);
+        watched[ray] = 0;
+        push(make_query(ray, 32'h41, index, 8'($urandom)));
+        push(region_query(1, index, 8'($urandom)), distance - 1);
+        push(region_query(1, index + 1024 * 50, 8'($urandom)));
+        while (expect_queue.size() == 0 || query_instance_index(expect_queue[0].query) != index) @(posedge clk);
+        accepted = expect_queue[0].accepted;
+        wait_idle();
+        fault_seen = watched[ray];
+        watched.delete(ray);
+        if (latency == 0 && distance == 7) begin
+          $display("error fill race: Q0 fetched %0d cycles after acceptance, fault result %0d cycles after acceptance",
+                   l2.last_request_cycle[line] - accepted, fault_seen - accepted);
+        end
+        set_error(line, 1'b0);
+      end
+    end
+    $display("error fill race: L2 turn of %0d cycles from request to last beat", l2.shortest_turn);
+    if (l2.shortest_turn != 1) fail("the error fills of the race did not come back at L2's shortest turn");
+    l2.error_latency = -1;
+  endtask
+
+  // Replays of one entry split by another entry's slots. B's fill comes first and marks its
+  // leader and joiners. A's INSTALL two cycles later marks A's leader, which replays next, and
+  // A's last joiner, which replays after B's joiners. Meanwhile A has no READ outstanding but
+  // a slot still waiting, so A's entry must stay valid. Y on A's set holds behind A, and with
+  // every lower entry held by a slow fetch it would take A's entry if that were freed early.
+  task automatic joins_split_replay();
+    int          slow;
+    int          joiners;
+    bit          a_first;
+    logic [31:0] round;
+    logic [31:0] a_index;
+    logic [31:0] b_index;
+
+    l2.latency = 40;
+    l2.jitter = 0;
+    l2.credit_delay = 1;
+    for (int target = 0; target < tracker_entries; target++) begin
+      a_first = target < tracker_entries - 1;
+      slow = a_first ? target : target - 1;
+      joiners = 60 - slow < 16 ? 60 - slow : 16;
+      round = 1024 * (target + 1);
+      a_index = round + 200;
+      b_index = round + 201;
+      for (int i = 0; i < slow; i++) begin
+        l2.line_latency[region_line(3, round + i)] = 400;
+        push(region_query(3, round + i, 8'($urandom)));
+      end
+      l2.line_latency[region_line(3, a_index)] = a_first ? 46 : 40;
+      if (a_first) push(region_query(3, a_index, 8'($urandom)));
+      push(region_query(3, b_index, 8'($urandom)));
+      if (!a_first) push(region_query(3, a_index, 8'($urandom)));
+      for (int i = 0; i < joiners; i++) push(region_query(3, b_index, 8'($urandom)));
+      push(region_query(3, a_index, 8'($urandom)));
+      push(region_query(3, a_index + 1024 * 100, 8'($urandom)));
+      wait_idle();
+      l2.line_latency.delete();
+    end
+    l2.credit_delay = 2;
+  endtask
+
   // Descriptor misses with queries behind them, error descriptor fills, bounds, and a new base
   task automatic test_descriptors();
-    line_t new_base;
-    int    requests_before;
+    line_t       new_base;
+    int          requests_before;
+    logic [31:0] broken_word;
 
     set_descriptor(32'h10, region_base(4), 22'h1000);
     set_descriptor(32'h11, region_base(5), 22'h1000);
@@ -824,6 +972,31 @@ module dfu_tb;
       push(new_query(32'h66, 0, 8'hff), 2);
       push(new_query(32'h42, latency, 8'hff));
       wait_idle();
+    end
+
+    // A broken descriptor tag cell on one word. Each query on that word misses again after
+    // its own fill and must end with the fault status after exactly one fetch.
+    if ($value$plusargs("desc_tag_broken=%h", broken_word)) begin
+      for (int t = 0; t < 3; t++) begin
+        set_descriptor({24'(t), broken_word[7:0]}, region_base(2), 22'h1000);
+      end
+      for (int latency = 0; latency < 24; latency += 6) begin
+        l2.latency = latency;
+        requests_before = l2.descriptor_requests;
+        push(new_query({24'h0, broken_word[7:0]}, 1, 8'hff), 0, 1'b1);
+        push(new_query(32'h40, latency + 100, 8'hff));
+        push(new_query({24'h0, broken_word[7:0]}, 2, 8'hff), 0, 1'b1);
+        push(new_query({24'h0, broken_word[7:0]}, 3, 8'hff), 0, 1'b1);
+        push(new_query({24'h1, broken_word[7:0]}, 4, 8'hff), 2, 1'b1);
+        push(new_query(32'h41, latency + 100, 8'hff));
+        wait_idle();
+        if (l2.descriptor_requests - requests_before != 4) begin
+          fail($sformatf("%0d descriptor fetches for four queries on a broken tag word, expected 4",
+                         l2.descriptor_requests - requests_before));
+        end
+      end
+    end else begin
+      $display("note: no +desc_tag_broken given, so the broken descriptor tag cell is not tried");
     end
 
     // Descriptor misses while the L2 request queue is full and credits come back slowly
@@ -1050,6 +1223,16 @@ module dfu_tb;
       $display("note: the fetch after the short reset used another tag, so tag reuse was not exercised");
     end
 
+    // The shortest core reset, two cycles, while hits stream through the banks and the
+    // response station, and traffic as soon as the unit is ready again
+    l2.latency = 12;
+    for (int i = 0; i < 64; i++) push(region_query(i % 8, 900 + i / 8, 8'($urandom)));
+    wait_idle();
+    for (int i = 0; i < 400; i++) push(region_query(i % 8, 900 + (i / 8) % 8, 8'($urandom)));
+    clocks(150);
+    short_core_reset(2);
+    wait_idle();
+
     // Reset in idle, then traffic with a descriptor miss first
     l2.stale = 1'b0;
     core_reset(12);
@@ -1063,6 +1246,7 @@ module dfu_tb;
   task automatic test_apb();
     logic [31:0] data;
     line_t       base_one;
+    line_t       base_two;
     logic [11:0] unmapped [12];
 
     apb_expect(ADDR_ID, ID_VALUE, "ID");
@@ -1101,6 +1285,33 @@ module dfu_tb;
     commit();
     clocks(200);
     apb_expect(ADDR_STATUS, 32'h3, "STATUS after the commit");
+
+    // A second COMMIT write and a HEAP_BASE_LO write while the commit runs. The second write
+    // starts nothing. The commit may take the low half from before or after the write, and
+    // both bases hold the same descriptors, so the first descriptor fetch tells which.
+    base_two = {base_one[41:32], base_one[31:0] + 32'h0000_4000};
+    setup_descriptors(base_two, 42'h100_0000);
+    set_heap_base(base_one);
+    commit(1'b0);
+    apb_write(ADDR_CONTROL, 32'h1);
+    apb_write(ADDR_HEAP_BASE_LO, base_two[31:0]);
+    wait_commit();
+    for (int i = 0; i < 2 * SWEEP_CYCLES; i++) begin
+      @(posedge clk);
+      if (query_ready !== 1'b1) fail("query_ready fell after the commit, so the second COMMIT write started another");
+    end
+    apb_expect(ADDR_CONTROL, 32'h0, "CONTROL after a second COMMIT write during the commit");
+    apb_expect(ADDR_HEAP_BASE_LO, base_two[31:0], "HEAP_BASE_LO written during the commit");
+    push(new_query(32'h40, 0, 8'hff));
+    wait_idle();
+    if (l2.last_descriptor_line == base_two + 8) begin
+      $display("commit: HEAP_BASE_LO written during the commit was taken");
+    end else if (l2.last_descriptor_line == base_one + 8) begin
+      $display("commit: HEAP_BASE_LO written during the commit was left for the next commit");
+    end else begin
+      fail($sformatf("descriptor fetch from line %h after the commit, from neither base", l2.last_descriptor_line));
+    end
+    commit();
 
     // Known counts: hits, misses, descriptor misses, faults
     for (int i = 0; i < 64; i++) push(region_query(i % 8, i / 8, 8'($urandom)));
