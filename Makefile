@@ -13,22 +13,35 @@ include tb/tb.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
-.PHONY: help ci signoff-ci early-ci
+.PHONY: help ci signoff-ci early-ci signoff signoff-dfu_bank signoff-dfu_fe signoff-dfu_top
 
 help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make place-dfu_fe, place-dfu_bank, place-dfu_top    flow through placement"
+	@echo "make place-L, final-L  flow of level L to placement or to GDS"
+	@echo "make signoff     every level to GDS, sign-off at each level and the own checks"
 
 # Sign-off groups that need only the sources
 signoff-ci:
 	signoff run signoff/dfu_top.toml --only lock,design,bench,mutants
 
 # Constraints and taps before routing: the placed front end, the synthesized bank and top
-early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/synth.v
+early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/synth.v views-dfu_bank views-dfu_fe
 	signoff run signoff/dfu_fe.toml --early $(BUILD)/dfu_fe/place.def --out $(BUILD)/signoff/early/dfu_fe
 	signoff run signoff/dfu_bank.toml --early $(BUILD)/dfu_bank/synth.v --out $(BUILD)/signoff/early/dfu_bank
 	signoff run signoff/dfu_top.toml --early $(BUILD)/dfu_top/synth.v --out $(BUILD)/signoff/early/dfu_top
 
 ci: signoff-ci reset-check reset-check-fault ci-flow early-ci
+
+# Whole sign-off from a clean checkout: every level to GDS, the command at
+# each level, then the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_STEPS := signoff-dfu_bank signoff-dfu_fe signoff-dfu_top targets-partitions targets-flat scan-shift reset-check
+
+signoff-dfu_bank signoff-dfu_fe signoff-dfu_top: signoff-%: views-dfu_bank views-dfu_fe final-dfu_top
+	signoff run signoff/$*.toml -j 4 --out $(BUILD)/signoff/$*
+
+signoff: views-dfu_bank views-dfu_fe final-dfu_top
+	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
