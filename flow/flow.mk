@@ -17,6 +17,7 @@ BLOCKS_dfu_top := $(PARTITIONS)
 BLOCK_LEFS_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef)
 BLOCK_LIBS_SS_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_ss.lib)
 BLOCK_LIBS_FF_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_ff.lib)
+BLOCK_LIBS_TT_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_tt.lib)
 
 SDC_MODE ?= func
 sdc = constraints/$1/$(SDC_MODE).sdc
@@ -26,7 +27,8 @@ sdc_files = $(wildcard constraints/$1/*.sdc)
 layout_env = BLOCK=$1 BUILD_DIR=$(abspath $(BUILD)/$1) FLOW_DIR=$(FLOW_DIR) \
   SDC=$(abspath $(call sdc,$1)) THREADS=$(THREADS) MACROS="$(MACROS_$1)" \
   BLOCK_LEFS="$(abspath $(BLOCK_LEFS_$1))" BLOCK_LIBS_SS="$(abspath $(BLOCK_LIBS_SS_$1))" \
-  BLOCK_LIBS_FF="$(abspath $(BLOCK_LIBS_FF_$1))" LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks
+  BLOCK_LIBS_FF="$(abspath $(BLOCK_LIBS_FF_$1))" BLOCK_LIBS_TT="$(abspath $(BLOCK_LIBS_TT_$1))" \
+  LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage depends on a sum file that is rewritten only when the sums differ.
@@ -45,7 +47,7 @@ FORCE:
   $(BUILD)/%/route.odb $(BUILD)/%/final.sum $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.def \
   $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/grt.def $(BUILD)/%/cts.def $(BUILD)/%/route.def \
   $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/place.v \
-  $(BUILD)/%_ss.lib $(BUILD)/%_ff.lib \
+  $(BUILD)/%_ss.lib $(BUILD)/%_ff.lib $(BUILD)/%_tt.lib \
   $(BUILD)/%.lef
 
 # Synthesis
@@ -67,7 +69,7 @@ level_settings = $(addprefix flow/$1/,floorplan.tcl pdn.tcl pins.tcl setup.tcl)
 
 # Floorplan, taps, power grid and scan flops
 FLOORPLAN_SCRIPTS := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan_swap.tcl \
-  flow/lib/pdn_partition.tcl
+  flow/lib/pdn_partition.tcl flow/lib/rows.tcl
 
 $(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v FORCE
 	$(call content_sum,$(FLOORPLAN_SCRIPTS) $(call level_settings,$*) $(call sdc_files,$*) $(BLOCK_LEFS_$*))
@@ -77,7 +79,8 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 	$(call layout_env,$*) $(call layout,flow/lib/floorplan.tcl,$(BUILD)/$*/logs/floorplan.log)
 
 # Placement, chains and repair
-PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl
+PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/direct_outputs.tcl \
+  tools/layout_hooks/block_wires.tcl
 
 $(BUILD)/%/place.sum: $(BUILD)/%/floorplan.odb FORCE
 	$(call content_sum,$(BUILD)/$*/floorplan.def $(PLACE_SCRIPTS) $(call level_settings,$*) $(call sdc_files,$*))
@@ -88,6 +91,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 
 # Clock tree, SRAM clocks and repair at both corners
 CTS_SCRIPTS := flow/lib/kit.tcl flow/lib/cts.tcl flow/lib/clock_report.tcl flow/lib/hold_repair.tcl \
+  flow/lib/rows.tcl flow/lib/early_branch.tcl \
   tools/layout_hooks/clock_tree.tcl tools/layout_hooks/hold_repair.tcl
 
 $(BUILD)/%/cts.sum: $(BUILD)/%/place.odb FORCE
@@ -105,6 +109,7 @@ $(BUILD)/%/grt.sum: $(BUILD)/%/cts.odb FORCE
 	$(call content_sum,$(BUILD)/$*/cts.def $(GRT_SCRIPTS) flow/$*/clock.tcl flow/$*/route.tcl $(call sdc_files,$*))
 
 $(BUILD)/%/grt.odb: $(BUILD)/%/grt.sum
+	rm -f $(BUILD)/$*/reports/grt_congestion.rpt $(BUILD)/$*/reports/grt_congestion_final.rpt
 	$(call layout_env,$*) $(call layout,flow/lib/grt.tcl,$(BUILD)/$*/logs/grt.log)
 	@cat $(BUILD)/$*/reports/grt_summary.rpt $(BUILD)/$*/reports/grt_cells.rpt
 
@@ -146,14 +151,17 @@ $(BUILD)/%/place.def $(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
 $(BUILD)/%/abstract.sum: $(BUILD)/%/final.odb FORCE
 	$(call content_sum,$(BUILD)/$*/final.def $(BUILD)/$*/final.spef flow/lib/abstract.tcl $(call sdc_files,$*))
 
-$(BUILD)/dfu_bank/dfu_bank_ss.lib $(BUILD)/dfu_bank/dfu_bank_ff.lib $(BUILD)/dfu_bank/dfu_bank.lef: $(BUILD)/dfu_bank/abstract.sum
-$(BUILD)/dfu_fe/dfu_fe_ss.lib $(BUILD)/dfu_fe/dfu_fe_ff.lib $(BUILD)/dfu_fe/dfu_fe.lef: $(BUILD)/dfu_fe/abstract.sum
+$(foreach part,$(PARTITIONS),$(eval $(BUILD)/$(part)/$(part)_ss.lib $(BUILD)/$(part)/$(part)_ff.lib \
+  $(BUILD)/$(part)/$(part)_tt.lib $(BUILD)/$(part)/$(part).lef: $(BUILD)/$(part)/abstract.sum))
 
 $(BUILD)/%_ss.lib: 
 	$(call layout_env,$(notdir $*)) CORNER=SS $(call layout,flow/lib/abstract.tcl,$(BUILD)/$(notdir $*)/logs/abstract_ss.log)
 
 $(BUILD)/%_ff.lib:
 	$(call layout_env,$(notdir $*)) CORNER=FF $(call layout,flow/lib/abstract.tcl,$(BUILD)/$(notdir $*)/logs/abstract_ff.log)
+
+$(BUILD)/%_tt.lib:
+	$(call layout_env,$(notdir $*)) CORNER=TT $(call layout,flow/lib/abstract.tcl,$(BUILD)/$(notdir $*)/logs/abstract_tt.log)
 
 $(BUILD)/%.lef: $(BUILD)/%_ss.lib ;
 
@@ -193,7 +201,7 @@ $(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/grt.odb
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.odb
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb $(BUILD)/%/final.gds runs/%_final.png
 $(foreach part,$(PARTITIONS),$(eval views-$(part): $(BUILD)/$(part)/$(part)_ss.lib $(BUILD)/$(part)/$(part)_ff.lib \
-  $(BUILD)/$(part)/$(part).lef final-$(part)))
+  $(BUILD)/$(part)/$(part)_tt.lib $(BUILD)/$(part)/$(part).lef final-$(part)))
 
 # Continuous integration: the front end through placement, its checks, equivalence
 .PHONY: ci-flow

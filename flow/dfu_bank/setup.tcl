@@ -1,7 +1,8 @@
 # Bank partition settings
 
 # Outline
-# 320 rows; the width gives 52% at the first synthesis (cells plus macros).
+# 320 rows, of which the core holds 318; the width gives 52% at the first
+# synthesis (cells plus macros).
 set die_width 144.612
 set die_height 86.4
 

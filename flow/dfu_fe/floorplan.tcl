@@ -21,3 +21,17 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name $west -location [list $pair_x $record_y] -orientation MY
   place_macro -macro_name $east -location [list [expr {$pair_x + 8.36 + $record_column}] $record_y] -orientation R0
 }
+
+# Column mouths
+# Global routing overflowed by one track at the ends of the record columns,
+# just outside the west file's pin edge, where the data wires of both files
+# and the column's clock branches turn into the column. Cells there are held
+# to half density, so their pins take fewer of those tracks.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set column_x0 [expr {$record_pairs_x + $pair * $record_pair_width + 8.36}]
+  set mouth_x0 [expr {$column_x0 - $mouth_margin}]
+  set mouth_x1 [expr {$column_x0 + $record_column + $mouth_margin}]
+  set record_top [expr {$record_y + 28.0}]
+  create_blockage -region [list $mouth_x0 [expr {$record_y - $mouth_depth}] $mouth_x1 $record_y] -max_density 50
+  create_blockage -region [list $mouth_x0 $record_top $mouth_x1 [expr {$record_top + $mouth_depth}]] -max_density 50
+}

@@ -11,5 +11,6 @@ set layer_adjustments {M2 0.4 M3 0.25 M4 0.1 M5 0.05 M6 0.1}
 
 # Hold repair on routed wires pads the ends that miss by a small margin,
 # which covers the step from routed estimates to extraction. At 2 ps one
-# register file data pin still missed by 0.5 ps once extracted.
-set routed_hold_margin 4
+# register file data pin still missed by 0.5 ps once extracted, and at 4 ps
+# the rsp_visible input register missed by 0.9 ps at FF.
+set routed_hold_margin 6

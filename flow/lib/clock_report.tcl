@@ -43,6 +43,19 @@ proc clock_sinks {} {
 # Insertion at registers and at SRAM clock pins, at each corner
 proc report_insertion {file_name} {
   lassign [clock_sinks] registers macros
+  set early {}
+  if {[info exists ::early_branch_registers]} {
+    foreach name $::early_branch_registers {
+      lappend early "$name/CLK"
+    }
+    set tree_registers {}
+    foreach pin $registers {
+      if {$pin ni $early} {
+        lappend tree_registers $pin
+      }
+    }
+    set registers $tree_registers
+  }
   set channel [open $file_name w]
   foreach corner_name $::corners {
     set times {}
@@ -61,6 +74,10 @@ proc report_insertion {file_name} {
     set high [tcl::mathfunc::max {*}$times]
     puts $channel [format "%s registers %d: mean %.1f min %.1f max %.1f spread %.1f ps (source latency included)" \
       $corner_name [llength $times] $mean $low $high [expr {$high - $low}]]
+    foreach pin $early {
+      puts $channel [format "%s early register %s: %.1f ps" $corner_name $pin \
+        [clock_arrival [get_pins $pin] $corner_name]]
+    }
     foreach pin $macros {
       set time [clock_arrival [get_pins $pin] $corner_name]
       if {$time ne ""} {

@@ -37,16 +37,22 @@ if {[llength $sram_pins]} {
   set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_pins]
 }
 
-# Registers that a level clocks early on purpose, with their lead in ps
-if {[info exists early_clock_pins]} {
-  foreach {pin lead} $early_clock_pins {
-    set_clock_latency [expr {-$lead}] [get_pins $pin]
+# Registers on a branch of their own stay off the tree
+if {[info exists early_branch_registers]} {
+  foreach name $early_branch_registers {
+    [[[ord::get_db_block] findInst $name] findITerm CLK] disconnect
   }
 }
 
 # Register tree
 source $::env(LAYOUT_HOOKS)/clock_tree.tcl
 report_cts -out_file $reports/cts_tree.rpt
+
+# Early branch
+if {[info exists early_branch_registers]} {
+  source $flow/lib/rows.tcl
+  source $flow/lib/early_branch.tcl
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -10,6 +10,8 @@ set corners {SS FF}
 source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/route.odb
+source $flow/$block_name/setup.tcl
+source $flow/$block_name/clock.tcl
 
 # The database and DEF are written before extraction, which drops the
 # router's patches

@@ -11,8 +11,12 @@ source $flow/$block_name/setup.tcl
 read_sdc $::env(SDC)
 
 # Outline
+# Rows start one row inside the die at the north and south edges. With rows
+# on the die edge, the supply rails of the outer rows and the straps that
+# end on them lay half outside the die.
+set row_inset 0.27
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+  -core_area [list 0 $row_inset $die_width [expr {$die_height - $row_inset}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
@@ -34,6 +38,17 @@ source $flow/$block_name/pdn.tcl
 
 # Scan flops
 source $flow/lib/scan_swap.tcl
+
+# Registers that a level places itself, with their cell
+if {[info exists fixed_registers]} {
+  source $flow/lib/rows.tcl
+  foreach {name master x y} $fixed_registers {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    place_at_site $inst $x $y FIRM
+  }
+}
+
 global_connect
 
 write_db $build/floorplan.odb

@@ -17,6 +17,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The platform's clock wire is an average of thin layers; the tree will run on M5
 set_wire_rc -clock -layer M5
 
+# Wires over hardened blocks
+if {[llength $::env(BLOCK_LEFS)]} {
+  source $::env(LAYOUT_HOOKS)/block_wires.tcl
+}
+
 # Supplies must reach every cell before anything is placed
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -28,9 +33,75 @@ source $flow/$block_name/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 \
   -min_distance_in_tracks
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so that no port drives
+# or is driven by logic straight from the pin
+buffer_ports -inputs -outputs
+set held_cells {}
+if {[info exists direct_outputs]} {
+  source $flow/lib/direct_outputs.tcl
+}
+
+# Registers of named modules are moved into their regions and held there
+# while the gates are placed and repaired around them. Their gates carry no
+# module name in the flat netlist, so only the registers are placed by hand
+# and the gates follow them by their wires. The registers keep their order
+# from the first placement, across and up the die, and are spread evenly
+# over the region.
+proc spread_in_region {members box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set count [llength $members]
+  foreach axis {0 1} low [list $x0 $y0] high [list $x1 $y1] {
+    set order [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] $axis]}]]
+    set rank 0
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      set size [expr {$axis ? [[$inst getMaster] getHeight] : [[$inst getMaster] getWidth]}]
+      set place [expr {$low + ($high - $low - $size) * $rank / max(1, $count - 1)}]
+      set location [$inst getLocation]
+      lset location $axis $place
+      $inst setLocation {*}$location
+      incr rank
+    }
+  }
+}
+
+if {[info exists module_regions]} {
+  foreach {region_name box patterns} $module_regions {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst isFixed] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend members $inst
+          break
+        }
+      }
+    }
+    spread_in_region $members $box
+    lappend held_cells {*}$members
+    puts "region $region_name: [llength $members] registers"
+  }
+  detailed_placement
+  foreach inst $held_cells {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max > $reports/global_place_slack.rpt
+
+# Partial blockages only steer global placement. The legaliser would count
+# the fixed taps under them as faults, so they go before it runs.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Repair
 repair_design
@@ -38,6 +109,9 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Reports
 estimate_parasitics -placement
