@@ -7,7 +7,8 @@ views = "build"
 
 [files]
 synth = "build/dfu_top/synth.v"
-def = "build/dfu_top/place.def"
+def = "build/dfu_top/final.def"
+gds = "build/dfu_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,13 +22,13 @@ sdc = ["constraints/dfu_top/scan.sdc"]
 [[macro]]
 name = "dfu_fe"
 lef = "$views/dfu_fe/dfu_fe.lef"
-gds = "$views/dfu_fe/dfu_fe.gds"
+gds = "$views/dfu_fe/final.gds"
 lib = { slow = "$views/dfu_fe/dfu_fe_ss.lib", typical = "$views/dfu_fe/dfu_fe_tt.lib", fast = "$views/dfu_fe/dfu_fe_ff.lib" }
 
 [[macro]]
 name = "dfu_bank"
 lef = "$views/dfu_bank/dfu_bank.lef"
-gds = "$views/dfu_bank/dfu_bank.gds"
+gds = "$views/dfu_bank/final.gds"
 lib = { slow = "$views/dfu_bank/dfu_bank_ss.lib", typical = "$views/dfu_bank/dfu_bank_tt.lib", fast = "$views/dfu_bank/dfu_bank_ff.lib" }
 
 # SRAMs inside the partitions
