@@ -72,7 +72,7 @@ foreach inst $or_gates {
     if {$bank == 0} {
       set carry $output
     } else {
-      set carry [odb::dbNet_create $block response_chain_${chained}_$bank]
+      set carry [odb::dbNet_create $block response_chain_net_${chained}_$bank]
     }
     [$gate findITerm Y] connect $carry
   }

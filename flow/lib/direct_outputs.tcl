@@ -33,7 +33,7 @@ foreach port $direct_outputs {
     }
     if {[llength $side_loads]} {
       set buffer [odb::dbInst_create $block $side_buffer direct_output_side_$index]
-      set side_net [odb::dbNet_create $block direct_output_side_$index]
+      set side_net [odb::dbNet_create $block direct_output_side_net_$index]
       foreach iterm $side_loads {
         $iterm disconnect
         $iterm connect $side_net
