@@ -11,29 +11,33 @@ column. The partitions route M1 to M6, the top routes M2 to M7, and M8 and
 M9 carry power only.
 
 Every row is on the 0.27 um grid of the ASAP7 site (0.054 x 0.27 um), and
-every height below is a whole number of rows. Tap cells stand 25 um apart
+every height below is a whole number of rows. At every level the rows start
+one row inside the die at its north and south edges, so that the supply
+rails of the outer rows stay inside the die. Tap cells stand 25 um apart
 in every row, which keeps each cell within the kit's distance of a tap.
 
-.. figure:: ../runs/dfu_top_place.png
+.. figure:: ../runs/dfu_top_final.png
    :width: 40%
 
-   The placed top with its five partitions. The pictures of the placed bank
+   The routed top with its five partitions. The pictures of the routed bank
    and front end lie beside it in the runs folder.
 
 Sizes
 -----
 
 Each partition outline is sized for 52% utilization at synthesis, counting
-the synthesized cells and the macros against the core. The planned sizes
+the synthesized cells and the macros against the core, which is the
+specification's starting utilization. The outlines stay at that figure,
+and the top is shaped around them. The planned sizes
 assumed 0.15 um2 a cell; the first synthesis of each level replaced them.
 
 =========  ============  ============  ==============  ================  ==================
 level      planned       synthesized   area at         outline (um)      utilization
            cells         cells         synthesis                         (synthesis, placed)
 =========  ============  ============  ==============  ================  ==================
-dfu_bank   20,000        3,591         6,495 um2       144.612 x 86.4    52.0%, 54.6%
-dfu_fe     22,000        28,885        7,349 um2       199.962 x 70.74   52.0%, 58.3%
-dfu_top    11,000        10,348        1,813 um2       210.006 x 464.94  5.4%, 11.6% of its rows
+dfu_bank   20,000        3,591         6,495 um2       144.612 x 86.4    52.0%, 56%
+dfu_fe     22,000        28,885        7,349 um2       199.962 x 70.74   52.0%, 60%
+dfu_top    11,000        10,353        1,813 um2       210.006 x 486.54  see the top's strips
 =========  ============  ============  ==============  ================  ==================
 
 The bank came out at a fifth of its planned cells, because its logic is
@@ -48,33 +52,79 @@ end).
 Top
 ---
 
-The top's outline follows from the column, north to south:
+The die stays about 2 to 1, because the column of four banks, each 86.4 um
+tall for its 84 um SRAMs, sets most of its height. North to south:
 
 =========================  =========  ==================
 region                     height     y range (um)
 =========================  =========  ==================
-north strip                5.4        459.54 to 464.94
-``u_fe``                   70.74      388.80 to 459.54
-channel                    10.8       378.00 to 388.80
-``u_bank0``                86.4       291.60 to 378.00
-channel                    5.4
-``u_bank1``                86.4       199.80 to 286.20
-channel                    5.4
-``u_bank2``                86.4       108.00 to 194.40
-channel                    5.4
-``u_bank3``                86.4       16.20 to 102.60
-south strip                16.2       0 to 16.20
+north strip                5.4        481.14 to 486.54
+``u_fe``                   70.74      410.40 to 481.14
+channel                    10.8       399.60 to 410.40
+``u_bank0``                86.4       313.20 to 399.60
+channel                    8.1
+``u_bank1``                86.4       218.70 to 305.10
+channel                    10.8
+``u_bank2``                86.4       121.50 to 207.90
+channel                    8.1
+``u_bank3``                86.4       27.00 to 113.40
+south strip                27.0       0 to 27.00
 =========================  =========  ==================
 
-That is 1,722 rows, 464.94 um, against a width of 210.006 um (about 2.2 to
-1). The front end stands at x = 2.052 um and is 199.962 um wide, leaving a
-6 um strip on its east side for APB and scan wiring and 2 um margins. The
-banks, now narrower than the front end, stand flush with its east side
-(x = 57.402 um). Their response pins then fall under the front end's
-reorder buffer, and the 55 um space west of the banks takes the top's
-logic, such as the fill buffer and the L2 request queue, next to the
-channels that their buses use. Rows of the top stop 1.08 um beside and
-0.54 um above and below each partition.
+That is 1,802 rows, 486.54 um, against a width of 210.006 um (2.3 to 1).
+The front end stands at x = 2.052 um and is 199.962 um wide, leaving a 6 um
+strip on its east side for APB and scan wiring and 2 um margins. The banks,
+narrower than the front end, stand flush with its east side
+(x = 57.402 um), so their response pins fall under the reorder buffer's
+pins. Rows of the top stop 1.08 um beside and 0.54 um above and below each
+partition.
+
+The top's logic stands in line with the pins and buses it serves. A cell
+beside a bank would have its wires cross the bank column sideways, and
+over the banks the top has only M7, which runs north and south. So a hard
+placement blockage covers the space beside each bank, west (55 um) and
+east (8 um), and has no rows under it. The channels between the banks run
+the full width of the die and hold the repeaters of the wires that pass
+the banks. The top's registers are spread over their regions before global
+placement and held there while the gates are placed around them:
+
+==================  ===================================================  ==========  =========
+region              registers                                            cell area   density
+==================  ===================================================  ==========  =========
+south strip         L2 request queue, fill buffer and register,          1,993 um2   36%
+                    credits, reset; APB registers, counters and the
+                    core's configuration copy in its east 50 um
+channel below       request and response stations                        370 um2     18%
+``u_fe``
+channels between    none (response OR stages, repeaters)                 110 to      7 to 11%
+banks                                                                    226 um2
+north strip         ``query_ready`` register, port buffers               48 um2      5%
+==================  ===================================================  ==========  =========
+
+Densities count the placed cells against the rows of each region. The
+south strip grew from 16.2 to 27 um, because at 21.6 um its middle third
+stood above 80% once the fill buffer and its repeaters were placed. The
+channels between the banks grew from 5.4 to 8.1 um, and the middle one to
+10.8 um, because the repeaters of the fill bus and of the response chain
+filled the narrower channels and global routing overflowed there. The
+channel below the front end stays at 10.8 um, within the 12 um that the
+specification allows.
+
+Synthesis ORs the four banks' response bits in one four-input gate a bit,
+which would draw the buses of banks 1 to 3 over bank 0. The flow splits
+each gate into two-input gates from bank 3 up to bank 0, so that each
+channel ORs in the bank below it and one wire a bit crosses each bank.
+
+The ``query_ready`` register is an SLVT scan flop at the middle of the north
+edge, next to its port and straight above the ``clk`` pin, where its clock
+branch is shortest. It takes no part in the top's tree. Its branch leaves
+the ``clk`` pin and runs up the middle of the die through five SLVT BUFx12f
+buffers, one beside the pin and one in each channel. Its output path is
+kept to the register, one inverter and an SLVT port buffer. In the routed
+top the branch reaches the register at 171.7 ps at SS and 120.0 ps at FF,
+and the output has 46 ps of slack against its 650 ps budget from the clock
+pin. The register is the timing offset that the sign-off configuration
+names.
 
 Bank
 ----
@@ -117,6 +167,11 @@ pairs fill the east 132 um of the partition. The tracker, scheduler and
 fetch logic take the open rows between the descriptor pair and the reorder
 buffer, above the request, fetch and completion pins.
 
+Above and below each record column, where the data wires of both files
+turn into the column, cells are held to half density during global
+placement, over the column and 4 um to each side and 10.8 um deep. Without
+that, global routing overflowed by a track at these ends.
+
 Pins
 ----
 
@@ -127,15 +182,18 @@ Each pin takes every second track.
 ==========  ==============================================  ====================================
 level       edge                                            ports
 ==========  ==============================================  ====================================
-dfu_top     north                                           ``query_*``, ``result_*``
+dfu_top     north, within 1 um of the middle                ``query_ready``
+dfu_top     north                                           ``query_valid``, ``query_data``, ``result_*``
 dfu_top     south, within 4 um of the middle                ``clk``, ``rst_n``
 dfu_top     south                                           ``l2_*``
-dfu_top     east                                            ``apb_*``, ``pclk``, ``preset_n``, ``scan_*``
-dfu_fe      north, over the descriptor pair                 ``query_*``
+dfu_top     east, beside the south strip                    ``apb_*``, ``pclk``, ``preset_n``
+dfu_top     east                                            ``scan_*``
+dfu_fe      north, over the descriptor column and east      ``query_valid``, ``query_data``
+dfu_fe      north, 101.5 um from its west edge              ``query_ready_next``
 dfu_fe      north, over each register-file pair             ``result_data`` bits of that pair
 dfu_fe      north, over the tracker                         ``result_data[543:512]``, ``result_valid``, ``result_ready``
 dfu_fe      south, under each register-file pair            ``rsp_record`` bits of that pair
-dfu_fe      south, west of the reorder buffer               ``req_*``, ``fetch_*``, ``filled_*``, other ``rsp_*``, ``clk``, ``rst_n``
+dfu_fe      south, 20 um west of the reorder buffer         ``req_*``, ``fetch_*``, ``filled_*``, other ``rsp_*``, ``clk``, ``rst_n``
 dfu_fe      east                                            ``cfg_*``, ``evt_*``, ``scan_*``
 dfu_bank    north, over each logic column (8 um margin)     ``rsp_record`` bits of that column
 dfu_bank    north, over the middle                          ``req_*``, other ``rsp_*``, ``clk``, ``rst_n``
@@ -144,7 +202,11 @@ dfu_bank    east                                            ``scan_*``
 ==========  ==============================================  ====================================
 
 All four banks share one abstract, so their ``rsp_`` pins line up in x and
-the response crossbar is an OR of four buses that run straight north.
+the response crossbar is an OR of four buses that run straight north. The
+front end's query pins stay off the data SRAM, whose top lies 1 um below
+the edge, and its request, fetch and completion pins stand above the bank
+column, so that their wires run over the banks and not through the space
+beside them. Every port that switches has a buffer of its own.
 
 Power grid
 ----------
