@@ -1,0 +1,31 @@
+name,figure,value
+dfu_bank,bench_hit_queries_per_cycle,1
+dfu_bank,bench_window_end_ns,6894
+dfu_bank,bench_window_start_ns,3894
+dfu_bank,cell_area_um2,923.701
+dfu_bank,core_area_um2,9170.88
+dfu_bank,die_area_um2,12494.5
+dfu_bank,excepted_endpoints,0
+dfu_bank,exceptions,2
+dfu_bank,hold_slack_ns,0.000375
+dfu_bank,period_ns,1
+dfu_bank,power_mw,29.3935
+dfu_bank,setup_slack_ns,0.099809
+dfu_bank,synth_cells,3585
+dfu_bank,timed_endpoints,9202
+dfu_bank,wire_length_um,89275.7
+dfu_fe,bench_hit_queries_per_cycle,1
+dfu_fe,bench_window_end_ns,6894
+dfu_fe,bench_window_start_ns,3894
+dfu_fe,cell_area_um2,5952.72
+dfu_fe,core_area_um2,14037.3
+dfu_fe,die_area_um2,14145.3
+dfu_fe,excepted_endpoints,0
+dfu_fe,exceptions,2
+dfu_fe,hold_slack_ns,0.001514
+dfu_fe,period_ns,1
+dfu_fe,power_mw,78.0338
+dfu_fe,setup_slack_ns,0.054536
+dfu_fe,synth_cells,29305
+dfu_fe,timed_endpoints,35918
+dfu_fe,wire_length_um,297965
