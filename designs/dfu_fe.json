@@ -63,12 +63,12 @@
     "plusargs": [
       "+test=workload",
       "+test=joins",
-      "+test=descriptors",
+      "+test=descriptors +desc_tag_broken=99",
       "+test=holds",
       "+test=core_reset",
       "+test=apb",
       "+test=sram_random +sram_random +sram_poison=00001234",
-      "+test=tag_flip +tag_flip_writes=d +tag_flip_bit=33",
+      "+test=tag_flip +tag_flip_writes=ffffff000fff +tag_flip_bit=33",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -12,7 +12,8 @@ module dfu_l2_model
   output logic [5:0]   l2_fill_tag,
   output logic         l2_fill_last,
   output logic         l2_fill_error,
-  input  logic         l2_fill_credit
+  input  logic         l2_fill_credit,
+  input  logic         settled
 );
 
   typedef struct {
@@ -212,7 +213,8 @@ module dfu_l2_model
     l2_fill_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
 
     // Link-down cancels everything, reads in progress included
-    if (l2_link_up !== 1'b1) begin
+    // Before the power-up reset has reached the outputs the link counts as down and is not judged
+    if (l2_link_up !== 1'b1 || !settled) begin
       if (link) begin
         cancelled += outstanding();
       end
@@ -220,10 +222,10 @@ module dfu_l2_model
       reads.delete();
       credit_times.delete();
       in_fill = 1'b0;
-      if (l2_req_valid === 1'b1) begin
+      if (settled && l2_req_valid === 1'b1) begin
         fail("l2_req_valid while l2_link_up is low");
       end
-      if (l2_fill_credit === 1'b1) begin
+      if (settled && l2_fill_credit === 1'b1) begin
         fail("l2_fill_credit while l2_link_up is low");
       end
 

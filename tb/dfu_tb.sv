@@ -84,7 +84,8 @@ module dfu_tb;
     .l2_fill_tag(l2_fill_tag),
     .l2_fill_last(l2_fill_last),
     .l2_fill_error(l2_fill_error),
-    .l2_fill_credit(l2_fill_credit)
+    .l2_fill_credit(l2_fill_credit),
+    .settled(settled)
   );
 
   // APB register map
@@ -163,6 +164,7 @@ module dfu_tb;
   bit     watch_link;
   bit     watch_ready;
   bit     link_armed;
+  bit     settled = 1'b0;
   bit     ready_armed;
   bit     apb_wait_allowed;
 
@@ -267,7 +269,8 @@ module dfu_tb;
       result_ready = ($urandom_range(99, 0) < ready_percent);
     end
 
-    if (result_valid === 1'b1 && result_ready === 1'b1) begin
+    // Outputs start unknown or random and are judged only once the power-up reset has reached them
+    if (settled && result_valid === 1'b1 && result_ready === 1'b1) begin
       expect_t item;
       if (expect_queue.size() == 0) begin
         fail($sformatf("result with no query outstanding: %s", describe(result_data)));
@@ -302,7 +305,7 @@ module dfu_tb;
         fail("result_data changed while result_ready was low");
       end
     end
-    was_stalled = (result_valid === 1'b1) && (result_ready !== 1'b1) && rst_n === 1'b1;
+    was_stalled = settled && (result_valid === 1'b1) && (result_ready !== 1'b1) && rst_n === 1'b1;
     stalled_data = result_data;
   end
 
@@ -321,6 +324,7 @@ module dfu_tb;
       link_drop_deadline = 0;
     end
     if (reset_low_cycles >= RESET_SETTLE) begin
+      settled = 1'b1;
       if (query_ready !== 1'b0) fail("query_ready not low in core reset");
       if (result_valid !== 1'b0) fail("result_valid not low in core reset");
       if (l2_req_valid !== 1'b0) fail("l2_req_valid not low in core reset");
