@@ -148,6 +148,28 @@ groups. The bench's ``tag_flip`` run fails on the RTL, and the gate
 simulations of the synthesized and routed netlists report a result at
 cycle 2 from random start states. Neither comes from the layout.
 
+The top ran whole after its routed views were in place:
+
+.. code-block:: text
+
+   dfu_top   PASS slack 36 of 36, electrical 13 of 13, routing, lvs, equiv, bench, mutants
+             ERROR clocks  [[timing.offset]] query_ready matches no register
+             FAIL sdc  output_delay/scan: query_ready: [0.4329, 1.083] ns against the mean clock arrival
+             FAIL ir   drop/VDD: 6.6384 % (at most 2), 46.5 mV at u_fe (120.158, 438.047)
+             FAIL drc  rule/M4.S.2: 192 ... at (185.04, 28.19) in dfu_top
+             FAIL levels  dfu_fe, dfu_bank: report.json says FAIL
+             figures: setup_slack_ns=0.0300 hold_slack_ns=0.0018
+
+Sign-off's own extraction meets hold at the top, where the flow's missed
+it by 2.7 ps. The M4.S.2 markers are the banks' SRAM pins again. The drop
+at the top sits in the front end, whose current enters only through its
+M6 pins under the top's M7 straps. The offset and scan-mode items need the
+sign-off configuration and the scan constraints to name the ready register
+and its budget as the layout has them. A first top run failed gate
+simulation because two new nets carried the names of their cells, which
+the netlist reader refused, and the nets were renamed. Every failing item
+stands in the open-items list.
+
 Not run
 -------
 

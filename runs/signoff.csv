@@ -29,3 +29,19 @@ dfu_fe,setup_slack_ns,0.054536
 dfu_fe,synth_cells,29305
 dfu_fe,timed_endpoints,35918
 dfu_fe,wire_length_um,297965
+dfu_top,bench_hit_queries_per_cycle,1
+dfu_top,bench_window_end_ns,6894
+dfu_top,bench_window_start_ns,3894
+dfu_top,cell_area_um2,3079.72
+dfu_top,core_area_um2,102063
+dfu_top,die_area_um2,102176
+dfu_top,excepted_endpoints,972
+dfu_top,exceptions,7
+dfu_top,hold_slack_ns,0.001752
+dfu_top,max_delays_ns,1
+dfu_top,period_ns,1
+dfu_top,power_mw,205.182
+dfu_top,setup_slack_ns,0.029959
+dfu_top,synth_cells,10348
+dfu_top,timed_endpoints,25216
+dfu_top,wire_length_um,654343
