@@ -13,7 +13,13 @@ def main():
     text = re.sub(rf",\n\s*{port}\);", ");", text, count=1)
     text = re.sub(rf"^\s*output (\[\d+:\d+\] )?{port};\n", "", text, flags=re.M)
     text = re.sub(rf"^\s*assign {port}(\[\d+\])? = [^;]*;\n", "", text, flags=re.M)
-    if re.search(rf"\b{port}\b", text):
+    # A port buffer that drove the output now drives a net of its own
+    loose = sorted(set(re.findall(rf"\(\s*{port}(?:\[(\d+)\])?\s*\)", text)))
+    text = re.sub(rf"\(\s*{port}(?:\[(\d+)\])?\s*\)", lambda m: f"({port}_removed_{m.group(1) or 0})", text)
+    if loose:
+        wires = "".join(f" wire {port}_removed_{bit or 0};\n" for bit in loose)
+        text = re.sub(r"(\bmodule\b[^;]*;\n)", lambda m: m.group(1) + wires, text, count=1)
+    if re.search(rf"\b{port}\b(?!_removed)", text):
         sys.exit(f"{port} is still named in the netlist")
     with open(target, "w") as handle:
         handle.write(text)
