@@ -91,7 +91,7 @@ reason = "status levels READY and LINK_UP, read over APB through dfu_sync"
 
 # The ready register has its own early branch for the port's pin budget
 [[timing.offset]]
-name = ["query_ready"]
+name = ["query_ready$_DFF_P_"]
 reason = "clocked from its own early branch, so that query_ready meets its budget from the clock pin"
 
 # Ports that the specification's limits leave open
