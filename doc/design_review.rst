@@ -219,7 +219,7 @@ Second reading
      - The first MISS from any reader moves LOOKUP or INSTALLED to FETCHING
        and fetches the line again. A second MISS after the refetch's install
        moves the entry to FAILED, and its slots complete with a fault.
-     - ``+test=tag_flip +tag_flip_writes=d +tag_flip_bit=33`` (a single
+     - ``+test=tag_flip +tag_flip_writes=ffffff000fff +tag_flip_bit=33`` (a single
        error, and an error that stays after the refetch)
 
 Protocol models
@@ -320,4 +320,4 @@ and D share another set. The models and their seeded faults are described in
        refetch).
      - serious
      - The refetch rule of DR18.
-     - ``+test=tag_flip +tag_flip_writes=d +tag_flip_bit=33``
+     - ``+test=tag_flip +tag_flip_writes=ffffff000fff +tag_flip_bit=33``

@@ -1012,7 +1012,7 @@ counts and the cancellation at link-down in every run. A run is selected with
        (``+sram_random +sram_poison=00001234``)
    * - ``tag_flip``
      - bank tag parity bit flipped at chosen installs
-       (``+tag_flip_writes=d +tag_flip_bit=33``)
+       (``+tag_flip_writes=ffffff000fff +tag_flip_bit=33``)
    * - ``random``
      - random mix with error lines and L2 timing, and a commit in mid-traffic
        on even seeds (``+seed=1`` and ``+seed=2``)
