@@ -3,7 +3,8 @@
 // +sram_random fills the array with random words at time zero, as after power-up.
 // Fault hooks for the bank tag words: +sram_poison=TAG fills every word with a valid entry
 // of that tag and good parity, and +tag_flip_writes=MASK with +tag_flip_bit=B stores bit B
-// inverted on the n-th write of a valid word whenever bit n-1 of MASK is set.
+// inverted on the n-th write of a valid word after the clear sweep whenever bit n-1 of MASK
+// is set.
 module fakeram7_256x34 (
   input  logic         clk,
   input  logic         ce_in,
@@ -46,7 +47,12 @@ module fakeram7_256x34 (
       end else begin
         mem[addr_in] <= wd_in;
       end
-      if (wd_in[32]) begin
+      // The count starts again at the clear sweep's last word, so that writes
+      // from a random power-up state, made before reset reaches the bank, are
+      // not counted as installs.
+      if (addr_in == 8'hff && wd_in == '0) begin
+        valid_writes <= 0;
+      end else if (wd_in[32]) begin
         valid_writes <= valid_writes + 1;
       end
     end
