@@ -32,7 +32,7 @@ def main():
         + args.lef
     )
     # Every cell is first drawn from its LEF, then the kit's and the blocks'
-    # layouts replace those that have one. The SRAMs have none in the kit.
+    # layouts replace those that have one.
     config.macro_resolution_mode = 1
     config.produce_obstructions = True
     config.read_lef_with_def = False
@@ -56,9 +56,13 @@ def main():
         if index not in used:
             layout.prune_cell(index, -1)
 
+    # The kit ships no layout of its SRAMs, so they stay empty cells, black
+    # boxes as in the stock flow. Drawn from their LEF, their own pins stand
+    # 24 nm from their own M4 rails, which no layout of theirs would have.
     names = {layout.cell(index).name for index in top.called_cells()}
     for name in sorted(names & set(args.macro)):
-        print(f"{name}: no layout in the kit, drawn from its LEF (pins and obstructions)")
+        layout.cell(name).clear()
+        print(f"{name}: no layout in the kit, left as an empty cell")
 
     if top.bbox().empty():
         sys.exit("empty layout")
