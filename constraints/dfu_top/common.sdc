@@ -25,11 +25,6 @@ set query_inputs [get_ports {query_valid query_data*}]
 set_input_delay {*}$core_clock -max 650 $query_inputs
 set_input_delay {*}$core_clock -min 0 $query_inputs
 
-# query_ready is budgeted from the clock pin, not from the mean arrival,
-# because its register sits on an early branch of its own.
-set_output_delay -clock clk -max 650 [get_ports query_ready]
-set_output_delay -clock clk -min 0 [get_ports query_ready]
-
 # Result interface
 set result_outputs [get_ports {result_valid result_data*}]
 set_output_delay {*}$core_clock -max 450 $result_outputs

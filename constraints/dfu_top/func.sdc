@@ -17,6 +17,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# Query ready
+# Its register sits on an early branch of its own, so the port is budgeted
+# from the clock pin and not from the mean arrival.
+set_output_delay -clock clk -max 650 [get_ports query_ready]
+set_output_delay -clock clk -min 0 [get_ports query_ready]
+
 # Scan ports
 # The chains are idle in this mode. Their ports keep the share of the period
 # that they have in shift (40%), so that they are timed without exceptions.

@@ -16,6 +16,12 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# Query ready
+# In shift the port has the ordinary budget from the mean arrival, since the
+# pin budget of the functional mode rests on the 1 ns period.
+set_output_delay {*}$core_clock -max 650 [get_ports query_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports query_ready]
+
 # Scan ports
 # Chains 0 to 6 shift on clk and chain 7 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
