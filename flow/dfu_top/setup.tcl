@@ -2,19 +2,21 @@
 
 # Outline, north to south
 # north strip 5.4, u_fe 70.74, channel 10.8, four banks of 86.4 with
-# channels of 8.1, 10.8 and 8.1 um between them, south strip 27: 1802 rows
+# channels of 8.1, 10.8 and 10.8 um between them, south strip 27: 1812 rows
 # in all. Across, the front end is 199.962 wide with a 6 um strip on its
 # east side for APB and scan wiring, and 2 um margins.
 set die_width 210.006
-set die_height 486.54
+set die_height 489.24
 set north_strip 5.4
 set front_end_channel 10.8
 set south_strip 27.0
 
 # Channels between the banks, from north to south. The middle one repeats
 # the fill bus on its way to banks 1 and 0 and holds the first stage of the
-# response OR, and at 8.1 um global routing overflowed there alone.
-set bank_channels {8.1 10.8 8.1}
+# response OR, and at 8.1 um global routing overflowed there alone. The
+# southern one then overflowed by 2 to 16 tracks on M2 and M4 at its west
+# end, where the wires that pass the bank column on the west turn in.
+set bank_channels {8.1 10.8 10.8}
 
 set front_end_width 199.962
 set front_end_height 70.74
