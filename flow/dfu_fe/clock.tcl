@@ -10,6 +10,12 @@ set cts_cluster_size 32
 set cts_cluster_diameter 60
 set cts_max_skew 30
 
+# Clock gates
+# ICGx1 gave the BUFx24 below it a 45 to 50 ps edge, so on the latest
+# branches the gate and that buffer took 63 ps. ICGx3 has the same CLK load,
+# and with it the tree came to 217 ps, two levels shallower at its deepest.
+set clock_gate_cell ICGx3_ASAP7_75t_L
+
 # Repair margins in ps
 set setup_margin 10
 set hold_margin 5

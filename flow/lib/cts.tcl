@@ -19,6 +19,22 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Clock gate cell
+# The RTL instantiates the kit's smallest gate. A level may name a stronger
+# one of the same function, which is swapped in here, because repair keeps
+# ICG* among its dont_use cells and never sizes the gates itself. The wider
+# cells are legalized before the tree is built.
+if {[info exists clock_gate_cell]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SRAM clock lead
 # The SRAM clock pins are asked to come ahead of the registers, which covers
 # most of their 50 ps input hold. The tree builder makes this lead part of
