@@ -25,6 +25,12 @@ foreach port $direct_outputs {
       break
     }
     lappend path_cells $inst
+
+    # SLVT on the path, as the port's budget assumes
+    set name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL slvt_name]} {
+      $inst swapMaster [[ord::get_db] findMaster $slvt_name]
+    }
     set input_net [[$inst findITerm A] getNet]
     foreach iterm [$input_net getITerms] {
       if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {

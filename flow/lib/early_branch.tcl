@@ -5,9 +5,10 @@ set db [ord::get_db]
 set branch_master [$db findMaster $early_branch_buffer]
 set branch_net [[$block findBTerm $early_branch_root] getNet]
 
-# The branch wires are drawn at twice the width and spacing, which halves
-# their resistance
-create_ndr -name early_branch -width *2 -spacing *2
+# The branch wires keep three times the spacing, which cuts their coupling
+# to the buses beside them on M7. The router keeps no wider rule on these
+# layers, since their cuts would have to be as wide as the metal.
+create_ndr -name early_branch -spacing *3
 
 set index 0
 foreach point $early_branch_points {
