@@ -13,6 +13,12 @@ SYNTH_TOP=$1 SYNTH_OUT=$(BUILD)/$1 THREADS=$(THREADS) \
 grep -h -e 'FLOW-040' -e 'PROOF-001' $(BUILD)/$1/logs/synth.log
 endef
 
+# $(call flat_timer,THREADS) SCRIPT: timing of a level with its partitions
+# read flat. OpenSTA left every net that crosses a partition's edge without
+# parasitics (8,722 drivers at the top), since it does not join the top's
+# SPEF to the partitions' at their pins; the layout tool does.
+flat_timer = laypnr -threads $1 -no_splash -exit
+
 # $(call layout,SCRIPT,LOG)
 define layout
 laypnr -threads $(THREADS) -no_splash -exit $1 > $2 2>&1 || { tail -20 $2; exit 1; }
