@@ -41,7 +41,7 @@ define timer_session
 mkdir -p $5
 LEVEL=$1 MODE=$2 CORNER=$3 CONSTRAINTS=$4 INPUTS=$(TARGET_INPUTS) OUT=$5 \
   PARTITIONS="$(PARTITIONS_FLAT_$1)" MACROS="$(or $(MACROS_FLAT_$1),$(MACROS_$1))" \
-  sta -no_splash -exit -threads $(STA_THREADS) $(TARGET_CHECKS)/flat_sta.tcl \
+  $(call flat_timer,$(STA_THREADS)) $(TARGET_CHECKS)/flat_sta.tcl \
   > $5/sta_$2_$3.log 2>&1 || { grep -v '^Warning' $5/sta_$2_$3.log | tail -5; exit 1; }
 endef
 
