@@ -12,5 +12,6 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
 # Hold repair on routed wires pads the ends that miss by a small margin,
 # which covers the step from routed estimates to extraction. At 2 ps the
-# fill buffer's l2_fill_data inputs missed by 4 ps at FF once extracted.
-set routed_hold_margin 8
+# fill buffer's l2_fill_data inputs missed by 4 ps at FF once extracted, and
+# at 8 ps scan_in[4] into bank 2 missed by 1.7 ps.
+set routed_hold_margin 14
