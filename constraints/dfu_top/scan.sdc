@@ -18,9 +18,11 @@ source [file join [file dirname [info script]] common.sdc]
 
 # Query ready
 # In shift the port has the ordinary budget from the mean arrival, since the
-# pin budget of the functional mode rests on the 1 ns period.
+# pin budget of the functional mode rests on the 1 ns period. Its hold stays
+# counted from the clock pin, because the register sits on its early branch,
+# about 260 ps ahead of the mean arrival by design.
 set_output_delay {*}$core_clock -max 650 [get_ports query_ready]
-set_output_delay {*}$core_clock -min 0 [get_ports query_ready]
+set_output_delay -clock clk -min 0 [get_ports query_ready]
 
 # Scan ports
 # Chains 0 to 6 shift on clk and chain 7 on pclk.
