@@ -24,7 +24,7 @@ help:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/dfu_top.toml --only lock,design,bench,mutants
+	signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants
 
 # Constraints and taps before routing: the placed front end, the synthesized bank and top
 early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/synth.v views-dfu_bank views-dfu_fe
@@ -37,10 +37,15 @@ ci: signoff-ci reset-check reset-check-fault ci-flow early-ci
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed.
-SIGNOFF_STEPS := signoff-dfu_bank signoff-dfu_fe signoff-dfu_top targets-partitions targets-flat scan-shift reset-check
+SIGNOFF_STEPS := signoff-dfu_bank signoff-dfu_fe signoff-dfu_top signoff-figures targets-partitions targets-flat scan-shift reset-check
 
 signoff-dfu_bank signoff-dfu_fe signoff-dfu_top: signoff-%: views-dfu_bank views-dfu_fe final-dfu_top
 	signoff run signoff/$*.toml -j 4 --out $(BUILD)/signoff/$*
+
+# Figures of the last sign-off run of each level, as committed in runs/
+.PHONY: signoff-figures
+signoff-figures:
+	$(PYTHON) checks/signoff_figures.py --reports $(BUILD)/signoff --out runs/signoff.csv $(LEVELS)
 
 signoff: views-dfu_bank views-dfu_fe final-dfu_top
 	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
