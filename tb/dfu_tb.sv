@@ -1359,12 +1359,14 @@ module dfu_tb;
     finish_test();
   endtask
 
-  // Power-up with random SRAM contents, tag words poisoned with valid entries of one tag
+  // Power-up with random SRAM contents, tag words poisoned with valid entries of one tag.
+  // Lines of that tag are looked up in every set of every bank after the power-up sweep and
+  // after two core resets, with new records each time, so a set that a sweep skipped
+  // returns a wrong record.
   task automatic test_sram_random();
     logic [31:0] poison;
-    logic [31:0] heap_index;
     line_t       base_line;
-    int          lines;
+    record_t     record;
 
     poison = 32'h0000_1234;
     if (!$value$plusargs("sram_poison=%h", poison)) begin
@@ -1372,28 +1374,46 @@ module dfu_tb;
     end
     base_line = {poison, 10'b0};
     for (int i = 0; i < 16; i++) begin
-      heap_index = {poison[23:0], 8'(i * 16)};
-      set_descriptor(heap_index, base_line, 22'h400);
+      set_descriptor({poison[23:0], 8'(i * 16)}, base_line, 22'h400);
     end
+    sram_random_lookups(poison, "after power-up");
 
-    lines = 0;
-    for (int i = 0; i < 16; i++) begin
-      heap_index = {poison[23:0], 8'(i * 16)};
-      for (int j = 0; j < 16; j++) begin
-        push(new_query(heap_index, 64 * i + j, 8'($urandom)));
-        lines++;
+    // The clear after a core reset reaches the banks on the pclk grid. Releasing the two
+    // resets one cycle apart against pclk starts the sweep after an even and after an odd
+    // number of idle cycles, so a sweep address that moves while idle shows in one of them.
+    // The extra clock moves off the pclk edge, which coincides with a falling clk edge.
+    for (int round = 0; round < 2; round++) begin
+      @(posedge pclk);
+      clocks(1 + round);
+      core_reset(12);
+      wait_ready();
+      for (int i = 0; i < 1024; i++) begin
+        record = line_data(base_line + line_t'(i));
+        set_record(base_line + line_t'(i), ~record[487:480]);
       end
-    end
-    wait_idle();
-    if (l2.instance_requests != lines || l2.descriptor_requests != 16) begin
-      fail($sformatf("after power-up %0d instance and %0d descriptor fetches, expected %0d and 16",
-                     l2.instance_requests, l2.descriptor_requests, lines));
+      sram_random_lookups(poison, $sformatf("after core reset %0d", round + 1));
     end
 
     for (int i = 0; i < 300; i++) begin
       push(new_query(32'h40 + $urandom_range(7, 0), $urandom_range(2000, 0), 8'($urandom)));
     end
     finish_test();
+  endtask
+
+  // One query on each of the 1,024 lines of the poisoned tag, which cover every set of the
+  // four banks
+  task automatic sram_random_lookups(logic [31:0] poison, string when);
+    logic [31:0] heap_index;
+
+    for (int i = 0; i < 16; i++) begin
+      heap_index = {poison[23:0], 8'(i * 16)};
+      for (int j = 0; j < 64; j++) push(new_query(heap_index, 64 * i + j, 8'($urandom)));
+    end
+    wait_idle();
+    if (l2.instance_requests != 1024 || l2.descriptor_requests != 16) begin
+      fail($sformatf("%s %0d instance and %0d descriptor fetches, expected 1024 and 16",
+                     when, l2.instance_requests, l2.descriptor_requests));
+    end
   endtask
 
   // Bank tag words corrupted at install (+tag_flip_writes=ffffff000fff). In each bank the
