@@ -1008,7 +1008,9 @@ counts and the cancellation at link-down in every run. A run is selected with
      - registers, unmapped addresses, a commit, counters, an APB reset alone
        in mid-traffic
    * - ``sram_random``
-     - power-up with random SRAM contents and tag words poisoned valid
+     - power-up with random SRAM contents and tag words poisoned valid, then
+       a line of the poisoned tag in every set of every bank, after power-up
+       and after two core resets with new records
        (``+sram_random +sram_poison=00001234``)
    * - ``tag_flip``
      - bank tag parity bit flipped at chosen installs
