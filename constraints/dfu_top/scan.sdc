@@ -17,11 +17,9 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] common.sdc]
 
 # Query ready
-# In shift the port has the ordinary budget from the mean arrival, since the
-# pin budget of the functional mode rests on the 1 ns period. Its hold stays
-# counted from the clock pin, because the register sits on its early branch,
-# about 260 ps ahead of the mean arrival by design.
-set_output_delay {*}$core_clock -max 650 [get_ports query_ready]
+# Its register sits on its early branch in both modes, so the port is
+# budgeted from the clock pin in shift as well.
+set_output_delay -clock clk -max 650 [get_ports query_ready]
 set_output_delay -clock clk -min 0 [get_ports query_ready]
 
 # Scan ports
