@@ -66,7 +66,10 @@ def main():
 
     if top.bbox().empty():
         sys.exit("empty layout")
-    layout.write(args.out)
+    # No timestamps, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"{args.out}: top cell {top.name}, {len(names)} cells below it, {top.dbbox()}")
 
 
