@@ -151,14 +151,3 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
-
-# Query ready in shift
-# The register sits on its early branch in both modes, so the port is timed
-# from the clock pin in shift as well, with the functional budget.
-[[timing.port]]
-name = "query_ready"
-modes = ["scan"]
-output_ns = [0.0, 0.65]
-against = "pin"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0

@@ -17,9 +17,11 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] common.sdc]
 
 # Query ready
-# Its register sits on its early branch in both modes, so the port is
-# budgeted from the clock pin in shift as well.
-set_output_delay -clock clk -max 650 [get_ports query_ready]
+# Setup has the ordinary budget from the mean arrival. Hold counts from the
+# clock pin, because the register sits on its early branch about 260 ps
+# ahead of the mean arrival in this mode too, and from the mean arrival the
+# port would miss hold by that much with nothing wrong in the layout.
+set_output_delay {*}$core_clock -max 650 [get_ports query_ready]
 set_output_delay -clock clk -min 0 [get_ports query_ready]
 
 # Scan ports
