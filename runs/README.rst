@@ -22,10 +22,15 @@ scan shift              flat       simulation      n/a        n/a    n/a        
 top routing, sign-off   bank       sign-off        +99.8      0      +0.4           0           146    5,499 placed    flow_top_routing.rst
 top routing, sign-off   front end  sign-off        +54.5      0      +1.5           0           0      36,600 placed   flow_top_routing.rst
 top routing, sign-off   top        sign-off        +30.0      0      +1.8           7 tracks    192    routed          flow_top_routing.rst
+closure, sign-off       bank       sign-off        +99.8      0      +0.4           0           0      5,499 placed    flow_closure.rst
+closure, sign-off       front end  sign-off        +53.9      0      +0.3           0           0      35,838 placed   flow_closure.rst
+closure, sign-off       top        sign-off        +47.5      0      +8.1           0           0      22,412 placed   flow_closure.rst
+closure, flat timing    flat       flat timing     +38.6      0      +1.8           n/a         n/a    n/a             flow_closure.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had
 put the top's logic west of the narrowed banks, and the next run blocked that
 region and moved the logic into the strips and channels. ``signoff.csv``
-holds the figures of the last whole sign-off runs, and ``targets.csv`` those of
-the project's own target checks.
+holds the figures of the last whole sign-off runs, written from their reports by
+``make signoff-figures``, and ``targets.csv`` those of the project's own
+target checks, written by the checks themselves.
