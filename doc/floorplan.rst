@@ -37,7 +37,7 @@ level      planned       synthesized   area at         outline (um)      utiliza
 =========  ============  ============  ==============  ================  ==================
 dfu_bank   20,000        3,591         6,495 um2       144.612 x 86.4    52.0%, 56%
 dfu_fe     22,000        28,885        7,349 um2       199.962 x 70.74   52.0%, 60%
-dfu_top    11,000        10,353        1,813 um2       210.006 x 486.54  see the top's strips
+dfu_top    11,000        10,353        1,813 um2       210.006 x 489.24  see the top's strips
 =========  ============  ============  ==============  ================  ==================
 
 The bank came out at a fifth of its planned cells, because its logic is
@@ -58,20 +58,21 @@ tall for its 84 um SRAMs, sets most of its height. North to south:
 =========================  =========  ==================
 region                     height     y range (um)
 =========================  =========  ==================
-north strip                5.4        481.14 to 486.54
-``u_fe``                   70.74      410.40 to 481.14
-channel                    10.8       399.60 to 410.40
-``u_bank0``                86.4       313.20 to 399.60
+north strip                5.4        483.84 to 489.24
+``u_fe``                   70.74      413.10 to 483.84
+channel                    10.8       402.30 to 413.10
+``u_bank0``                86.4       315.90 to 402.30
 channel                    8.1
-``u_bank1``                86.4       218.70 to 305.10
+``u_bank1``                86.4       221.40 to 307.80
 channel                    10.8
-``u_bank2``                86.4       121.50 to 207.90
-channel                    8.1
+``u_bank2``                86.4       124.20 to 210.60
+channel                    10.8
 ``u_bank3``                86.4       27.00 to 113.40
 south strip                27.0       0 to 27.00
 =========================  =========  ==================
 
-That is 1,802 rows, 486.54 um, against a width of 210.006 um (2.3 to 1).
+That is 1,812 rows, 489.24 um, against a width of 210.006 um (2.3 to 1).
+The die is 102,745 um2.
 The front end stands at x = 2.052 um and is 199.962 um wide, leaving a 6 um
 strip on its east side for APB and scan wiring and 2 um margins. The banks,
 narrower than the front end, stand flush with its east side
@@ -104,9 +105,11 @@ north strip         ``query_ready`` register, port buffers               48 um2 
 Densities count the placed cells against the rows of each region. The
 south strip grew from 16.2 to 27 um, because at 21.6 um its middle third
 stood above 80% once the fill buffer and its repeaters were placed. The
-channels between the banks grew from 5.4 to 8.1 um, and the middle one to
-10.8 um, because the repeaters of the fill bus and of the response chain
-filled the narrower channels and global routing overflowed there. The
+channels between the banks grew from 5.4 to 8.1 um, and the middle and
+southern ones to 10.8 um, because the repeaters of the fill bus and of the
+response chain filled the narrower channels and global routing overflowed
+there. The southern one overflowed at its west end, where the wires that
+pass the bank column on the west turn in. The
 channel below the front end stays at 10.8 um, within the 12 um that the
 specification allows.
 
@@ -212,15 +215,23 @@ Power grid
 ----------
 
 In a partition, M1 and M2 rails follow the rows at a 0.54 um pitch, M5
-straps (0.12 um) run north and south every 5.4 um, and M6 straps (0.288 um)
-run east and west every 5.4 um. The M6 straps are the partition's supply
+straps (0.12 um) run north and south every 5.4 um in the bank and every
+2.7 um in the front end, and M6 straps (0.288 um) run east and west every
+5.4 um. Most of a partition's drop lies in the single-cut via stacks from
+the M2 rails up to the M5 straps, and the front end's register files draw
+the most current a square um, so its M5 pitch is halved. The M6 straps are the partition's supply
 pins. The SRAMs carry their rails on M4 across their whole area, and the M5
 straps that pass over them connect to those rails.
 
 The top repeats the rails and the M5 and M6 straps in its own rows. M7
-straps (0.544 um every 21.6 um) run over the whole die and land on the
-partitions' M6 pins, and an M8 and M9 mesh (1.6 um every 21.6 um) feeds
-them. We give the M6 to M7 vias a cut pitch of 0.078 um and the M8 to M9
+straps (0.544 um every 10.8 um) run over the whole die and land on the
+partitions' M6 pins, and an M8 and M9 mesh (1.6 um every 10.8 um) feeds
+them. The M9 straps are the top's supply pins, where chip integration
+joins its grid. At a 21.6 um pitch the front end's current, which enters
+only where the M7 straps cross its M6 pins, dropped 6.6% on the way along
+the M7 and M6 straps. With the halved pitch and the M9 straps as pins, the
+whole drop at the top reads 1.60% with every partition's power, for 12% of
+the M7 tracks. We give the M6 to M7 vias a cut pitch of 0.078 um and the M8 to M9
 vias one of 0.114 um, because the default via arrays break the kit's cut
 spacing above M6. The platform gives M8 and M9 no resistance, so the flow
 sets them to 8.4e-3 and 8.9e-3 ohm a square before any timing or drop

@@ -739,7 +739,7 @@ level replaced those estimates (runs/flow_first_synthesis.rst).
      - 11,000
      - 10,348
      - 210 x 455
-     - 210.006 x 464.94
+     - 210.006 x 489.24
    * - total
      - 113,000
      - 53,597
@@ -759,19 +759,22 @@ Die outline
 -----------
 
 The levels stand in one column from the north ports to the south L2 link, as
-the floorplan below shows. From the north, the column is a 20-row strip, the front end's
-262 rows, a 40-row channel for the stations, four banks of 320 rows with
-20-row channels between them, and a 60-row south strip. That is 1,722 rows,
-or 464.94 um. The width is 210.006 um, which is the front end's 199.962 um, a
-6 um strip on its east side for APB and scan wiring, and margins of about
-2 um. The die is therefore 210.006 x 464.94 um, an aspect ratio of 2.2, where
-the plan had 210 x 455 um. The widest channel is 10.8 um, within the 12 um
-limit.
+the floorplan below shows. From the north, the column is a 20-row strip, the
+front end's 262 rows, a 40-row channel for the stations, four banks of 320
+rows with channels of 30, 40 and 40 rows between them, and a 100-row south
+strip. That is 1,812 rows, or 489.24 um. The width is 210.006 um, which is
+the front end's 199.962 um, a 6 um strip on its east side for APB and scan
+wiring, and margins of about 2 um. The die is therefore 210.006 x 489.24 um
+(102,745 um\ :sup:`2`), an aspect ratio of 2.3, where the plan had
+210 x 455 um. The widest channel is 10.8 um, within the 12 um limit. The
+channels and the south strip grew from their first sizes where global
+routing or placement density called for it, as *Floorplan* (section Top)
+describes.
 
-The banks stand flush with the front end's east side, which leaves a region
-55 um wide west of them. The top's logic, such as the fill buffer and the L2
-request queue, is placed there beside the channels its buses use, and the
-top's 10,348 cells fill 5.4% of its rows at synthesis.
+The banks stand flush with the front end's east side. The space west of
+them is kept free of cells, so the top's logic, such as the fill buffer and
+the L2 request queue, stands in the south strip and the channels beside the
+buses it drives.
 
 Tracker size
 ------------
@@ -1024,10 +1027,20 @@ Sign-off runs at each level in both modes, and the project's scripts cover
 flat timing, insertion and skew, utilization and channels, hold buffer area,
 SLVT share, scan shift and the four-state reset check.
 
-So far the flow has run through placement on every level
-(runs/flow_placement.rst), and the protocol models have run as described in
-`Protocol models`_. No clock tree, routing or sign-off timing has been run,
-and no run record of the testbench is kept yet. What is not met is kept in a
-single open-items list with the sign-off configurations, a row for each miss
-with its figure and cause. The sign-off command accepts only one such list,
-so the testbench's misses go into it as well.
+Every level has been built to GDS and run through the whole sign-off in
+both modes. The run records in the runs folder give the figures, and what
+is not met is kept in a single open-items list with the sign-off
+configurations, a row for each miss with its figure and cause. The sign-off
+command accepts only one such list, so the testbench's misses go into it as
+well. Coverage of lines and branches is checked on every landing, together
+with the testbench and the mutants, against 90% of each.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8f480b0, the last change to the ``rtl`` folder,
+after the first full pass had taken every level to GDS and through sign-off.
+None of the runs of that pass called for an RTL change. From here on an RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, and the reason is entered in *Thiers-DFU design review* with the run
+that covers it.
