@@ -20,51 +20,60 @@ table in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 ## Status
 
-Not signed off. Every level is built at full size from its first synthesis
-(about 54,000 cells at synthesis, 30 SRAMs) and routed to GDS, and a whole
-sign-off run was made at each level in both modes (record
-`runs/flow_top_routing.rst`, layout at commit d203704). No level gives
-SIGNOFF PASS yet: the open items stand in `signoff/pending` with their figures
-and causes. In short, the kit's fakeram LEF pins sit 24 nm from the macro's
-own M4 rail (M4.S.2 markers in every bank), static IR drop is over its share in
-the front end (1.18% against 1.0%) and at the top (6.6% against 2.0%), the
-front end's clock insertion is 264 ps against its 200 ps budget (464 ps in
-total, within 595), the `query_ready` branch is 171.7 ps against 170 ps, the top
-went to detailed routing with 7 tracks of global-route overflow, and the scan
-mode's `query_ready` output delay misses its locked limit. After that run the
-testbench was changed so that gate-level runs from a random start judge no
-output before the power-up reset reaches it, and the partition benches took
-the top's run list; the partitions' bench and gate-simulation groups, which
-failed on those two points, were not run again.
+Every level is built at full size from its first synthesis (about 54,000
+cells at synthesis, 30 SRAMs) and routed to GDS by `make`, and the whole
+sign-off has run at each level in both modes (record
+`runs/flow_closure.rst`, layouts and GDS from commit 4a37c14).
 
-The RTL is complete and the testbench passes all ten runs on it, with
-29 of 30 drawn and 19 of 20 control mutants caught and 99.1% line and 98.9%
-branch coverage (sign-off's `--only design,bench,coverage,mutants`, before the
-change above). RTL freeze is not declared. Flat timing across the levels has
-not been run: the project's own scripts ran on each partition alone.
+| level | sign-off | run |
+|---|---|---|
+| `dfu_bank` | SIGNOFF PASS | whole run at commit 4a37c14: setup +99.8 ps, hold +0.4 ps, drop 0.31%, 30 of 30 and 20 of 20 mutants |
+| `dfu_fe` | SIGNOFF PASS | whole run at commit 4a37c14: setup +53.9 ps, hold +0.3 ps, drop 0.61%, 30 of 30 and 19 of 20 mutants |
+| `dfu_top` | SIGNOFF OPEN | whole run at commit 6996c11: setup +47.5 ps, hold +8.1 ps, drop 1.60% with every partition's power (205.6 mW), 29 of 30 and 19 of 20 mutants; open only on the scan-mode budget of `query_ready` below |
+
+The open items stand in `signoff/pending` with their figures and causes.
+The top stays open on one sign-off item. The locked limits give
+`query_ready` its pin budget in the functional mode only, while its register
+sits on its own early branch in both modes, so in scan shift the port's
+hold, counted from the mean arrival, would miss by about 200 ps with nothing
+wrong in the layout. The scan constraints count that hold from the clock
+pin, sign-off reads it as 0.385 ns against the mean where it asks at most 0,
+and an entry of the top's own configuration naming the pin budget for the
+scan mode is refused by the lock check. The one open target of the plan is
+the front end's internal clock insertion, 217.3 ps against its 200 ps budget
+after three changes. Its registers still see 386 to 403 ps from the top's
+clock pin, within the 595 ps limit.
+
+The RTL is frozen at commit 8f480b0, the last change to `rtl/`. From here an
+RTL change needs a reason from a sign-off report, a review finding or a
+failing test (specification, section RTL freeze). Coverage of lines and
+branches runs in CI with the testbench and the mutants.
 
 ## Targets
 
-Measured at commit d203704 unless named. Partition figures from one level
-alone rest on its constraints' 220 ps source latency, and every figure that
-involves an SRAM pin rests on the macros' typical-only timing (10% derate), so
-those are estimates.
+Figures are from the runs named, on the layouts of commit 4a37c14. Flat
+figures come from the project's own checks with every partition read flat
+(`runs/targets.csv`, run `targets_flat`). Every figure that involves an SRAM
+pin rests on the macros' typical-only timing (10% derate), so those are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, both modes, flat | bank +99.8 ps, front end +54.5 ps, top +30.0 ps (each level alone, func; scan above +5.5 ns); flat not run | sign-off, `runs/signoff.csv` |
-| hold at SS and FF | met flat | bank +0.4 ps, front end +1.5 ps, top +1.8 ps (each level alone); flat not run | sign-off, `runs/signoff.csv` |
-| hold buffers | under 10% of cell area | bank 6.0%, front end 3.7%, top 6.4% | `runs/flow_top_routing.rst` |
-| insertion, top clock pin to any flop or SRAM pin | 595 ps | 409 to 466 ps from the partitions' views (estimate) | `runs/flow_top_routing.rst` |
-| front-end internal insertion | 200 ps budget | 264 ps (open) | `runs/flow_top_routing.rst` |
-| skew across core-clock flops | 100 ps | bank 18.6 ps, front end 21.6 ps, top 19.0 ps; flat not run | `runs/flow_top_routing.rst` |
-| `query_ready` branch | 170 ps | 171.7 ps (open); output slack +46.0 ps | `runs/flow_top_routing.rst` |
-| SLVT share | at most 28% | bank 0.05%, front end 1.5%, top 4.1% | `runs/flow_top_routing.rst` |
-| starting utilization | 52% | bank 51.98%, front end 52.56% | `runs/targets_partitions.rst` |
-| channels between partitions | at most 12 um | 10.8 um widest | `runs/flow_top_routing.rst` |
-| static IR drop | 3% (1.0% partition, 2.0% top) | bank 0.31%, front end 1.18% (open), top 6.64% (open) | sign-off, `signoff/pending` |
+| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +38.6 ps (func), +677.5 ps (scan); sign-off bank +99.8 ps, front end +53.9 ps, top +47.5 ps | `targets_flat`, sign-off |
+| hold at SS and FF | met flat | flat +19.5 ps SS, +1.8 ps FF (func); sign-off bank +0.4 ps, front end +0.3 ps, top +8.1 ps | `targets_flat`, sign-off |
+| hold buffers | under 10% of cell area | bank 5.98%, front end 2.62%, top 7.88% | `targets_partitions`, `targets_flat` |
+| insertion, top clock pin to any flop or SRAM pin | 595 ps | 436.0 ps at SS, 293.1 ps at FF, flat | `targets_flat` |
+| front-end internal insertion | 200 ps budget | 217.3 ps (open) | `runs/flow_closure.rst` |
+| skew across core-clock flops | 100 ps | flat 47.0 ps at SS, 45.5 ps at FF; each level under 23 ps | `targets_flat` |
+| `query_ready` branch | 170 ps | 164.1 ps at SS | `targets_flat` |
+| SLVT share | at most 28% | bank 0.05%, front end 3.55%, top 5.18%, unit 3.05% | `targets_partitions`, `targets_flat` |
+| starting utilization | 52% | bank 51.98%, front end 52.56% | `targets_partitions` |
+| channels between partitions | at most 12 um | 10.8 um widest | `targets_flat` |
+| static IR drop | 3% (1.0% partition, 2.0% top) | bank 0.31%, front end 0.61%, top 1.60% (11.2 mV) | sign-off |
 | throughput on hits | 1.0 query a cycle | 1.000 | sign-off bench, `bench_hit_queries_per_cycle` |
-| DRC | no class beyond a stock block's | front end 0; bank 146 and top 192 M4.S.2 markers at fakeram pins (open) | `signoff/pending` |
+| DRC | no class beyond a stock block's | no marker outside the stock classes at any level | sign-off |
+| scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists; two broken chains rejected | `make scan-shift` |
+| four-state reset | no unknown control output | passes; two faults caught | `make reset-check` |
 
 ## Tools
 
@@ -73,19 +82,19 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Synthesis,
 layout, simulation and equivalence use the installed tools listed, with
 their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 OpenROAD draws the layout pictures, KLayout merges the GDS, Verilator builds
-the testbench as sign-off does, OpenSTA times the flat design, and `make
-model` needs the Murphi compiler Rumur (Debian package `rumur`). The ASAP7
+the testbench as sign-off does, and `make model` needs the Murphi compiler Rumur (Debian package `rumur`). The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design and bench groups, the four-state reset check and its faults, the front end through placement with its constraint, floorplan and equivalence checks, and the early sign-off run on every level |
+| `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design, bench, coverage and mutant groups, the four-state reset check and its faults, the front end through placement with its constraint, floorplan and equivalence checks, and the early sign-off run on every level |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
 | `make place-L`, `cts-L`, `route-L`, `final-L` | the flow of level L (`dfu_bank`, `dfu_fe`, `dfu_top`) to each stage |
 | `make reset-check`, `make scan-shift` | the four-state reset check and the scan shift simulation |
 | `make targets-partitions`, `make targets-flat` | the checks of the targets that sign-off does not measure |
+| `make signoff` | every level to GDS, sign-off at each level, its figures into `runs/signoff.csv`, and the project's own checks |
 
 The build folder `build/` is made by the flow and is never committed.
