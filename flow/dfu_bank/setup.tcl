@@ -1,27 +1,32 @@
 # Bank partition settings
 
 # Outline
-# 320 rows, of which the core holds 318; the width gives 52% at the first
-# synthesis (cells plus macros).
-set die_width 144.612
-set die_height 86.4
+# 1751 sites by 490 rows: 52% at the first synthesis (cells plus macros).
+# The four data SRAMs stand upright in one row along the south edge, and the
+# tag SRAM and the record logic fill the band of 46 um north of them.
+set die_width 94.554
+set die_height 132.3
 
-# SRAM columns, west to east
-# Two facing pairs of 256x128 macros (16.72 um wide), a logic column of
-# 24 um inside each pair, and the middle between the pairs.
+# SRAM row, west to east
+# Two facing pairs of 256x128 macros (16.72 um wide), each around a pin
+# channel, with the pairs back to back in the middle and flush with the east
+# and west edges. The channels get the rest of the width.
 set site_width 0.054
 set ram_width 16.72
+set ram_height 84.0
 set ram_y 1.08
-set column_width 23.976
-set pair_width [expr {2 * $ram_width + $column_width}]
 set west_pair_x 0.0
-set east_pair_x [expr {$site_width * floor(($die_width - $pair_width - 0.3) / $site_width)}]
-set west_column_x0 [expr {$west_pair_x + $ram_width}]
-set west_column_x1 [expr {$west_column_x0 + $column_width}]
-set east_column_x0 [expr {$east_pair_x + $ram_width}]
-set east_column_x1 [expr {$east_column_x0 + $column_width}]
-set middle_x0 [expr {$west_pair_x + $pair_width}]
-set middle_x1 $east_pair_x
+set east_ram_x [expr {$die_width - $ram_width}]
+set channel_width [expr {($die_width - 4 * $ram_width) / 2}]
+set west_channel_x0 $ram_width
+set west_channel_x1 [expr {$site_width * round(($west_channel_x0 + $channel_width) / $site_width)}]
+set east_pair_x [expr {$west_channel_x1 + $ram_width}]
+set east_channel_x0 [expr {$east_pair_x + $ram_width}]
+set east_channel_x1 $east_ram_x
+set middle_x [expr {$east_pair_x}]
+
+# Band north of the SRAM row
+set band_y0 [expr {$ram_y + $ram_height}]
 
 # Rows stop this far from the SRAMs, so their pin edge stays reachable
 set sram_halo_x 2.0
