@@ -85,7 +85,7 @@ PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl fl
   tools/layout_hooks/block_wires.tcl
 
 $(BUILD)/%/place.sum: $(BUILD)/%/floorplan.odb FORCE
-	$(call content_sum,$(BUILD)/$*/floorplan.def $(PLACE_SCRIPTS) $(call level_settings,$*) $(call sdc_files,$*))
+	$(call content_sum,$(BUILD)/$*/floorplan.def $(PLACE_SCRIPTS) $(call level_settings,$*) $(wildcard flow/$*/held_cells.tcl) $(call sdc_files,$*))
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	$(call layout_env,$*) $(call layout,flow/lib/place.tcl,$(BUILD)/$*/logs/place.log)

@@ -13,20 +13,19 @@ set cts_max_skew 30
 
 # query_ready branch
 # The ready register takes no part in the tree. Its own branch leaves the
-# clk pin and runs straight up the middle of the die, with one SLVT buffer
-# beside the pin, one in each channel and the register in the north strip,
-# so that no stretch of wire is longer than about 95 um.
+# clk pin and runs straight up the gap between the bank columns and over the
+# front end, with one SLVT buffer beside the pin and one in each channel,
+# and the register in the north strip. The gap has no rows beside the banks,
+# so the longest stretch, over the second bank row, is about 165 um of M7.
 set early_branch_root clk
 # BUFx12f is quicker than BUFx24 into the 15 fF of one stretch, where the
 # larger buffer's second stage costs more than its drive gains.
 set early_branch_buffer BUFx12f_ASAP7_75t_SL
 set early_branch_registers {query_ready$_DFF_P_}
-set early_branch_points [list [list $middle 1.0]]
-foreach bank {3 2 1} {
-  set channel [lindex $bank_channels [expr {$bank - 1}]]
-  lappend early_branch_points [list $middle [expr {[lindex $bank_y $bank] + $bank_height + $channel / 2}]]
-}
-lappend early_branch_points [list $middle [expr {$front_end_y - $front_end_channel / 2}]]
+set early_branch_points [list \
+  [list $middle 1.0] \
+  [list $middle [expr {$middle_channel_y0 + $middle_channel / 2}]] \
+  [list $middle [expr {$front_end_channel_y0 + $front_end_channel / 2}]]]
 
 # Repair margins in ps
 set setup_margin 10

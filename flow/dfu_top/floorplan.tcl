@@ -1,11 +1,11 @@
-# Top floorplan: the partitions in one column from the query pins to the L2 link
+# Top floorplan: the front end over two columns of two banks, the L2 link in the south strip
 
 place_macro -macro_name u_fe -location [list $front_end_x $front_end_y] -orientation R0
-for {set bank 0} {$bank < 4} {incr bank} {
-  place_macro -macro_name u_bank$bank -location [list $bank_x [lindex $bank_y $bank]] -orientation R0
+foreach {bank x y orient} $bank_places {
+  place_macro -macro_name u_bank$bank -location [list $x $y] -orientation $orient
 }
 
-# Keep-outs beside the bank column
+# Keep-outs beside the bank columns
 # Hard blockages, and no rows under them, so that taps stay out too
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,27 +35,45 @@ foreach keep_out $keep_outs {
   }
 }
 
-# Response OR as a chain through the channels
-# Synthesis ORs the four banks' response bits in one four-input gate a bit,
-# which draws the buses of banks 1 to 3 over every bank above them. Each
-# such gate is split into two-input gates in bank order, from bank 3 up to
-# bank 0, so that the OR of each bank is taken in the channel above it and
-# one wire a bit crosses each bank.
-set or_gates {}
+# Response OR as chains that cross the middle of the die once a bit
+# Synthesis ORs the four banks' response bits in one four-input gate a bit.
+# Each such gate becomes three two-input gates, so that each bit's wire
+# crosses the gap between the columns once, in one of the two channels.
+# Record bits 255:0 and the short fields, whose bank pins stand beside the
+# gap and whose front-end pins stand over it, join each column's two banks
+# in the channel under the front end and cross there. Record bits 511:256,
+# whose front-end pins stand over the east column, join the second row's
+# two banks in the middle channel, with the west column's first-row bank
+# brought down to it, cross there, and meet the east column's first-row
+# bank under the front end. Placement holds the gates of each channel in
+# it, under their bank pins.
+set or4_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "OR4x1_ASAP7_75t_L"} {
-    lappend or_gates $inst
+    lappend or4_gates $inst
   }
 }
 set or2_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
+
+proc chain_gate {name first second output} {
+  upvar block block or2_master or2_master
+  set gate [odb::dbInst_create $block $or2_master $name]
+  [$gate findITerm A] connect $first
+  [$gate findITerm B] connect $second
+  [$gate findITerm Y] connect $output
+}
+
 set chained 0
-foreach inst $or_gates {
+set crossing [dict create front_end_channel 0 middle_channel 0]
+foreach inst $or4_gates {
   set bank_nets {}
+  set port ""
   foreach pin {A B C D} {
     set net [[$inst findITerm $pin] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [regexp {^u_bank([0-3])$} [[$iterm getInst] getName] -> bank]} {
         dict set bank_nets $bank $net
+        set port [[$iterm getMTerm] getName]
       }
     }
   }
@@ -64,18 +82,68 @@ foreach inst $or_gates {
   }
   set output [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
-  set carry [dict get $bank_nets 3]
-  foreach bank {2 1 0} {
-    set gate [odb::dbInst_create $block $or2_master response_chain_${chained}_$bank]
-    [$gate findITerm A] connect $carry
-    [$gate findITerm B] connect [dict get $bank_nets $bank]
-    if {$bank == 0} {
-      set carry $output
-    } else {
-      set carry [odb::dbNet_create $block response_chain_net_${chained}_$bank]
-    }
-    [$gate findITerm Y] connect $carry
+  set name response_chain_$chained
+  lassign [lmap bank {0 1 2 3} {dict get $bank_nets $bank}] north_west north_east south_west south_east
+  set high_record [expr {[regexp {^rsp_record\[(\d+)\]$} $port -> bit] && $bit >= 256}]
+  if {!$high_record} {
+    set west [odb::dbNet_create $block ${name}_west]
+    set east [odb::dbNet_create $block ${name}_east]
+    chain_gate ${name}_west $north_west $south_west $west
+    chain_gate ${name}_east $north_east $south_east $east
+    chain_gate ${name}_cross $west $east $output
+    dict incr crossing front_end_channel
+  } else {
+    set far [odb::dbNet_create $block ${name}_far]
+    set near [odb::dbNet_create $block ${name}_near]
+    chain_gate ${name}_far $north_west $south_west $far
+    chain_gate ${name}_near $far $south_east $near
+    chain_gate ${name}_cross $near $north_east $output
+    dict incr crossing middle_channel
   }
   incr chained
 }
-puts "response bits chained: $chained"
+puts "response bits chained: $chained, crossing under the front end [dict get $crossing front_end_channel],\
+  in the middle channel [dict get $crossing middle_channel]"
+
+# Column buffers
+# Every fill bit and every request field shared by the banks is a net with a
+# pin on each of the four banks. Left as one net, its tree may join the two
+# columns in the middle channel or under the front end, which the response
+# chains fill. Each such net gets one buffer a column, held in the south
+# strip for the fill bus and under the front end for requests, so that it
+# crosses the gap there and runs over the banks straight to their pins.
+set column_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffered [dict create fill 0 request 0]
+foreach net [$block getNets] {
+  set columns [dict create west {} east {}]
+  set kind ""
+  foreach iterm [$net getITerms] {
+    if {[regexp {^u_bank([0-3])$} [[$iterm getInst] getName] -> bank] && [$iterm isInputSignal]} {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match fill_data* $pin]} {
+        set kind fill
+      } elseif {[regexp {^req_(op|set|tag|mask|slot)} $pin]} {
+        set kind request
+      } else {
+        continue
+      }
+      dict lappend columns [expr {$bank % 2 ? "east" : "west"}] $iterm
+    }
+  }
+  if {$kind eq "" || [llength [dict get $columns west]] != 2 || [llength [dict get $columns east]] != 2} {
+    continue
+  }
+  set index [dict get $buffered $kind]
+  foreach side {west east} {
+    set buffer [odb::dbInst_create $block $column_master column_${kind}_${index}_$side]
+    set column_net [odb::dbNet_create $block column_${kind}_net_${index}_$side]
+    foreach iterm [dict get $columns $side] {
+      $iterm disconnect
+      $iterm connect $column_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $column_net
+  }
+  dict incr buffered $kind
+}
+puts "column buffers: [dict get $buffered fill] fill bits, [dict get $buffered request] request wires"

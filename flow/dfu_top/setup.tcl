@@ -1,57 +1,78 @@
 # Top settings
 
 # Outline, north to south
-# north strip 5.4, u_fe 70.74, channel 10.8, four banks of 86.4 with
-# channels of 8.1, 10.8 and 10.8 um between them, south strip 27: 1812 rows
-# in all. Across, the front end is 199.962 wide with a 6 um strip on its
-# east side for APB and scan wiring, and 2 um margins.
+# north strip 5.4, u_fe 70.74, channel 11.88, the first bank row, channel
+# 11.88, the second bank row, south strip 27: 1450 rows in all. At 10.8 um
+# the channel under the front end overflowed global routing by 524 tracks
+# beside the first row's control pins, where the stations and the joins of
+# record bits 255:0 stand, and the middle one by 915 where the crossing of
+# bits 511:256 passes the pins of the second row's bits 255:0 and the first
+# row's fill pins. Across, the front end is 199.962 wide with a 6 um strip
+# on its east side for APB and scan wiring, and 2 um margins. The banks
+# stand in two columns under it, the west one flush with the front end's
+# west side and the east one flush with its east side, with a gap of
+# 10.854 um between them, so each bank row spans the front end's width.
 set die_width 210.006
-set die_height 489.24
+set die_height 391.5
 set north_strip 5.4
-set front_end_channel 10.8
+set front_end_channel 11.88
+set middle_channel 11.88
 set south_strip 27.0
-
-# Channels between the banks, from north to south. The middle one repeats
-# the fill bus on its way to banks 1 and 0 and holds the first stage of the
-# response OR, and at 8.1 um global routing overflowed there alone. The
-# southern one then overflowed by 2 to 16 tracks on M2 and M4 at its west
-# end, where the wires that pass the bank column on the west turn in.
-set bank_channels {8.1 10.8 10.8}
 
 set front_end_width 199.962
 set front_end_height 70.74
-set bank_width 144.612
-set bank_height 86.4
+set bank_width 94.554
+set bank_height 132.3
 set front_end_x 2.052
 set front_end_y [expr {$die_height - $north_strip - $front_end_height}]
 
-# The banks are narrower than the front end since their first synthesis.
-# They stand flush with its east side, so their response pins fall under
-# the reorder buffer's pins.
-set bank_x [expr {$front_end_x + $front_end_width - $bank_width}]
-set bank_y [list [expr {$front_end_y - $front_end_channel - $bank_height}]]
-foreach channel $bank_channels {
-  lappend bank_y [expr {[lindex $bank_y end] - $channel - $bank_height}]
+# Bank columns and rows
+# The east column is mirrored, so that in both columns the banks' clock,
+# request, short response and scan pins and the record bits 511:256 face the
+# gap, and the fill bus reaches both columns at the same distance from the
+# middle of the south strip.
+set west_column_x $front_end_x
+set east_column_x [expr {$front_end_x + $front_end_width - $bank_width}]
+set gap_x0 [expr {$west_column_x + $bank_width}]
+set gap_x1 $east_column_x
+set gap_middle [expr {($gap_x0 + $gap_x1) / 2}]
+set first_row_y [expr {$front_end_y - $front_end_channel - $bank_height}]
+set second_row_y [expr {$first_row_y - $middle_channel - $bank_height}]
+set middle_channel_y0 [expr {$first_row_y - $middle_channel}]
+set front_end_channel_y0 [expr {$front_end_y - $front_end_channel}]
+
+# Bank, column, row, orientation
+set bank_places [list \
+  0 $west_column_x $first_row_y R0 \
+  1 $east_column_x $first_row_y MY \
+  2 $west_column_x $second_row_y R0 \
+  3 $east_column_x $second_row_y MY]
+
+# No top cell stands beside a bank: in the margins west and east of the
+# columns, or in the gap between them. A cell there would have its wires
+# cross a bank sideways, where only the channels carry horizontal tracks.
+# With rows in the gap, placement filled it with 4,300 repeaters and
+# station registers, and global routing overflowed its vertical tracks.
+# The channels and strips run the full width of the die, and the clock
+# spine and the repeaters of the wires that pass the banks stand there.
+set keep_outs {}
+foreach y [list $first_row_y $second_row_y] {
+  set y1 [expr {$y + $bank_height}]
+  lappend keep_outs [list 0 $y $west_column_x $y1]
+  lappend keep_outs [list $gap_x0 $y $gap_x1 $y1]
+  lappend keep_outs [list [expr {$east_column_x + $bank_width}] $y $die_width $y1]
 }
 
-# No top cell stands beside a bank, west or east of it. A cell there would
-# have its wires cross the banks sideways, where only the channels carry
-# horizontal tracks. The channels between the banks run the full width of
-# the die, so that the wires that pass the banks on either side find their
-# repeaters in line with them.
-set bank_column_top [expr {$front_end_y - $front_end_channel}]
-set bank_column_east [expr {$bank_x + $bank_width}]
-set keep_outs {}
-foreach y $bank_y {
-  lappend keep_outs [list 0 $y $bank_x [expr {$y + $bank_height}]]
-  lappend keep_outs [list $bank_column_east $y $die_width [expr {$y + $bank_height}]]
-}
+# Estimates of the top's signal wires take M6 and M7, where its long wires
+# run: over a bank only M7 is free, and the platform's mean of the thin
+# layers (32 ohm/um against 12.5 on M7) had placement buffer 1,885 nets.
+set signal_wire_layers {M6 M7}
 
 # Regions of the top's own logic
 # The L2 request queue, the fill buffer and register, credits and reset
 # stand in the south strip next to the L2 pins, the APB registers and
 # counters at its east end next to the APB pins, and both stations in the
-# channel between the front end and bank 0.
+# channel between the front end and the first bank row.
 set apb_block_width 50.0
 set apb_pins_top [expr {$south_strip - 2.0}]
 set module_regions [list \
@@ -59,7 +80,7 @@ set module_regions [list \
     {u_l2_req_queue.* u_fill_buffer.* u_reset_ctrl.*} \
   apb_block [list [expr {$die_width - $apb_block_width}] 0 $die_width $south_strip] \
     {u_apb_regs.* u_counters.* u_cfg_core.*} \
-  stations [list 0 $bank_column_top $die_width $front_end_y] \
+  stations [list 0 $front_end_channel_y0 $die_width $front_end_y] \
     {u_req_station.* u_rsp_station.*}]
 
 # The query_ready register stands at the middle of the north edge, next to

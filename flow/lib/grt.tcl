@@ -21,6 +21,10 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
+# A level whose long wires run on the upper layers estimates its signal wires there
+if {[info exists signal_wire_layers]} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 
 # Layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -16,6 +16,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 # The platform's clock wire is an average of thin layers; the tree will run on M5
 set_wire_rc -clock -layer M5
+# A level whose long wires run on the upper layers estimates its signal wires there
+if {[info exists signal_wire_layers]} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 
 # Wires over hardened blocks
 if {[llength $::env(BLOCK_LEFS)]} {
@@ -29,6 +33,8 @@ check_power_grid -net VSS
 # Chains and pins follow a first placement
 global_placement -skip_io -density $place_density
 source $flow/lib/scan_stitch.tcl
+# Pin groups live in the database from the floorplan; only the regions are given again
+set repeat_pin_placement 1
 source $flow/$block_name/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 \
   -min_distance_in_tracks
@@ -85,6 +91,14 @@ if {[info exists module_regions]} {
     lappend held_cells {*}$members
     puts "region $region_name: [llength $members] registers"
   }
+}
+
+# Cells that a level places itself before global placement
+if {[file exists $flow/$block_name/held_cells.tcl]} {
+  source $flow/lib/rows.tcl
+  source $flow/$block_name/held_cells.tcl
+}
+if {[llength $held_cells]} {
   detailed_placement
   foreach inst $held_cells {
     $inst setPlacementStatus FIRM
@@ -107,6 +121,16 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 repair_design
 repair_timing -setup -setup_margin 10
 detailed_placement
+
+# Over hardened blocks there are no rows, so repair buffers that fall there
+# are moved to the nearest rows, far from their wires. A second round
+# repairs the legalised wires.
+if {[llength $::env(BLOCK_LEFS)]} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin 10
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 foreach inst $held_cells {
