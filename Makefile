@@ -77,18 +77,27 @@ clock-budgets-rejects: final-dfu_top
 	$(PYTHON) checks/clock_budgets.py --build $(BUILD) --constraints tests/cases/clock_budgets \
 	  --expect-fail "its view assumes"
 
-# M7 tracks over each bank of the routed top, and the buses on them
+# M7 tracks over each bank of the routed top, the wires across the middle of
+# every channel, and the buses on them
 .PHONY: m7-tracks
 m7-tracks: final-dfu_top
-	$(PYTHON) checks/m7_tracks.py --def $(BUILD)/dfu_top/final.def --bank-lef $(BUILD)/dfu_bank/dfu_bank.lef
+	$(PYTHON) checks/m7_tracks.py --def $(BUILD)/dfu_top/final.def --bank-lef $(BUILD)/dfu_bank/dfu_bank.lef \
+	  --fe-lef $(BUILD)/dfu_fe/dfu_fe.lef --rst doc/m7_tracks.inc
 
-# A top with no routing yet must be refused
+# A top with no routing yet must be refused, and so must the hand-made top
+# whose channel below the front end is filled past the limit
 .PHONY: m7-tracks-rejects
 m7-tracks-rejects: $(BUILD)/dfu_top/place.def
-	if $(PYTHON) checks/m7_tracks.py --def $(BUILD)/dfu_top/place.def \
-	  --bank-lef $(BUILD)/dfu_bank/dfu_bank.lef > $(BUILD)/dfu_top/m7_rejects.log 2>&1; then \
+	if $(PYTHON) checks/m7_tracks.py --def $(BUILD)/dfu_top/place.def --bank-lef $(BUILD)/dfu_bank/dfu_bank.lef \
+	  --fe-lef $(BUILD)/dfu_fe/dfu_fe.lef > $(BUILD)/dfu_top/m7_rejects.log 2>&1; then \
 	  echo "an unrouted top passed"; exit 1; fi
 	grep -q "holds no routing" $(BUILD)/dfu_top/m7_rejects.log && echo "rejected as expected: no routing"
+	if $(PYTHON) checks/m7_tracks.py --def tests/cases/m7_tracks_full_channel.def \
+	  --bank-lef tests/cases/m7_tracks_macros.lef --fe-lef tests/cases/m7_tracks_macros.lef \
+	  > $(BUILD)/dfu_top/m7_channel_rejects.log 2>&1; then \
+	  echo "a full channel passed"; exit 1; fi
+	grep -q "^fe_channel .* more than the 90% limit" $(BUILD)/dfu_top/m7_channel_rejects.log \
+	  && echo "rejected as expected: full channel"
 
 # Every rejection case of the project's own checks that needs a layout
 .PHONY: rejects
