@@ -1,10 +1,11 @@
 # Top clock tree and repair settings
 
 # The tree balances every top register with the partitions' registers,
-# counting each partition's own insertion from its timing view. The front
-# end's clock pin lies about 470 um from the clk pin, and with LVT buffers
-# the tree reached it at 318 ps, which put every balanced register near the
-# 595 ps limit. The top's tree is therefore built of SLVT buffers.
+# counting each partition's own insertion from its timing view. In the
+# single column the front end's clock pin lay about 470 um from the clk pin,
+# and with LVT buffers the tree reached it at 318 ps, which put every
+# balanced register near the 595 ps limit. The top's tree is therefore
+# built of SLVT buffers.
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size 32
@@ -26,6 +27,22 @@ set early_branch_points [list \
   [list $middle 1.0] \
   [list $middle [expr {$middle_channel_y0 + $middle_channel / 2}]] \
   [list $middle [expr {$front_end_channel_y0 + $front_end_channel / 2}]]]
+
+# Clock gates
+# The fill buffer's 2,048 entry registers sit behind eight gates and take
+# l2_fill_data straight from the pins, whose hold budget counts from the
+# registers' mean arrival. Behind the kit's LVT ICGx1 they came 44 ps after
+# that mean at FF, though balanced at SS, because the weak LVT gate speeds
+# up less from SS to FF than the tree's SLVT buffers, and each of them
+# needed about 35 ps of hold padding. A stronger SLVT gate scales as the
+# tree does, and the top's hold buffers fell from 10.4% to 7.1% of its cells.
+set clock_gate_cell ICGx3_ASAP7_75t_SL
+
+# Hold waits for the global routes
+# On placement estimates the hops from the banks into the response station
+# read as hold misses, and their padding came out 48 ps over what the routed
+# top needs at FF. Hold is repaired from global routing on.
+set cts_hold_repair 0
 
 # Repair margins in ps
 set setup_margin 10

@@ -86,15 +86,15 @@ foreach inst $or4_gates {
   lassign [lmap bank {0 1 2 3} {dict get $bank_nets $bank}] north_west north_east south_west south_east
   set high_record [expr {[regexp {^rsp_record\[(\d+)\]$} $port -> bit] && $bit >= 256}]
   if {!$high_record} {
-    set west [odb::dbNet_create $block ${name}_west]
-    set east [odb::dbNet_create $block ${name}_east]
+    set west [odb::dbNet_create $block ${name}_west_net]
+    set east [odb::dbNet_create $block ${name}_east_net]
     chain_gate ${name}_west $north_west $south_west $west
     chain_gate ${name}_east $north_east $south_east $east
     chain_gate ${name}_cross $west $east $output
     dict incr crossing front_end_channel
   } else {
-    set far [odb::dbNet_create $block ${name}_far]
-    set near [odb::dbNet_create $block ${name}_near]
+    set far [odb::dbNet_create $block ${name}_far_net]
+    set near [odb::dbNet_create $block ${name}_near_net]
     chain_gate ${name}_far $north_west $south_west $far
     chain_gate ${name}_near $far $south_east $near
     chain_gate ${name}_cross $near $north_east $output

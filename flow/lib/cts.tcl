@@ -85,7 +85,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-source $flow/lib/hold_repair.tcl
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  source $flow/lib/hold_repair.tcl
+}
 detailed_placement
 check_placement -verbose
 
