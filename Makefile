@@ -45,17 +45,28 @@ ci: signoff-ci reset-check reset-check-fault bench-sim bench-clock-fault mutant-
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
-SIGNOFF_STEPS := signoff-dfu_bank signoff-dfu_fe signoff-dfu_top targets-partitions targets-flat \
-  clock-budgets scan-shift reset-check
+# fails at the end if any of them failed. The two partitions are signed off
+# side by side, then the top beside the own checks, each step with its log
+# in build/signoff/steps/.
+SIGNOFF_FIRST := signoff-dfu_bank signoff-dfu_fe
+SIGNOFF_SECOND := signoff-dfu_top own-checks
+OWN_CHECKS := targets-partitions targets-flat clock-budgets scan-shift reset-check
 
 # Each level's run writes its figures into runs/signoff.csv, which later runs
 # (and the release bars) compare with. SIGNOFF_ARGS_LEVEL replaces that.
 SIGNOFF_ARGS_dfu_bank ?= --record
 SIGNOFF_ARGS_dfu_fe ?= --record
 SIGNOFF_ARGS_dfu_top ?= --record
+SIGNOFF_JOBS_dfu_bank ?= 4
+SIGNOFF_JOBS_dfu_fe ?= 6
+SIGNOFF_JOBS_dfu_top ?= 5
 signoff-dfu_bank signoff-dfu_fe signoff-dfu_top: signoff-%: views-dfu_bank views-dfu_fe final-dfu_top
-	signoff run signoff/$*.toml -j 4 $(SIGNOFF_ARGS_$*) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_ARGS_$*) --out $(BUILD)/signoff/$*
+
+.PHONY: own-checks
+own-checks: views-dfu_bank views-dfu_fe final-dfu_top
+	@failed=""; for step in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # The release bars on the partitions, after make signoff has recorded them
 .PHONY: release-signoff
@@ -64,8 +75,18 @@ release-signoff: views-dfu_bank views-dfu_fe
 	signoff run signoff/dfu_fe.toml -j 4 --release --out $(BUILD)/signoff/release/dfu_fe
 
 signoff: views-dfu_bank views-dfu_fe final-dfu_top
-	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@mkdir -p $(BUILD)/signoff/steps; failed=""; \
+	  for group in "$(SIGNOFF_FIRST)" "$(SIGNOFF_SECOND)"; do \
+	    for step in $$group; do \
+	      ( $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/steps/$$step.log 2>&1; \
+	        echo $$? > $(BUILD)/signoff/steps/$$step.rc ) & \
+	    done; wait; \
+	    for step in $$group; do \
+	      tail -n 3 $(BUILD)/signoff/steps/$$step.log; \
+	      [ "$$(cat $(BUILD)/signoff/steps/$$step.rc)" = 0 ] || failed="$$failed $$step"; \
+	    done; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every sign-off step passed"
 
 # Clock budgets as built, from the final insertion reports of every level
 .PHONY: clock-budgets clock-budgets-rejects
