@@ -51,7 +51,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "rsp_*"
 output_ns = [0.0, 0.6]
-load_ff = 5.0
+load_ff = 25.0
 
 [[timing.port]]
 name = "scan_*"

@@ -17,6 +17,10 @@ if {![info exists timing_views]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# In the top a second-row bank's response pins, and the first row's bits
+# 511:256, drive up to 150 um of M7 over a bank to the first gate, since no
+# top cell stands over a bank: 22 fF of wire and the gate.
+set_load 25 [get_ports rsp_*]
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
