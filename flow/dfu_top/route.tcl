@@ -15,3 +15,8 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 # fill buffer's l2_fill_data inputs missed by 4 ps at FF once extracted, and
 # at 8 ps scan_in[4] into bank 2 missed by 1.7 ps.
 set routed_hold_margin 14
+
+# Slew repair on routed wires keeps 20% of each limit in hand. Sign-off's
+# extraction read the long M7 wires over the banks slower than the flow's,
+# and the slew on four of the top's own nets there came out over the limit.
+set design_slew_margin 20

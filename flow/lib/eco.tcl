@@ -12,6 +12,10 @@ source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/route.odb
 source $flow/$block_name/setup.tcl
+set design_repair_options {}
+if {[info exists design_slew_margin]} {
+  set design_repair_options [list -slew_margin $design_slew_margin]
+}
 source $flow/$block_name/clock.tcl
 source $flow/$block_name/route.tcl
 source $flow/$block_name/eco.tcl
@@ -201,7 +205,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 if {[dict exists $needs design]} {
-  repair_design
+  repair_design {*}$design_repair_options
 }
 # Setup repair sizes no cell down. Left to it, a repair of four ends on the
 # front end also sized 921 cells down off the late paths, each of them a

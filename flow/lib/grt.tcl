@@ -11,6 +11,10 @@ source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/cts.odb
 source $flow/$block_name/setup.tcl
+set design_repair_options {}
+if {[info exists design_slew_margin]} {
+  set design_repair_options [list -slew_margin $design_slew_margin]
+}
 source $flow/$block_name/clock.tcl
 source $flow/$block_name/route.tcl
 set hold_margin $routed_hold_margin
@@ -38,7 +42,7 @@ report_stage grt_before_repair
 
 # Repair on routed wires, with the routes of changed nets redone
 global_route -start_incremental
-repair_design
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin $setup_margin
 source $flow/lib/hold_repair.tcl
 detailed_placement
