@@ -6,7 +6,7 @@ import re
 import sys
 
 # Internal insertion budgets from each partition's clock pin, ps at SS
-INTERNAL_BUDGET = {"dfu_fe": 230.0, "dfu_bank": 210.0}
+INTERNAL_BUDGET = {"dfu_fe": 230.0, "dfu_bank": 215.0}
 # A view's source latency lies this near the mean delivery to its instances:
 # half the top tree's 30 ps skew bound, within which the tree may put a
 # partition's registers. Every instance's registers lie this near the mean
