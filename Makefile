@@ -45,11 +45,11 @@ ci: signoff-ci reset-check reset-check-fault bench-sim bench-clock-fault mutant-
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed. The two partitions are signed off
-# side by side, then the top beside the own checks, each step with its log
-# in build/signoff/steps/.
-SIGNOFF_FIRST := signoff-dfu_bank signoff-dfu_fe
-SIGNOFF_SECOND := signoff-dfu_top own-checks
+# fails at the end if any of them failed. Once every level is built, the
+# two partitions are signed off side by side, then the top beside the own
+# checks, each step with its log in build/signoff/steps/.
+SIGNOFF_FIRST := signoff-run-dfu_bank signoff-run-dfu_fe
+SIGNOFF_SECOND := signoff-run-dfu_top own-checks
 OWN_CHECKS := targets-partitions targets-flat clock-budgets scan-shift reset-check
 
 # Each level's run writes its figures into runs/signoff.csv, which later runs
@@ -61,6 +61,13 @@ SIGNOFF_JOBS_dfu_bank ?= 4
 SIGNOFF_JOBS_dfu_fe ?= 6
 SIGNOFF_JOBS_dfu_top ?= 5
 signoff-dfu_bank signoff-dfu_fe signoff-dfu_top: signoff-%: views-dfu_bank views-dfu_fe final-dfu_top
+	$(MAKE) --no-print-directory signoff-run-$*
+
+# The command alone, on layouts already built. Steps that run side by side
+# use these, because two makes that check the layouts' sums at once race on
+# the same sum files.
+.PHONY: signoff-run-dfu_bank signoff-run-dfu_fe signoff-run-dfu_top
+signoff-run-dfu_bank signoff-run-dfu_fe signoff-run-dfu_top: signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_ARGS_$*) --out $(BUILD)/signoff/$*
 
 .PHONY: own-checks
