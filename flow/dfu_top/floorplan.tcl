@@ -63,6 +63,20 @@ proc chain_gate {name first second output} {
   [$gate findITerm Y] connect $output
 }
 
+# A bank pin whose first gate stands in the other channel drives about
+# 150 um of M7 over a bank, where no repeater can stand, and sign-off read
+# the far ends at up to 374 ps against the 320 ps slew limit. Such a bit
+# gets a repeater beside its bank pin.
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+proc pin_repeater {name net} {
+  upvar block block repeater_master repeater_master
+  set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater]
+  set output [odb::dbNet_create $block ${name}_repeater_net]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  return $output
+}
+
 set chained 0
 set crossing [dict create front_end_channel 0 middle_channel 0]
 foreach inst $or4_gates {
@@ -88,14 +102,14 @@ foreach inst $or4_gates {
   if {!$high_record} {
     set west [odb::dbNet_create $block ${name}_west_net]
     set east [odb::dbNet_create $block ${name}_east_net]
-    chain_gate ${name}_west $north_west $south_west $west
-    chain_gate ${name}_east $north_east $south_east $east
+    chain_gate ${name}_west $north_west [pin_repeater ${name}_south_west $south_west] $west
+    chain_gate ${name}_east $north_east [pin_repeater ${name}_south_east $south_east] $east
     chain_gate ${name}_cross $west $east $output
     dict incr crossing front_end_channel
   } else {
     set far [odb::dbNet_create $block ${name}_far_net]
     set near [odb::dbNet_create $block ${name}_near_net]
-    chain_gate ${name}_far $north_west $south_west $far
+    chain_gate ${name}_far [pin_repeater ${name}_north_west $north_west] $south_west $far
     chain_gate ${name}_near $far $south_east $near
     chain_gate ${name}_cross $near $north_east $output
     dict incr crossing middle_channel

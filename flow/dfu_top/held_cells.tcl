@@ -92,3 +92,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 lappend held_cells {*}$held_registers
 puts "response station registers held: [llength $held_registers]"
+
+# Repeaters beside the bank pins of the long response wires, in the channel
+# that the pin faces
+set held_repeaters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match response_chain_*_repeater [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[regexp {^u_bank([0-3])$} [[$iterm getInst] getName] -> bank]} {
+      set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+      set channel [expr {$bank >= 2 ? "middle" : "front_end"}]
+      place_at_site $inst $x [dict get $channel_y $channel] PLACED
+      lappend held_repeaters $inst
+    }
+  }
+}
+lappend held_cells {*}$held_repeaters
+puts "response pin repeaters held: [llength $held_repeaters]"

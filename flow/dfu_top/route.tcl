@@ -16,7 +16,9 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 # at 8 ps scan_in[4] into bank 2 missed by 1.7 ps.
 set routed_hold_margin 14
 
-# Slew repair on routed wires keeps 20% of each limit in hand. Sign-off's
-# extraction read the long M7 wires over the banks slower than the flow's,
-# and the slew on four of the top's own nets there came out over the limit.
-set design_slew_margin 20
+# Hold repair keeps 30 ps of setup in hand. Read flat, the top's registers
+# stand about 50 ps before the partitions' mean, which is where its port
+# budgets count from, and padding that the flow had put ahead of the fill
+# buffer's shared input nets for the entries' hold left desc_word 9 ps short
+# of setup there.
+set hold_setup_margin 30

@@ -12,13 +12,16 @@ source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/route.odb
 source $flow/$block_name/setup.tcl
+source $flow/$block_name/clock.tcl
+source $flow/$block_name/route.tcl
+source $flow/$block_name/eco.tcl
+if {[info exists eco_slew_margin]} {
+  set design_slew_margin $eco_slew_margin
+}
 set design_repair_options {}
 if {[info exists design_slew_margin]} {
   set design_repair_options [list -slew_margin $design_slew_margin]
 }
-source $flow/$block_name/clock.tcl
-source $flow/$block_name/route.tcl
-source $flow/$block_name/eco.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -156,6 +159,11 @@ foreach corner_name $corners {
 if {"design" in $eco_repairs && [tcl::mathop::+ {*}[dict get $before limits]] > 0} {
   dict lappend needs design "slew, capacitance or fanout limits"
 }
+# A level that keeps a slew margin repairs against it, which the counts of
+# violations above do not see
+if {"design" in $eco_repairs && [info exists design_slew_margin]} {
+  dict lappend needs design "slew margin of $design_slew_margin%"
+}
 
 # The routed database passes on unchanged, with a date of its own so that
 # make takes it as newer than the stage's sum file
@@ -204,6 +212,24 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Least drive
+# A level may name cells that keep at least a given drive, whatever the
+# repairs before routing sized them to. Wider cells are left as they are.
+if {[info exists eco_least_drive]} {
+  foreach {pattern master_name} $eco_least_drive {
+    set least [[ord::get_db] findMaster $master_name]
+    set upsized 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] getWidth] < [$least getWidth]} {
+        $inst swapMaster $least
+        incr upsized
+      }
+    }
+    puts "ECO: $upsized cells $pattern sized up to $master_name"
+  }
+}
+
 if {[dict exists $needs design]} {
   repair_design {*}$design_repair_options
 }

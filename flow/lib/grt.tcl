@@ -11,12 +11,12 @@ source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/cts.odb
 source $flow/$block_name/setup.tcl
+source $flow/$block_name/clock.tcl
+source $flow/$block_name/route.tcl
 set design_repair_options {}
 if {[info exists design_slew_margin]} {
   set design_repair_options [list -slew_margin $design_slew_margin]
 }
-source $flow/$block_name/clock.tcl
-source $flow/$block_name/route.tcl
 set hold_margin $routed_hold_margin
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
