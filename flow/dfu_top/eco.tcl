@@ -14,9 +14,12 @@ set eco_repairs {design setup hold}
 set eco_setup_margin 16
 set eco_hold_margin 15
 
-# About 2% of the top's 22,412 cells. An ECO larger than that means the
+# About 3% of the top's 21,700 cells. An ECO larger than that means the
 # routed estimates were far off, and the repair belongs in global routing.
-set eco_cell_limit 450
+# The top's ECO also repairs slew with 30% in hand on the long wires over
+# the banks, whose slew the estimates before routing read low, and that
+# added 141 buffers to the 378 of hold and timing.
+set eco_cell_limit 650
 
 # Drivers of the long wires over the banks
 # The repeaters beside the bank pins and the column buffers each drive up to
