@@ -13,20 +13,28 @@ clock pin, and had the top deliver every partition pin at 220 ps, so that
 flops at every level would see the clock at about 420 ps at SS. The built
 trees differ from that. The front end's tree drives ten SRAM clock pins
 and 8,219 flops, many behind clock gates, and reaches its registers about
-225 ps below its pin. The bank's tree has five macros and 1,740 flops and
-takes about 170 ps. The top balances the registers of every partition with
-its own, counting each partition's insertion from its timing view, so it
-delivers the front end's pin about 55 ps before the banks' pins.
+227 ps below its pin. The bank's tree has five macros and 1,740 flops. In
+release 1.0 the bank was 86.4 um tall and its tree took about 170 ps; at
+132.3 um it takes about 205 ps. The top balances the registers of every
+partition with its own, counting each partition's insertion from its
+timing view. In the two-column top the clock pin stands under the gap, the
+second bank row is its nearest partition and the front end its farthest,
+and the whole tree is about 65 ps shorter than the single column's.
 
 The budgets are therefore set to what the routed trees show. The front
-end's own insertion is budgeted at 230 ps and the bank's at 180 ps. Each
+end's own insertion is budgeted at 230 ps and the bank's at 215 ps (its tree
+took 205 ps, and 211 ps once its response outputs were sized for 25 fF). Each
 partition's constraints set the source latency that the top delivers to
 its pin (for the bank, the mean over its four placements), and set it only
 once the tree is built. After the tree the port budgets count from the
 registers' mean arrival, so the latency moves none of them. Before the
 tree it would only move the ideal registers against the ports, and each
 new top would then change the partition's layout, which changes its view
-and the top again (run record "Clock budgets as built").
+and the top again (run record "Clock budgets as built"). The bank's layout
+and views came out identical at 250 and 223 ps. The front end's layout
+does change with the value (its DEF differed between 205 and 182 ps), so it
+was rebuilt at the new value. Which of its steps reads the value was not
+traced.
 
 The table below is written by ``checks/clock_budgets.py`` from the final
 insertion reports of the three levels. ``make clock-budgets`` fails when an
@@ -35,11 +43,20 @@ than 15 ps (half the top tree's 30 ps skew bound) from the mean delivery to
 its instances, or when the registers of one instance lie more than 20 ps
 from the mean over all partitions. The top's tree moved its deliveries by
 up to 36 ps between builds on the same budgets, because its level follows
-the buffering of the trunk to the front end's pin, so each latency is the
-mean delivery over the top builds of the budget runs, rounded to 5 ps. The
-figures carry no derate.
+the buffering of the trunk to the front end's pin. In the two-column top
+it delivered the front end's pin at 183.9 and 201.0 ps in two builds on the
+same settings, and the banks' pins at means of 202.1 and 187.5 ps. For
+release 1.1 each latency is the mean of those, rounded to 5 ps: 190 ps for
+the front end and 195 ps for the banks. The figures carry no derate.
 
 .. include:: clock_budgets.inc
+
+In release 1.1 the own insertions and the latencies meet their budgets, and
+the balance does not: the second bank row's registers lie up to 22.6 ps
+before the partitions' mean and the front end's 23.0 ps after it, against
+20 ps, so ``make clock-budgets`` fails. The flat skew stays within the
+specification's 100 ps. The run record "Outline in two bank columns" gives
+the builds and the attempt to close it.
 
 Port budgets count from the mean clock arrival at the partition's
 registers, as the top's do, so the source latency moves no port budget. A
@@ -70,7 +87,12 @@ These are read from the kit's LVT Liberty at SS, at the loads given.
 
 The 5 fF load that every partition output is given stands for the top's
 first repeater, which is placed within about 20 um of the pin (3.5 fF of wire
-and the buffer's input).
+and the buffer's input). The bank's response outputs are the exception. In
+the two-column top a second-row bank's response pins, and the first row's
+record bits 511:256, drive up to 150 um of M7 over a bank to the first gate,
+since no top cell stands over a bank, so they are given 25 fF (22 fF of
+wire at 0.147 fF/um and the gate). At 5 fF sign-off read 35 pins at the
+ends of those wires over the 320 ps slew limit, up to 374 ps.
 
 Boundary registers
 ------------------

@@ -654,6 +654,127 @@ tables.
      - ``make targets-partitions``, ``make targets-flat``, sign-off of each
        level (run flow_closure), ``make scan-shift``
 
+Two-column floorplan reading
+============================
+
+The floorplan of two bank columns (section Outline of the floorplan) was
+read before its layout by a reader who had taken no part in it and had only
+the specification and the revised floorplan. Its ten cases are listed as
+TC1 to TC10, with the same severities as above. Each was checked against the
+runs of the record "Outline in two bank columns".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - TC1
+     - The crossing table gave 321 wires under the front end as 87% of the
+       raw M4 and M6 tracks, while global routing keeps 10% of them back,
+       and it counted only at the gap. With the record bits in their first
+       order the west column's bits 511:256 ran from x = 54 to 81 um to the
+       front end's pins at 136 to 202 um, so cuts at x = 90 and 140 carried
+       about 370 wires.
+     - minor
+     - The bank's record pins were reordered so that bits 255:0, which join
+       under the front end, stand at the east end of the bank, beside the
+       gap in both columns, and bits 511:256 stand in the mirror image of
+       their front-end pins in the east column. The station registers are
+       held under their front-end pins. Both channels were widened to
+       11.88 um after global routing overflowed at 10.8 um (524 tracks
+       under the front end, then 1,200 in the middle channel). The
+       crossing check counts every cut band by band.
+     - Global routing of the runs in the record, ``make m7-tracks``
+   * - TC2
+     - Every figure of the bank and the top in the documents came from the
+       single column, and only the overflows of rejected variants were
+       recorded for the new plan. The far first-row bank's bits run about
+       450 um with two stretches of 132 um of M7 that cannot be buffered.
+     - text
+     - The bank and the top were rebuilt, and every figure in the
+       documents now names its run. The bits that take the long way are
+       bits 511:256 of ``u_bank0``. Each of them, and each second-row bit
+       that joins under the front end, gets a repeater beside its bank pin,
+       and the response station's setup slack at SS stayed above 130 ps.
+     - Sign-off of each level, the record
+   * - TC3
+     - The area goal reads "partitions of one width", and the floorplan has
+       partitions 199.962 and 94.554 um wide.
+     - none
+     - Each bank row (two banks and the 10.854 um gap) spans exactly the
+       front end's 199.962 um, so every row of partitions has one width,
+       and sign-off's goal is the die area alone. The floorplan says so.
+     - Sign-off of the top (goal ``die_area_um2``)
+   * - TC4
+     - The counts left out the fetch and completion wires between the front
+       end and the south strip, which run over ``u_bank0`` and ``u_bank2``,
+       the configuration and event wires down the east margin, reset, scan,
+       the clock trunk and the ``query_ready`` branch.
+     - text
+     - The crossing check counts every routed wire by bus, these included,
+       and the floorplan's tables come from it.
+     - ``make m7-tracks``
+   * - TC5
+     - The hold budget counted only the hop from one bank to the stations.
+       Now two banks face the stations and the fill register stands beside
+       the second row's fill pins, against a top that was at 7.88% of its
+       10% hold-buffer limit.
+     - minor
+     - The hold-buffer share is a target check of every run, and the record
+       gives it with the ends that take the buffers. With the kit's LVT
+       ICGx1 gates the top reached 11.83%, two thirds of it behind the L2
+       pins, and SLVT ICGx3 gates brought it to 7.06%; the released top
+       stands at 8.68%.
+     - ``make targets-partitions``, the record
+   * - TC6
+     - The partitions' source latencies and the ``query_ready`` branch were
+       not re-derived for the new trees, and at about 390 um with three
+       buffers the branch might come in under 120 ps.
+     - minor
+     - The latencies are re-derived from the routed top (section Clock
+       latency of the budgets) and held by ``make clock-budgets``; the bank
+       layout and views were rebuilt unchanged at 250 and 223 ps. The
+       branch is a target check within 120 to 170 ps.
+     - ``make clock-budgets``, ``make targets-flat``
+   * - TC7
+     - ``query_ready`` on chain 6 is clocked about 270 ps before its
+       neighbours, a shift hold miss unless the chain is padded there.
+     - none
+     - Scan mode is signed off with shift timed, and the flow repairs shift
+       hold in the top's own chains.
+     - Sign-off of the top (scan mode), ``make scan-shift``
+   * - TC8
+     - The bank's scan pins could land beside the data SRAMs, which stand
+       flush with its east edge, and the mirrored banks' M5 pins may fall
+       off the top's tracks.
+     - minor
+     - The scan pins are held to the east edge above the SRAM row. The
+       bank's M5 pins lie on its own tracks, which fall 12 nm off the top's
+       in the west column and 6 nm off them in the mirrored east column,
+       as the front end's pins do. The router reaches them.
+     - Detailed routing of the top, sign-off DRC and LVS
+   * - TC9
+     - Both documents still described the single column in their outline,
+       area, floorplan, clock and budget sections.
+     - text
+     - Those sections were rewritten for the two columns, and the single
+       column remains only as release 1.0 and in its run records.
+     - Reading of both documents
+   * - TC10
+     - Smaller inconsistencies: the front end's request pins span 47.6 to
+       67.6 um in the top (its own 45.6 to 65.6 um), the band is 47.22 um
+       and not 46, the bank's clock pin was given in two places, and the
+       ``clk`` and ``query_ready`` positions differ by 3 um.
+     - text
+     - The figures were corrected. ``clk`` stands under the gap (x = 102.0
+       um) and the ready register and port at the die's middle (105.0 um),
+       both on the branch's path up the gap.
+     - Reading of both documents
+
 Mutant survivors
 ================
 

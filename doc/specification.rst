@@ -733,7 +733,7 @@ level replaced those estimates (runs/flow_first_synthesis.rst).
      - 20,000
      - 3,591
      - 200 x 86.4
-     - 144.612 x 86.4
+     - 94.554 x 132.3
    * - ``dfu_fe``
      - 22,000
      - 28,885
@@ -743,7 +743,7 @@ level replaced those estimates (runs/flow_first_synthesis.rst).
      - 11,000
      - 10,348
      - 210 x 455
-     - 210.006 x 489.24
+     - 210.006 x 391.5
    * - total
      - 113,000
      - 53,597
@@ -754,8 +754,9 @@ The estimates were off mostly in the bank. Its logic is almost only its
 1,740 registers, most of them on the record path (fill, read data and
 response), each with an AND gate or an inverter, so it came out at a fifth
 of its estimate. No logic was added to any level to reach a planned size.
-The bank keeps the height of its 84 um SRAMs in one row and narrows to
-144.612 um. The front end with 48
+The bank keeps its 84 um SRAMs upright in one row and about its area, at a
+width that lets two banks and a gap span the front end (94.554 x 132.3 um).
+The front end with 48
 tracker entries is 30% over its estimate, so it keeps the planned width and
 grows from 224 to 262 rows. The top is close to its estimate. The arithmetic
 of each outline is given with the floorplan below.
@@ -763,26 +764,24 @@ of each outline is given with the floorplan below.
 Die outline
 -----------
 
-The levels stand in one column from the north ports to the south L2 link, as
-the floorplan below shows. From the north, the column is a 20-row strip, the
-front end's 262 rows, a 40-row channel for the stations, four banks of 320
-rows with channels of 30, 40 and 40 rows between them, and a 100-row south
-strip. That is 1,812 rows, or 489.24 um. The width is 210.006 um, which is
-the front end's 199.962 um, a 6 um strip on its east side for APB and scan
-wiring, and margins of about 2 um. The die is therefore 210.006 x 489.24 um
-(102,743 um\ :sup:`2`), an aspect ratio of 2.33, where the plan had
-210 x 455 um. The top's sign-off limits add a goal of at most
-85,000 um\ :sup:`2` with partitions of one width, which this outline misses.
-The goal stands in the open-items list, and section `Outline`_ gives the
-outlines that were weighed (run flow_outline). The widest channel is
-10.8 um, within the 12 um limit. The channels and the south strip grew from
-their first sizes where global routing or placement density called for it,
-as section `Top`_ describes.
+The front end stands across the north of the die and the four banks under
+it in two columns of two, as the floorplan below shows. From the north, the
+die is a 20-row strip, the front end's 262 rows, a 44-row channel for the
+stations, a row of two banks of 490 rows, a 44-row channel, the second bank
+row and a 100-row south strip. That is 1,450 rows, or 391.5 um. The width is
+210.006 um, which is the front end's 199.962 um, a 6 um strip on its east
+side for APB and scan wiring, and margins of about 2 um. Each bank row is
+two banks of 94.554 um and a gap of 10.854 um, exactly the front end's
+width. The die is therefore 210.006 x 391.5 um (82,217 um\ :sup:`2`), an
+aspect ratio of 1.86, where the plan had 210 x 455 um, and it meets the
+top's goal of at most 85,000 um\ :sup:`2`. Both channels are 11.88 um,
+within the 12 um limit. Release 1.0 stacked all five partitions in one
+column, 210.006 x 489.24 um, and section `Outline`_ gives the outlines that
+were weighed (runs flow_outline and flow_two_columns).
 
-The banks stand flush with the front end's east side. The space west of
-them is kept free of cells, so the top's logic, such as the fill buffer and
-the L2 request queue, stands in the south strip and the channels beside the
-buses it drives.
+No top cell stands beside a bank, so the top's logic, such as the fill
+buffer and the L2 request queue, stands in the south strip and the channels
+beside the buses it drives.
 
 Tracker size
 ------------
@@ -835,15 +834,17 @@ Floorplan
 =========
 
 Over the partitions the top owns only M7, which runs vertically, so its wide
-buses must travel north and south. We therefore stack the levels in one column
-along the path from the query and result ports on the north edge to the L2
-link on the south edge. This is the approach of the section "Path-Constrained
-Floorplanning" in *Path-Constrained and Incremental Floorplanning Using
-Sequence Pairs* (C. Yu, M.S. thesis, University of Tennessee, Knoxville,
-2000), which places the modules of a critical path in a straight line from an
-input pin to an output pin. When sizes change after synthesis, the macros keep
-their relative places, as in the section "Incremental Floorplanning" of the
-same work.
+buses travel north and south, and they cross between partitions side by side
+only in the channels and strips. The levels are laid out along the path from
+the query and result ports on the north edge to the L2 link on the south
+edge: the front end under the north ports, the banks in the middle, and the
+L2 link logic in the south strip. This follows the section
+"Path-Constrained Floorplanning" in *Path-Constrained and Incremental
+Floorplanning Using Sequence Pairs* (C. Yu, M.S. thesis, University of
+Tennessee, Knoxville, 2000), which places the modules of a critical path in
+a line from an input pin to an output pin. When sizes change after
+synthesis, the macros keep their relative places, as in the section
+"Incremental Floorplanning" of the same work.
 
 .. list-table::
    :header-rows: 1
@@ -857,28 +858,33 @@ same work.
      - query and result pins north, ``req_``, ``rsp_``, ``fetch_`` and
        ``filled_`` pins south
    * - channel
-     - request and response stations
-   * - ``u_bank0`` to ``u_bank3``
-     - ``req_`` and ``rsp_`` pins north, ``fill_`` pins south
+     - request and response stations, the joins of record bits 255:0
+   * - ``u_bank0``, ``u_bank1``
+     - first bank row, west and east (mirrored); ``req_`` and ``rsp_`` pins
+       north, ``fill_`` pins south
+   * - channel
+     - the crossing of record bits 511:256
+   * - ``u_bank2``, ``u_bank3``
+     - second bank row, as the first
    * - south strip
      - L2 request queue, fill buffer, credits, reset synchronizers, APB block
        at the east end
    * - east strip
      - APB and scan wiring
 
-All four banks share one abstract, so their ``rsp_`` pins line up and the
-response crossbar is an OR of buses that are zero when idle, running up the
-channels into one station. At the 0.064 um M7 pitch the top has 2,260
-tracks over each bank, 2,004 of them clear of the straps. Section `Top`_
-counts the wires that could pass over the middle banks, about 1,100 or 55%
-of the free tracks, and those that cross each bank in the routed top.
+All four banks share one abstract, so in each column their ``rsp_`` pins
+line up and the response crossbar is an OR of buses that are zero when idle.
+Every bit of it has inputs in both columns, so each bit crosses the gap
+between the columns once, in one of the two channels. At the 0.064 um M7
+pitch the top has 1,477 tracks over each bank, about 1,306 of them clear of
+the straps. Section `Crossings`_ gives the plan and the counts of the routed
+top.
 
 In a bank the four data SRAMs, 84 um tall in one row, form two facing pairs,
-each pair's pins turned toward a logic column between them, because
-fakeram_256x128 has all its signal pins on one edge. The tag SRAM stands beside
-the central logic. The macros take 75.8 um of the bank's 144.612 um width and
-leave 1.08 um below and 1.32 um above them. In the front end the reorder
-buffer lies between the south response pins and the north result pins.
+each pair's pins turned toward a channel between them, because
+fakeram_256x128 has all its signal pins on one edge. The tag SRAM stands in
+the band above them. In the front end the reorder buffer lies between the
+south response pins and the north result pins.
 
 Partitions route M1 to M6, with their supply pins on M6. The top routes to M7,
 and M8 and M9 carry power.
@@ -888,17 +894,17 @@ and M8 and M9 carry power.
 Clock tree
 ==========
 
-The top tree runs north from the clock pin at south centre along a spine whose
-buffers stand in the channels. The tree builder balances registers, not
-partition pins. It counts each partition's own insertion from its timing
-view, so a partition with a shorter tree of its own gets its pin later. In
-run flow_top_routing the banks' pins came at 254 to 271 ps and the front
-end's at 200 ps. The plan's split below was re-derived from the routed
-trees (*Thiers-DFU descriptor fetch unit*, section Latency and port
-budgets, Clock latency): the front end's own insertion is budgeted at
-230 ps and the bank's at 180 ps, and the top delivers the front end's pin
-at about 205 ps and the banks' at about 250 ps, so the total stays near
-the plan's 420 to 445 ps.
+The top's tree runs north from the clock pin, which stands on the south edge
+under the gap between the bank columns, along that gap, with its buffers in
+the south strip and the two channels. The tree builder balances registers,
+not partition pins. It counts each partition's own insertion from its timing
+view, so a partition with a shorter tree of its own gets its pin later. The
+plan's split below was re-derived from the routed trees (*Thiers-DFU
+descriptor fetch unit*, section Latency and port budgets, Clock latency):
+the front end's own insertion is budgeted at 230 ps and the bank's at
+215 ps, and the top delivers the front end's pin at about 190 ps and the
+banks' at about 195 ps, so the total stays near the plan's 420 ps. The
+clock-tree note (*Thiers-DFU clock tree*) gives the routed figures.
 
 .. list-table::
    :header-rows: 1
@@ -923,36 +929,42 @@ the plan's 420 to 445 ps.
      - about 40 ps early
      -
    * - ``query_ready`` branch, clock root to register
-     - at most 170 ps
+     - 120 to 170 ps
      - 350 ps path sum
 
-That leaves 175 ps of insertion margin and 40 ps of skew margin. The top's
-flops are balanced to the same 420 ps arrival.
+The table keeps the plan's split; the built one is given above. That leaves
+about 175 ps of insertion margin and 40 ps of skew margin. The top's flops
+are balanced to the same arrival.
 
 The SRAM clock pins come about 40 ps early because the macros need about 50 ps
 of input hold. With late SRAM clocks, hold at FF would need about 57 ps of
 padding on each SRAM input, roughly five BUFx2 a pin. These are the
 estimates of DR7 in *Thiers-DFU design review*. The flow asks for a lead of
 45 ps at every SRAM and register-file clock pin, and the routed partitions
-show 31 to 38 ps at SS and 17 to 23 ps at FF (run flow_partition_routing).
-The lead costs as much on flop-to-SRAM setup paths, which still meet setup
-within each partition's slack at SS (run targets_partitions).
+show 31 to 46 ps at SS (the clock-tree note). The lead costs as much on
+flop-to-SRAM setup paths, which still meet setup within each partition's
+slack at SS (run targets_partitions).
 
 The ``query_ready`` output has 650 ps outside, so 350 ps remain from the clock
-pin, and that includes insertion and uncertainty. The balanced 420 ps alone
+pin, and that includes insertion and uncertainty. The balanced arrival alone
 would exceed it, so the register, in the north strip, takes a separate
-branch from the clock root and is listed as an offset sink outside the skew group.
-Its path is budgeted as a sum at SS: a branch of at most 170 ps, 30 ps of
-uncertainty, and 150 ps for the register's clock-to-output, the wire and the
-port buffer. The branch runs about 490 um, from the clock pin at the south
-edge to the register at the north edge. The first review estimated about
-215 ps for 450 um with LVT buffers (DR12), so the branch buffers, the
-register and the port buffer are SLVT, and the routed branch measures
-164.1 ps at SS (run flow_closure).
+branch from the clock root and is listed as an offset sink outside the skew
+group. Its path is budgeted as a sum at SS: a branch of at most 170 ps, 30 ps
+of uncertainty, and 150 ps for the register's clock-to-output, the wire and
+the port buffer. The branch must not come before 120 ps, since the front
+end's ``query_ready_next`` output is budgeted for a capture that far ahead.
+It runs about 390 um, from the clock pin up the gap and over the front end
+to the register at the north edge, through three SLVT buffers, one beside
+the pin and one in each channel. The first review estimated about 215 ps for
+450 um with LVT buffers (DR12), so the branch buffers, the register and the
+port buffer are SLVT.
 
-Both top stations are clocked from the front end's branch. The hop from bank 0
-into the response station, and from the request station into bank 0, then
-crosses between trees, and we budget one hold buffer a bit on it.
+Both top stations are clocked from the top's tree. The hops from the first
+bank row into the response station, and from the request station into the
+banks, then cross between trees, and we budget one hold buffer a bit on
+them. The fill buffer's entry registers stand behind SLVT ICGx3 clock
+gates, so that their gated branches speed up from SS to FF as the SLVT tree
+does and they need no hold padding behind the L2 pins for that reason.
 
 Latency and port budgets
 ========================
@@ -992,8 +1004,7 @@ At the synthesized cell areas of 626, 4,483 and 1,812 um\ :sup:`2`
 is small because its logic is, so its SRAM inputs must meet hold through
 their early clocks rather than through padding. The 10% rule itself is
 checked on the routed cell area, which repair and buffering have grown well
-past the synthesized one. The top's hold buffers come to 7.88% of it (run
-targets_flat), more than the 181 um\ :sup:`2` above but within the rule.
+past the synthesized one, and the target checks give each level's share.
 
 IR drop adds across the levels, so the 3% limit is split as 1.0% for a
 partition and 2.0% for the top's grid, that is 7 mV and 14 mV at the 0.7 V
@@ -1061,11 +1072,10 @@ Sign-off runs at each level in both modes, and the project's scripts cover
 flat timing, insertion and skew, utilization and channels, hold buffer area,
 SLVT share, scan shift and the four-state reset check.
 
-Every level has been built to GDS and run through the whole sign-off in
-both modes (run flow_closure). The bank and the front end pass. The top's
-run ended open on the scan-mode budget of ``query_ready``. It was made
-before the top's limits gained the die-area goal and that budget, and no
-run of the top against its present limits is recorded. The run records in
+Every level has been built to GDS from an empty build folder and run
+through the whole sign-off in both modes, first at release 1.0 in one
+column and then at release 1.1 in two bank columns, whose record is the
+run record "Release 1.1". The run records in
 the runs folder give the figures, and what is not met is kept in a single
 open-items list with the sign-off configurations, a row for each miss with
 its figure and cause. The sign-off

@@ -37,6 +37,11 @@ outline, turned bank    bank       detailed route  +181 (pl)  0      not run    
 budgets A, top          top        GDS             +18.3      0      +3.9           0           0      routed          not recorded     flow_budgets.rst
 budgets F, top          top        GDS             +37.9      0      +10.4          0           0      routed          not recorded     flow_budgets.rst
 mutant survivors        top, fe    sign-off        n/a        n/a    n/a            n/a         n/a    n/a             n/a              mutants.rst
+two columns B3          bank       sign-off        +69.7      0      +5.2           0           0      3,585           924 / 12,509     flow_two_columns.rst
+two columns T1          top        global route    -239 (pl)  n/a    n/a            537,567     n/a    placed          not recorded     flow_two_columns.rst
+two columns T6          top        global route    +4.2       0      +9.0           524         n/a    placed          not recorded     flow_two_columns.rst
+two columns T8          top        GDS             +19.0      0      +10.1          26          0      routed          not recorded     flow_two_columns.rst
+two columns T12         top        part sign-off   +20.1      0      +10.1          54          0      routed          not recorded     flow_two_columns.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had

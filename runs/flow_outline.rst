@@ -64,9 +64,9 @@ Run 3's log ends:
 Other outlines
 --------------
 
-With the data SRAMs upright, a bank is at least 86.4 um tall, and at 52% it
-is then 144.6 um wide, as now. None of the outlines that follow meets both
-the 2 to 1 shape of the specification and the area goal:
+With the data SRAMs upright, a bank is at least 86.4 um tall. The outlines
+that follow keep it at that height and 144.6 um wide, and none of them meets
+both the 2 to 1 shape of the specification and the area goal:
 
 =========================================  ================  =======  =========================================
 outline                                    die (um)          ratio    what rules it out
@@ -80,11 +80,19 @@ banks two by two under a 300 um front end  about 310 x 274   0.88     not 2 to 1
 Side-by-side banks would also send the 512-bit response and fill buses
 across partitions, where the top has only M7 and M7 runs north and south.
 
+These outlines were not the only ones with upright SRAMs. A bank can take
+any shape that holds its four data SRAMs in one row and is at least 86.4 um
+tall, and two such banks of 94.554 x 132.3 um side by side under the front
+end give 210 x 391.5 um, 1.86 to 1 and 82,217 um2, with the crossings kept
+to the channels. That arrangement was built later (run record "Outline in
+two bank columns"), so the statement above holds only for banks of the
+release 1.0 shape.
+
 Result
 ------
 
-The goal ``die_area_um2`` stays open at 102,743 um2 with the present
-outline, which is the nearest of these to the specification's shape. What
+With the banks of this study the goal ``die_area_um2`` stayed open at
+102,743 um2, the nearest of these outlines to the specification's shape. What
 limits it is the SRAM abstract: a 256x128 macro with M4 pins on one long
 edge can stand only upright in this kit, and upright it sets the bank's
 height at 86.4 um. A bank at the front end's width needs an SRAM view with
