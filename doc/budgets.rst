@@ -45,16 +45,17 @@ from the mean over all partitions. The top's tree moved its deliveries by
 up to 36 ps between builds on the same budgets, because its level follows
 the buffering of the trunk to the front end's pin. In the two-column top
 it delivered the front end's pin at 183.9 and 201.0 ps in two builds on the
-same settings, and the banks' pins at means of 202.1 and 187.5 ps. For
-release 1.1 each latency is the mean of those, rounded to 5 ps: 190 ps for
-the front end and 195 ps for the banks. The figures carry no derate.
+same settings, and the banks' pins at means of 202.1 and 187.5 ps. The
+front end's latency is the mean of those two, rounded to 5 ps (190 ps).
+The repeaters of release 1.1 moved the banks' mean to 178.0 ps, and since
+the bank's layout does not depend on the value, its latency became 180 ps. The figures carry no derate.
 
 .. include:: clock_budgets.inc
 
 In release 1.1 the own insertions and the latencies meet their budgets, and
-the balance does not: the second bank row's registers lie up to 22.6 ps
-before the partitions' mean and the front end's 23.0 ps after it, against
-20 ps, so ``make clock-budgets`` fails. The flat skew stays within the
+the balance does not: the front end's registers lie 20.2 ps after the
+partitions' mean, against 20 ps, and the second bank row's 13.7 ps before
+it, so ``make clock-budgets`` fails. The flat skew stays within the
 specification's 100 ps. The run record "Outline in two bank columns" gives
 the builds and the attempt to close it.
 

@@ -698,8 +698,9 @@ runs of the record "Outline in two bank columns".
      - The bank and the top were rebuilt, and every figure in the
        documents now names its run. The bits that take the long way are
        bits 511:256 of ``u_bank0``. Each of them, and each second-row bit
-       that joins under the front end, gets a repeater beside its bank pin,
-       and the response station's setup slack at SS stayed above 130 ps.
+       that joins under the front end, gets a repeater beside its bank pin.
+       The released top meets setup at SS flat with +6.1 ps and in
+       sign-off with +39.6 ps.
      - Sign-off of each level, the record
    * - TC3
      - The area goal reads "partitions of one width", and the floorplan has
@@ -755,7 +756,8 @@ runs of the record "Outline in two bank columns".
      - The scan pins are held to the east edge above the SRAM row. The
        bank's M5 pins lie on its own tracks, which fall 12 nm off the top's
        in the west column and 6 nm off them in the mirrored east column,
-       as the front end's pins do. The router reaches them.
+       as the front end's pins do. The router reached them with no
+       violation, and sign-off's LVS and routing groups pass the top.
      - Detailed routing of the top, sign-off DRC and LVS
    * - TC9
      - Both documents still described the single column in their outline,

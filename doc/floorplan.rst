@@ -1,11 +1,12 @@
-The unit is built as one column of hardened partitions on the path from the
-query and result ports on the north edge to the L2 link on the south edge.
-The front end sits at the top of the column, the four banks below it, and
-the top's own logic fills the strips and channels around them. Over the
-partitions the top routes only on M7, which runs vertically, so every wide
-bus (responses, fills, requests) travels north and south through the
-column. The partitions route M1 to M6, the top routes M2 to M7, and M8 and
-M9 carry power only.
+The unit is built of hardened partitions on the path from the query and
+result ports on the north edge to the L2 link on the south edge. The front
+end sits across the north of the die, the four banks below it in two
+columns of two, and the top's own logic fills the strips and channels
+around them. Over the partitions the top routes only on M7, which runs
+vertically, so every wide bus (responses, fills, requests) travels north and
+south over the banks and crosses between the columns only in a channel or a
+strip. The partitions route M1 to M6, the top routes M2 to M7, and M8 and M9
+carry power only.
 
 Every row is on the 0.27 um grid of the ASAP7 site (0.054 x 0.27 um), and
 every height below is a whole number of rows. At every level the rows start
@@ -16,10 +17,9 @@ in every row, which keeps each cell within the kit's distance of a tap.
 .. figure:: ../runs/dfu_top_final.png
    :width: 40%
 
-   The routed top with its five partitions, from run flow_closure, at
+   The routed top with its five partitions, from the release 1.1 run, at
    0.4 um a pixel with the supply wiring left out. The pictures of the routed
-   front end (run flow_closure) and bank (run flow_top_routing, whose layout
-   the closure rebuilt unchanged) lie beside it in the runs folder.
+   front end and bank lie beside it in the runs folder.
 
 Partition outlines
 ------------------
@@ -29,199 +29,250 @@ the synthesized cells and the macros against the whole outline, which is
 the specification's starting utilization. The outlines stay at that figure,
 and the top is shaped around them. The planned sizes assumed 0.15 um2 a
 cell, and the first synthesis of each level replaced them (run
-flow_first_synthesis). Placed utilization is from run flow_placement.
+flow_first_synthesis). Placed utilization is that of the floorplan check on
+the release 1.1 layouts.
 
 =========  ==========  ===========  ==========  ================  =========  =========  ======
 level      planned     synthesized  area at     outline (um)      synthesis  synthesis  placed
            cells       cells        synthesis                     (Liberty)  (LEF)
 =========  ==========  ===========  ==========  ================  =========  =========  ======
-dfu_bank   20,000      3,591        6,495 um2   144.612 x 86.4    52.0%      53.0%      54.6%
+dfu_bank   20,000      3,590        6,495 um2   94.554 x 132.3    51.9%      52.9%      55.2%
 dfu_fe     22,000      28,885       7,349 um2   199.962 x 70.74   52.0%      52.4%      58.3%
-dfu_top    11,000      10,348       1,812 um2   210.006 x 489.24
+dfu_top    11,000      10,348       1,812 um2   210.006 x 391.5
 =========  ==========  ===========  ==========  ================  =========  =========  ======
 
 The bank came out at a fifth of its planned cells, because nearly all its
-logic is its 1,740 registers, most of them on the record path. Its height
-stays at 86.4 um (320 rows), since its 84 um SRAMs stand in one row, so only
-its width shrinks: 6,495 / 0.52 / 86.4 = 144.6 um. The front end with 48
-tracker entries holds 30% more than planned. It keeps the planned width and
-grows from 224 to 262 rows: 7,349 / 0.52 / 199.962 = 70.7 um.
+logic is its 1,740 registers, most of them on the record path. Its 84 um
+data SRAMs stand upright in one row, so the bank is at least 86.4 um tall.
+In release 1.0 it kept that height and was 144.612 um wide. For the two
+columns of the top it keeps about the same area at a width of 94.554 um
+(1,751 sites), so that two banks and a gap of 10.854 um span the front
+end's 199.962 um: 6,495 / 0.52 / 94.554 = 132.1 um, rounded up to 490 rows
+(132.3 um). The front end with 48 tracker entries holds 30% more than
+planned. It keeps the planned width and grows from 224 to 262 rows:
+7,349 / 0.52 / 199.962 = 70.7 um.
 
 The area at synthesis counts the macros at their Liberty areas, 5,869 um2
 in a bank and 2,867 um2 in the front end. Their LEF outlines are about 2%
 larger, 5,993 um2 in a bank (4 x 16.72 x 84 + 8.93 x 42) and 2,926 um2 in
 the front end (16.72 x 42 + 8.36 x 42 + 8 x 8.36 x 28). Against the
-outlines the bank starts at 53.0% and the front end at 52.4%, and at 52%
-they would have been 147.3 um wide and 264 rows tall. The outlines were
-kept, because the target check reads the Liberty count and accepts a point
-either way (51.98% and 52.56% on the current netlists, run
-targets_partitions).
+outlines the bank starts at 52.9% and the front end at 52.4%. The outlines
+were kept, because the target check reads the Liberty count and accepts a
+point either way.
 
 Outline
 -------
 
-The top's limits ask for a die of at most 85,000 um2 with every partition
-at the same width, which at 52% would make a bank 199.962 x 62.5 um. Its
-84 um data SRAMs then fit only turned on their side, in two rows facing a
-logic band. We built that bank through placement and the clock tree, and
-its supply held (stacked vias join the turned SRAMs' M4 rails to the M6
-straps), but its SRAM pins could not be routed. A fakeram pin is a 24 nm
-square of M4 on the pin edge under an M4 obstruction that covers the
-macro, and the kit's M4 takes only rectangles in its own direction on its
-tracks. Upright, a track runs straight into each pin. Turned, the pin edge
-runs along M4, so every via onto a pin overhangs the obstruction and the
-SRAM's rails, and an M4 stub out of the macro breaks the direction rule.
-Three placements of the pins (on M5 tracks, on M4 tracks, with stubs) left
-1,068 pins without access, 2,699 router violations and 2,215 router
-violations.
+The top's limits ask for a die of at most 85,000 um2 with partitions of one
+width and channels of 12 um at most. Release 1.0 missed it with one column
+of five partitions, 102,743 um2 at 2.33 to 1. Two arrangements were built
+for it.
 
-With the SRAMs upright a bank is at least 86.4 um tall, and at 52% it is
-144.6 um wide. A column of five partitions at that width would be about
-155 x 519 um (3.35 to 1), banks at 200 um would start at 38%, and banks two
-by two would give a square die and buses that cross partitions sideways.
-The outline therefore stays as below, 102,743 um2 at 2.33 to 1, and the
-area goal stays open. A bank at the front end's width needs an SRAM view
-whose pins can be reached when it is turned. The runs are recorded in the
-run record "Outline at the starting utilization".
+The first kept one column and made each bank as wide as the front end, so
+199.962 x 62.5 um at 52%. Its 84 um data SRAMs then fit only turned on their
+side, in two rows facing a logic band. That bank held its supply through the
+clock tree (stacked vias join the turned SRAMs' M4 rails to the M6 straps),
+but its SRAM pins could not be routed. A fakeram pin is a 24 nm square of M4
+on the pin edge under an M4 obstruction that covers the macro, and the kit's
+M4 takes only rectangles in its own direction on its tracks. Upright, a track
+runs straight into each pin. Turned, the pin edge runs along M4, so every via
+onto a pin overhangs the obstruction and the SRAM's rails, and an M4 stub out
+of the macro breaks the direction rule. Three placements of the pins (on M5
+tracks, on M4 tracks, with stubs) left 1,068 pins without access, 2,699
+router violations and 2,215 router violations (run record "Outline at the
+starting utilization").
 
-Top
----
+That record also set aside banks two by two, on the assumption that a bank
+keeps its 144.6 x 86.4 um shape, which gives a square die. The assumption
+was wrong: a bank can take any shape that holds its four data SRAMs upright
+in one row, as long as it is at least 86.4 um tall. The statement there that
+no outline with upright SRAMs is both about 2 to 1 and under 85,000 um2
+covered only single columns.
 
-The die is 2.33 to 1, because the column of four banks, each 86.4 um tall
-for its 84 um SRAMs, sets most of its height. North to south:
+The second arrangement, built now, is a bank of 94.554 x 132.3 um (1,751
+sites by 490 rows, 12,509 um2, the same area as before) with its data SRAMs
+upright in one row along its south edge, and two columns of two such banks
+under the front end:
 
 =========================  =========  ==================
 region                     height     y range (um)
 =========================  =========  ==================
-north strip                5.4        483.84 to 489.24
-``u_fe``                   70.74      413.10 to 483.84
-channel                    10.8       402.30 to 413.10
-``u_bank0``                86.4       315.90 to 402.30
-channel                    8.1
-``u_bank1``                86.4       221.40 to 307.80
-channel                    10.8
-``u_bank2``                86.4       124.20 to 210.60
-channel                    10.8
-``u_bank3``                86.4       27.00 to 113.40
+north strip                5.4        386.10 to 391.50
+``u_fe``                   70.74      315.36 to 386.10
+channel                    11.88      303.48 to 315.36
+``u_bank0``, ``u_bank1``   132.3      171.18 to 303.48
+channel                    11.88      159.30 to 171.18
+``u_bank2``, ``u_bank3``   132.3      27.00 to 159.30
 south strip                27.0       0 to 27.00
 =========================  =========  ==================
 
-That is 1,812 rows, 489.24 um, against a width of 210.006 um, and the die
-is 102,743 um2. The front end stands at x = 2.052 um and is 199.962 um wide,
-leaving a 6 um strip on its east side for APB and scan wiring and 2 um
-margins. Rows of the top stop 1.08 um beside and 0.54 um above and below
-each partition.
+That is 1,450 rows, 391.5 um, against a width of 210.006 um: 82,217 um2 at
+1.86 to 1. Each bank row (two banks and the gap) spans exactly the front
+end's 199.962 um, so every row of partitions has one width, and both
+channels are 11.88 um, within the 12 um limit. They were planned at
+10.8 um and grew by four rows each when global routing overflowed there
+(section `Crossings`_). The record of these runs is "Outline in two bank
+columns".
 
-The banks, narrower than the front end, stand flush with its east side
-(x = 57.402 um). Their response pins then stand under the east part of the
-front end, though not bit for bit under the reorder buffer's pins. A bank's
-bits 255:0 leave over x = 66.1 to 106.1 um, while the front end takes bits
-127:0 over x = 72.3 to 100.5 um and bits 255:128 over x = 105.3 to
-133.5 um, and the east half is alike. About half the record bits therefore
-jog by up to 30 um in the channel below the front end, where the response
-station registers them.
+Top
+---
 
-The top's logic stands in line with the pins and buses it serves. A cell
-beside a bank would have its wires cross the bank column sideways, and
-over the banks the top has only M7, which runs north and south. So a hard
-placement blockage covers the space beside each bank, west (57.4 um) and
-east (8.0 um), and has no rows under it. The channels between the banks run
-the full width of the die and hold the repeaters of the wires that pass
-the banks. The top's registers are spread over their regions before global
-placement and held there while the gates are placed around them:
+North to south the top holds the north strip, the front end, a channel, the
+first bank row, a channel, the second bank row and the south strip, as the
+table above gives. The front end stands at x = 2.052 um and is 199.962 um
+wide, leaving a 6 um strip on its east side for APB and scan wiring and
+2 um margins. The west bank column stands flush with the front end's west
+side (x = 2.052 um) and the east one flush with its east side
+(x = 107.460 um), so a gap of 10.854 um lies between them, centred at
+x = 102.03 um. Rows of the top stop 1.08 um beside and 0.54 um above and
+below each partition.
 
-==================  ===================================================  ==========  =========
-region              registers                                            cell area   density
-==================  ===================================================  ==========  =========
-south strip         L2 request queue, fill buffer and register,          1,993 um2   36%
-                    credits, reset; APB registers, counters and the
-                    core's configuration copy in its east 50 um
-channel below       request and response stations                        370 um2     18%
-``u_fe``
-channels between    none (response OR stages, repeaters)                 110 to      7 to 11%
-banks                                                                    226 um2
-north strip         ``query_ready`` register, port buffers               48 um2      5%
-==================  ===================================================  ==========  =========
+===========  ========  =========  ===========
+bank         column    row        orientation
+===========  ========  =========  ===========
+``u_bank0``  west      first      R0
+``u_bank1``  east      first      MY
+``u_bank2``  west      second     R0
+``u_bank3``  east      second     MY
+===========  ========  =========  ===========
 
-Densities count the placed cells against the rows of each region. The
-south strip grew from 16.2 to 27 um, because at 21.6 um its middle third
-stood above 80% once the fill buffer and its repeaters were placed. The
-channels between the banks grew from 5.4 to 8.1 um, and the middle and
-southern ones to 10.8 um, because the repeaters of the fill bus and of the
-response chain filled the narrower channels and global routing overflowed
-there. The southern one overflowed at its west end, where the wires that
-pass the bank column on the west turn in. The
-channel below the front end stays at 10.8 um, within the 12 um that the
-specification allows.
+The east column is mirrored. A bank has its clock pin in the middle of its
+north edge, and its requests, short response fields, scan pins and record
+bits 511:256 toward its east end. Mirrored, the east banks turn that end to
+the gap as well, so that both columns present the same pins to the gap, the
+clock pins lie 50 um either side of it, and the fill bus reaches both
+columns at the same distance from the middle of the south strip. The bank
+index follows the reading order, which the request station's bank select
+and the reset distribution use unchanged.
 
-Synthesis ORs the four banks' response bits in one four-input gate a bit,
-which would draw the buses of banks 1 to 3 over bank 0. The flow splits
-each gate into two-input gates from bank 3 up to bank 0, so that each
-channel ORs in the bank below it and one wire a bit crosses each bank.
+No top cell stands beside a bank, in the margins west and east of the
+columns or in the gap between them. A cell there would have its wires cross
+a bank sideways, and over the banks the top has only M7, which runs north
+and south. Hard blockages with no rows under them cover those areas. With
+rows in the gap, placement filled it with about 4,300 repeaters and station
+registers, and global routing overflowed its vertical tracks by 36,000 (run
+record "Outline in two bank columns"). The channels and strips run the full
+width of the die, and every repeater and the clock spine stand there.
 
-Over each bank the top has 2,260 M7 tracks (144.612 um at a 0.064 um
-pitch). The M7 straps and their spacing take 256 of them, which leaves
-2,004. If every wire that passes a bank went over it, the middle banks
-would carry the response bus (512 record bits and about 20 short fields),
-the fill bus (512 bits), about 57 request wires and a few configuration
-and scan wires, about 1,100 in all, or 55% of the free tracks. The 124
-fetch and completion wires between the front end and the south strip are
-left out of that sum. In the routed top the router takes part of the
-response and fill buses past the banks on their west side, over the
-blocked column, so fewer cross the banks.
-``checks/m7_tracks.py`` counts the M7 wires that cross the middle of each
-bank in the routed top (release run at commit 109ce73, ``make m7-tracks``):
+The top's registers are spread over their regions before global placement
+and held there while the gates are placed around them: the L2 request
+queue, the fill buffer and register, credits and reset in the south strip,
+the APB registers, counters and the core's configuration copy in its east
+50 um, and both stations in the channel under the front end.
 
-===========  ========  ========  ===========  ========  =======  ======  =========
-bank         response  fill      request      config.   scan     other   share of
-                                                                         free tracks
-===========  ========  ========  ===========  ========  =======  ======  =========
-``u_bank0``  494       2         57           1         1        9       28.1%
-``u_bank1``  386       325       56           0         0        3       38.4%
-``u_bank2``  383       295       56           0         0        3       36.8%
-``u_bank3``  1         397       0            0         6        2       20.3%
-===========  ========  ========  ===========  ========  =======  ======  =========
+Crossings
+~~~~~~~~~
 
-The response bus starts at each bank's north edge and the fill bus ends at
-each bank's south edge, so almost none of the first crosses ``u_bank3``
-and almost none of the second crosses ``u_bank0``. The count traces a net
-to its bus through up to eight cells, so a few nets there are counted with
-a bus that does not reach that bank.
+Every bank drives all 512 record bits and the short response fields, so
+every bit of the response OR has inputs in both columns, and one wire a bit
+must cross the middle of the die on a horizontal layer, in a channel or a
+strip. Over the partitions the top has only M7. An 11.88 um channel holds
+330 M2, 248 M4 and 186 M6 tracks across its height, of which the M6 straps
+take about 22, and the global router keeps 30% of M2 and 10% of M4 and M6
+back for pin access. The whole response bus and the request wires do not
+fit in one channel, so the crossing is split:
+
+* Record bits 255:0 and the nine short fields join the two banks of each
+  column under the front end (the second row's wire runs north over the
+  first row's bank on M7), and the two column results meet there. Their
+  bank pins stand at the bank's east end, so in both columns they face the
+  gap, and their front-end pins stand over the gap (x = 77.9 to 126.3 um).
+* Record bits 511:256 join the two banks of the west column in the middle
+  channel, with ``u_bank0`` brought down to it over itself on M7, cross the
+  gap there, join ``u_bank3``, and run north over ``u_bank1`` on M7 to meet
+  it under the front end. Their front-end pins stand over the east column
+  (x = 142.7 to 199.3 um), and in the mirrored east column their bank pins
+  stand in the mirror image of those (x = 160.6 to 185.1 um).
+
+Synthesis ORs the four banks' bits in one four-input gate a bit. The flow
+replaces each by three two-input gates in that order and holds each gate
+that takes a bank pin in its channel at that pin's x, and each response
+station register under its front-end pin. The fill bus and the request
+fields that every bank shares are nets with a pin on each of the four
+banks. Left as one net, their trees joined the columns in the middle
+channel, and global routing overflowed there by about 9,500 tracks. Each
+such net gets one buffer a column, held in the south strip for the fill bus
+and under the front end for requests, so that it crosses the gap there and
+runs over the banks straight to their pins.
+
+A bank pin whose first gate stands in the other channel (the second row's
+bits 255:0 and fields, ``u_bank0``'s bits 511:256) drives about 150 um of M7
+over a bank, where no repeater can stand. Each such bit gets a BUFx6f
+repeater beside its bank pin, and the column buffers and these repeaters
+keep at least BUFx12f and BUFx6f through the ECO, which repairs slew with
+30% of the limit in hand, since sign-off's extraction reads these wires
+slower than the flow's estimates.
+
+The plan counted one wire a bit at the gap: 265 response and 56 request
+wires under the front end, 256 response wires in the middle channel and 512
+fill wires in the south strip. ``checks/m7_tracks.py`` counts the routed
+top (``make m7-tracks``, release 1.1 run). The first table gives the M7
+wires over the middle of each bank by bus, against the bank's 1,477 M7
+tracks less those under the M7 straps. The second gives, for each strip and
+channel, the wires on M2, M4 and M6 that cross the vertical line through the
+middle of the gap, by bus, and the share of its tracks that they take. The
+check fails a layout in which any share passes 90%.
+
+.. include:: m7_tracks.inc
+
+The routed top of release 1.1 follows the plan. Under the front end 273
+response and 59 request wires cross the gap, in the middle channel 255
+response wires and 37 fill wires, and in the south strip 575 fill wires,
+at 66%, 59% and 56% of the M4 and M6 tracks. A few nets cross more than
+once, and the count takes each crossing. Over each bank M7 is at most 43%
+used.
+
+Clock
+~~~~~
+
+The ``clk`` pin stands on the south edge under the gap. The tree builder
+builds the top's tree from it, with the partitions' clock pins as sinks whose
+own insertion comes from their timing views, and its buffers stand in the
+south strip and the two channels, since no top cell stands beside a bank.
+Each bank's clock pin lies about 45 um from the gap in its channel, and the
+front end's under its request pins at x = 62.8 um. The top's clock gates are SLVT ICGx3 cells, so that the gated branches of
+the fill buffer's 2,048 entry registers speed up from SS to FF as the SLVT
+tree does (run record "Outline in two bank columns"). Each partition's
+source latency is set from the routed trees (section Clock latency of the
+budgets), and the flat insertion must stay at most 595 ps and the flat skew
+at most 100 ps. The clock-tree note gives the figures.
 
 The ``query_ready`` register is an SLVT scan flop at the middle of the north
-edge, next to its port and straight above the ``clk`` pin, where its clock
-branch is shortest. It takes no part in the top's tree. Its branch leaves
-the ``clk`` pin and runs up the middle of the die through five SLVT BUFx12f
-buffers, one beside the pin and one in each channel. Its output path is
-kept to the register, one inverter and an SLVT port buffer. In the routed
-top the branch reaches the register at 164.1 ps at SS and 114.6 ps at FF
-(run flow_closure). The port's output delay of 650 ps counts from the clock
-pin, which leaves 350 ps for the branch and the output path, and the port
-meets it within the flat setup slack of +38.6 ps at SS (run targets_flat).
-The register is the timing offset that the sign-off configuration names.
+edge, next to its port, where its clock branch is shortest. It takes no part
+in the top's tree. Its branch leaves the ``clk`` pin and runs up the gap and
+over the front end through three SLVT BUFx12f buffers, one beside the pin
+and one in each channel, so the longest stretch is about 165 um of M7 over
+the second bank row. The branch must reach the register in 120 to 170 ps.
+Its output path is kept to the register, one inverter and an SLVT port
+buffer. The port's output delay of 650 ps counts from the clock pin, which
+leaves 350 ps for the branch and the output path.
 
 Bank
 ----
 
 The bank holds four ``fakeram_256x128`` (16.72 x 84 um) and one
 ``fakeram7_256x34`` (8.93 x 42 um). Every signal pin of a fakeram lies on
-its west edge on M4. Two data SRAMs side by side at a partition edge would
-leave the outer one's pins against the inner one's obstruction, so the data
-SRAMs form two facing pairs. In each pair the west macro is mirrored (MY)
-and the east one is not (R0), and their pins face a 23.976 um logic column
-between them. The record is split over the SRAMs in bit order
-(``g_data_ram[0]`` holds bits 127:0), so the west column holds the fill,
-read data and response registers of bits 255:0, and the east column those
-of bits 511:256. All SRAMs stand 1.08 um above the south edge and 1.32 um
-below the north edge, which keeps the south edge free for ``fill_data``
-pins.
+its west edge on M4. The data SRAMs stand upright in one row 1.08 um above
+the south edge, as two facing pairs: in each pair the west macro is
+mirrored (MY) and the east one is not (R0), and their pins face a channel
+of 13.8 um between them. The two pairs stand back to back in the middle of
+the bank and flush with its west and east edges. The SRAMs block M1 to M4
+only, so the pin escape also uses M5 and M6 over the macros. The record is
+split over the SRAMs in bit order (``g_data_ram[0]`` holds bits 127:0). Bits
+255:0 take the east pair, whose record pins at the bank's east end the top
+joins beside the gap, and bits 511:256 the west pair, so each channel holds
+the fill and read data registers of its pair and no record bit crosses the
+bank.
 
-The tag SRAM stands in the middle region against the back of the east pair,
-in the upper half, with its pins facing west into the middle logic and the
-request pins above it. The tag compare, sweep counter and control sit in
-that middle region. Rows stop 2.0 um from the sides and 1.0 um from the
-ends of every SRAM, so its pin edge stays reachable. The SRAM inputs meet
-hold through their early clocks and need no padding.
+The band of 47.2 um north of the SRAM row holds the tag SRAM, the compare
+logic and the response registers. The tag SRAM stands in the middle of the
+band on the SRAM row, mirrored so that its pins face east toward the request
+pins, and the response registers of each pair take the band on its side. A
+strip of 3.9 um stays free of macros along the north edge. Rows stop
+2.0 um from the sides and 1.0 um from the ends of every SRAM, so its pin
+edge stays reachable. The bank's tree reaches its registers about 205 ps
+below its clock pin, 35 ps more than the 86.4 um bank of release 1.0,
+because its clock pin now lies up to 180 um from its farthest register.
 
 Front end
 ---------
@@ -258,7 +309,7 @@ level       edge                                            ports
 ==========  ==============================================  ====================================
 dfu_top     north, within 1 um of the middle                ``query_ready``
 dfu_top     north                                           ``query_valid``, ``query_data``, ``result_*``
-dfu_top     south, within 4 um of the middle                ``clk``, ``rst_n``
+dfu_top     south, within 4 um of the gap's middle          ``clk``, ``rst_n``
 dfu_top     south                                           ``l2_*``
 dfu_top     east, beside the south strip                    ``apb_*``, ``pclk``, ``preset_n``
 dfu_top     east                                            ``scan_*``
@@ -269,21 +320,23 @@ dfu_fe      north, over the tracker                         ``result_data[543:51
 dfu_fe      south, under each register-file pair            ``rsp_record`` bits of that pair
 dfu_fe      south, 20 um west of the reorder buffer         ``req_*``, ``fetch_*``, ``filled_*``, other ``rsp_*``, ``clk``, ``rst_n``
 dfu_fe      east                                            ``cfg_*``, ``evt_*``, ``scan_*``
-dfu_bank    north, over each logic column and 8 um beside   ``rsp_record`` bits of that column
-dfu_bank    north, over the middle                          ``req_*``, other ``rsp_*``, ``clk``, ``rst_n``
-dfu_bank    south, under each logic column and 8 um beside  ``fill_data`` bits of that column
-dfu_bank    east                                            ``scan_*``
+dfu_bank    north, x = 1 to 55 um, in bit order             ``rsp_record[511:256]``, bit 511 westmost
+dfu_bank    north, x = 55.3 to 56.8 um                      ``clk``
+dfu_bank    north, x = 57.2 to 68 um                        ``req_*``, other ``rsp_*``, ``rst_n``
+dfu_bank    north, x = 68.4 um to the east end, in bit      ``rsp_record[255:0]``, bit 0 eastmost
+            order
+dfu_bank    south, under each channel and 8 um beside       ``fill_data`` bits of that channel
+dfu_bank    east, above the SRAM row                        ``scan_*``
 ==========  ==============================================  ====================================
 
-All four banks share one abstract, so their ``rsp_`` pins line up in x and
-the response crossbar is an OR of four buses that run straight north. A
-bank's 256 record pins at every second M5 track take 24.6 um, which the
-logic column and the 8 um on each side hold. The front end's query pins
-stay off the data SRAM, whose top lies 1 um below the edge. Its request,
-fetch and completion pins stand in the 20 um west of the reorder buffer,
-at x = 50.0 to 70.0 um in the top. The bank column starts at x = 57.4 um,
-so the west third of that group stands over the blocked column. Every port
-that switches has a buffer of its own.
+All four banks share one abstract, so in each column their pins line up in
+x, and the east column, mirrored, shows them in mirror image. A bank's 256
+record pins of one half at every second M5 track take 24.6 um, which each
+half of its north edge holds. The front end's query pins stay off the data
+SRAM, whose top lies 1 um below the edge. Its request, fetch and completion
+pins stand in the 20 um west of the reorder buffer, at x = 47.6 to 67.6 um
+in the top, over the west bank column. Every port that switches has a
+buffer of its own.
 
 Power grid
 ----------
@@ -304,9 +357,11 @@ them. The M9 straps are the top's supply pins, where chip integration
 joins its grid. At a 21.6 um pitch the front end's current, which enters
 only where the M7 straps cross its M6 pins, dropped 6.6% on the way along
 the M7 and M6 straps (run flow_top_routing). With the M7 to M9 straps at 10.8 um and the M9 straps
-as pins, sign-off's static drop at the top reads 1.60% (11.2 mV) with every
-partition's power, for 12% of the M7 tracks. The partitions' own drops are
-0.31% in the bank and 0.61% in the front end (run flow_closure). We give
+as pins, sign-off's static drop at the top read 1.60% (11.2 mV) in
+release 1.0 with every partition's power, for 12% of the M7 tracks. In the
+two-column top of release 1.1 it reads 1.68% (11.76 mV) with every partition's power (207.4 mW), and the
+partitions' own drops are 0.28% (1.97 mV) in the bank and 0.61% (4.30 mV)
+in the front end (release 1.1 run). We give
 the M6 to M7 vias a cut pitch of 0.078 um and the M8 to M9 vias one of
 0.114 um, because the default via arrays break the kit's cut spacing above
 M6. The platform gives M8 and M9 no resistance, so the flow sets them to

@@ -903,7 +903,7 @@ plan's split below was re-derived from the routed trees (*Thiers-DFU
 descriptor fetch unit*, section Latency and port budgets, Clock latency):
 the front end's own insertion is budgeted at 230 ps and the bank's at
 215 ps, and the top delivers the front end's pin at about 190 ps and the
-banks' at about 195 ps, so the total stays near the plan's 420 ps. The
+banks' at about 180 ps, so the total stays near the plan's 420 ps. The
 clock-tree note (*Thiers-DFU clock tree*) gives the routed figures.
 
 .. list-table::

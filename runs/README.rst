@@ -42,6 +42,11 @@ two columns T1          top        global route    -239 (pl)  n/a    n/a        
 two columns T6          top        global route    +4.2       0      +9.0           524         n/a    placed          not recorded     flow_two_columns.rst
 two columns T8          top        GDS             +19.0      0      +10.1          26          0      routed          not recorded     flow_two_columns.rst
 two columns T12         top        part sign-off   +20.1      0      +10.1          54          0      routed          not recorded     flow_two_columns.rst
+two columns T17         top        part sign-off   +29.4      0      +14.4          n/a         0      routed          not recorded     flow_two_columns.rst
+release 1.1, sign-off   bank       sign-off        +72.5      0      +7.0           0           0      3,586           935 / 12,509     release_1_1.rst
+release 1.1, sign-off   front end  sign-off        +58.8      0      +5.1           0           0      29,370          5,881 / 14,145   release_1_1.rst
+release 1.1, sign-off   top        sign-off        +39.6      0      +1.7           0           0      21,819 placed   3,343 / 82,217   release_1_1.rst
+release 1.1, flat       flat       flat timing     +6.1       0      +6.9           n/a         n/a    n/a             n/a              release_1_1.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had
