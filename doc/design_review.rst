@@ -325,9 +325,10 @@ and D share another set. The models and their seeded faults are described in
 Floorplan and clock plan reading
 ================================
 
-A later reading worked through the floorplan and the clock plan with only
-the specification and the floorplan at hand. Its 21 cases are listed below
-as FP1 to FP21, each checked against the run records, the flow and sign-off
+A later reading worked through the floorplan and the clock plan of release
+1.0, the single column, with only the specification and the floorplan at
+hand. The two-column floorplan of release 1.1 was read anew (TC1 to TC10
+below). The 21 cases of the first reading are listed below as FP1 to FP21, each checked against the run records, the flow and sign-off
 settings, the constraints and the kit's LEF files. Besides serious and
 minor, a case is marked "text" when the fault lies only in the documents,
 whose text has been corrected, and "none" when it does not hold, with the

@@ -11,7 +11,7 @@ tracker. The unit is built in ASAP7 at 1.0 GHz as three hardened levels: the
 front end `dfu_fe`, the bank `dfu_bank` placed four times, and the top
 `dfu_top`, with 30 SRAM macros.
 
-<img src="runs/dfu_top_final.png" alt="routed top: the front end at the north, four banks below, M7 buses over the banks" width="160">
+<img src="runs/dfu_top_final.png" alt="routed top: the front end at the north, four banks below it in two columns, M7 buses over the banks" width="160">
 
 The specification is [doc/specification.rst](doc/specification.rst), with the
 ports and registers in [doc/interface.rst](doc/interface.rst) and the review
@@ -22,28 +22,41 @@ Run records are in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.0 is commit 109ce73. Every figure below comes from the release
-run at that commit (record `runs/release_1_0.rst`), which built every level
-from an empty build folder, ran the whole sign-off at each level in both
-modes and then the project's own checks on the same layouts. The die is
-210.006 x 489.24 um (102,743 um2, 2.33 to 1).
+Release 1.1 is commit cf01123. Its figures come from the release run at that
+commit (record `runs/release_1_1.rst`), which built every level from an
+empty build folder in a clean clone, ran `make signoff` (the whole sign-off
+at each level in both modes, then the project's own checks on the same
+layouts) and then the release bars. The banks now stand in two columns of
+two under the front end, and the die is 210.006 x 391.5 um (82,217 um2,
+1.86 to 1), within the goal of 85,000 um2 (run record "Outline in two bank
+columns").
 
-| level | sign-off | figures (release run, commit 109ce73) |
+| level | sign-off | figures (release run, commit cf01123) |
 |---|---|---|
-| `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +114.0 ps, hold +2.2 ps, drop 0.38% (2.6 mV), 100% and 100% of mutants, coverage 100% |
-| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +57.4 ps, hold +4.0 ps, drop 0.61% (4.3 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
-| `dfu_top` | SIGNOFF OPEN | setup +36.5 ps, hold +5.0 ps, drop 1.59% (11.1 mV) with every partition's power (205.4 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%; open only on the die-area goal |
+| `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +72.5 ps, hold +7.0 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
+| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.61% (4.30 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
+| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +39.6 ps, hold +1.7 ps, drop 1.68% (11.76 mV) with every partition's power (207.4 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
 
-The top is not signed off. It is open only on the goal `die_area_um2`
-(102,743 um2 against 85,000 um2), which stands in `signoff/pending`. At the
-front end's width and 52% a bank would be 62.5 um tall, so its 84 um data
-SRAMs would have to be turned, and the kit's SRAM abstract has its M4 pins
-on one long edge under an M4 obstruction that the kit's M4 rules (right way
-and on track only) cannot reach once the macro is turned. Three pin
-placements of a turned bank were routed and failed (run record "Outline at
-the starting utilization"), and no outline with upright SRAMs is both about
-2 to 1 and under 85,000 um2. The goal needs an SRAM view whose pins can be
-reached when turned.
+Every level is signed off, the die-area goal included, and the open-items
+list is empty. One of the project's own checks is not met: `make
+clock-budgets` holds each partition's registers within 20 ps of the
+partitions' mean, and the front end's stand 20.2 ps after it, so `make
+signoff` ends with `failed: own-checks` on that check alone. Flat setup and
+hold are met in both modes at SS and FF, and the flat spread of 49.0 ps at
+SS is within the specification's 100 ps limit and its 60 ps budget. The
+top's tree builder balances each partition from its timing view and is
+bounded on skew, not asked to close it. Two attempts to steer it were
+dropped: a later clock for the second bank row made the tree about 120 ps
+deeper, and a wider skew limit still left the front end 46 ps after the
+top's registers (run record "Outline in two bank columns").
+
+Other weaknesses: the SRAM views are typical only (10% derate), the top's
+DRC deck ran on a sample of windows (176 of 880), the partitions' source
+latencies follow a tree whose deliveries moved by up to 45 ps between
+builds on the same settings, and `make place-dfu_top` stops at its own
+constraint check, which reports the first stages of the two reset
+synchronizers as unconstrained (their ports carry a bounded delay, not an
+input delay); sign-off's constrained group passes the top.
 
 Sign-off still counts three surviving mutants, all above its bars. The
 top's mutant 11 (an inverted clock into one clock gate) changes nothing
@@ -54,9 +67,21 @@ The control survivors 102 (front end) and 110 (top) are proved to change no
 output under the specification's rules by `make mutant-proofs` (run record
 "Mutant survivors").
 
-The RTL is frozen at commit 8f480b0, the last change to `rtl/`. From here an
-RTL change needs a reason from a sign-off report, a review finding or a
-failing test (specification, section RTL freeze).
+The RTL is frozen at commit 8f480b0, the last change to `rtl/`, and the
+testbench is locked as it stands. From here an RTL change needs a reason
+from a sign-off report, a review finding or a failing test (specification,
+section RTL freeze).
+
+## Release 1.1
+
+| item | |
+|---|---|
+| commit | cf01123 |
+| outline | front end over two columns of two banks (94.554 x 132.3 um each, the east column mirrored), channels of 11.88 um, die 210.006 x 391.5 um |
+| sign-off | every level SIGNOFF PASS with `--record` in `make signoff`; `--release`: `dfu_bank`, `dfu_fe` and `dfu_top` PASS |
+| own checks | flat timing in both modes at SS and FF, insertion, skew, hold buffers, SLVT, utilization, channels, scan shift through all 8 chains, four-state reset check: pass; `make clock-budgets`: fails on the balance (front end +20.2 ps against 20) |
+| hand-off | `make handoff` writes `build/handoff/`: for `dfu_top`, `dfu_fe` and `dfu_bank` the GDS, LEF abstract, Liberty at SS, TT and FF, routed netlist, SPEF and the func and scan SDC, 27 views in all, with `manifest.json` (sizes, SHA-256 sums, building commit; it marks the tree dirty because the runs rewrite `runs/*.csv` and the pictures) |
+| integration | [Thiers-DFU integration](doc/integration.rst) and [Thiers-DFU clock tree](doc/clock_tree.rst), regenerated from the release run's layouts |
 
 ## Release 1.0
 
@@ -73,32 +98,44 @@ are in `runs/release_1_0.rst`. `make signoff` runs the same sign-off steps
 and records every level's figures, and `make release-signoff` adds the
 release bars on the partitions.
 
+Release 1.0 signed off the partitions in one column, 210.006 x 489.24 um
+(102,743 um2), with the top open on the die-area goal alone:
+
+| level | sign-off | figures (release run, commit 109ce73) |
+|---|---|---|
+| `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +114.0 ps, hold +2.2 ps, drop 0.38% (2.6 mV), 100% and 100% of mutants, coverage 100% |
+| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +57.4 ps, hold +4.0 ps, drop 0.61% (4.3 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
+| `dfu_top` | SIGNOFF OPEN | setup +36.5 ps, hold +5.0 ps, drop 1.59% (11.1 mV) with every partition's power (205.4 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%; open only on the die-area goal |
+
 ## Targets
 
-Figures are from the release run at commit 109ce73. Flat figures come from
-the project's own checks with every partition read flat (`runs/targets.csv`,
-run `targets_flat`), the partitions' from run `targets_partitions`. Every
-figure that involves an SRAM pin rests on the macros' typical-only timing
-(10% derate), so those are estimates.
+Figures are from the release 1.1 run at commit cf01123. Flat figures come
+from the project's own checks with every partition read flat
+(`runs/targets.csv`, run `targets_flat`), the partitions' from run
+`targets_partitions`. Every figure that involves an SRAM pin rests on the
+macros' typical-only timing (10% derate), so those are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +35.7 ps (func), +624.9 ps (scan); sign-off bank +114.0 ps, front end +57.4 ps, top +36.5 ps | `targets_flat`, sign-off |
-| hold at SS and FF | met flat | flat +12.7 ps SS, +3.7 ps FF (func and scan); sign-off bank +2.2 ps, front end +4.0 ps, top +5.0 ps | `targets_flat`, sign-off |
-| hold buffers | under 10% of cell area | bank 5.15%, front end 3.27%, top 8.31% | `targets_partitions`, `targets_flat` |
-| insertion, top clock pin to any flop or SRAM pin | 595 ps | 442.5 ps at SS, 307.6 ps at FF, flat | `targets_flat` |
-| partition clock budgets | own insertion 230 ps (front end), 180 ps (bank); latency within 15 ps of the delivery | front end 227.1 ps, bank 170.0 ps; delivered 191.8 ps (latency 205) and 242.8 ps (latency 250) | `make clock-budgets` |
-| skew across core-clock flops | 100 ps | flat 28.5 ps at SS, 34.2 ps at FF; each level under 25 ps | `targets_flat` |
-| `query_ready` branch | 120 to 170 ps | 163.0 ps at SS | `targets_flat` |
-| SLVT share | at most 28% | bank 0.13%, front end 5.82%, top 5.05%, unit 4.06% | `targets_partitions`, `targets_flat` |
-| starting utilization | 52% | bank 51.98%, front end 52.60% | `targets_partitions` |
-| channels between partitions | at most 12 um | 10.8 um widest | `targets_flat` |
-| die area | at most 85,000 um2 | 102,743 um2, 2.33 to 1 (open) | sign-off goals, `runs/flow_outline.rst` |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.38%, front end 0.61%, top 1.59% (11.1 mV) | sign-off |
+| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +6.1 ps (func), +655.6 ps (scan); sign-off bank +72.5 ps, front end +58.8 ps, top +39.6 ps | `targets_flat`, sign-off |
+| hold at SS and FF | met flat | flat +19.3 ps SS, +6.9 ps FF (func and scan); sign-off bank +7.0 ps, front end +5.1 ps, top +1.7 ps | `targets_flat`, sign-off |
+| hold buffers | under 10% of cell area | bank 6.65%, front end 3.28%, top 8.68% | `targets_partitions`, `targets_flat` |
+| insertion, top clock pin to any flop or SRAM pin | 595 ps | 439.3 ps at SS, 305.8 ps at FF, flat | `targets_flat` |
+| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); latency within 15 ps of the delivery; each partition's registers within 20 ps of the partitions' mean | front end 226.2 ps, bank 210.9 ps; delivered 190.7 ps (latency 190) and 180.8 ps (latency 180); **balance missed: the front end's registers 20.2 ps after the mean** | `make clock-budgets` (fails) |
+| skew across core-clock flops | 100 ps | flat 49.0 ps at SS, 55.9 ps at FF; each level under 22 ps | `targets_flat` |
+| `query_ready` branch | 120 to 170 ps | 133.4 ps at SS | `targets_flat` |
+| SLVT share | at most 28% | bank 0.12%, front end 3.41%, top 3.11%, unit 2.40% | `targets_partitions`, `targets_flat` |
+| starting utilization | 52% | bank 51.92%, front end 52.60% | `targets_partitions` |
+| channels between partitions | at most 12 um | 11.89 um widest | `targets_flat` |
+| die area | at most 85,000 um2 | 82,217 um2, 1.86 to 1 | sign-off goals |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.28%, front end 0.61%, top 1.68% (11.76 mV) | sign-off |
 | throughput on hits | 1.0 query a cycle | 1.000 | sign-off bench, `bench_hit_queries_per_cycle` |
-| DRC | no class beyond a stock block's | no marker outside the stock classes at any level | sign-off |
+| DRC | no class beyond a stock block's | no marker outside the stock classes at any level (the top's deck ran on 176 of its 880 windows) | sign-off |
 | scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists | `make scan-shift` |
 | four-state reset | no unknown control output | passes, and the two planted faults are caught | `make reset-check` |
+
+Release 1.0's figures, for the single column at commit 109ce73, stand in
+its record (`runs/release_1_0.rst`) and in the Release 1.0 section above.
 
 ## Tools
 
@@ -122,9 +159,9 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make reset-check`, `make scan-shift` | the four-state reset check and the scan shift simulation |
 | `make mutant-proofs` | proofs that the surviving control mutants 102 (front end) and 110 (top) change no output, about two minutes |
 | `make targets-partitions`, `make targets-flat` | the checks of the targets that sign-off does not measure |
-| `make signoff` | every level to GDS, sign-off at each level with its figures recorded in `runs/signoff.csv`, and the project's own checks |
+| `make signoff` | every level to GDS, sign-off at each level with its figures recorded in `runs/signoff.csv` (the partitions side by side, then the top beside the project's own checks), with a log a step in `build/signoff/steps/` |
 | `make release-signoff` | the release bars on both partitions, after `make signoff` |
-| `make clock-budgets`, `make m7-tracks`, `make rejects` | the clock budget table, the M7 track count over the banks, and every rejection case of the project's checks that needs a layout |
+| `make clock-budgets`, `make m7-tracks`, `make rejects` | the clock budget table, the M7 wires over each bank and the horizontal wires across the gap in each channel and strip, and every rejection case of the project's checks that needs a layout |
 | `make handoff` | every level's views for chip integration in `build/handoff`, with a manifest of sums and the building commit. `make handoff-rejects` shows the manifest refusing a folder without one view |
 | `make clock-tree-note`, `make integration-figures` | the generated tables of the clock-tree note (after `make targets-partitions targets-flat`) and of the integration guide. `make doc-rejects` shows both refusing a layout that changed since their runs |
 
