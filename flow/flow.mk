@@ -93,7 +93,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 
 # Clock tree, SRAM clocks and repair at both corners
 CTS_SCRIPTS := flow/lib/kit.tcl flow/lib/cts.tcl flow/lib/clock_report.tcl flow/lib/hold_repair.tcl \
-  flow/lib/rows.tcl flow/lib/early_branch.tcl \
+  flow/lib/rows.tcl flow/lib/early_branch.tcl flow/lib/clock_balance.tcl \
   tools/layout_hooks/clock_tree.tcl tools/layout_hooks/hold_repair.tcl
 
 $(BUILD)/%/cts.sum: $(BUILD)/%/place.odb FORCE
@@ -126,7 +126,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
 
 # ECO: repair on extracted wires at SS and FF, the changes routed incrementally.
 # With nothing to repair, eco.odb and eco.def are the routed files unchanged.
-ECO_SCRIPTS := flow/lib/kit.tcl flow/lib/eco.tcl flow/lib/clock_report.tcl flow/lib/hold_repair.tcl \
+ECO_SCRIPTS := flow/lib/kit.tcl flow/lib/eco.tcl flow/lib/clock_report.tcl flow/lib/hold_repair.tcl flow/lib/rows.tcl flow/lib/clock_balance.tcl \
   tools/layout_hooks/hold_repair.tcl
 
 $(BUILD)/%/eco.sum: $(BUILD)/%/route.odb FORCE

@@ -12,6 +12,20 @@ set cts_cluster_size 32
 set cts_cluster_diameter 60
 set cts_max_skew 30
 
+# Clock balance
+# Targets at SS on the routed top, in ps from the clk pin (Timing budgets,
+# Clock latency). The front end's pin is the farthest and comes no earlier
+# than 190 ps, so the banks' pins and the top's register tree are delayed
+# to it. The registers' placement estimate reads 11 ps later against the
+# partition pins than the routed extraction (21 against 10 ps in release
+# 1.1), and that difference is taken off before the register tree is
+# judged.
+set clock_balance_pins {u_fe/clk 190 u_bank0/clk 210 u_bank1/clk 210 u_bank2/clk 210 u_bank3/clk 210}
+set clock_balance_register_target 405
+set clock_balance_register_offset 11
+set clock_balance_buffers {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set clock_balance_tolerance 3
+
 # query_ready branch
 # The ready register takes no part in the tree. Its own branch leaves the
 # clk pin and runs straight up the gap between the bank columns and over the

@@ -76,6 +76,13 @@ if {[info exists early_branch_registers]} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Balance against the partitions' insertion
+if {[info exists clock_balance_pins]} {
+  set clock_balance_stage cts
+  source $flow/lib/rows.tcl
+  source $flow/lib/clock_balance.tcl
+}
 report_insertion $reports/cts_insertion_tree.rpt
 
 # Repair against budgets that follow the tree

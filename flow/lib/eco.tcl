@@ -230,6 +230,13 @@ if {[info exists eco_least_drive]} {
   }
 }
 
+# Clock balance on the extracted tree, ahead of the repairs that depend on it
+if {[info exists clock_balance_pins]} {
+  set clock_balance_stage eco
+  source $flow/lib/rows.tcl
+  source $flow/lib/clock_balance.tcl
+}
+
 if {[dict exists $needs design]} {
   repair_design {*}$design_repair_options
 }
