@@ -11,15 +11,15 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# Source latency: the mean of what the top's tree delivers at the
-# four banks' clock pins, as built (Timing budgets, Clock latency).
+# Source latency: what the top's tree delivers at the four banks' clock
+# pins, balanced to the front end's (Timing budgets, Clock latency).
 # It is set only once the tree is built, since the port budgets then count
 # from the registers' mean arrival and it moves none of them. Before the
 # tree it would only move the ideal registers away from the ports, and the
 # layout would follow every new top. It comes after the port budgets, so
 # that it takes no part in picking their reference register.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_clock_latency -source 180 [get_clocks clk]
+    set_clock_latency -source 210 [get_clocks clk]
 }
 
 # Scan ports
