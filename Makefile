@@ -96,14 +96,19 @@ signoff: views-dfu_bank views-dfu_fe final-dfu_top
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every sign-off step passed"
 
 # Clock budgets as built, from the final insertion reports of every level
+# and the flat run's register arrivals
 .PHONY: clock-budgets clock-budgets-rejects
 clock-budgets: final-dfu_top
 	$(PYTHON) checks/clock_budgets.py --build $(BUILD) --out doc/clock_budgets.inc
 
-# A front-end view that still assumes the planned 220 ps must be refused
+# A front-end view that still assumes the planned 220 ps must be refused, and
+# so must the flat arrivals of release 1.1, whose front end came 29.4 ps
+# after the groups' mean at FF
 clock-budgets-rejects: final-dfu_top
 	$(PYTHON) checks/clock_budgets.py --build $(BUILD) --constraints tests/cases/clock_budgets \
 	  --expect-fail "its view assumes"
+	$(PYTHON) checks/clock_budgets.py --build $(BUILD) --targets tests/cases/clock_budgets_unbalanced \
+	  --expect-fail "from the mean of the six groups"
 
 # M7 tracks over each bank of the routed top, the wires across the middle of
 # every channel, and the buses on them

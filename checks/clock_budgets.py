@@ -1,24 +1,34 @@
 #!/usr/bin/env python3
-"""Clock budgets as built: each partition's own insertion and the top's delivery to its clock pin."""
+"""Clock budgets as built: own insertions, the top's deliveries and the balance of every level's registers."""
 
 import argparse
+import hashlib
+import json
+import os
 import re
 import sys
 
-# Internal insertion budgets from each partition's clock pin, ps at SS
+# Internal insertion budgets from each partition's clock pin, ps at SS, alone
 INTERNAL_BUDGET = {"dfu_fe": 230.0, "dfu_bank": 215.0}
-# A view's source latency lies this near the mean delivery to its instances:
-# half the top tree's 30 ps skew bound, within which the tree may put a
-# partition's registers. Every instance's registers lie this near the mean
-# arrival of all.
+# A view's source latency lies this near the delivery to each of its
+# instances. Every group's registers (five instances and the top's own) lie
+# this near the mean of the six groups' means, at SS and at FF.
 LATENCY_TOLERANCE = 15.0
 BALANCE_TOLERANCE = 20.0
 PARTITION_OF = {"u_fe": "dfu_fe", "u_bank0": "dfu_bank", "u_bank1": "dfu_bank",
                 "u_bank2": "dfu_bank", "u_bank3": "dfu_bank"}
+GROUPS = ["u_fe", "u_bank0", "u_bank1", "u_bank2", "u_bank3", "dfu_top"]
+CORNERS = ("SS", "FF")
+
+
+def fail(message):
+    sys.exit(f"clock budgets: {message}")
 
 
 def read_report(path):
-    """{corner: {"registers": (mean, min, max), "macros": {pin: ps}, "early": ps}} of a final insertion report."""
+    """{corner: {"registers": (mean, min, max), "macros": {pin: ps}}} of a final insertion report."""
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
     figures = {}
     for line in open(path):
         match = re.match(r"(\w+) registers \d+: mean ([\d.]+) min ([\d.]+) max ([\d.]+)", line)
@@ -29,89 +39,133 @@ def read_report(path):
         match = re.match(r"(\w+) macro (\S+): ([\d.]+) ps", line)
         if match:
             figures.setdefault(match.group(1), {"macros": {}})["macros"][match.group(2)] = float(match.group(3))
-            continue
-        match = re.match(r"(\w+) early register \S+: ([\d.]+) ps", line)
-        if match:
-            figures.setdefault(match.group(1), {"macros": {}})["early"] = float(match.group(2))
-    for corner in ("SS", "FF"):
+    for corner in CORNERS:
         if "registers" not in figures.get(corner, {}):
-            sys.exit(f"{path}: no {corner} register line")
+            fail(f"{path}: no {corner} register line")
     return figures
 
 
 def source_latency(sdc):
     match = re.search(r"set_clock_latency -source ([\d.]+) \[get_clocks clk\]", open(sdc).read())
     if not match:
-        sys.exit(f"{sdc}: no source latency on clk")
+        fail(f"{sdc}: no source latency on clk")
     return float(match.group(1))
+
+
+def register_target(settings):
+    """The SS register target of the top's clock balance step."""
+    match = re.search(r"^set clock_balance_register_target ([\d.]+)", open(settings).read(), re.M)
+    if not match:
+        fail(f"{settings}: no clock_balance_register_target")
+    return float(match.group(1))
+
+
+def flat_groups(targets, build):
+    """{corner: {group: mean}} of the flat run, which must have read the layout in the build."""
+    stamp_path = os.path.join(targets, "targets_flat.json")
+    summary_path = os.path.join(targets, "dfu_top", "clock_summary.json")
+    for path in (stamp_path, summary_path):
+        if not os.path.exists(path):
+            fail(f"{path} is missing; run make targets-flat")
+    stamp = json.load(open(stamp_path))
+    if build is not None:
+        for level, entry in stamp["levels"].items():
+            for name, recorded in entry["copies"].items():
+                built = os.path.join(build, level, name)
+                if not os.path.exists(built):
+                    continue
+                digest = hashlib.sha256(open(built, "rb").read()).hexdigest()[:len(recorded)]
+                if digest != recorded:
+                    fail(f"{built} has changed since run targets_flat; run make targets-flat again")
+    summary = json.load(open(summary_path))
+    means = {}
+    for corner in CORNERS:
+        groups = summary["corners"][corner]["groups"]
+        for group in GROUPS:
+            if group not in groups or "registers" not in groups[group]:
+                fail(f"{summary_path}: no {corner} register figures of {group}")
+            means.setdefault(corner, {})[group] = groups[group]["registers"]["mean"]
+    return means
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--targets", help="folder of the target checks' runs (default BUILD/targets)")
+    parser.add_argument("--settings", default="flow/dfu_top/clock.tcl")
     parser.add_argument("--out", help="RST file for the budgets document")
     parser.add_argument("--expect-fail", metavar="TEXT", help="pass only if a failure names this text")
     args = parser.parse_args()
+    targets = args.targets or os.path.join(args.build, "targets")
+    # A flat summary given from elsewhere is a test case, not this layout's
+    check_build = args.build if args.targets is None else None
 
     reports = {level: read_report(f"{args.build}/{level}/reports/final_insertion.rpt")
                for level in ("dfu_fe", "dfu_bank", "dfu_top")}
     latency = {level: source_latency(f"{args.constraints}/{level}/func.sdc") for level in INTERNAL_BUDGET}
+    target = register_target(args.settings)
+    flat = flat_groups(targets, check_build)
     failures = []
-    lines = [".. Generated by checks/clock_budgets.py from the final insertion reports; do not edit.", ""]
+    lines = [".. Generated by checks/clock_budgets.py from the final insertion reports and run "
+             "targets_flat; do not edit.", ""]
 
-    lines += ["=========  ======  ========  ==============================  ==========  ======",
-              "partition  corner  source    registers from the clock pin    SRAM lead   budget",
-              "                   latency   (mean, least, most)",
-              "=========  ======  ========  ==============================  ==========  ======"]
-    internal = {}
+    # Own insertion, alone
+    rule = "=========  ======  ========  ==============================  ======"
+    lines += [rule,
+              "partition  corner  source    registers from the clock pin    budget",
+              "                   latency   (mean, least, most), alone",
+              rule]
     for level in INTERNAL_BUDGET:
-        for corner in ("SS", "FF"):
+        for corner in CORNERS:
             mean, least, most = (value - latency[level] for value in reports[level][corner]["registers"])
-            internal[level, corner] = mean
-            macros = reports[level][corner]["macros"].values()
-            lead = mean + latency[level] - sum(macros) / len(macros)
             budget = f"{INTERNAL_BUDGET[level]:.0f}" if corner == "SS" else ""
             spread = f"{mean:.1f}, {least:.1f}, {most:.1f}"
-            lines.append(f"{level:<9}  {corner:<6}  {latency[level]:<8.0f}  "
-                         f"{spread:<30}  {lead:<10.1f}  {budget}".rstrip())
+            lines.append(f"{level:<9}  {corner:<6}  {latency[level]:<8.0f}  {spread:<30}  {budget}".rstrip())
             if corner == "SS" and mean > INTERNAL_BUDGET[level]:
-                failures.append(f"{level}: {mean:.1f} ps of insertion against a budget of {INTERNAL_BUDGET[level]:.0f}")
-    lines += ["=========  ======  ========  ==============================  ==========  ======", ""]
+                failures.append(f"{level}: {mean:.1f} ps of insertion against a budget of "
+                                f"{INTERNAL_BUDGET[level]:.0f}")
+    lines += [rule, ""]
 
-    lines += ["==========  ======  =============  ==============  ================",
-              "instance    corner  top delivers   source latency  its registers",
-              "                    the clock pin  of its view     (delivery + own)",
-              "==========  ======  =============  ==============  ================"]
+    # Deliveries against the views' latencies, and every group's registers
+    rule = "==========  ======  ========  ========  ===========  ==========  =========="
+    lines += [rule,
+              "group       corner  delivery  budget    registers,   target      from the",
+              "                    at pin    (view)    flat (mean)  at SS       groups' mean",
+              rule]
     top = reports["dfu_top"]
-    for corner in ("SS", "FF"):
+    for corner in CORNERS:
         deliveries = {}
-        arrivals = {}
-        for pin, delivery in sorted(top[corner]["macros"].items()):
+        for pin, delivery in top[corner]["macros"].items():
             instance = pin.split("/")[0]
-            level = PARTITION_OF.get(instance)
-            if level is None:
-                continue
-            deliveries.setdefault(level, []).append(delivery)
-            arrivals[instance] = delivery + internal[level, corner]
-            lines.append(f"{instance:<10}  {corner:<6}  {delivery:<13.1f}  {latency[level]:<14.0f}  "
-                         f"{arrivals[instance]:.1f}")
-        if set(deliveries) != set(INTERNAL_BUDGET):
-            sys.exit(f"the top's report names no clock pin of {sorted(set(INTERNAL_BUDGET) - set(deliveries))}")
-        if corner == "SS":
-            for level, values in deliveries.items():
-                mean = sum(values) / len(values)
-                if abs(mean - latency[level]) > LATENCY_TOLERANCE:
-                    failures.append(f"{level}: delivered at {mean:.1f} ps on average, its view assumes "
+            if instance in PARTITION_OF:
+                deliveries[instance] = delivery
+        missing = sorted(set(PARTITION_OF) - set(deliveries))
+        if missing:
+            fail(f"the top's report names no clock pin of {missing}")
+        balance = sum(flat[corner].values()) / len(GROUPS)
+        for group in GROUPS:
+            arrival = flat[corner][group]
+            offset = arrival - balance
+            if group in PARTITION_OF:
+                level = PARTITION_OF[group]
+                delivery = f"{deliveries[group]:.1f}"
+                budget = f"{latency[level]:.0f}" if corner == "SS" else ""
+                if corner == "SS" and abs(deliveries[group] - latency[level]) > LATENCY_TOLERANCE:
+                    failures.append(f"{group}: delivered at {deliveries[group]:.1f} ps, its view assumes "
                                     f"{latency[level]:.0f}")
-            balance = sum(arrivals.values()) / len(arrivals)
-            for instance, arrival in arrivals.items():
-                if abs(arrival - balance) > BALANCE_TOLERANCE:
-                    failures.append(f"{instance}: registers at {arrival:.1f} ps, {arrival - balance:+.1f} "
-                                    f"from the partitions' mean")
-        mean = top[corner]["registers"][0]
-        lines.append(f"{'top':<10}  {corner:<6}  {'':<13}  {'':<14}  {mean:.1f}")
-    lines += ["==========  ======  =============  ==============  ================", ""]
+            else:
+                delivery = budget = ""
+            goal = f"{target:.0f}" if corner == "SS" and group == "dfu_top" else ""
+            lines.append(f"{group:<10}  {corner:<6}  {delivery:<8}  {budget:<8}  {arrival:<11.1f}  "
+                         f"{goal:<10}  {offset:+.1f}")
+            if abs(offset) > BALANCE_TOLERANCE:
+                failures.append(f"{group}: registers at {arrival:.1f} ps at {corner}, {offset:+.1f} "
+                                f"from the mean of the six groups")
+        spread = max(flat[corner].values()) - min(flat[corner].values())
+        lines.append(f"{'all':<10}  {corner:<6}  {'':<8}  {'':<8}  {balance:<11.1f}  {'':<10}  "
+                     f"spread {spread:.1f}")
+    lines += [rule, ""]
 
     text = "\n".join(lines)
     if args.expect_fail:
