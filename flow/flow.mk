@@ -82,7 +82,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 
 # Placement, chains and repair
 PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/direct_outputs.tcl \
-  tools/layout_hooks/block_wires.tcl
+  flow/lib/bounded_endpoints.tcl tools/layout_hooks/block_wires.tcl
 
 $(BUILD)/%/place.sum: $(BUILD)/%/floorplan.odb FORCE
 	$(call content_sum,$(BUILD)/$*/floorplan.def $(PLACE_SCRIPTS) $(call level_settings,$*) $(wildcard flow/$*/held_cells.tcl) $(call sdc_files,$*))
@@ -231,7 +231,8 @@ ci-flow: $(BUILD)/dfu_fe/place.odb check-constraints-dfu_fe check-floorplan-dfu_
 check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb
 	mkdir -p $(BUILD)/dfu_bank/reports $(BUILD)/dfu_bank/logs
 	$(call layout_env,dfu_bank) SDC=$(abspath tests/cases/bank_unmatched.sdc) \
-	  PROBE_REPORT=$(BUILD)/dfu_bank/reports/probe_setup.rpt \
+	  PROBE_DB=$(BUILD)/dfu_bank/floorplan.odb PROBE_REPORT=$(BUILD)/dfu_bank/reports/probe_setup.rpt \
+	  PROBE_BOUNDS=$(BUILD)/dfu_bank/reports/probe_bounds.rpt \
 	  $(call layout,flow/lib/constraints_probe.tcl,$(BUILD)/dfu_bank/logs/probe.log)
 	! $(PYTHON) tools/log_check.py $(BUILD)/dfu_bank/logs/probe.log
 	@echo "tests/cases/bank_unmatched.sdc rejected as expected"

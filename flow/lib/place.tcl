@@ -147,6 +147,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area > $reports/place_area.rpt
 
 check_setup -verbose > $reports/check_setup.rpt
+source $flow/lib/bounded_endpoints.tcl
+report_bounded_endpoints $reports/check_setup.rpt $reports/bounded_endpoints.rpt
 
 write_db $build/place.odb
 write_def $build/place.def
