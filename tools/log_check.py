@@ -7,13 +7,58 @@ import sys
 # Messages of the layout tool (OpenSTA codes) for an SDC object that matched
 # nothing, or a command that did nothing because its list came out empty
 UNMATCHED = re.compile(r"\[WARNING STA-(0363|0364|0365|0366|0367|0368|0369|0471|0472|0473|0474)\]")
-UNCONSTRAINED = re.compile(r"There (is|are) (\d+) unconstrained endpoints?")
+UNCONSTRAINED = re.compile(r"^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$")
+LISTED = re.compile(r"^\s+(\S+)$")
+BOUNDED = re.compile(r"^bounded (\S+) (\S+) (-?[0-9.]+)$")
+UNBOUNDED = re.compile(r"^unbounded (\S+)( not-found)?$")
+
+
+def unconstrained_endpoints(setup_path):
+    """Endpoints under check_setup's unconstrained header, with a count check."""
+    endpoints = []
+    expected = 0
+    listing = False
+    with open(setup_path) as report:
+        for line in report:
+            line = line.rstrip("\n")
+            header = UNCONSTRAINED.match(line)
+            listed = LISTED.match(line)
+            if header:
+                expected += int(header.group(1))
+                listing = True
+            elif listing and listed:
+                endpoints.append(listed.group(1))
+            else:
+                listing = False
+    return endpoints, expected
+
+
+def read_bounds(bounds_path, failures):
+    """Endpoints of the stage's bounds report that a set_max_delay bounds."""
+    bounds = {}
+    try:
+        lines = open(bounds_path).read().splitlines()
+    except OSError as error:
+        failures.append(f"{bounds_path}: {error.strerror}")
+        return bounds, None
+    if not lines or not re.fullmatch(r"endpoints \d+", lines[0]):
+        failures.append(f"{bounds_path}: no endpoint count on its first line")
+        return bounds, None
+    for line in lines[1:]:
+        bounded = BOUNDED.match(line)
+        if bounded:
+            bounds[bounded.group(1)] = (bounded.group(2), bounded.group(3))
+        elif not UNBOUNDED.match(line):
+            failures.append(f"{bounds_path}: line not understood: {line}")
+    return bounds, int(lines[0].split()[1])
 
 
 def main():
     log_path = sys.argv[1]
     setup_path = sys.argv[2] if len(sys.argv) > 2 else None
+    bounds_path = sys.argv[3] if len(sys.argv) > 3 else None
     failures = []
+    subtracted = []
 
     with open(log_path) as log:
         for line in log:
@@ -21,16 +66,35 @@ def main():
                 failures.append(f"{log_path}: {line.strip()}")
 
     if setup_path:
-        with open(setup_path) as report:
-            text = report.read()
-        for match in UNCONSTRAINED.finditer(text):
-            failures.append(f"{setup_path}: {match.group(2)} unconstrained endpoints")
+        endpoints, expected = unconstrained_endpoints(setup_path)
+        if len(endpoints) != expected:
+            failures.append(f"{setup_path}: {expected} unconstrained endpoints announced, {len(endpoints)} listed")
 
+        # An endpoint that the stage found bounded by a max delay is taken off
+        bounds = {}
+        if endpoints and bounds_path:
+            bounds, count = read_bounds(bounds_path, failures)
+            if count is not None and count != len(endpoints):
+                failures.append(f"{bounds_path}: {count} endpoints looked up, {setup_path} lists {len(endpoints)}")
+        for endpoint in endpoints:
+            if endpoint in bounds:
+                start, slack = bounds[endpoint]
+                subtracted.append(f"bounded by set_max_delay: {endpoint} from {start}, slack {slack}")
+            else:
+                failures.append(f"{setup_path}: unconstrained endpoint {endpoint}")
+
+    for line in subtracted:
+        print(line)
     for failure in failures:
         print(failure)
     if failures:
         sys.exit(1)
-    print(f"constraints: every object matched{', no unconstrained endpoint' if setup_path else ''} ({log_path})")
+    endpoints_note = ""
+    if setup_path:
+        endpoints_note = ", no unconstrained endpoint"
+        if subtracted:
+            endpoints_note += f" ({len(subtracted)} bounded by set_max_delay, from {bounds_path})"
+    print(f"constraints: every object matched{endpoints_note} ({log_path})")
 
 
 if __name__ == "__main__":

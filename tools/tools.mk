@@ -25,9 +25,11 @@ laypnr -threads $(THREADS) -no_splash -exit $1 > $2 2>&1 || { tail -20 $2; exit 
 endef
 
 # $(call check_layout_log,LEVEL,STAGE): constraints that match nothing,
-# unconstrained endpoints and grid faults in the layout tool's own words
+# unconstrained endpoints and grid faults in the layout tool's own words.
+# An endpoint that the stage found bounded by a set_max_delay is taken off.
 define check_layout_log
-$(PYTHON) tools/log_check.py $(BUILD)/$1/logs/$2.log $(BUILD)/$1/reports/check_setup.rpt
+$(PYTHON) tools/log_check.py $(BUILD)/$1/logs/$2.log $(BUILD)/$1/reports/check_setup.rpt \
+  $(BUILD)/$1/reports/bounded_endpoints.rpt
 endef
 
 # Equivalence of a placed level with its RTL
