@@ -226,9 +226,11 @@ $(foreach part,$(PARTITIONS),$(eval views-$(part): $(BUILD)/$(part)/$(part)_ss.l
 ci-flow: $(BUILD)/dfu_fe/place.odb check-constraints-dfu_fe check-floorplan-dfu_fe check-floorplan-rejects \
   check-constraints-rejects equivalence-dfu_fe
 
-# The constraint check must reject a bank constraint file that names a missing port
+# The constraint check must reject a bank constraint file that names a missing
+# port, and front-end constraints that leave one input untimed beside a reset
+# that a set_max_delay bounds
 .PHONY: check-constraints-rejects
-check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb
+check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb $(BUILD)/dfu_fe/place.odb
 	mkdir -p $(BUILD)/dfu_bank/reports $(BUILD)/dfu_bank/logs
 	$(call layout_env,dfu_bank) SDC=$(abspath tests/cases/bank_unmatched.sdc) \
 	  PROBE_DB=$(BUILD)/dfu_bank/floorplan.odb PROBE_REPORT=$(BUILD)/dfu_bank/reports/probe_setup.rpt \
@@ -236,3 +238,13 @@ check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb
 	  $(call layout,flow/lib/constraints_probe.tcl,$(BUILD)/dfu_bank/logs/probe.log)
 	! $(PYTHON) tools/log_check.py $(BUILD)/dfu_bank/logs/probe.log
 	@echo "tests/cases/bank_unmatched.sdc rejected as expected"
+	$(call layout_env,dfu_fe) SDC=$(abspath tests/cases/fe_unbounded_input.sdc) \
+	  PROBE_DB=$(BUILD)/dfu_fe/place.odb PROBE_REPORT=$(BUILD)/dfu_fe/reports/probe_setup.rpt \
+	  PROBE_BOUNDS=$(BUILD)/dfu_fe/reports/probe_bounds.rpt \
+	  $(call layout,flow/lib/constraints_probe.tcl,$(BUILD)/dfu_fe/logs/probe.log)
+	! $(PYTHON) tools/log_check.py $(BUILD)/dfu_fe/logs/probe.log $(BUILD)/dfu_fe/reports/probe_setup.rpt \
+	  $(BUILD)/dfu_fe/reports/probe_bounds.rpt > $(BUILD)/dfu_fe/logs/probe_check.log
+	@cat $(BUILD)/dfu_fe/logs/probe_check.log
+	grep -q 'unconstrained endpoint filled_error_q' $(BUILD)/dfu_fe/logs/probe_check.log
+	grep -q 'bounded by set_max_delay: rst_n_q' $(BUILD)/dfu_fe/logs/probe_check.log
+	@echo "tests/cases/fe_unbounded_input.sdc rejected as expected: filled_error untimed, rst_n taken off"
