@@ -3,7 +3,8 @@
 # check_setup takes an endpoint as constrained only when a clocked arrival
 # reaches it, yet a path from a port without an input delay is still timed
 # against its set_max_delay. Each listed endpoint is looked up in the timer
-# and written as bounded, with the exception's worst path, or as unbounded.
+# and written as bounded, with the exception's worst path, or as unbounded,
+# with the untimed start where there is one.
 proc report_bounded_endpoints {setup_report bounds_report} {
   set endpoints {}
   set listing 0
@@ -32,22 +33,39 @@ proc report_bounded_endpoints {setup_report bounds_report} {
       continue
     }
 
-    # An endpoint with an unconstrained path end stays unbounded
     set bound ""
-    set open_end 0
-    foreach path_end [find_timing_paths -to $objects -path_delay max -unconstrained \
+    foreach path_end [find_timing_paths -to $objects -path_delay max \
                         -group_path_count 10 -endpoint_path_count 10] {
-      if {[$path_end is_unconstrained]} {
-        set open_end 1
-      } elseif {[$path_end is_path_delay] && $bound eq ""} {
+      if {[$path_end is_path_delay]} {
         set start [get_full_name [get_property $path_end startpoint]]
         set bound "$start [format %.2f [get_property $path_end slack]]"
+        break
       }
     }
-    if {$bound ne "" && !$open_end} {
+    if {$bound eq ""} {
+      puts $out "unbounded $name"
+      continue
+    }
+
+    # The timer gives no unconstrained path end at an endpoint that has a
+    # bounded one, so each start in the fan-in is asked on its own. A start
+    # that the constraints leave out (false path, constant) gives no end.
+    set open_start ""
+    foreach start_pin [get_fanin -to $objects -startpoints_only] {
+      foreach path_end [find_timing_paths -from $start_pin -to $objects -path_delay max -unconstrained \
+                          -group_path_count 10 -endpoint_path_count 10] {
+        if {[$path_end is_unconstrained]} {
+          set open_start [get_full_name $start_pin]
+        }
+      }
+      if {$open_start ne ""} {
+        break
+      }
+    }
+    if {$open_start eq ""} {
       puts $out "bounded $name $bound"
     } else {
-      puts $out "unbounded $name"
+      puts $out "unbounded $name $open_start"
     }
   }
   close $out
