@@ -10,7 +10,7 @@ UNMATCHED = re.compile(r"\[WARNING STA-(0363|0364|0365|0366|0367|0368|0369|0471|
 UNCONSTRAINED = re.compile(r"^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$")
 LISTED = re.compile(r"^\s+(\S+)$")
 BOUNDED = re.compile(r"^bounded (\S+) (\S+) (-?[0-9.]+)$")
-UNBOUNDED = re.compile(r"^unbounded (\S+)( not-found)?$")
+UNBOUNDED = re.compile(r"^unbounded (\S+)(?: (\S+))?$")
 
 
 def unconstrained_endpoints(setup_path):
@@ -34,23 +34,27 @@ def unconstrained_endpoints(setup_path):
 
 
 def read_bounds(bounds_path, failures):
-    """Endpoints of the stage's bounds report that a set_max_delay bounds."""
+    """Bounded endpoints of the stage's bounds report, and the untimed starts of the others."""
     bounds = {}
+    open_starts = {}
     try:
         lines = open(bounds_path).read().splitlines()
     except OSError as error:
         failures.append(f"{bounds_path}: {error.strerror}")
-        return bounds, None
+        return bounds, open_starts, None
     if not lines or not re.fullmatch(r"endpoints \d+", lines[0]):
         failures.append(f"{bounds_path}: no endpoint count on its first line")
-        return bounds, None
+        return bounds, open_starts, None
     for line in lines[1:]:
         bounded = BOUNDED.match(line)
+        unbounded = UNBOUNDED.match(line)
         if bounded:
             bounds[bounded.group(1)] = (bounded.group(2), bounded.group(3))
-        elif not UNBOUNDED.match(line):
+        elif unbounded:
+            open_starts[unbounded.group(1)] = unbounded.group(2)
+        else:
             failures.append(f"{bounds_path}: line not understood: {line}")
-    return bounds, int(lines[0].split()[1])
+    return bounds, open_starts, int(lines[0].split()[1])
 
 
 def main():
@@ -72,14 +76,19 @@ def main():
 
         # An endpoint that the stage found bounded by a max delay is taken off
         bounds = {}
+        open_starts = {}
         if endpoints and bounds_path:
-            bounds, count = read_bounds(bounds_path, failures)
+            bounds, open_starts, count = read_bounds(bounds_path, failures)
             if count is not None and count != len(endpoints):
                 failures.append(f"{bounds_path}: {count} endpoints looked up, {setup_path} lists {len(endpoints)}")
         for endpoint in endpoints:
             if endpoint in bounds:
                 start, slack = bounds[endpoint]
                 subtracted.append(f"bounded by set_max_delay: {endpoint} from {start}, slack {slack}")
+            elif open_starts.get(endpoint) == "not-found":
+                failures.append(f"{setup_path}: unconstrained endpoint {endpoint} (not found in the design)")
+            elif open_starts.get(endpoint):
+                failures.append(f"{setup_path}: unconstrained endpoint {endpoint} (untimed from {open_starts[endpoint]})")
             else:
                 failures.append(f"{setup_path}: unconstrained endpoint {endpoint}")
 
