@@ -227,8 +227,10 @@ ci-flow: $(BUILD)/dfu_fe/place.odb check-constraints-dfu_fe check-floorplan-dfu_
   check-constraints-rejects equivalence-dfu_fe
 
 # The constraint check must reject a bank constraint file that names a missing
-# port, and front-end constraints that leave one input untimed beside a reset
-# that a set_max_delay bounds
+# port, front-end constraints that leave one input untimed beside a reset that
+# a set_max_delay bounds, and a register whose bounded input is joined by an
+# untimed one
+CASE_BUILD := $(BUILD)/constraint_cases
 .PHONY: check-constraints-rejects
 check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb $(BUILD)/dfu_fe/place.odb
 	mkdir -p $(BUILD)/dfu_bank/reports $(BUILD)/dfu_bank/logs
@@ -248,3 +250,13 @@ check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb $(BUILD)/dfu_fe/place
 	grep -q 'unconstrained endpoint filled_error_q' $(BUILD)/dfu_fe/logs/probe_check.log
 	grep -q 'bounded by set_max_delay: rst_n_q' $(BUILD)/dfu_fe/logs/probe_check.log
 	@echo "tests/cases/fe_unbounded_input.sdc rejected as expected: filled_error untimed, rst_n taken off"
+	mkdir -p $(CASE_BUILD)
+	$(call layout_env,dfu_bank) SDC=$(abspath tests/cases/joined_inputs.sdc) \
+	  PROBE_NETLIST=tests/cases/joined_inputs.v PROBE_TOP=joined_inputs \
+	  PROBE_REPORT=$(CASE_BUILD)/joined_setup.rpt PROBE_BOUNDS=$(CASE_BUILD)/joined_bounds.rpt \
+	  $(call layout,flow/lib/constraints_probe.tcl,$(CASE_BUILD)/joined.log)
+	! $(PYTHON) tools/log_check.py $(CASE_BUILD)/joined.log $(CASE_BUILD)/joined_setup.rpt \
+	  $(CASE_BUILD)/joined_bounds.rpt > $(CASE_BUILD)/joined_check.log
+	@cat $(CASE_BUILD)/joined_check.log
+	grep -q 'unconstrained endpoint u_register/D (untimed from open_in)' $(CASE_BUILD)/joined_check.log
+	@echo "tests/cases/joined_inputs.sdc rejected as expected: open_in untimed beside bounded_in"

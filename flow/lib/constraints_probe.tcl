@@ -1,8 +1,13 @@
-# Constraints read against a saved layout, for the constraint checks alone
+# Constraints read against a saved layout or a gate netlist, for the constraint checks alone
 
 set flow $::env(FLOW_DIR)
 source $flow/lib/kit.tcl
-read_db $::env(PROBE_DB)
+if {[info exists ::env(PROBE_NETLIST)]} {
+  read_verilog $::env(PROBE_NETLIST)
+  link_design $::env(PROBE_TOP)
+} else {
+  read_db $::env(PROBE_DB)
+}
 read_sdc $::env(SDC)
 check_setup -verbose > $::env(PROBE_REPORT)
 source $flow/lib/bounded_endpoints.tcl
