@@ -68,9 +68,39 @@ endpoint. The top's constraint check fails:
      u_reset_ctrl.u_core_sync.stage1_q$_DFF_P_/D
 
 The top's constraints bound ``rst_n`` and ``preset_n`` by
-``set_max_delay -ignore_clock_latency`` alone, and without an input delay
-the timer leaves the synchronizers' first stages unconstrained. This stays
-open until the top's constraints change.
+``set_max_delay -ignore_clock_latency`` alone. The timer does check both
+paths against that 1000 ps bound, but ``check_setup`` counts an endpoint as
+constrained only when a clocked arrival reaches it, and a port without an
+input delay launches none.
+
+The placement stage now looks up every endpoint that ``check_setup`` lists
+and writes ``reports/bounded_endpoints.rpt``. The log check takes off an
+endpoint that a ``set_max_delay`` path reaches, provided that no start in
+its fan-in reaches it untimed, and fails on any other. The timer gives no
+unconstrained path end at an endpoint that has a bounded one, so each start
+is asked on its own. A later ``make place-dfu_top`` on 4 threads (commit
+4d13f2e) passed with these lines:
+
+.. code-block:: text
+
+   bounded by set_max_delay: u_reset_ctrl.u_apb_sync.stage1_q$_DFF_P_/D from preset_n, slack 906.11
+   bounded by set_max_delay: u_reset_ctrl.u_core_sync.stage1_q$_DFF_P_/D from rst_n, slack 925.96
+
+========================  ===========================  ==================
+endpoint                  before                       after
+========================  ===========================  ==================
+``u_apb_sync`` stage 1    unconstrained, check fails   bounded, +906.1 ps
+``u_core_sync`` stage 1   unconstrained, check fails   bounded, +926.0 ps
+========================  ===========================  ==================
+
+The bank's and the front end's reports list no endpoint. The top's
+placement read with the reset bound deleted fails on both registers.
+``make check-constraints-rejects`` refuses front-end constraints with
+``rst_n`` bounded in the same way and ``filled_error`` left without an
+input delay, on ``filled_error_q`` with ``rst_n_q`` taken off, and a
+register whose bounded input is joined by an untimed one, on that input.
+Note that a ``set_min_delay`` alone takes nothing off, and that the
+synchronizers' inputs have no hold check, since their launch is unclocked.
 
 Equivalence
 -----------

@@ -51,12 +51,18 @@ deeper, and a wider skew limit still left the front end 46 ps after the
 top's registers (run record "Outline in two bank columns").
 
 Other weaknesses: the SRAM views are typical only (10% derate), the top's
-DRC deck ran on a sample of windows (176 of 880), the partitions' source
+DRC deck ran on a sample of windows (176 of 880), and the partitions' source
 latencies follow a tree whose deliveries moved by up to 45 ps between
-builds on the same settings, and `make place-dfu_top` stops at its own
-constraint check, which reports the first stages of the two reset
-synchronizers as unconstrained (their ports carry a bounded delay, not an
-input delay); sign-off's constrained group passes the top.
+builds on the same settings.
+
+`make place-dfu_top` passes its own constraint check (run with 4 threads
+at commit 4d13f2e). The layout tool's `check_setup` still lists the first
+stages of the two reset synchronizers as unconstrained, because their
+ports carry a bounded delay and no input delay. The check takes off an
+endpoint that a `set_max_delay` path reaches with nothing untimed in its
+fan-in (here +906 and +926 ps), and still refuses an untimed input, as
+`make check-constraints-rejects` shows (run record "Placement of each
+level").
 
 Sign-off still counts three surviving mutants, all above its bars. The
 top's mutant 11 (an inverted clock into one clock gate) changes nothing
