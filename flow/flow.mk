@@ -82,7 +82,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 
 # Placement, chains and repair
 PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/direct_outputs.tcl \
-  tools/layout_hooks/block_wires.tcl
+  flow/lib/bounded_endpoints.tcl tools/layout_hooks/block_wires.tcl
 
 $(BUILD)/%/place.sum: $(BUILD)/%/floorplan.odb FORCE
 	$(call content_sum,$(BUILD)/$*/floorplan.def $(PLACE_SCRIPTS) $(call level_settings,$*) $(wildcard flow/$*/held_cells.tcl) $(call sdc_files,$*))
@@ -226,12 +226,37 @@ $(foreach part,$(PARTITIONS),$(eval views-$(part): $(BUILD)/$(part)/$(part)_ss.l
 ci-flow: $(BUILD)/dfu_fe/place.odb check-constraints-dfu_fe check-floorplan-dfu_fe check-floorplan-rejects \
   check-constraints-rejects equivalence-dfu_fe
 
-# The constraint check must reject a bank constraint file that names a missing port
+# The constraint check must reject a bank constraint file that names a missing
+# port, front-end constraints that leave one input untimed beside a reset that
+# a set_max_delay bounds, and a register whose bounded input is joined by an
+# untimed one
+CASE_BUILD := $(BUILD)/constraint_cases
 .PHONY: check-constraints-rejects
-check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb
+check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb $(BUILD)/dfu_fe/place.odb
 	mkdir -p $(BUILD)/dfu_bank/reports $(BUILD)/dfu_bank/logs
 	$(call layout_env,dfu_bank) SDC=$(abspath tests/cases/bank_unmatched.sdc) \
-	  PROBE_REPORT=$(BUILD)/dfu_bank/reports/probe_setup.rpt \
+	  PROBE_DB=$(BUILD)/dfu_bank/floorplan.odb PROBE_REPORT=$(BUILD)/dfu_bank/reports/probe_setup.rpt \
+	  PROBE_BOUNDS=$(BUILD)/dfu_bank/reports/probe_bounds.rpt \
 	  $(call layout,flow/lib/constraints_probe.tcl,$(BUILD)/dfu_bank/logs/probe.log)
 	! $(PYTHON) tools/log_check.py $(BUILD)/dfu_bank/logs/probe.log
 	@echo "tests/cases/bank_unmatched.sdc rejected as expected"
+	$(call layout_env,dfu_fe) SDC=$(abspath tests/cases/fe_unbounded_input.sdc) \
+	  PROBE_DB=$(BUILD)/dfu_fe/place.odb PROBE_REPORT=$(BUILD)/dfu_fe/reports/probe_setup.rpt \
+	  PROBE_BOUNDS=$(BUILD)/dfu_fe/reports/probe_bounds.rpt \
+	  $(call layout,flow/lib/constraints_probe.tcl,$(BUILD)/dfu_fe/logs/probe.log)
+	! $(PYTHON) tools/log_check.py $(BUILD)/dfu_fe/logs/probe.log $(BUILD)/dfu_fe/reports/probe_setup.rpt \
+	  $(BUILD)/dfu_fe/reports/probe_bounds.rpt > $(BUILD)/dfu_fe/logs/probe_check.log
+	@cat $(BUILD)/dfu_fe/logs/probe_check.log
+	grep -q 'unconstrained endpoint filled_error_q' $(BUILD)/dfu_fe/logs/probe_check.log
+	grep -q 'bounded by set_max_delay: rst_n_q' $(BUILD)/dfu_fe/logs/probe_check.log
+	@echo "tests/cases/fe_unbounded_input.sdc rejected as expected: filled_error untimed, rst_n taken off"
+	mkdir -p $(CASE_BUILD)
+	$(call layout_env,dfu_bank) SDC=$(abspath tests/cases/joined_inputs.sdc) \
+	  PROBE_NETLIST=tests/cases/joined_inputs.v PROBE_TOP=joined_inputs \
+	  PROBE_REPORT=$(CASE_BUILD)/joined_setup.rpt PROBE_BOUNDS=$(CASE_BUILD)/joined_bounds.rpt \
+	  $(call layout,flow/lib/constraints_probe.tcl,$(CASE_BUILD)/joined.log)
+	! $(PYTHON) tools/log_check.py $(CASE_BUILD)/joined.log $(CASE_BUILD)/joined_setup.rpt \
+	  $(CASE_BUILD)/joined_bounds.rpt > $(CASE_BUILD)/joined_check.log
+	@cat $(CASE_BUILD)/joined_check.log
+	grep -q 'unconstrained endpoint u_register/D (untimed from open_in)' $(CASE_BUILD)/joined_check.log
+	@echo "tests/cases/joined_inputs.sdc rejected as expected: open_in untimed beside bounded_in"
