@@ -127,7 +127,34 @@ m7-tracks-rejects: $(BUILD)/dfu_top/place.def
 	grep -q "^fe_channel .* more than the 90% limit" $(BUILD)/dfu_top/m7_channel_rejects.log \
 	  && echo "rejected as expected: full channel"
 
+# Hold buffers of the routed top by the crossing they pad
+HOLD_CROSSINGS = $(PYTHON) checks/hold_crossings.py --netlist $(BUILD)/dfu_top/final.v \
+  $(addprefix --lef ,$(BLOCK_LEFS_dfu_top))
+HOLD_REJECTS := $(BUILD)/dfu_top/hold_rejects
+hold-buffers hold-buffers-rejects: export PYTHONDONTWRITEBYTECODE = 1
+
+.PHONY: hold-buffers hold-buffers-rejects
+hold-buffers: $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/final.v $(BLOCK_LEFS_dfu_top)
+	$(HOLD_CROSSINGS) --def $(BUILD)/dfu_top/final.def --cells $(BUILD)/dfu_top/reports/final_cells.rpt \
+	  --detail $(BUILD)/dfu_top/hold_crossings.csv --out doc/hold_buffers.inc
+
+# A cells report of another layout must be refused, and so must a top with
+# a hold buffer cut from its driver
+hold-buffers-rejects: $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/final.v $(BLOCK_LEFS_dfu_top)
+	mkdir -p $(HOLD_REJECTS)
+	sed -f tests/cases/hold_crossings_cells_off.sed $(BUILD)/dfu_top/reports/final_cells.rpt \
+	  > $(HOLD_REJECTS)/final_cells.rpt
+	if $(HOLD_CROSSINGS) --def $(BUILD)/dfu_top/final.def --cells $(HOLD_REJECTS)/final_cells.rpt \
+	  > $(HOLD_REJECTS)/cells_off.log 2>&1; then echo "a cells report of another layout passed"; exit 1; fi
+	grep -q "^FAIL hold .* disagrees with 4200" $(HOLD_REJECTS)/cells_off.log \
+	  && echo "rejected as expected: tests/cases/hold_crossings_cells_off.sed"
+	sed -f tests/cases/hold_crossings_detached.sed $(BUILD)/dfu_top/final.def > $(HOLD_REJECTS)/detached.def
+	if $(HOLD_CROSSINGS) --def $(HOLD_REJECTS)/detached.def --cells $(BUILD)/dfu_top/reports/final_cells.rpt \
+	  > $(HOLD_REJECTS)/detached.log 2>&1; then echo "a detached hold buffer passed"; exit 1; fi
+	grep -q "^FAIL 1 of the hold buffers cannot be classified" $(HOLD_REJECTS)/detached.log \
+	  && echo "rejected as expected: tests/cases/hold_crossings_detached.sed"
+
 # Every rejection case of the project's own checks that needs a layout
 .PHONY: rejects
 rejects: check-floorplan-rejects check-constraints-rejects targets-rejects handoff-rejects doc-rejects \
-  clock-budgets-rejects m7-tracks-rejects
+  clock-budgets-rejects m7-tracks-rejects hold-buffers-rejects
