@@ -196,6 +196,19 @@ runs/%_final.png: $(BUILD)/%/final.def
 	  PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
 	  openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
 
+# The top's routed clk tree alone, coloured by part, over the partitions'
+# outlines. Only the GUI session draws highlights and labels, and -exit keeps
+# a failing script from leaving it open.
+runs/dfu_top_clock.png: $(BUILD)/dfu_top/final.def flow/lib/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACROS="$(MACROS_dfu_top)" BLOCK_LEFS="$(abspath $(BLOCK_LEFS_dfu_top))" \
+	  PICTURE_DEF=$(BUILD)/dfu_top/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_dfu_top) \
+	  PICTURE_CLOCK=clk PICTURE_EARLY='query_ready*' \
+	  openroad -no_splash -no_settings -gui -exit flow/lib/clock_picture.tcl \
+	  > $(BUILD)/dfu_top/logs/clock_picture.log 2>&1 || { tail -3 $(BUILD)/dfu_top/logs/clock_picture.log; exit 1; }
+
+.PHONY: clock-picture
+clock-picture: runs/dfu_top_clock.png
+
 # Floorplan and scan targets on the placed design
 check-floorplan-%: $(BUILD)/%/place.def
 	$(PYTHON) checks/floorplan_check.py --level $* --def $(BUILD)/$*/place.def --flow flow \
@@ -218,6 +231,7 @@ $(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/grt.odb
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.odb
 $(addprefix eco-,$(LEVELS)): eco-%: $(BUILD)/%/eco.odb
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb $(BUILD)/%/final.gds runs/%_final.png
+final-dfu_top: runs/dfu_top_clock.png
 $(foreach part,$(PARTITIONS),$(eval views-$(part): $(BUILD)/$(part)/$(part)_ss.lib $(BUILD)/$(part)/$(part)_ff.lib \
   $(BUILD)/$(part)/$(part)_tt.lib $(BUILD)/$(part)/$(part).lef final-$(part)))
 

@@ -162,6 +162,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | every level to GDS, sign-off at each level with its figures recorded in `runs/signoff.csv` (the partitions side by side, then the top beside the project's own checks), with a log a step in `build/signoff/steps/` |
 | `make release-signoff` | the release bars on both partitions, after `make signoff` |
 | `make clock-budgets`, `make m7-tracks`, `make rejects` | the clock budget table, the M7 wires over each bank and the horizontal wires across the gap in each channel and strip, and every rejection case of the project's checks that needs a layout |
+| `make clock-picture` | `runs/dfu_top_clock.png`, the top's routed `clk` tree alone over the partitions' outlines (also made by `make final-dfu_top`) |
 | `make hold-buffers` | the top's hold buffers by the crossing they pad, written to `doc/hold_buffers.inc`; it fails if the total disagrees with the final cells report or a buffer cannot be classified, and `make hold-buffers-rejects` shows both failures |
 | `make handoff` | every level's views for chip integration in `build/handoff`, with a manifest of sums and the building commit. `make handoff-rejects` shows the manifest refusing a folder without one view |
 | `make clock-tree-note`, `make integration-figures` | the generated tables of the clock-tree note (after `make targets-partitions targets-flat`) and of the integration guide. `make doc-rejects` shows both refusing a layout that changed since their runs |
