@@ -8,56 +8,126 @@ repeated here.
 Clock latency
 -------------
 
-The plan gave each partition about 200 ps of its own insertion below its
-clock pin, and had the top deliver every partition pin at 220 ps, so that
-flops at every level would see the clock at about 420 ps at SS. The built
-trees differ from that. The front end's tree drives ten SRAM clock pins
-and 8,219 flops, many behind clock gates, and reaches its registers about
-227 ps below its pin. The bank's tree has five macros and 1,740 flops. In
-release 1.0 the bank was 86.4 um tall and its tree took about 170 ps; at
-132.3 um it takes about 205 ps. The top balances the registers of every
-partition with its own, counting each partition's insertion from its
-timing view. In the two-column top the clock pin stands under the gap, the
-second bank row is its nearest partition and the front end its farthest,
-and the whole tree is about 65 ps shorter than the single column's.
+Every register of the design, the top's own and those inside the five
+partition instances, is meant to see the clock at one common arrival. The
+top's tree delivers a clock pin to each partition and drives the top's own
+4,136 registers directly. Each partition then has a tree of its own below
+its pin, built when it was closed alone, which the top sees through the
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of its timing
+view. A partition's registers therefore see the top's delivery at its pin
+plus its own insertion. The ``query_ready`` register takes no part in this
+balance (section Clock tree of the specification).
 
-The budgets are therefore set to what the routed trees show. The front
-end's own insertion is budgeted at 230 ps and the bank's at 215 ps (its tree
-took 205 ps, and 211 ps once its response outputs were sized for 25 fF). Each
-partition's constraints set the source latency that the top delivers to
-its pin (for the bank, the mean over its four placements), and set it only
-once the tree is built. After the tree the port budgets count from the
-registers' mean arrival, so the latency moves none of them. Before the
-tree it would only move the ideal registers against the ports, and each
-new top would then change the partition's layout, which changes its view
-and the top again (run record "Clock budgets as built"). The bank's layout
-and views came out identical at 250 and 223 ps. The front end's layout
-does change with the value (its DEF differed between 205 and 182 ps), so it
-was rebuilt at the new value. Which of its steps reads the value was not
-traced.
+Own insertion
+~~~~~~~~~~~~~
 
-The table below is written by ``checks/clock_budgets.py`` from the final
-insertion reports of the three levels. ``make clock-budgets`` fails when an
-own insertion exceeds its budget, when a view's source latency lies more
-than 15 ps (half the top tree's 30 ps skew bound) from the mean delivery to
-its instances, or when the registers of one instance lie more than 20 ps
-from the mean over all partitions. The top's tree moved its deliveries by
-up to 36 ps between builds on the same budgets, because its level follows
-the buffering of the trunk to the front end's pin. In the two-column top
-it delivered the front end's pin at 183.9 and 201.0 ps in two builds on the
-same settings, and the banks' pins at means of 202.1 and 187.5 ps. The
-front end's latency is the mean of those two, rounded to 5 ps (190 ps).
-The repeaters of release 1.1 moved the banks' mean to 178.0 ps, and since
-the bank's layout does not depend on the value, its latency became 180 ps. The figures carry no derate.
+The front end's tree drives ten SRAM clock pins and 8,219 flops, many
+behind clock gates. The bank's tree has five macros and 1,740 flops. Each
+partition is budgeted an own insertion at SS, checked on the partition
+alone, of 230 ps for the front end and 215 ps for the bank. Alone, a
+partition's clock port is driven by the outside BUFx2 of its constraints.
+At the top a BUFx12f leaf buffer drives it with a much sharper edge, so the
+same tree reads shorter there. The balance below uses the figures at the
+top, which the flat run measures.
+
+=========  ===================  ===========================
+partition  own insertion, SS    own insertion, FF
+           alone / at the top   alone / at the top
+=========  ===================  ===========================
+dfu_fe     226.2 / 208.2        151.7 / 144.0
+dfu_bank   210.9 / 197.2        125.3 / 119.2
+=========  ===================  ===========================
+
+These are the release 1.1 layouts (runs ``targets_partitions`` and
+``targets_flat``, commit cf01123), as midpoints between early and late
+arrival, the measure used throughout this section. Note that the two trees
+do not scale alike from SS to FF. The front end's is 11 ps deeper than the
+bank's at SS and 25 ps deeper at FF. Its tree carries about 26 mm of clock
+wire against the bank's 2.8 mm, and wire delay does not speed up at FF,
+while the bank's short tree of LVT buffers speeds up more than the front
+end's SLVT one. No delay that the top adds ahead of a pin can undo that
+difference at both corners, since every delay of the top speeds up from SS
+to FF by 0.6 to 1.0. We therefore place the banks between: about 10 ps
+after the front end at SS and about 10 ps before it at FF.
+
+Delivery and register targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end's pin is the farthest from the ``clk`` pin, about 320 um up
+the gap, and it shares a branch with the first bank row's pins. We take its
+delivery as it comes (190 ps at SS in release 1.1) and bring everything
+else to the arrival that it sets. A branch of its own could deliver it
+about 10 ps earlier and would move every other group by as much. That was
+not tried.
+
+==============  ================  ====================  ====================
+clock pins      delivery at SS    registers at SS       registers at FF
+                (source latency)  (target)              (expected)
+==============  ================  ====================  ====================
+``u_fe``        190               398                   279
+``u_bank0..1``  210               407                   267
+``u_bank2..3``  210               407                   258
+top registers                     405                   272
+==============  ================  ====================  ====================
+
+Each partition's constraints set the delivery at SS as the source latency
+of ``clk``. The front end keeps 190 ps, so its layout is not rebuilt. The
+bank moves from 180 to 210 ps. Its layout and views do not depend on the
+value (they came out identical at 180, 210, 223 and 250 ps), because after
+the tree every port budget counts from the registers' mean arrival and the
+latency moves none of them. The FF column follows from SS and is not a
+target. The delay added ahead of a group scales by about 0.68, and the
+existing branches by 0.71 (first row and front end) and 0.66 (second row),
+so the second bank row ends about 9 ps under the FF mean.
+
+Release 1.1 missed this for three reasons, found in its routed tree. The
+builder puts the front end's pin and the first bank row's on one branch
+with equal leaf buffers, so it gives the front end no earlier delivery for
+its deeper tree. The second bank row hangs 18 ps earlier, beside the root
+of the register tree, because the trunk north is long wire and the builder
+does not wait for it. And the register tree itself was balanced to the
+partitions' insertion as their views give it, which left the top's
+registers 15 ps before the partitions' mean in the flat run.
+
+The clock stage therefore ends with a balancing step. After the tree is
+built, it estimates each group's arrival (each partition pin, and the mean
+of each register subtree that holds only top registers), takes off the
+11 ps by which placement estimates read the register leaves later than the
+pins (release 1.1), and adds SLVT buffers ahead of every group that is
+early. The buffers go ahead of the leaf buffer that drives a partition
+pin, so that a BUFx12f still drives every pin, and ahead of the root of
+the register tree. Nothing is made faster, so the latest group sets the
+common arrival. The estimates of the routed trunk proved off by up to
+14 ps between branches, so the ECO on the routed layout measures every
+group again on extracted wires and takes off or adds one buffer for each
+step (about 15 ps at SS) that a group lies from the common arrival. Hold
+is repaired after each of the two steps. The top's hold repair sees the
+partitions through their views, which were written without a driving cell
+on ``clk`` and so give the insertion at the top.
+
+The top's own port budgets count from the mean arrival of the top's own
+registers, which the sign-off helper resolves after the tree. They follow
+the registers, so the balancing step moves none of them, but the top's
+interface is clocked about 35 ps later at SS than in release 1.1. The
+delivered constraints name that arrival (*Thiers-DFU integration*). Hold
+between ``clk`` and ``pclk`` is not timed (every crossing is a synchronizer
+or held data), so the APB side is not touched by the balance. The
+``query_ready`` register stays on its own branch, and the flat run checks
+its input from the top's reset copy and its scan link with the rest.
+
+``make clock-budgets`` checks:
+
+* each partition's own insertion against its budget (SS, alone),
+* each delivery at SS within 15 ps of the source latency of the
+  instance's view (there is one latency a partition, so FF is not checked),
+* each group's register mean (five instances and the top) within 20 ps of
+  the mean of the six groups, at SS and at FF, from the flat run.
+
+The flat run reads the layouts with 5% derates and common-path pessimism
+removal, as sign-off does. The derates are not part of the balance, which
+compares midpoints.
 
 .. include:: clock_budgets.inc
-
-In release 1.1 the own insertions and the latencies meet their budgets, and
-the balance does not: the front end's registers lie 20.2 ps after the
-partitions' mean, against 20 ps, and the second bank row's 13.7 ps before
-it, so ``make clock-budgets`` fails. The flat skew stays within the
-specification's 100 ps. The run record "Outline in two bank columns" gives
-the builds and the attempt to close it.
 
 Port budgets count from the mean clock arrival at the partition's
 registers, as the top's do, so the source latency moves no port budget. A

@@ -778,6 +778,118 @@ runs of the record "Outline in two bank columns".
        both on the branch's path up the gap.
      - Reading of both documents
 
+Clock balance reading
+=====================
+
+The clock plan of release 1.2 (*Thiers-DFU descriptor fetch unit*, section
+Latency and port budgets, Clock latency) was read before its clock runs by
+a reader who had taken no part in it and had only the specification, the
+budgets and the clock-tree note of release 1.1. Its ten cases are listed as
+CB1 to CB10. Runs C1 to C4 are those of the record "Clock balance".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CB1
+     - The plan did not say which mean the top's port budgets count from.
+       If it were the mean over all registers, or a fixed figure, the
+       top's registers would move 13 to 38 ps against it and hold on
+       ``l2_fill_data`` into the 2,048 fill entries would cost 600 to 1,200
+       more BUFx2, past the 10% limit.
+     - serious
+     - The top's ports count from the mean of the top's own registers,
+       resolved after the tree, so they follow the registers. The budgets
+       say so, and that the interface is clocked about 35 ps later at SS
+       than in release 1.1. The delivered constraints carry the resolved
+       reference (*Thiers-DFU integration*).
+     - Flat run of C2 (fill data hold, hold buffers 8.82%), ``make handoff``
+   * - CB2
+     - Hold changes sides on the short hops between the partitions and the
+       stations (the front end's requests into the request station go from
+       32 ps early to 7 ps late capture at SS), and the plan did not say
+       against which clock model the hold repair runs.
+     - serious
+     - Hold is repaired after each balancing step, through the partitions'
+       views, which give the insertion at the top. The hold buffers are
+       reported by crossing before and after (``make hold-buffers``).
+       Buffers on the top's inputs into the front end fell from 176 to 45.
+     - C2, flat run and ``make hold-buffers``
+   * - CB3
+     - The delivery check compared deliveries with the one source latency
+       at SS and at FF, so it could never pass at FF.
+     - minor
+     - Deliveries are checked at SS only, which the budgets state. The
+       balance is checked at both corners.
+     - ``make clock-budgets``
+   * - CB4
+     - The FF column gave one figure for both bank rows, where the rows'
+       existing branches scale differently and end about 9 ps apart. The
+       cause of the different scaling of the two partition trees was
+       stated the wrong way round.
+     - text
+     - FF figures are given a row each, and the cause is the front end's
+       26 mm of clock wire, which does not speed up at FF, against the
+       bank's short LVT tree.
+     - C2, flat run at FF
+   * - CB5
+     - The conversion from placement estimates to routed figures had no
+       measured error and no correction after routing.
+     - serious
+     - The estimates proved off by up to 14 ps between branches (C1). The
+       ECO measures every group again on extracted wires and takes off or
+       adds a balance buffer for each step that it lies off. Every balance
+       buffer goes ahead of the leaf buffer, so a BUFx12f still drives each
+       partition pin.
+     - C1 against C2
+   * - CB6
+     - The ``query_ready`` window is checked on the midpoint of the branch,
+       and the register's inputs from the top's reset copy and its scan
+       link are not budgeted.
+     - minor
+     - The branch is left as it was (134.9 ps at SS in C2, inside 120 to
+       170 with its early and late arrivals). Its reset input and scan link
+       are ordinary timed paths of the flat run and of sign-off, which pass.
+       No separate budget is kept.
+     - Flat run of C2, sign-off of the top
+   * - CB7
+     - The front end's delivery is not the earliest the top can give. A
+       branch of its own could bring it about 10 ps earlier and move every
+       other group as much.
+     - minor
+     - Not tried in this release. The balance is met without it, and the
+       budgets list it as the next way to shorten the tree.
+     - none
+   * - CB8
+     - The balance ignores derates and common-path pessimism, and weights
+       the four banks as four of six groups, while no two partitions
+       exchange data.
+     - minor
+     - The balance compares midpoints, and the derated paths are judged by
+       the flat run and sign-off with pessimism removal. A pairwise table of
+       crossings was not added.
+     - Flat run, sign-off
+   * - CB9
+     - The plan did not say whether hold between ``clk`` and ``pclk`` is
+       timed.
+     - text
+     - It is not (the constraints make it false, since every crossing is a
+       synchronizer or held data), which the budgets now say.
+     - Constraints of the top
+   * - CB10
+     - Figures in the plan, the note and the checks used different runs and
+       definitions, and the specification still gave the banks' delivery as
+       about 180 ps.
+     - text
+     - Every figure is now the midpoint from one release run, and the
+       specification gives the new deliveries.
+     - Release 1.2 run
+
 Mutant survivors
 ================
 
