@@ -14,6 +14,9 @@ import common  # noqa: E402
 CORNERS = ("SS", "TT", "FF")
 GDS_HEADER = b"\x00\x06\x00\x02"
 
+# A delivered SDC reads without the sign-off installation
+SIGNOFF_PROCEDURES = r"/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_tree_built"
+
 
 def rc_models(rules):
     """Model numbers of the extraction rules, one a corner of wire RC."""
@@ -69,6 +72,8 @@ def fault(path, level, kind, corner):
             return "creates no clock"
         if contains(path, r"^\s*source\b.*common\.sdc"):
             return "still sources common.sdc"
+        if contains(path, SIGNOFF_PROCEDURES):
+            return "still refers to sign-off's procedures"
     return None
 
 

@@ -33,7 +33,12 @@ views-dfu_top: $(TOP_LIBS) $(BUILD)/dfu_top/dfu_top.lef
 # Each level's views take the level's name. The kit's extraction rules hold
 # one RC model, so the one SPEF is that model's (rc0), and the manifest fails
 # if the rules ever hold more. Each mode's constraints come with common.sdc
-# written in at the line that sources it.
+# written in at the line that sources it, and with the port budgets'
+# reference registers resolved on the routed level, so that they read
+# without sign-off's SDC procedures.
+HANDOFF_SDC_BUILD := $(BUILD)/handoff_sdc
+routed_level = $(BUILD)/$1/final.odb $(BUILD)/$1/final.spef $(BLOCK_LEFS_$1) $(BLOCK_LIBS_SS_$1) $(BLOCK_LIBS_FF_$1)
+
 define handoff_level
 $(HANDOFF)/$1/$1.gds: $(BUILD)/$1/final.gds
 	mkdir -p $$(@D) && cp $$< $$@
@@ -50,11 +55,12 @@ $(HANDOFF)/$1/$1.v: $(BUILD)/$1/final.v
 $(HANDOFF)/$1/$1_rc0.spef: $(BUILD)/$1/final.spef
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$1/$1_%.sdc: constraints/$1/%.sdc constraints/$1/common.sdc
-	mkdir -p $$(@D)
-	{ echo "# $1, $$* mode, written by make handoff from constraints/$1 with common.sdc inlined"; \
-	  awk -v common=constraints/$1/common.sdc \
-	    '/^source .*common\.sdc/ { while ((getline line < common) > 0) print line; next } { print }' $$<; } > $$@
+$(HANDOFF)/$1/$1_%.sdc: constraints/$1/%.sdc constraints/$1/common.sdc flow/lib/handoff_sdc.tcl flow/lib/kit.tcl \
+  $(call routed_level,$1)
+	mkdir -p $$(@D) $(HANDOFF_SDC_BUILD)/$1
+	$(call layout_env,$1) SDC=$(abspath constraints/$1)/$$*.sdc MODE=$$* HANDOFF_SDC=$$(abspath $$@) \
+	  HANDOFF_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_reference.csv \
+	  $(call layout,flow/lib/handoff_sdc.tcl,$(HANDOFF_SDC_BUILD)/$1/$$*_resolve.log)
 
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$1/$1,.gds .lef _ss.lib _tt.lib _ff.lib .v _rc0.spef \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -76,6 +82,16 @@ handoff-rejects: handoff
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/missing_view --build $(BUILD) --rules $(RC_RULES) \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/missing_view/manifest.json $(LEVELS); \
 	  $(call expect_miss,a hand-off folder without the bank's FF Liberty)
+	cp -al $(HANDOFF) $(HANDOFF_REJECTS)/signoff_sdc
+	rm $(HANDOFF_REJECTS)/signoff_sdc/manifest.json $(HANDOFF_REJECTS)/signoff_sdc/dfu_fe/dfu_fe_func.sdc
+	awk -v common=constraints/dfu_fe/common.sdc \
+	  '/^source .*common\.sdc/ { while ((getline line < common) > 0) print line; next } { print }' \
+	  constraints/dfu_fe/func.sdc > $(HANDOFF_REJECTS)/signoff_sdc/dfu_fe/dfu_fe_func.sdc
+	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/signoff_sdc --build $(BUILD) --rules $(RC_RULES) \
+	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/signoff_sdc/manifest.json $(LEVELS) \
+	  > $(HANDOFF_REJECTS)/signoff_sdc.log; \
+	  $(call expect_miss,a front-end SDC that sources sign-off's procedures)
+	grep "dfu_fe_func.sdc still refers to sign-off's procedures" $(HANDOFF_REJECTS)/signoff_sdc.log
 
 # Generated tables of the documents
 # Both generators read the build as it stands and stop on an input that is
