@@ -129,5 +129,5 @@ m7-tracks-rejects: $(BUILD)/dfu_top/place.def
 
 # Every rejection case of the project's own checks that needs a layout
 .PHONY: rejects
-rejects: check-floorplan-rejects check-constraints-rejects targets-rejects handoff-rejects doc-rejects \
-  clock-budgets-rejects m7-tracks-rejects
+rejects: check-floorplan-rejects check-constraints-rejects targets-rejects handoff-rejects handoff-sdc-rejects \
+  doc-rejects clock-budgets-rejects m7-tracks-rejects

@@ -62,13 +62,35 @@ $(HANDOFF)/$1/$1_%.sdc: constraints/$1/%.sdc constraints/$1/common.sdc flow/lib/
 	  HANDOFF_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_reference.csv \
 	  $(call layout,flow/lib/handoff_sdc.tcl,$(HANDOFF_SDC_BUILD)/$1/$$*_resolve.log)
 
+# Port slacks of the routed level under the source and the delivered file
+$(HANDOFF_SDC_BUILD)/$1/%_source.csv: constraints/$1/%.sdc constraints/$1/common.sdc flow/lib/port_slacks.tcl \
+  flow/lib/kit.tcl $(call routed_level,$1)
+	mkdir -p $$(@D)
+	$(call layout_env,$1) SDC=$(abspath constraints/$1)/$$*.sdc TREE_BUILT=1 PORT_SLACKS=$$(abspath $$@) \
+	  $(call layout,flow/lib/port_slacks.tcl,$$(@D)/$$*_source.log)
+
+$(HANDOFF_SDC_BUILD)/$1/%_delivered.csv: $(HANDOFF)/$1/$1_%.sdc flow/lib/port_slacks.tcl
+	mkdir -p $$(@D)
+	$(call layout_env,$1) SDC=$$(abspath $$<) TREE_BUILT=0 PORT_SLACKS=$$(abspath $$@) \
+	  $(call layout,flow/lib/port_slacks.tcl,$$(@D)/$$*_delivered.log)
+	$(PYTHON) tools/log_check.py $$(@D)/$$*_delivered.log
+
+HANDOFF_SDC_SLACKS += $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SDC_BUILD)/$1/$(mode),_source.csv _delivered.csv))
+
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$1/$1,.gds .lef _ss.lib _tt.lib _ff.lib .v _rc0.spef \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
+# Every port's worst setup and hold slack at SS and FF, under the source
+# and the delivered constraints, must agree within 0.1 ps
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(HANDOFF_SDC_SLACKS)
+	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_BUILD) --modes $(HANDOFF_MODES) \
+	  --report $(HANDOFF_SDC_BUILD)/report.txt $(LEVELS)
+
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) handoff-sdc-check
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF)/manifest.json $(LEVELS)
 
@@ -92,6 +114,25 @@ handoff-rejects: handoff
 	  > $(HANDOFF_REJECTS)/signoff_sdc.log; \
 	  $(call expect_miss,a front-end SDC that sources sign-off's procedures)
 	grep "dfu_fe_func.sdc still refers to sign-off's procedures" $(HANDOFF_REJECTS)/signoff_sdc.log
+
+# The slack comparison must refuse bank constraints whose budgets count
+# from the clock pin, as they would with the reference left out
+HANDOFF_SDC_REJECTS := $(HANDOFF_SDC_BUILD)/rejects
+.PHONY: handoff-sdc-rejects
+handoff-sdc-rejects: $(HANDOFF_SDC_BUILD)/dfu_bank/func_source.csv $(HANDOFF)/dfu_bank/dfu_bank_func.sdc
+	rm -rf $(HANDOFF_SDC_REJECTS) && mkdir -p $(HANDOFF_SDC_REJECTS)/dfu_bank
+	sed 's/^set core_clock .*/set core_clock {-clock clk}/' $(HANDOFF)/dfu_bank/dfu_bank_func.sdc \
+	  > $(HANDOFF_SDC_REJECTS)/dfu_bank_func.sdc
+	grep -x 'set core_clock {-clock clk}' $(HANDOFF_SDC_REJECTS)/dfu_bank_func.sdc
+	cp $(HANDOFF_SDC_BUILD)/dfu_bank/func_source.csv $(HANDOFF_SDC_BUILD)/dfu_bank/func_reference.csv \
+	  $(HANDOFF_SDC_REJECTS)/dfu_bank/
+	$(call layout_env,dfu_bank) SDC=$(abspath $(HANDOFF_SDC_REJECTS))/dfu_bank_func.sdc TREE_BUILT=0 \
+	  PORT_SLACKS=$(abspath $(HANDOFF_SDC_REJECTS))/dfu_bank/func_delivered.csv \
+	  $(call layout,flow/lib/port_slacks.tcl,$(HANDOFF_SDC_REJECTS)/dfu_bank/func_delivered.log)
+	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_REJECTS) --modes func \
+	  --report $(HANDOFF_SDC_REJECTS)/report.txt dfu_bank > $(HANDOFF_SDC_REJECTS)/check.log; \
+	  $(call expect_miss,bank constraints without their reference register)
+	grep "^dfu_bank func: FAIL" $(HANDOFF_SDC_REJECTS)/check.log
 
 # Generated tables of the documents
 # Both generators read the build as it stands and stop on an input that is
