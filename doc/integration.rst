@@ -42,26 +42,108 @@ file takes its level's name.
      - parasitics of the one RC model that the kit's extraction rules
        hold, which serves SS, TT and FF alike
    * - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``
-     - the constraints of each mode with the shared part written in, so
-       that each file reads alone
+     - the constraints of each mode with the shared part written in and
+       the port budgets' reference registers resolved on the routed
+       layout, so that each file reads alone (section Delivered
+       constraints below)
    * - ``manifest.json``
      - every file above with its level, kind, corner, mode, size, SHA-256
        sum and the commit that built it, whether the tree was dirty, and
        whether each level's layout still matched that commit
 
 The manifest is checked as it is written. A view that was not built, an
-empty file, a file of the wrong kind or a file that the manifest does not
-know makes ``make handoff`` fail. ``make handoff-rejects`` shows it refusing
-a folder without one Liberty file.
+empty file, a file of the wrong kind, an SDC file that still refers to
+sign-off's procedures or a file that the manifest does not know makes ``make
+handoff`` fail. ``make handoff-rejects`` shows it refusing a folder without
+one Liberty file, and one whose front-end SDC still sources those procedures.
 
 The timing models are written without ``set_driving_cell``, because a model
 would otherwise carry the outside driver's delay in every arc. The chip's
-own constraints then give the drivers. The constraints count the port
-budgets from the mean clock arrival at the level's registers through the
-helper ``at_mean_arrival``, which the sign-off installation provides in
-``/opt/signoff/sdc.tcl`` and which each SDC file sources. A reader without
-that helper must replace it with the plain clock, and the budgets then
-count from the clock edge at the pin.
+own constraints then give the drivers.
+
+Delivered constraints
+---------------------
+
+Our constraints count the port budgets from the mean clock arrival at the
+level's registers. In ``constraints/`` they get that reference from the
+procedure ``at_mean_arrival`` of the sign-off installation, which answers
+with the plain clock before the tree is built and with the register nearest
+the mean at every corner once it is. The delivered files carry the answer
+instead, so they read in any timer without it. For each level and
+mode, ``flow/lib/handoff_sdc.tcl`` loads the routed level with its
+parasitics at SS and FF, reads the source constraints with the tree marked
+as built, and writes the mode's file with the shared part in place. Three
+kinds of line change on the way:
+
+* The line that sources sign-off's procedures becomes ``set_propagated_clock
+  [all_clocks]``, which ``at_mean_arrival`` also did.
+* Each ``set core_clock [at_mean_arrival clk]`` becomes its answer
+  with the pin written by name, for example ``set core_clock {-clock clk
+  -reference_pin {data_record[334]$_DFF_P_/CLK}}`` in the bank.
+* A block that applies only once the tree is built loses its condition and
+  keeps its body. This is the source latency of the partitions (180 ps at
+  the bank, 190 ps at the front end).
+
+Any other line that names those procedures or the tree flag stops the run, and so
+does a pin name that does not find the answer's pin again. The reference
+registers, with their clock arrival (source latency included), are the same
+in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 48 14 14
+
+   * - level
+     - clock
+     - reference pin
+     - SS (ps)
+     - FF (ps)
+   * - ``dfu_top``
+     - ``clk``
+     - ``u_fill_buffer.fill_data[392]$_DFF_P_/CLK``
+     - 366.7
+     - 246.6
+   * - ``dfu_top``
+     - ``pclk``
+     - ``u_apb_regs.heap_base_low[0]$_DFFE_PP_/CLK``
+     - 91.8
+     - 59.4
+   * - ``dfu_fe``
+     - ``clk``
+     - ``u_reorder.g_slot[21].ray_id_q[3]$_DFF_P_/CLK``
+     - 416.2
+     - 341.7
+   * - ``dfu_bank``
+     - ``clk``
+     - ``data_record[334]$_DFF_P_/CLK``
+     - 390.9
+     - 305.1
+
+The reference follows the layout, so the delivered files are rewritten
+whenever a level is routed again. ``make handoff`` then runs ``make
+handoff-sdc-check``, which times every routed level in the flow's timer at
+SS and FF twice, once with the source constraints and the tree marked as
+built and once with the delivered file read alone. For every input and
+output it compares the worst setup and the worst hold slack, and any
+difference above 0.1 ps fails. The report is written to
+``build/handoff_sdc/report.txt``. In the run at commit da0fcce, on layouts
+built from scratch, every figure agreed exactly.
+
+============  ====  =====  ===========================  ==========================
+level         mode  ports  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)
+============  ====  =====  ===========================  ==========================
+``dfu_top``   func  1,063  27.19 / 166.52               39.74 / 15.53
+``dfu_top``   scan  1,063  907.30 / 955.07              39.74 / 15.53
+``dfu_fe``    func  1,408  85.72 / 175.46               33.80 / 6.55
+``dfu_fe``    scan  1,408  5,606.26 / 5,732.08          33.80 / 6.55
+``dfu_bank``  func  1,095  73.66 / 195.53               29.06 / 8.54
+``dfu_bank``  scan  1,095  5,676.07 / 5,769.34          29.06 / 8.54
+============  ====  =====  ===========================  ==========================
+
+``make handoff-sdc-rejects`` shows the comparison refusing the bank's
+functional file with its reference replaced by the plain clock, as a reader
+without sign-off's procedures might have done. Its port slacks then moved by up to
+230 ps, and hold at the fill inputs fell to -163 ps at SS.
 
 Where the figures come from
 ---------------------------
@@ -394,8 +476,8 @@ Port budgets
 The top's budgets are the specification's limits. Those of the partitions
 are derived in *Thiers-DFU descriptor fetch unit*, section Latency and port
 budgets, and each partition's constraints also put the top's delivery
-ahead of its clock pin once the tree is built (205 ps at the front end,
-250 ps at the bank, section Clock latency of the same document). Every port also has a minimum delay of 0 ps. The table is
+ahead of its clock pin once the tree is built (190 ps at the front end,
+180 ps at the bank, section Clock latency of the same document). Every port also has a minimum delay of 0 ps. The table is
 read from the constraints as they stand, with each budget counted from the
 reference in its own row.
 
@@ -489,3 +571,16 @@ These points are not covered, or only in part:
   compared with flat timing.
 * Power comes from activity without cell delays, so glitch power is left
   out.
+* The flow's final stage reads the constraints before the parasitics, so
+  there ``at_mean_arrival`` picks other reference registers
+  (``data_record[101]`` in the bank, for example). The port slacks in its reports differ from those of
+  the delivered files by up to 6 ps in the bank and 23 ps in the front end
+  and the top. The delivered files follow sign-off, which reads the
+  parasitics first.
+* The delivered files were compared in the flow's timer only. OpenSTA read
+  the bank's functional file without errors, one corner a session, and was
+  compared on two ports alone. The input ``req_tag[3]`` agreed within
+  0.05 ps. On the output ``rsp_hit`` at SS it gave 194.7 ps of setup slack
+  against the flow's 167.8 ps, because it takes the reference register's
+  late arrival for the capture edge of an output delay, where the flow's
+  timer takes the early one less the common path pessimism.

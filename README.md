@@ -162,7 +162,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | every level to GDS, sign-off at each level with its figures recorded in `runs/signoff.csv` (the partitions side by side, then the top beside the project's own checks), with a log a step in `build/signoff/steps/` |
 | `make release-signoff` | the release bars on both partitions, after `make signoff` |
 | `make clock-budgets`, `make m7-tracks`, `make rejects` | the clock budget table, the M7 wires over each bank and the horizontal wires across the gap in each channel and strip, and every rejection case of the project's checks that needs a layout |
-| `make handoff` | every level's views for chip integration in `build/handoff`, with a manifest of sums and the building commit. `make handoff-rejects` shows the manifest refusing a folder without one view |
+| `make handoff` | every level's views for chip integration in `build/handoff`, with a manifest of sums and the building commit. Its SDC files carry the reference registers of the routed layout and read without sign-off's procedures, and `make handoff-sdc-check`, which it runs, compares their port slacks with those of the source constraints. `make handoff-rejects` shows the manifest refusing a folder without one view or with an SDC that still sources those procedures, and `make handoff-sdc-rejects` the comparison refusing bank constraints without their reference |
 | `make clock-tree-note`, `make integration-figures` | the generated tables of the clock-tree note (after `make targets-partitions targets-flat`) and of the integration guide. `make doc-rejects` shows both refusing a layout that changed since their runs |
 
 The build folder `build/` is made by the flow and is never committed.
