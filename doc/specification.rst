@@ -896,15 +896,18 @@ Clock tree
 
 The top's tree runs north from the clock pin, which stands on the south edge
 under the gap between the bank columns, along that gap, with its buffers in
-the south strip and the two channels. The tree builder balances registers,
-not partition pins. It counts each partition's own insertion from its timing
-view, so a partition with a shorter tree of its own gets its pin later. The
-plan's split below was re-derived from the routed trees (*Thiers-DFU
-descriptor fetch unit*, section Latency and port budgets, Clock latency):
-the front end's own insertion is budgeted at 230 ps and the bank's at
-215 ps, and the top delivers the front end's pin at about 190 ps and the
-banks' at about 180 ps, so the total stays near the plan's 420 ps. The
-clock-tree note (*Thiers-DFU clock tree*) gives the routed figures.
+the south strip and the two channels. The tree builder balances the top's
+registers and counts each partition's own insertion from its timing view,
+but it neither gives the front end, whose own tree is deeper, an earlier
+pin nor waits for the long trunk north. A balancing step after the tree
+therefore delays the banks' pins and the top's register tree until every
+register group, the top's own and those of the five partition instances,
+sees the clock at one arrival, and the ECO trims that step on the routed
+layout. The top delivers the front end's pin at about 190 ps and the
+banks' at about 210 ps, and every group's registers see the clock at about
+400 ps at SS (*Thiers-DFU descriptor fetch unit*, section Latency and port
+budgets, Clock latency). The clock-tree note (*Thiers-DFU clock tree*)
+gives the routed figures.
 
 .. list-table::
    :header-rows: 1
@@ -932,9 +935,8 @@ clock-tree note (*Thiers-DFU clock tree*) gives the routed figures.
      - 120 to 170 ps
      - 350 ps path sum
 
-The table keeps the plan's split; the built one is given above. That leaves
-about 175 ps of insertion margin and 40 ps of skew margin. The top's flops
-are balanced to the same arrival.
+The table keeps the plan's split. The built one is given above and leaves
+about 145 ps of insertion margin and 60 ps of skew margin.
 
 The SRAM clock pins come about 40 ps early because the macros need about 50 ps
 of input hold. With late SRAM clocks, hold at FF would need about 57 ps of

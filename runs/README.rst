@@ -47,6 +47,10 @@ release 1.1, sign-off   bank       sign-off        +72.5      0      +7.0       
 release 1.1, sign-off   front end  sign-off        +58.8      0      +5.1           0           0      29,370          5,881 / 14,145   release_1_1.rst
 release 1.1, sign-off   top        sign-off        +39.6      0      +1.7           0           0      21,819 placed   3,343 / 82,217   release_1_1.rst
 release 1.1, flat       flat       flat timing     +6.1       0      +6.9           n/a         n/a    n/a             n/a              release_1_1.rst
+clock balance C1        top        GDS             +38.5      0      +14.3          0           0      21,410 placed   3,301 / 82,217   flow_clock_balance.rst
+clock balance C2        top        GDS             +38.8      0      +13.6          0           0      21,405 placed   3,311 / 82,217   flow_clock_balance.rst
+clock balance C3        top        detailed route  n/a        n/a    n/a            0           69     routed          not recorded     flow_clock_balance.rst
+clock balance C4        top        global route    n/a        n/a    n/a            GRT-0116    n/a    placed          not recorded     flow_clock_balance.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had
