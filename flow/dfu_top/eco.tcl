@@ -29,7 +29,10 @@ set eco_cell_limit 650
 # At BUFx6f two fill pins of u_bank0 still read 313 and 334 ps, at the end of
 # wires that the router took partly on M5 and M6 around the strip, so the
 # column buffers take BUFx12f.
-set eco_least_drive {response_chain_*_repeater BUFx6f_ASAP7_75t_L column_* BUFx12f_ASAP7_75t_L}
+# In the balanced top sign-off read two response repeaters' far ends over
+# the east first-row bank at 337 and 342 ps behind BUFx6f, so the response
+# repeaters take BUFx12f as the column buffers do.
+set eco_least_drive {response_chain_*_repeater BUFx12f_ASAP7_75t_L column_* BUFx12f_ASAP7_75t_L}
 
 # Slew repair keeps 30% of each limit in hand on the extracted wires. After
 # the drivers above, sign-off still read one column buffer's input at
