@@ -160,13 +160,13 @@ the tables never mix an old sign-off run with a new layout.
 figures                                           from
 ================================================  ====================================================================================================================
 outline, pins, supply pins                        ``dfu_top.lef`` 9c1b1a59c54c, ``dfu_fe.lef`` 75204f73a831, ``dfu_bank.lef`` faf18c36611a
-scan ports                                        the top's routed DEF 4491b817d87f
-scan chains                                       the chain trace of the routed netlists, ``dfu_top`` e5d5bba65eea, ``dfu_fe`` a95290f4e30f, ``dfu_bank`` 0ddda4b202b5
-power, drop and verdicts                          ``runs/signoff.csv``, recorded at commit 9c32f42
-drop location and sign-off scope of ``dfu_bank``  its sign-off report (version 1.6d), from the sources of commit 91c0d68
+scan ports                                        the top's routed DEF ccf6599bc0c0
+scan chains                                       the chain trace of the routed netlists, ``dfu_top`` fd381366a43a, ``dfu_fe`` a95290f4e30f, ``dfu_bank`` 0ddda4b202b5
+power, drop and verdicts                          ``runs/signoff.csv``, recorded at commit 410ec36
+drop location and sign-off scope of ``dfu_bank``  its sign-off report (version 1.6d), from the sources of commit dd3701c
 drop location and sign-off scope of ``dfu_fe``    its sign-off report (version 1.6d), from the sources of commit f4fc988
 drop location and sign-off scope of ``dfu_top``   its sign-off report (version 1.6d), from the sources of commit 109ce73
-this page's tables                                written at commit cf01123-dirty
+this page's tables                                written at commit e79843f-dirty
 ================================================  ====================================================================================================================
 
 .. end generated: sources
@@ -183,7 +183,7 @@ describes.
 ============  ======  =================  ==========  ====================  ===========
 level         placed  outline (um)       area (um2)  standard cells (um2)  signal pins
 ============  ======  =================  ==========  ====================  ===========
-``dfu_top``   1       210.006 x 391.500  82,217.3    3,342.9               1,063
+``dfu_top``   1       210.006 x 391.500  82,217.3    3,400.4               1,063
 ``dfu_fe``    1       199.962 x 70.740   14,145.3    5,880.9               1,408
 ``dfu_bank``  4       94.554 x 132.300   12,509.5    934.6                 1,095
 ============  ======  =================  ==========  ====================  ===========
@@ -353,7 +353,7 @@ level            placed  power (mW)  static drop  drop (mV)  share  sign-off
 ``dfu_top``      1       207.4       1.68%        11.76      2%     PASS
 ``dfu_fe``       1       78.2        0.61%        4.30       1%     PASS
 ``dfu_bank``     4       29.8        0.28%        1.97       1%     PASS
-top logic alone          10.0
+top logic alone          10.1
 ===============  ======  ==========  ===========  =========  =====  ========
 
 .. end generated: power
@@ -544,7 +544,7 @@ level         check            what ran                                         
 ``dfu_fe``    DRC              36 of 160 windows                                      24,693 markers in 12 rules that stock blocks also break
 ``dfu_fe``    LVS              metal and vias traced to the cells' pins               no devices extracted
 ``dfu_fe``    power            run ``workload``, func mode, TT                        activity without cell delays
-``dfu_top``   DRC              176 of 880 windows                                     136,702 markers in 14 rules that stock blocks also break
+``dfu_top``   DRC              176 of 880 windows                                     136,293 markers in 14 rules that stock blocks also break
 ``dfu_top``   LVS              metal and vias traced to the cells' pins               no devices extracted
 ``dfu_top``   power            run ``workload``, func mode, TT                        activity without cell delays
 ============  ===============  =====================================================  ========================================================

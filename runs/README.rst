@@ -51,6 +51,10 @@ clock balance C1        top        GDS             +38.5      0      +14.3      
 clock balance C2        top        GDS             +38.8      0      +13.6          0           0      21,405 placed   3,311 / 82,217   flow_clock_balance.rst
 clock balance C3        top        detailed route  n/a        n/a    n/a            0           69     routed          not recorded     flow_clock_balance.rst
 clock balance C4        top        global route    n/a        n/a    n/a            GRT-0116    n/a    placed          not recorded     flow_clock_balance.rst
+release 1.2, sign-off   bank       sign-off        +72.5      0      +7.0           0           0      3,586           935 / 12,509     release_1_2.rst
+release 1.2, sign-off   front end  sign-off        +58.8      0      +5.1           0           0      29,370          5,881 / 14,145   release_1_2.rst
+release 1.2, sign-off   top        sign-off        +42.8      0      +7.7           0           0      21,405 placed   3,400 / 82,217   release_1_2.rst
+release 1.2, flat       flat       flat timing     +43.4      0      +6.9           n/a         n/a    n/a             n/a              release_1_2.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had

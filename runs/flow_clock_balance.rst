@@ -137,6 +137,26 @@ south edge beside the gap (174% of capacity at x = 92 um). Both were
 dropped. Lockup latches between gated groups, or grouping within bands,
 were not tried.
 
+Slew on the response repeaters
+------------------------------
+
+The first release run of C2 (commit 448ba44) signed off both partitions
+and passed every own check, but sign-off failed the top on electrical:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst response_chain_261_east/B 0.3424 ns (at most 0.32),
+        response_chain_194_east/B 0.3373 ns (at most 0.32)
+   fail slew/func/TT: 1 pins over; worst response_chain_261_east/B 0.3219 ns (at most 0.32)
+
+Both pins are the far ends of response repeaters in the middle channel,
+whose BUFx6f drives about 145 um of M7 over the east first-row bank to the
+join gate under the front end. The flow's extraction had read them within
+its 30% slew margin. The column buffers, on wires as long, had already
+needed BUFx12f, so the ECO now keeps at least BUFx12f on the 772 response
+repeaters too. Sign-off's electrical group then passed on the rebuilt top
+(13 of 13 items), and the top's cell area grew from 3,310.8 to 3,400.4 um2.
+
 Not checked
 -----------
 
