@@ -22,38 +22,40 @@ Run records are in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.1 is commit cf01123. Its figures come from the release run at that
-commit (record `runs/release_1_1.rst`), which built every level from an
-empty build folder in a clean clone, ran `make signoff` (the whole sign-off
-at each level in both modes, then the project's own checks on the same
-layouts) and then the release bars. The banks now stand in two columns of
-two under the front end, and the die is 210.006 x 391.5 um (82,217 um2,
-1.86 to 1), within the goal of 85,000 um2 (run record "Outline in two bank
-columns").
+Release 1.2 is commit e79843f. Its figures come from the release run at that
+commit (record `runs/release_1_2.rst`), which built every level from an
+empty build folder in a clean clone, ran `make signoff` and then the
+release bars. The top's clock tree is now built to the partitions'
+budgets: a balancing step after the tree, trimmed on the routed layout,
+brings the registers of all six groups (the top's own and the five
+partition instances) within 11.8 ps of their mean at SS and FF (run record
+"Clock balance").
 
-| level | sign-off | figures (release run, commit cf01123) |
+| level | sign-off | figures (release run, commit e79843f) |
 |---|---|---|
 | `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +72.5 ps, hold +7.0 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
 | `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.61% (4.30 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
-| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +39.6 ps, hold +1.7 ps, drop 1.68% (11.76 mV) with every partition's power (207.4 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
+| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +42.8 ps, hold +7.7 ps, drop 1.68% (11.8 mV) with every partition's power (207.5 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
 
-Every level is signed off, the die-area goal included, and the open-items
-list is empty. One of the project's own checks is not met: `make
-clock-budgets` holds each partition's registers within 20 ps of the
-partitions' mean, and the front end's stand 20.2 ps after it, so `make
-signoff` ends with `failed: own-checks` on that check alone. Flat setup and
-hold are met in both modes at SS and FF, and the flat spread of 49.0 ps at
-SS is within the specification's 100 ps limit and its 60 ps budget. The
-top's tree builder balances each partition from its timing view and is
-bounded on skew, not asked to close it. Two attempts to steer it were
-dropped: a later clock for the second bank row made the tree about 120 ps
-deeper, and a wider skew limit still left the front end 46 ps after the
-top's registers (run record "Outline in two bank columns").
+The project's own checks all pass in that run, `make clock-budgets`
+included, and `make rejects` refuses every bad input.
 
-Other weaknesses: the SRAM views are typical only (10% derate), the top's
-DRC deck ran on a sample of windows (176 of 880), and the partitions' source
-latencies follow a tree whose deliveries moved by up to 45 ps between
-builds on the same settings.
+The top's recorded sign-off ran twice in that run. `make signoff` was
+started with all three levels' sign-off side by side to save time, so the
+top's `levels` group ran before the partitions had judged their own GDS
+and failed on that alone. The top's sign-off was then run again alone in
+the same folder and passed, and its release bar ran after it (record
+`runs/release_1_2.rst`). With the Makefile's own order, which signs off the
+partitions first, that failure does not arise.
+
+Weaknesses: the top's hold buffers did not fall with the balance (8.58% of
+its cell area). Most of them (2,729) pad scan links of its own chain
+between flops behind different clock gates, and two attempts to group the
+chain by clock gate failed routing (run record "Clock balance"). The SRAM
+views are typical only (10% derate), the top's DRC deck ran on a sample of
+windows, and the flow's own final reports pick each level's port reference
+before the wires are extracted, so their port slacks differ from sign-off's
+by up to 23 ps (*Thiers-DFU integration*, section Delivered constraints).
 
 `make place-dfu_top` passes its own constraint check (run with 4 threads
 at commit 4d13f2e). The layout tool's `check_setup` still lists the first
@@ -78,6 +80,17 @@ testbench is locked as it stands. From here an RTL change needs a reason
 from a sign-off report, a review finding or a failing test (specification,
 section RTL freeze).
 
+## Release 1.2
+
+| item | |
+|---|---|
+| commit | e79843f |
+| clock | top's tree balanced to the partitions' budgets (front end's pin 185.1 ps, banks' 199.1 to 209.8 ps at SS; bank source latency 210 ps); register groups 13.3 ps apart at SS and 17.4 ps at FF |
+| sign-off | every level SIGNOFF PASS with `--record` (the top in a second run, see above); `--release`: `dfu_bank` and `dfu_fe` PASS, `dfu_top` PASS |
+| own checks | flat timing in both modes at SS and FF, clock budgets with the top's registers in the balance, insertion, skew, hold buffers by crossing, SLVT, utilization, channels, scan shift through all 8 chains, four-state reset check: all pass |
+| hand-off | `make handoff` writes 27 views with `manifest.json`, and every SDC now carries the reference register of its routed level and reads without the sign-off installation; its port slacks equal those of the source constraints at every level and mode |
+| integration | [Thiers-DFU integration](doc/integration.rst) and [Thiers-DFU clock tree](doc/clock_tree.rst) with the picture of the routed tree, regenerated from the release run's layouts |
+
 ## Release 1.1
 
 | item | |
@@ -88,6 +101,16 @@ section RTL freeze).
 | own checks | flat timing in both modes at SS and FF, insertion, skew, hold buffers, SLVT, utilization, channels, scan shift through all 8 chains, four-state reset check: pass; `make clock-budgets`: fails on the balance (front end +20.2 ps against 20) |
 | hand-off | `make handoff` writes `build/handoff/`: for `dfu_top`, `dfu_fe` and `dfu_bank` the GDS, LEF abstract, Liberty at SS, TT and FF, routed netlist, SPEF and the func and scan SDC, 27 views in all, with `manifest.json` (sizes, SHA-256 sums, building commit; it marks the tree dirty because the runs rewrite `runs/*.csv` and the pictures) |
 | integration | [Thiers-DFU integration](doc/integration.rst) and [Thiers-DFU clock tree](doc/clock_tree.rst), regenerated from the release run's layouts |
+
+Release 1.1 signed off every level, and its own checks passed but for the
+clock balance (the front end 20.2 ps after the partitions' mean, against
+20 ps). Its record is `runs/release_1_1.rst`.
+
+| level | sign-off | figures (release run, commit cf01123) |
+|---|---|---|
+| `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +72.5 ps, hold +7.0 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
+| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.61% (4.30 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
+| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +39.6 ps, hold +1.7 ps, drop 1.68% (11.76 mV) with every partition's power (207.4 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
 
 ## Release 1.0
 
@@ -115,7 +138,7 @@ Release 1.0 signed off the partitions in one column, 210.006 x 489.24 um
 
 ## Targets
 
-Figures are from the release 1.1 run at commit cf01123. Flat figures come
+Figures are from the release 1.2 run at commit e79843f. Flat figures come
 from the project's own checks with every partition read flat
 (`runs/targets.csv`, run `targets_flat`), the partitions' from run
 `targets_partitions`. Every figure that involves an SRAM pin rests on the
@@ -123,25 +146,26 @@ macros' typical-only timing (10% derate), so those are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +6.1 ps (func), +655.6 ps (scan); sign-off bank +72.5 ps, front end +58.8 ps, top +39.6 ps | `targets_flat`, sign-off |
-| hold at SS and FF | met flat | flat +19.3 ps SS, +6.9 ps FF (func and scan); sign-off bank +7.0 ps, front end +5.1 ps, top +1.7 ps | `targets_flat`, sign-off |
-| hold buffers | under 10% of cell area | bank 6.65%, front end 3.28%, top 8.68% | `targets_partitions`, `targets_flat` |
-| insertion, top clock pin to any flop or SRAM pin | 595 ps | 439.3 ps at SS, 305.8 ps at FF, flat | `targets_flat` |
-| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); latency within 15 ps of the delivery; each partition's registers within 20 ps of the partitions' mean | front end 226.2 ps, bank 210.9 ps; delivered 190.7 ps (latency 190) and 180.8 ps (latency 180); **balance missed: the front end's registers 20.2 ps after the mean** | `make clock-budgets` (fails) |
-| skew across core-clock flops | 100 ps | flat 49.0 ps at SS, 55.9 ps at FF; each level under 22 ps | `targets_flat` |
-| `query_ready` branch | 120 to 170 ps | 133.4 ps at SS | `targets_flat` |
-| SLVT share | at most 28% | bank 0.12%, front end 3.41%, top 3.11%, unit 2.40% | `targets_partitions`, `targets_flat` |
+| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +43.4 ps (func), +656.7 ps (scan); sign-off bank +72.5 ps, front end +58.8 ps, top +42.8 ps | `targets_flat`, sign-off |
+| hold at SS and FF | met flat | flat +19.3 ps SS, +6.9 ps FF (func and scan); sign-off bank +7.0 ps, front end +5.1 ps, top +7.7 ps | `targets_flat`, sign-off |
+| hold buffers | under 10% of cell area | bank 6.65%, front end 3.28%, top 8.58% (by crossing in `doc/hold_buffers.inc`) | `targets_partitions`, `targets_flat`, `make hold-buffers` |
+| insertion, top clock pin to any flop or SRAM pin | 595 ps | 450.8 ps at SS, 300.7 ps at FF, flat | `targets_flat` |
+| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); delivery within 15 ps of the view's latency at SS; every register group, the top's own included, within 20 ps of the groups' mean at SS and FF | front end 226.2 ps, bank 210.9 ps; delivered 185.1 ps (latency 190) and 199.1 to 209.8 ps (latency 210); largest offset +11.8 ps (front end, FF) | `make clock-budgets` |
+| skew across core-clock flops | 100 ps | flat 36.2 ps at SS, 26.6 ps at FF; each level under 27 ps | `targets_flat` |
+| `query_ready` branch | 120 to 170 ps | 134.2 ps at SS | `targets_flat` |
+| SLVT share | at most 28% | bank 0.12%, front end 3.41%, top 3.78%, unit 2.58% | `targets_partitions`, `targets_flat` |
 | starting utilization | 52% | bank 51.92%, front end 52.60% | `targets_partitions` |
 | channels between partitions | at most 12 um | 11.89 um widest | `targets_flat` |
 | die area | at most 85,000 um2 | 82,217 um2, 1.86 to 1 | sign-off goals |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.28%, front end 0.61%, top 1.68% (11.76 mV) | sign-off |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.28%, front end 0.61%, top 1.68% (11.8 mV) | sign-off |
 | throughput on hits | 1.0 query a cycle | 1.000 | sign-off bench, `bench_hit_queries_per_cycle` |
 | DRC | no class beyond a stock block's | no marker outside the stock classes at any level (the top's deck ran on 176 of its 880 windows) | sign-off |
 | scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists | `make scan-shift` |
 | four-state reset | no unknown control output | passes, and the two planted faults are caught | `make reset-check` |
 
-Release 1.0's figures, for the single column at commit 109ce73, stand in
-its record (`runs/release_1_0.rst`) and in the Release 1.0 section above.
+Release 1.1's and 1.0's figures stand in their records
+(`runs/release_1_1.rst`, `runs/release_1_0.rst`) and in their sections
+above.
 
 ## Tools
 
