@@ -93,7 +93,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 
 # Clock tree, SRAM clocks and repair at both corners
 CTS_SCRIPTS := flow/lib/kit.tcl flow/lib/cts.tcl flow/lib/clock_report.tcl flow/lib/hold_repair.tcl \
-  flow/lib/rows.tcl flow/lib/early_branch.tcl flow/lib/clock_balance.tcl \
+  flow/lib/rows.tcl flow/lib/early_branch.tcl flow/lib/clock_balance.tcl flow/lib/scan_order.tcl \
   tools/layout_hooks/clock_tree.tcl tools/layout_hooks/hold_repair.tcl
 
 $(BUILD)/%/cts.sum: $(BUILD)/%/place.odb FORCE
@@ -133,8 +133,16 @@ $(BUILD)/%/eco.sum: $(BUILD)/%/route.odb FORCE
 	$(call content_sum,$(BUILD)/$*/route.def $(ECO_SCRIPTS) $(addprefix flow/$*/,setup.tcl clock.tcl route.tcl eco.tcl) \
 	  $(call sdc_files,$*))
 
+# At the top the first pass's routing moves the clock branches by up to
+# 10 ps through coupling, so a second pass balances and repairs hold again
+ECO_TWO_PASS := dfu_top
+eco_first = $(if $(filter $1,$(ECO_TWO_PASS)),eco_first,eco)
+
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.sum
-	$(call layout_env,$*) $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/logs/eco.log)
+	$(call layout_env,$*) ECO_INPUT=route ECO_OUTPUT=$(call eco_first,$*) \
+	  $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/logs/$(call eco_first,$*).log)
+	$(if $(filter $*,$(ECO_TWO_PASS)),$(call layout_env,$*) ECO_INPUT=eco_first ECO_OUTPUT=eco \
+	  $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/logs/eco.log))
 	@cat $(BUILD)/$*/reports/eco_summary.rpt
 
 $(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;

@@ -52,6 +52,13 @@ set early_branch_points [list \
 # tree does, and the top's hold buffers fell from 10.4% to 7.1% of its cells.
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 
+# Scan chains in tree order
+# Stitched by location, the top's own chains joined flops behind different
+# clock gates at most links, and 2,729 hold buffers padded the skew between
+# those gated branches at FF. After the tree each chain follows its clock
+# tree instead, ordered by the FF arrivals: chain, port out, clock, corner.
+set scan_order_chains {{scan_in[6] scan_out[6] clk FF} {scan_in[7] scan_out[7] pclk FF}}
+
 # Hold waits for the global routes
 # On placement estimates the hops from the banks into the response station
 # read as hold misses, and their padding came out 48 ps over what the routed

@@ -14,7 +14,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set balance_report [open $reports/${clock_balance_stage}_balance.rpt w]
+if {![info exists clock_balance_report]} {
+  set clock_balance_report ${clock_balance_stage}_balance
+}
+set balance_report [open $reports/$clock_balance_report.rpt w]
+set clock_balance_changes 0
 
 proc clock_cell_output {inst} {
   set name [[$inst getMaster] getName]
@@ -234,6 +238,8 @@ foreach group $groups {
   }
   set reference [expr {max($reference, $lateness)}]
 }
+# Each partition's view assumes its target, so no group is aimed earlier
+set reference [expr {max($reference, 0.0)}]
 puts $balance_report [format "%s: common lateness against the targets %+.1f ps at SS, balance buffer %.1f ps" \
   $clock_balance_stage $reference $step]
 
@@ -264,6 +270,7 @@ foreach group $groups {
       $ahead connect $input_net
       set late [expr {$late - $step}]
       incr removed
+      incr clock_balance_changes
     }
     set shift [expr {-$step * $removed}]
   } else {
@@ -284,6 +291,7 @@ foreach group $groups {
       set insert_at [$buffer findITerm A]
       lappend added [[lindex $masters 0] getName]
       incr index
+      incr clock_balance_changes
     }
     set shift [expr {$shift + $step * $count}]
     puts $balance_report [format "%-44s target %5.1f  SS %5.1f -> %5.1f (counted)  buffers off %d on %d" \

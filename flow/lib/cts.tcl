@@ -57,6 +57,23 @@ if {[llength $sram_pins]} {
   set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_pins]
 }
 
+# Register lead
+# A level may ask the registers of some modules to come ahead of the rest,
+# in the same way, as pairs of an instance pattern and a lead in ps.
+if {[info exists clock_lead_registers]} {
+  foreach {pattern lead} $clock_lead_registers {
+    set lead_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]
+          && [$inst findITerm CLK] ne "NULL"} {
+        lappend lead_pins "[$inst getName]/CLK"
+      }
+    }
+    set_clock_latency [expr {-$lead}] [get_pins $lead_pins]
+    puts "clock lead of $lead ps on [llength $lead_pins] registers $pattern"
+  }
+}
+
 # Registers on a branch of their own stay off the tree
 if {[info exists early_branch_registers]} {
   foreach name $early_branch_registers {
@@ -84,6 +101,11 @@ if {[info exists clock_balance_pins]} {
   source $flow/lib/clock_balance.tcl
 }
 report_insertion $reports/cts_insertion_tree.rpt
+
+# Scan chains in tree order
+if {[info exists scan_order_chains]} {
+  source $flow/lib/scan_order.tcl
+}
 
 # Repair against budgets that follow the tree
 set ::clock_tree_built 1

@@ -7,10 +7,18 @@ set reports $build/reports
 file mkdir $reports
 set start_time [clock seconds]
 
+# A level may run the ECO twice, the second pass on the first one's layout
+set eco_input route
+set eco_output eco
+if {[info exists ::env(ECO_INPUT)]} {
+  set eco_input $::env(ECO_INPUT)
+  set eco_output $::env(ECO_OUTPUT)
+}
+
 set corners {SS FF}
 source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
-read_db $build/route.odb
+read_db $build/$eco_input.odb
 source $flow/$block_name/setup.tcl
 source $flow/$block_name/clock.tcl
 source $flow/$block_name/route.tcl
@@ -69,7 +77,7 @@ if {[info exists direct_outputs]} {
 # Extracted wires at both corners, from the kit's one rules file
 proc read_extraction {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  set spef $::build/eco_extracted.spef
+  set spef $::build/${::eco_output}_extracted.spef
   write_spef $spef
   foreach corner_name $::corners {
     read_spef -corner $corner_name $spef
@@ -114,8 +122,8 @@ proc timing_figures {} {
 
 proc write_summary {file_name before after notes} {
   set channel [open $file_name w]
-  puts $channel [format "ECO on route.odb of %s: setup margin %s ps, hold margin %s ps, repairs: %s" \
-    $::block_name $::eco_setup_margin $::eco_hold_margin $::eco_repairs]
+  puts $channel [format "ECO on %s.odb of %s: setup margin %s ps, hold margin %s ps, repairs: %s" \
+    $::eco_input $::block_name $::eco_setup_margin $::eco_hold_margin $::eco_repairs]
   foreach line $notes {
     puts $channel $line
   }
@@ -144,7 +152,7 @@ proc write_summary {file_name before after notes} {
 # Before repair
 read_extraction
 set before [timing_figures]
-report_stage eco_before
+report_stage ${eco_output}_before
 
 # Repairs that the level allows and the figures ask for
 set needs {}
@@ -169,15 +177,19 @@ if {"design" in $eco_repairs && [info exists design_slew_margin]} {
 # make takes it as newer than the stage's sum file
 proc pass_on_routed {reason} {
   puts "ECO: $reason"
-  write_summary $::reports/eco_summary.rpt $::before $::before [list "ECO: $reason" \
-    "eco.odb is route.odb unchanged; the router did not run"]
+  write_summary $::reports/${::eco_output}_summary.rpt $::before $::before [list "ECO: $reason" \
+    "$::eco_output.odb is $::eco_input.odb unchanged; the router did not run"]
   foreach suffix {odb def} {
-    file copy -force $::build/route.$suffix $::build/eco.$suffix
-    file mtime $::build/eco.$suffix [clock seconds]
+    file copy -force $::build/$::eco_input.$suffix $::build/$::eco_output.$suffix
+    file mtime $::build/$::eco_output.$suffix [clock seconds]
   }
   exit
 }
 
+# A level with a balancing step checks its groups on every pass
+if {[info exists clock_balance_pins]} {
+  dict lappend needs balance "clock balance"
+}
 if {![llength $needs]} {
   pass_on_routed "nothing to repair"
 }
@@ -233,8 +245,12 @@ if {[info exists eco_least_drive]} {
 # Clock balance on the extracted tree, ahead of the repairs that depend on it
 if {[info exists clock_balance_pins]} {
   set clock_balance_stage eco
+  set clock_balance_report ${eco_output}_balance
   source $flow/lib/rows.tcl
   source $flow/lib/clock_balance.tcl
+  if {$clock_balance_changes && "hold" in $eco_repairs} {
+    dict lappend needs hold "hold after the balance moved a group"
+  }
 }
 
 if {[dict exists $needs design]} {
@@ -322,13 +338,13 @@ foreach name [dict keys $changed_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
 # The router can stop on a pin that it finds no access point for, on a net
 # that the ECO did not touch (DRT-1231). The error names no net to the
 # script, so every signal wire goes and the nets are routed again from their
 # guides, at the cost of one whole detailed route.
-set drc_report $reports/eco_drc.rpt
+set drc_report $reports/${eco_output}_drc.rpt
 set route_options [list -output_drc $drc_report -bottom_routing_layer M2 \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
 if {[catch {detailed_route {*}$route_options} message]} {
@@ -344,8 +360,8 @@ if {[catch {detailed_route {*}$route_options} message]} {
 if {[file size $drc_report] > 0} {
   error "ECO: the router left violations, see $drc_report"
 }
-lappend notes "router violations 0 (reports/eco_drc.rpt)"
-check_antennas -report_file $reports/eco_antenna.rpt
+lappend notes "router violations 0 (reports/${eco_output}_drc.rpt)"
+check_antennas -report_file $reports/${eco_output}_antenna.rpt
 
 # Fillers
 # SLVT cells sit in their own implant, so each threshold needs its own fillers
@@ -359,13 +375,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db $build/eco.odb
-write_def $build/eco.def
+write_db $build/$eco_output.odb
+write_def $build/$eco_output.def
 
 # After repair
 read_extraction
 set after [timing_figures]
-report_stage eco_after
+report_stage ${eco_output}_after
 foreach corner_name $corners {
   foreach side {max min} check {setup hold} {
     set under [lindex [dict get $after $corner_name $side] 3]
@@ -375,4 +391,4 @@ foreach corner_name $corners {
     }
   }
 }
-write_summary $reports/eco_summary.rpt $before $after $notes
+write_summary $reports/${eco_output}_summary.rpt $before $after $notes
