@@ -268,6 +268,82 @@ neighbour's clock to output, so hold at a boundary register is met inside the
 partition alone. The short hops between ``u_bank0`` and the stations, which
 cross between clock branches, are closed at the top.
 
+Hold budget of the top
+----------------------
+
+Hold is checked at FF. The launch clock's early arrival, plus the clock to
+output and the shortest path, must come after the capture clock's late
+arrival plus the 8 ps hold uncertainty and the capture register's hold
+time. Both clock paths carry the 5% derates below their common point, and
+common-path pessimism removal gives the rest back. The flow pads every end
+whose slack is under 14 ps on global routes (15 ps in the ECO), which
+covers the step to sign-off's extraction, so an end is padded whenever its
+own slack falls short of that margin. The figures below come from the
+release 1.2 layout rebuilt at commit c9bf1da, read at FF with extracted
+wires (run record "Hold recovery").
+
+=====================================================  ==========
+figure at FF                                           ps
+=====================================================  ==========
+``SDFHx1`` clock to ``QN``, shortest                   31
+``SDFHx1`` hold time at ``SI`` and ``D``               6 to 7
+``HB1xp67`` and ``HB3xp67`` delay, light load          11 and 25
+hold uncertainty                                       8
+=====================================================  ==========
+
+Each crossing class needs the following.
+
+Scan links on one leaf buffer
+   Both flops hang on one leaf net, so only about 2 ps of leaf wire lies
+   below the common point. A direct link has 31 - 6.5 - 8 - 2, about 15 to
+   17 ps of slack, and needs no padding. In release 1.2, 1,379 such links
+   carried 20 buffers.
+
+Scan links between gated branches
+   The common point lies above both clock gates. In the worst link read
+   (``u_fill_buffer.g_entry[3].stored_low[29]`` into
+   ``u_fill_buffer.fill_data[278]``) the capture branch arrives 289.7 ps
+   late against the launch's 249.5 ps early, and 25.9 ps of that is common
+   path, so 14.3 ps remain. The slack is then 31 - 14.3 - 8 - 6.8, about
+   2 ps, and two ``HB1xp67`` pad it to the margin. The chains were stitched
+   by location at placement, so 2,968 of the 4,137 links of the ``clk``
+   chain joined flops of different leaf buffers, and they carried 2,729
+   buffers. After the tree, each chain is now stitched again in the tree's
+   order (section Scan of the specification). Only the links between
+   branches, about 150, can still need padding, and since sibling branches
+   follow latest first, such a link runs from a later clock to an earlier
+   one. The budget for the top's own scan links is 300 buffers.
+
+L2 fill data into the fill buffer
+   ``l2_fill_data`` counts from the reference register with a minimum delay
+   of 0 ps. The timer finds no common path between a reference pin and a
+   capture register, so both whole clock paths carry their derate. The
+   reference register reads 251.0 ps early and the capture register 286.1 ps
+   late, while their midpoints are 269.4 and 272.4 ps. Of the 35 ps, only
+   3 ps are skew of the tree. With 8 ps of uncertainty and 6.4 ps of hold
+   time, less the 11 ps of the input buffer, each bit needs about 38 ps of
+   delay, and 52 ps with the margin: two ``HB3xp67`` (859 buffers). No
+   change of the tree recovers the derate. The entries would have to lead
+   the reference by about 40 ps, and the same padding would then move onto
+   the entries' outputs into the four banks' ``fill_data`` pins, so this
+   padding stays.
+
+Banks into the response station
+   The banks' boundary registers launch at about 250 ps at FF (the pin at
+   130 ps and the bank's own insertion), and a response bit reaches the
+   bank pin at 286 to 292 ps early. The station captures at about 287 ps
+   late with 11 ps of common path, so the hop's own slack is about 10 ps,
+   under the 14 ps margin, and one ``HB3xp67`` pads each bit (564 buffers).
+   The station's registers lie 10 to 15 ps after the banks' registers.
+   They are asked to lead the rest of the top's registers by 15 ps in the
+   tree, which the hops can spare, since they keep 167 ps of setup slack at
+   SS. The station's outputs into the front end then launch 15 ps earlier,
+   which the front end's inputs must absorb.
+
+The aim is at most 2,129 hold buffers on the top (4.3% of its cell area),
+with at most 300 on its own scan links, while the flat setup slack at SS
+stays at +30 ps or more and every other target of release 1.2 holds.
+
 Summary
 -------
 

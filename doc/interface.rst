@@ -406,7 +406,9 @@ Scan
 
 In ``scan`` mode both clocks shift at 10 ns with ``scan_en`` high. The eight
 chains are those listed for ``scan_in``. ``scan_en`` must be low in ``func``
-mode.
+mode. The flops of a chain follow the layout, not the RTL, so a pattern
+set must be built from the trace of the delivered netlist, which gives each
+chain's order, length and polarity.
 
 Partition ports
 ===============

@@ -601,6 +601,17 @@ with ``scan_en`` high. The flow stitches eight chains, and the RTL ties
    * - 7
      - top, ``pclk`` domain
 
+The partitions' chains are stitched by location after a first placement,
+in a serpentine over bands of rows. The top's own chains are stitched again
+once its clock tree is built, in the order of that tree. The flops of one
+leaf buffer follow each other, nearest first, and sibling branches follow
+each other latest first at FF, so a link between branches runs from a later
+clock to an earlier one and needs little hold padding. A chain never ends
+on the first stage of a synchronizer. The order and length of every chain,
+and whether its output is true or complemented, come from the trace of the
+routed netlists (*Thiers-DFU integration*, section Scan), and the tester
+must take them from there, because they change with each layout.
+
 Resets
 ------
 
