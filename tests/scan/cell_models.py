@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--kit-models", required=True, help="folder of the kit's RVT cell models")
     parser.add_argument("--macro-liberty", required=True, help="folder of the macros' Liberty views")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--timed", action="store_true",
+                        help="keep the specify blocks for SDF, with no fixed clock-to-output")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -67,7 +69,9 @@ def main():
     modules, primitives = kit_texts(arguments.kit_models)
     if not modules:
         sys.exit(f"no cell models in {arguments.kit_models}")
-    output = ["`timescale 1ns/10ps", ""]
+    # SDF delays come in fractions of a picosecond, and hold margins of a few
+    # picoseconds would be lost in the kit's 10 ps precision.
+    output = ["`timescale 1ns/1fs" if arguments.timed else "`timescale 1ns/10ps", ""]
     output += primitives.values()
     missing = []
     for master in sorted(masters):
@@ -78,7 +82,7 @@ def main():
                 missing.append(master)
                 continue
             model = re.sub(r"^module\s+\w+", f"module {master}", model)
-            if "altos_dff" in model:
+            if "altos_dff" in model and not arguments.timed:
                 model = re.sub(r"\bbuf\s*\((QN?),", rf"buf #({CLOCK_TO_OUTPUT}) (\1,", model)
             output.append(model)
             continue

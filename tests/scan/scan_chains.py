@@ -162,6 +162,7 @@ def main():
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--header", required=True, help="SystemVerilog include for the testbench")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--flops", help="chain and name of every chained flop, one a line")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -211,6 +212,9 @@ def main():
     Path(arguments.header).write_text(
         f"localparam int CHAIN_LENGTH [{arguments.chains}] = '{{{', '.join(map(str, lengths))}}};\n"
         f"localparam int CHAIN_INVERSIONS [{arguments.chains}] = '{{{', '.join(map(str, inversions))}}};\n")
+
+    if arguments.flops:
+        Path(arguments.flops).write_text("".join(f"{chain}\t{name}\n" for name, chain in chained.items()))
 
     report = ["chain  length  inversions  parity  gated flops  clock"] + lines
     report.append(f"scan flops: {len(every_flop)}, on chains: {len(chained)}")

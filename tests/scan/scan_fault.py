@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Break a chain in a copy of a layout netlist, as a case file describes."""
+"""Break a chain in a copy of a layout netlist or of its SDF, as a case file describes."""
 
 import argparse
 import re
@@ -17,10 +17,44 @@ def chain_flops(design, module_name, port):
     return [instance for context, instance in reversed(flops) if not context]
 
 
+def sdf_name(name):
+    """An instance name as the SDF writes it, with special characters escaped."""
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name.lstrip("\\").strip())
+
+
+def late_clock(sdf_text, flop, picoseconds):
+    """The wire into one flop's CLK pin made longer by a fixed delay."""
+    pin = f"{sdf_name(flop.name)}/CLK"
+    wire = re.compile(rf"^(\s*\(INTERCONNECT \S+ {re.escape(pin)} )(.*)\)$", re.M)
+    matches = list(wire.finditer(sdf_text))
+    if len(matches) != 1:
+        sys.exit(f"{len(matches)} wires into {pin} in the SDF")
+    match = matches[0]
+    values = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group()) + picoseconds:.4f}", match.group(2))
+    print(f"{pin}: {match.group(2)} now {values}")
+    return sdf_text[:match.start()] + match.group(1) + values + ")" + sdf_text[match.end():]
+
+
+def hold_limit(sdf_text, flop, picoseconds):
+    """Every hold limit of one flop's SI pin set to a fixed value."""
+    start = sdf_text.find(f"(INSTANCE {sdf_name(flop.name)})")
+    end = sdf_text.find("\n (CELL", start)
+    if start < 0:
+        sys.exit(f"no cell {sdf_name(flop.name)} in the SDF")
+    block = sdf_text[start:end]
+    limit = re.compile(r"^(\s*\(HOLD (?:\(COND \S+ )?\(\w+ SI\)\)? .*)\([-\d.]*:[-\d.]*:[-\d.]*\)\)$", re.M)
+    block, count = limit.subn(rf"\1({picoseconds:.4f}::{picoseconds:.4f}))", block)
+    if count == 0:
+        sys.exit(f"no hold limit on {sdf_name(flop.name)}/SI in the SDF")
+    print(f"{sdf_name(flop.name)}/SI: {count} hold limits now {picoseconds:.4f}")
+    return sdf_text[:start] + block + sdf_text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--folder", required=True, help="netlist copies, one file a module")
+    parser.add_argument("--sdf", help="SDF copy of the case's module, for late_clock and hold_limit")
     parser.add_argument("case")
     arguments = parser.parse_args()
 
@@ -34,6 +68,7 @@ def main():
     # New scan inputs of the flops that the case names
     text = path.read_text()
     edits = {}
+    sdf_edits = 0
     for words in steps:
         if words[0] == "cut":
             flop = chain_flops(design, module_name, words[1])[int(words[2]) - 1]
@@ -43,10 +78,20 @@ def main():
             second = chain_flops(design, module_name, words[3])[int(words[4]) - 1]
             edits[first] = re.search(r"\.SI\(([^()]*)\)", text[second.start:second.end]).group(1)
             edits[second] = re.search(r"\.SI\(([^()]*)\)", text[first.start:first.end]).group(1)
-        elif words[0] != "module":
+        elif words[0] in ("late_clock", "hold_limit"):
+            if not arguments.sdf:
+                sys.exit(f"{arguments.case}: {words[0]} needs --sdf")
+            flop = chain_flops(design, module_name, words[1])[int(words[2]) - 1]
+            edit = late_clock if words[0] == "late_clock" else hold_limit
+            sdf_path = Path(arguments.sdf)
+            sdf_path.write_text(edit(sdf_path.read_text(), flop, float(words[3])))
+            sdf_edits += 1
+        elif words[0] not in ("module", "expect"):
             sys.exit(f"{arguments.case}: unknown step {words[0]}")
-    if not edits:
+    if not edits and not sdf_edits:
         sys.exit(f"{arguments.case}: no edit")
+    if not edits:
+        return
 
     # From the end of the file back, so that earlier offsets hold
     for flop in sorted(edits, key=lambda item: item.start, reverse=True):
