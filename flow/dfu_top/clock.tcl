@@ -19,8 +19,11 @@ set cts_max_skew 30
 # to it. The registers' placement estimate reads 11 ps later against the
 # partition pins than the routed extraction (21 against 10 ps in release
 # 1.1), and that difference is taken off before the register tree is
-# judged.
-set clock_balance_pins {u_fe/clk 190 u_bank0/clk 210 u_bank1/clk 210 u_bank2/clk 210 u_bank3/clk 210}
+# judged. The banks' own trees speed up more from SS to FF than the top's
+# SLVT tree, so at 210 ps their registers came 17 ps before the top's at FF
+# and one delay cell padded each of the 564 response bits into the station.
+# At 220 ps they come level at FF and stay within the balance at SS.
+set clock_balance_pins {u_fe/clk 190 u_bank0/clk 220 u_bank1/clk 220 u_bank2/clk 220 u_bank3/clk 220}
 set clock_balance_register_target 405
 set clock_balance_register_offset 11
 set clock_balance_buffers {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
