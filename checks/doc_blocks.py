@@ -7,6 +7,14 @@ import sys
 BEGIN = re.compile(r"^\.\. begin generated: (\S+)\s*$")
 END = re.compile(r"^\.\. end generated: (\S+)\s*$")
 
+# Blocks with a generator of their own, which the other generators of the
+# same document leave as they stand
+SEPARATE_BLOCKS = {
+    "model-check": "checks/model_check.py",
+    "model-check-listed": "checks/model_check.py",
+    "model-check-exceptions": "checks/model_check.py",
+}
+
 
 class DocumentError(Exception):
     """Raised when a document or an input of its tables is missing or does not fit."""
@@ -30,8 +38,13 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def replace_blocks(path, blocks):
-    """Write each block between its markers. Every marker must have a block and every block a marker."""
+def replace_blocks(path, blocks, only=False):
+    """Write each block between its markers.
+
+    Every block must have a marker, and every marker a block unless another
+    generator writes it. With only set, the markers of every other block are
+    left as they stand.
+    """
     if not os.path.isfile(path):
         raise DocumentError(f"missing document {path}")
     with open(path) as handle:
@@ -49,15 +62,19 @@ def replace_blocks(path, blocks):
             index += 1
             continue
         name = begin.group(1)
-        if name not in blocks:
+        kept = name not in blocks and (only or name in SEPARATE_BLOCKS)
+        if name not in blocks and not kept:
             raise DocumentError(f"{path}:{index + 1}: no generator for block {name}")
         end = index + 1
         while end < len(lines) and not END.match(lines[end]):
             end += 1
         if end == len(lines) or END.match(lines[end]).group(1) != name:
             raise DocumentError(f"{path}:{index + 1}: block {name} has no end marker of its own")
-        out += [line, "", blocks[name].strip("\n"), "", lines[end]]
-        found.append(name)
+        if kept:
+            out += lines[index:end + 1]
+        else:
+            out += [line, "", blocks[name].strip("\n"), "", lines[end]]
+            found.append(name)
         index = end + 1
     missing = sorted(set(blocks) - set(found))
     if missing:

@@ -90,7 +90,7 @@ handoff-sdc-check: $(HANDOFF_SDC_SLACKS)
 	  --report $(HANDOFF_SDC_BUILD)/report.txt $(LEVELS)
 
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) handoff-sdc-check
+handoff: $(HANDOFF_FILES) handoff-sdc-check model-check
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF)/manifest.json $(LEVELS)
 
@@ -134,12 +134,124 @@ handoff-sdc-rejects: $(HANDOFF_SDC_BUILD)/dfu_bank/func_source.csv $(HANDOFF)/df
 	  $(call expect_miss,bank constraints without their reference register)
 	grep "^dfu_bank func: FAIL" $(HANDOFF_SDC_REJECTS)/check.log
 
+# Timing models against the routed levels
+# Every level and mode at SS and FF, one corner a session: the routed level
+# under its delivered constraints, the routed level under the same
+# constraints with the budgets counted from the clock port, and the model
+# alone in a wrapper under the latter. The first session writes the
+# constraints of the other two, so that both read the same budgets.
+MODEL_CHECK := $(BUILD)/model_check
+MODEL_CORNERS := ss ff
+
+# $(call model_check_level,FOLDER,LEVEL,MODELS): the wrapper of each corner's model
+define model_check_level
+$1/$2/model_%.v: $3/$2/$2_%.lib $(HANDOFF)/$2/$2.v checks/model_check.py
+	mkdir -p $$(@D)
+	$(PYTHON) checks/model_check.py wrapper --level $2 --netlist $(HANDOFF)/$2/$2.v --model $$< --out $$@
+endef
+
+# $(call model_check_case,FOLDER,LEVEL,MODE,CORNER,MODELS): the three sessions
+define model_check_case
+$1/$2/$3_$4_delivered.csv $1/$2/$3_$4_clock_port.sdc $1/$2/$3_$4_reference.csv &: $(HANDOFF)/$2/$2_$3.sdc \
+  flow/lib/model_timing.tcl flow/lib/kit.tcl $(call routed_level,$2)
+	mkdir -p $1/$2
+	$(call layout_env,$2) CORNER=$(call upper_corner,$4) SDC=$(abspath $(HANDOFF)/$2/$2_$3.sdc) \
+	  MODEL_TIMING=$(abspath $1/$2/$3_$4_delivered.csv) MODEL_SDC=$(abspath $1/$2/$3_$4_clock_port.sdc) \
+	  MODEL_REFERENCE=$(abspath $1/$2/$3_$4_reference.csv) \
+	  $(call layout,flow/lib/model_timing.tcl,$1/$2/$3_$4_delivered.log)
+	$(PYTHON) tools/log_check.py $1/$2/$3_$4_delivered.log
+
+$1/$2/$3_$4_clock_port.csv: $1/$2/$3_$4_clock_port.sdc
+	$(call layout_env,$2) CORNER=$(call upper_corner,$4) SDC=$$(abspath $$<) MODEL_TIMING=$$(abspath $$@) \
+	  $(call layout,flow/lib/model_timing.tcl,$1/$2/$3_$4_clock_port.log)
+	$(PYTHON) tools/log_check.py $1/$2/$3_$4_clock_port.log
+
+$1/$2/$3_$4_model.csv: $1/$2/$3_$4_clock_port.sdc $1/$2/model_$4.v $5/$2/$2_$4.lib $(HANDOFF)/$2/$2.lef
+	$(call layout_env,$2) CORNER=$(call upper_corner,$4) SDC=$$(abspath $$<) MODEL_TIMING=$$(abspath $$@) \
+	  MODEL_LIB=$(abspath $5/$2/$2_$4.lib) MODEL_LEF=$(abspath $(HANDOFF)/$2/$2.lef) \
+	  MODEL_NETLIST=$(abspath $1/$2/model_$4.v) \
+	  $(call layout,flow/lib/model_timing.tcl,$1/$2/$3_$4_model.log)
+	$(PYTHON) tools/log_check.py $1/$2/$3_$4_model.log
+endef
+model_check_files = $(foreach mode,$3,$(foreach corner,$(MODEL_CORNERS),\
+  $(addprefix $1/$2/$(mode)_$(corner),_delivered.csv _clock_port.csv _model.csv)))
+
+$(foreach level,$(LEVELS),$(eval $(call model_check_level,$(MODEL_CHECK),$(level),$(HANDOFF))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),\
+  $(eval $(call model_check_case,$(MODEL_CHECK),$(level),$(mode),$(corner),$(HANDOFF))))))
+MODEL_VIEWS = --handoff $(HANDOFF) --build $(BUILD)
+model-check model-check-rejects model-check-figures: export PYTHONDONTWRITEBYTECODE = 1
+
+# Every compared arc must agree within 10 ps, and each group of arcs (input
+# setup and hold, output setup and hold) within 3 ps on average. The delivered
+# files' reference registers follow the layout, so the hand-off constraints
+# are checked first.
+.PHONY: model-check
+model-check: $(foreach level,$(LEVELS),$(call model_check_files,$(MODEL_CHECK),$(level),$(HANDOFF_MODES))) \
+  handoff-sdc-check
+	$(PYTHON) checks/model_check.py compare --dir $(MODEL_CHECK) --models $(HANDOFF) $(MODEL_VIEWS) \
+	  --references $(HANDOFF_SDC_BUILD) --modes $(HANDOFF_MODES) --report $(MODEL_CHECK)/report.txt $(LEVELS)
+
+# The comparison must refuse bank models whose clock arcs carry the clock
+# port's driver, as a model writer that counts set_driving_cell gives them.
+# The layout tool writes the same file with the drivers as without, so the
+# refused models are the delivered ones with every clock arc moved by what
+# the driver adds at the reference register. The guide's generator must
+# then refuse the figures of the passing run on these models.
+MODEL_CHECK_REJECTS := $(MODEL_CHECK)/rejects
+$(eval $(call model_check_level,$(MODEL_CHECK_REJECTS),dfu_bank,$(MODEL_CHECK_REJECTS)))
+$(foreach corner,$(MODEL_CORNERS),\
+  $(eval $(call model_check_case,$(MODEL_CHECK_REJECTS),dfu_bank,func,$(corner),$(MODEL_CHECK_REJECTS))))
+
+# The rules are explicit, since the flow's pattern rules for a level's
+# views would match these names too.
+define model_check_reject
+$(MODEL_CHECK_REJECTS)/written_$1.lib: constraints/dfu_bank/func.sdc constraints/dfu_bank/common.sdc \
+  flow/lib/driven_model.tcl flow/lib/kit.tcl $(call routed_level,dfu_bank) $(HANDOFF)/dfu_bank/dfu_bank_$1.lib
+	mkdir -p $(MODEL_CHECK_REJECTS)
+	$(call layout_env,dfu_bank) CORNER=$(call upper_corner,$1) SDC=$(abspath constraints/dfu_bank/func.sdc) \
+	  MODEL_OUT=$$(abspath $$@) $(call layout,flow/lib/driven_model.tcl,$(MODEL_CHECK_REJECTS)/written_$1.log)
+	cmp $$@ $(HANDOFF)/dfu_bank/dfu_bank_$1.lib || { echo "the bank's $1 model differs with the drivers"; exit 1; }
+	@echo "written with the input drivers, the bank's $1 model equals the delivered one"
+
+$(MODEL_CHECK_REJECTS)/undriven_$1_reference.csv: $(HANDOFF)/dfu_bank/dfu_bank_func.sdc flow/lib/model_timing.tcl \
+  flow/lib/kit.tcl $(call routed_level,dfu_bank)
+	mkdir -p $(MODEL_CHECK_REJECTS)
+	$(call layout_env,dfu_bank) CORNER=$(call upper_corner,$1) SDC=$$(abspath $$<) MODEL_NO_DRIVERS=1 \
+	  MODEL_TIMING=$(abspath $(MODEL_CHECK_REJECTS))/undriven_$1.csv MODEL_SDC=$(abspath $(MODEL_CHECK_REJECTS))/undriven_$1.sdc \
+	  MODEL_REFERENCE=$$(abspath $$@) $(call layout,flow/lib/model_timing.tcl,$(MODEL_CHECK_REJECTS)/undriven_$1.log)
+
+$(MODEL_CHECK_REJECTS)/dfu_bank/dfu_bank_$1.lib: $(HANDOFF)/dfu_bank/dfu_bank_$1.lib $(MODEL_CHECK_REJECTS)/written_$1.lib \
+  $(MODEL_CHECK)/dfu_bank/func_$1_reference.csv $(MODEL_CHECK_REJECTS)/undriven_$1_reference.csv checks/model_check.py
+	mkdir -p $$(@D)
+	$(PYTHON) checks/model_check.py driven --model $$< --driven $(MODEL_CHECK)/dfu_bank/func_$1_reference.csv \
+	  --undriven $(MODEL_CHECK_REJECTS)/undriven_$1_reference.csv --out $$@
+endef
+$(foreach corner,$(MODEL_CORNERS),$(eval $(call model_check_reject,$(corner))))
+
+.PHONY: model-check-rejects
+model-check-rejects: $(call model_check_files,$(MODEL_CHECK_REJECTS),dfu_bank,func) model-check
+	$(PYTHON) checks/model_check.py compare --dir $(MODEL_CHECK_REJECTS) --models $(MODEL_CHECK_REJECTS) \
+	  $(MODEL_VIEWS) --references $(HANDOFF_SDC_BUILD) --modes func --report $(MODEL_CHECK_REJECTS)/report.txt dfu_bank \
+	  > $(MODEL_CHECK_REJECTS)/check.log; \
+	  $(call expect_miss,the bank's models with the clock driver in every arc)
+	grep -A 12 "^dfu_bank func SS: FAIL" $(MODEL_CHECK_REJECTS)/check.log | grep -m 4 "FAIL"
+	grep -A 12 "^dfu_bank func FF: FAIL" $(MODEL_CHECK_REJECTS)/check.log | grep -m 4 "FAIL"
+	rm -rf $(MODEL_CHECK_REJECTS)/views && mkdir -p $(MODEL_CHECK_REJECTS)/views
+	cp -as $(abspath $(HANDOFF))/dfu_fe $(abspath $(HANDOFF))/dfu_top $(MODEL_CHECK_REJECTS)/views/
+	mkdir -p $(MODEL_CHECK_REJECTS)/views/dfu_bank && cp $(MODEL_CHECK_REJECTS)/dfu_bank/*.lib $(MODEL_CHECK_REJECTS)/views/dfu_bank/
+	cp doc/integration.rst $(MODEL_CHECK_REJECTS)/
+	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(MODEL_CHECK_REJECTS)/views $(MODEL_VIEWS) \
+	  --doc $(MODEL_CHECK_REJECTS)/integration.rst > $(MODEL_CHECK_REJECTS)/figures.log; \
+	  $(call expect_refusal,the guide's tables from a run on other bank models)
+	grep "dfu_bank_ss.lib is no longer the file that the model check read" $(MODEL_CHECK_REJECTS)/figures.log
+
 # Generated tables of the documents
 # Both generators read the build as it stands and stop on an input that is
 # missing or no longer matches the layout. The clock note reads the outputs
 # of the target checks, so targets-partitions and targets-flat run first.
 DOC_BUILD := $(BUILD)/docs
-.PHONY: clock-tree-note integration-figures doc-rejects
+.PHONY: clock-tree-note integration-figures model-check-figures doc-rejects
 clock-tree-note:
 	$(PYTHON) checks/clock_tree_note.py --targets $(TARGET_BUILD) --build $(BUILD) --doc doc/clock_tree.rst $(LEVELS)
 
@@ -153,6 +265,11 @@ integration-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef) $
 	$(PYTHON) checks/integration_figures.py --build $(BUILD) --signoff-table runs/signoff.csv \
 	  $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
 	  --doc doc/integration.rst $(LEVELS)
+
+# The model check's tables come from its last run, which must have passed
+# on the views and layouts in the build
+model-check-figures:
+	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(HANDOFF) $(MODEL_VIEWS) --doc doc/integration.rst
 
 # Both generators must refuse a build whose bank has changed since the runs
 # behind the tables: a copy of the build with the bank's DEF and LEF edited.
