@@ -617,7 +617,7 @@ def figures(args):
     rows = []
     for case in run["cases"]:
         rows.append([f"``{case['level']}``", case["mode"], case["corner"], f"{case['compared']:,}",
-                     f"{case['largest_ps']:+.2f}", case["largest_at"].replace(" ", ", ", 1),
+                     f"{case['largest_ps']:+.2f}", "``{}``, {}".format(*case["largest_at"].split(" ", 1)),
                      f"{case['largest_mean_ps']:+.2f}", case["output_credit_ps"], case["verdict"]])
     results = table(["level", "mode", "corner", "arcs", "largest (ps)", "at", "largest mean (ps)",
                      "reference credit (ps)", "verdict"], rows)
@@ -638,8 +638,9 @@ def figures(args):
     for (level, port, side, reason), entry in sorted(listed.items()):
         values = entry["differences"]
         difference = f"{min(values):+.1f} to {max(values):+.1f}" if values else "-"
-        rows.append([f"``{level}``", f"``{port}``", side, reason, difference])
-    left_out = table(["level", "port", "side", "reason", "model minus routed (ps)"], rows)
+        modes = ", ".join(mode for mode in run["modes"] if any(case[0] == mode for case in entry["cases"]))
+        rows.append([f"``{level}``", f"``{port}``", modes, side, reason, difference])
+    left_out = table(["level", "port", "modes", "side", "reason", "model minus routed (ps)"], rows)
 
     notes = {}
     for case in run["cases"]:
