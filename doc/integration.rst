@@ -1,4 +1,4 @@
-.. The tables between the "begin generated" and "end generated" markers are written by checks/integration_figures.py (make integration-figures) from the build; the text outside them is written by hand.
+.. The tables between the "begin generated" and "end generated" markers are written by checks/integration_figures.py (make integration-figures) from the build, those of the model check by checks/model_check.py (make model-check-figures); the text outside them is written by hand.
 
 ======================
 Thiers-DFU integration
@@ -57,9 +57,10 @@ sign-off's procedures or a file that the manifest does not know makes ``make
 handoff`` fail. ``make handoff-rejects`` shows it refusing a folder without
 one Liberty file, and one whose front-end SDC still sources those procedures.
 
-The timing models are written without ``set_driving_cell``, because a model
-would otherwise carry the outside driver's delay in every arc. The chip's
-own constraints then give the drivers.
+The timing models are written without ``set_driving_cell``, because some
+model writers would otherwise carry the outside driver's delay in every arc
+(section Timing models against the layout). The chip's own constraints then
+give the drivers.
 
 Delivered constraints
 ---------------------
@@ -144,6 +145,180 @@ level         mode  ports  worst setup, SS and FF (ps)  worst hold, SS and FF (p
 functional file with its reference replaced by the plain clock, as a reader
 without sign-off's procedures might have done. Its port slacks then moved by up to
 230 ps, and hold at the fill inputs fell to -163 ps at SS.
+
+Timing models against the layout
+--------------------------------
+
+``make handoff`` also runs ``make model-check``, which compares every
+level's timing models with the routed level they stand for. For each level
+and mode, at SS and FF, the flow's timer runs three sessions of one corner
+each:
+
+1. the routed level with its parasitics, under its delivered file,
+2. the routed level under a copy of that file whose budgets count from the
+   clock port,
+3. the model alone under the same copy. It sits in a wrapper netlist that
+   holds one instance of the model cell, with the level's ports connected
+   straight through.
+
+Each session writes, for every port, edge and pair of clocks, the worst
+setup and hold slack. The views are written in the functional mode only, and
+the same models are also timed under the scan constraints.
+
+The delivered files count the port budgets from a register inside the level,
+and the model has no pin for it. The copy counts them from the clock, with
+each input delay made longer and each output delay shorter by the register's
+arrival at that corner, source latency included. The timer takes the
+register's late arrival for a ``-max`` input delay and its early arrival for
+a ``-min`` one, and the other way round at outputs, so the copy does the
+same. The mean of the two must equal the arrival in the record of section
+Delivered constraints, or the check fails. The mean alone would have put
+every input of the bank 19 ps off at SS.
+
+In sessions 2 and 3 the budgets are the same, so a difference of slack is a
+difference of requirement: setup and hold at an input, clock-to-output at
+an output. Session 1 ties the copy to the delivered file. Every input must
+agree with it exactly. An output can have more slack under the delivered
+file, by the common-path credit between the reference register and the register
+that launches the output, which a model cannot carry (up to 36.6 ps at the
+top at SS). That credit must lie between zero and the spread of the
+reference register's early and late arrival, and it is left out of the
+comparison with the model.
+
+A correct model still differs from its layout for these reasons. The figures
+are the largest of the run below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - source
+     - effect
+     - largest
+   * - input pins
+     - The model puts an input wire's capacitance on its pin as one lump,
+       so the outside driver of the constraints is slower into it than into
+       the routed wire. The ports with 10 to 16 fF behind the pin (the fill
+       inputs of both partitions and the top's ``scan_in[6]``) differ most.
+       The model is pessimistic for setup and optimistic for hold there.
+     - 7.1 ps (``filled_desc[52]`` of the front end, SS)
+   * - table interpolation
+     - Slew and load at the outputs, and the slew that the clock port's
+       outside driver gives the clock pin, are read between the table
+       points.
+     - 0.8 ps
+   * - SRAM views
+     - One port's worst path ends at an SRAM pin (``result_ready`` into the
+       front end's register file, setup at FF). The model carries the
+       SRAMs' 10% derate as the layout does.
+     - 0.2 ps
+   * - common-path credit
+     - as above, not compared
+     - 36.6 ps
+   * - exceptions
+     - listed below, not compared
+     -
+
+Every compared arc must therefore agree within 10 ps, and the mean of each
+group of arcs (input setup, input hold, output setup and output hold of one
+level, mode and corner) within 3 ps. A correct model stays within 7.1 ps and
+1.2 ps. A model whose clock arcs carry the clock port's outside driver fails.
+At the bank's reference register that driver adds 14.0 ps (early) and
+18.8 ps (late) at SS, and 6.5 and 8.5 ps at FF, its slew into the first
+clock buffer included. Such a bank model is 20.3 ps off at worst at SS. At
+FF no arc is more than 9.4 ps off, but every group's mean is 5.3 to 9.3 ps
+off, which the second bound catches.
+
+The layout tool wrote the bank's SS and FF models byte for byte the same
+from constraints that keep ``set_driving_cell``. ``make
+model-check-rejects`` compares them on every run, and then builds the
+faulty models from the delivered ones instead. Every clock arc is moved by
+the driver's delay above, late arcs and hold by the late figure, early arcs
+and setup by the early one. The target shows the comparison refusing both
+corners, and the generator of the tables below refusing the passing run's
+figures once the bank's models are no longer those it read. OpenSTA's model
+writer, run by hand in OpenROAD on the bank at SS, does count the driver in.
+With the drivers it gave 17.9 ps more clock-to-output at ``rsp_hit`` and
+6.3 ps less setup at ``req_valid`` than without.
+
+The report is written to ``build/model_check/report.txt``, with every arc
+of a level in ``build/model_check/LEVEL.csv``. The whole check took 70 s at
+four threads, from a build with the views already written.
+
+.. begin generated: model-check
+
+============  ====  ======  =====  ============  ===============================  =================  =====================  =======
+level         mode  corner  arcs   largest (ps)  at                               largest mean (ps)  reference credit (ps)  verdict
+============  ====  ======  =====  ============  ===============================  =================  =====================  =======
+``dfu_bank``  func  SS      4,372  -6.69         ``fill_data[460]``, setup fall   -1.08              10.95                  PASS
+``dfu_bank``  func  FF      4,372  -6.20         ``fill_data[499]``, setup fall   -1.21              5.75                   PASS
+``dfu_bank``  scan  SS      4,372  -6.69         ``fill_data[460]``, setup fall   -1.08              10.95                  PASS
+``dfu_bank``  scan  FF      4,372  -6.20         ``fill_data[499]``, setup fall   -1.21              5.74 to 5.75           PASS
+``dfu_fe``    func  SS      5,624  -7.06         ``filled_desc[52]``, setup fall  -0.41              12.37 to 23.03         PASS
+``dfu_fe``    func  FF      5,624  -6.34         ``filled_desc[56]``, setup fall  -0.41              7.44 to 14.39          PASS
+``dfu_fe``    scan  SS      5,624  -7.06         ``filled_desc[52]``, setup fall  -0.41              12.37 to 23.03         PASS
+``dfu_fe``    scan  FF      5,624  -6.34         ``filled_desc[56]``, setup fall  -0.41              7.44 to 14.39          PASS
+``dfu_top``   func  SS      4,232  -5.71         ``scan_in[6]``, setup fall       -0.30              0.00 to 36.57          PASS
+``dfu_top``   func  FF      4,232  -5.54         ``scan_in[6]``, setup fall       -0.35              0.00 to 22.78          PASS
+``dfu_top``   scan  SS      4,232  -5.71         ``scan_in[6]``, setup fall       -0.30              0.00 to 36.57          PASS
+``dfu_top``   scan  FF      4,232  -5.54         ``scan_in[6]``, setup fall       -0.35              0.00 to 22.78          PASS
+============  ====  ======  =====  ============  ===============================  =================  =====================  =======
+
+Run at commit 19af019 on the routed layouts ``dfu_bank`` 1f376ea88aec, ``dfu_fe`` 7a4a0d7342a4, ``dfu_top`` 312f9a2078d1 (``final.odb`` sums), bound 10.0 ps on any arc and 3.0 ps on a group's mean.
+
+.. end generated: model-check
+
+These ports and arcs are listed by the check and not compared. The top
+bounds ``rst_n`` and ``preset_n`` with a ``set_max_delay
+-ignore_clock_latency`` from the port. In the layout that bound ends at the
+synchronizer's first flop with its clock latency ignored. In the model it
+ends at the ``clk`` or ``pclk`` pin, and the setup arc has the flop's
+insertion already taken off, so the model's slack is larger by that
+insertion. A chip that bounds these wires the same way must add it back.
+
+.. begin generated: model-check-listed
+
+============  ============  ==========  ==============  =================================================================================  =======================
+level         port          modes       side            reason                                                                             model minus routed (ps)
+============  ============  ==========  ==============  =================================================================================  =======================
+``dfu_bank``  ``clk``       func, scan  setup and hold  unconstrained in both, clock port                                                  -
+``dfu_bank``  ``scan_en``   func        setup and hold  unconstrained in both, held at 0 by case analysis                                  -
+``dfu_bank``  ``scan_en``   scan        setup and hold  unconstrained in both, held at 1 by case analysis                                  -
+``dfu_fe``    ``clk``       func, scan  setup and hold  unconstrained in both, clock port                                                  -
+``dfu_fe``    ``scan_en``   func        setup and hold  unconstrained in both, held at 0 by case analysis                                  -
+``dfu_fe``    ``scan_en``   scan        setup and hold  unconstrained in both, held at 1 by case analysis                                  -
+``dfu_top``   ``clk``       func, scan  setup and hold  unconstrained in both, clock port                                                  -
+``dfu_top``   ``pclk``      func, scan  setup and hold  unconstrained in both, clock port                                                  -
+``dfu_top``   ``preset_n``  func, scan  hold            unconstrained in both, bounded by a set_max_delay alone, so it has no hold check   -
+``dfu_top``   ``preset_n``  func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +51.0 to +75.6
+``dfu_top``   ``rst_n``     func, scan  hold            unconstrained in both, bounded by a set_max_delay alone, so it has no hold check   -
+``dfu_top``   ``rst_n``     func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +244.8 to +357.8
+``dfu_top``   ``scan_en``   func        setup and hold  unconstrained in both, held at 0 by case analysis                                  -
+``dfu_top``   ``scan_en``   scan        setup and hold  unconstrained in both, held at 1 by case analysis                                  -
+============  ============  ==========  ==============  =================================================================================  =======================
+
+.. end generated: model-check-listed
+
+The model writer leaves out path exceptions given with ``-to`` or
+``-through``. At the top these are the bounds and the hold exceptions
+between ``clk`` and ``pclk``. Every port's paths start and end in the domain
+of one clock, so these exceptions touch no port arc, and no arc of the top's
+models is missing or differs because of them. They bound only paths inside
+the block, which the models do not hold.
+
+.. begin generated: model-check-exceptions
+
+===========  ==========  =========================================================================================  ============  =======================
+level        modes       exception                                                                                  in the model  port arcs
+===========  ==========  =========================================================================================  ============  =======================
+``dfu_top``  func, scan  ``set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]``                      left out      none
+``dfu_top``  func, scan  ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]``                      left out      none
+``dfu_top``  func, scan  ``set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]``  left out      none
+``dfu_top``  func, scan  ``set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]``  left out      none
+``dfu_top``  func, scan  ``set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]``            kept          ``preset_n``, ``rst_n``
+===========  ==========  =========================================================================================  ============  =======================
+
+.. end generated: model-check-exceptions
 
 Where the figures come from
 ---------------------------
@@ -564,11 +739,16 @@ These points are not covered, or only in part:
   traced to their pins and checked inside by their own runs.
 * The GDS holds no metal fill, because the platform has no fill rules, and
   the SRAMs are empty cells.
-* The timing model writer leaves out path exceptions given with ``-to`` or
-  ``-through``. At the top these are the bounds and the hold exceptions
-  between ``clk`` and ``pclk``, so an arc of the top's models between the
-  two clocks may be tighter than the block. The top's models have not been
-  compared with flat timing.
+* The models of every level were compared port by port with their routed
+  levels at SS and FF, in both modes, in the flow's timer (section Timing
+  models against the layout). The top was timed there with its partitions
+  read through their own models, so the top's models have not been compared
+  with a flat run of the whole block. The TT models were not compared, and
+  no other timer has read the models.
+* The rejection case of the model check is built by moving the arcs of the
+  delivered models, because the layout tool writes the same models with and
+  without the input drivers. No model written with the drivers by another
+  tool has been put through the check.
 * Power comes from activity without cell delays, so glitch power is left
   out.
 * The flow's final stage reads the constraints before the parasitics, so
