@@ -234,7 +234,7 @@ model-check-rejects: $(call model_check_files,$(MODEL_CHECK_REJECTS),dfu_bank,fu
 	$(PYTHON) checks/model_check.py compare --dir $(MODEL_CHECK_REJECTS) --models $(MODEL_CHECK_REJECTS) \
 	  $(MODEL_VIEWS) --references $(HANDOFF_SDC_BUILD) --modes func --report $(MODEL_CHECK_REJECTS)/report.txt dfu_bank \
 	  > $(MODEL_CHECK_REJECTS)/check.log; \
-	  $(call expect_miss,the bank's models with the clock driver in every arc)
+	  $(call expect_miss,a bank model with the clock driver in every arc)
 	grep -A 12 "^dfu_bank func SS: FAIL" $(MODEL_CHECK_REJECTS)/check.log | grep -m 4 "FAIL"
 	grep -A 12 "^dfu_bank func FF: FAIL" $(MODEL_CHECK_REJECTS)/check.log | grep -m 4 "FAIL"
 	rm -rf $(MODEL_CHECK_REJECTS)/views && mkdir -p $(MODEL_CHECK_REJECTS)/views
@@ -243,7 +243,7 @@ model-check-rejects: $(call model_check_files,$(MODEL_CHECK_REJECTS),dfu_bank,fu
 	cp doc/integration.rst $(MODEL_CHECK_REJECTS)/
 	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(MODEL_CHECK_REJECTS)/views $(MODEL_VIEWS) \
 	  --doc $(MODEL_CHECK_REJECTS)/integration.rst > $(MODEL_CHECK_REJECTS)/figures.log; \
-	  $(call expect_refusal,the guide's tables from a run on other bank models)
+	  $(call expect_refusal,the guide's generator on other bank models)
 	grep "dfu_bank_ss.lib is no longer the file that the model check read" $(MODEL_CHECK_REJECTS)/figures.log
 
 # Generated tables of the documents
