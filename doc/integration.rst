@@ -237,7 +237,7 @@ the driver's delay above, late arcs and hold by the late figure, early arcs
 and setup by the early one. The target shows the comparison refusing both
 corners, and the generator of the tables below refusing the passing run's
 figures once the bank's models are no longer those it read. OpenSTA's model
-writer, run by hand in OpenROAD on the bank at SS, does count the driver in.
+writer, run once in OpenROAD on the bank at SS outside the make targets, does count the driver in.
 With the drivers it gave 17.9 ps more clock-to-output at ``rsp_hit`` and
 6.3 ps less setup at ``req_valid`` than without.
 
