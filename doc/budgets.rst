@@ -62,23 +62,26 @@ not tried.
 
 ==============  ================  ====================  ====================
 clock pins      delivery at SS    registers at SS       registers at FF
-                (source latency)  (target)              (expected)
+                (source latency)  (target)              (flat run H4)
 ==============  ================  ====================  ====================
-``u_fe``        190               398                   279
-``u_bank0..1``  210               407                   267
-``u_bank2..3``  210               407                   258
-top registers                     405                   272
+``u_fe``        190               398                   275.3
+``u_bank0..1``  220               417                   267.3 to 268.4
+``u_bank2..3``  220               417                   263.7 to 264.2
+top registers                     405                   272.0
 ==============  ================  ====================  ====================
 
 Each partition's constraints set the delivery at SS as the source latency
 of ``clk``. The front end keeps 190 ps, so its layout is not rebuilt. The
-bank moves from 180 to 210 ps. Its layout and views do not depend on the
-value (they came out identical at 180, 210, 223 and 250 ps), because after
-the tree every port budget counts from the registers' mean arrival and the
-latency moves none of them. The FF column follows from SS and is not a
-target. The delay added ahead of a group scales by about 0.68, and the
-existing branches by 0.71 (first row and front end) and 0.66 (second row),
-so the second bank row ends about 9 ps under the FF mean.
+bank moved from 180 to 210 ps in release 1.2 and to 220 ps in release 1.3.
+Its layout and views do not depend on the value (they came out identical at
+180, 210, 220, 223 and 250 ps), because after the tree every port budget
+counts from the registers' mean arrival and the latency moves none of them.
+The FF column follows from SS and is not a target. The banks' own trees
+speed up more from SS to FF than the top's SLVT tree. With their pins at
+210 ps their registers came 17 ps before the top's at FF, which cost a
+delay cell on most response bits into the station (section Hold budget of
+the top). At 220 ps they stand 8 to 12 ps after the top's registers at SS
+and 4 to 8 ps before them at FF.
 
 Release 1.1 missed this for three reasons, found in its routed tree. The
 builder puts the front end's pin and the first bank row's on one branch
@@ -271,16 +274,16 @@ cross between clock branches, are closed at the top.
 Hold budget of the top
 ----------------------
 
-Hold is checked at FF. The launch clock's early arrival, plus the clock to
-output and the shortest path, must come after the capture clock's late
-arrival plus the 8 ps hold uncertainty and the capture register's hold
-time. Both clock paths carry the 5% derates below their common point, and
-common-path pessimism removal gives the rest back. The flow pads every end
-whose slack is under 14 ps on global routes (15 ps in the ECO), which
-covers the step to sign-off's extraction, so an end is padded whenever its
-own slack falls short of that margin. The figures below come from the
-release 1.2 layout rebuilt at commit c9bf1da, read at FF with extracted
-wires (run record "Hold recovery").
+Hold is repaired and checked at SS and at FF, and FF binds. The launch
+clock's early arrival, plus the clock to output and the shortest path, must
+come after the capture clock's late arrival plus the 8 ps hold uncertainty
+and the capture register's hold time. Both clock paths carry the derates
+below their common point, and common-path pessimism removal gives the rest
+back. The flow pads every end whose slack is under 14 ps on global routes
+(15 ps in the ECO), which covers the step to sign-off's extraction, so an
+end is padded whenever its own slack falls short of that margin. The
+figures below come from the release 1.2 layout rebuilt at commit c9bf1da,
+read at FF with extracted wires (run record "Hold recovery").
 
 =====================================================  ==========
 figure at FF                                           ps
@@ -295,9 +298,10 @@ Each crossing class needs the following.
 
 Scan links on one leaf buffer
    Both flops hang on one leaf net, so only about 2 ps of leaf wire lies
-   below the common point. A direct link has 31 - 6.5 - 8 - 2, about 15 to
-   17 ps of slack, and needs no padding. In release 1.2, 1,379 such links
-   carried 20 buffers.
+   below the common point. A direct link has 31 - 6.5 - 8 - 2, about
+   14.5 ps of slack, right at the margin, so some of these links get one
+   small delay cell. In release 1.2, 1,379 of the top's 4,463 scan links
+   (both chains) were of this kind and carried 20 buffers.
 
 Scan links between gated branches
    The common point lies above both clock gates. In the worst link read
@@ -306,43 +310,50 @@ Scan links between gated branches
    late against the launch's 249.5 ps early, and 25.9 ps of that is common
    path, so 14.3 ps remain. The slack is then 31 - 14.3 - 8 - 6.8, about
    2 ps, and two ``HB1xp67`` pad it to the margin. The chains were stitched
-   by location at placement, so 2,968 of the 4,137 links of the ``clk``
-   chain joined flops of different leaf buffers, and they carried 2,729
+   by location at placement, so 2,968 of the 4,137 links of chain 6 joined
+   flops of different leaf buffers, and the top's own chains carried 2,729
    buffers. After the tree, each chain is now stitched again in the tree's
-   order (section Scan of the specification). Only the links between
-   branches, about 150, can still need padding, and since sibling branches
-   follow latest first, such a link runs from a later clock to an earlier
-   one. The budget for the top's own scan links is 300 buffers.
+   order (section Scan of the specification). About 150 links can still
+   join two branches. Siblings follow latest first, so most of them run
+   from a later clock to an earlier one, but a link that leaves one subtree
+   for the next need not, and every link is timed and padded after the ECO
+   like any other. The ``query_ready`` register's branch is the earliest,
+   so it comes last and drives ``scan_out[6]``. The budget for the top's
+   own scan links is 300 buffers.
 
 L2 fill data into the fill buffer
    ``l2_fill_data`` counts from the reference register with a minimum delay
    of 0 ps. The timer finds no common path between a reference pin and a
-   capture register, so both whole clock paths carry their derate. The
-   reference register reads 251.0 ps early and the capture register 286.1 ps
-   late, while their midpoints are 269.4 and 272.4 ps. Of the 35 ps, only
-   3 ps are skew of the tree. With 8 ps of uncertainty and 6.4 ps of hold
-   time, less the 11 ps of the input buffer, each bit needs about 38 ps of
-   delay, and 52 ps with the margin: two ``HB3xp67`` (859 buffers). No
-   change of the tree recovers the derate. The entries would have to lead
-   the reference by about 40 ps, and the same padding would then move onto
-   the entries' outputs into the four banks' ``fill_data`` pins, so this
-   padding stays.
+   capture register, so both whole clock paths carry their early and late
+   spread. The reference register reads 251.0 ps early and the capture
+   register 286.1 ps late, while their midpoints are 269.4 and 272.4 ps.
+   Of the 35 ps, only 3 ps are skew of the tree. With 8 ps of uncertainty
+   and 6.4 ps of hold time, less the 11 ps of the input buffer, each bit
+   needs about 38 ps of delay, and 52 ps with the margin (859 buffers in
+   release 1.2, some ahead of the fan-out to the four entries and some
+   behind it). No change of the tree recovers the spread. The entries would
+   have to lead the reference by about 40 ps, which would move the same
+   padding onto the entries' hop into the fill register and cost as much
+   setup on ``l2_fill_data``, so this padding stays. A minimum output delay
+   from the L2 side would recover it (*Thiers-DFU integration*).
 
 Banks into the response station
-   The banks' boundary registers launch at about 250 ps at FF (the pin at
-   130 ps and the bank's own insertion), and a response bit reaches the
-   bank pin at 286 to 292 ps early. The station captures at about 287 ps
-   late with 11 ps of common path, so the hop's own slack is about 10 ps,
-   under the 14 ps margin, and one ``HB3xp67`` pads each bit (564 buffers).
-   The station's registers lie 10 to 15 ps after the banks' registers.
-   They are asked to lead the rest of the top's registers by 15 ps in the
-   tree, which the hops can spare, since they keep 167 ps of setup slack at
-   SS. The station's outputs into the front end then launch 15 ps earlier,
-   which the front end's inputs must absorb.
+   A response bit reaches the bank pin at 286 to 292 ps early, and the
+   station captures at about 287 ps late with 11 ps of common path, so the
+   hop's own slack is about 10 ps, under the margin, and one ``HB3xp67``
+   padded each bit (564 buffers). The flat run of the scan-ordered top
+   shows the cause: the banks' own trees speed up more from SS to FF than
+   the top's SLVT tree, so with their pins balanced to 210 ps at SS their
+   registers came 17 ps before the top's at FF (255.7 to 258.3 against
+   274.8 ps). The banks' pins are therefore delivered at 220 ps, one
+   balance step later, which still keeps every group within 20 ps of the
+   groups' mean at SS. The request station's hops into the banks lose as
+   much hold, and they had 75 ps or more at FF.
 
 The aim is at most 2,129 hold buffers on the top (4.3% of its cell area),
-with at most 300 on its own scan links, while the flat setup slack at SS
-stays at +30 ps or more and every other target of release 1.2 holds.
+half of release 1.2's count, with at most 300 on its own scan links, while
+the flat setup slack at SS stays at +30 ps or more and every other target
+of release 1.2 holds.
 
 Summary
 -------

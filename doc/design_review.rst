@@ -956,3 +956,177 @@ RTL, that ``rsp_valid`` has no reader other than ``rsp_valid_q``. The rule
 of two samples holds at the pin only with some margin. A pulse of exactly
 two cycles whose ends both meet a clock edge can be sampled low once, so a
 reset should be held a little longer than two cycles.
+
+Hold plan reading
+=================
+
+The hold plan of release 1.3 (*Thiers-DFU descriptor fetch unit*, section
+Latency and port budgets, Hold budget of the top) was read before its runs
+by a reader who had taken no part in it and had only the specification and
+the budgets. Its seventeen cases are listed as HP1 to HP17. Runs H1 to H4
+are those of the record "Hold recovery", and the release run is that of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - HP1
+     - A link on one leaf buffer has 31 - 6.5 - 8 - 2 = 14.5 ps, not 15 to
+       17 ps, which is under the ECO's 15 ps margin, and about 3,990 links
+       now share a leaf. Nearest first inside a leaf may also run a link
+       from an earlier flop to a later one.
+     - moderate
+     - The budget now gives the measured figure. The scan-link class,
+       same-leaf links included, is counted after every run and holds
+       99 to 103 buffers (H2, H4), so the leaf order was kept.
+     - ``make hold-buffers`` on H2, H4 and the release run
+   * - HP2
+     - The link counts did not add up to one chain: 2,968 links between
+       clock nets were counted on chain 6, the 1,379 on one leaf over all
+       of the top's scan flops.
+     - minor
+     - The budget names both counts with their scope.
+     - The scan-order report of H2
+   * - HP3
+     - Latest first holds only between adjacent siblings. Leaving a
+       subtree, its earliest leaf feeds the latest leaf of the next, with a
+       high common point, and placement estimates and the ECO's steps move
+       branches after the order is fixed.
+     - moderate
+     - The order is kept, and every link is timed after the ECO with the
+       rest of the design, so a link that comes out early is padded there.
+       The links between clock nets fell from 2,968 to 149 to 151, and the
+       class costs about 100 buffers, so no reordering on extracted timing
+       was added.
+     - ``make hold-buffers`` and flat hold at SS and FF, H2, H4 and the
+       release run
+   * - HP4
+     - The plan spoke of hold at FF only, and the order is chosen at FF.
+     - moderate
+     - Hold is repaired at SS and FF in every stage and checked at both
+       corners by the flat run and sign-off. The budget says so.
+     - Flat hold at SS and FF, release run
+   * - HP5
+     - The ``query_ready`` register lies on an early branch about 150 ps
+       before the rest at FF. A link out of it into a later flop would need
+       about seven delay cells.
+     - serious
+     - Its branch is the earliest, so the tree order puts it last in chain
+       6, where it drives ``scan_out[6]`` through the side buffer of its
+       output path, as before. No link leaves it into a flop.
+     - Chain trace of ``make scan-shift``, flat hold at SS and FF
+   * - HP6
+     - The links at ``scan_in`` and ``scan_out`` are port checks without a
+       common path, and the plan did not budget them or keep the chain ends
+       near the ports.
+     - moderate
+     - The ports keep their budgets of section Scan ports (the shift
+       reference follows the mean arrival as in the functional mode). The
+       class "scan links at the ports and partitions" stays at 6 buffers.
+       The rule that a chain never ends on the first stage of a
+       synchronizer is kept by the new stitch.
+     - ``make hold-buffers``, release run
+   * - HP7
+     - Every flop changes its place in the chain, and the tester's view
+       must come from the final layout.
+     - moderate
+     - The specification and the interface say that order, length and
+       polarity come from the trace of the routed netlists, which ``make
+       scan-shift`` and the integration guide's scan table take from the
+       final netlists of every run.
+     - ``make scan-shift``, release run
+   * - HP8
+     - Lockup latches were not considered.
+     - minor
+     - Not needed. Links between gated branches are few after the new
+       order, and the class holds about 100 delay cells. A latch would add
+       a half-cycle path in the functional mode, where the links are
+       timed.
+     - ``make hold-buffers``
+   * - HP9
+     - The plan's bank launch figure (pin at 130 ps at FF) disagrees with
+       the clock table's expected 148 ps.
+     - moderate
+     - Measured again in the flat run of H2: the banks' registers came 17 ps
+       before the top's at FF (255.7 to 258.3 against 274.8 ps), which is
+       what the station's padding answered. The banks' delivery moved to
+       220 ps (H4).
+     - ``make clock-budgets``, H2 and H4
+   * - HP10
+     - The balancing step brings every register subtree to the common
+       arrival, so it would undo a lead on the station, and a lead made by
+       delaying the rest would push the front end's delivery off its view.
+     - serious
+     - Confirmed by H3, where the lead given to the tree builder moved the
+       whole tree 37 ps later. H3 was dropped, and H4 moves the banks'
+       delivery instead, which the balancing step reaches.
+     - H3 (clock stage), H4
+   * - HP11
+     - A station lead would move padding onto the station's hop into the
+       front end, whose inputs were closed against 0 ps.
+     - serious
+     - No lead was kept. With the banks later instead, the station and the
+       front end keep their clocks.
+     - Flat hold at FF, release run
+   * - HP12
+     - The lead would also touch the request station, the station's scan
+       links and the station's setup.
+     - moderate
+     - No lead was kept. The banks' later delivery shortens hold on the
+       request station's hops into the banks, which keep 75 ps or more at
+       FF (release 1.2 layout).
+     - Flat hold at FF, release run
+   * - HP13
+     - Two ``HB3xp67`` give 50 ps, under the 52 ps that the plan derives,
+       and 859 is no multiple of the bus.
+     - minor
+     - The repair pads each end to the margin with whatever cells it needs,
+       some ahead of the fan-out to the four entries and some behind it, so
+       the count is no multiple of the bus. The budget gives the
+       requirement, not the cells.
+     - ``make hold-buffers``
+   * - HP14
+     - The reference register read 6.8% early against its midpoint and the
+       capture 5% late, so the 35 ps is not two 5% derates.
+     - minor
+     - The budget gives the measured early and late arrivals and calls the
+       difference derate and early-late spread, which includes the clock
+       port's transition on the early edge.
+     - Flat hold report at FF
+   * - HP15
+     - The entries do not drive the banks' ``fill_data`` pins. They feed the
+       fill register through the entry select, so the rejected lead would
+       move padding onto that hop. The specification still says that the
+       SLVT gates need no hold padding behind the L2 pins.
+     - moderate
+     - The budget names the right hop. The specification's clock-gate
+       sentence was corrected. The derate against the port reference is
+       the constraints' choice of a minimum of 0 ps from the mean arrival.
+       A minimum output delay from the L2 side would recover it, and the
+       integration guide lists that as an open point for the chip.
+     - Review of the documents
+   * - HP16
+     - The margins (14 ps on global routes, 15 ps in the ECO) are not
+       derived, and pads sized early are never taken back when the ECO
+       moves a group.
+     - moderate
+     - The margins come from earlier runs against sign-off (the flow's
+       comments give the misses they answered). The ECO's second pass
+       repairs hold again after its balance, but pads are not removed,
+       which stays a weakness.
+     - Release run, sign-off hold
+   * - HP17
+     - The aim of 2,129 buffers is not derived by class, and the +30 ps
+       setup at SS was not checked on ``l2_fill_data``, ``query_ready`` and
+       the scan links.
+     - moderate
+     - The aim is half of release 1.2's count. The result is given by
+       class with area in ``make hold-buffers``, and the flat run checks
+       setup on every path, ``query_ready`` on its own.
+     - ``make hold-buffers``, flat setup, release run

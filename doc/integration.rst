@@ -82,7 +82,7 @@ kinds of line change on the way:
   with the pin written by name, for example ``set core_clock {-clock clk
   -reference_pin {data_record[334]$_DFF_P_/CLK}}`` in the bank.
 * A block that applies only once the tree is built loses its condition and
-  keeps its body. This is the source latency of the partitions (210 ps at
+  keeps its body. This is the source latency of the partitions (220 ps at
   the bank, 190 ps at the front end).
 
 Any other line that names those procedures or the tree flag stops the run, and so
@@ -652,7 +652,7 @@ The top's budgets are the specification's limits. Those of the partitions
 are derived in *Thiers-DFU descriptor fetch unit*, section Latency and port
 budgets, and each partition's constraints also put the top's delivery
 ahead of its clock pin once the tree is built (190 ps at the front end,
-210 ps at the bank, section Clock latency of the same document). Every port also has a minimum delay of 0 ps. The table is
+220 ps at the bank, section Clock latency of the same document). Every port also has a minimum delay of 0 ps. The table is
 read from the constraints as they stand, with each budget counted from the
 reference in its own row.
 

@@ -915,7 +915,7 @@ therefore delays the banks' pins and the top's register tree until every
 register group, the top's own and those of the five partition instances,
 sees the clock at one arrival, and the ECO trims that step on the routed
 layout. The top delivers the front end's pin at about 190 ps and the
-banks' at about 210 ps, and every group's registers see the clock at about
+banks' at about 220 ps, and every group's registers see the clock at about
 400 ps at SS (*Thiers-DFU descriptor fetch unit*, section Latency and port
 budgets, Clock latency). The clock-tree note (*Thiers-DFU clock tree*)
 gives the routed figures.
@@ -972,12 +972,17 @@ the pin and one in each channel. The first review estimated about 215 ps for
 450 um with LVT buffers (DR12), so the branch buffers, the register and the
 port buffer are SLVT.
 
-Both top stations are clocked from the top's tree. The hops from the first
-bank row into the response station, and from the request station into the
-banks, then cross between trees, and we budget one hold buffer a bit on
-them. The fill buffer's entry registers stand behind SLVT ICGx3 clock
-gates, so that their gated branches speed up from SS to FF as the SLVT tree
-does and they need no hold padding behind the L2 pins for that reason.
+Both top stations are clocked from the top's tree. The hops from the bank
+rows into the response station, and from the request station into the
+banks, then cross between trees. The banks' pins are delivered at 220 ps,
+which brings the banks' registers level with the top's at FF, so only some
+response bits need a hold buffer. The fill buffer's entry registers stand
+behind SLVT ICGx3 clock gates, so that their gated branches speed up from
+SS to FF as the SLVT tree does and add no skew of their own behind the L2
+pins. The L2 fill data still needs about two delay cells a bit, because its
+budget counts from the reference register and the timer finds no common
+clock path between that register and the entries (section Hold budget of
+the top).
 
 Latency and port budgets
 ========================
