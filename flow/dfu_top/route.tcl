@@ -16,9 +16,9 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 # at 8 ps scan_in[4] into bank 2 missed by 1.7 ps.
 set routed_hold_margin 14
 
-# Hold repair keeps 30 ps of setup in hand. Read flat, the top's registers
-# stand about 50 ps before the partitions' mean, which is where its port
-# budgets count from, and padding that the flow had put ahead of the fill
-# buffer's shared input nets for the entries' hold left desc_word 9 ps short
-# of setup there.
-set hold_setup_margin 30
+# Hold repair keeps 45 ps of setup in hand, so that the fill data's padding
+# for the entries goes behind the fan-out and not ahead of desc_word, which
+# shares each input net. At 30 ps a delay cell ahead of one such net left
+# l2_fill_data[172] into desc_word[44] at +32.3 ps in the flat run, against
+# +40 ps for the next path.
+set hold_setup_margin 45
