@@ -961,9 +961,9 @@ Hold plan reading
 =================
 
 The hold plan of release 1.3 (*Thiers-DFU descriptor fetch unit*, section
-Latency and port budgets, Hold budget of the top) was read before its runs
-by a reader who had taken no part in it and had only the specification and
-the budgets. Its seventeen cases are listed as HP1 to HP17. Runs H1 to H4
+Latency and port budgets, Hold budget of the top) was read after runs H1
+and H2 and before H3 to H5 and the release run, by a reader who had taken
+no part in it and had only the specification and the budgets. Its seventeen cases are listed as HP1 to HP17. Runs H1 to H5
 are those of the record "Hold recovery", and the release run is that of
 release 1.3.
 
@@ -984,8 +984,8 @@ release 1.3.
      - moderate
      - The budget now gives the measured figure. The scan-link class,
        same-leaf links included, is counted after every run and holds
-       99 to 103 buffers (H2, H4), so the leaf order was kept.
-     - ``make hold-buffers`` on H2, H4 and the release run
+       97 to 103 buffers (H2, H4, H5), so the leaf order was kept.
+     - ``make hold-buffers`` on H2, H4, H5 and the release run
    * - HP2
      - The link counts did not add up to one chain: 2,968 links between
        clock nets were counted on chain 6, the 1,379 on one leaf over all
@@ -1004,8 +1004,8 @@ release 1.3.
        The links between clock nets fell from 2,968 to 149 to 151, and the
        class costs about 100 buffers, so no reordering on extracted timing
        was added.
-     - ``make hold-buffers`` and flat hold at SS and FF, H2, H4 and the
-       release run
+     - ``make hold-buffers`` and flat hold at SS and FF, H2, H4, H5 and
+       the release run
    * - HP4
      - The plan spoke of hold at FF only, and the order is chosen at FF.
      - moderate
@@ -1057,7 +1057,7 @@ release 1.3.
        before the top's at FF (255.7 to 258.3 against 274.8 ps), which is
        what the station's padding answered. The banks' delivery moved to
        220 ps (H4).
-     - ``make clock-budgets``, H2 and H4
+     - ``make clock-budgets``, H2, H4 and H5
    * - HP10
      - The balancing step brings every register subtree to the common
        arrival, so it would undo a lead on the station, and a lead made by
