@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The top's SDF split for simulation with each partition annotated from its own SDF."""
+"""SDF copies for simulation, with each partition annotated from its own level's SDF."""
 
 import argparse
 import re
@@ -9,6 +9,23 @@ from pathlib import Path
 CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]*)"\)')
 INSTANCE = re.compile(r"^\s*\(INSTANCE\s*([^)\s]*)\)")
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)\)\s*$")
+CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM) ")
+NEGATIVE = re.compile(r"(?<=[(:])-\d+(\.\d+)?(?=[:)])")
+
+
+def zero_negative_checks(lines):
+    """Negative setup and hold limits raised to zero, with the count of lines changed.
+
+    The simulator meets negative limits with delayed copies of the clock that
+    all checks of a cell share, which left thousands of checks looser than
+    their own limits. A zero limit can only add margin.
+    """
+    changed = 0
+    for number, line in enumerate(lines):
+        if CHECK.match(line) and "-" in line:
+            lines[number], count = NEGATIVE.subn("0.0000", line)
+            changed += bool(count)
+    return changed
 
 
 def cells(lines):
@@ -32,9 +49,8 @@ def cells(lines):
     return blocks
 
 
-def port_loads(path):
+def port_loads(lines, path):
     """Loads of each port of a partition, from its own SDF's top cell."""
-    lines = Path(path).read_text().splitlines()
     blocks = cells(lines)
     start, end, celltype, instance = blocks[0]
     if instance:
@@ -63,15 +79,21 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the split files")
     arguments = parser.parse_args()
 
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
     partitions = {}
     for entry in arguments.partition:
         instance, _, path = entry.partition("=")
-        partitions[instance] = port_loads(path)
+        lines = Path(path).read_text().splitlines()
+        partitions[instance] = port_loads(lines, path)
+        copy = out / Path(path).name
+        if not copy.exists():
+            changed = zero_negative_checks(lines)
+            copy.write_text("\n".join(lines) + "\n")
+            print(f"{copy.name}: {changed} negative check limits raised to zero")
 
     lines = Path(arguments.top).read_text().splitlines()
     blocks = cells(lines)
-    out = Path(arguments.out)
-    out.mkdir(parents=True, exist_ok=True)
 
     # Partition cells go, because their Liberty arcs would time the
     # partitions' pins over the inside's own delays
@@ -107,7 +129,10 @@ def main():
             unloaded.append(wire.group(2))
         wires[instance] += [(pin, load, wire.group(3)) for load in loads]
 
-    (out / "top.sdf").write_text("\n".join(line for line, kept in zip(lines, keep) if kept) + "\n")
+    lines = [line for line, kept in zip(lines, keep) if kept]
+    changed = zero_negative_checks(lines)
+    (out / "top.sdf").write_text("\n".join(lines) + "\n")
+    print(f"top.sdf: {changed} negative check limits raised to zero")
     for instance, celltype_loads in partitions.items():
         (out / f"{instance}_ports.sdf").write_text(increments(celltype_loads[0], wires[instance]))
     print(f"top: {len(dropped)} partition cells left out, {moved} wires into partition pins moved inside")
