@@ -99,13 +99,14 @@ scan_timed_setup = rm -rf $1 && mkdir -p $1 && \
   printf '%s\n' cells.v $(addsuffix .v,$(SCAN_LEVELS)) $(SCAN_BENCH) > $1/files.f
 
 # $(call scan_sdf_args,INSTANCE LEVEL,FOLDER,CORNER): a partition copy's own
-# SDF, then the top's wires into it
+# level's SDF, then the top's wires into it
 scan_sdf_args = \
-  echo "-sdf $(SCAN_TIMED_VALUES_$3):scan_shift_tb.u_dut.$(word 1,$1)=$(abspath $(call scan_sdf,$(word 2,$1),$3))"; \
+  echo "-sdf $(SCAN_TIMED_VALUES_$3):scan_shift_tb.u_dut.$(word 1,$1)=$(abspath $2)/sdf/$(word 2,$1)_$3.sdf"; \
   echo "-sdf $(SCAN_TIMED_VALUES_$3):scan_shift_tb.u_dut.$(word 1,$1)=$(abspath $2)/sdf/$(word 1,$1)_ports.sdf";
 
-# $(call scan_timed_shift,FOLDER,CORNER,TOP_SDF): the partitions' cells taken
-# out of the top's SDF, the shift, and the verdict's exit status
+# $(call scan_timed_shift,FOLDER,CORNER,TOP_SDF): the SDF copies, with the
+# partitions' cells taken out of the top's and negative check limits raised
+# to zero, the shift, and the verdict's exit status
 scan_timed_shift = start=$$(date +%s); \
   $(PYTHON) tests/scan/sdf_scopes.py --top $3 --out $1/sdf \
   $(foreach entry,$(SCAN_PARTITIONS),--partition $(subst =,=$(abspath $(SCAN_TIMED_DIR))/sdf/,$(entry))_$2.sdf) \
@@ -113,7 +114,7 @@ scan_timed_shift = start=$$(date +%s); \
   { echo "-sdf $(SCAN_TIMED_VALUES_$2):scan_shift_tb.u_dut=$(abspath $1)/sdf/top.sdf"; \
   $(foreach entry,$(SCAN_PARTITIONS),$(call scan_sdf_args,$(subst =, ,$(entry)),$1,$2)) } > $1/sdf.args; \
   (cd $1 && timeout $(SCAN_TIMED_SECONDS) poppy sim -f files.f +incdir+. --top scan_shift_tb --seed 1 \
-  --threads $(SCAN_TIMED_THREADS) --build-threads $(SCAN_TIMED_THREADS) -f sdf.args +neg_tchk -sdf_port_wires \
+  --threads $(SCAN_TIMED_THREADS) --build-threads $(SCAN_TIMED_THREADS) -f sdf.args -sdf_port_wires \
   -tchk_xgen -tchk_report checks.rpt > sim.log 2>&1); sim=$$?; \
   $(PYTHON) tools/scan_timed_verdict.py --corner $(call upper_corner,$2) --values $(SCAN_TIMED_VALUES_$2) \
   --log $1/sim.log --status $$sim --checks $1/checks.rpt --sdf-args $1/sdf.args --flops $1/flops.txt \

@@ -21,6 +21,9 @@ ANNOTATION = re.compile(
     r"skipped constructs (?P<skipped>\d+); parse errors (?P<errors>\d+);")
 SHIFT_ROW = re.compile(r"^\s*(\d+)\s+(\d+)\s+(-?\d+)\s+(\d+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(pass|FAIL)$")
 CHECKS_LINE = re.compile(r"^\[tchk\] timing checks \((?P<mode>.*)\): (?P<count>\d+) violation\(s\)")
+NEGATIVE_LIMITS = re.compile(r"NTC \([^)]*\) \d+ delayed nets shifted on \d+ instances \(max \d+ ticks\), "
+                             r"\d+ check offsets \((?P<looser>\d+) looser than their own limit from sharing\), "
+                             r"(?P<infeasible>\d+) infeasible;")
 REPORT_HEADER = "t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by"
 
 
@@ -54,6 +57,14 @@ def annotations(log_lines, expected, values):
         for name in ("unresolved", "clamped", "skipped", "errors"):
             if counts[name]:
                 faults.append(f"{counts[name]} {name}")
+        # The SDF copies hold no negative limit, so no check may come out
+        # looser than its own limit
+        negative = NEGATIVE_LIMITS.search(line)
+        if "NTC" in line and not negative:
+            raise Unjudged(f"unparsed negative-limit summary: {line[:160]}")
+        if negative and (int(negative.group("looser")) or int(negative.group("infeasible"))):
+            faults.append(f"{negative.group('looser')} checks looser than their limits, "
+                          f"{negative.group('infeasible')} infeasible")
         if faults:
             raise Unjudged(f"{fields['file']} on {fields['scope']}: {', '.join(faults)}")
         seen[key] = counts
