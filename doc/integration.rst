@@ -644,6 +644,102 @@ chain  flops in  clock     length  ``scan_out``  ``scan_in`` (um)    ``scan_out`
 
 ``scan_en`` must be low in the functional mode. ``make scan-shift`` shifts
 a pattern through every chain of the routed netlists in the simulator.
+It runs without delays, so it shows that the chains are connected and what
+their polarities are, but not that they shift in time.
+
+Timed shift
+-----------
+
+``make scan-shift-timed`` runs the same testbench on the same netlists with
+the layout's own delays. For each routed level the layout tool writes an
+SDF file at SS and at FF from the level's final database and parasitics,
+with its scan constraints and the clock tree propagated. The simulator
+reads the kit's cell models with their specify blocks and timing checks,
+and annotates them from these files. The SS run takes the SDF's maximum
+values and the FF run its minimum values, so that setup is seen at the
+slowest delays and hold at the fastest. Both clocks shift at 10 ns, and a
+timing violation makes the flop's output unknown.
+
+Negative setup and hold limits are raised to zero in the simulation's
+copies of the SDF. The simulator meets a negative limit with delayed copies
+of the clock that all checks of a cell share, and at FF that left 19,420 of
+the top's checks looser than their own limits. A zero limit can only add
+margin, at most 8.4 ps on a scan flop's rising ``SI`` at FF.
+
+In the top's SDF every partition is a black box timed by its Liberty model.
+Those cells are left out, and each partition instance (``u_fe``,
+``u_bank0`` to ``u_bank3``) is annotated from its own level's SDF instead.
+The top's wire into a partition pin is added to the partition's wires from
+that pin, so a net that crosses a partition's edge keeps both of its parts.
+
+A corner passes when every chain shifts its pattern as in ``make
+scan-shift`` and the timing-check report is empty, whatever cell a
+violation is on. Every SDF file must be read on its scope with every cell
+matched and every entry applied. We allow no unmatched cell, so a missing
+scope, an unmatched instance or a summary that cannot be read makes the
+run fail without a verdict.
+
+The run at commit ad7b270 on the layouts with DEF SHA-256 prefixes
+``6d2b0389360f`` (``dfu_top``), ``2205738a20e6`` (``dfu_fe``) and
+``1ec25d8c7384`` (``dfu_bank``) passed at both corners. Each corner
+annotated 1,633,613 SDF entries on 6 scopes. The two corners ran side by
+side on two threads each and took 762 s (SS) and 764 s (FF), compile
+included, or 13 min 9 s for the target with the SDF files already written.
+Writing the six SDF files takes under a minute. On a less loaded machine
+the same runs took 582 to 643 s a corner.
+
+=====  ======  ========  =============  ========  =============
+chain  length  SS shift  SS violations  FF shift  FF violations
+=====  ======  ========  =============  ========  =============
+0      4,110   pass      0              pass      0
+1      4,109   pass      0              pass      0
+2      1,740   pass      0              pass      0
+3      1,740   pass      0              pass      0
+4      1,740   pass      0              pass      0
+5      1,740   pass      0              pass      0
+6      4,137   pass      0              pass      0
+7      326     pass      0              pass      0
+=====  ======  ========  =============  ========  =============
+
+``make scan-shift-timed-rejects`` runs two copies of the top's FF SDF in
+which the link into the 2,000th flop of chain 6
+(``u_fill_buffer.g_entry[1].stored_low[63]`` in this layout) misses hold.
+It also shows the verdict refusing a log in which ``u_bank2`` was not
+annotated and one in which the front end's cells were left unmatched. Both
+cases ran at the same commit on the same layouts.
+
+==========  ==========================================  ===========================================
+case        change to the FF SDF                        result
+==========  ==========================================  ===========================================
+late clock  wire into the capture flop's CLK 200 ps     chain 6 shifts one flop short (4,136), 253
+            longer                                      of 512 bits wrong, no check fires
+hold limit  hold limit on the capture flop's SI raised  1,296 hold violations on that flop, chain 6
+            to 500 ps                                   fails with 253 bits unknown
+==========  ==========================================  ===========================================
+
+The timed run covers the shift of every chain at SS and FF with the
+extracted wire delays and the cell delays that the timer computes for the
+routed layout, and the kit's setup, hold and width checks on every flop and
+clock gate. It does not cover these:
+
+* The simulator takes each delay as the SDF gives it. It has no derate
+  (the timer's 5% either way), no clock uncertainty, and one column of
+  values for the launch and the capture clock alike, so its margins are
+  wider than the timer's. On the link above, the falling bit reaches the
+  capture flop's ``SI`` 32.6 ps after its clock edge at FF against a hold
+  limit of 6.8 ps, where the flow's timer gives 15.5 ps of hold slack.
+* The SDF leaves out the full adders' arcs from one output to another (763
+  at each corner), which a specify path cannot hold. None of them lies on
+  a scan path.
+* Capture cycles, the switching of ``scan_en`` and the functional mode are
+  not simulated. The testbench changes ``scan_in`` at the falling edge, so
+  the ports' scan budgets are not exercised either.
+* Each partition's SDF takes its input slews from the constraints' outside
+  driver, not from the top's buffers that drive it, and the delays do not
+  follow the slews that the simulation produces.
+* TT was not run.
+* The SRAMs have no function in the simulation. Their pin checks are
+  reported but do not make outputs unknown.
 
 Port budgets
 ============

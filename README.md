@@ -187,6 +187,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make model` | the protocol models (outside CI, about 5 minutes) |
 | `make place-L`, `cts-L`, `route-L`, `eco-L`, `final-L` | the flow of level L (`dfu_bank`, `dfu_fe`, `dfu_top`) to each stage; the ECO repairs what extraction shows after routing |
 | `make reset-check`, `make scan-shift` | the four-state reset check and the scan shift simulation |
+| `make scan-shift-timed` | the scan shift with the layout's delays: every routed level's SDF at SS and FF, then the shift testbench with the cells' timing checks at both corners side by side, about 10 to 13 minutes (*Thiers-DFU integration*, section Timed shift). `make scan-shift-timed-rejects` shows it failing on two copies of the top's FF SDF whose chain 6 misses hold, and refusing logs with a partition unannotated or its cells unmatched |
 | `make mutant-proofs` | proofs that the surviving control mutants 102 (front end) and 110 (top) change no output, about two minutes |
 | `make targets-partitions`, `make targets-flat` | the checks of the targets that sign-off does not measure |
 | `make signoff` | every level to GDS, sign-off at each level with its figures recorded in `runs/signoff.csv` (the partitions side by side, then the top beside the project's own checks), with a log a step in `build/signoff/steps/` |
