@@ -13,5 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-write_sdf -digits 4 -no_timestamp -compute_unused_arcs $::env(SDF).tmp
+# Arcs that carry a constant, such as the scan_en tree's, are written with no
+# delay. The shift holds scan_en high from the start, so none of them switches.
+write_sdf -digits 4 -no_timestamp $::env(SDF).tmp
 file rename -force $::env(SDF).tmp $::env(SDF)
