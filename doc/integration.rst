@@ -679,14 +679,14 @@ matched and every entry applied. We allow no unmatched cell, so a missing
 scope, an unmatched instance or a summary that cannot be read makes the
 run fail without a verdict.
 
-The run at commit ad7b270 on the layouts with DEF SHA-256 prefixes
+The run at commit 5eee6c9 on the layouts with DEF SHA-256 prefixes
 ``6d2b0389360f`` (``dfu_top``), ``2205738a20e6`` (``dfu_fe``) and
 ``1ec25d8c7384`` (``dfu_bank``) passed at both corners. Each corner
 annotated 1,633,613 SDF entries on 6 scopes. The two corners ran side by
-side on two threads each and took 762 s (SS) and 764 s (FF), compile
-included, or 13 min 9 s for the target with the SDF files already written.
-Writing the six SDF files takes under a minute. On a less loaded machine
-the same runs took 582 to 643 s a corner.
+side on two threads each and took 539 s (SS) and 530 s (FF), compile
+included, or 9 min 33 s for the target with the six SDF files written
+first. On the same machine under a heavier load, earlier runs of the same
+target took up to 764 s a corner.
 
 =====  ======  ========  =============  ========  =============
 chain  length  SS shift  SS violations  FF shift  FF violations
@@ -730,7 +730,9 @@ clock gate. It does not cover these:
   limit of 6.8 ps, where the flow's timer gives 15.5 ps of hold slack.
 * The SDF leaves out the full adders' arcs from one output to another (763
   at each corner), which a specify path cannot hold. None of them lies on
-  a scan path.
+  a scan path. Arcs that carry a constant (322 rows at each corner, on the
+  ``scan_en`` trees) are written with no delay, and ``scan_en`` is held
+  high from the start of the run.
 * Capture cycles, the switching of ``scan_en`` and the functional mode are
   not simulated. The testbench changes ``scan_in`` at the falling edge, so
   the ports' scan budgets are not exercised either.
