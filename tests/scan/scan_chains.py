@@ -72,6 +72,7 @@ class Design:
         stack = list(stack)
         module = self.modules[module_name]
         inversions = 0
+        self.marks = []
         flops = []
         gates = []
         for _ in range(10_000_000):
@@ -107,6 +108,7 @@ class Design:
                 if cell == "flop":
                     flops.append((tuple(stack), instance))
                     inversions += 1
+                    self.marks.append(inversions)
                     input_pin = "SI"
                 elif cell == "gate":
                     gates.append(self.where(stack, instance.name))
@@ -163,6 +165,7 @@ def main():
     parser.add_argument("--header", required=True, help="SystemVerilog include for the testbench")
     parser.add_argument("--report", required=True)
     parser.add_argument("--flops", help="chain and name of every chained flop, one a line")
+    parser.add_argument("--order", help="every chain in shift order, with the state of each flop")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -175,8 +178,16 @@ def main():
     lines = []
     chained = {}
     gated = set()
+    order = []
     for chain in range(arguments.chains):
         end, inverted, flops, _ = design.walk(design.top, f"scan_out[{chain}]", {"flop", "buffer", "inverter"})
+
+        # The walk runs from scan_out, so a flop's own count of inversions
+        # leaves the rest of the total between scan_in and its SI pin
+        marks = design.marks
+        for position, ((context, instance), mark) in enumerate(zip(reversed(flops), reversed(marks)), 1):
+            state = "true" if (inverted - mark) % 2 == 0 else "complemented"
+            order.append(f"{chain} {position} {design.where(context, instance.name)} {state}")
         if end != ("port", f"scan_in[{chain}]"):
             failures.append(f"scan_out[{chain}] traces back to {end}, not scan_in[{chain}]")
         for context, instance in flops:
@@ -212,6 +223,12 @@ def main():
     Path(arguments.header).write_text(
         f"localparam int CHAIN_LENGTH [{arguments.chains}] = '{{{', '.join(map(str, lengths))}}};\n"
         f"localparam int CHAIN_INVERSIONS [{arguments.chains}] = '{{{', '.join(map(str, inversions))}}};\n")
+
+    if arguments.order:
+        Path(arguments.order).write_text(
+            "# Scan chains of the routed netlists in shift order, written by tests/scan/scan_chains.py.\n"
+            "# chain, position (1 next to scan_in), flop, and whether the flop holds the bit\n"
+            "# shifted in at scan_in true or complemented\n" + "\n".join(order) + "\n")
 
     if arguments.flops:
         Path(arguments.flops).write_text("".join(f"{chain}\t{name}\n" for name, chain in chained.items()))
