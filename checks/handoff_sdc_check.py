@@ -13,6 +13,7 @@ import common  # noqa: E402
 SLACK_HEADER = ["port", "direction", "corner", "setup_ps", "hold_ps"]
 REFERENCE_HEADER = ["variable", "clock", "reference_pin", "arrival_SS_ps", "arrival_FF_ps"]
 CORNERS = ("SS", "FF")
+LAYOUT_FILES = ("final.def", "final.spef")
 
 
 def read_table(path, header):
@@ -90,9 +91,24 @@ def worst(slacks, corner, side):
     return f"{value:.2f} ps ({port})"
 
 
+def layout_lines(build, levels):
+    """The commit and each level's routed layout, by the first digits of their SHA-256 sums."""
+    lines = [f"commit {common.tree_state()['describe']}"]
+    for level in levels:
+        sums = []
+        for name in LAYOUT_FILES:
+            path = os.path.join(build, level, name)
+            if not os.path.isfile(path):
+                raise common.CheckError(f"missing {path}")
+            sums.append(f"{name} {common.sha256_prefix(path)}")
+        lines.append(f"layout {level} {' '.join(sums)}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="folder with LEVEL/MODE_source.csv, _delivered.csv, _reference.csv")
+    parser.add_argument("--build", required=True, help="build folder whose routed levels were timed")
     parser.add_argument("--modes", nargs="+", default=["func", "scan"])
     parser.add_argument("--tolerance", type=float, default=0.1, help="ps")
     parser.add_argument("--report", required=True)
@@ -102,6 +118,7 @@ def main():
     lines = [f"Port slacks under the source and the delivered constraints, within {args.tolerance} ps", ""]
     failed = []
     try:
+        lines[1:1] = layout_lines(args.build, args.levels)
         for level in args.levels:
             for mode in args.modes:
                 base = os.path.join(args.dir, level, mode)

@@ -86,7 +86,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # and the delivered constraints, must agree within 0.1 ps
 .PHONY: handoff-sdc-check
 handoff-sdc-check: $(HANDOFF_SDC_SLACKS)
-	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_BUILD) --modes $(HANDOFF_MODES) \
+	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_BUILD) --build $(BUILD) --modes $(HANDOFF_MODES) \
 	  --report $(HANDOFF_SDC_BUILD)/report.txt $(LEVELS)
 
 .PHONY: handoff
@@ -129,7 +129,7 @@ handoff-sdc-rejects: $(HANDOFF_SDC_BUILD)/dfu_bank/func_source.csv $(HANDOFF)/df
 	$(call layout_env,dfu_bank) SDC=$(abspath $(HANDOFF_SDC_REJECTS))/dfu_bank_func.sdc TREE_BUILT=0 \
 	  PORT_SLACKS=$(abspath $(HANDOFF_SDC_REJECTS))/dfu_bank/func_delivered.csv \
 	  $(call layout,flow/lib/port_slacks.tcl,$(HANDOFF_SDC_REJECTS)/dfu_bank/func_delivered.log)
-	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_REJECTS) --modes func \
+	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_REJECTS) --build $(BUILD) --modes func \
 	  --report $(HANDOFF_SDC_REJECTS)/report.txt dfu_bank > $(HANDOFF_SDC_REJECTS)/check.log; \
 	  $(call expect_miss,bank constraints without their reference register)
 	grep "^dfu_bank func: FAIL" $(HANDOFF_SDC_REJECTS)/check.log
