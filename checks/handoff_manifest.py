@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "tar
 import common  # noqa: E402
 
 CORNERS = ("SS", "TT", "FF")
+SDC_CORNERS = ("SS", "FF")
 GDS_HEADER = b"\x00\x06\x00\x02"
 
 # A delivered SDC reads without the sign-off installation
@@ -39,6 +40,8 @@ def expected_views(level, modes, models):
         views[f"{level}_rc{model}.spef"] = ("spef", f"rc{model}", "")
     for mode in modes:
         views[f"{level}_{mode}.sdc"] = ("sdc", "", mode)
+        for corner in SDC_CORNERS:
+            views[f"{level}_{mode}_{corner.lower()}.sdc"] = ("sdc", corner, mode)
     return views
 
 
@@ -74,6 +77,8 @@ def fault(path, level, kind, corner):
             return "still sources common.sdc"
         if contains(path, SIGNOFF_PROCEDURES):
             return "still refers to sign-off's procedures"
+        if corner and contains(path, r"-reference_pin"):
+            return f"is the {corner} file but still counts from a reference pin"
     return None
 
 

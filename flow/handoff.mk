@@ -75,10 +75,23 @@ $(HANDOFF_SDC_BUILD)/$1/%_delivered.csv: $(HANDOFF)/$1/$1_%.sdc flow/lib/port_sl
 	  $(call layout,flow/lib/port_slacks.tcl,$$(@D)/$$*_delivered.log)
 	$(PYTHON) tools/log_check.py $$(@D)/$$*_delivered.log
 
+# One file a corner, with each reference register's arrival there written
+# into the budgets, for timers that take a reference pin's arrival otherwise
+$(HANDOFF)/$1/$1_%_ss.sdc $(HANDOFF)/$1/$1_%_ff.sdc: $(HANDOFF)/$1/$1_%.sdc flow/lib/handoff_corner_sdc.tcl \
+  flow/lib/kit.tcl $(call routed_level,$1)
+	$(call layout_env,$1) MODE=$$* DELIVERED_SDC=$$(abspath $$<) \
+	  HANDOFF_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_reference.csv \
+	  CORNER_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_reference.csv \
+	  CORNER_PORTS=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_ports.csv \
+	  CORNER_SDC_PREFIX=$$(abspath $$(@D))/$1_$$* \
+	  $(call layout,flow/lib/handoff_corner_sdc.tcl,$(HANDOFF_SDC_BUILD)/$1/$$*_corner.log)
+
 HANDOFF_SDC_SLACKS += $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SDC_BUILD)/$1/$(mode),_source.csv _delivered.csv))
+HANDOFF_CORNER_SLACKS += $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SDC_BUILD)/$1/$(mode),_ss_delivered.csv \
+  _ff_delivered.csv))
 
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$1/$1,.gds .lef _ss.lib _tt.lib _ff.lib .v _rc0.spef \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_ss.sdc _$(mode)_ff.sdc))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
@@ -88,6 +101,31 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 handoff-sdc-check: $(HANDOFF_SDC_SLACKS)
 	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_BUILD) --build $(BUILD) --modes $(HANDOFF_MODES) \
 	  --report $(HANDOFF_SDC_BUILD)/report.txt $(LEVELS)
+
+# The corner files' port slacks against the source constraints: exact at
+# inputs, and at outputs counted from a reference register no better and at
+# most that register's early to late spread worse, since an output's capture
+# lies outside the level and shares none of its tree
+.PHONY: handoff-corner-check
+handoff-corner-check: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
+	$(PYTHON) checks/handoff_corner_check.py --dir $(HANDOFF_SDC_BUILD) --build $(BUILD) --modes $(HANDOFF_MODES) \
+	  --report $(HANDOFF_SDC_BUILD)/corner_report.txt $(LEVELS)
+
+handoff: handoff-corner-check
+
+# The corner check must refuse each corner's file timed at the other corner
+HANDOFF_CORNER_REJECTS := $(HANDOFF_SDC_BUILD)/corner_rejects
+.PHONY: handoff-corner-rejects
+handoff-corner-rejects: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
+	rm -rf $(HANDOFF_CORNER_REJECTS) && mkdir -p $(HANDOFF_CORNER_REJECTS)/dfu_bank
+	cp $(addprefix $(HANDOFF_SDC_BUILD)/dfu_bank/func_,source.csv corner_reference.csv corner_ports.csv) \
+	  $(HANDOFF_CORNER_REJECTS)/dfu_bank/
+	cp $(HANDOFF_SDC_BUILD)/dfu_bank/func_ff_delivered.csv $(HANDOFF_CORNER_REJECTS)/dfu_bank/func_ss_delivered.csv
+	cp $(HANDOFF_SDC_BUILD)/dfu_bank/func_ss_delivered.csv $(HANDOFF_CORNER_REJECTS)/dfu_bank/func_ff_delivered.csv
+	$(PYTHON) checks/handoff_corner_check.py --dir $(HANDOFF_CORNER_REJECTS) --build $(BUILD) --modes func \
+	  --report $(HANDOFF_CORNER_REJECTS)/report.txt dfu_bank > $(HANDOFF_CORNER_REJECTS)/check.log; \
+	  $(call expect_miss,the bank's corner files timed at each other's corner)
+	grep "^dfu_bank func: FAIL" $(HANDOFF_CORNER_REJECTS)/check.log
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) handoff-sdc-check
