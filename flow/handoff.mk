@@ -132,7 +132,9 @@ handoff: $(HANDOFF_FILES) handoff-sdc-check
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF)/manifest.json $(LEVELS)
 
-# The manifest must refuse a hand-off folder that lacks one view
+# The manifest must refuse a hand-off folder that lacks one view, one whose
+# front-end SDC sources sign-off's procedures and one whose bank SS file is
+# the file with reference pins
 HANDOFF_REJECTS := $(BUILD)/handoff_rejects
 .PHONY: handoff-rejects
 handoff-rejects: handoff
@@ -152,6 +154,14 @@ handoff-rejects: handoff
 	  > $(HANDOFF_REJECTS)/signoff_sdc.log; \
 	  $(call expect_miss,a front-end SDC that sources sign-off's procedures)
 	grep "dfu_fe_func.sdc still refers to sign-off's procedures" $(HANDOFF_REJECTS)/signoff_sdc.log
+	cp -al $(HANDOFF) $(HANDOFF_REJECTS)/corner_reference
+	rm $(HANDOFF_REJECTS)/corner_reference/manifest.json $(HANDOFF_REJECTS)/corner_reference/dfu_bank/dfu_bank_func_ss.sdc
+	cp $(HANDOFF)/dfu_bank/dfu_bank_func.sdc $(HANDOFF_REJECTS)/corner_reference/dfu_bank/dfu_bank_func_ss.sdc
+	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/corner_reference --build $(BUILD) --rules $(RC_RULES) \
+	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/corner_reference/manifest.json $(LEVELS) \
+	  > $(HANDOFF_REJECTS)/corner_reference.log; \
+	  $(call expect_miss,a bank SS file that still names its reference pin)
+	grep "dfu_bank_func_ss.sdc is the SS file but still counts from a reference pin" $(HANDOFF_REJECTS)/corner_reference.log
 
 # The slack comparison must refuse bank constraints whose budgets count
 # from the clock pin, as they would with the reference left out
