@@ -162,4 +162,4 @@ hold-buffers-rejects: $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/final.v $(BLOC
 # Every rejection case of the project's own checks that needs a layout
 .PHONY: rejects
 rejects: check-floorplan-rejects check-constraints-rejects targets-rejects handoff-rejects handoff-sdc-rejects \
-  handoff-corner-rejects doc-rejects clock-budgets-rejects m7-tracks-rejects hold-buffers-rejects
+  handoff-corner-rejects handoff-sta-rejects doc-rejects clock-budgets-rejects m7-tracks-rejects hold-buffers-rejects

@@ -182,6 +182,97 @@ handoff-sdc-rejects: $(HANDOFF_SDC_BUILD)/dfu_bank/func_source.csv $(HANDOFF)/df
 	  $(call expect_miss,bank constraints without their reference register)
 	grep "^dfu_bank func: FAIL" $(HANDOFF_SDC_REJECTS)/check.log
 
+# Delivered files read in OpenSTA
+# Each level, mode and corner is read in a session of its own, as the chip
+# team will: the delivered netlist and SPEF with the kit's Liberty of that
+# corner, and at the top the partitions as their delivered models. The top's
+# SPEF is not joined to the partitions' at their pins, so only its own is read.
+HANDOFF_STA_BUILD := $(BUILD)/handoff_sta
+STA_CORNERS := SS FF
+STA = sta -threads $(THREADS) -no_splash -exit
+lower = $(shell echo $1 | tr A-Z a-z)
+
+# $(call sta_session,LEVEL,MODE,CORNER,SDC,NAME)
+define sta_session
+$(HANDOFF_STA_BUILD)/$1/$5.csv: $4 $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_rc0.spef checks/handoff_sta.tcl checks/handoff_sta_read.tcl \
+  $(foreach part,$(BLOCKS_$1),$(HANDOFF)/$(part)/$(part)_$(call lower,$3).lib)
+	mkdir -p $$(@D)
+	LEVEL=$1 MODE=$2 CORNER=$3 HANDOFF=$(abspath $(HANDOFF)) DELIVERED_SDC=$(abspath $4) MACROS="$(MACROS_$1)" \
+	  PARTITIONS="$(BLOCKS_$1)" PORT_SLACKS=$$(abspath $$@) PORT_PATHS=$$(abspath $$(@D)/$5_paths.csv) \
+	  SESSION_SUMMARY=$$(abspath $$(@D)/$5_summary.txt) \
+	  $(STA) checks/handoff_sta.tcl > $$(@D)/$5.log 2>&1 || { tail -20 $$(@D)/$5.log; exit 1; }
+
+HANDOFF_STA_SLACKS += $(HANDOFF_STA_BUILD)/$1/$5.csv
+endef
+# Both kinds of file: the one with reference pins, and the one of the corner
+define sta_sessions
+$(call sta_session,$1,$2,$3,$(HANDOFF)/$1/$1_$2.sdc,$2_$3)
+$(call sta_session,$1,$2,$3,$(HANDOFF)/$1/$1_$2_$(call lower,$3).sdc,$2_$(call lower,$3)_$3)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(STA_CORNERS),\
+  $(eval $(call sta_sessions,$(level),$(mode),$(corner))))))
+
+# Every difference from the flow's timer, port by port, put to its cause
+.PHONY: handoff-sta
+handoff-sta: $(HANDOFF_STA_SLACKS) $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
+	$(PYTHON) checks/handoff_sta_check.py --sta-dir $(HANDOFF_STA_BUILD) --flow-dir $(HANDOFF_SDC_BUILD) \
+	  --build $(BUILD) --modes $(HANDOFF_MODES) --report $(HANDOFF_STA_BUILD)/report.txt \
+	  --differences $(HANDOFF_STA_BUILD)/differences.csv --summary $(HANDOFF_STA_BUILD)/summary.csv $(LEVELS)
+
+# Worst path of each cause in both timers, with full clock paths, for every
+# session that the comparison's summary names
+define sta_paths
+$(HANDOFF_STA_BUILD)/$1/$5_opensta_paths.rpt: $(HANDOFF_STA_BUILD)/summary.csv checks/handoff_sta_paths.tcl \
+  checks/handoff_sta_read.tcl $4 $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_rc0.spef
+	LEVEL=$1 MODE=$2 KIND=$6 CORNER=$3 HANDOFF=$(abspath $(HANDOFF)) DELIVERED_SDC=$(abspath $4) \
+	  MACROS="$(MACROS_$1)" PARTITIONS="$(BLOCKS_$1)" PATH_LIST=$$(abspath $$<) PATH_REPORT=$$(abspath $$@) \
+	  $(STA) checks/handoff_sta_paths.tcl > $$(@D)/$5_opensta_paths.log 2>&1 \
+	  || { tail -20 $$(@D)/$5_opensta_paths.log; exit 1; }
+
+$(HANDOFF_STA_BUILD)/$1/$5_flow_paths.rpt: $(HANDOFF_STA_BUILD)/summary.csv flow/lib/port_paths.tcl flow/lib/kit.tcl $4
+	$(call layout_env,$1) SDC=$(abspath $4) MODE=$2 KIND=$6 CORNER=$3 PATH_LIST=$$(abspath $$<) \
+	  PATH_REPORT=$$(abspath $$@) $(call layout,flow/lib/port_paths.tcl,$$(@D)/$5_flow_paths.log)
+
+HANDOFF_STA_PATHS += $(HANDOFF_STA_BUILD)/$1/$5_opensta_paths.rpt $(HANDOFF_STA_BUILD)/$1/$5_flow_paths.rpt
+endef
+define sta_path_sessions
+$(call sta_paths,$1,$2,$3,$(HANDOFF)/$1/$1_$2.sdc,$2_$3,reference)
+$(call sta_paths,$1,$2,$3,$(HANDOFF)/$1/$1_$2_$(call lower,$3).sdc,$2_$(call lower,$3)_$3,corner)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(STA_CORNERS),\
+  $(eval $(call sta_path_sessions,$(level),$(mode),$(corner))))))
+
+# The summary is rewritten only when its content changes, so the paths of
+# an unchanged comparison are not read again
+$(HANDOFF_STA_BUILD)/summary.csv: ;
+
+.PHONY: handoff-sta-paths
+handoff-sta-paths: handoff-sta
+	$(MAKE) --no-print-directory $(HANDOFF_STA_PATHS)
+
+# The comparison must refuse a slack that no cause explains, here the bank's
+# req_tag[3] given 5 ps more setup at SS, and a paths file that has lost columns
+HANDOFF_STA_REJECTS := $(HANDOFF_STA_BUILD)/rejects
+sta_check_rejects = $(PYTHON) checks/handoff_sta_check.py --sta-dir $(HANDOFF_STA_REJECTS)/$1 \
+  --flow-dir $(HANDOFF_SDC_BUILD) --build $(BUILD) --modes func --report $(HANDOFF_STA_REJECTS)/$1/report.txt \
+  --differences $(HANDOFF_STA_REJECTS)/$1/differences.csv --summary $(HANDOFF_STA_REJECTS)/$1/summary.csv dfu_bank \
+  > $(HANDOFF_STA_REJECTS)/$1.log
+
+.PHONY: handoff-sta-rejects
+handoff-sta-rejects: handoff-sta
+	rm -rf $(HANDOFF_STA_REJECTS)
+	mkdir -p $(HANDOFF_STA_REJECTS)/shifted/dfu_bank $(HANDOFF_STA_REJECTS)/cut/dfu_bank
+	cp $(HANDOFF_STA_BUILD)/dfu_bank/func_* $(HANDOFF_STA_REJECTS)/shifted/dfu_bank/
+	cp $(HANDOFF_STA_BUILD)/dfu_bank/func_* $(HANDOFF_STA_REJECTS)/cut/dfu_bank/
+	awk -F, -v OFS=, '$$1 == "req_tag[3]" { $$4 = sprintf("%.4f", $$4 + 5) } { print }' \
+	  $(HANDOFF_STA_BUILD)/dfu_bank/func_SS.csv > $(HANDOFF_STA_REJECTS)/shifted/dfu_bank/func_SS.csv
+	! cmp -s $(HANDOFF_STA_BUILD)/dfu_bank/func_SS.csv $(HANDOFF_STA_REJECTS)/shifted/dfu_bank/func_SS.csv
+	$(call sta_check_rejects,shifted); $(call expect_miss,an OpenSTA slack 5 ps off)
+	grep "unexplained: req_tag\[3\] setup" $(HANDOFF_STA_REJECTS)/shifted.log
+	cut -d, -f1-16 $(HANDOFF_STA_BUILD)/dfu_bank/func_FF_paths.csv > $(HANDOFF_STA_REJECTS)/cut/dfu_bank/func_FF_paths.csv
+	$(call sta_check_rejects,cut); $(call expect_refusal,a paths file that has lost two columns)
+	grep "func_FF_paths.csv does not begin with" $(HANDOFF_STA_REJECTS)/cut.log
+
 # Generated tables of the documents
 # Both generators read the build as it stands and stop on an input that is
 # missing or no longer matches the layout. The clock note reads the outputs
