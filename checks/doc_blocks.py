@@ -30,8 +30,12 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def replace_blocks(path, blocks):
-    """Write each block between its markers. Every marker must have a block and every block a marker."""
+def replace_blocks(path, blocks, kept=()):
+    """Write each block between its markers. Every marker must have a block and every block a marker.
+
+    A marker named in kept is left with the table it holds, for a run that
+    writes only some of the document's tables.
+    """
     if not os.path.isfile(path):
         raise DocumentError(f"missing document {path}")
     with open(path) as handle:
@@ -49,15 +53,18 @@ def replace_blocks(path, blocks):
             index += 1
             continue
         name = begin.group(1)
-        if name not in blocks:
+        if name not in blocks and name not in kept:
             raise DocumentError(f"{path}:{index + 1}: no generator for block {name}")
         end = index + 1
         while end < len(lines) and not END.match(lines[end]):
             end += 1
         if end == len(lines) or END.match(lines[end]).group(1) != name:
             raise DocumentError(f"{path}:{index + 1}: block {name} has no end marker of its own")
-        out += [line, "", blocks[name].strip("\n"), "", lines[end]]
-        found.append(name)
+        if name in blocks:
+            out += [line, "", blocks[name].strip("\n"), "", lines[end]]
+            found.append(name)
+        else:
+            out += lines[index:end + 1]
         index = end + 1
     missing = sorted(set(blocks) - set(found))
     if missing:

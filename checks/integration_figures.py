@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "tar
 import common  # noqa: E402
 import doc_blocks  # noqa: E402
 from doc_blocks import DocumentError, fixed, table  # noqa: E402
+from handoff_sta_check import CAUSES  # noqa: E402
 
 EDGES = ("north", "east", "south", "west")
 BUS_BIT = re.compile(r"^(.*)\[(\d+)\]$")
@@ -230,6 +231,13 @@ def note_of(report, check, pattern):
     raise DocumentError(f"the sign-off report of {report['name']} says nothing of {pattern!r} under {check}")
 
 
+def reports_line(reports, sources):
+    """Which sign-off runs a table comes from, by their layouts and commits."""
+    named = ", ".join(f"``{name}`` {report_layout(reports[name], name)} (sources of {sources[name]})"
+                      for name in sorted(reports, key=lambda name: list(COPIES).index(name)))
+    return f"From the sign-off reports of the routed layouts {named}."
+
+
 def power_block(levels, figures, reports, limits):
     rows = []
     for level in levels:
@@ -285,16 +293,35 @@ def scope_block(reports, figures, levels):
     return table(["level", "check", "what ran", "note"], rows)
 
 
-def sources_block(levels, signoff_table, reports, sources, abstracts_sums, def_sum, netlist_sums, document):
+def report_layout(report, name):
+    """First digits of the SHA-256 of the routed DEF that a sign-off report judged."""
+    recorded = report["inputs"].get(f"build/{name}/final.def")
+    if recorded is None:
+        raise DocumentError(f"the sign-off report of {name} names no build/{name}/final.def")
+    return recorded[:12]
+
+
+def table_state(path):
+    """The commit of a recorded file, or that it has changes not yet committed."""
+    if git("status", "--porcelain", "--", path):
+        return f"with changes not yet committed on commit {git('rev-parse', '--short', 'HEAD')}"
+    return f"recorded at commit {git('log', '-1', '--format=%h', '--', path)}"
+
+
+def sources_block(levels, signoff_table, reports, sources, from_table, abstracts_sums, def_sum, netlist_sums,
+                  document):
     rows = [["outline, pins, supply pins", ", ".join(f"``{level}.lef`` {abstracts_sums[level]}" for level in levels)],
             ["scan ports", f"the top's routed DEF {def_sum}"],
             ["scan chains", "the chain trace of the routed netlists, "
-                            + ", ".join(f"``{level}`` {netlist_sums[level]}" for level in levels)],
-            ["power, drop and verdicts", f"``{signoff_table}``, recorded at commit "
-                                         f"{git('log', '-1', '--format=%h', '--', signoff_table)}"]]
+                            + ", ".join(f"``{level}`` {netlist_sums[level]}" for level in levels)]]
     for name, report in sorted(reports.items()):
-        rows.append([f"drop location and sign-off scope of ``{name}``",
-                     f"its sign-off report (version {report['version']}), from the sources of commit {sources[name]}"])
+        rows.append([f"cell area, power, drop, verdict and sign-off scope of ``{name}``",
+                     f"its sign-off report (version {report['version']}) of the routed DEF "
+                     f"{report_layout(report, name)}, from the sources of commit {sources[name]}"])
+    for level, names in sorted(from_table.items()):
+        rows.append([f"{', '.join(names)} of ``{level}``, which its report lacks",
+                     f"``{signoff_table}``, {table_state(signoff_table)}"])
+    rows.append(["delivered constraints and their slacks", "the hand-off runs named above each table"])
     state = common.tree_state(outputs=[document])
     rows.append(["this page's tables", f"written at commit {state['describe']}"])
     return table(["figures", "from"], rows)
@@ -452,75 +479,353 @@ def scan_block(trace_path, def_path, abstracts):
                  rows)
 
 
+# Hand-off runs: the delivered files' slacks in the flow's timer and in OpenSTA
+
+STAMP_COMMIT = re.compile(r"^commit (\S+)$")
+STAMP_LAYOUT = re.compile(r"^layout (\S+) final\.def (\w+) final\.spef (\w+)$")
+
+
+def read_run(path, build, levels, inputs=()):
+    """Lines, commit and routed DEF sums of a hand-off report, which must still match the build.
+
+    Every file in inputs must be older than the report, so that the report
+    has checked what the tables show.
+    """
+    if not os.path.isfile(path):
+        raise DocumentError(f"missing {path}; run make handoff and make handoff-sta first")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    commit = None
+    layouts = {}
+    for line in lines:
+        found = STAMP_COMMIT.match(line)
+        if found:
+            commit = found.group(1)
+        found = STAMP_LAYOUT.match(line)
+        if found:
+            layouts[found.group(1)] = {"final.def": found.group(2), "final.spef": found.group(3)}
+    if commit is None:
+        raise DocumentError(f"{path} names no commit")
+    for level in levels:
+        if level not in layouts:
+            raise DocumentError(f"{path} names no layout of {level}")
+        for name, recorded in layouts[level].items():
+            built = os.path.join(build, level, name)
+            if not os.path.isfile(built):
+                raise DocumentError(f"missing {built}")
+            if common.sha256_prefix(built) != recorded:
+                raise DocumentError(f"{path} was written on another layout of {level} ({name} {recorded}, "
+                                    f"now {common.sha256_prefix(built)}); run make handoff and make handoff-sta again")
+    written = os.path.getmtime(path)
+    for item in inputs:
+        if not os.path.isfile(item):
+            raise DocumentError(f"missing {item}")
+        if os.path.getmtime(item) > written:
+            raise DocumentError(f"{item} is newer than {path}, which has not checked it")
+    return lines, commit, {level: layouts[level]["final.def"] for level in levels}
+
+
+def run_line(commit, layouts):
+    named = ", ".join(f"``{level}`` {layouts[level]}" for level in layouts)
+    return f"From the run at commit {commit}, on the routed layouts {named} (first digits of the DEF's SHA-256)."
+
+
+def read_csv_rows(path, header):
+    if not os.path.isfile(path):
+        raise DocumentError(f"missing {path}")
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != header:
+        raise DocumentError(f"{path} does not begin with {','.join(header)}")
+    return [dict(zip(header, row)) for row in rows[1:]]
+
+
+def reference_block(folder, levels, modes, run):
+    rows = []
+    for level in levels:
+        found = {}
+        for mode in modes:
+            means = read_csv_rows(os.path.join(folder, level, f"{mode}_reference.csv"),
+                                  ["variable", "clock", "reference_pin", "arrival_SS_ps", "arrival_FF_ps"])
+            edges = read_csv_rows(os.path.join(folder, level, f"{mode}_corner_reference.csv"),
+                                  ["variable", "clock", "reference_pin", "corner", "early_ps", "late_ps",
+                                   "source_latency_ps"])
+            entries = []
+            for entry in means:
+                spread = {}
+                for corner in ("SS", "FF"):
+                    matched = [edge for edge in edges if edge["variable"] == entry["variable"]
+                               and edge["corner"] == corner and edge["reference_pin"] == entry["reference_pin"]]
+                    if len(matched) != 1:
+                        raise DocumentError(f"{level} {mode}: the corner files give {entry['reference_pin']} "
+                                            f"{len(matched)} arrivals at {corner}")
+                    spread[corner] = f"{float(matched[0]['early_ps']):.1f} to {float(matched[0]['late_ps']):.1f}"
+                entries.append((entry["clock"], entry["reference_pin"], fixed(float(entry["arrival_SS_ps"])),
+                                spread["SS"], fixed(float(entry["arrival_FF_ps"])), spread["FF"]))
+            if not entries:
+                raise DocumentError(f"{level} {mode} has no reference register")
+            found[mode] = entries
+        first = found[modes[0]]
+        for mode in modes[1:]:
+            if found[mode] != first:
+                raise DocumentError(f"{level}: the reference registers of {modes[0]} and {mode} differ")
+        rows += [[f"``{level}``", f"``{clock}``", f"``{pin}``", *figures] for clock, pin, *figures in first]
+    return run + "\n\n" + table(["level", "clock", "reference pin", "SS (ps)", "SS early to late",
+                                 "FF (ps)", "FF early to late"], rows)
+
+
+SLACK_LINE = re.compile(r"^(\S+) (\S+): (PASS|FAIL), (\d+) ports at SS and FF, largest difference "
+                        r"setup ([\d.]+) ps, hold ([\d.]+) ps$")
+CORNER_LINE = re.compile(r"^(\S+) (\S+): (PASS|FAIL), (\d+) ports, largest difference where exact ([\d.]+) ps, "
+                         r"(\d+) outputs counted from a reference register$")
+WORST_LINE = re.compile(r"^  worst port slack at (SS|FF): setup (-?[\d.]+) ps \(\S+\), hold (-?[\d.]+) ps \(\S+\)$")
+OUTPUTS_LINE = re.compile(r"^  at (SS|FF): outputs up to ([\d.]+) ps worse(?: \(\S+ \S+, bound ([\d.]+) ps\))?$")
+
+
+def sections(lines, pattern):
+    """{(level, mode): (match, [indented lines])} of a hand-off report."""
+    found = {}
+    current = None
+    for line in lines:
+        match = pattern.match(line)
+        if match:
+            current = (match.group(1), match.group(2))
+            found[current] = (match, [])
+        elif line.startswith("  ") and current:
+            found[current][1].append(line)
+        else:
+            current = None
+    return found
+
+
+def worst_slacks(path, key, lines):
+    worst = {}
+    for line in lines:
+        match = WORST_LINE.match(line)
+        if match:
+            worst[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    if set(worst) != {"SS", "FF"}:
+        raise DocumentError(f"{path} gives no worst port slack of {' '.join(key)} at SS and FF")
+    return worst
+
+
+def slack_block(path, lines, levels, modes, run):
+    found = sections(lines, SLACK_LINE)
+    rows = []
+    for level in levels:
+        for mode in modes:
+            if (level, mode) not in found:
+                raise DocumentError(f"{path} has no result of {level} {mode}")
+            match, details = found[(level, mode)]
+            if match.group(3) != "PASS":
+                raise DocumentError(f"{path}: the delivered {level} {mode} file does not time as its source")
+            worst = worst_slacks(path, (level, mode), details)
+            rows.append([f"``{level}``", mode, f"{int(match.group(4)):,}",
+                         f"{fixed(worst['SS'][0], 2)} / {fixed(worst['FF'][0], 2)}",
+                         f"{fixed(worst['SS'][1], 2)} / {fixed(worst['FF'][1], 2)}",
+                         f"{max(float(match.group(5)), float(match.group(6))):.4f}"])
+    return run + "\n\n" + table(["level", "mode", "ports", "worst setup, SS and FF (ps)",
+                                 "worst hold, SS and FF (ps)", "largest difference (ps)"], rows)
+
+
+def corner_block(path, lines, levels, modes, run):
+    found = sections(lines, CORNER_LINE)
+    rows = []
+    for level in levels:
+        for mode in modes:
+            if (level, mode) not in found:
+                raise DocumentError(f"{path} has no result of {level} {mode}")
+            match, details = found[(level, mode)]
+            if match.group(3) != "PASS":
+                raise DocumentError(f"{path}: a corner file of {level} {mode} is outside its bound")
+            worst = worst_slacks(path, (level, mode), details)
+            worse = {}
+            for line in details:
+                found_line = OUTPUTS_LINE.match(line)
+                if found_line:
+                    worse[found_line.group(1)] = (float(found_line.group(2)), found_line.group(3))
+            if set(worse) != {"SS", "FF"}:
+                raise DocumentError(f"{path} gives no output figures of {level} {mode} at SS and FF")
+            rows.append([f"``{level}``", mode,
+                         f"{fixed(worst['SS'][0], 2)} / {fixed(worst['FF'][0], 2)}",
+                         f"{fixed(worst['SS'][1], 2)} / {fixed(worst['FF'][1], 2)}",
+                         f"{float(match.group(5)):.4f}",
+                         " / ".join(f"{worse[corner][0]:.1f} of {float(worse[corner][1]):.1f}"
+                                    if worse[corner][1] else "0.0" for corner in ("SS", "FF"))])
+    return run + "\n\n" + table(["level", "mode", "worst setup, SS and FF (ps)", "worst hold, SS and FF (ps)",
+                                 "largest difference, exact ports (ps)", "outputs worse by, SS and FF (ps of bound)"],
+                                rows)
+
+
+STA_SUMMARY = ["level", "mode", "kind", "corner", "cause", "port_sides", "largest_ps", "port", "side"]
+STA_FILES = {"reference": "reference pins", "corner": "one a corner"}
+
+
+def opensta_block(path, lines, summary_path, levels, modes, run):
+    if lines[-1:] != ["every difference has its cause"]:
+        raise DocumentError(f"{path} leaves differences unexplained")
+    rows = read_csv_rows(summary_path, STA_SUMMARY)
+    by_key = {}
+    for row in rows:
+        if row["cause"] not in CAUSES:
+            raise DocumentError(f"{summary_path}: unknown cause {row['cause']}")
+        by_key.setdefault((row["level"], row["mode"], row["kind"], row["cause"]), {})[row["corner"]] = row
+    table_rows = []
+    for level in levels:
+        for mode in modes:
+            for kind in STA_FILES:
+                causes = [cause for cause in CAUSES if (level, mode, kind, cause) in by_key]
+                if not causes:
+                    table_rows.append([f"``{level}``", mode, STA_FILES[kind], "none", "", ""])
+                for cause in causes:
+                    cells = []
+                    for corner in ("SS", "FF"):
+                        entry = by_key[(level, mode, kind, cause)].get(corner)
+                        if entry is None:
+                            cells.append("")
+                        elif entry["largest_ps"] == "untimed":
+                            cells.append(f"{int(entry['port_sides']):,}, untimed")
+                        else:
+                            cells.append(f"{int(entry['port_sides']):,}, {float(entry['largest_ps']):+.2f} "
+                                         f"(``{entry['port']}`` {entry['side']})")
+                    table_rows.append([f"``{level}``", mode, STA_FILES[kind], CAUSES[cause], *cells])
+    return run + "\n\n" + table(["level", "mode", "files", "cause", "SS: port sides, largest (ps)",
+                                 "FF: port sides, largest (ps)"], table_rows)
+
+
+def handoff_blocks(names, build, sdc_folder, sta_folder, levels, modes):
+    """The hand-off tables among names, each from the run that checked its inputs on the current layouts."""
+    blocks = {}
+    if names & {"reference", "handoff-slacks"}:
+        inputs = [os.path.join(sdc_folder, level, f"{mode}_{kind}.csv") for level in levels for mode in modes
+                  for kind in ("reference", "source", "delivered")]
+        lines, commit, layouts = read_run(os.path.join(sdc_folder, "report.txt"), build, levels, inputs)
+        run = run_line(commit, layouts)
+        if "handoff-slacks" in names:
+            blocks["handoff-slacks"] = slack_block(os.path.join(sdc_folder, "report.txt"), lines, levels, modes, run)
+        if "reference" in names:
+            corner_inputs = [os.path.join(sdc_folder, level, f"{mode}_corner_reference.csv")
+                             for level in levels for mode in modes]
+            read_run(os.path.join(sdc_folder, "corner_report.txt"), build, levels, corner_inputs)
+            blocks["reference"] = reference_block(sdc_folder, levels, modes, run)
+    if "corner-slacks" in names:
+        path = os.path.join(sdc_folder, "corner_report.txt")
+        inputs = [os.path.join(sdc_folder, level, f"{mode}_{corner}_delivered.csv") for level in levels
+                  for mode in modes for corner in ("ss", "ff")]
+        lines, commit, layouts = read_run(path, build, levels, inputs)
+        blocks["corner-slacks"] = corner_block(path, lines, levels, modes, run_line(commit, layouts))
+    if "opensta" in names:
+        path = os.path.join(sta_folder, "report.txt")
+        summary = os.path.join(sta_folder, "summary.csv")
+        lines, commit, layouts = read_run(path, build, levels, [summary])
+        blocks["opensta"] = opensta_block(path, lines, summary, levels, modes, run_line(commit, layouts))
+    return blocks
+
+
+SIGNOFF_BLOCKS = {"sources", "outline", "power", "drop", "scope"}
+LAYOUT_BLOCKS = {"pins-top", "pins-partitions", "entry", "supply", "budgets", "scan"}
+HANDOFF_BLOCKS = {"reference", "handoff-slacks", "corner-slacks", "opensta"}
+NEEDED_FIGURES = ("power_mw", "ir_drop_pct", "ir_drop_mv", "cell_area_um2", "die_area_um2", "drc_violations",
+                  "router_violations")
+
+
+def read_reports(items, build, signoff_table, levels):
+    """Figures of each level, the reports, their sources' commits and the figures that only the table gives."""
+    table_figures = read_signoff_table(signoff_table, levels)
+    figures = {level: {} for level in levels}
+    reports = {}
+    sources = {}
+    for item in items:
+        name, path = item.split("=", 1)
+        if not os.path.isfile(path):
+            raise DocumentError(f"missing sign-off report {path}")
+        with open(path) as handle:
+            reports[name] = json.load(handle)
+        if reports[name].get("name") != name:
+            raise DocumentError(f"{path} is the report of {reports[name].get('name')}, not of {name}")
+        sources[name] = report_sources(reports[name], build)
+        figures[name].update(reports[name].get("figures", {}))
+        figures[name]["verdict"] = reports[name]["verdict"]
+    missing = [level for level in levels if level not in reports]
+    if missing:
+        raise DocumentError(f"no sign-off report of {', '.join(missing)}")
+    from_table = {}
+    for level in levels:
+        for figure in NEEDED_FIGURES:
+            if figure in figures[level]:
+                continue
+            if figure not in table_figures[level]:
+                raise DocumentError(f"neither the sign-off report nor {signoff_table} gives {figure} of {level}")
+            figures[level][figure] = table_figures[level][figure]
+            from_table.setdefault(level, []).append(figure)
+    return figures, reports, sources, from_table
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True)
-    parser.add_argument("--signoff-table", required=True, help="figures of the last whole sign-off run of each level")
-    parser.add_argument("--report", action="append", required=True, metavar="LEVEL=PATH",
-                        help="sign-off report of a level, for the drop location and the checks' scope")
+    parser.add_argument("--signoff-table", required=True,
+                        help="recorded sign-off figures, for any figure that a level's report lacks")
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH",
+                        help="sign-off report of a level, for power, drop, verdict and the checks' scope")
     parser.add_argument("--scan-trace", required=True, help="report of the scan chain trace on the routed netlists")
+    parser.add_argument("--handoff-sdc", required=True, help="folder of the delivered files' slacks in the flow's timer")
+    parser.add_argument("--handoff-sta", required=True, help="folder of the delivered files' slacks in OpenSTA")
     parser.add_argument("--doc", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "scan"])
+    parser.add_argument("--blocks", nargs="+", help="write these tables alone and keep the others as they stand")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
     levels = [level for level in ("dfu_top", "dfu_fe", "dfu_bank") if level in args.levels]
     if len(levels) != len(args.levels):
         doc_blocks.stop(f"the guide covers {', '.join(COPIES)} only")
+    known = SIGNOFF_BLOCKS | LAYOUT_BLOCKS | HANDOFF_BLOCKS
+    names = set(args.blocks) if args.blocks else known
+    if names - known:
+        doc_blocks.stop(f"no generator for {', '.join(sorted(names - known))}")
 
+    reports = {}
     try:
         abstracts = {level: read_lef(os.path.join(args.build, level, f"{level}.lef"), level) for level in levels}
         sums = {level: common.sha256_prefix(os.path.join(args.build, level, f"{level}.lef")) for level in levels}
         def_path = os.path.join(args.build, "dfu_top", "final.def")
         if not os.path.isfile(def_path):
             raise DocumentError(f"missing {def_path}")
-        figures = read_signoff_table(args.signoff_table, levels)
-        reports = {}
-        sources = {}
-        for item in args.report:
-            name, path = item.split("=", 1)
-            if not os.path.isfile(path):
-                raise DocumentError(f"missing sign-off report {path}")
-            with open(path) as handle:
-                reports[name] = json.load(handle)
-            if reports[name].get("name") != name:
-                raise DocumentError(f"{path} is the report of {reports[name].get('name')}, not of {name}")
-            sources[name] = report_sources(reports[name], args.build)
-            figures[name]["verdict"] = reports[name]["verdict"]
-            for figure, value in reports[name].get("figures", {}).items():
-                figures[name].setdefault(figure, value)
-        for level in levels:
-            for figure in ("power_mw", "ir_drop_pct", "ir_drop_mv", "cell_area_um2", "die_area_um2"):
-                if figure not in figures[level]:
-                    raise DocumentError(f"neither {args.signoff_table} nor the report gives {figure} of {level}")
-        if "dfu_top" not in reports:
-            raise DocumentError("the top's sign-off report is needed for the power of its partitions")
-        limits = {}
-        for level in levels:
-            with open(os.path.join("signoff", f"{level}.limits.toml"), "rb") as handle:
-                limits[level] = tomllib.load(handle)["limits"]["ir_drop_pct"]
-        blocks = {
-            "sources": sources_block(levels, args.signoff_table, reports, sources, sums,
-                                     common.sha256_prefix(def_path),
-                                     {level: common.sha256_prefix(os.path.join(args.build, level, "final.v"))
-                                      for level in levels}, args.doc),
-            "outline": outline_block(levels, abstracts, figures),
-            "pins-top": pins_block(["dfu_top"], abstracts),
-            "pins-partitions": pins_block([level for level in levels if level != "dfu_top"], abstracts),
-            "entry": entry_block(abstracts),
-            "supply": supply_block(levels, abstracts),
-            "power": power_block(levels, figures, reports, limits),
-            "drop": drop_block(reports),
-            "budgets": budget_block(levels, args.modes),
-            "scan": scan_block(args.scan_trace, def_path, abstracts),
-            "scope": scope_block(reports, figures, levels),
-        }
-        written = doc_blocks.replace_blocks(args.doc, blocks)
+        blocks = {}
+        if names & SIGNOFF_BLOCKS:
+            figures, reports, sources, from_table = read_reports(args.report, args.build, args.signoff_table, levels)
+            limits = {}
+            for level in levels:
+                with open(os.path.join("signoff", f"{level}.limits.toml"), "rb") as handle:
+                    limits[level] = tomllib.load(handle)["limits"]["ir_drop_pct"]
+            blocks.update({
+                "sources": sources_block(levels, args.signoff_table, reports, sources, from_table, sums,
+                                         common.sha256_prefix(def_path),
+                                         {level: common.sha256_prefix(os.path.join(args.build, level, "final.v"))
+                                          for level in levels}, args.doc),
+                "outline": outline_block(levels, abstracts, figures),
+                "power": reports_line(reports, sources) + "\n\n" + power_block(levels, figures, reports, limits),
+                "drop": reports_line(reports, sources) + "\n\n" + drop_block(reports),
+                "scope": reports_line(reports, sources) + "\n\n" + scope_block(reports, figures, levels),
+            })
+        if names & LAYOUT_BLOCKS:
+            blocks.update({
+                "pins-top": pins_block(["dfu_top"], abstracts),
+                "pins-partitions": pins_block([level for level in levels if level != "dfu_top"], abstracts),
+                "entry": entry_block(abstracts),
+                "supply": supply_block(levels, abstracts),
+                "budgets": budget_block(levels, args.modes),
+                "scan": scan_block(args.scan_trace, def_path, abstracts),
+            })
+        blocks.update(handoff_blocks(names, args.build, args.handoff_sdc, args.handoff_sta, levels, args.modes))
+        blocks = {name: block for name, block in blocks.items() if name in names}
+        written = doc_blocks.replace_blocks(args.doc, blocks, kept=known - names)
     except (DocumentError, common.CheckError, OSError) as error:
         doc_blocks.stop(error)
     except KeyError as error:
         doc_blocks.stop(f"an input lacks the figure {error}")
-    print(f"{args.doc}: {len(written)} tables from {', '.join(f'{level}.lef' for level in levels)}, "
-          f"{args.signoff_table} and the sign-off reports of {', '.join(sorted(reports))}")
+    print(f"{args.doc}: {len(written)} tables from {', '.join(f'{level}.lef' for level in levels)}, the hand-off runs"
+          + (f" and the sign-off reports of {', '.join(sorted(reports))}" if reports else ", no sign-off report read"))
 
 
 if __name__ == "__main__":

@@ -291,7 +291,7 @@ integration-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef) $
   $(DOC_BUILD)/scan_trace.rpt
 	$(PYTHON) checks/integration_figures.py --build $(BUILD) --signoff-table runs/signoff.csv \
 	  $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
-	  --doc doc/integration.rst $(LEVELS)
+	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) --doc doc/integration.rst $(LEVELS)
 
 # Both generators must refuse a build whose bank has changed since the runs
 # behind the tables: a copy of the build with the bank's DEF and LEF edited.
@@ -312,5 +312,10 @@ doc-rejects: $(DOC_BUILD)/scan_trace.rpt
 	  $(call expect_refusal,the clock note on a bank DEF edited after the target runs)
 	$(PYTHON) checks/integration_figures.py --build $(DOC_REJECTS)/build --signoff-table runs/signoff.csv \
 	  $(foreach level,$(LEVELS),--report $(level)=$(DOC_REJECTS)/build/signoff/$(level)/report.json) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
-	  --doc $(DOC_REJECTS)/integration.rst $(LEVELS); \
+	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) --doc $(DOC_REJECTS)/integration.rst $(LEVELS); \
 	  $(call expect_refusal,the integration tables on a bank LEF edited after sign-off)
+	$(PYTHON) checks/integration_figures.py --build $(DOC_REJECTS)/build --signoff-table runs/signoff.csv \
+	  --scan-trace $(DOC_BUILD)/scan_trace.rpt --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) \
+	  --blocks reference handoff-slacks corner-slacks opensta --doc $(DOC_REJECTS)/integration.rst $(LEVELS) \
+	  > $(DOC_REJECTS)/handoff.log; $(call expect_refusal,the hand-off tables on a bank DEF edited after the hand-off runs)
+	grep "written on another layout of dfu_bank (final.def" $(DOC_REJECTS)/handoff.log
