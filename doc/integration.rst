@@ -46,6 +46,11 @@ file takes its level's name.
        the port budgets' reference registers resolved on the routed
        layout, so that each file reads alone (section Delivered
        constraints below)
+   * - ``LEVEL_func_ss.sdc``, ``LEVEL_func_ff.sdc``,
+       ``LEVEL_scan_ss.sdc``, ``LEVEL_scan_ff.sdc``
+     - the same constraints for one corner, with the reference
+       registers' arrivals at that corner written into the budgets
+       (section Files for one corner below)
    * - ``manifest.json``
      - every file above with its level, kind, corner, mode, size, SHA-256
        sum and the commit that built it, whether the tree was dirty, and
@@ -53,8 +58,8 @@ file takes its level's name.
 
 The manifest is checked as it is written. A view that was not built, an
 empty file, a file of the wrong kind, an SDC file that still refers to
-sign-off's procedures or a file that the manifest does not know makes ``make
-handoff`` fail. ``make handoff-rejects`` shows it refusing a folder without
+sign-off's procedures, a corner's SDC file that still names a reference pin
+or a file that the manifest does not know makes ``make handoff`` fail. ``make handoff-rejects`` shows it refusing a folder without
 one Liberty file, and one whose front-end SDC still sources those procedures.
 
 The timing models are written without ``set_driving_cell``, because a model
@@ -78,46 +83,23 @@ kinds of line change on the way:
 * The line that sources sign-off's procedures becomes ``set_propagated_clock
   [all_clocks]``, which ``at_mean_arrival`` also did.
 * Each ``set core_clock [at_mean_arrival clk]`` becomes its answer
-  with the pin written by name, for example ``set core_clock {-clock clk
-  -reference_pin {data_record[334]$_DFF_P_/CLK}}`` in the bank.
+  with the pin written by name, in the form ``set core_clock {-clock clk
+  -reference_pin {PIN}}``, where ``PIN`` is the reference register's clock
+  pin from the table below.
 * A block that applies only once the tree is built loses its condition and
   keeps its body. This is the source latency of the partitions (210 ps at
   the bank, 190 ps at the front end).
 
 Any other line that names those procedures or the tree flag stops the run, and so
-does a pin name that does not find the answer's pin again. The reference
-registers, with their clock arrival (source latency included), are the same
-in both modes.
+does a pin name that does not find the answer's pin again. The table gives
+the reference registers with their clock arrival (source latency included)
+as the mean of the early and the late arrival, and the early and the late
+arrival themselves, which the files for one corner take. The generator
+stops if the two modes name other registers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 48 14 14
+.. begin generated: reference
 
-   * - level
-     - clock
-     - reference pin
-     - SS (ps)
-     - FF (ps)
-   * - ``dfu_top``
-     - ``clk``
-     - ``u_fill_buffer.fill_data[392]$_DFF_P_/CLK``
-     - 366.7
-     - 246.6
-   * - ``dfu_top``
-     - ``pclk``
-     - ``u_apb_regs.heap_base_low[0]$_DFFE_PP_/CLK``
-     - 91.8
-     - 59.4
-   * - ``dfu_fe``
-     - ``clk``
-     - ``u_reorder.g_slot[21].ray_id_q[3]$_DFF_P_/CLK``
-     - 416.2
-     - 341.7
-   * - ``dfu_bank``
-     - ``clk``
-     - ``data_record[334]$_DFF_P_/CLK``
-     - 390.9
-     - 305.1
+.. end generated: reference
 
 The reference follows the layout, so the delivered files are rewritten
 whenever a level is routed again. ``make handoff`` then runs ``make
@@ -126,33 +108,141 @@ SS and FF twice, once with the source constraints and the tree marked as
 built and once with the delivered file read alone. For every input and
 output it compares the worst setup and the worst hold slack, and any
 difference above 0.1 ps fails. The report is written to
-``build/handoff_sdc/report.txt``. In the run at commit da0fcce, on layouts
-built from scratch, every figure agreed exactly.
+``build/handoff_sdc/report.txt`` with the commit and the layouts it timed.
 
-============  ====  =====  ===========================  ==========================
-level         mode  ports  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)
-============  ====  =====  ===========================  ==========================
-``dfu_top``   func  1,063  27.19 / 166.52               39.74 / 15.53
-``dfu_top``   scan  1,063  907.30 / 955.07              39.74 / 15.53
-``dfu_fe``    func  1,408  85.72 / 175.46               33.80 / 6.55
-``dfu_fe``    scan  1,408  5,606.26 / 5,732.08          33.80 / 6.55
-``dfu_bank``  func  1,095  73.66 / 195.53               29.06 / 8.54
-``dfu_bank``  scan  1,095  5,676.07 / 5,769.34          29.06 / 8.54
-============  ====  =====  ===========================  ==========================
+.. begin generated: handoff-slacks
+
+.. end generated: handoff-slacks
 
 ``make handoff-sdc-rejects`` shows the comparison refusing the bank's
 functional file with its reference replaced by the plain clock, as a reader
-without sign-off's procedures might have done. Its port slacks then moved by up to
-230 ps, and hold at the fill inputs fell to -163 ps at SS.
+without sign-off's procedures might have done. In the run at commit
+c9bf1da, on the bank's routed DEF 1ec25d8c7384 (the bank of releases 1.1
+and 1.2), its port slacks then moved by up to 230 ps, and hold at the fill
+inputs fell to -163 ps at SS.
+
+Files for one corner
+--------------------
+
+A timer that reads a reference pin differently from the flow's timer
+(section Reading the files in OpenSTA) needs the reference as a figure.
+For each mode, ``flow/lib/handoff_corner_sdc.tcl`` loads the routed level
+with the mode's delivered file, measures the early and the late clock
+arrival of each reference register at SS and at FF, and writes one file a
+corner in which every budget counts from the clock port. An input's
+maximum delay gets the late arrival added and its minimum delay the early
+one. An output's maximum delay has the early arrival taken off and its
+minimum delay the late one. The clock's source latency is left out of the
+added figure, since the timer adds it to a port delay of a propagated
+clock itself. In the bank at SS, for example, the 600 ps budget of the
+request inputs becomes 600 ps plus the reference register's late arrival
+less the 210 ps source latency. The script stops on a delay line it does
+not know how to rewrite, and when the midpoint of the measured arrivals
+is not the one that picked the reference register.
+
+At the inputs these files time exactly as the mode's file, because the
+flow's timer also launches an input from the reference register's late
+arrival for setup and its early arrival for hold, and credits no common
+clock path there. At an output the mode's file credits the clock path
+that the launching register shares with the reference register, and a
+figure carries no such credit, so the corner files read outputs worse by
+up to the reference register's spread between early and late arrival. The
+chip has no such credit either, because the register that captures an
+output stands outside the block and shares none of its tree. ``make
+handoff-corner-check``, which ``make handoff`` runs, holds every input and
+every port not counted from a reference register to 0.1 ps of the source
+constraints, and every output counted from one to no better than 0.1 ps
+and no worse than the spread plus 0.1 ps. ``make handoff-corner-rejects``
+shows it refusing the bank's two functional files timed at each other's
+corner.
+
+.. begin generated: corner-slacks
+
+.. end generated: corner-slacks
+
+Reading the files in OpenSTA
+----------------------------
+
+``make handoff-sta`` reads every delivered SDC in OpenSTA, one level, mode
+and corner a session, as a chip team would. Each session reads the
+delivered netlist and SPEF with the kit's Liberty of that corner (the LVT
+and SLVT groups, the RVT buffers and the SRAMs' typical views), and at the
+top the partitions as their delivered Liberty models. At the top only the
+top's own SPEF is read, because OpenSTA does not join it to the
+partitions' SPEF at their pins. For every port the worst setup and hold
+slack is compared with the flow's timer's on the same file, and
+``checks/handoff_sta_check.py`` puts each difference to a cause from the
+OpenSTA path. The causes were found by reading the worst ports' paths in
+both timers with their full clock paths (``make handoff-sta-paths``, run
+record "Delivered constraints in OpenSTA").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Cause
+     - What the paths show, and the rule the comparison applies
+   * - output capture edge at the reference register
+     - OpenSTA captures an output at the reference register's late arrival
+       for setup and its early arrival for hold, and credits no common
+       clock path. The flow's timer takes the early arrival for setup and
+       the late one for hold, less the common path. OpenSTA therefore reads
+       such an output better by the reference register's spread less the
+       spread at the last clock pin it shares with the launching register.
+       That expected figure must come out within 1 ps.
+   * - gate inputs tied to one net
+     - The flow's timer adds delay to every arc of a gate that has two
+       inputs on one net, since they switch together (``A2`` and ``A3`` of
+       an ``AO32x1``, for example), and OpenSTA does not. The difference
+       may be up to the delay of such gates on the OpenSTA path, plus
+       1 ps.
+   * - delay calculation
+     - Up to 1 ps on a path. The paths show it at the ports' own nets,
+       where the outside driver or the output load meets the port's wire,
+       and at tied gates whose added delay is small.
+   * - reference register without a rising edge
+     - In the scan mode ``scan_en`` holds the clock gates' test enable
+       high, and OpenSTA passes only the falling clock edge through such a
+       gate. A reference register behind one has no rising edge there, so
+       every port counted from it is untimed in OpenSTA.
+   * - registers behind held clock gates without a rising edge
+     - The same for the registers themselves. A port whose paths all end
+       or start at such registers is untimed in OpenSTA, and a port whose
+       logic reaches one of them may read better there, because OpenSTA
+       times only its other paths.
+
+Any other difference fails the comparison, and so do a missing session, a
+line it cannot read and a loaded driver without parasitics. ``make
+handoff-sta-rejects`` shows it refusing a slack moved by 5 ps and a paths
+file that has lost two columns. The table counts port sides, each port's
+setup and hold apart, and gives the largest difference (OpenSTA's slack
+less the flow's) with its port.
+
+.. begin generated: opensta
+
+.. end generated: opensta
+
+In the functional mode the corner files read alike in both timers but for
+delay calculation and the tied gate inputs, where OpenSTA is the more
+optimistic by up to the tied gates' delay. The files with reference pins
+also differ at every output counted from a reference register, where
+OpenSTA is optimistic by the figure above. A team that times the block in
+OpenSTA should therefore take the corner files. In the scan mode no
+delivered file can make OpenSTA clock the gated registers, since the test
+enable is held by the mode's own case analysis, so shift timing needs a
+timer that passes the clock through a held gate.
 
 Where the figures come from
 ---------------------------
 
 Every table on this page that depends on the layout is regenerated by
 ``make integration-figures`` from the views above, the top's routed DEF,
-the sign-off figures in ``runs/signoff.csv`` and the top's sign-off report.
-The generator stops if the report's inputs no longer match the build, so
-the tables never mix an old sign-off run with a new layout.
+each level's sign-off report and the hand-off runs. The sign-off tables
+name the layouts of the reports they read, and the hand-off tables the
+commit and layouts of their run. The generator stops if a report's inputs
+or a hand-off run's layouts no longer match the build, so the tables never
+mix an old run with a new layout. A figure that a sign-off report lacks
+is taken from ``runs/signoff.csv``, and the table below says so.
 
 .. begin generated: sources
 
@@ -526,9 +616,9 @@ What was checked and what was not
 =================================
 
 Every level has run the whole sign-off in both modes, and each level's
-verdict stands in the power table above. At release 1.1 the open-items list
+verdict stands in the power table above. At release 1.2 the open-items list
 beside the sign-off configurations is empty, and every level is signed off
-(run record "Release 1.1").
+(run record "Release 1.2").
 
 .. begin generated: scope
 
@@ -572,15 +662,13 @@ These points are not covered, or only in part:
 * Power comes from activity without cell delays, so glitch power is left
   out.
 * The flow's final stage reads the constraints before the parasitics, so
-  there ``at_mean_arrival`` picks other reference registers
-  (``data_record[101]`` in the bank, for example). The port slacks in its reports differ from those of
-  the delivered files by up to 6 ps in the bank and 23 ps in the front end
-  and the top. The delivered files follow sign-off, which reads the
-  parasitics first.
-* The delivered files were compared in the flow's timer only. OpenSTA read
-  the bank's functional file without errors, one corner a session, and was
-  compared on two ports alone. The input ``req_tag[3]`` agreed within
-  0.05 ps. On the output ``rsp_hit`` at SS it gave 194.7 ps of setup slack
-  against the flow's 167.8 ps, because it takes the reference register's
-  late arrival for the capture edge of an output delay, where the flow's
-  timer takes the early one less the common path pessimism.
+  there ``at_mean_arrival`` picks other reference registers. On release
+  1.1's layouts the port slacks in its reports differed from those of the
+  delivered files by up to 6 ps in the bank and 23 ps in the front end and
+  the top. This was not measured again on release 1.2's. The delivered
+  files follow sign-off, which reads the parasitics first.
+* The delivered files were read in the flow's timer and in OpenSTA 3.1.0
+  only (section Reading the files in OpenSTA). In OpenSTA the scan mode
+  leaves the gated registers untimed, and no other timer was tried. No
+  timer has read the top with the partitions' netlists and SPEF joined
+  at their pins against the delivered files.

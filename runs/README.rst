@@ -55,6 +55,7 @@ release 1.2, sign-off   bank       sign-off        +72.5      0      +7.0       
 release 1.2, sign-off   front end  sign-off        +58.8      0      +5.1           0           0      29,370          5,881 / 14,145   release_1_2.rst
 release 1.2, sign-off   top        sign-off        +42.8      0      +7.7           0           0      21,405 placed   3,400 / 82,217   release_1_2.rst
 release 1.2, flat       flat       flat timing     +43.4      0      +6.9           n/a         n/a    n/a             n/a              release_1_2.rst
+hand-off in OpenSTA     all        port timing     n/a        n/a    n/a            n/a         n/a    n/a             n/a              handoff_opensta.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had

@@ -194,7 +194,8 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make clock-budgets`, `make m7-tracks`, `make rejects` | the clock budget table, the M7 wires over each bank and the horizontal wires across the gap in each channel and strip, and every rejection case of the project's checks that needs a layout |
 | `make clock-picture` | `runs/dfu_top_clock.png`, the top's routed `clk` tree alone over the partitions' outlines (also made by `make final-dfu_top`) |
 | `make hold-buffers` | the top's hold buffers by the crossing they pad, written to `doc/hold_buffers.inc`; it fails if the total disagrees with the final cells report or a buffer cannot be classified, and `make hold-buffers-rejects` shows both failures |
-| `make handoff` | every level's views for chip integration in `build/handoff`, with a manifest of sums and the building commit. Its SDC files carry the reference registers of the routed layout and read without sign-off's procedures, and `make handoff-sdc-check`, which it runs, compares their port slacks with those of the source constraints. `make handoff-rejects` shows the manifest refusing a folder without one view or with an SDC that still sources those procedures, and `make handoff-sdc-rejects` the comparison refusing bank constraints without their reference |
-| `make clock-tree-note`, `make integration-figures` | the generated tables of the clock-tree note (after `make targets-partitions targets-flat`) and of the integration guide. `make doc-rejects` shows both refusing a layout that changed since their runs |
+| `make handoff` | every level's views for chip integration in `build/handoff`, with a manifest of sums and the building commit. Its SDC files carry the reference registers of the routed layout and read without sign-off's procedures, and `make handoff-sdc-check`, which it runs, compares their port slacks with those of the source constraints. `make handoff-rejects` shows the manifest refusing a folder without one view or with an SDC that still sources those procedures, and `make handoff-sdc-rejects` the comparison refusing bank constraints without their reference. Each mode also comes as one SDC file a corner with the reference registers' arrivals written in, which `make handoff-corner-check` (also run by `make handoff`) holds to the source constraints, and `make handoff-corner-rejects` shows it refusing two corners' files swapped |
+| `make handoff-sta` | every delivered SDC read in OpenSTA on every port of every level at SS and FF, one corner a session, and each difference from the flow's timer put to its cause (`build/handoff_sta/report.txt`), about 40 minutes at `THREADS=4`. `make handoff-sta-paths` writes the worst path of each cause in both timers, and `make handoff-sta-rejects` shows the comparison refusing a slack that no cause explains and a paths file without its columns |
+| `make clock-tree-note`, `make integration-figures` | the generated tables of the clock-tree note (after `make targets-partitions targets-flat`) and of the integration guide (after `make handoff-sta`, and with each level's sign-off report). `make doc-rejects` shows both refusing a layout that changed since their runs |
 
 The build folder `build/` is made by the flow and is never committed.
