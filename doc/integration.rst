@@ -99,6 +99,17 @@ stops if the two modes name other registers.
 
 .. begin generated: reference
 
+From the run at commit acbe37b, on the routed layouts ``dfu_top`` ccf6599bc0c0, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+
+============  ========  ================================================  =======  ================  =======  ================
+level         clock     reference pin                                     SS (ps)  SS early to late  FF (ps)  FF early to late
+============  ========  ================================================  =======  ================  =======  ================
+``dfu_top``   ``clk``   ``u_fill_buffer.fill_data[502]$_DFF_P_/CLK``      400.7    371.3 to 430.1    269.4    250.9 to 287.8
+``dfu_top``   ``pclk``  ``u_apb_regs.counter_copy[128]$_DFFE_PP_/CLK``    91.8     83.4 to 100.3     59.3     54.6 to 64.1
+``dfu_fe``    ``clk``   ``u_reorder.g_slot[21].ray_id_q[3]$_DFF_P_/CLK``  416.2    396.7 to 435.7    341.7    329.5 to 353.9
+``dfu_bank``  ``clk``   ``data_record[334]$_DFF_P_/CLK``                  420.9    402.0 to 439.8    335.1    324.9 to 345.3
+============  ========  ================================================  =======  ================  =======  ================
+
 .. end generated: reference
 
 The reference follows the layout, so the delivered files are rewritten
@@ -112,12 +123,25 @@ difference above 0.1 ps fails. The report is written to
 
 .. begin generated: handoff-slacks
 
+From the run at commit acbe37b, on the routed layouts ``dfu_top`` ccf6599bc0c0, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+
+============  ====  =====  ===========================  ==========================  =======================
+level         mode  ports  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)  largest difference (ps)
+============  ====  =====  ===========================  ==========================  =======================
+``dfu_top``   func  1,063  39.46 / 166.07               44.82 / 14.15               0.0000
+``dfu_top``   scan  1,063  914.47 / 958.55              44.82 / 14.15               0.0000
+``dfu_fe``    func  1,408  85.72 / 175.46               33.80 / 6.55                0.0000
+``dfu_fe``    scan  1,408  5,606.26 / 5,732.08          33.80 / 6.55                0.0000
+``dfu_bank``  func  1,095  73.66 / 195.53               29.06 / 8.54                0.0000
+``dfu_bank``  scan  1,095  5,676.07 / 5,769.34          29.06 / 8.54                0.0000
+============  ====  =====  ===========================  ==========================  =======================
+
 .. end generated: handoff-slacks
 
 ``make handoff-sdc-rejects`` shows the comparison refusing the bank's
 functional file with its reference replaced by the plain clock, as a reader
 without sign-off's procedures might have done. In the run at commit
-c9bf1da, on the bank's routed DEF 1ec25d8c7384 (the bank of releases 1.1
+acbe37b, on the bank's routed DEF 1ec25d8c7384 (the bank of releases 1.1
 and 1.2), its port slacks then moved by up to 230 ps, and hold at the fill
 inputs fell to -163 ps at SS.
 
@@ -157,6 +181,19 @@ shows it refusing the bank's two functional files timed at each other's
 corner.
 
 .. begin generated: corner-slacks
+
+From the run at commit acbe37b, on the routed layouts ``dfu_top`` ccf6599bc0c0, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+
+============  ====  ===========================  ==========================  ====================================  =========================================
+level         mode  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)  largest difference, exact ports (ps)  outputs worse by, SS and FF (ps of bound)
+============  ====  ===========================  ==========================  ====================================  =========================================
+``dfu_top``   func  39.46 / 166.07               35.91 / 8.52                0.0005                                36.6 of 58.8 / 22.8 of 36.9
+``dfu_top``   scan  914.47 / 958.55              35.91 / 8.52                0.0010                                36.6 of 58.8 / 22.8 of 36.9
+``dfu_fe``    func  85.72 / 175.46               33.80 / 6.55                0.0005                                23.0 of 39.0 / 14.4 of 24.4
+``dfu_fe``    scan  5,606.26 / 5,732.08          33.80 / 6.55                0.0010                                23.0 of 39.0 / 14.4 of 24.4
+``dfu_bank``  func  73.66 / 195.53               29.06 / 8.54                0.0004                                11.0 of 37.9 / 5.7 of 20.3
+``dfu_bank``  scan  5,676.07 / 5,769.34          29.06 / 8.54                0.0010                                11.0 of 37.9 / 5.7 of 20.3
+============  ====  ===========================  ==========================  ====================================  =========================================
 
 .. end generated: corner-slacks
 
@@ -219,6 +256,37 @@ setup and hold apart, and gives the largest difference (OpenSTA's slack
 less the flow's) with its port.
 
 .. begin generated: opensta
+
+From the run at commit acbe37b, on the routed layouts ``dfu_top`` ccf6599bc0c0, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+
+============  ====  ==============  =======================================================  ========================================  ========================================
+level         mode  files           cause                                                    SS: port sides, largest (ps)              FF: port sides, largest (ps)
+============  ====  ==============  =======================================================  ========================================  ========================================
+``dfu_top``   func  reference pins  output capture edge at the reference register            1,276, +58.79 (``scan_out[6]`` hold)      1,276, +36.95 (``scan_out[6]`` hold)
+``dfu_top``   func  reference pins  gate inputs tied to one net                              16, +10.40 (``apb_psel`` setup)           16, +6.31 (``apb_psel`` setup)
+``dfu_top``   func  reference pins  delay calculation                                        121, +0.67 (``l2_fill_tag[2]`` setup)     8, +0.26 (``l2_fill_tag[2]`` setup)
+``dfu_top``   func  one a corner    gate inputs tied to one net                              16, +10.42 (``apb_psel`` setup)           16, +6.29 (``apb_psel`` setup)
+``dfu_top``   func  one a corner    delay calculation                                        183, +0.60 (``l2_fill_tag[2]`` setup)     14, +0.24 (``l2_fill_tag[2]`` setup)
+``dfu_top``   scan  reference pins  output capture edge at the reference register            70, +6.11 (``apb_prdata[30]`` setup)      70, +3.77 (``apb_prdata[13]`` setup)
+``dfu_top``   scan  reference pins  gate inputs tied to one net                              16, +10.40 (``apb_psel`` setup)           16, +6.31 (``apb_psel`` setup)
+``dfu_top``   scan  reference pins  delay calculation                                        1, +0.34 (``apb_pwrite`` setup)           1, +0.21 (``apb_pwrite`` setup)
+``dfu_top``   scan  reference pins  reference register without a rising edge                 1,948, untimed                            1,948, untimed
+``dfu_top``   scan  one a corner    gate inputs tied to one net                              16, +10.42 (``apb_psel`` setup)           16, +6.29 (``apb_psel`` setup)
+``dfu_top``   scan  one a corner    delay calculation                                        167, +0.60 (``l2_fill_tag[2]`` setup)     15, +0.41 (``l2_fill_tag[0]`` hold)
+``dfu_top``   scan  one a corner    registers behind held clock gates without a rising edge  516, +182.42 (``l2_fill_tag[0]`` setup)   516, +103.29 (``l2_fill_tag[0]`` setup)
+``dfu_fe``    func  reference pins  output capture edge at the reference register            1,330, +26.80 (``evt_desc_miss`` setup)   1,330, +17.01 (``fetch_line[27]`` hold)
+``dfu_fe``    func  reference pins  delay calculation                                        40, +0.59 (``result_ready`` setup)        1, -0.10 (``rst_n`` hold)
+``dfu_fe``    func  one a corner    delay calculation                                        72, +0.65 (``result_ready`` setup)
+``dfu_fe``    scan  reference pins  reference register without a rising edge                 2,812, untimed                            2,812, untimed
+``dfu_fe``    scan  one a corner    delay calculation                                        35, +0.65 (``result_ready`` setup)
+``dfu_fe``    scan  one a corner    registers behind held clock gates without a rising edge  1,588, untimed                            1,588, untimed
+``dfu_bank``  func  reference pins  output capture edge at the reference register            1,044, +27.72 (``rsp_record[156]`` hold)  1,044, +15.37 (``rsp_record[156]`` hold)
+``dfu_bank``  func  reference pins  delay calculation                                        119, +0.17 (``fill_data[306]`` hold)      2, -0.11 (``scan_in`` hold)
+``dfu_bank``  func  one a corner    delay calculation                                        64, +0.87 (``rsp_record[156]`` hold)      50, +0.81 (``rsp_record[156]`` hold)
+``dfu_bank``  scan  reference pins  reference register without a rising edge                 2,186, untimed                            2,186, untimed
+``dfu_bank``  scan  one a corner    delay calculation                                        6, +0.79 (``rsp_slot[0]`` hold)           6, +0.77 (``rsp_slot[0]`` hold)
+``dfu_bank``  scan  one a corner    registers behind held clock gates without a rising edge  2,050, untimed                            2,050, untimed
+============  ====  ==============  =======================================================  ========================================  ========================================
 
 .. end generated: opensta
 
