@@ -38,12 +38,13 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def replace_blocks(path, blocks, only=False):
+def replace_blocks(path, blocks, only=False, kept=()):
     """Write each block between its markers.
 
     Every block must have a marker, and every marker a block unless another
-    generator writes it. With only set, the markers of every other block are
-    left as they stand.
+    generator writes it or it is named in kept, for a run that writes only
+    some of the document's tables. With only set, the markers of every other
+    block are left as they stand.
     """
     if not os.path.isfile(path):
         raise DocumentError(f"missing document {path}")
@@ -62,15 +63,15 @@ def replace_blocks(path, blocks, only=False):
             index += 1
             continue
         name = begin.group(1)
-        kept = name not in blocks and (only or name in SEPARATE_BLOCKS)
-        if name not in blocks and not kept:
+        keep = name not in blocks and (only or name in SEPARATE_BLOCKS or name in kept)
+        if name not in blocks and not keep:
             raise DocumentError(f"{path}:{index + 1}: no generator for block {name}")
         end = index + 1
         while end < len(lines) and not END.match(lines[end]):
             end += 1
         if end == len(lines) or END.match(lines[end]).group(1) != name:
             raise DocumentError(f"{path}:{index + 1}: block {name} has no end marker of its own")
-        if kept:
+        if keep:
             out += lines[index:end + 1]
         else:
             out += [line, "", blocks[name].strip("\n"), "", lines[end]]

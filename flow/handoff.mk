@@ -75,10 +75,23 @@ $(HANDOFF_SDC_BUILD)/$1/%_delivered.csv: $(HANDOFF)/$1/$1_%.sdc flow/lib/port_sl
 	  $(call layout,flow/lib/port_slacks.tcl,$$(@D)/$$*_delivered.log)
 	$(PYTHON) tools/log_check.py $$(@D)/$$*_delivered.log
 
+# One file a corner, with each reference register's arrival there written
+# into the budgets, for timers that take a reference pin's arrival otherwise
+$(HANDOFF)/$1/$1_%_ss.sdc $(HANDOFF)/$1/$1_%_ff.sdc: $(HANDOFF)/$1/$1_%.sdc flow/lib/handoff_corner_sdc.tcl \
+  flow/lib/kit.tcl $(call routed_level,$1)
+	$(call layout_env,$1) MODE=$$* DELIVERED_SDC=$$(abspath $$<) \
+	  HANDOFF_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_reference.csv \
+	  CORNER_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_reference.csv \
+	  CORNER_PORTS=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_ports.csv \
+	  CORNER_SDC_PREFIX=$$(abspath $$(@D))/$1_$$* \
+	  $(call layout,flow/lib/handoff_corner_sdc.tcl,$(HANDOFF_SDC_BUILD)/$1/$$*_corner.log)
+
 HANDOFF_SDC_SLACKS += $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SDC_BUILD)/$1/$(mode),_source.csv _delivered.csv))
+HANDOFF_CORNER_SLACKS += $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SDC_BUILD)/$1/$(mode),_ss_delivered.csv \
+  _ff_delivered.csv))
 
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$1/$1,.gds .lef _ss.lib _tt.lib _ff.lib .v _rc0.spef \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_ss.sdc _$(mode)_ff.sdc))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
@@ -86,15 +99,42 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # and the delivered constraints, must agree within 0.1 ps
 .PHONY: handoff-sdc-check
 handoff-sdc-check: $(HANDOFF_SDC_SLACKS)
-	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_BUILD) --modes $(HANDOFF_MODES) \
+	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_BUILD) --build $(BUILD) --modes $(HANDOFF_MODES) \
 	  --report $(HANDOFF_SDC_BUILD)/report.txt $(LEVELS)
+
+# The corner files' port slacks against the source constraints: exact at
+# inputs, and at outputs counted from a reference register no better and at
+# most that register's early to late spread worse, since an output's capture
+# lies outside the level and shares none of its tree
+.PHONY: handoff-corner-check
+handoff-corner-check: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
+	$(PYTHON) checks/handoff_corner_check.py --dir $(HANDOFF_SDC_BUILD) --build $(BUILD) --modes $(HANDOFF_MODES) \
+	  --report $(HANDOFF_SDC_BUILD)/corner_report.txt $(LEVELS)
+
+handoff: handoff-corner-check
+
+# The corner check must refuse each corner's file timed at the other corner
+HANDOFF_CORNER_REJECTS := $(HANDOFF_SDC_BUILD)/corner_rejects
+.PHONY: handoff-corner-rejects
+handoff-corner-rejects: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
+	rm -rf $(HANDOFF_CORNER_REJECTS) && mkdir -p $(HANDOFF_CORNER_REJECTS)/dfu_bank
+	cp $(addprefix $(HANDOFF_SDC_BUILD)/dfu_bank/func_,source.csv corner_reference.csv corner_ports.csv) \
+	  $(HANDOFF_CORNER_REJECTS)/dfu_bank/
+	cp $(HANDOFF_SDC_BUILD)/dfu_bank/func_ff_delivered.csv $(HANDOFF_CORNER_REJECTS)/dfu_bank/func_ss_delivered.csv
+	cp $(HANDOFF_SDC_BUILD)/dfu_bank/func_ss_delivered.csv $(HANDOFF_CORNER_REJECTS)/dfu_bank/func_ff_delivered.csv
+	$(PYTHON) checks/handoff_corner_check.py --dir $(HANDOFF_CORNER_REJECTS) --build $(BUILD) --modes func \
+	  --report $(HANDOFF_CORNER_REJECTS)/report.txt dfu_bank > $(HANDOFF_CORNER_REJECTS)/check.log; \
+	  $(call expect_miss,the bank's corner files timed at each other's corner)
+	grep "^dfu_bank func: FAIL" $(HANDOFF_CORNER_REJECTS)/check.log
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) handoff-sdc-check model-check
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF)/manifest.json $(LEVELS)
 
-# The manifest must refuse a hand-off folder that lacks one view
+# The manifest must refuse a hand-off folder that lacks one view, one whose
+# front-end SDC sources sign-off's procedures and one whose bank SS file is
+# the file with reference pins
 HANDOFF_REJECTS := $(BUILD)/handoff_rejects
 .PHONY: handoff-rejects
 handoff-rejects: handoff
@@ -114,6 +154,14 @@ handoff-rejects: handoff
 	  > $(HANDOFF_REJECTS)/signoff_sdc.log; \
 	  $(call expect_miss,a front-end SDC that sources sign-off's procedures)
 	grep "dfu_fe_func.sdc still refers to sign-off's procedures" $(HANDOFF_REJECTS)/signoff_sdc.log
+	cp -al $(HANDOFF) $(HANDOFF_REJECTS)/corner_reference
+	rm $(HANDOFF_REJECTS)/corner_reference/manifest.json $(HANDOFF_REJECTS)/corner_reference/dfu_bank/dfu_bank_func_ss.sdc
+	cp $(HANDOFF)/dfu_bank/dfu_bank_func.sdc $(HANDOFF_REJECTS)/corner_reference/dfu_bank/dfu_bank_func_ss.sdc
+	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/corner_reference --build $(BUILD) --rules $(RC_RULES) \
+	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/corner_reference/manifest.json $(LEVELS) \
+	  > $(HANDOFF_REJECTS)/corner_reference.log; \
+	  $(call expect_miss,a bank SS file that still names its reference pin)
+	grep "dfu_bank_func_ss.sdc is the SS file but still counts from a reference pin" $(HANDOFF_REJECTS)/corner_reference.log
 
 # The slack comparison must refuse bank constraints whose budgets count
 # from the clock pin, as they would with the reference left out
@@ -129,7 +177,7 @@ handoff-sdc-rejects: $(HANDOFF_SDC_BUILD)/dfu_bank/func_source.csv $(HANDOFF)/df
 	$(call layout_env,dfu_bank) SDC=$(abspath $(HANDOFF_SDC_REJECTS))/dfu_bank_func.sdc TREE_BUILT=0 \
 	  PORT_SLACKS=$(abspath $(HANDOFF_SDC_REJECTS))/dfu_bank/func_delivered.csv \
 	  $(call layout,flow/lib/port_slacks.tcl,$(HANDOFF_SDC_REJECTS)/dfu_bank/func_delivered.log)
-	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_REJECTS) --modes func \
+	$(PYTHON) checks/handoff_sdc_check.py --dir $(HANDOFF_SDC_REJECTS) --build $(BUILD) --modes func \
 	  --report $(HANDOFF_SDC_REJECTS)/report.txt dfu_bank > $(HANDOFF_SDC_REJECTS)/check.log; \
 	  $(call expect_miss,bank constraints without their reference register)
 	grep "^dfu_bank func: FAIL" $(HANDOFF_SDC_REJECTS)/check.log
@@ -246,6 +294,97 @@ model-check-rejects: $(call model_check_files,$(MODEL_CHECK_REJECTS),dfu_bank,fu
 	  $(call expect_refusal,the guide's generator on other bank models)
 	grep "dfu_bank_ss.lib is no longer the file that the model check read" $(MODEL_CHECK_REJECTS)/figures.log
 
+# Delivered files read in OpenSTA
+# Each level, mode and corner is read in a session of its own, as the chip
+# team will: the delivered netlist and SPEF with the kit's Liberty of that
+# corner, and at the top the partitions as their delivered models. The top's
+# SPEF is not joined to the partitions' at their pins, so only its own is read.
+HANDOFF_STA_BUILD := $(BUILD)/handoff_sta
+STA_CORNERS := SS FF
+STA = sta -threads $(THREADS) -no_splash -exit
+lower = $(shell echo $1 | tr A-Z a-z)
+
+# $(call sta_session,LEVEL,MODE,CORNER,SDC,NAME)
+define sta_session
+$(HANDOFF_STA_BUILD)/$1/$5.csv: $4 $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_rc0.spef checks/handoff_sta.tcl checks/handoff_sta_read.tcl \
+  $(foreach part,$(BLOCKS_$1),$(HANDOFF)/$(part)/$(part)_$(call lower,$3).lib)
+	mkdir -p $$(@D)
+	LEVEL=$1 MODE=$2 CORNER=$3 HANDOFF=$(abspath $(HANDOFF)) DELIVERED_SDC=$(abspath $4) MACROS="$(MACROS_$1)" \
+	  PARTITIONS="$(BLOCKS_$1)" PORT_SLACKS=$$(abspath $$@) PORT_PATHS=$$(abspath $$(@D)/$5_paths.csv) \
+	  SESSION_SUMMARY=$$(abspath $$(@D)/$5_summary.txt) \
+	  $(STA) checks/handoff_sta.tcl > $$(@D)/$5.log 2>&1 || { tail -20 $$(@D)/$5.log; exit 1; }
+
+HANDOFF_STA_SLACKS += $(HANDOFF_STA_BUILD)/$1/$5.csv
+endef
+# Both kinds of file: the one with reference pins, and the one of the corner
+define sta_sessions
+$(call sta_session,$1,$2,$3,$(HANDOFF)/$1/$1_$2.sdc,$2_$3)
+$(call sta_session,$1,$2,$3,$(HANDOFF)/$1/$1_$2_$(call lower,$3).sdc,$2_$(call lower,$3)_$3)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(STA_CORNERS),\
+  $(eval $(call sta_sessions,$(level),$(mode),$(corner))))))
+
+# Every difference from the flow's timer, port by port, put to its cause
+.PHONY: handoff-sta
+handoff-sta: $(HANDOFF_STA_SLACKS) $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
+	$(PYTHON) checks/handoff_sta_check.py --sta-dir $(HANDOFF_STA_BUILD) --flow-dir $(HANDOFF_SDC_BUILD) \
+	  --build $(BUILD) --modes $(HANDOFF_MODES) --report $(HANDOFF_STA_BUILD)/report.txt \
+	  --differences $(HANDOFF_STA_BUILD)/differences.csv --summary $(HANDOFF_STA_BUILD)/summary.csv $(LEVELS)
+
+# Worst path of each cause in both timers, with full clock paths, for every
+# session that the comparison's summary names
+define sta_paths
+$(HANDOFF_STA_BUILD)/$1/$5_opensta_paths.rpt: $(HANDOFF_STA_BUILD)/summary.csv checks/handoff_sta_paths.tcl \
+  checks/handoff_sta_read.tcl $4 $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_rc0.spef
+	LEVEL=$1 MODE=$2 KIND=$6 CORNER=$3 HANDOFF=$(abspath $(HANDOFF)) DELIVERED_SDC=$(abspath $4) \
+	  MACROS="$(MACROS_$1)" PARTITIONS="$(BLOCKS_$1)" PATH_LIST=$$(abspath $$<) PATH_REPORT=$$(abspath $$@) \
+	  $(STA) checks/handoff_sta_paths.tcl > $$(@D)/$5_opensta_paths.log 2>&1 \
+	  || { tail -20 $$(@D)/$5_opensta_paths.log; exit 1; }
+
+$(HANDOFF_STA_BUILD)/$1/$5_flow_paths.rpt: $(HANDOFF_STA_BUILD)/summary.csv flow/lib/port_paths.tcl flow/lib/kit.tcl $4
+	$(call layout_env,$1) SDC=$(abspath $4) MODE=$2 KIND=$6 CORNER=$3 PATH_LIST=$$(abspath $$<) \
+	  PATH_REPORT=$$(abspath $$@) $(call layout,flow/lib/port_paths.tcl,$$(@D)/$5_flow_paths.log)
+
+HANDOFF_STA_PATHS += $(HANDOFF_STA_BUILD)/$1/$5_opensta_paths.rpt $(HANDOFF_STA_BUILD)/$1/$5_flow_paths.rpt
+endef
+define sta_path_sessions
+$(call sta_paths,$1,$2,$3,$(HANDOFF)/$1/$1_$2.sdc,$2_$3,reference)
+$(call sta_paths,$1,$2,$3,$(HANDOFF)/$1/$1_$2_$(call lower,$3).sdc,$2_$(call lower,$3)_$3,corner)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(STA_CORNERS),\
+  $(eval $(call sta_path_sessions,$(level),$(mode),$(corner))))))
+
+# The summary is rewritten only when its content changes, so the paths of
+# an unchanged comparison are not read again
+$(HANDOFF_STA_BUILD)/summary.csv: ;
+
+.PHONY: handoff-sta-paths
+handoff-sta-paths: handoff-sta
+	$(MAKE) --no-print-directory $(HANDOFF_STA_PATHS)
+
+# The comparison must refuse a slack that no cause explains, here the bank's
+# req_tag[3] given 5 ps more setup at SS, and a paths file that has lost columns
+HANDOFF_STA_REJECTS := $(HANDOFF_STA_BUILD)/rejects
+sta_check_rejects = $(PYTHON) checks/handoff_sta_check.py --sta-dir $(HANDOFF_STA_REJECTS)/$1 \
+  --flow-dir $(HANDOFF_SDC_BUILD) --build $(BUILD) --modes func --report $(HANDOFF_STA_REJECTS)/$1/report.txt \
+  --differences $(HANDOFF_STA_REJECTS)/$1/differences.csv --summary $(HANDOFF_STA_REJECTS)/$1/summary.csv dfu_bank \
+  > $(HANDOFF_STA_REJECTS)/$1.log
+
+.PHONY: handoff-sta-rejects
+handoff-sta-rejects: handoff-sta
+	rm -rf $(HANDOFF_STA_REJECTS)
+	mkdir -p $(HANDOFF_STA_REJECTS)/shifted/dfu_bank $(HANDOFF_STA_REJECTS)/cut/dfu_bank
+	cp $(HANDOFF_STA_BUILD)/dfu_bank/func_* $(HANDOFF_STA_REJECTS)/shifted/dfu_bank/
+	cp $(HANDOFF_STA_BUILD)/dfu_bank/func_* $(HANDOFF_STA_REJECTS)/cut/dfu_bank/
+	awk -F, -v OFS=, '$$1 == "req_tag[3]" { $$4 = sprintf("%.4f", $$4 + 5) } { print }' \
+	  $(HANDOFF_STA_BUILD)/dfu_bank/func_SS.csv > $(HANDOFF_STA_REJECTS)/shifted/dfu_bank/func_SS.csv
+	! cmp -s $(HANDOFF_STA_BUILD)/dfu_bank/func_SS.csv $(HANDOFF_STA_REJECTS)/shifted/dfu_bank/func_SS.csv
+	$(call sta_check_rejects,shifted); $(call expect_miss,an OpenSTA slack 5 ps off)
+	grep "unexplained: req_tag\[3\] setup" $(HANDOFF_STA_REJECTS)/shifted.log
+	cut -d, -f1-16 $(HANDOFF_STA_BUILD)/dfu_bank/func_FF_paths.csv > $(HANDOFF_STA_REJECTS)/cut/dfu_bank/func_FF_paths.csv
+	$(call sta_check_rejects,cut); $(call expect_refusal,a paths file that has lost two columns)
+	grep "func_FF_paths.csv does not begin with" $(HANDOFF_STA_REJECTS)/cut.log
+
 # Generated tables of the documents
 # Both generators read the build as it stands and stop on an input that is
 # missing or no longer matches the layout. The clock note reads the outputs
@@ -264,7 +403,7 @@ integration-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef) $
   $(DOC_BUILD)/scan_trace.rpt
 	$(PYTHON) checks/integration_figures.py --build $(BUILD) --signoff-table runs/signoff.csv \
 	  $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
-	  --doc doc/integration.rst $(LEVELS)
+	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) --doc doc/integration.rst $(LEVELS)
 
 # The model check's tables come from its last run, which must have passed
 # on the views and layouts in the build
@@ -290,5 +429,10 @@ doc-rejects: $(DOC_BUILD)/scan_trace.rpt
 	  $(call expect_refusal,the clock note on a bank DEF edited after the target runs)
 	$(PYTHON) checks/integration_figures.py --build $(DOC_REJECTS)/build --signoff-table runs/signoff.csv \
 	  $(foreach level,$(LEVELS),--report $(level)=$(DOC_REJECTS)/build/signoff/$(level)/report.json) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
-	  --doc $(DOC_REJECTS)/integration.rst $(LEVELS); \
+	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) --doc $(DOC_REJECTS)/integration.rst $(LEVELS); \
 	  $(call expect_refusal,the integration tables on a bank LEF edited after sign-off)
+	$(PYTHON) checks/integration_figures.py --build $(DOC_REJECTS)/build --signoff-table runs/signoff.csv \
+	  --scan-trace $(DOC_BUILD)/scan_trace.rpt --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) \
+	  --blocks reference handoff-slacks corner-slacks opensta --doc $(DOC_REJECTS)/integration.rst $(LEVELS) \
+	  > $(DOC_REJECTS)/handoff.log; $(call expect_refusal,the hand-off tables on a bank DEF edited after the hand-off runs)
+	grep "written on another layout of dfu_bank (final.def" $(DOC_REJECTS)/handoff.log

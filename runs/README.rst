@@ -58,6 +58,7 @@ release 1.2, flat       flat       flat timing     +43.4      0      +6.9       
 hold recovery H2        flat       flat timing     +44.0      0      +6.9           n/a         n/a    19,293 (top)    3,274 / 82,217   flow_hold_recovery.rst
 hold recovery H4        flat       flat timing     +32.3      0      +6.9           n/a         n/a    18,886 (top)    3,238 / 82,217   flow_hold_recovery.rst
 hold recovery H5        flat       flat timing     +43.0      0      +6.9           n/a         n/a    18,851 (top)    3,237 / 82,217   flow_hold_recovery.rst
+hand-off in OpenSTA     all        port timing     n/a        n/a    n/a            n/a         n/a    n/a             n/a              handoff_opensta.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had
