@@ -31,9 +31,11 @@ def rc_models(rules):
     return models
 
 
-def expected_views(level, modes, models):
+def expected_views(level, modes, models, top):
     """{file name: (kind, corner, mode)} that the hand-off must hold for one level."""
     views = {f"{level}.gds": ("gds", "", ""), f"{level}.lef": ("lef", "", ""), f"{level}.v": ("netlist", "", "")}
+    if level == top:
+        views[f"{level}_scan_chains.txt"] = ("scan chains", "", "scan")
     for corner in CORNERS:
         views[f"{level}_{corner.lower()}.lib"] = ("liberty", corner, "func")
     for model in models:
@@ -70,6 +72,8 @@ def fault(path, level, kind, corner):
         return f"has no module {level}"
     if kind == "spef" and not head(path, 5) == b"*SPEF":
         return "does not begin with *SPEF"
+    if kind == "scan chains":
+        return chain_fault(path)
     if kind == "sdc":
         if not contains(path, r"^\s*create_clock\b"):
             return "creates no clock"
@@ -79,6 +83,26 @@ def fault(path, level, kind, corner):
             return "still refers to sign-off's procedures"
         if corner and contains(path, r"-reference_pin"):
             return f"is the {corner} file but still counts from a reference pin"
+    return None
+
+
+def chain_fault(path):
+    """A chain file must give every chain in shift order from position 1, one flop a line."""
+    positions = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() \
+                    or fields[3] not in ("true", "complemented"):
+                return f"line {number} is no chain, position, flop and state"
+            chain, position = int(fields[0]), int(fields[1])
+            if position != positions.get(chain, 0) + 1:
+                return f"line {number} gives position {position} of chain {chain} after {positions.get(chain, 0)}"
+            positions[chain] = position
+    if not positions:
+        return "lists no chain"
     return None
 
 
@@ -96,6 +120,7 @@ def main():
     parser.add_argument("--build", required=True, help="build folder with the levels' stage sums")
     parser.add_argument("--rules", required=True, help="extraction rules that the flow reads")
     parser.add_argument("--modes", nargs="+", default=["func", "scan"])
+    parser.add_argument("--top", default="dfu_top", help="level whose folder holds the scan chains in shift order")
     parser.add_argument("--out", required=True, help="manifest file (JSON)")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
@@ -113,7 +138,7 @@ def main():
     problems = []
     known = {os.path.abspath(args.out)}
     for level in args.levels:
-        for name, (kind, corner, mode) in sorted(expected_views(level, args.modes, models).items()):
+        for name, (kind, corner, mode) in sorted(expected_views(level, args.modes, models, args.top).items()):
             path = os.path.join(args.dir, level, name)
             known.add(os.path.abspath(path))
             if not os.path.isfile(path):

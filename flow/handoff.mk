@@ -95,6 +95,19 @@ HANDOFF_FILES += $(addprefix $(HANDOFF)/$1/$1,.gds .lef _ss.lib _tt.lib _ff.lib 
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
+# Scan chains in shift order, traced through the delivered netlists of
+# every level, with each flop's state against the bit shifted in. The
+# chain order follows the layout, so the tester takes it from here.
+HANDOFF_SCAN_BUILD := $(BUILD)/handoff_scan
+$(HANDOFF)/dfu_top/dfu_top_scan_chains.txt: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v) \
+  tests/scan/scan_chains.py
+	mkdir -p $(@D) $(HANDOFF_SCAN_BUILD)
+	$(PYTHON) tests/scan/scan_chains.py --kit-models $(SCAN_KIT_MODELS) --header $(HANDOFF_SCAN_BUILD)/scan_chains.svh \
+	  --report $(HANDOFF_SCAN_BUILD)/trace.rpt --order $@.tmp $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v) \
+	  > $(HANDOFF_SCAN_BUILD)/trace.log || { tail -5 $(HANDOFF_SCAN_BUILD)/trace.log; exit 1; }
+	mv $@.tmp $@
+HANDOFF_FILES += $(HANDOFF)/dfu_top/dfu_top_scan_chains.txt
+
 # Every port's worst setup and hold slack at SS and FF, under the source
 # and the delivered constraints, must agree within 0.1 ps
 .PHONY: handoff-sdc-check
@@ -133,8 +146,8 @@ handoff: $(HANDOFF_FILES) handoff-sdc-check model-check
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF)/manifest.json $(LEVELS)
 
 # The manifest must refuse a hand-off folder that lacks one view, one whose
-# front-end SDC sources sign-off's procedures and one whose bank SS file is
-# the file with reference pins
+# front-end SDC sources sign-off's procedures, one whose bank SS file is
+# the file with reference pins and one whose chain file skips a flop
 HANDOFF_REJECTS := $(BUILD)/handoff_rejects
 .PHONY: handoff-rejects
 handoff-rejects: handoff
@@ -162,6 +175,15 @@ handoff-rejects: handoff
 	  > $(HANDOFF_REJECTS)/corner_reference.log; \
 	  $(call expect_miss,a bank SS file that still names its reference pin)
 	grep "dfu_bank_func_ss.sdc is the SS file but still counts from a reference pin" $(HANDOFF_REJECTS)/corner_reference.log
+	cp -al $(HANDOFF) $(HANDOFF_REJECTS)/chain_gap
+	rm $(HANDOFF_REJECTS)/chain_gap/manifest.json $(HANDOFF_REJECTS)/chain_gap/dfu_top/dfu_top_scan_chains.txt
+	awk '!($$1 == 6 && $$2 == 100)' $(HANDOFF)/dfu_top/dfu_top_scan_chains.txt \
+	  > $(HANDOFF_REJECTS)/chain_gap/dfu_top/dfu_top_scan_chains.txt
+	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/chain_gap --build $(BUILD) --rules $(RC_RULES) \
+	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/chain_gap/manifest.json $(LEVELS) \
+	  > $(HANDOFF_REJECTS)/chain_gap.log; \
+	  $(call expect_miss,a chain file that skips one flop of chain 6)
+	grep "gives position 101 of chain 6 after 99" $(HANDOFF_REJECTS)/chain_gap.log
 
 # The slack comparison must refuse bank constraints whose budgets count
 # from the clock pin, as they would with the reference left out
