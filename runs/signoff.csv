@@ -32,16 +32,16 @@ dfu_fe,wire_length_um,304546
 dfu_top,bench_hit_queries_per_cycle,1
 dfu_top,bench_window_end_ns,6894
 dfu_top,bench_window_start_ns,3894
-dfu_top,cell_area_um2,3400.44
+dfu_top,cell_area_um2,3236.5
 dfu_top,core_area_um2,82103.9
 dfu_top,die_area_um2,82217.3
 dfu_top,excepted_endpoints,972
 dfu_top,exceptions,7
-dfu_top,hold_slack_ns,0.00773
+dfu_top,hold_slack_ns,0.011513
 dfu_top,max_delays_ns,1
 dfu_top,period_ns,1
-dfu_top,power_mw,207.449
-dfu_top,setup_slack_ns,0.042786
+dfu_top,power_mw,207.371
+dfu_top,setup_slack_ns,0.048646
 dfu_top,synth_cells,10340
 dfu_top,timed_endpoints,25216
-dfu_top,wire_length_um,651414
+dfu_top,wire_length_um,664377

@@ -8,35 +8,35 @@ clock_tree,dfu_top,clock pins off the tree,0,0,pass,targets_flat
 clock_tree,dfu_top,stray clock loads,0,0,pass,targets_flat
 hold_buffers,dfu_bank,hold buffer area %,6.65,< 10,pass,targets_partitions
 hold_buffers,dfu_fe,hold buffer area %,3.28,< 10,pass,targets_partitions
-hold_buffers,dfu_top,hold buffer area %,8.58,< 10,pass,targets_flat
-insertion,dfu_bank,FF max insertion ps,349.7,<= 595,pass,targets_partitions
-insertion,dfu_bank,SS max insertion ps,447.4,<= 595,pass,targets_partitions
+hold_buffers,dfu_top,hold buffer area %,3.36,< 10,pass,targets_flat
+insertion,dfu_bank,FF max insertion ps,359.7,<= 595,pass,targets_partitions
+insertion,dfu_bank,SS max insertion ps,457.4,<= 595,pass,targets_partitions
 insertion,dfu_fe,FF max insertion ps,360.3,<= 595,pass,targets_partitions
 insertion,dfu_fe,SS max insertion ps,444.6,<= 595,pass,targets_partitions
-insertion,dfu_top,FF max insertion ps,300.7,<= 595,pass,targets_flat
-insertion,dfu_top,SS max insertion ps,450.8,<= 595,pass,targets_flat
-insertion,dfu_top,SS query_ready$_DFF_P_ branch ps,134.2,120 to 170,pass,targets_flat
-port,dfu_top,func FF query_ready hold slack ps,125.02,>= 0,pass,targets_flat
-port,dfu_top,func FF query_ready setup slack ps,166.07,>= 0,pass,targets_flat
-port,dfu_top,func SS query_ready hold slack ps,190.77,>= 0,pass,targets_flat
-port,dfu_top,func SS query_ready setup slack ps,87.82,>= 0,pass,targets_flat
-port,dfu_top,scan FF query_ready hold slack ps,125.02,>= 0,pass,targets_flat
-port,dfu_top,scan FF query_ready setup slack ps,9166.07,>= 0,pass,targets_flat
-port,dfu_top,scan SS query_ready hold slack ps,190.77,>= 0,pass,targets_flat
-port,dfu_top,scan SS query_ready setup slack ps,9087.82,>= 0,pass,targets_flat
+insertion,dfu_top,FF max insertion ps,302.2,<= 595,pass,targets_flat
+insertion,dfu_top,SS max insertion ps,456.4,<= 595,pass,targets_flat
+insertion,dfu_top,SS query_ready$_DFF_P_ branch ps,133.7,120 to 170,pass,targets_flat
+port,dfu_top,func FF query_ready hold slack ps,124.59,>= 0,pass,targets_flat
+port,dfu_top,func FF query_ready setup slack ps,166.48,>= 0,pass,targets_flat
+port,dfu_top,func SS query_ready hold slack ps,190.00,>= 0,pass,targets_flat
+port,dfu_top,func SS query_ready setup slack ps,88.66,>= 0,pass,targets_flat
+port,dfu_top,scan FF query_ready hold slack ps,124.59,>= 0,pass,targets_flat
+port,dfu_top,scan FF query_ready setup slack ps,9166.48,>= 0,pass,targets_flat
+port,dfu_top,scan SS query_ready hold slack ps,190.00,>= 0,pass,targets_flat
+port,dfu_top,scan SS query_ready setup slack ps,9088.66,>= 0,pass,targets_flat
 skew,dfu_bank,FF dfu_bank register spread ps,7.3,<= 100,pass,targets_partitions
 skew,dfu_bank,SS dfu_bank register spread ps,12.7,<= 100,pass,targets_partitions
 skew,dfu_fe,FF dfu_fe register spread ps,16.6,<= 100,pass,targets_partitions
 skew,dfu_fe,SS dfu_fe register spread ps,18.3,<= 100,pass,targets_partitions
-skew,dfu_top,FF dfu_top register spread ps,13.1,<= 100,pass,targets_flat
-skew,dfu_top,FF flat register spread ps,26.6,<= 100,pass,targets_flat
+skew,dfu_top,FF dfu_top register spread ps,13.3,<= 100,pass,targets_flat
+skew,dfu_top,FF flat register spread ps,22.0,<= 100,pass,targets_flat
 skew,dfu_top,FF u_bank0 register spread ps,7.3,<= 100,pass,targets_flat
 skew,dfu_top,FF u_bank1 register spread ps,7.3,<= 100,pass,targets_flat
 skew,dfu_top,FF u_bank2 register spread ps,7.3,<= 100,pass,targets_flat
 skew,dfu_top,FF u_bank3 register spread ps,7.3,<= 100,pass,targets_flat
 skew,dfu_top,FF u_fe register spread ps,16.6,<= 100,pass,targets_flat
-skew,dfu_top,SS dfu_top register spread ps,26.0,<= 100,pass,targets_flat
-skew,dfu_top,SS flat register spread ps,36.2,<= 100,pass,targets_flat
+skew,dfu_top,SS dfu_top register spread ps,25.5,<= 100,pass,targets_flat
+skew,dfu_top,SS flat register spread ps,38.9,<= 100,pass,targets_flat
 skew,dfu_top,SS u_bank0 register spread ps,12.7,<= 100,pass,targets_flat
 skew,dfu_top,SS u_bank1 register spread ps,12.7,<= 100,pass,targets_flat
 skew,dfu_top,SS u_bank2 register spread ps,12.7,<= 100,pass,targets_flat
@@ -44,8 +44,8 @@ skew,dfu_top,SS u_bank3 register spread ps,12.7,<= 100,pass,targets_flat
 skew,dfu_top,SS u_fe register spread ps,18.3,<= 100,pass,targets_flat
 slvt,dfu_bank,SLVT cells %,0.12,<= 28,pass,targets_flat
 slvt,dfu_fe,SLVT cells %,3.41,<= 28,pass,targets_flat
-slvt,dfu_top,SLVT cells %,3.78,<= 28,pass,targets_flat
-slvt,unit,SLVT cells %,2.58,<= 28,pass,targets_flat
+slvt,dfu_top,SLVT cells %,3.86,<= 28,pass,targets_flat
+slvt,unit,SLVT cells %,2.55,<= 28,pass,targets_flat
 timing,dfu_bank,func FF hold TNS ps,0.00,>= 0,pass,targets_partitions
 timing,dfu_bank,func FF hold WNS ps,6.91,>= 0,pass,targets_partitions
 timing,dfu_bank,func FF setup TNS ps,0.00,>= 0,pass,targets_partitions
@@ -81,18 +81,18 @@ timing,dfu_fe,scan SS setup WNS ps,5606.31,>= 0,pass,targets_partitions
 timing,dfu_top,func FF hold TNS ps,0.00,>= 0,pass,targets_flat
 timing,dfu_top,func FF hold WNS ps,6.91,>= 0,pass,targets_flat
 timing,dfu_top,func FF setup TNS ps,0.00,>= 0,pass,targets_flat
-timing,dfu_top,func FF setup WNS ps,166.07,>= 0,pass,targets_flat
+timing,dfu_top,func FF setup WNS ps,166.48,>= 0,pass,targets_flat
 timing,dfu_top,func SS hold TNS ps,0.00,>= 0,pass,targets_flat
 timing,dfu_top,func SS hold WNS ps,19.25,>= 0,pass,targets_flat
 timing,dfu_top,func SS setup TNS ps,0.00,>= 0,pass,targets_flat
-timing,dfu_top,func SS setup WNS ps,43.40,>= 0,pass,targets_flat
+timing,dfu_top,func SS setup WNS ps,43.00,>= 0,pass,targets_flat
 timing,dfu_top,scan FF hold TNS ps,0.00,>= 0,pass,targets_flat
 timing,dfu_top,scan FF hold WNS ps,6.91,>= 0,pass,targets_flat
 timing,dfu_top,scan FF setup TNS ps,0.00,>= 0,pass,targets_flat
-timing,dfu_top,scan FF setup WNS ps,786.32,>= 0,pass,targets_flat
+timing,dfu_top,scan FF setup WNS ps,755.92,>= 0,pass,targets_flat
 timing,dfu_top,scan SS hold TNS ps,0.00,>= 0,pass,targets_flat
 timing,dfu_top,scan SS hold WNS ps,19.25,>= 0,pass,targets_flat
 timing,dfu_top,scan SS setup TNS ps,0.00,>= 0,pass,targets_flat
-timing,dfu_top,scan SS setup WNS ps,656.70,>= 0,pass,targets_flat
+timing,dfu_top,scan SS setup WNS ps,620.39,>= 0,pass,targets_flat
 utilization,dfu_bank,starting utilization %,51.92,52 +- 1,pass,targets_partitions
 utilization,dfu_fe,starting utilization %,52.60,52 +- 1,pass,targets_partitions
