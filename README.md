@@ -22,40 +22,42 @@ Run records are in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.2 is commit e79843f. Its figures come from the release run at that
-commit (record `runs/release_1_2.rst`), which built every level from an
-empty build folder in a clean clone, ran `make signoff` and then the
-release bars. The top's clock tree is now built to the partitions'
-budgets: a balancing step after the tree, trimmed on the routed layout,
-brings the registers of all six groups (the top's own and the five
-partition instances) within 11.8 ps of their mean at SS and FF (run record
-"Clock balance").
+Release 1.3 is commit 83a0cc9. Its figures come from the release run at that
+commit (record `runs/release_1_3.rst`), which built every level from an
+empty build folder in a clean clone, ran `make signoff` in the Makefile's
+own order and then the release bars. The hand-off's later checks ran on the
+same layouts from commit f3f351c, which changes no flow stage, constraint
+or RTL. This release took back most of the top's hold padding at its
+causes (run record "Hold recovery"): the top's own scan chains now follow
+the clock tree, the banks' pins are delivered at 220 ps so that their
+registers stand level with the top's at FF, and the top's hold buffers fell
+from 4,259 (8.58% of its cell area) to 1,453 (3.36%).
 
-| level | sign-off | figures (release run, commit e79843f) |
+| level | sign-off | figures (release run, commit 83a0cc9) |
 |---|---|---|
 | `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +72.5 ps, hold +7.0 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
-| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.61% (4.30 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
-| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +42.8 ps, hold +7.7 ps, drop 1.68% (11.8 mV) with every partition's power (207.5 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
+| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.59% (4.14 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
+| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +48.6 ps, hold +11.5 ps, drop 1.68% (11.8 mV) with every partition's power (207.4 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
 
 The project's own checks all pass in that run, `make clock-budgets`
-included, and `make rejects` refuses every bad input.
+included. `make handoff` writes the views with the scan chains in shift
+order and files of the constraints for one corner, and checks every
+delivered timing model against its routed level (`make model-check`).
+`make handoff-sta` reads every delivered constraint file in OpenSTA and
+puts each difference from the flow's timer to its cause.
 
-The top's recorded sign-off ran twice in that run. `make signoff` was
-started with all three levels' sign-off side by side to save time, so the
-top's `levels` group ran before the partitions had judged their own GDS
-and failed on that alone. The top's sign-off was then run again alone in
-the same folder and passed, and its release bar ran after it (record
-`runs/release_1_2.rst`). With the Makefile's own order, which signs off the
-partitions first, that failure does not arise.
-
-Weaknesses: the top's hold buffers did not fall with the balance (8.58% of
-its cell area). Most of them (2,729) pad scan links of its own chain
-between flops behind different clock gates, and two attempts to group the
-chain by clock gate failed routing (run record "Clock balance"). The SRAM
-views are typical only (10% derate), the top's DRC deck ran on a sample of
-windows, and the flow's own final reports pick each level's port reference
-before the wires are extracted, so their port slacks differ from sign-off's
-by up to 23 ps (*Thiers-DFU integration*, section Delivered constraints).
+Weaknesses: the L2 fill data still carries 840 hold buffers. Its budget
+counts from a reference register, and the timer finds no common clock path
+between that register and the fill entries, so the whole early-late spread
+of both clock paths (about 35 ps at FF, 3 ps of it skew of the tree) must
+be padded. A minimum output delay from the L2 side would recover it. Pads
+that the first hold repair sizes are not taken back when a later step moves
+a clock group. The SRAM views are typical only (10% derate), the top's DRC
+deck ran on a sample of windows, and the flow's own final reports pick each
+level's port reference before the wires are extracted, so their port slacks
+differ from sign-off's (*Thiers-DFU integration*, section Delivered
+constraints). The independent reading of the hold plan and its seventeen
+cases are in `doc/design_review.rst` (HP1 to HP17).
 
 `make place-dfu_top` passes its own constraint check (run with 4 threads
 at commit 4d13f2e). The layout tool's `check_setup` still lists the first
@@ -80,7 +82,31 @@ testbench is locked as it stands. From here an RTL change needs a reason
 from a sign-off report, a review finding or a failing test (specification,
 section RTL freeze).
 
+## Release 1.3
+
+| item | |
+|---|---|
+| commit | 83a0cc9 (hand-off checks from f3f351c on the same layouts) |
+| hold | top's hold buffers 1,453 (3.36%), 97 of them on its own scan links (2,729 in release 1.2) and 349 on the banks' responses (543); flat setup +43.0 ps at SS |
+| clock | banks' pins at 220 ps (bank source latency 220 ps), front end's at 186.9 ps; register groups 21.2 ps apart at SS and 12.8 ps at FF |
+| scan | the top's chains stitched again after the tree in tree order; shift passes at zero delay and with SDF at SS and FF (`make scan-shift-timed`); chain order in the hand-off |
+| sign-off | every level SIGNOFF PASS with `--record` in one `make signoff` in the Makefile's own order; `--release`: `dfu_bank`, `dfu_fe` and `dfu_top` PASS |
+| hand-off | `make handoff` with `make model-check` and the files for one corner; `make handoff-sta` in OpenSTA |
+| integration | [Thiers-DFU integration](doc/integration.rst) and [Thiers-DFU clock tree](doc/clock_tree.rst), tables regenerated from the release run's layouts |
+
 ## Release 1.2
+
+Release 1.2 is commit e79843f, with its figures from the release run at
+that commit (record `runs/release_1_2.rst`). The top's recorded sign-off
+ran twice in that run, because `make signoff` was started with all three
+levels' sign-off side by side and the top's `levels` group ran before the
+partitions had judged their own GDS.
+
+| level | sign-off | figures (release run, commit e79843f) |
+|---|---|---|
+| `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +72.5 ps, hold +7.0 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
+| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.61% (4.30 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
+| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +42.8 ps, hold +7.7 ps, drop 1.68% (11.8 mV) with every partition's power (207.5 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
 
 | item | |
 |---|---|
@@ -138,7 +164,7 @@ Release 1.0 signed off the partitions in one column, 210.006 x 489.24 um
 
 ## Targets
 
-Figures are from the release 1.2 run at commit e79843f. Flat figures come
+Figures are from the release 1.3 run at commit 83a0cc9. Flat figures come
 from the project's own checks with every partition read flat
 (`runs/targets.csv`, run `targets_flat`), the partitions' from run
 `targets_partitions`. Every figure that involves an SRAM pin rests on the
@@ -146,25 +172,25 @@ macros' typical-only timing (10% derate), so those are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +43.4 ps (func), +656.7 ps (scan); sign-off bank +72.5 ps, front end +58.8 ps, top +42.8 ps | `targets_flat`, sign-off |
-| hold at SS and FF | met flat | flat +19.3 ps SS, +6.9 ps FF (func and scan); sign-off bank +7.0 ps, front end +5.1 ps, top +7.7 ps | `targets_flat`, sign-off |
-| hold buffers | under 10% of cell area | bank 6.65%, front end 3.28%, top 8.58% (by crossing in `doc/hold_buffers.inc`) | `targets_partitions`, `targets_flat`, `make hold-buffers` |
-| insertion, top clock pin to any flop or SRAM pin | 595 ps | 450.8 ps at SS, 300.7 ps at FF, flat | `targets_flat` |
-| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); delivery within 15 ps of the view's latency at SS; every register group, the top's own included, within 20 ps of the groups' mean at SS and FF | front end 226.2 ps, bank 210.9 ps; delivered 185.1 ps (latency 190) and 199.1 to 209.8 ps (latency 210); largest offset +11.8 ps (front end, FF) | `make clock-budgets` |
-| skew across core-clock flops | 100 ps | flat 36.2 ps at SS, 26.6 ps at FF; each level under 27 ps | `targets_flat` |
-| `query_ready` branch | 120 to 170 ps | 134.2 ps at SS | `targets_flat` |
-| SLVT share | at most 28% | bank 0.12%, front end 3.41%, top 3.78%, unit 2.58% | `targets_partitions`, `targets_flat` |
+| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +43.0 ps (func), +620.4 ps (scan); sign-off bank +72.5 ps, front end +58.8 ps, top +48.6 ps | `targets_flat`, sign-off |
+| hold at SS and FF | met flat | flat +19.3 ps SS, +6.9 ps FF (func and scan); sign-off bank +7.0 ps, front end +5.1 ps, top +11.5 ps | `targets_flat`, sign-off |
+| hold buffers | under 10% of cell area | bank 6.65%, front end 3.28%, top 3.36% (1,453, by crossing in `doc/hold_buffers.inc`) | `targets_partitions`, `targets_flat`, `make hold-buffers` |
+| insertion, top clock pin to any flop or SRAM pin | 595 ps | 456.4 ps at SS, 302.2 ps at FF, flat | `targets_flat` |
+| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); delivery within 15 ps of the view's latency at SS; every register group, the top's own included, within 20 ps of the groups' mean at SS and FF | front end 226.2 ps, bank 210.9 ps; delivered 186.9 ps (latency 190) and 214.8 to 219.4 ps (latency 220); largest offset -13.7 ps (front end, SS) | `make clock-budgets` |
+| skew across core-clock flops | 100 ps | flat 38.9 ps at SS, 22.0 ps at FF | `targets_flat` |
+| `query_ready` branch | 120 to 170 ps | 133.7 ps at SS | `targets_flat` |
+| SLVT share | at most 28% | bank 0.12%, front end 3.41%, top 3.86%, unit 2.55% | `targets_partitions`, `targets_flat` |
 | starting utilization | 52% | bank 51.92%, front end 52.60% | `targets_partitions` |
 | channels between partitions | at most 12 um | 11.89 um widest | `targets_flat` |
 | die area | at most 85,000 um2 | 82,217 um2, 1.86 to 1 | sign-off goals |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.28%, front end 0.61%, top 1.68% (11.8 mV) | sign-off |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.28%, front end 0.59%, top 1.68% (11.8 mV) | sign-off |
 | throughput on hits | 1.0 query a cycle | 1.000 | sign-off bench, `bench_hit_queries_per_cycle` |
 | DRC | no class beyond a stock block's | no marker outside the stock classes at any level (the top's deck ran on 176 of its 880 windows) | sign-off |
-| scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists | `make scan-shift` |
+| scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists, and with SDF at SS and FF (`make scan-shift-timed`) | `make scan-shift`, `make scan-shift-timed` |
 | four-state reset | no unknown control output | passes, and the two planted faults are caught | `make reset-check` |
 
-Release 1.1's and 1.0's figures stand in their records
-(`runs/release_1_1.rst`, `runs/release_1_0.rst`) and in their sections
+Release 1.2's, 1.1's and 1.0's figures stand in their records
+(`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`) and in their sections
 above.
 
 ## Tools
