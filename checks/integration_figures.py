@@ -446,7 +446,7 @@ def scan_block(trace_path, def_path, abstracts):
             net_of[(instance, pin)] = name
     owner = {}
     for port in (f"scan_in[{chain}]" for chain, _, _, _ in chains):
-        # Follow the port through its input buffers to the first flop or partition pin
+        # Follow the port through its input buffers and inverter pairs to the first flop or partition pin
         net = net_of.get(("PIN", port))
         inner = set()
         seen = set()
@@ -457,7 +457,7 @@ def scan_block(trace_path, def_path, abstracts):
                 master = components.get(instance, "")
                 if master in COPIES:
                     inner.add(instance)
-                elif re.match(r"^(BUF|HB)", master) and pin == "A":
+                elif re.match(r"^(BUF|HB|INV)", master) and pin == "A":
                     following = net_of.get((instance, "Y"))
             net = following
         owner[port] = ", ".join(f"``{name}``" for name in sorted(inner)) if inner else "top"
