@@ -800,6 +800,15 @@ chain  flops in  clock     length  ``scan_out``  ``scan_in`` (um)    ``scan_out`
 
 .. end generated: scan
 
+The top's own chains (6 and 7) are stitched again after its clock tree,
+in the tree's order, so their order follows the layout and not the RTL.
+The hand-off therefore carries every chain in shift order in
+``dfu_top/dfu_top_scan_chains.txt``, traced through the delivered netlists
+of all three levels: one line a flop with its chain, its position counted
+from ``scan_in`` and whether it holds the bit shifted in true or
+complemented. Patterns must be built from that file. The manifest refuses
+a chain file with a position missing (``make handoff-rejects``).
+
 ``scan_en`` must be low in the functional mode. ``make scan-shift`` shifts
 a pattern through every chain of the routed netlists in the simulator.
 It runs without delays, so it shows that the chains are connected and what
