@@ -100,16 +100,16 @@ stops if the two modes name other registers.
 
 .. begin generated: reference
 
-From the run at commit acbe37b, on the routed layouts ``dfu_top`` ccf6599bc0c0, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+From the run at commit f3f351c, on the routed layouts ``dfu_top`` 6d2b0389360f, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
 
-============  ========  ================================================  =======  ================  =======  ================
-level         clock     reference pin                                     SS (ps)  SS early to late  FF (ps)  FF early to late
-============  ========  ================================================  =======  ================  =======  ================
-``dfu_top``   ``clk``   ``u_fill_buffer.fill_data[502]$_DFF_P_/CLK``      400.7    371.3 to 430.1    269.4    250.9 to 287.8
-``dfu_top``   ``pclk``  ``u_apb_regs.counter_copy[128]$_DFFE_PP_/CLK``    91.8     83.4 to 100.3     59.3     54.6 to 64.1
-``dfu_fe``    ``clk``   ``u_reorder.g_slot[21].ray_id_q[3]$_DFF_P_/CLK``  416.2    396.7 to 435.7    341.7    329.5 to 353.9
-``dfu_bank``  ``clk``   ``data_record[334]$_DFF_P_/CLK``                  420.9    402.0 to 439.8    335.1    324.9 to 345.3
-============  ========  ================================================  =======  ================  =======  ================
+============  ========  ========================================================  =======  ================  =======  ================
+level         clock     reference pin                                             SS (ps)  SS early to late  FF (ps)  FF early to late
+============  ========  ========================================================  =======  ================  =======  ================
+``dfu_top``   ``clk``   ``u_fill_buffer.g_entry[0].stored_high[45]$_DFF_P_/CLK``  400.2    371.1 to 429.4    269.3    251.0 to 287.5
+``dfu_top``   ``pclk``  ``u_apb_regs.counter_copy[171]$_DFFE_PP_/CLK``            91.6     83.2 to 100.0     59.5     54.7 to 64.2
+``dfu_fe``    ``clk``   ``u_reorder.g_slot[21].ray_id_q[3]$_DFF_P_/CLK``          416.2    396.7 to 435.7    341.7    329.5 to 353.9
+``dfu_bank``  ``clk``   ``data_record[334]$_DFF_P_/CLK``                          430.9    412.0 to 449.8    345.1    334.9 to 355.3
+============  ========  ========================================================  =======  ================  =======  ================
 
 .. end generated: reference
 
@@ -124,13 +124,13 @@ difference above 0.1 ps fails. The report is written to
 
 .. begin generated: handoff-slacks
 
-From the run at commit acbe37b, on the routed layouts ``dfu_top`` ccf6599bc0c0, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+From the run at commit f3f351c, on the routed layouts ``dfu_top`` 6d2b0389360f, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
 
 ============  ====  =====  ===========================  ==========================  =======================
 level         mode  ports  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)  largest difference (ps)
 ============  ====  =====  ===========================  ==========================  =======================
-``dfu_top``   func  1,063  39.46 / 166.07               44.82 / 14.15               0.0000
-``dfu_top``   scan  1,063  914.47 / 958.55              44.82 / 14.15               0.0000
+``dfu_top``   func  1,063  46.32 / 166.48               40.41 / 15.89               0.0000
+``dfu_top``   scan  1,063  912.88 / 957.84              40.41 / 15.89               0.0000
 ``dfu_fe``    func  1,408  85.72 / 175.46               33.80 / 6.55                0.0000
 ``dfu_fe``    scan  1,408  5,606.26 / 5,732.08          33.80 / 6.55                0.0000
 ``dfu_bank``  func  1,095  73.66 / 195.53               29.06 / 8.54                0.0000
@@ -183,13 +183,13 @@ corner.
 
 .. begin generated: corner-slacks
 
-From the run at commit acbe37b, on the routed layouts ``dfu_top`` ccf6599bc0c0, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+From the run at commit f3f351c, on the routed layouts ``dfu_top`` 6d2b0389360f, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
 
 ============  ====  ===========================  ==========================  ====================================  =========================================
 level         mode  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)  largest difference, exact ports (ps)  outputs worse by, SS and FF (ps of bound)
 ============  ====  ===========================  ==========================  ====================================  =========================================
-``dfu_top``   func  39.46 / 166.07               35.91 / 8.52                0.0005                                36.6 of 58.8 / 22.8 of 36.9
-``dfu_top``   scan  914.47 / 958.55              35.91 / 8.52                0.0010                                36.6 of 58.8 / 22.8 of 36.9
+``dfu_top``   func  46.32 / 166.48               40.41 / 15.89               0.0010                                40.3 of 58.3 / 25.4 of 36.6
+``dfu_top``   scan  912.88 / 957.84              40.41 / 15.89               0.0010                                40.3 of 58.3 / 25.4 of 36.6
 ``dfu_fe``    func  85.72 / 175.46               33.80 / 6.55                0.0005                                23.0 of 39.0 / 14.4 of 24.4
 ``dfu_fe``    scan  5,606.26 / 5,732.08          33.80 / 6.55                0.0010                                23.0 of 39.0 / 14.4 of 24.4
 ``dfu_bank``  func  73.66 / 195.53               29.06 / 8.54                0.0004                                11.0 of 37.9 / 5.7 of 20.3
@@ -258,23 +258,23 @@ less the flow's) with its port.
 
 .. begin generated: opensta
 
-From the run at commit acbe37b, on the routed layouts ``dfu_top`` ccf6599bc0c0, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+From the run at commit f3f351c, on the routed layouts ``dfu_top`` 6d2b0389360f, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
 
 ============  ====  ==============  =======================================================  ========================================  ========================================
 level         mode  files           cause                                                    SS: port sides, largest (ps)              FF: port sides, largest (ps)
 ============  ====  ==============  =======================================================  ========================================  ========================================
-``dfu_top``   func  reference pins  output capture edge at the reference register            1,276, +58.79 (``scan_out[6]`` hold)      1,276, +36.95 (``scan_out[6]`` hold)
-``dfu_top``   func  reference pins  gate inputs tied to one net                              16, +10.40 (``apb_psel`` setup)           16, +6.31 (``apb_psel`` setup)
-``dfu_top``   func  reference pins  delay calculation                                        121, +0.67 (``l2_fill_tag[2]`` setup)     8, +0.26 (``l2_fill_tag[2]`` setup)
-``dfu_top``   func  one a corner    gate inputs tied to one net                              16, +10.42 (``apb_psel`` setup)           16, +6.29 (``apb_psel`` setup)
-``dfu_top``   func  one a corner    delay calculation                                        183, +0.60 (``l2_fill_tag[2]`` setup)     14, +0.24 (``l2_fill_tag[2]`` setup)
-``dfu_top``   scan  reference pins  output capture edge at the reference register            70, +6.11 (``apb_prdata[30]`` setup)      70, +3.77 (``apb_prdata[13]`` setup)
-``dfu_top``   scan  reference pins  gate inputs tied to one net                              16, +10.40 (``apb_psel`` setup)           16, +6.31 (``apb_psel`` setup)
-``dfu_top``   scan  reference pins  delay calculation                                        1, +0.34 (``apb_pwrite`` setup)           1, +0.21 (``apb_pwrite`` setup)
+``dfu_top``   func  reference pins  output capture edge at the reference register            1,276, +58.43 (``scan_out[6]`` setup)     1,276, +36.61 (``scan_out[6]`` setup)
+``dfu_top``   func  reference pins  gate inputs tied to one net                              17, +10.60 (``apb_psel`` setup)           17, +6.37 (``apb_psel`` setup)
+``dfu_top``   func  reference pins  delay calculation                                        10, +0.57 (``l2_fill_tag[2]`` setup)      6, +0.75 (``l2_fill_last`` hold)
+``dfu_top``   func  one a corner    gate inputs tied to one net                              17, +10.62 (``apb_psel`` setup)           17, +6.35 (``apb_psel`` setup)
+``dfu_top``   func  one a corner    delay calculation                                        382, +0.62 (``l2_fill_tag[2]`` setup)     6, +0.77 (``l2_fill_last`` hold)
+``dfu_top``   scan  reference pins  output capture edge at the reference register            70, +5.89 (``apb_prdata[12]`` setup)      70, +3.72 (``scan_out[7]`` hold)
+``dfu_top``   scan  reference pins  gate inputs tied to one net                              16, +10.60 (``apb_psel`` setup)           16, +6.37 (``apb_psel`` setup)
+``dfu_top``   scan  reference pins  delay calculation                                        1, +0.33 (``apb_pwrite`` setup)           1, +0.21 (``apb_pwrite`` setup)
 ``dfu_top``   scan  reference pins  reference register without a rising edge                 1,948, untimed                            1,948, untimed
-``dfu_top``   scan  one a corner    gate inputs tied to one net                              16, +10.42 (``apb_psel`` setup)           16, +6.29 (``apb_psel`` setup)
-``dfu_top``   scan  one a corner    delay calculation                                        167, +0.60 (``l2_fill_tag[2]`` setup)     15, +0.41 (``l2_fill_tag[0]`` hold)
-``dfu_top``   scan  one a corner    registers behind held clock gates without a rising edge  516, +182.42 (``l2_fill_tag[0]`` setup)   516, +103.29 (``l2_fill_tag[0]`` setup)
+``dfu_top``   scan  one a corner    gate inputs tied to one net                              17, +10.62 (``apb_psel`` setup)           17, +6.35 (``apb_psel`` setup)
+``dfu_top``   scan  one a corner    delay calculation                                        369, +0.62 (``l2_fill_tag[2]`` setup)     6, +0.77 (``l2_fill_last`` hold)
+``dfu_top``   scan  one a corner    registers behind held clock gates without a rising edge  515, +154.11 (``l2_fill_tag[1]`` setup)   516, +81.28 (``l2_fill_tag[1]`` setup)
 ``dfu_fe``    func  reference pins  output capture edge at the reference register            1,330, +26.80 (``evt_desc_miss`` setup)   1,330, +17.01 (``fetch_line[27]`` hold)
 ``dfu_fe``    func  reference pins  delay calculation                                        40, +0.59 (``result_ready`` setup)        1, -0.10 (``rst_n`` hold)
 ``dfu_fe``    func  one a corner    delay calculation                                        72, +0.65 (``result_ready`` setup)
@@ -282,7 +282,7 @@ level         mode  files           cause                                       
 ``dfu_fe``    scan  one a corner    delay calculation                                        35, +0.65 (``result_ready`` setup)
 ``dfu_fe``    scan  one a corner    registers behind held clock gates without a rising edge  1,588, untimed                            1,588, untimed
 ``dfu_bank``  func  reference pins  output capture edge at the reference register            1,044, +27.72 (``rsp_record[156]`` hold)  1,044, +15.37 (``rsp_record[156]`` hold)
-``dfu_bank``  func  reference pins  delay calculation                                        119, +0.17 (``fill_data[306]`` hold)      2, -0.11 (``scan_in`` hold)
+``dfu_bank``  func  reference pins  delay calculation                                        118, +0.17 (``fill_data[306]`` hold)      2, -0.11 (``scan_in`` hold)
 ``dfu_bank``  func  one a corner    delay calculation                                        64, +0.87 (``rsp_record[156]`` hold)      50, +0.81 (``rsp_record[156]`` hold)
 ``dfu_bank``  scan  reference pins  reference register without a rising edge                 2,186, untimed                            2,186, untimed
 ``dfu_bank``  scan  one a corner    delay calculation                                        6, +0.79 (``rsp_slot[0]`` hold)           6, +0.77 (``rsp_slot[0]`` hold)
@@ -413,13 +413,13 @@ level         mode  corner  arcs   largest (ps)  at                             
 ``dfu_fe``    func  FF      5,624  -6.34         ``filled_desc[56]``, setup fall  -0.41              7.44 to 14.39          PASS
 ``dfu_fe``    scan  SS      5,624  -7.06         ``filled_desc[52]``, setup fall  -0.41              12.37 to 23.03         PASS
 ``dfu_fe``    scan  FF      5,624  -6.34         ``filled_desc[56]``, setup fall  -0.41              7.44 to 14.39          PASS
-``dfu_top``   func  SS      4,232  -5.71         ``scan_in[6]``, setup fall       -0.30              0.00 to 36.57          PASS
-``dfu_top``   func  FF      4,232  -5.54         ``scan_in[6]``, setup fall       -0.35              0.00 to 22.78          PASS
-``dfu_top``   scan  SS      4,232  -5.71         ``scan_in[6]``, setup fall       -0.30              0.00 to 36.57          PASS
-``dfu_top``   scan  FF      4,232  -5.54         ``scan_in[6]``, setup fall       -0.35              0.00 to 22.78          PASS
+``dfu_top``   func  SS      4,232  -6.29         ``scan_in[6]``, setup fall       -0.30              0.00 to 40.31          PASS
+``dfu_top``   func  FF      4,232  -5.97         ``scan_in[6]``, setup fall       -0.35              0.00 to 25.41          PASS
+``dfu_top``   scan  SS      4,232  -6.29         ``scan_in[6]``, setup fall       -0.30              0.00 to 40.31          PASS
+``dfu_top``   scan  FF      4,232  -5.97         ``scan_in[6]``, setup fall       -0.35              0.00 to 25.41          PASS
 ============  ====  ======  =====  ============  ===============================  =================  =====================  =======
 
-Run at commit 19af019 on the routed layouts ``dfu_bank`` 1f376ea88aec, ``dfu_fe`` 7a4a0d7342a4, ``dfu_top`` 312f9a2078d1 (``final.odb`` sums), bound 10.0 ps on any arc and 3.0 ps on a group's mean.
+Run at commit f3f351c on the routed layouts ``dfu_bank`` 81339fcd063a, ``dfu_fe`` 7a4a0d7342a4, ``dfu_top`` 80ee6c602812 (``final.odb`` sums), bound 10.0 ps on any arc and 3.0 ps on a group's mean.
 
 .. end generated: model-check
 
@@ -445,9 +445,9 @@ level         port          modes       side            reason                  
 ``dfu_top``   ``clk``       func, scan  setup and hold  unconstrained in both, clock port                                                  -
 ``dfu_top``   ``pclk``      func, scan  setup and hold  unconstrained in both, clock port                                                  -
 ``dfu_top``   ``preset_n``  func, scan  hold            unconstrained in both, bounded by a set_max_delay alone, so it has no hold check   -
-``dfu_top``   ``preset_n``  func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +51.0 to +75.6
+``dfu_top``   ``preset_n``  func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +50.9 to +75.2
 ``dfu_top``   ``rst_n``     func, scan  hold            unconstrained in both, bounded by a set_max_delay alone, so it has no hold check   -
-``dfu_top``   ``rst_n``     func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +244.8 to +357.8
+``dfu_top``   ``rst_n``     func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +244.5 to +356.7
 ``dfu_top``   ``scan_en``   func        setup and hold  unconstrained in both, held at 0 by case analysis                                  -
 ``dfu_top``   ``scan_en``   scan        setup and hold  unconstrained in both, held at 1 by case analysis                                  -
 ============  ============  ==========  ==============  =================================================================================  =======================
@@ -489,18 +489,18 @@ is taken from ``runs/signoff.csv``, and the table below says so.
 
 .. begin generated: sources
 
-================================================  ====================================================================================================================
-figures                                           from
-================================================  ====================================================================================================================
-outline, pins, supply pins                        ``dfu_top.lef`` 9c1b1a59c54c, ``dfu_fe.lef`` 75204f73a831, ``dfu_bank.lef`` faf18c36611a
-scan ports                                        the top's routed DEF ccf6599bc0c0
-scan chains                                       the chain trace of the routed netlists, ``dfu_top`` fd381366a43a, ``dfu_fe`` a95290f4e30f, ``dfu_bank`` 0ddda4b202b5
-power, drop and verdicts                          ``runs/signoff.csv``, recorded at commit 410ec36
-drop location and sign-off scope of ``dfu_bank``  its sign-off report (version 1.6d), from the sources of commit dd3701c
-drop location and sign-off scope of ``dfu_fe``    its sign-off report (version 1.6d), from the sources of commit f4fc988
-drop location and sign-off scope of ``dfu_top``   its sign-off report (version 1.6d), from the sources of commit 109ce73
-this page's tables                                written at commit e79843f-dirty
-================================================  ====================================================================================================================
+==================================================================  ====================================================================================================================
+figures                                                             from
+==================================================================  ====================================================================================================================
+outline, pins, supply pins                                          ``dfu_top.lef`` 9c1b1a59c54c, ``dfu_fe.lef`` 75204f73a831, ``dfu_bank.lef`` faf18c36611a
+scan ports                                                          the top's routed DEF 6d2b0389360f
+scan chains                                                         the chain trace of the routed netlists, ``dfu_top`` 8963ffcfbd0f, ``dfu_fe`` a95290f4e30f, ``dfu_bank`` 0ddda4b202b5
+cell area, power, drop, verdict and sign-off scope of ``dfu_bank``  its sign-off report (version 1.6d) of the routed DEF 1ec25d8c7384, from the sources of commit 40be0ef
+cell area, power, drop, verdict and sign-off scope of ``dfu_fe``    its sign-off report (version 1.6d) of the routed DEF 2205738a20e6, from the sources of commit f4fc988
+cell area, power, drop, verdict and sign-off scope of ``dfu_top``   its sign-off report (version 1.6d) of the routed DEF 6d2b0389360f, from the sources of commit 109ce73
+delivered constraints and their slacks                              the hand-off runs named above each table
+this page's tables                                                  written at commit 754d743
+==================================================================  ====================================================================================================================
 
 .. end generated: sources
 
@@ -516,7 +516,7 @@ describes.
 ============  ======  =================  ==========  ====================  ===========
 level         placed  outline (um)       area (um2)  standard cells (um2)  signal pins
 ============  ======  =================  ==========  ====================  ===========
-``dfu_top``   1       210.006 x 391.500  82,217.3    3,400.4               1,063
+``dfu_top``   1       210.006 x 391.500  82,217.3    3,236.5               1,063
 ``dfu_fe``    1       199.962 x 70.740   14,145.3    5,880.9               1,408
 ``dfu_bank``  4       94.554 x 132.300   12,509.5    934.6                 1,095
 ============  ======  =================  ==========  ====================  ===========
@@ -680,13 +680,15 @@ whole unit's.
 
 .. begin generated: power
 
+From the sign-off reports of the routed layouts ``dfu_top`` 6d2b0389360f (sources of 109ce73), ``dfu_fe`` 2205738a20e6 (sources of f4fc988), ``dfu_bank`` 1ec25d8c7384 (sources of 40be0ef).
+
 ===============  ======  ==========  ===========  =========  =====  ========
 level            placed  power (mW)  static drop  drop (mV)  share  sign-off
 ===============  ======  ==========  ===========  =========  =====  ========
 ``dfu_top``      1       207.4       1.68%        11.76      2%     PASS
 ``dfu_fe``       1       78.2        0.61%        4.30       1%     PASS
 ``dfu_bank``     4       29.8        0.28%        1.97       1%     PASS
-top logic alone          10.1
+top logic alone          10.0
 ===============  ======  ==========  ===========  =========  =====  ========
 
 .. end generated: power
@@ -695,6 +697,8 @@ The top's drop is static, with ideal supplies on its M9 straps, so the
 drop of the chip's grid down to those straps comes on top of it.
 
 .. begin generated: drop
+
+From the sign-off reports of the routed layouts ``dfu_top`` 6d2b0389360f (sources of 109ce73), ``dfu_fe`` 2205738a20e6 (sources of f4fc988), ``dfu_bank`` 1ec25d8c7384 (sources of 40be0ef).
 
 ============  ===  =====  ====  ==========================================  ================
 level         net  drop   mV    worst in                                    at (um)
@@ -785,18 +789,18 @@ the trace of the routed netlists, so they may change with each layout.
 
 .. begin generated: scan
 
-=====  ========  ========  ======  ============  ==================  ==================
-chain  flops in  clock     length  ``scan_out``  ``scan_in`` (um)    ``scan_out`` (um)
-=====  ========  ========  ======  ============  ==================  ==================
-0      ``u_fe``  ``clk``   4,110   true          east M4 at 320.796  east M4 at 352.956
-1      ``u_fe``  ``clk``   4,109   complemented  east M4 at 351.612  east M4 at 385.308
-2      top       ``clk``   1,740   true          east M4 at 258.204  east M4 at 301.884
-3      top       ``clk``   1,740   true          east M4 at 258.300  east M4 at 301.980
-4      top       ``clk``   1,740   true          east M4 at 114.012  east M4 at 157.692
-5      top       ``clk``   1,740   true          east M4 at 114.108  east M4 at 157.788
-6      top       ``clk``   4,137   complemented  east M4 at 5.340    east M4 at 388.956
-7      top       ``pclk``  326     true          east M4 at 17.148   east M4 at 305.148
-=====  ========  ========  ======  ============  ==================  ==================
+=====  ===========  ========  ======  ============  ==================  ==================
+chain  flops in     clock     length  ``scan_out``  ``scan_in`` (um)    ``scan_out`` (um)
+=====  ===========  ========  ======  ============  ==================  ==================
+0      ``u_fe``     ``clk``   4,110   true          east M4 at 320.796  east M4 at 352.956
+1      ``u_fe``     ``clk``   4,109   complemented  east M4 at 351.612  east M4 at 385.308
+2      ``u_bank0``  ``clk``   1,740   true          east M4 at 258.204  east M4 at 301.884
+3      ``u_bank1``  ``clk``   1,740   true          east M4 at 258.300  east M4 at 301.980
+4      ``u_bank2``  ``clk``   1,740   true          east M4 at 114.012  east M4 at 157.692
+5      ``u_bank3``  ``clk``   1,740   true          east M4 at 114.108  east M4 at 157.788
+6      top          ``clk``   4,137   complemented  east M4 at 5.340    east M4 at 388.956
+7      top          ``pclk``  326     true          east M4 at 17.148   east M4 at 305.148
+=====  ===========  ========  ======  ============  ==================  ==================
 
 .. end generated: scan
 
@@ -966,11 +970,13 @@ What was checked and what was not
 =================================
 
 Every level has run the whole sign-off in both modes, and each level's
-verdict stands in the power table above. At release 1.2 the open-items list
+verdict stands in the power table above. At release 1.3 the open-items list
 beside the sign-off configurations is empty, and every level is signed off
-(run record "Release 1.2").
+(run record "Release 1.3").
 
 .. begin generated: scope
+
+From the sign-off reports of the routed layouts ``dfu_top`` 6d2b0389360f (sources of 109ce73), ``dfu_fe`` 2205738a20e6 (sources of f4fc988), ``dfu_bank`` 1ec25d8c7384 (sources of 40be0ef).
 
 ============  ===============  =====================================================  ========================================================
 level         check            what ran                                               note
@@ -984,7 +990,7 @@ level         check            what ran                                         
 ``dfu_fe``    DRC              36 of 160 windows                                      24,693 markers in 12 rules that stock blocks also break
 ``dfu_fe``    LVS              metal and vias traced to the cells' pins               no devices extracted
 ``dfu_fe``    power            run ``workload``, func mode, TT                        activity without cell delays
-``dfu_top``   DRC              176 of 880 windows                                     136,293 markers in 14 rules that stock blocks also break
+``dfu_top``   DRC              176 of 880 windows                                     134,618 markers in 14 rules that stock blocks also break
 ``dfu_top``   LVS              metal and vias traced to the cells' pins               no devices extracted
 ``dfu_top``   power            run ``workload``, func mode, TT                        activity without cell delays
 ============  ===============  =====================================================  ========================================================
@@ -1020,7 +1026,8 @@ These points are not covered, or only in part:
   there ``at_mean_arrival`` picks other reference registers. On release
   1.1's layouts the port slacks in its reports differed from those of the
   delivered files by up to 6 ps in the bank and 23 ps in the front end and
-  the top. This was not measured again on release 1.2's. The delivered
+  the top. This was not measured again on the layouts of releases 1.2 and
+  1.3. The delivered
   files follow sign-off, which reads the parasitics first.
 * The delivered files were read in the flow's timer and in OpenSTA 3.1.0
   only (section Reading the files in OpenSTA). In OpenSTA the scan mode

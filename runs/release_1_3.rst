@@ -82,6 +82,41 @@ reset check                 no unknown control output       pass
 Hand-off
 --------
 
-The hand-off's later checks ran from commit f3f351c on the release build.
-Their results are in the rows below and in *Thiers-DFU integration*, whose
-generated tables name the layouts and the commit.
+The hand-off's later checks ran on the release build from commit f3f351c,
+the generated tables and the timed shift from commit 754d743, which adds
+documents and the scan table's inverter pairs only. Their results are in
+the rows below and in *Thiers-DFU integration*, whose generated tables
+name the layouts and the commit.
+
+=====================================================  ==========  ==========================================
+run                                                    ended       verdict
+=====================================================  ==========  ==========================================
+``make handoff`` at f3f351c                            02:43       40 views, clean tree, manifest written;
+                                                                   every port of the delivered files equal
+                                                                   to the source constraints; the files for
+                                                                   one corner within their bound;
+                                                                   ``make model-check`` PASS at every level,
+                                                                   mode and corner (largest -7.06 ps, front
+                                                                   end)
+``make scan-shift-timed`` at f3f351c                   02:43       did not run: started beside
+                                                                   ``make handoff-sta`` in the same build,
+                                                                   and the two makes raced on a stage's sum
+                                                                   file (``place.sum.new``)
+``make -j3 handoff-sta THREADS=3`` at f3f351c          02:57       every difference has its cause
+``make integration-figures`` at f3f351c                02:58       refused: the OpenSTA summary was newer
+                                                                   than the report that checked it
+``make -k rejects THREADS=4`` at f3f351c               02:59       every case refused, 58 lines "as
+                                                                   expected", the chain file with a flop
+                                                                   missing included
+``make scan-shift-timed`` at 754d743, on a copy of     02:57       SCAN SHIFT TIMED PASS at SS and at FF,
+the release build                                                  8 chains
+``make integration-figures model-check-figures         03:04       tables written, each naming its layout
+clock-tree-note`` at 754d743                                       and commit
+=====================================================  ==========  ==========================================
+
+The copy of the build for the timed shift came from a fresh clone, whose
+files are newer than the copied GDS, so the GDS merge ran again in the copy
+before the shift. The release build itself was not touched by it.
+``make scan-shift-timed-rejects`` did not run on the release build. It ran
+on the same layouts (top DEF 6d2b0389360f) from the main build, at commit
+5eee6c9, and both of its chain 6 cases failed as they must.
