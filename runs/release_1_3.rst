@@ -110,8 +110,8 @@ run                                                    ended       verdict
                                                                    missing included
 ``make scan-shift-timed`` at 754d743, on a copy of     02:57       SCAN SHIFT TIMED PASS at SS and at FF,
 the release build                                                  8 chains
-``make integration-figures model-check-figures         03:04       tables written, each naming its layout
-clock-tree-note`` at 754d743                                       and commit
+generated tables of both guides at 754d743             03:04       tables written, each naming its layout
+                                                                   and commit
 =====================================================  ==========  ==========================================
 
 The copy of the build for the timed shift came from a fresh clone, whose
