@@ -58,6 +58,10 @@ release 1.2, flat       flat       flat timing     +43.4      0      +6.9       
 hold recovery H2        flat       flat timing     +44.0      0      +6.9           n/a         n/a    19,293 (top)    3,274 / 82,217   flow_hold_recovery.rst
 hold recovery H4        flat       flat timing     +32.3      0      +6.9           n/a         n/a    18,886 (top)    3,238 / 82,217   flow_hold_recovery.rst
 hold recovery H5        flat       flat timing     +43.0      0      +6.9           n/a         n/a    18,851 (top)    3,237 / 82,217   flow_hold_recovery.rst
+release 1.3, sign-off   bank       sign-off        +72.5      0      +7.0           0           0      3,586           935 / 12,509     release_1_3.rst
+release 1.3, sign-off   front end  sign-off        +58.8      0      +5.1           0           0      29,370          5,881 / 14,145   release_1_3.rst
+release 1.3, sign-off   top        sign-off        +48.6      0      +11.5          0           0      18,851 placed   3,237 / 82,217   release_1_3.rst
+release 1.3, flat       flat       flat timing     +43.0      0      +6.9           n/a         n/a    n/a             n/a              release_1_3.rst
 hand-off in OpenSTA     all        port timing     n/a        n/a    n/a            n/a         n/a    n/a             n/a              handoff_opensta.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 

@@ -199,7 +199,7 @@ The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS signs a level off. Synthesis,
 layout, simulation and equivalence use the installed tools listed, with
 their versions and the steps they run, in [tools/README.rst](tools/README.rst).
-OpenROAD draws the layout pictures, KLayout merges the GDS, Verilator builds
+OpenROAD draws the layout pictures, OpenSTA reads the delivered constraints (`make handoff-sta`), KLayout merges the GDS, Verilator builds
 the testbench as sign-off does, and `make model` needs the Murphi compiler Rumur (Debian package `rumur`). The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`.
 
