@@ -62,12 +62,12 @@ not tried.
 
 ==============  ================  ====================  ====================
 clock pins      delivery at SS    registers at SS       registers at FF
-                (source latency)  (target)              (flat run H4)
+                (source latency)  (target)              (release 1.3, flat)
 ==============  ================  ====================  ====================
-``u_fe``        190               398                   275.3
-``u_bank0..1``  220               417                   267.3 to 268.4
-``u_bank2..3``  220               417                   263.7 to 264.2
-top registers                     405                   272.0
+``u_fe``        190               398                   275.5
+``u_bank0..1``  220               417                   267.1 to 268.6
+``u_bank2..3``  220               417                   262.7 to 263.6
+top registers                     405                   269.2
 ==============  ================  ====================  ====================
 
 Each partition's constraints set the delivery at SS as the source latency
@@ -80,8 +80,8 @@ The FF column follows from SS and is not a target. The banks' own trees
 speed up more from SS to FF than the top's SLVT tree. With their pins at
 210 ps their registers came 17 ps before the top's at FF, which cost a
 delay cell on most response bits into the station (section Hold budget of
-the top). At 220 ps they stand 8 to 12 ps after the top's registers at SS
-and 4 to 8 ps before them at FF.
+the top). At 220 ps they stand 11 to 16 ps after the top's registers at
+SS and 1 to 7 ps before them at FF (release 1.3).
 
 Release 1.1 missed this for three reasons, found in its routed tree. The
 builder puts the front end's pin and the first bank row's on one branch
