@@ -50,7 +50,7 @@ ci: signoff-ci reset-check reset-check-fault bench-sim bench-clock-fault mutant-
 # checks, each step with its log in build/signoff/steps/.
 SIGNOFF_FIRST := signoff-run-dfu_bank signoff-run-dfu_fe
 SIGNOFF_SECOND := signoff-run-dfu_top own-checks
-OWN_CHECKS := targets-partitions targets-flat clock-budgets hold-buffers scan-shift reset-check
+OWN_CHECKS := targets-partitions targets-flat clock-budgets hold-buffers spare-check scan-shift reset-check
 
 # Each level's run writes its figures into runs/signoff.csv, which later runs
 # (and the release bars) compare with. SIGNOFF_ARGS_LEVEL replaces that.

@@ -984,6 +984,148 @@ budget counts from the reference register and the timer finds no common
 clock path between that register and the entries (section Hold budget of
 the top).
 
+Spare cells
+===========
+
+Every level carries groups of spare cells, so that a small logic fix after
+tape-out can be made by changing metal and vias alone. The plan is written
+for fixes that are not known yet. A typical one is a sticky flag with its
+reset, an enable, a decode term or a synchronizer, so each group holds the
+cells of such a fix and a little more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - Kind
+     - Cell
+     - Count
+     - Serves
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a flag or one synchronizer, the level's own scan flop
+   * - nand2, nor2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - enables, synchronous resets, decode terms
+   * - nand3, nor3
+     - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - wider decode terms
+   * - aoi21, oai21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - set and hold of a flag in one cell
+   * - aoi22
+     - ``AOI22x1``
+     - 1
+     - a two-way select, inverted
+   * - mux
+     - ``AO22x1``
+     - 1
+     - a two-way select, with a spare inverter on the select
+   * - xor2
+     - ``XOR2x1``
+     - 1
+     - an inverted bit, an edge detect, a compare
+   * - inv
+     - ``INVx1``
+     - 3
+     - polarity, and delay pairs for hold
+   * - buf
+     - ``BUFx2``
+     - 1
+     - a repeater for a fix wire longer than the reach
+   * - tiehi
+     - ``TIEHIx1``
+     - 1
+     - a constant 1 (the group's own tie gives 0)
+
+All cells are LVT, as the levels' logic. The kit has no multiplexer, so the
+AO22 stands in. The flops are the scan flop that the levels use, because
+every flop of the design is one. Its scan pins stay tied, so a used spare
+flop is a plain register with the design's synchronous reset made from a
+gate ahead of its D pin, as the RTL writes every reset. A group has 19
+spares and one ``TIELOx1`` whose net ties every input of the group, clock
+pins included, and takes 2.38 um2.
+
+The reach of a fix sets the spread of the groups. A fix runs from an
+existing register or net to a group and back to the register that it
+changes, so its wire is at most twice the distance from that register to
+the nearest group. At SS a scan flop, three x1 gates of a group and two legs
+of 60 um on M2 and M3 (0.17 fF and about 41 ohm a micron) take about 250 ps:
+222 ps of cells loaded by the wires, from the timer, and 25 ps of wire
+resistance. That is a quarter of the 1.0 ns period, which a fix can afford
+ahead of any register whose own path is not longer than 700 ps. We therefore
+take a reach of 60 um, measured along the axes from a register's centre to
+the nearest unused spare of each kind. Placement works to 50 um, because
+legalisation and the clock tree move cells by a few microns afterwards.
+
+The groups are placed after the timing-driven global placement, before
+repair and legalisation. Each level is cut into tiles of 40 um. A tile
+with registers gets one group for every 250 of them, each at the register
+nearest to the middle of an equal share of the tile's registers, taken
+along the tile's longer spread. A register that is still farther than
+50 um from every group gets a group of its own. The groups so follow the
+register density, and none lands over a macro or a partition. The tie net
+and every gate carry ``dont_touch``, so that repair and hold fixing leave
+them alone. The spare flops do not, because the tree builder stops on a
+``dont_touch`` register. Their clock pins are tied until they are used, so
+the tree builder never sees them. Spares stand outside the scan chains,
+because the chains are stitched before they are placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 40
+
+   * - Level
+     - Registers
+     - Groups
+     - Area share
+     - Regions
+   * - ``dfu_bank``
+     - 1,740
+     - 12
+     - 3.3%
+     - logic rows around the SRAMs
+   * - ``dfu_fe``
+     - 8,219
+     - 37
+     - 1.6%
+     - every logic column
+   * - ``dfu_top``
+     - 4,463
+     - see the run record
+     - see the run record
+     - south strip next to the L2 pins, APB block at its east end, the
+       channels between the front end and the banks and between the bank
+       rows, the north strip
+
+The shares are of each level's standard-cell area at placement (run record
+"Spare cells"). The partitions' share is large because their own logic is
+small beside their SRAMs. Every spare input is tied, so spares draw only
+leakage, 18 nW a group at TT from the timer, about 1.3 uW for the whole
+unit against 207 mW.
+
+A used spare flop takes its clock from the nearest leaf net of its domain's
+tree, by a new wire to the leaf buffer's output. One more sink of at most
+60 um adds about 6 fF to that leaf, which moves the leaf by under 2 ps at
+SS, and the new flop sees the leaf's arrival plus its own wire, within
+5 ps of the leaf's other sinks. Both stay inside the skew plan above (under
+60 ps) and the port budgets, which count from the leaves' arrivals, so a
+fix changes no budget. A new path that is short at FF is padded with spare
+inverter pairs or the spare buffer, never with a new cell. A used spare flop
+stays outside the scan chains, since joining a chain changes the
+delivered chain order. The flop is then not observable in shift, which is
+listed with each fix.
+
+``make spare-check`` gives each level's groups, its count of each kind, the
+spares' area share and the largest distance from a register to the nearest
+unused spare of each kind. It fails on a spare whose input is not on a tie
+net or whose output is connected, unless a fix lists it as used, and on a
+register beyond the reach.
+
 Latency and port budgets
 ========================
 
@@ -1110,3 +1252,22 @@ None of the runs of that pass called for an RTL change. From here on an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and the reason is entered in *Thiers-DFU design review* with the run
 that covers it.
+
+Engineering changes
+===================
+
+A functional change after release is made as an engineering change on the
+released routed top. The RTL, model, testbench and flow scripts of the base
+stay as they are, so that ``make`` still rebuilds the base database. The
+change lives in ``eco/`` as patches to the RTL, the model and the
+testbench, which ``make`` applies to a copy, and as a flow stage that runs
+on the released database. The stage maps the changed registers' logic onto
+spare cells, connects them and reroutes only the changed nets, so no cell
+is added, moved or removed and the base layers stay as released. The
+partitions keep their released views. The change has a sign-off
+configuration of its own, with the top's limits and a frozen table against
+the released database, and its own targets: spares used, no cell added or
+moved, the nets rerouted, the metal layers that changed, and flat setup of
+at least +30 ps at SS. The base and each revision are released separately,
+and ``ID`` names the revision that a release carries.
+

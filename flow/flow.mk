@@ -81,7 +81,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 	$(call layout_env,$*) $(call layout,flow/lib/floorplan.tcl,$(BUILD)/$*/logs/floorplan.log)
 
 # Placement, chains and repair
-PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/direct_outputs.tcl \
+PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/spares.tcl flow/lib/scan_stitch.tcl flow/lib/direct_outputs.tcl \
   flow/lib/bounded_endpoints.tcl tools/layout_hooks/block_wires.tcl
 
 $(BUILD)/%/place.sum: $(BUILD)/%/floorplan.odb FORCE
@@ -221,6 +221,27 @@ clock-picture: runs/dfu_top_clock.png
 check-floorplan-%: $(BUILD)/%/place.def
 	$(PYTHON) checks/floorplan_check.py --level $* --def $(BUILD)/$*/place.def --flow flow \
 	  $(addprefix --lef ,$(BLOCK_LEFS_$*))
+	$(call SPARE_CHECK,$*,$(BUILD)/$*/place.def)
+
+# Spare cells of each level against the spare plan, on the placed and on the
+# final layout. An ECO's used spares are listed with --used.
+SPARE_CHECK = $(PYTHON) checks/spare_check.py --level $1 --def $2 $(addprefix --lef ,$(BLOCK_LEFS_$1))
+
+.PHONY: spare-check spare-check-rejects $(addprefix spare-check-,$(LEVELS))
+$(addprefix spare-check-,$(LEVELS)): spare-check-%: $(BUILD)/%/final.def
+	mkdir -p $(BUILD)/spares
+	$(call SPARE_CHECK,$*,$(BUILD)/$*/final.def) --json $(BUILD)/spares/$*.json
+
+spare-check: $(addprefix spare-check-,$(LEVELS)) spare-check-rejects
+
+# The check must refuse a spare output that drives a net, a spare input off
+# its tie net and a level whose spares stand out of reach
+spare-check-rejects: $(BUILD)/dfu_bank/place.def
+	mkdir -p $(BUILD)/spares/cases
+	$(PYTHON) tests/cases/spare_faults.py $(BUILD)/dfu_bank/place.def $(BUILD)/spares/cases
+	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_connected.def) --expect-fail "spare_g00_nor2_1/Y: output connected"
+	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_untied.def) --expect-fail "spare_g00_xor2_1/B: input not tied"
+	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_moved.def) --expect-fail "um from the nearest flop spare"
 
 # The check must reject a bank whose west SRAM has its pins against the die edge
 .PHONY: check-floorplan-rejects

@@ -60,3 +60,11 @@ set pin_layer_vertical M5
 
 # Placement
 set place_density 0.62
+
+# Spare cells
+# A group for every 250 registers of a 40 um tile, none farther than 50 um
+# from a register when they are placed. Legalisation and the tree move
+# cells by a few microns, and the plan's reach of 60 um holds at sign-off.
+set spare_tile 40.0
+set spare_registers_per_group 250
+set spare_plan_reach 50.0

@@ -109,6 +109,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max > $reports/global_place_slack.rpt
 
+# Spare cells among the placed registers, legalised with the repair below
+source $flow/lib/spares.tcl
+
 # Partial blockages only steer global placement. The legaliser would count
 # the fixed taps under them as faults, so they go before it runs.
 foreach blockage [[ord::get_db_block] getBlockages] {
