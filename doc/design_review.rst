@@ -1130,3 +1130,371 @@ release 1.3.
        class with area in ``make hold-buffers``, and the flat run checks
        setup on every path, ``query_ready`` on its own.
      - ``make hold-buffers``, flat setup, release run
+
+Spare plan and revision 2 reading
+=================================
+
+The spare plan and the rules for engineering changes (*Thiers-DFU
+descriptor fetch unit*, sections Spare cells and Engineering changes) were
+read together with revision 2 as it is to be made on the routed top of
+release 1.4 (``STATUS`` bit 3 ``FILL_ERROR`` and ``ID`` 0x4446_5502), before
+the runs of the spare insertion and of the change, by a reader who had no
+part in the plan. Its twenty-four cases are listed as SR1 to SR24, where
+major means a wrong value or a change that cannot pass sign-off as
+planned, moderate a failed check or a rerun, and minor a figure or a text.
+The figures come from the plan, the kit's Liberty and LEF files and the
+flow's layer resistances and capacitances, since no run was made for this
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR1
+     - An error beat in the last cycle with ``l2_link_up`` high, when
+       ``core_reset_n`` is already low, is taken by the beat decode, since
+       the link register falls one cycle after the reset. Beats in the 16
+       cycles after a core reset ends are ignored, and the first cycle with
+       the link up takes them again. An error on the second beat only, or
+       on the first beat with a gap before the second, must set the bit as
+       well.
+     - minor
+     - None needed in the logic as long as the reset has priority over the
+       set (SR2). The bit is then clear after every core reset, whatever
+       the beats of its first cycles. The definition should say so,
+       because the interface lets transfers in those cycles take effect or
+       not.
+     - Revision 2 bench: an error beat in each of the six cycles after
+       ``rst_n`` falls, in the first cycle after the reset ends, in the
+       first cycle with the link up, on the second beat only, and on the
+       first beat before a gap
+   * - SR2
+     - The spare table offers AOI21 and OAI21 for the set and hold of a
+       flag, and one OAI21 gives the set over the reset as readily as one
+       AOI21 gives the reset over the set. The two forms differ after a
+       core reset that reaches the top as a single cycle, which a two-cycle
+       pulse at ``rst_n`` can give through its synchronizer. The reset nets
+       nearest the fill buffer also include ``bank_rst_n[2]``,
+       ``bank_rst_n[3]`` and ``top_rst_n``, which lead ``core_reset_n`` by
+       a cycle.
+     - moderate
+     - The reset wins over the set, so that the flag's D is
+       ``core_reset_n`` AND (flag OR set). One AOI21 gives it from the
+       flop's ``QN``, the inverted set term and the inverted reset. The
+       reset is ``core_reset_n``, the copy that the counters use, so the
+       flag and the counters clear and leave reset in the same cycle. A
+       copy from another stage cannot be shown equal by equivalence.
+     - Equivalence of the revision 2 netlist with its RTL. Revision 2
+       bench: a two-cycle core reset at the pin during an error fill
+   * - SR3
+     - After an APB reset alone, ``STATUS`` reads ``FILL_ERROR`` as the
+       core holds it, as ``READY`` and ``LINK_UP`` already do, while the
+       register table gives ``STATUS`` a reset value of 0. The bench
+       compares the whole of ``STATUS`` with 0x3 in three places, which
+       fails in any run with an earlier error fill.
+     - minor
+     - The register table gives bits 0, 1 and 3 as following the core and
+       bit 2 as 0 after an APB reset. The bench predicts bit 3 from its L2
+       model in every ``STATUS`` compare.
+     - Revision 2 bench ``apb``: an APB reset alone in mid-traffic after
+       an error fill, with bit 3 kept
+   * - SR4
+     - From the error beat the bit passes the flag (one ``clk`` cycle, two
+       if it is set from the completion of SR12), up to 1 ns of crossing
+       wire, stage 1 (one ``pclk`` cycle, two if it resolves late), stage
+       2, and the read register, which takes ``STATUS`` in the setup cycle.
+       The bit is therefore certain only in an access cycle that starts
+       four ``pclk`` cycles and 2 ns after the beat. The interface's three
+       cycles for ``READY`` hold only when stage 1 resolves at its first
+       sample. A fault result can leave the result port within about 10 ns
+       of the last beat, so a driver that reads ``STATUS`` as soon as it
+       sees the fault may find the bit clear.
+     - minor
+     - The interface gives the bound from the beat, four ``pclk`` cycles
+       and 2 ns, and says that a ``STATUS`` read started that long after a
+       fault result is taken shows the bit for that result's fill. The same
+       count applies to ``READY`` and ``LINK_UP``.
+     - Revision 2 bench: ``STATUS`` read at each ``pclk`` phase after a
+       single error beat, against the interface's bound
+   * - SR5
+     - The reason takes ``FAULT_COUNT`` as error fills plus out-of-range
+       queries. Two more hardware causes give fault results without an
+       error fill: an instance line that still misses after its refetch
+       (a lost bank tag word) and a descriptor tag word that still misses
+       after its own fill. With ``FILL_ERROR`` clear, a fault is therefore
+       not necessarily software's own.
+     - minor
+     - No logic change. The interface says that ``FILL_ERROR`` covers L2
+       data errors only, and that tag errors in the SRAMs still show only
+       as fault results.
+     - Revision 2 bench ``tag_flip``: fault results with ``FILL_ERROR``
+       clear
+   * - SR6
+     - ``ID`` going from 0x4446_5501 to 0x4446_5502 takes the ``ID`` term
+       out of read bit 0 and puts it into bit 1. Synthesis folds the
+       constant into the read decode, and ``ID`` (0x000) and ``CONTROL``
+       (0x004) differ only in ``paddr[2]``, so bit 0's ``ID`` term is
+       likely shared with the ``COMMIT`` term and perhaps with the
+       unmapped-address decode of ``apb_pslverr``. Taking it out then needs
+       a new gate on bit 0's path with its own decode of address 0x000,
+       and an input pin of the read register moved to that gate.
+     - moderate
+     - The mapping is taken from a logic difference of the release 1.4
+       netlist against the revision 2 RTL and proven by equivalence, with
+       every moved pin listed (SR16). From now on the revision bits of
+       ``ID`` should be separate tie cells kept from optimisation, so that
+       a later revision changes vias only.
+     - Equivalence of the revision 2 netlist. Revision 2 bench: every
+       register read, unmapped addresses and ``apb_pslverr``
+   * - SR7
+     - A revision 1 driver that compares the whole of ``ID`` refuses
+       revision 2, and the interface describes ``ID`` only as an
+       identifier.
+     - minor
+     - The interface gives bits 31:8 (0x444655) as the unit's identifier
+       and bits 7:0 as its revision, and says that software compares bits
+       31:8 only.
+     - Review of the interface. Revision 2 bench: ``ID`` read
+   * - SR8
+     - The reach assumes a fix that leaves one register for a group and
+       comes back, two legs of 60 um. Revision 2 sets its flag where the
+       beats are decoded, in the south strip west of x = 160 um, and
+       synchronizes it in the APB block in the east 50 um. The flag's output
+       can then run more than 100 um from an x1 ``QN`` (17 fF and 4.1 kOhm
+       for 100 um of M2 and M3), close to the 320 ps slew limit, on a
+       crossing bounded at 1.0 ns.
+     - moderate
+     - The flag takes a group at the east end of the fill buffer's region,
+       so that the crossing wire stays within the reach and the long run
+       falls on the ``clk`` inputs of the set term, where its delay also
+       helps hold (SR12). Otherwise the group's BUFx2 repeats it. The
+       change names every group it uses.
+     - Spare check of the release 1.4 top with the chosen groups. Slew and
+       the 1.0 ns crossing bound on the revision 2 layout
+   * - SR9
+     - The set side needs one flop, a NAND3, an AOI21 and an inverter,
+       which one group holds. The ``pclk`` side needs two flops, the
+       ``STATUS`` read term and the two ``ID`` changes. If the release 1.4
+       netlist has no net for ``paddr`` equal to 0x010 or 0x000, the two
+       decodes of 12 address bits and the read terms take about 17 gates,
+       among them seven NOR2 and three NAND3, where a group holds two NOR2
+       and one NAND3. The APB block's two tiles give it about four groups.
+     - moderate
+     - Before the spare runs, the decode nets are looked up in the release
+       1.4 netlist and the change's gates are listed group by group. If
+       the APB block falls short, it gets a group for every 150 registers
+       instead of 250.
+     - Gate list of revision 2 on the release 1.4 netlist. Spare check of
+       the release 1.4 top
+   * - SR10
+     - About 3,000 of the south strip's registers stand behind the top's
+       18 clock gates (2,048 fill entry bits, the 512-bit fill register,
+       the 64-bit descriptor word and 384 request queue bits), and the
+       trunk and the first buffer of the ``query_ready`` branch pass
+       through the strip. The nearest leaf net of the ``clk`` tree is then
+       most likely a gated one, which clocks the flag only when its entry
+       loads, so the flag misses most beats and its reset.
+     - major
+     - The rule takes the nearest leaf net of the top's register tree that
+       no clock gate drives, and never a trunk net, a partition pin's
+       branch or the ``query_ready`` branch. The change lists the leaf
+       buffer that it takes.
+     - Equivalence of the revision 2 netlist, in which a gated clock
+       differs. Clock structure of the revision 2 layout with the new sink
+   * - SR11
+     - One more sink at 60 um is 60 x 0.17 = 10 fF of wire and 0.5 fF of
+       pin on any of M2 to M6 (0.15 to 0.19 fF a micron), not 6 fF. On M2
+       and M3 at 41 ohm a micron the wire alone delays the new flop's
+       clock by about 0.5 x 2.46 kOhm x 10 fF = 12 ps, and on M5 by about
+       6 ps, so "within 5 ps of the leaf's other sinks" does not follow,
+       nor does a leaf move of under 2 ps. The plan names neither the
+       layer nor the wire rule, which the clock-structure check reads.
+     - moderate
+     - The plan names the layer and rule of the tree and gives the figures
+       for them, or keeps the clock wire under about 30 um (5 to 6 fF).
+       The flat skew and hold runs take the new sink as built.
+     - Clock structure, and flat skew at SS and FF, of the revision 2
+       layout
+   * - SR12
+     - The set term reads ``l2_fill_valid`` and ``l2_fill_error`` from the
+       pins, which share no clock path with the flag, just as
+       ``l2_fill_data`` shares none with the entries (section Hold budget
+       of the top). Each needs about 52 ps of delay beyond its input
+       buffer, margin included. At FF the NAND3 and AOI21 give 16 to
+       25 ps (the kit's LVT Liberty at 2 fF), which leaves 27 to 36 ps
+       against about 30 ps from the group's BUFx2 and its one free
+       inverter pair, before the flag's late clock (SR11) adds to it.
+     - moderate
+     - The flag is set from the fill buffer's registered completion
+       (``filled_valid`` with ``filled_error``), which holds the error of
+       either beat, is clocked from the same tree and needs no padding.
+       The bit then comes a cycle later and sets when the error fill
+       completes, which the definition should say, and the revision 2 RTL
+       uses the same term so that equivalence holds.
+     - Flat hold at FF on the revision 2 layout. Equivalence of the
+       revision 2 netlist
+   * - SR13
+     - Stage 1 to stage 2 has 31 - 6.5 - 8 = 16.5 ps at FF less the skew
+       between the two flops (section Hold budget of the top). With each
+       flop on a new clock wire of its own, up to 60 um long, the skew can
+       reach about 12 ps (SR11), which leaves less than the 15 ps margin,
+       and a delay cell between the stages shortens the time that stage 1
+       has to resolve. The crossing table lists only ``READY`` and
+       ``LINK_UP`` under status.
+     - moderate
+     - Both stages take the two flops of one group and share one new clock
+       wire, with stage 2 nearer the leaf, and stage 1's ``QN`` drives
+       stage 2's ``D`` with nothing between. The crossing table gains
+       ``FILL_ERROR`` under status.
+     - Flat hold at FF on ``pclk`` of the revision 2 layout. Crossing
+       table of the specification
+   * - SR14
+     - Every unused spare flop is an SDFH cell on no chain with its ``SE``
+       on a tie net. The floorplan check fails a placed level with a scan
+       flop on no chain, and it is part of the placement target of every
+       level. The scan-shift trace fails on flops on no chain and on an
+       ``SE`` pin that does not come from ``scan_en``. The first spare run
+       therefore stops at placement in the bank (24 spare flops) and the
+       front end (74).
+     - major
+     - Both checks set spare flops apart by name, and fail on a spare flop
+       on a chain or with its ``SE`` off a tie net. Each is shown to refuse
+       one such copy.
+     - Placement of every level with spares. ``make scan-shift`` and its
+       rejects on the spare run
+   * - SR15
+     - A used spare flop keeps ``SE`` and ``SI`` on the tie, so it also
+       captures its functional D in shift and holds a state that no
+       pattern sets. After a ``STATUS`` read, chain 7 then captures an
+       unknown into ``apb_prdata[3]``, and the flag's set and reset logic
+       is not tested.
+     - minor
+     - None in the logic, since joining a chain would change the delivered
+       chain order. The scan notes of revision 2 list the three flops as
+       non-scan cells, and the pattern set masks ``apb_prdata[3]`` after a
+       ``STATUS`` read.
+     - Scan-shift trace of the revision 2 netlist
+   * - SR16
+     - With the used spares as the only exceptions of the frozen table, the
+       change cannot pass. It must also move existing pins (the loads of
+       read bits 0, 1 and 3 ahead of ``apb_prdata``), add a branch to one
+       ``clk`` and one ``pclk`` leaf net of the frozen tree, take pins off
+       the used groups' tie nets, and add loads to ``core_reset_n``, the
+       set term's sources and ``paddr``. Widening the exceptions to whole
+       nets or layers would stop the table from catching a stray edit. The
+       base layers are not defined either. ASAP7 cells have their pins on
+       M1 and the top routes from M2, so every reconnected pin changes a V1
+       via and M2.
+     - major
+     - The table lists cells, pins and nets by name: the used spares,
+       every moved pin, the nets that gain or lose a pin, the tie nets, and
+       the two leaf nets with one added branch each, whose existing
+       segments stay. The base layers are every layer up to M1, and the
+       change may touch V1 to M6 only. Everything else compares equal with
+       release 1.4.
+     - Sign-off of revision 2 with its frozen table. A comparison of the
+       revision 2 and release 1.4 databases by cell, pin, net and layer
+   * - SR17
+     - An unused spare flop has its clock pin on a tie net, so the timer
+       may list it as a register without a clock, or its D pin as an
+       unconstrained endpoint. The level's constraint check fails on
+       unconstrained endpoints and runs on the placed level, after the
+       spares are in, and every level's sign-off timing now carries these
+       flops. Neither has been run with spares.
+     - moderate
+     - The setup reports of the placed levels with spares must show
+       whether the flops are listed. If they are, the constraint check sets
+       spare flops apart by name and still fails on any other unclocked
+       register.
+     - Constraint check of every placed level with spares. Sign-off of
+       every level with spares
+   * - SR18
+     - No equivalence run covers ``dfu_top`` or any routed netlist, and the
+       partitions' runs read the placed netlists, which now hold unused
+       spare flops with constant inputs and open outputs. In revision 2 the
+       RTL keeps the flag in ``u_fill_buffer`` and the synchronizer in
+       ``u_apb_regs``, while the netlist has them as spare cells of the top
+       under other names, so a comparison without a map finds unmatched
+       registers on both sides.
+     - moderate
+     - The release 1.4 top (partitions as boxes, ``scan_en`` low, scan
+       outputs left out) is first shown equal to the revision 1 RTL. The
+       revision 2 netlist is then compared with the revision 2 RTL, with a
+       map from the RTL's three registers to the used spares. The
+       partitions' runs report the spare flops as unobservable rather than
+       drop them unseen.
+     - Equivalence of the release 1.4 top, then of the revision 2 top
+   * - SR19
+     - The spare check skips every pin of a spare listed as used. A used
+       AOI21 with one input taken off the tie and left open, or a used flop
+       with ``SE`` or ``SI`` lifted off the tie, passes. The reach rule
+       still applies after the change, and once two of the APB block's
+       groups have lost their NAND3 or NOR3 the check may fail on the
+       block's registers although nothing is wrong.
+     - moderate
+     - For a used spare the check requires every input on a driven net,
+       ``SE`` and ``SI`` on a tie, and a clock pin on a leaf net of its
+       domain. After a change the reach is reported and does not fail. A
+       copy with one open input on a used spare must be refused.
+     - ``make spare-check`` on the revision 2 layout and on a faulty copy
+   * - SR20
+     - The four-state reset check reads the RTL. The revision's gates exist
+       only in the netlist of the change, where an unknown from power-up
+       can stay in the flag if its reset is not the controlling input of
+       the last gate (SR2), and the unused spare flops stay unknown for
+       ever with their clocks tied. Nothing checks ``STATUS`` bit 3 for
+       unknowns after both resets at gate level.
+     - minor
+     - The reset check runs on the revision 2 RTL, and a four-state run of
+       the revision 2 netlist with the kit's cell models reads ``STATUS``
+       after each reset, failing on an unknown bit 3. Any count of unknown
+       registers leaves unused spare flops out by name.
+     - Reset check of revision 2 on the RTL and on the netlist
+   * - SR21
+     - One ``TIELOx1`` holds the 42 inputs of its group, the ``CLK``,
+       ``D``, ``SE`` and ``SI`` pins of both flops among them, nearly 40 fF
+       at SS in the kit's Liberty plus the wire around a spread group. The
+       tie net carries ``dont_touch``, so repair cannot split it if it
+       breaks a fanout, capacitance or transition limit.
+     - minor
+     - The electrical reports of the placed levels list the tie nets. If
+       one breaks a limit, each group takes two ties.
+     - Fanout, capacitance and transition of the tie nets in the spare
+       run
+   * - SR22
+     - The spare flops go without ``dont_touch`` because the tree builder
+       stops on a ``dont_touch`` register, yet their clock pins are tied,
+       so the builder never sees them. Unprotected, they may be resized or
+       removed by repair and by the ECO stage.
+     - minor
+     - Either the flops take ``dont_touch`` or the plan gives the real
+       reason. The spare check already refuses a changed cell, and a
+       missing flop fails the group's mix.
+     - ``make spare-check`` on the final layouts of the spare run
+   * - SR23
+     - A group holds 18 spares (2 + 2 + 2 + 1 + 1 + 1 + 1 + 1 + 1 + 1 +
+       3 + 1 + 1), not 19, and with its tie these make the 2.38 um2 of the
+       kit's LEF. The unit's leakage of 1.3 uW counts the bank's 12 groups
+       once. The four banks and the front end alone hold 85 groups, or
+       1.5 uW at 18 nW a group, before the top's are added.
+     - minor
+     - The plan gives 18 spares, and the leakage with every bank instance
+       and the top's groups from the run record.
+     - ``make spare-check`` figures of every level. Power at TT of the
+       spare run
+   * - SR24
+     - "The ECO" already names the stage on the routed layout that repairs
+       slew and hold with new cells, trims the clock balance and pads hold
+       to a 15 ps margin. The definition of revision 2 calls the
+       engineering change the ECO too, and its stage must add, move and
+       resize nothing, with any hold padding made from spares.
+     - moderate
+     - The change's stage gets a name of its own and runs no repair,
+       resizing, buffering or legalisation. Its targets (no cell added or
+       moved) are shown to fail once on a copy with one added buffer.
+     - Log and targets of the revision 2 stage
