@@ -9,6 +9,8 @@ import sys
 
 KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
+
 # Edge of every signal port, by level
 PIN_SIDES = {
     "dfu_bank": [
@@ -264,7 +266,10 @@ def check(level, def_path, flow, extra_lefs):
                 failures.append(f"pin {name} is not at the middle of its edge")
 
     # Scan chains: scan_in[k] through every scan flop to scan_out[k]
-    flops = {name for name, comp in design["components"].items() if comp["master"].startswith("SDFH")}
+    # Spare flops stand outside the chains by the spare plan, and the spare
+    # check holds every pin of theirs on a tie net
+    flops = {name for name, comp in design["components"].items()
+             if comp["master"].startswith("SDFH") and not SPARE_FLOP.match(name)}
     plain = [name for name, comp in design["components"].items() if comp["master"].startswith("DFF")]
     if plain:
         failures.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")

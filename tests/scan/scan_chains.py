@@ -10,6 +10,10 @@ from netlist import kit_outputs, read_netlist
 
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|SL|R)$")
 
+# Spare flops stand outside the chains with SE on their group's tie cell,
+# used or not
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
+
 
 def cell_kind(master):
     match = KIT_CELL.match(master)
@@ -138,11 +142,18 @@ class Design:
 
 def check_enables(design, failures):
     """Every scan flop and clock gate takes SE from scan_en, through buffers or inverter pairs."""
-    counts = {"flop": 0, "gate": 0}
+    counts = {"flop": 0, "gate": 0, "spare": 0}
     for module in design.modules.values():
         for instance in module.instances:
             if instance.master in design.modules:
                 pins = [("scan_en", instance.pins.get("scan_en", [""])[0])]
+            elif cell_kind(instance.master) == "flop" and SPARE_FLOP.match(instance.name):
+                bit = instance.pins.get("SE", [""])[0]
+                end = design.walk(module.name, bit, {"buffer", "inverter"})[0] if bit else ("undriven",)
+                if end[0] != "cell" or not end[2].startswith("TIELO"):
+                    failures.append(f"{module.name}/{instance.name} is a spare flop with SE from {end}, not a tie cell")
+                counts["spare"] += 1
+                continue
             elif cell_kind(instance.master) in counts:
                 counts[cell_kind(instance.master)] += 1
                 pins = [("SE", instance.pins.get("SE", [""])[0])]
@@ -214,7 +225,7 @@ def main():
             failures.append(f"chain {chain} flops are clocked from {sorted(clocks)}")
 
     every_flop = [name for _, _, name in design.cells(design.top, "flop")]
-    unchained = [name for name in every_flop if name not in chained]
+    unchained = [name for name in every_flop if name not in chained and not SPARE_FLOP.match(name.split("/")[-1])]
     if unchained:
         failures.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
     every_gate = [name for _, _, name in design.cells(design.top, "gate")]
@@ -238,6 +249,7 @@ def main():
     report.append(f"clock gates: {len(every_gate)}, with chained flops behind them: {len(gated)}")
     report.append(f"SE pins traced to scan_en: {counts['flop']} flops and {counts['gate']} clock gates, "
                   "each module once")
+    report.append(f"spare flops outside the chains with SE tied low: {counts['spare']}, each module once")
     report += [f"FAULT: {failure}" for failure in failures[:20]]
     if len(failures) > 20:
         report.append(f"FAULT: {len(failures) - 20} more")
