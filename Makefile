@@ -7,6 +7,7 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/revision.mk
 include flow/targets.mk
 include flow/handoff.mk
 include model/model.mk

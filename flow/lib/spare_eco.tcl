@@ -1,0 +1,370 @@
+# Metal-only change on a routed level: a gate-level patch mapped onto spare
+# cells, connected, and only the changed nets routed again
+
+set block_name $::env(BLOCK)
+set build $::env(BUILD_DIR)
+set flow $::env(FLOW_DIR)
+set reports $build/reports
+file mkdir $reports
+
+set corners {SS FF}
+source $flow/lib/kit.tcl
+read_db $::env(ECO_BASE)
+source $flow/$block_name/setup.tcl
+source $flow/$block_name/route.tcl
+source $::env(ECO_PATCH)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set kinds {flop nand2 nor2 nand3 nor3 aoi21 oai21 aoi22 mux xor2 inv buf tiehi}
+
+# Spares still free: inputs on their group's tie net, output open
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+      return 0
+    }
+    if {[$mterm getIoType] eq "INPUT" && ($net eq "NULL" || ![string match spare_g*_tie0 [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] && [spare_is_free $inst]} {
+    dict lappend free $kind $inst
+  }
+}
+foreach kind $kinds {
+  puts "spares free before the change: $kind [llength [dict get $free $kind]]"
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Net references
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "patch: no port $name"
+  }
+  set net [$bterm getNet]
+  # Inputs are taken after their port buffer, outputs before it
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set io [[$other getMTerm] getIoType]
+      if {[$bterm getIoType] eq "INPUT" && $io eq "OUTPUT"} {
+        return [$other getNet]
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && $io eq "INPUT" && [$other isInputSignal]} {
+        return [$other getNet]
+      }
+    }
+  }
+  error "patch: port $name has no buffer"
+}
+
+proc pin_of {name pin} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "patch: no cell $name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "patch: $name has no pin $pin"
+  }
+  return $iterm
+}
+
+# The clock nets that reach register clock pins, traced back through
+# buffers and inverters to their port, and never through a clock gate
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_root {net} {
+  for {set guard 0} {$guard < 64} {incr guard} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend sinks [inst_centre $inst]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set root [clock_root $net]
+  if {$root ne ""} {
+    dict lappend leaves $root [list $net $sinks]
+  }
+}
+foreach clock [dict keys $leaves] {
+  puts "clock $clock: [llength [dict get $leaves $clock]] ungated leaves"
+}
+
+proc nearest_leaf {clock point} {
+  global leaves
+  set best ""
+  set best_distance 1e18
+  foreach entry [dict get $leaves $clock] {
+    lassign $entry net sinks
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 0] - [lindex $point 0]) + abs([lindex $sink 1] - [lindex $point 1])}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Patch cells in their given order, each on the free spare of its kind
+# nearest to the cells and pins that it joins
+set mapped [dict create]
+set new_nets [dict create]
+set changed_nets [dict create]
+
+proc reference_point {reference} {
+  global mapped
+  switch -glob -- $reference {
+    port:* {
+      set net [port_net [string range $reference 5 end]]
+    }
+    d:* {
+      set net [[pin_of [string range $reference 2 end] D] getNet]
+    }
+    pin:* {
+      set path [string range $reference 4 end]
+      set cell [file dirname $path]
+      if {[dict exists $mapped $cell]} {
+        return [inst_centre [dict get $mapped $cell]]
+      }
+      if {[[ord::get_db_block] findInst $cell] eq "NULL"} {
+        return {}
+      }
+      return [inst_centre [[pin_of $cell [file tail $path]] getInst]]
+    }
+    default {
+      return {}
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  return [inst_centre $driver]
+}
+
+proc resolve_net {reference point} {
+  global mapped new_nets block
+  switch -glob -- $reference {
+    port:* {
+      return [port_net [string range $reference 5 end]]
+    }
+    d:* {
+      return [[pin_of [string range $reference 2 end] D] getNet]
+    }
+    clock:* {
+      return [nearest_leaf [string range $reference 6 end] $point]
+    }
+    new:* {
+      set name eco_[string range $reference 4 end]
+      if {![dict exists $new_nets $name]} {
+        dict set new_nets $name [odb::dbNet_create $block $name]
+      }
+      return [dict get $new_nets $name]
+    }
+    pin:* {
+      set path [string range $reference 4 end]
+      set cell [file dirname $path]
+      if {[dict exists $mapped $cell]} {
+        set iterm [[dict get $mapped $cell] findITerm [file tail $path]]
+      } else {
+        set iterm [pin_of $cell [file tail $path]]
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "patch: $path drives no net yet; list its cell earlier"
+      }
+      return $net
+    }
+  }
+  error "patch: unknown net reference $reference"
+}
+
+# Each cell goes on the free spare of its kind nearest to the cells and
+# pins that it joins, in the patch's order
+foreach {name kind pins} $patch_cells {
+  set points {}
+  foreach {pin reference} $pins {
+    set point [reference_point $reference]
+    if {[llength $point]} {
+      lappend points $point
+    }
+  }
+  # A cell with no inputs, a tie, goes next to the cells that it drives
+  if {![llength $points]} {
+    foreach {other other_kind other_pins} $patch_cells {
+      foreach {pin reference} $other_pins {
+        if {[string match pin:$name/* $reference] && [dict exists $mapped $other]} {
+          lappend points [inst_centre [dict get $mapped $other]]
+        }
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "patch: $name joins nothing placed; list it after the cells that it joins"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set target [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} {
+    error "patch: no free spare of kind $kind for $name"
+  }
+  set best ""
+  set best_distance 1e18
+  foreach inst [dict get $free $kind] {
+    lassign [inst_centre $inst] x y
+    set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  dict set mapped $name $best
+  puts [format "patch: %-20s %-6s on %-22s %6.1f um from its references" $name $kind [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Connections, outputs first so that every patch net has its driver. Pins
+# that the patch does not name stay on the tie net.
+proc move_pin {iterm net} {
+  global changed_nets
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set changed_nets [$old getName] 1
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+  }
+  $iterm connect $net
+  dict set changed_nets [$net getName] 1
+}
+
+set outputs [dict create]
+foreach pass {OUTPUT INPUT} {
+  foreach {name kind pins} $patch_cells {
+    set inst [dict get $mapped $name]
+    $inst setDoNotTouch 0
+    foreach {pin reference} $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "patch: [$inst getName] has no pin $pin"
+      }
+      if {[[$iterm getMTerm] getIoType] ne $pass} {
+        continue
+      }
+      set net [resolve_net $reference [inst_centre $inst]]
+      if {$net eq ""} {
+        error "patch: no net for $reference"
+      }
+      move_pin $iterm $net
+      if {$pass eq "OUTPUT"} {
+        dict set outputs $name $net
+      }
+    }
+  }
+}
+
+# Changed registers take the patch's output
+foreach {register cell} $patch_drives {
+  set iterm [pin_of $register D]
+  move_pin $iterm [dict get $outputs $cell]
+  puts "patch: $register/D now on [[dict get $outputs $cell] getName]"
+}
+
+# Report of the mapping
+set mapping [open $reports/spare_eco_mapping.rpt w]
+foreach {name kind pins} $patch_cells {
+  set inst [dict get $mapped $name]
+  lassign [inst_centre $inst] x y
+  puts $mapping [format "%-20s %-6s %-24s %-26s (%.2f, %.2f)" $name $kind [$inst getName] \
+    [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $mapping
+
+# Incremental routing of the changed nets alone, on the layers of the level
+# as routed. Nothing is placed, so the fillers stay.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set changed_list [lsort [dict keys $changed_nets]]
+foreach name $changed_list {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/spare_eco_congestion.rpt
+set changed_file [open $reports/spare_eco_nets.rpt w]
+puts $changed_file [join $changed_list \n]
+close $changed_file
+puts "patch: [dict size $mapped] spares used, [llength $changed_list] nets routed again"
+
+set drc_report $reports/spare_eco_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  error "patch: the router left violations, see $drc_report"
+}
+check_antennas -report_file $reports/spare_eco_antenna.rpt
+global_connect
+
+write_db $build/eco.odb
+write_def $build/eco.def
