@@ -13,6 +13,16 @@ SYNTH_TOP=$1 SYNTH_OUT=$(BUILD)/$1 THREADS=$(THREADS) \
 grep -h -e 'FLOW-040' -e 'PROOF-001' $(BUILD)/$1/logs/synth.log
 endef
 
+# $(call synthesize_into,TOP,FOLDER): the same, for sources other than the
+# design's, such as a revision's patched copy
+define synthesize_into
+mkdir -p $2/logs
+SYNTH_TOP=$1 SYNTH_OUT=$2 THREADS=$(THREADS) \
+  gatesyn tools/synth.tcl > $2/logs/synth.log 2>&1 \
+  || { tail -20 $2/logs/synth.log; exit 1; }
+grep -h -e 'FLOW-040' -e 'PROOF-001' $2/logs/synth.log
+endef
+
 # $(call flat_timer,THREADS) SCRIPT: timing of a level with its partitions
 # read flat. OpenSTA left every net that crosses a partition's edge without
 # parasitics (8,722 drivers at the top), since it does not join the top's
