@@ -130,7 +130,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--used", action="append", default=[],
-                        help="spare taken by an ECO; its pins may be connected")
+                        help="spare taken by a spare change; its pins may be connected")
     parser.add_argument("--json", help="figures for the documents")
     parser.add_argument("--expect-fail", help="pass only if the check fails with this text")
     args = parser.parse_args()
@@ -194,6 +194,15 @@ def main():
     for name, (group, kind) in spares.items():
         master = components[name][0]
         if name in args.used:
+            # A used spare keeps no input open, and its output drives a net
+            for pin, info in cells[master]["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if info["direction"] == "INPUT" and net is None:
+                    faults.append(f"{name}/{pin}: input of a used spare left open")
+                if info["direction"] == "OUTPUT" and (net is None or len(nets.get(net, [])) < 2):
+                    faults.append(f"{name}/{pin}: output of a used spare drives nothing")
             continue
         bad = False
         for pin, info in cells[master]["pins"].items():
@@ -259,7 +268,7 @@ def main():
           f"{len(registers)} registers")
     print("  mix: " + ", ".join(f"{kind} {counts[kind]}" for kind in mix))
     print(f"  area {spare_area:.1f} um2 of {cell_area:.1f} um2 of cells ({100 * spare_area / cell_area:.2f}%)")
-    print(f"  used by an ECO: {len(args.used)}")
+    print(f"  used by a spare change: {len(args.used)}")
     for kind, (distance, name) in reach.items():
         print(f"  farthest register from an unused {kind}: {distance:.1f} um ({name})")
     if args.json:

@@ -1046,9 +1046,11 @@ All cells are LVT, as the levels' logic. The kit has no multiplexer, so the
 AO22 stands in. The flops are the scan flop that the levels use, because
 every flop of the design is one. Its scan pins stay tied, so a used spare
 flop is a plain register with the design's synchronous reset made from a
-gate ahead of its D pin, as the RTL writes every reset. A group has 19
-spares and one ``TIELOx1`` whose net ties every input of the group, clock
-pins included, and takes 2.38 um2.
+gate ahead of its D pin, as the RTL writes every reset. A reset must win
+over a set, so a sticky flag takes an AOI21 from the flop's ``QN``, the
+inverted set term and the inverted reset. A group has 18 spares and one
+``TIELOx1`` whose net ties the group's 42 inputs, clock pins included, and
+takes 2.38 um2.
 
 The reach of a fix sets the spread of the groups. A fix runs from an
 existing register or net to a group and back to the register that it
@@ -1071,9 +1073,11 @@ along the tile's longer spread. A register that is still farther than
 register density, and none lands over a macro or a partition. The tie net
 and every gate carry ``dont_touch``, so that repair and hold fixing leave
 them alone. The spare flops do not, because the tree builder stops on a
-``dont_touch`` register. Their clock pins are tied until they are used, so
-the tree builder never sees them. Spares stand outside the scan chains,
-because the chains are stitched before they are placed.
+``dont_touch`` register, and a flop whose clock pin is tied is not a sink
+of any tree anyway. Spares stand outside the scan chains, because the
+chains are stitched before they are placed. The floorplan check and the
+scan trace count spare flops apart and require their SE pins on a tie
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -1096,8 +1100,8 @@ because the chains are stitched before they are placed.
      - every logic column
    * - ``dfu_top``
      - 4,463
-     - see the run record
-     - see the run record
+     - 27
+     - 1.9%
      - south strip next to the L2 pins, APB block at its east end, the
        channels between the front end and the banks and between the bank
        rows, the north strip
@@ -1105,20 +1109,21 @@ because the chains are stitched before they are placed.
 The shares are of each level's standard-cell area at placement (run record
 "Spare cells"). The partitions' share is large because their own logic is
 small beside their SRAMs. Every spare input is tied, so spares draw only
-leakage, 18 nW a group at TT from the timer, about 1.3 uW for the whole
-unit against 207 mW.
+leakage, 18 nW a group at TT from the timer, about 2.0 uW for the whole
+unit with its four banks (112 groups) against 207 mW.
 
-A used spare flop takes its clock from the nearest leaf net of its domain's
-tree, by a new wire to the leaf buffer's output. One more sink of at most
-60 um adds about 6 fF to that leaf, which moves the leaf by under 2 ps at
-SS, and the new flop sees the leaf's arrival plus its own wire, within
-5 ps of the leaf's other sinks. Both stay inside the skew plan above (under
-60 ps) and the port budgets, which count from the leaves' arrivals, so a
-fix changes no budget. A new path that is short at FF is padded with spare
-inverter pairs or the spare buffer, never with a new cell. A used spare flop
-stays outside the scan chains, since joining a chain changes the
-delivered chain order. The flop is then not observable in shift, which is
-listed with each fix.
+A used spare flop takes its clock from the nearest ungated leaf net of
+its domain's tree, found by tracing each leaf back through buffers and
+inverters to the clock pin, never through a clock gate. The new wire runs
+from the leaf's net to the flop. One more sink at up to 60 um adds about
+10 fF to that leaf (0.17 fF a micron), and the flop sees the leaf's
+arrival plus its own wire, about 12 ps later on M2 and M3. Both stay
+inside the skew plan above (under 60 ps) and the port budgets, which count
+from the leaves' arrivals, so a fix changes no budget. A new path that is
+short at FF is padded with spare inverter pairs or the spare buffer, never
+with a new cell. A used spare flop stays outside the scan chains, since
+joining a chain changes the delivered chain order. The flop is then not
+observable in shift, which is listed with each fix.
 
 ``make spare-check`` gives each level's groups, its count of each kind, the
 spares' area share and the largest distance from a register to the nearest
@@ -1269,5 +1274,7 @@ configuration of its own, with the top's limits and a frozen table against
 the released database, and its own targets: spares used, no cell added or
 moved, the nets rerouted, the metal layers that changed, and flat setup of
 at least +30 ps at SS. The base and each revision are released separately,
-and ``ID`` names the revision that a release carries.
+and ``ID`` names the revision that a release carries. The change's flow
+stage is called the spare change, to keep it apart from the flow's ECO
+stage, which repairs timing with new cells and runs in every base build.
 

@@ -34,6 +34,16 @@ runs/dfu_top_rev2_final.png: $(REV2)/final.def
 	  PICTURE_DEF=$(REV2)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_dfu_top) \
 	  openroad -no_splash -exit flow/lib/picture.tcl > $(REV2)/logs/picture_final.log 2>&1
 
+# The patched RTL synthesized as the base was, for equivalence with the
+# changed layout. Its netlist is not laid out.
+REV2_SYNTH := $(BUILD)/eco/rev2/synth
+rev2_files = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_REV2_DESIGN))
+
+$(REV2_SYNTH)/synth.v: $(ECO_REV2_DESIGN) tools/synth.tcl $(call sdc_files,dfu_top) $(BLOCK_LIBS_SS_dfu_top)
+	SYNTH_FILES="$(rev2_files)" SYNTH_SDC=$(call sdc,dfu_top) SYNTH_MACROS="" \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES_dfu_top)" SYNTH_BOX_LIBS="$(BLOCK_LIBS_SS_dfu_top)" \
+	  $(call synthesize_into,dfu_top,$(REV2_SYNTH))
+
 .PHONY: final-dfu_top_rev2 spare-check-rev2
 final-dfu_top_rev2: $(REV2)/final.odb $(REV2)/final.gds
 
@@ -43,3 +53,34 @@ spare-check-rev2: $(REV2)/final.def
 	$(call SPARE_CHECK,dfu_top,$(REV2)/final.def) \
 	  $(addprefix --used ,$(shell awk '{print $$3}' $(REV2)/reports/spare_eco_mapping.rpt)) \
 	  --json $(BUILD)/spares/dfu_top_rev2.json
+
+# Checks of the revision's layout with the base's partitions. A view folder
+# holds the partitions' and the revision's outputs under the level names, so
+# the base's checks read it as they read a build.
+REV2_VIEW := $(BUILD)/rev2_view
+.PHONY: rev2-view rev2-flat rev2-clock-budgets rev2-scan-shift rev2-checks spare-check-rev2-rejects
+
+rev2-view: $(REV2)/final.odb
+	rm -rf $(REV2_VIEW) && mkdir -p $(REV2_VIEW)
+	$(foreach part,$(PARTITIONS),ln -s $(abspath $(BUILD)/$(part)) $(REV2_VIEW)/$(part) &&) true
+	ln -s $(abspath $(REV2)) $(REV2_VIEW)/dfu_top
+
+rev2-flat: rev2-view
+	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) TARGET_RUN=rev2_flat \
+	  targets-timing-dfu_top targets-clock-dfu_top
+
+rev2-clock-budgets: rev2-flat
+	$(PYTHON) checks/clock_budgets.py --build $(REV2_VIEW) --out $(REV2_VIEW)/clock_budgets.inc
+
+rev2-scan-shift: rev2-view
+	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) scan-shift
+
+rev2-checks: spare-check-rev2 rev2-flat rev2-clock-budgets rev2-scan-shift rev2-reset-check
+
+# A used spare with an input taken off its net must be refused
+spare-check-rev2-rejects: $(REV2)/final.def
+	mkdir -p $(BUILD)/spares/cases
+	sed 's/( spare_g12_flop_1 D )//' $(REV2)/final.def > $(BUILD)/spares/cases/rev2_open_input.def
+	$(call SPARE_CHECK,dfu_top,$(BUILD)/spares/cases/rev2_open_input.def) \
+	  $(addprefix --used ,$(shell awk '{print $$3}' $(REV2)/reports/spare_eco_mapping.rpt)) \
+	  --expect-fail "spare_g12_flop_1/D: input of a used spare left open"

@@ -57,3 +57,6 @@ set patch_drives {
   {u_apb_regs.apb_prdata[1]$_DFFE_PP_} prdata_1_next
   {u_apb_regs.apb_prdata[3]$_DFFE_PP_} prdata_3_next
 }
+
+# Layers of the patch's global routes
+set patch_layers M2-M4

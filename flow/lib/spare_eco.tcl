@@ -337,9 +337,14 @@ foreach {name kind pins} $patch_cells {
 }
 close $mapping
 
-# Incremental routing of the changed nets alone, on the layers of the level
-# as routed. Nothing is placed, so the fillers stay.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Incremental routing of the changed nets alone. Their global routes keep to
+# the patch's layers where it names them, while the detailed router keeps the
+# level's range, because with a lower top layer it finds no access to the
+# partitions' pins (DRT-0073). Nothing is placed, so the fillers stay.
+if {![info exists patch_layers]} {
+  set patch_layers $signal_layers
+}
+set_routing_layers -signal $patch_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
