@@ -337,18 +337,10 @@ foreach {name kind pins} $patch_cells {
 }
 close $mapping
 
-# Incremental routing of the changed nets alone. Their global routes keep to
-# the patch's layers where it names them, while the detailed router keeps the
-# level's range, because with a lower top layer it finds no access to the
-# partitions' pins (DRT-0073). Nothing is placed, so the fillers stay.
+# Routing of the changed nets alone
 if {![info exists patch_layers]} {
   set patch_layers $signal_layers
 }
-set_routing_layers -signal $patch_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 set changed_list [lsort [dict keys $changed_nets]]
 foreach name $changed_list {
   set net [$block findNet $name]
@@ -356,17 +348,90 @@ foreach name $changed_list {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/spare_eco_congestion.rpt
 set changed_file [open $reports/spare_eco_nets.rpt w]
 puts $changed_file [join $changed_list \n]
 close $changed_file
 puts "patch: [dict size $mapped] spares used, [llength $changed_list] nets routed again"
 
+# The router moves the wires of nets next to the ones it routes. Every
+# other net's wires are therefore held as fixed shapes while the changed
+# nets are routed, and the layers over the patch's are closed around the
+# change, so its wires keep to the patch's layers.
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $net setSpecial
+  lappend held $net
+}
+puts "patch: [llength $held] nets held"
+
+set region {}
+foreach name $changed_list {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {![llength $region]} {
+      set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $region x0 y0 x1 y1
+    set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+lassign $region x0 y0 x1 y1
+set margin [expr {5 * $dbu}]
+set die [$block getDieArea]
+set closed {}
+set top_index [[[ord::get_db_tech] findLayer [lindex [split $patch_layers -] 1]] getRoutingLevel]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_index
+      && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]} {
+    lappend closed [odb::dbObstruction_create $block $layer [expr {max([$die xMin], $x0 - $margin)}] \
+      [expr {max([$die yMin], $y0 - $margin)}] [expr {min([$die xMax], $x1 + $margin)}] \
+      [expr {min([$die yMax], $y1 + $margin)}]]
+  }
+}
+puts [format "patch: layers over %s closed from (%.1f, %.1f) to (%.1f, %.1f)" $patch_layers \
+  [expr {double($x0) / $dbu - 5}] [expr {double($y0) / $dbu - 5}] [expr {double($x1) / $dbu + 5}] [expr {double($y1) / $dbu + 5}]]
+
+set_routing_layers -signal $patch_layers -clock $patch_layers
+global_route -congestion_report_file $reports/spare_eco_congestion.rpt
+
 set drc_report $reports/spare_eco_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  error "patch: the router left violations, see $drc_report"
+
+# The held nets get their own wires back, and the rules are checked with
+# them around the change. The router's own report counts the held shapes
+# against the closed layers too, so it is kept only as a record.
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+foreach obstruction $closed {
+  odb::dbObstruction_destroy $obstruction
+}
+set check_report $reports/spare_eco_check_drc.rpt
+drt::check_drc -output_file $check_report -box [list [expr {max([$die xMin], $x0 - $margin)}] \
+  [expr {max([$die yMin], $y0 - $margin)}] [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
+if {[file exists $check_report] && [file size $check_report] > 0} {
+  error "patch: the rules check found violations around the change, see $check_report"
 }
 check_antennas -report_file $reports/spare_eco_antenna.rpt
 global_connect
