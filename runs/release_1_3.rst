@@ -45,12 +45,14 @@ Sign-off
 level      setup (ps)    hold (ps)     drop             power (mW)  mutants          coverage
 =========  ============  ============  ===============  ==========  ===============  ==================
 bank       +72.5         +7.0          0.28%, 1.97 mV   29.8        100%, 100%       100%, 100%
-front end  +58.8         +5.1          0.59%, 4.14 mV   78.2        100%, 95%        98.6%, 98.4%
+front end  +58.8         +5.1          0.61%, 4.30 mV   78.2        100%, 95%        98.6%, 98.4%
 top        +48.6         +11.5         1.68%, 11.8 mV   207.4       96.7%, 95%       99.1%, 98.9%
 =========  ============  ============  ===============  ==========  ===============  ==================
 
 Setup is the worst of both modes at SS and hold the worst at FF, as
-sign-off reads them. The top's drop and power count every partition. The
+sign-off reads them. Each drop is sign-off's figure, the worse of the two
+rails (``VSS`` at the front end, whose ``VDD`` drops 0.59%). The top's drop
+and power count every partition. The
 top's deck ran on 176 of its 880 windows and judged no marker. Against
 release 1.2 the top gained 5.8 ps of setup and 3.8 ps of hold, and its
 standard-cell area fell from 3,400.4 to 3,236.5 um2.

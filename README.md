@@ -36,7 +36,7 @@ from 4,259 (8.58% of its cell area) to 1,453 (3.36%).
 | level | sign-off | figures (release run, commit 83a0cc9) |
 |---|---|---|
 | `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +72.5 ps, hold +7.0 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
-| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.59% (4.14 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
+| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.61% (4.30 mV, `VSS`), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
 | `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +48.6 ps, hold +11.5 ps, drop 1.68% (11.8 mV) with every partition's power (207.4 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
 
 The project's own checks all pass in that run, `make clock-budgets`
@@ -183,7 +183,7 @@ macros' typical-only timing (10% derate), so those are estimates.
 | starting utilization | 52% | bank 51.92%, front end 52.60% | `targets_partitions` |
 | channels between partitions | at most 12 um | 11.89 um widest | `targets_flat` |
 | die area | at most 85,000 um2 | 82,217 um2, 1.86 to 1 | sign-off goals |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.28%, front end 0.59%, top 1.68% (11.8 mV) | sign-off |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.28%, front end 0.61%, top 1.68% (11.8 mV), each the worse rail | sign-off |
 | throughput on hits | 1.0 query a cycle | 1.000 | sign-off bench, `bench_hit_queries_per_cycle` |
 | DRC | no class beyond a stock block's | no marker outside the stock classes at any level (the top's deck ran on 176 of its 880 windows) | sign-off |
 | scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists, and with SDF at SS and FF (`make scan-shift-timed`) | `make scan-shift`, `make scan-shift-timed` |
