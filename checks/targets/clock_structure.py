@@ -17,6 +17,9 @@ PASSING = {"BUF": "A", "HB": "A", "INV": "A", "ICG": "CLK"}
 OUTPUT = {"BUF": "Y", "HB": "Y", "INV": "Y", "ICG": "GCLK"}
 
 
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
+SPARE_TIE = re.compile(r"^spare_g\d+_tie0$")
+
 def cell_kind(master):
     found = re.match(r"^(BUF|HB|INV|ICG)", master)
     return found.group(1) if found else None
@@ -144,11 +147,18 @@ def main():
         lef_pins = common.read_lef_pins(lef_paths)
         partitions = set(common.read_lef_sizes(args.lef))
         _, components, _, nets = common.read_def_nets(args.def_path)
-        # Every clock pin of a register or SRAM in the layout must hang on the tree
+        # Every clock pin of a register or SRAM in the layout must hang on the
+        # tree, but for those of unused spare flops, which the spare plan ties
+        tied = {(instance, pin) for name, net in nets.items() if SPARE_TIE.match(name)
+                for instance, pin in net["pins"]}
         expected = set()
+        spare_clocks = 0
         for instance, master in components.items():
             for pin, (direction, use) in lef_pins.get(master, {}).items():
                 if use == "CLOCK" and direction == "INPUT" and cell_kind(master) != "ICG":
+                    if (instance, pin) in tied and SPARE_FLOP.match(instance):
+                        spare_clocks += 1
+                        continue
                     expected.add((instance, pin))
         summary = {"level": args.level, "def": args.def_path, "def_sha256": common.sha256_prefix(args.def_path),
                    "rules_defined": sorted({net["rule"] for net in nets.values() if net["rule"]}), "clocks": {}}
@@ -169,6 +179,7 @@ def main():
             print(f"{args.level} {clock}: {entry['count']} {kind} pins at {entry['least']} to {entry['most']} levels")
         for stray in figures["strays"][:10]:
             print(f"{args.level} {clock}: stray load {stray}")
+    print(f"{args.level}: {spare_clocks} clock pins of unused spare flops on their tie nets")
     unreached = sorted(expected - reached)
     for instance, pin in unreached[:10]:
         print(f"{args.level}: clock pin {instance}/{pin} hangs on no tree")
