@@ -11,6 +11,7 @@ include flow/targets.mk
 include flow/handoff.mk
 include model/model.mk
 include tb/tb.mk
+include eco/eco.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include checks/mutants/mutants.mk
