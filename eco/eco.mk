@@ -4,7 +4,7 @@ ECO_REV2 := $(BUILD)/eco/rev2
 ECO_REV2_SRC := $(ECO_REV2)/src
 ECO_REV2_DESIGN := $(ECO_REV2)/design.json
 ECO_REV2_PATCHES := eco/rev2/rtl.patch eco/rev2/model.patch eco/rev2/tb.patch
-ECO_REV2_RUNS :=
+ECO_REV2_RUNS := +test=fill_error
 ECO_SOURCES := $(shell find rtl tb model -type f)
 
 # $(call eco_copy,FOLDER,PATCHES): rtl/, tb/ and model/ copied into FOLDER and patched.
