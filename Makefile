@@ -25,6 +25,8 @@ help:
 	@echo "make bench       testbench runs on the RTL, with the clock-gate rise check"
 	@echo "make bench-clock-fault, bench-sim  the rise check against mutant 11, in Verilator and the simulator"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make rev2-bench  revision 2's testbench on the patched copy of the sources (eco/rev2)"
+	@echo "make rev2-rejects  revision 2's copy and fill_error run failing on wrong inputs"
 	@echo "make mutant-proofs  proofs that the surviving mutants change no output"
 	@echo "make place-L, final-L  flow of level L to placement or to GDS"
 	@echo "make signoff     every level to GDS, sign-off at each level and the own checks"
@@ -42,7 +44,8 @@ early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/s
 # Surviving mutants that sign-off's own proof leaves undecided
 mutant-proofs: proof-mutant-102 proof-mutant-110
 
-ci: signoff-ci reset-check reset-check-fault bench-sim bench-clock-fault mutant-proofs ci-flow early-ci
+ci: signoff-ci rev2-bench rev2-rejects reset-check reset-check-fault bench-sim bench-clock-fault mutant-proofs \
+  ci-flow early-ci
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
