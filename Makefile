@@ -27,6 +27,7 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make rev2-bench  revision 2's testbench on the patched copy of the sources (eco/rev2)"
 	@echo "make rev2-rejects  revision 2's copy and fill_error run failing on wrong inputs"
+	@echo "make rev2-bench-sim, rev2-mutants-sim  the fill_error run in the simulator, and on mutants of the new logic"
 	@echo "make mutant-proofs  proofs that the surviving mutants change no output"
 	@echo "make place-L, final-L  flow of level L to placement or to GDS"
 	@echo "make signoff     every level to GDS, sign-off at each level and the own checks"
@@ -44,7 +45,7 @@ early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/s
 # Surviving mutants that sign-off's own proof leaves undecided
 mutant-proofs: proof-mutant-102 proof-mutant-110
 
-ci: signoff-ci rev2-bench rev2-rejects reset-check reset-check-fault bench-sim bench-clock-fault mutant-proofs \
+ci: signoff-ci rev2-bench rev2-rejects rev2-bench-sim rev2-mutants-sim reset-check reset-check-fault bench-sim bench-clock-fault mutant-proofs \
   ci-flow early-ci
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
