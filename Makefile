@@ -18,7 +18,7 @@ include checks/mutants/mutants.mk
 include tools/mutants.mk
 include tools/bench_sim.mk
 
-.PHONY: help ci signoff-ci early-ci mutant-proofs signoff signoff-dfu_bank signoff-dfu_fe signoff-dfu_top
+.PHONY: help ci signoff-ci rev2-signoff-ci early-ci mutant-proofs signoff signoff-dfu_bank signoff-dfu_fe signoff-dfu_top
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -28,6 +28,7 @@ help:
 	@echo "make rev2-bench  revision 2's testbench on the patched copy of the sources (eco/rev2)"
 	@echo "make rev2-rejects  revision 2's copy and fill_error run failing on wrong inputs"
 	@echo "make rev2-bench-sim, rev2-mutants-sim  the fill_error run in the simulator, and on mutants of the new logic"
+	@echo "make rev2-signoff-ci  sign-off's source groups on revision 2"
 	@echo "make mutant-proofs  proofs that the surviving mutants change no output"
 	@echo "make place-L, final-L  flow of level L to placement or to GDS"
 	@echo "make signoff     every level to GDS, sign-off at each level and the own checks"
@@ -35,6 +36,9 @@ help:
 # Sign-off groups that need only the sources
 signoff-ci:
 	signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants
+
+rev2-signoff-ci: $(ECO_REV2_DESIGN)
+	signoff run signoff/dfu_top_rev2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rev2_design
 
 # Constraints and taps before routing: the placed front end, the synthesized bank and top
 early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/synth.v views-dfu_bank views-dfu_fe
@@ -45,8 +49,8 @@ early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/s
 # Surviving mutants that sign-off's own proof leaves undecided
 mutant-proofs: proof-mutant-102 proof-mutant-110
 
-ci: signoff-ci rev2-bench rev2-rejects rev2-bench-sim rev2-mutants-sim reset-check reset-check-fault bench-sim bench-clock-fault mutant-proofs \
-  ci-flow early-ci
+ci: signoff-ci rev2-signoff-ci rev2-bench rev2-rejects rev2-bench-sim rev2-mutants-sim reset-check reset-check-fault \
+  bench-sim bench-clock-fault mutant-proofs ci-flow early-ci
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
