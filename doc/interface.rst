@@ -279,8 +279,8 @@ listed read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4446_5501
-     - identifier
+     - 0x4446_5501 (revision 1), 0x4446_5502 (revision 2)
+     - identifier, with the revision in bits 7:0
    * - 0x004
      - ``CONTROL``
      - RW1S
@@ -302,7 +302,9 @@ listed read 0 and ignore writes.
      - RO
      - 0
      - bit 0 ``READY`` (the core accepts queries), bit 1 ``LINK_UP``, bit 2
-       ``COMMIT`` (a commit is in progress, as ``CONTROL.COMMIT``)
+       ``COMMIT`` (a commit is in progress, as ``CONTROL.COMMIT``), bit 3
+       ``FILL_ERROR`` (revision 2: a fill beat with ``l2_fill_error`` has
+       been taken since the last core reset)
    * - 0x020
      - ``QUERY_COUNT``
      - RO
@@ -336,6 +338,36 @@ listed read 0 and ignore writes.
 
 ``READY`` and ``LINK_UP`` follow ``query_ready`` and ``l2_link_up`` through a
 synchronizer, so they lag by up to three ``pclk`` cycles.
+
+``FILL_ERROR`` is a sticky flag of the core. It is set at the ``clk`` edge
+that takes a fill beat with ``l2_fill_error`` high, on either beat of a fill.
+A beat is taken only while ``l2_link_up`` is high, so ``l2_fill_error`` in a
+cycle without ``l2_fill_valid`` or with the link down sets nothing. Only a
+core reset clears the flag, within six cycles of ``rst_n`` falling, and an
+error beat taken while the reset travels in does not outlast it. The flag
+reaches ``STATUS`` through a synchronizer like ``READY`` and ``LINK_UP``. A
+read's data is registered at the ``pclk`` edge that ends its setup phase,
+and the table gives which value a read returns, with T the time of the
+``clk`` edge that sets or clears the flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Setup phase of the read ends
+     - ``FILL_ERROR`` reads
+   * - at or before T + 2 ``pclk`` cycles
+     - the value before the change
+   * - after T + 2 and at or before T + 3 ``pclk`` cycles
+     - either value
+   * - after T + 3 ``pclk`` cycles
+     - the new value
+
+At the nominal clocks an error beat is therefore seen by every read whose
+setup phase ends more than 1 ``clk`` cycle and 3 ``pclk`` cycles (31 ns)
+after the start of the beat's cycle, and the clear by every read whose
+setup phase ends more than 6 ``clk`` cycles and 3 ``pclk`` cycles (36 ns)
+after ``rst_n`` fell.
 
 The counters are 32 bits wide, wrap, count in the ``clk`` domain and are
 cleared by a core reset only. The APB side reads a snapshot of all six that is
@@ -389,17 +421,18 @@ lost with the rest of the traffic.
      - per access
 
 A core reset alone drops all queries and results in flight, clears the
-counters and takes the link down. The APB registers keep their values. After
-it the core loads ``HEAP_BASE`` as the registers hold it, committed or not,
-then runs the INIT sweep and raises ``query_ready``. The load needs an answer
+counters and ``FILL_ERROR`` and takes the link down. The APB registers keep
+their values. After it the core loads ``HEAP_BASE`` as the registers hold
+it, committed or not, then runs the INIT sweep and raises ``query_ready``. The load needs an answer
 from the APB side, so ``query_ready`` also waits while the APB side is in
 reset. A query offered from the first cycle after the reset is accepted in the
 first cycle that ``query_ready`` is high.
 
 An APB reset alone returns the registers to their defaults and leaves the core
-running with its copy of ``HEAP_BASE``. An access started in the first ``pclk``
-cycle after ``preset_n`` rises waits with ``apb_pready`` low until the APB side
-leaves reset, and then completes normally.
+running with its copy of ``HEAP_BASE``. ``FILL_ERROR`` belongs to the core
+and keeps its value, as the counters do. An access started in the first
+``pclk`` cycle after ``preset_n`` rises waits with ``apb_pready`` low until
+the APB side leaves reset, and then completes normally.
 
 Scan
 ----
@@ -694,3 +727,24 @@ is given below. Where the order is free, every listed outcome is correct.
    * - ``result_ready`` held low
      - The reorder buffer fills, then F1 and the skid queue hold and
        ``query_ready`` falls. No query or result is lost.
+
+Revisions
+=========
+
+Revision 2 differs from revision 1 only in the two APB registers below.
+The ports, the partitions and every other register are the same, and
+software tells the two apart by the low byte of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - ``ID``
+     - 0x4446_5501
+     - 0x4446_5502
+   * - ``STATUS``
+     - bits 2:0, bit 3 reads 0
+     - bits 2:0 as in revision 1, bit 3 ``FILL_ERROR``

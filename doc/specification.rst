@@ -642,13 +642,14 @@ can come alone.
        registers as they stand, committed or not, and the front end sweeps
        before it accepts a query.
      - Registers keep their values. ``STATUS.READY`` and ``STATUS.LINK_UP``
-       fall. A commit that was pending completes with the load after the
-       reset.
+       fall, and in revision 2 ``STATUS.FILL_ERROR`` clears. A commit that
+       was pending completes with the load after the reset.
    * - ``preset_n`` alone
      - Keeps running with its copy of ``HEAP_BASE``. The counters keep
        counting.
      - Registers return to their defaults. An access waits with
-       ``apb_pready`` low until the reset ends.
+       ``apb_pready`` low until the reset ends. In revision 2
+       ``STATUS.FILL_ERROR``, which the core holds, keeps its value.
 
 The load after a core reset needs an answer from the APB side, so
 ``query_ready`` also stays low while ``preset_n`` holds the APB side in reset.
@@ -683,7 +684,7 @@ pass through ``dfu_sync`` alone.
      - six 32-bit counters
    * - status
      - ``dfu_sync``
-     - READY, LINK_UP
+     - READY, LINK_UP, and FILL_ERROR in revision 2
    * - resets
      - ``dfu_sync`` without reset
      - ``rst_n``, ``preset_n``
@@ -1110,3 +1111,70 @@ None of the runs of that pass called for an RTL change. From here on an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and the reason is entered in *Thiers-DFU design review* with the run
 that covers it.
+
+Revision 2
+----------
+
+Revision 2 adds a sticky error bit to ``STATUS`` and the revision number to
+``ID``. Nothing else changes.
+
+In revision 1 an error fill shows only as fault results, and
+``FAULT_COUNT`` counts those together with queries whose ``instance_index``
+is out of range, which are software's own errors. Bit 3 of ``STATUS``,
+``FILL_ERROR``, tells the driver that L2 returned a data error without
+reading results. Any fill beat
+taken with ``l2_fill_error`` high sets it, on either beat of a fill, and
+beats are taken only while the link is up. It stays set until a core reset,
+as the counters do, and an APB reset alone leaves it. ``ID`` reads
+0x4446_5502, whose bits 7:0 give the revision (0x01 for revision 1, 0x02 for
+revision 2), so the driver knows which of the two it runs on.
+
+The change will be made on the routed top as a metal-only ECO, with spare
+cells near the fill port on the south edge and near the APB registers on
+the east edge, so the logic is kept to the items below. The partitions do
+not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Instance
+     - Logic
+   * - ``fill_error_flag``
+     - ``u_fill_buffer``
+     - one flop with the synchronous core reset, set by the fill buffer's
+       ``beat`` (``l2_fill_valid`` and the link up) with ``l2_fill_error``
+   * - ``u_fill_error_sync``
+     - ``u_apb_regs``
+     - a ``dfu_sync`` on ``pclk``, whose output ``fill_error_sync`` is bit 3
+       of the ``STATUS`` read
+   * - ``REVISION``
+     - ``u_apb_regs``
+     - ``ID`` read as ``{DFU_ID[31:8], 8'h02}``
+
+``DFU_ID`` in ``dfu_pkg`` keeps revision 1's value, because the partitions
+are built from that package and their views must stay as they are. The flag
+crosses to ``pclk`` as ``READY`` and ``LINK_UP`` do, so it lags by up to
+three ``pclk`` cycles. *Thiers-DFU interface* gives the bound for a set and
+for a clear.
+
+The frozen sources keep revision 1. Revision 2 is kept as patches against
+them for the RTL, the testbench's reference model and the testbench, and
+``make rev2-src`` applies them to a copy in the build folder. The patched
+testbench checks bit 3 of every ``STATUS`` read against its reference, in
+every run, and adds the run ``fill_error``. That run covers error beats on
+the first beat only and the second only, error beats in every cycle that
+the link is down and one in the first cycle that it is up, an APB reset
+and a core reset alone in mid-traffic with an access right after each, and
+the lag of a set and of a clear against back-to-back reads, swept over the
+``pclk`` period.
+
+With the patches and configuration of commit 2f10aa4, sign-off's design,
+bench, coverage and mutant groups passed on the patched copy (``make
+rev2-signoff-ci``, 8 min 39 s), and no line or branch of the new logic was
+left uncovered. The lock group had no shared lock beside that working copy
+and compared nothing. Sign-off drew no mutant of the new logic, so nine
+mutants of it are kept with the patches for ``make rev2-mutants-sim``, and
+the ``fill_error`` run catches all of them in the simulator. Revision 2 has not been synthesized
+or laid out, and no layout check has run on it.

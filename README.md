@@ -193,6 +193,14 @@ Release 1.2's, 1.1's and 1.0's figures stand in their records
 (`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`) and in their sections
 above.
 
+Revision 2 adds the sticky `STATUS.FILL_ERROR` bit and reads `ID` as
+0x4446_5502. The RTL stays frozen at revision 1, and revision 2 is kept as
+patches in [eco/rev2](eco/rev2/README.rst), for a metal-only ECO of the
+routed top (*Thiers-DFU descriptor fetch unit*, section Revision 2). Only
+its source checks have run so far: sign-off's design, bench, coverage and
+mutant groups, the patched testbench with its rejection cases, and its
+mutants in the simulator.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
@@ -207,10 +215,14 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design, bench, coverage and mutant groups, the four-state reset check and its faults, the clock-gate rise check against mutant 11, the mutant proofs, the front end through placement with its constraint, floorplan and equivalence checks, and the early sign-off run on every level |
+| `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design, bench, coverage and mutant groups on revision 1 and on revision 2's patched copy, revision 2's testbench with its rejection cases and mutants, the four-state reset check and its faults, the clock-gate rise check against mutant 11, the mutant proofs, the front end through placement with its constraint, floorplan and equivalence checks, and the early sign-off run on every level |
 | `make bench` | the testbench runs on the RTL, with the clock-gate rise check |
 | `make bench-clock-fault`, `make bench-sim` | the rise check against a copy with the top's mutant 11, in Verilator and in the simulator |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
+| `make rev2-src`, `make rev2-bench` | revision 2's patches applied to a copy in `build/eco/rev2`, and its testbench there with the clock-gate rise check |
+| `make rev2-rejects` | the copy refusing a patch applied twice, and revision 2's `fill_error` run failing on revision 1's RTL and on two wrong designs |
+| `make rev2-bench-sim`, `make rev2-mutants-sim` | the `fill_error` run in the simulator on the patched copy and on a wrong design, and on each mutant of the new logic |
+| `make rev2-signoff-ci` | sign-off's lock, design, bench, coverage and mutant groups on revision 2 (`signoff/dfu_top_rev2.toml`) |
 | `make place-L`, `cts-L`, `route-L`, `eco-L`, `final-L` | the flow of level L (`dfu_bank`, `dfu_fe`, `dfu_top`) to each stage; the ECO repairs what extraction shows after routing |
 | `make reset-check`, `make scan-shift` | the four-state reset check and the scan shift simulation |
 | `make scan-shift-timed` | the scan shift with the layout's delays: every routed level's SDF at SS and FF, then the shift testbench with the cells' timing checks at both corners side by side, about 10 to 13 minutes (*Thiers-DFU integration*, section Timed shift). `make scan-shift-timed-rejects` shows it failing on two copies of the top's FF SDF whose chain 6 misses hold, and refusing logs with a partition unannotated or its cells unmatched |
