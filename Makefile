@@ -7,12 +7,12 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include flow/revision.mk
 include flow/targets.mk
 include flow/handoff.mk
 include model/model.mk
 include tb/tb.mk
-include eco/eco.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include checks/mutants/mutants.mk

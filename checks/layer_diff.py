@@ -81,6 +81,12 @@ def main():
     moved = [name for name in base_cells if name in new_cells and base_cells[name] != new_cells[name]]
     removed = [name for name in base_cells if name not in new_cells]
     added = [name for name in new_cells if name not in base_cells]
+
+    # A cell that only took a new name stands where it stood, as it was
+    by_place = {place: name for name, place in new_cells.items() if name in added}
+    renamed = {name: by_place[base_cells[name]] for name in removed if base_cells[name] in by_place}
+    removed = [name for name in removed if name not in renamed]
+    added = [name for name in added if name not in renamed.values()]
     changed = set().union(*metal.values()) if metal else set()
     neighbours = sorted(changed - planned) if args.nets else []
 
@@ -91,12 +97,15 @@ def main():
             print(f"  {name}")
     for label in sorted(metal):
         print(f"  {label}: {len(metal[label])} nets")
-    print(f"cells added {len(added)}, removed {len(removed)}, moved {len(moved)}")
+    print(f"cells added {len(added)}, removed {len(removed)}, moved {len(moved)}, renamed {len(renamed)}")
+    for old_name, new_name in sorted(renamed.items()):
+        print(f"  {old_name} is now {new_name}")
     if args.json:
         with open(args.json, "w") as out:
             json.dump({"layers": {label: len(names) for label, names in sorted(metal.items())},
                        "nets_changed": len(changed), "neighbours": neighbours,
-                       "cells_added": len(added), "cells_removed": len(removed), "cells_moved": len(moved)},
+                       "cells_added": len(added), "cells_removed": len(removed), "cells_moved": len(moved),
+                       "renamed": renamed},
                       out, indent=1)
     return 0
 

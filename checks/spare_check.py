@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--used", action="append", default=[],
                         help="spare taken by a spare change; its pins may be connected")
+    parser.add_argument("--mapping", help="a spare change's mapping report: each used spare and its name now")
     parser.add_argument("--json", help="figures for the documents")
     parser.add_argument("--expect-fail", help="pass only if the check fails with this text")
     args = parser.parse_args()
@@ -138,6 +139,25 @@ def main():
     mix, tie_master = read_plan()
     cells = read_lefs(args.lef)
     components, nets = read_def(args.def_path)
+
+    # A used spare may have taken a register's name: it is checked under
+    # that name and counted in its group
+    now_named = {}
+    if args.mapping:
+        with open(args.mapping) as mapping:
+            for line in mapping:
+                fields = line.split()
+                if len(fields) < 7:
+                    sys.exit(f"spare check: unparsed line of {args.mapping}: {line.strip()}")
+                args.used.append(fields[2])
+                now_named[fields[2]] = fields[6]
+    for spare, name in now_named.items():
+        if name != spare:
+            if name not in components:
+                sys.exit(f"spare check: {spare} is named {name} in the mapping, and the layout has no such cell")
+            components[spare] = components.pop(name)
+            for net, pins in nets.items():
+                nets[net] = [(spare if inst == name else inst, pin) for inst, pin in pins]
     kind_of_master = {master: kind for kind, (master, _) in mix.items()}
 
     pin_net = {}

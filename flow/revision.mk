@@ -37,12 +37,14 @@ runs/dfu_top_rev2_final.png: $(REV2)/final.def
 # The patched RTL synthesized as the base was, for equivalence with the
 # changed layout. Its netlist is not laid out.
 REV2_SYNTH := $(BUILD)/eco/rev2/synth
-rev2_files = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_REV2_DESIGN))
 
+$(REV2_SYNTH)/synth.v: export SYNTH_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_REV2_DESIGN))
+$(REV2_SYNTH)/synth.v: export SYNTH_SDC = $(call sdc,dfu_top)
+$(REV2_SYNTH)/synth.v: export SYNTH_MACROS =
+$(REV2_SYNTH)/synth.v: export SYNTH_BLACKBOXES = $(BLACKBOXES_dfu_top)
+$(REV2_SYNTH)/synth.v: export SYNTH_BOX_LIBS = $(BLOCK_LIBS_SS_dfu_top)
 $(REV2_SYNTH)/synth.v: $(ECO_REV2_DESIGN) tools/synth.tcl $(call sdc_files,dfu_top) $(BLOCK_LIBS_SS_dfu_top)
-	SYNTH_FILES="$(rev2_files)" SYNTH_SDC=$(call sdc,dfu_top) SYNTH_MACROS="" \
-	  SYNTH_BLACKBOXES="$(BLACKBOXES_dfu_top)" SYNTH_BOX_LIBS="$(BLOCK_LIBS_SS_dfu_top)" \
-	  $(call synthesize_into,dfu_top,$(REV2_SYNTH))
+	$(call synthesize_into,dfu_top,$(REV2_SYNTH))
 
 .PHONY: final-dfu_top_rev2 spare-check-rev2
 final-dfu_top_rev2: $(REV2)/final.odb $(REV2)/final.gds
@@ -51,14 +53,13 @@ final-dfu_top_rev2: $(REV2)/final.odb $(REV2)/final.gds
 # top must still be free and within reach
 spare-check-rev2: $(REV2)/final.def
 	$(call SPARE_CHECK,dfu_top,$(REV2)/final.def) \
-	  $(addprefix --used ,$(shell awk '{print $$3}' $(REV2)/reports/spare_eco_mapping.rpt)) \
-	  --json $(BUILD)/spares/dfu_top_rev2.json
+	  --mapping $(REV2)/reports/spare_eco_mapping.rpt --json $(BUILD)/spares/dfu_top_rev2.json
 
 # Checks of the revision's layout with the base's partitions. A view folder
 # holds the partitions' and the revision's outputs under the level names, so
 # the base's checks read it as they read a build.
 REV2_VIEW := $(BUILD)/rev2_view
-.PHONY: rev2-view rev2-flat rev2-clock-budgets rev2-scan-shift rev2-checks spare-check-rev2-rejects
+.PHONY: rev2-view rev2-flat rev2-clock-budgets rev2-scan-shift rev2-checks spare-check-rev2-rejects rev2-layers
 
 rev2-view: $(REV2)/final.odb
 	rm -rf $(REV2_VIEW) && mkdir -p $(REV2_VIEW)
@@ -75,12 +76,18 @@ rev2-clock-budgets: rev2-flat
 rev2-scan-shift: rev2-view
 	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) scan-shift
 
-rev2-checks: spare-check-rev2 rev2-flat rev2-clock-budgets rev2-scan-shift rev2-reset-check
+# Wires and vias that the change touched, layer by layer, and any net that
+# it did not route but whose wires moved
+rev2-layers: $(REV2)/final.def
+	$(PYTHON) checks/layer_diff.py --base $(BUILD)/dfu_top/final.def --changed $(REV2)/final.def \
+	  --nets $(REV2)/reports/spare_eco_nets.rpt --json $(REV2)/reports/layers.json
+
+rev2-checks: spare-check-rev2 spare-check-rev2-rejects rev2-layers rev2-flat rev2-clock-budgets rev2-scan-shift \
+  rev2-reset-check
 
 # A used spare with an input taken off its net must be refused
 spare-check-rev2-rejects: $(REV2)/final.def
 	mkdir -p $(BUILD)/spares/cases
-	sed 's/( spare_g12_flop_1 D )//' $(REV2)/final.def > $(BUILD)/spares/cases/rev2_open_input.def
+	sed 's/( spare_g25_aoi21_1 A1 )//' $(REV2)/final.def > $(BUILD)/spares/cases/rev2_open_input.def
 	$(call SPARE_CHECK,dfu_top,$(BUILD)/spares/cases/rev2_open_input.def) \
-	  $(addprefix --used ,$(shell awk '{print $$3}' $(REV2)/reports/spare_eco_mapping.rpt)) \
-	  --expect-fail "spare_g12_flop_1/D: input of a used spare left open"
+	  --mapping $(REV2)/reports/spare_eco_mapping.rpt --expect-fail "spare_g25_aoi21_1/A1: input of a used spare left open"

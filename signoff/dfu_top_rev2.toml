@@ -6,6 +6,27 @@ design = "build/eco/rev2/design.json"
 [vars]
 views = "build"
 
+# Revision 2, made on the spares of the released top. Equivalence compares
+# the changed layout with the patched RTL as synthesized.
+[files]
+synth = "build/eco/rev2/synth/synth.v"
+def = "build/dfu_top_rev2/final.def"
+gds = "build/dfu_top_rev2/final.gds"
+
+# Against the released top: the same cells in the same places, pins,
+# outline and clock tree, and no wire or via on M1 or above M7
+[frozen]
+start = "build/dfu_top/final.def"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["M1", "M8", "M9", "V7", "V8"]
+except = [
+  "spare_g11_flop_1", "spare_g12_flop_1", "spare_g12_flop_2",
+  "u_fill_buffer.fill_error_flag$_DFFE_PP_",
+  "u_apb_regs.u_fill_error_sync.stage1_q$_DFF_P_",
+  "u_apb_regs.u_fill_error_sync.stage2_q$_DFF_P_",
+]
+reason = "the three spare flops that revision 2 uses take its registers' names and hang on clock leaves; no other cell changes"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dfu_top/func.sdc"]
@@ -14,7 +35,7 @@ sdc = ["constraints/dfu_top/func.sdc"]
 name = "scan"
 sdc = ["constraints/dfu_top/scan.sdc"]
 
-# Hardened partitions, unchanged by revision 2
+# Hardened partitions
 [[macro]]
 name = "dfu_fe"
 lef = "$views/dfu_fe/dfu_fe.lef"
@@ -47,6 +68,12 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
 
 # Clock-domain crossings
 # The scan mode only shifts, and the crossing search leaves it out, so the
@@ -83,3 +110,66 @@ reason = "status levels READY and LINK_UP, read over APB through dfu_sync"
 scheme = "synchroniser"
 from = ["u_fill_buffer.fill_error_flag"]
 reason = "revision 2's sticky FILL_ERROR level, set on clk and cleared only by the core reset, read over APB through its own dfu_sync"
+
+# The ready register has its own early branch for the port's pin budget
+[[timing.offset]]
+name = ["query_ready$_DFF_P_"]
+reason = "clocked from its own early branch, so that query_ready meets its budget from the clock pin"
+
+# Ports that the specification's limits leave open
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "preset_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = "query_*"
+modes = ["scan"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "result_*"
+modes = ["scan"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "l2_*"
+modes = ["scan"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -58,5 +58,12 @@ set patch_drives {
   {u_apb_regs.apb_prdata[3]$_DFFE_PP_} prdata_3_next
 }
 
+# Names of the patched RTL's registers, which the spare flops take
+set patch_names {
+  fill_error_flag  {u_fill_buffer.fill_error_flag$_DFFE_PP_}
+  fill_error_sync1 {u_apb_regs.u_fill_error_sync.stage1_q$_DFF_P_}
+  fill_error_sync2 {u_apb_regs.u_fill_error_sync.stage2_q$_DFF_P_}
+}
+
 # Layers of the patch's global routes
 set patch_layers M2-M4

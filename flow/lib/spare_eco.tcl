@@ -327,13 +327,29 @@ foreach {register cell} $patch_drives {
   puts "patch: $register/D now on [[dict get $outputs $cell] getName]"
 }
 
+# Spare flops take the patched RTL's register names, by which sign-off
+# pairs registers and finds the new crossing
+set renamed [dict create]
+if {[info exists patch_names]} {
+  foreach {name register} $patch_names {
+    set inst [dict get $mapped $name]
+    set spare [$inst getName]
+    if {![$inst rename $register]} {
+      error "patch: $spare cannot take the name $register"
+    }
+    dict set renamed $name $spare
+    puts "patch: $spare is now $register"
+  }
+}
+
 # Report of the mapping
 set mapping [open $reports/spare_eco_mapping.rpt w]
 foreach {name kind pins} $patch_cells {
   set inst [dict get $mapped $name]
   lassign [inst_centre $inst] x y
-  puts $mapping [format "%-20s %-6s %-24s %-26s (%.2f, %.2f)" $name $kind [$inst getName] \
-    [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set spare [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : [$inst getName]}]
+  puts $mapping [format "%-20s %-6s %-24s %-26s (%.2f, %.2f) %s" $name $kind $spare \
+    [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getName]]
 }
 close $mapping
 

@@ -13,6 +13,7 @@ KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|SL|R)$")
 # Spare flops stand outside the chains with SE on their group's tie cell,
 # used or not
 SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
+SPARE_TIE = re.compile(r"^spare_g\d+_tie$")
 
 
 def cell_kind(master):
@@ -140,18 +141,27 @@ class Design:
                 yield module, instance, prefix + instance.name
 
 
-def check_enables(design, failures):
+def spare_tied(design, module, instance):
+    """A spare flop, used or not, has SE on its group's tie cell."""
+    bit = instance.pins.get("SE", [""])[0]
+    if not bit:
+        return False
+    end = design.walk(module.name, bit, {"buffer", "inverter"})[0]
+    return end[0] == "cell" and SPARE_TIE.match(end[1]) is not None and end[2].startswith("TIELO")
+
+
+def check_enables(design, failures, spares):
     """Every scan flop and clock gate takes SE from scan_en, through buffers or inverter pairs."""
     counts = {"flop": 0, "gate": 0, "spare": 0}
     for module in design.modules.values():
         for instance in module.instances:
             if instance.master in design.modules:
                 pins = [("scan_en", instance.pins.get("scan_en", [""])[0])]
-            elif cell_kind(instance.master) == "flop" and SPARE_FLOP.match(instance.name):
-                bit = instance.pins.get("SE", [""])[0]
-                end = design.walk(module.name, bit, {"buffer", "inverter"})[0] if bit else ("undriven",)
-                if end[0] != "cell" or not end[2].startswith("TIELO"):
-                    failures.append(f"{module.name}/{instance.name} is a spare flop with SE from {end}, not a tie cell")
+            elif cell_kind(instance.master) == "flop" and (SPARE_FLOP.match(instance.name)
+                                                           or spare_tied(design, module, instance)):
+                if not spare_tied(design, module, instance):
+                    failures.append(f"{module.name}/{instance.name} is a spare flop with SE off its tie cell")
+                spares.add(instance.name)
                 counts["spare"] += 1
                 continue
             elif cell_kind(instance.master) in counts:
@@ -225,11 +235,12 @@ def main():
             failures.append(f"chain {chain} flops are clocked from {sorted(clocks)}")
 
     every_flop = [name for _, _, name in design.cells(design.top, "flop")]
-    unchained = [name for name in every_flop if name not in chained and not SPARE_FLOP.match(name.split("/")[-1])]
+    every_gate = [name for _, _, name in design.cells(design.top, "gate")]
+    spares = set()
+    counts = check_enables(design, failures, spares)
+    unchained = [name for name in every_flop if name not in chained and name.split("/")[-1] not in spares]
     if unchained:
         failures.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
-    every_gate = [name for _, _, name in design.cells(design.top, "gate")]
-    counts = check_enables(design, failures)
 
     Path(arguments.header).write_text(
         f"localparam int CHAIN_LENGTH [{arguments.chains}] = '{{{', '.join(map(str, lengths))}}};\n"
