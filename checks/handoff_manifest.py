@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "scan"])
     parser.add_argument("--top", default="dfu_top", help="level whose folder holds the scan chains in shift order")
     parser.add_argument("--out", required=True, help="manifest file (JSON)")
+    parser.add_argument("--revision", type=int, default=1, help="revision of the unit that the views carry (ID bits 7:0)")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
@@ -168,6 +169,7 @@ def main():
 
     manifest = {
         "generated_by": "checks/handoff_manifest.py, run by make handoff",
+        "revision": args.revision,
         "commit": state["commit"],
         "describe": state["describe"],
         "dirty": state["dirty"],
@@ -188,7 +190,8 @@ def main():
         handle.write("\n")
     os.replace(temporary, args.out)
     state_word = "dirty" if state["dirty"] else "clean"
-    print(f"{args.out}: {len(files)} views of {', '.join(args.levels)} at {state['describe']} ({state_word} tree), "
+    print(f"{args.out}: {len(files)} views of revision {args.revision}, {', '.join(args.levels)} at {state['describe']} "
+          f"({state_word} tree), "
           f"RC models {', '.join(manifest['extraction']['models'])}")
 
 

@@ -1,6 +1,7 @@
 # Views for chip integration, and the documents generated from the layouts
 
 HANDOFF := $(BUILD)/handoff
+REVISION ?= 1
 HANDOFF_MODES := func scan
 RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
@@ -143,7 +144,7 @@ handoff-corner-rejects: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) handoff-sdc-check model-check
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
-	  --modes $(HANDOFF_MODES) --out $(HANDOFF)/manifest.json $(LEVELS)
+	  --modes $(HANDOFF_MODES) --revision $(REVISION) --out $(HANDOFF)/manifest.json $(LEVELS)
 
 # The manifest must refuse a hand-off folder that lacks one view, one whose
 # front-end SDC sources sign-off's procedures, one whose bank SS file is

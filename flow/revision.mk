@@ -91,3 +91,12 @@ spare-check-rev2-rejects: $(REV2)/final.def
 	sed 's/( spare_g25_aoi21_1 A1 )//' $(REV2)/final.def > $(BUILD)/spares/cases/rev2_open_input.def
 	$(call SPARE_CHECK,dfu_top,$(BUILD)/spares/cases/rev2_open_input.def) \
 	  --mapping $(REV2)/reports/spare_eco_mapping.rpt --expect-fail "spare_g25_aoi21_1/A1: input of a used spare left open"
+
+# Hand-off of revision 2: the base's views of the partitions and the
+# revision's top, from the view folder. The layouts there are taken as
+# built, so the flow's rules for them are not run again.
+REV2_KEEP := $(foreach level,$(LEVELS),$(addprefix $(REV2_VIEW)/$(level)/,final.odb final.def final.v final.spef final.gds)) \
+  $(foreach part,$(PARTITIONS),$(addprefix $(REV2_VIEW)/$(part)/,$(part)_ss.lib $(part)_tt.lib $(part)_ff.lib $(part).lef))
+.PHONY: rev2-handoff
+rev2-handoff: rev2-view $(REV2)/final.gds
+	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) REVISION=2 $(addprefix -o ,$(REV2_KEEP)) handoff

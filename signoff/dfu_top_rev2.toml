@@ -14,11 +14,13 @@ def = "build/dfu_top_rev2/final.def"
 gds = "build/dfu_top_rev2/final.gds"
 
 # Against the released top: the same cells in the same places, pins,
-# outline and clock tree, and no wire or via on M1 or above M7
+# outline and clock tree, and no wire or via above M7. The new wires run on
+# M2 to M4 and reach the spares' pins through V1, which the check counts
+# on M1, and four nets that gained a pin lose their old wires on M5 to M7.
 [frozen]
 start = "build/dfu_top/final.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["M1", "M8", "M9", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 except = [
   "spare_g11_flop_1", "spare_g12_flop_1", "spare_g12_flop_2",
   "u_fill_buffer.fill_error_flag$_DFFE_PP_",
