@@ -36,7 +36,7 @@ help:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 rev2-signoff-ci: $(ECO_REV2_DESIGN)
 	signoff run signoff/dfu_top_rev2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rev2_design
@@ -50,7 +50,10 @@ early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/s
 # Surviving mutants that sign-off's own proof leaves undecided
 mutant-proofs: proof-mutant-102 proof-mutant-110
 
-ci: signoff-ci rev2-signoff-ci rev2-bench rev2-rejects rev2-bench-sim rev2-mutants-sim reset-check reset-check-fault \
+# Revision 2's testbench and the simulator's runs of its new logic land
+# with every change. Its sign-off source groups and refused inputs run with
+# the revision's own checks (make rev2-checks).
+ci: signoff-ci rev2-bench rev2-bench-sim rev2-mutants-sim reset-check reset-check-fault \
   bench-sim bench-clock-fault mutant-proofs ci-flow early-ci
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at

@@ -83,7 +83,7 @@ rev2-layers: $(REV2)/final.def
 	  --nets $(REV2)/reports/spare_eco_nets.rpt --json $(REV2)/reports/layers.json
 
 rev2-checks: spare-check-rev2 spare-check-rev2-rejects rev2-layers rev2-flat rev2-clock-budgets rev2-scan-shift \
-  rev2-reset-check
+  rev2-reset-check rev2-rejects
 
 # A used spare with an input taken off its net must be refused
 spare-check-rev2-rejects: $(REV2)/final.def
