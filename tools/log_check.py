@@ -8,12 +8,15 @@ import sys
 # nothing, or a command that did nothing because its list came out empty
 UNMATCHED = re.compile(r"\[WARNING STA-(0363|0364|0365|0366|0367|0368|0369|0471|0472|0473|0474)\]")
 UNCONSTRAINED = re.compile(r"^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$")
+UNCLOCKED = re.compile(r"^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$")
+# Unused spare flops have their clock pins tied by the spare plan
+SPARE_CLOCK = re.compile(r"^spare_g\d+_flop_\d+/CLK$")
 LISTED = re.compile(r"^\s+(\S+)$")
 BOUNDED = re.compile(r"^bounded (\S+) (\S+) (-?[0-9.]+)$")
 UNBOUNDED = re.compile(r"^unbounded (\S+)(?: (\S+))?$")
 
 
-def unconstrained_endpoints(setup_path):
+def unconstrained_endpoints(setup_path, header_pattern=UNCONSTRAINED):
     """Endpoints under check_setup's unconstrained header, with a count check."""
     endpoints = []
     expected = 0
@@ -21,7 +24,7 @@ def unconstrained_endpoints(setup_path):
     with open(setup_path) as report:
         for line in report:
             line = line.rstrip("\n")
-            header = UNCONSTRAINED.match(line)
+            header = header_pattern.match(line)
             listed = LISTED.match(line)
             if header:
                 expected += int(header.group(1))
@@ -74,6 +77,15 @@ def main():
         if len(endpoints) != expected:
             failures.append(f"{setup_path}: {expected} unconstrained endpoints announced, {len(endpoints)} listed")
 
+        # A register without a clock fails, unless it is an unused spare flop
+        unclocked, announced = unconstrained_endpoints(setup_path, UNCLOCKED)
+        if len(unclocked) != announced:
+            failures.append(f"{setup_path}: {announced} unclocked register pins announced, {len(unclocked)} listed")
+        spares = [pin for pin in unclocked if SPARE_CLOCK.match(pin)]
+        for pin in unclocked:
+            if not SPARE_CLOCK.match(pin):
+                failures.append(f"{setup_path}: unclocked register pin {pin}")
+
         # An endpoint that the stage found bounded by a max delay is taken off
         bounds = {}
         open_starts = {}
@@ -103,6 +115,7 @@ def main():
         endpoints_note = ", no unconstrained endpoint"
         if subtracted:
             endpoints_note += f" ({len(subtracted)} bounded by set_max_delay, from {bounds_path})"
+        endpoints_note += f", no clock missing but on {len(spares)} unused spare flops"
     print(f"constraints: every object matched{endpoints_note} ({log_path})")
 
 
