@@ -303,3 +303,7 @@ check-constraints-rejects: $(BUILD)/dfu_bank/floorplan.odb $(BUILD)/dfu_fe/place
 	@cat $(CASE_BUILD)/joined_check.log
 	grep -q 'unconstrained endpoint u_register/D (untimed from open_in)' $(CASE_BUILD)/joined_check.log
 	@echo "tests/cases/joined_inputs.sdc rejected as expected: open_in untimed beside bounded_in"
+	! $(PYTHON) tools/log_check.py $(BUILD)/dfu_fe/logs/place.log tests/cases/unclocked_register_setup.rpt \
+	  > $(CASE_BUILD)/unclocked_check.log
+	grep -q 'unclocked register pin u_counters.count\[3\]' $(CASE_BUILD)/unclocked_check.log
+	@echo "tests/cases/unclocked_register_setup.rpt rejected as expected: a register without a clock beside a spare flop"
