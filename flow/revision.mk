@@ -100,3 +100,17 @@ REV2_KEEP := $(foreach level,$(LEVELS),$(addprefix $(REV2_VIEW)/$(level)/,final.
 .PHONY: rev2-handoff
 rev2-handoff: rev2-view $(REV2)/final.gds
 	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) REVISION=2 $(addprefix -o ,$(REV2_KEEP)) handoff
+
+# Sign-off of revision 2 after make signoff: the change on the released top,
+# the command with its own configuration, then the revision's own checks.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_ARGS_dfu_top_rev2 ?= --record
+.PHONY: signoff-rev2
+signoff-rev2: final-dfu_top_rev2 $(REV2_SYNTH)/synth.v $(ECO_REV2_DESIGN)
+	@mkdir -p $(BUILD)/signoff/steps; failed=""; \
+	signoff run signoff/dfu_top_rev2.toml -j 5 $(SIGNOFF_ARGS_dfu_top_rev2) --out $(BUILD)/signoff/dfu_top_rev2 \
+	  > $(BUILD)/signoff/steps/signoff-rev2.log 2>&1 || failed="$$failed sign-off"; \
+	tail -3 $(BUILD)/signoff/steps/signoff-rev2.log; \
+	$(MAKE) --no-print-directory -k rev2-checks > $(BUILD)/signoff/steps/rev2-checks.log 2>&1 || failed="$$failed rev2-checks"; \
+	tail -3 $(BUILD)/signoff/steps/rev2-checks.log; \
+	if [ -n "$$failed" ]; then echo "revision 2 failed:$$failed"; exit 1; fi; echo "every step of revision 2 passed"
