@@ -280,7 +280,8 @@ listed read 0 and ignore writes.
      - ``ID``
      - RO
      - 0x4446_5501 (revision 1), 0x4446_5502 (revision 2)
-     - identifier, with the revision in bits 7:0
+     - bits 31:8 the unit's identifier (0x444655), bits 7:0 the revision.
+       Software compares bits 31:8 only
    * - 0x004
      - ``CONTROL``
      - RW1S
@@ -300,7 +301,7 @@ listed read 0 and ignore writes.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0
+     - see below
      - bit 0 ``READY`` (the core accepts queries), bit 1 ``LINK_UP``, bit 2
        ``COMMIT`` (a commit is in progress, as ``CONTROL.COMMIT``), bit 3
        ``FILL_ERROR`` (revision 2: a fill beat with ``l2_fill_error`` has
@@ -338,6 +339,12 @@ listed read 0 and ignore writes.
 
 ``READY`` and ``LINK_UP`` follow ``query_ready`` and ``l2_link_up`` through a
 synchronizer, so they lag by up to three ``pclk`` cycles.
+
+Bits 0, 1 and 3 of ``STATUS`` follow the core, so an APB reset alone does
+not clear them, and bit 2 reads 0 after it. ``FILL_ERROR`` reports data
+errors that L2 returns. A tag word that fails its check in the front end's
+or a bank's SRAM still shows only as fault results, so a fault with
+``FILL_ERROR`` clear is not always software's own.
 
 ``FILL_ERROR`` is a sticky flag of the core. It is set at the ``clk`` edge
 that takes a fill beat with ``l2_fill_error`` high, on either beat of a fill.
