@@ -966,6 +966,32 @@ level         ports                                                             
 early branch above needs. In the scan mode its setup counts from the mean
 arrival and its hold from the pin.
 
+Spare cells and revisions
+=========================
+
+Every level carries groups of spare cells for later fixes in metal alone
+(*Thiers-DFU descriptor fetch unit*, section Spare cells). Each group holds
+two scan flops, NAND, NOR, AOI, OAI, an AO22 that serves as multiplexer, an
+XOR, inverters, a buffer and a tie-high cell, with every input on the
+group's own tie-low cell and every output open. The chip sees them only as
+cells in the views. They stand outside the scan chains, their flops have
+no clock until a fix uses them, and they draw leakage alone.
+
+The block is delivered in two revisions. Release 1.4 carries revision 1
+with the spares in place. Release 1.5 carries revision 2, made on release
+1.4's routed top as a change in metal and vias on the spares
+(*Thiers-DFU interface*, section Revisions): ``STATUS`` bit 3
+``FILL_ERROR`` and ``ID`` 0x4446_5502. The partitions and their views are
+the same in both. The hand-off's ``manifest.json`` gives the revision that
+its views carry, and ``ID`` bits 7:0 give it on silicon.
+
+Revision 2 uses three spare flops as functional registers outside the
+chains: the flag ``u_fill_buffer.fill_error_flag`` and the two stages of
+its synchronizer ``u_apb_regs.u_fill_error_sync``. Shift leaves them
+alone, and they capture their functional inputs in capture cycles. A
+pattern that reads ``STATUS`` in capture must therefore mask bit 3 of
+``apb_prdata``, and the flag's logic is not tested by scan.
+
 What was checked and what was not
 =================================
 
