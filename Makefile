@@ -31,6 +31,7 @@ help:
 	@echo "make rev2-bench-sim, rev2-mutants-sim  the fill_error run in the simulator, and on mutants of the new logic"
 	@echo "make rev2-signoff-ci  sign-off's source groups on revision 2"
 	@echo "make mutant-proofs  proofs that the surviving mutants change no output"
+	@echo "make proof-mutant-104-rejects  the proof of revision 2's mutant 104 failing on mutants that do change outputs"
 	@echo "make place-L, final-L  flow of level L to placement or to GDS"
 	@echo "make signoff     every level to GDS, sign-off at each level and the own checks"
 
@@ -48,10 +49,10 @@ early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/s
 	signoff run signoff/dfu_top.toml --early $(BUILD)/dfu_top/synth.v --out $(BUILD)/signoff/early/dfu_top
 
 # Surviving mutants that sign-off's own proof leaves undecided
-mutant-proofs: proof-mutant-102 proof-mutant-110
+mutant-proofs: proof-mutant-102 proof-mutant-110 proof-mutant-104
 
 ci: signoff-ci rev2-signoff-ci rev2-bench rev2-rejects rev2-bench-sim rev2-mutants-sim reset-check reset-check-fault \
-  bench-sim bench-clock-fault mutant-proofs ci-flow early-ci
+  bench-sim bench-clock-fault mutant-proofs proof-mutant-104-rejects ci-flow early-ci
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
