@@ -895,7 +895,8 @@ Mutant survivors
 
 Sign-off draws mutants from the RTL and counts those that no testbench run
 catches. The whole runs left three survivors, listed below as MS1 to MS3
-with the numbers of sign-off's mutant list. A survivor that no legal test
+with the numbers of sign-off's mutant list. Revision 2's configuration
+draws a different set and left one more, MS4. A survivor that no legal test
 can catch is settled only by a proof that closes, and ``make
 mutant-proofs`` fails on any proof that is left undecided. The shortest
 legal reset is taken as ``rst_n`` sampled low on two rising edges of
@@ -948,6 +949,22 @@ legal reset is taken as ``rst_n`` sampled low on two rising edges of
        only while the reader's reset is low, so the reader and everything
        after it see the same values. Without the reset rule the induction
        step fails.
+   * - MS4
+     - Revision 2, top 104. The chip enable of the descriptor tag SRAM
+       (``u_fe.u_descriptor.u_tag_sram.enable``) stuck at 1, so the SRAM
+       reads in every cycle in which it does not write.
+     - The extra reads write nothing, and F3 never takes their data. F3
+       loads the tag word only in the cycle after a read asked for by a
+       query entering F2, a stalled F2 or REREAD, and both designs read the
+       same word then. A fill write is followed by REREAD, which loads
+       nothing, and the INIT sweep writes only while F1 to F3 are empty. A
+       query reading during a sweep write, or ``scan_en`` high, would show
+       the mutant, and the specification allows neither.
+     - A proof by k-induction on two copies of revision 2's descriptor
+       stage, unmutated and mutated, with ``scan_en`` held low and SRAMs
+       that share one set of contents. The same proof fails on the enable
+       stuck at 0 and on the stalled F2's read taken off the enable.
+       Without the sweep rule it fails at step 2.
 
 The proof of MS2 starts from a reset of three cycles, after which registers
 without reset may hold any value that serves. The proof of MS3 starts from
@@ -956,6 +973,16 @@ RTL, that ``rsp_valid`` has no reader other than ``rsp_valid_q``. The rule
 of two samples holds at the pin only with some margin. A pulse of exactly
 two cycles whose ends both meet a clock edge can be sampled low once, so a
 reset should be held a little longer than two cycles.
+
+The proof of MS4 starts from zeros, holds for any SRAM contents and any
+sequence of fills, and rests on the sweep rule (*Thiers-DFU descriptor
+fetch unit*, sections Configuration and COMMIT, and INIT sweep). That rule
+is taken from the specification and from the front end's control by
+reading, and is not proved on the front end. The sweep starts only after a
+reset or after a commit has drained the unit, and ``query_ready`` stays low
+until it ends. The reference copy writes the shared SRAM contents, and the
+proof asserts that the mutated copy's write pins agree with it in every
+cycle, so sharing them hides no difference.
 
 Hold plan reading
 =================

@@ -180,3 +180,75 @@ In the simulator the testbench runs only from registers at zero, as in
 Verilator. From unknown registers the ``holds`` run stops with "query_ready
 did not rise after reset or commit", with or without the rise check, and
 that was not looked into.
+
+Revision 2's survivor
+---------------------
+
+Sign-off's mutant group on the revision 2 configuration
+(``signoff/dfu_top_rev2.toml``) draws from the patched copy of the sources,
+so it draws a different set from the base. It left one control survivor
+that the base draw never had:
+
+.. code-block:: text
+
+   104, control, survived: rtl/fe/dfu_fe_descriptor.sv:132: u_fe.u_descriptor.u_tag_sram.enable stuck at 1
+
+With the mutant the descriptor tag SRAM reads in every cycle in which it
+does not write. The SRAM model holds its output while the enable is low,
+and the mutant's output is a fresh read there instead. F3 never loads the
+tag word in the cycle after such a read, and a read writes nothing, so no
+legal run can catch the mutant (*Thiers-DFU design review*, section
+"Mutant survivors", MS4). We proved it instead.
+
+The equivalence checker compares SRAMs at their pins, and on this mutant it
+stopped at the tag SRAM's ``ce_in`` in 3 s, synthesis included. Its verdict
+is kept with the tools' log excerpts, and the open tools stand in. ``make
+proof-mutant-104`` runs SymbiYosys k-induction with Yices, to depth 8, on two
+copies of revision 2's descriptor stage side by side, the unmutated one and
+one with ``tests/cases/mutant_104.patch``. The SRAM models of both copies
+read one set of contents, which the unmutated copy writes and which may
+start as anything. The proof asserts that the outputs, every register and
+the write pins of the two copies agree in every cycle, that their data SRAM
+outputs agree, and that their tag SRAM outputs agree whenever F3 loads
+them. It holds ``scan_en`` low and assumes that a sweep write comes only
+while F1, F2 and F3 are empty. For the engine the six clock gates become
+enables on 26 flip-flops. It passed in 6 s, of which 4 s in the engine.
+
+.. code-block:: text
+
+   SBY  7:08:58 [tag_enable] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY  7:08:58 [tag_enable] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY  7:08:58 [tag_enable] summary: successful proof by k-induction.
+   SBY  7:08:58 [tag_enable] DONE (PASS, rc=0)
+
+``make proof-mutant-104-rejects`` runs the same proof on two copies that do
+change the outputs, and each must end in a trace from the start. With the
+enable stuck at 0 it fails at step 0 on the tag SRAM's write pins. With the
+stalled F2's read taken off the enable it fails at step 7 on the tag word
+that F3 loads after a fill, where the query waiting in F2 takes the word
+that F3 re-read.
+
+Two more runs, outside the targets, used a scratch copy of the proof file.
+Without the sweep rule the proof of mutant 104 fails at step 2. A query
+reads in a sweep cycle and loses its read to the write, and F3 then loads
+the held word, which the mutant had refreshed one cycle earlier, and
+advances on a false hit. With ``scan_en`` free it also fails at step 2, on
+``f3_tag``, because the F3 registers then load in every cycle.
+
+============================  ==========================  ======
+run                           result                      time
+============================  ==========================  ======
+equivalence checker, 104      difference at ``ce_in``     3 s
+``proof-mutant-104``          pass                        6 s
+``proof-mutant-104-rejects``  both cases fail as needed   8 s
+without the sweep rule        fail at step 2              2 s
+with ``scan_en`` free         fail at step 2              2 s
+``proof-mutant-110``, again   pass                        17 s
+============================  ==========================  ======
+
+The proofs ran at commit 8217fea, on one thread each. Sign-off's mutant
+group on revision 2 was not run again for this record, and sign-off still
+counts 104 as a survivor. ``make ci`` was not run as a whole, and of the
+other proofs only that of 110 was repeated after the make include changed.
+The sweep rule is read from the specification and from the front end's
+control, and is not proved on the front end.

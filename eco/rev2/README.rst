@@ -105,3 +105,8 @@ Targets
    * - ``rev2-signoff-ci``
      - sign-off's lock, design, bench, coverage and mutant groups with
        ``signoff/dfu_top_rev2.toml``
+   * - ``proof-mutant-104``
+     - the proof that the draw's control survivor 104, the tag SRAM's chip
+       enable stuck at 1, changes no output, on the patched copy (in
+       ``mutant-proofs``), and ``proof-mutant-104-rejects``, the same proof
+       failing on two mutants that do change the outputs

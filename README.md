@@ -199,7 +199,10 @@ patches in [eco/rev2](eco/rev2/README.rst), for a metal-only ECO of the
 routed top (*Thiers-DFU descriptor fetch unit*, section Revision 2). Only
 its source checks have run so far: sign-off's design, bench, coverage and
 mutant groups, the patched testbench with its rejection cases, and its
-mutants in the simulator.
+mutants in the simulator. Its mutant draw leaves one control survivor of
+its own, 104 (the descriptor tag SRAM's chip enable stuck at 1), which
+`make proof-mutant-104` proves to change no output under the
+specification's rules (run record "Mutant survivors").
 
 ## Tools
 
@@ -226,7 +229,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place-L`, `cts-L`, `route-L`, `eco-L`, `final-L` | the flow of level L (`dfu_bank`, `dfu_fe`, `dfu_top`) to each stage; the ECO repairs what extraction shows after routing |
 | `make reset-check`, `make scan-shift` | the four-state reset check and the scan shift simulation |
 | `make scan-shift-timed` | the scan shift with the layout's delays: every routed level's SDF at SS and FF, then the shift testbench with the cells' timing checks at both corners side by side, about 10 to 13 minutes (*Thiers-DFU integration*, section Timed shift). `make scan-shift-timed-rejects` shows it failing on two copies of the top's FF SDF whose chain 6 misses hold, and refusing logs with a partition unannotated or its cells unmatched |
-| `make mutant-proofs` | proofs that the surviving control mutants 102 (front end) and 110 (top) change no output, about two minutes |
+| `make mutant-proofs` | proofs that the surviving control mutants 102 (front end) and 110 (top), and revision 2's 104, change no output, about two minutes. `make proof-mutant-104-rejects` shows the proof of 104 failing on two mutants that do change the outputs |
 | `make targets-partitions`, `make targets-flat` | the checks of the targets that sign-off does not measure |
 | `make signoff` | every level to GDS, sign-off at each level with its figures recorded in `runs/signoff.csv` (the partitions side by side, then the top beside the project's own checks), with a log a step in `build/signoff/steps/` |
 | `make release-signoff` | the release bars on both partitions, after `make signoff` |
