@@ -1164,14 +1164,15 @@ Spare plan and revision 2 reading
 The spare plan and the rules for engineering changes (*Thiers-DFU
 descriptor fetch unit*, sections Spare cells and Engineering changes) were
 read together with revision 2 as it is to be made on the routed top of
-release 1.4 (``STATUS`` bit 3 ``FILL_ERROR`` and ``ID`` 0x4446_5502), before
-the runs of the spare insertion and of the change, by a reader who had no
-part in the plan. Its twenty-four cases are listed as SR1 to SR24, where
+release 1.4 (``STATUS`` bit 3 ``FILL_ERROR`` and ``ID`` 0x4446_5502), by a
+reader who had no part in the plan, while the first placements with spares
+ran and before any of their results or the change itself was made. Its twenty-four cases are listed as SR1 to SR24, where
 major means a wrong value or a change that cannot pass sign-off as
 planned, moderate a failed check or a rerun, and minor a figure or a text.
 The figures come from the plan, the kit's Liberty and LEF files and the
 flow's layer resistances and capacitances, since no run was made for this
-reading.
+reading. The fix and covering columns give what was done afterwards, with
+the runs of the records "Spare cells" and "Revision 2 on spares".
 
 .. list-table::
    :header-rows: 1
@@ -1191,15 +1192,14 @@ reading.
        on the first beat with a gap before the second, must set the bit as
        well.
      - minor
-     - None needed in the logic as long as the reset has priority over the
-       set (SR2). The bit is then clear after every core reset, whatever
-       the beats of its first cycles. The definition should say so,
-       because the interface lets transfers in those cycles take effect or
-       not.
-     - Revision 2 bench: an error beat in each of the six cycles after
-       ``rst_n`` falls, in the first cycle after the reset ends, in the
-       first cycle with the link up, on the second beat only, and on the
-       first beat before a gap
+     - None needed in the logic: the flag's AOI21 takes the reset as its
+       controlling input, so the bit is clear after every core reset whatever
+       the beats of its first cycles. The interface now says when a set and a
+       clear are seen.
+     - Revision 2 bench ``fill_error``: error beats in every cycle from
+       ``rst_n`` falling to the last cycle with the link down, one in the first
+       cycle with the link up, the first beat only and the second beat only
+       (``make rev2-bench``)
    * - SR2
      - The spare table offers AOI21 and OAI21 for the set and hold of a
        flag, and one OAI21 gives the set over the reset as readily as one
@@ -1210,14 +1210,12 @@ reading.
        ``bank_rst_n[3]`` and ``top_rst_n``, which lead ``core_reset_n`` by
        a cycle.
      - moderate
-     - The reset wins over the set, so that the flag's D is
-       ``core_reset_n`` AND (flag OR set). One AOI21 gives it from the
-       flop's ``QN``, the inverted set term and the inverted reset. The
-       reset is ``core_reset_n``, the copy that the counters use, so the
-       flag and the counters clear and leave reset in the same cycle. A
-       copy from another stage cannot be shown equal by equivalence.
-     - Equivalence of the revision 2 netlist with its RTL. Revision 2
-       bench: a two-cycle core reset at the pin during an error fill
+     - As proposed. The flag's D is one AOI21 of its ``QN``, the inverted set
+       term and ``u_reset_ctrl.core_reset_n``'s ``QN``, so the reset wins, and
+       the flag clears with the counters.
+     - Sign-off's equivalence of the revision 2 layout with the patched RTL
+       (revision 2 run). Revision 2 bench: core resets in mid-traffic and over
+       the ``pclk`` sweep
    * - SR3
      - After an APB reset alone, ``STATUS`` reads ``FILL_ERROR`` as the
        core holds it, as ``READY`` and ``LINK_UP`` already do, while the
@@ -1225,11 +1223,11 @@ reading.
        compares the whole of ``STATUS`` with 0x3 in three places, which
        fails in any run with an earlier error fill.
      - minor
-     - The register table gives bits 0, 1 and 3 as following the core and
-       bit 2 as 0 after an APB reset. The bench predicts bit 3 from its L2
-       model in every ``STATUS`` compare.
-     - Revision 2 bench ``apb``: an APB reset alone in mid-traffic after
-       an error fill, with bit 3 kept
+     - The register table gives ``STATUS`` bits 0, 1 and 3 as following the
+       core across an APB reset, and the patched bench predicts bit 3 in every
+       ``STATUS`` compare.
+     - Revision 2 bench ``fill_error``: an APB reset alone in mid-traffic with
+       the bit kept, and an access in the first cycle after it
    * - SR4
      - From the error beat the bit passes the flag (one ``clk`` cycle, two
        if it is set from the completion of SR12), up to 1 ns of crossing
@@ -1242,12 +1240,11 @@ reading.
        of the last beat, so a driver that reads ``STATUS`` as soon as it
        sees the fault may find the bit clear.
      - minor
-     - The interface gives the bound from the beat, four ``pclk`` cycles
-       and 2 ns, and says that a ``STATUS`` read started that long after a
-       fault result is taken shows the bit for that result's fill. The same
-       count applies to ``READY`` and ``LINK_UP``.
-     - Revision 2 bench: ``STATUS`` read at each ``pclk`` phase after a
-       single error beat, against the interface's bound
+     - The interface gives the bound by ``pclk`` edges from the setting or
+       clearing ``clk`` edge (T + 2 and T + 3 cycles, 31 ns from the beat's
+       cycle and 36 ns from ``rst_n`` at the nominal clocks).
+     - Revision 2 bench: twenty error fills and resets swept over the ``pclk``
+       period, every read held to both edges of the bound
    * - SR5
      - The reason takes ``FAULT_COUNT`` as error fills plus out-of-range
        queries. Two more hardware causes give fault results without an
@@ -1256,11 +1253,9 @@ reading.
        after its own fill. With ``FILL_ERROR`` clear, a fault is therefore
        not necessarily software's own.
      - minor
-     - No logic change. The interface says that ``FILL_ERROR`` covers L2
-       data errors only, and that tag errors in the SRAMs still show only
-       as fault results.
-     - Revision 2 bench ``tag_flip``: fault results with ``FILL_ERROR``
-       clear
+     - As proposed: the interface says that ``FILL_ERROR`` reports L2 data
+       errors only.
+     - Reading of the interface
    * - SR6
      - ``ID`` going from 0x4446_5501 to 0x4446_5502 takes the ``ID`` term
        out of read bit 0 and puts it into bit 1. Synthesis folds the
@@ -1271,22 +1266,21 @@ reading.
        a new gate on bit 0's path with its own decode of address 0x000,
        and an input pin of the read register moved to that gate.
      - moderate
-     - The mapping is taken from a logic difference of the release 1.4
-       netlist against the revision 2 RTL and proven by equivalence, with
-       every moved pin listed (SR16). From now on the revision bits of
-       ``ID`` should be separate tie cells kept from optimisation, so that
-       a later revision changes vias only.
-     - Equivalence of the revision 2 netlist. Revision 2 bench: every
-       register read, unmapped addresses and ``apb_pslverr``
+     - The change patches the D pins of ``apb_prdata`` bits 0, 1 and 3 behind
+       their existing logic: an AO22 or AOI21 of the old D net with a decode of
+       address 0x000 or 0x010 in the setup cycle, built from the address pins
+       on spares (eighteen gates and a tie-high in the APB block). Every moved
+       pin is in the change's mapping report. Revision bits on protected ties
+       are left for the next base, since release 1.4's RTL is frozen.
+     - Sign-off's equivalence and ``rtl`` check of the revision 2 layout.
+       Revision 2 bench: ``ID`` and every register read
    * - SR7
      - A revision 1 driver that compares the whole of ``ID`` refuses
        revision 2, and the interface describes ``ID`` only as an
        identifier.
      - minor
-     - The interface gives bits 31:8 (0x444655) as the unit's identifier
-       and bits 7:0 as its revision, and says that software compares bits
-       31:8 only.
-     - Review of the interface. Revision 2 bench: ``ID`` read
+     - As proposed, in the interface's register table.
+     - Reading of the interface. Revision 2 bench: ``ID`` read
    * - SR8
      - The reach assumes a fix that leaves one register for a group and
        comes back, two legs of 60 um. Revision 2 sets its flag where the
@@ -1296,13 +1290,11 @@ reading.
        for 100 um of M2 and M3), close to the 320 ps slew limit, on a
        crossing bounded at 1.0 ns.
      - moderate
-     - The flag takes a group at the east end of the fill buffer's region,
-       so that the crossing wire stays within the reach and the long run
-       falls on the ``clk`` inputs of the set term, where its delay also
-       helps hold (SR12). Otherwise the group's BUFx2 repeats it. The
-       change names every group it uses.
-     - Spare check of the release 1.4 top with the chosen groups. Slew and
-       the 1.0 ns crossing bound on the revision 2 layout
+     - The flag took group 11 (x = 96 um), its synchronizer group 12 (x = 106
+       um) beside it, so the crossing wire is about 10 um. The long run is the
+       synchronizer's output on ``pclk`` to the read term in the APB block.
+     - Mapping report and sign-off's slew and crossing checks on the revision 2
+       layout
    * - SR9
      - The set side needs one flop, a NAND3, an AOI21 and an inverter,
        which one group holds. The ``pclk`` side needs two flops, the
@@ -1312,12 +1304,12 @@ reading.
        among them seven NOR2 and three NAND3, where a group holds two NOR2
        and one NAND3. The APB block's two tiles give it about four groups.
      - moderate
-     - Before the spare runs, the decode nets are looked up in the release
-       1.4 netlist and the change's gates are listed group by group. If
-       the APB block falls short, it gets a group for every 150 registers
-       instead of 250.
-     - Gate list of revision 2 on the release 1.4 netlist. Spare check of
-       the release 1.4 top
+     - The netlist was not searched for decode nets. The change builds both
+       decodes from the address pins, and the APB side took 19 gates and a tie
+       from five groups (18, 19, 22, 23, 25) within the reach. No group density
+       was changed.
+     - Mapping report of the revision 2 run. ``make spare-check-rev2``: every
+       register of the top still within 43.9 um of an unused spare of each kind
    * - SR10
      - About 3,000 of the south strip's registers stand behind the top's
        18 clock gates (2,048 fill entry bits, the 512-bit fill register,
@@ -1327,12 +1319,11 @@ reading.
        most likely a gated one, which clocks the flag only when its entry
        loads, so the flag misses most beats and its reset.
      - major
-     - The rule takes the nearest leaf net of the top's register tree that
-       no clock gate drives, and never a trunk net, a partition pin's
-       branch or the ``query_ready`` branch. The change lists the leaf
-       buffer that it takes.
-     - Equivalence of the revision 2 netlist, in which a gated clock
-       differs. Clock structure of the revision 2 layout with the new sink
+     - As proposed. The change traces each leaf net back through buffers and
+       inverters to its clock pin and takes only ungated leaves of the register
+       tree (44 of ``clk``, 11 of ``pclk``).
+     - Sign-off's equivalence and clock checks of the revision 2 layout. ``make
+       rev2-flat``: clock pins off the tree 0
    * - SR11
      - One more sink at 60 um is 60 x 0.17 = 10 fF of wire and 0.5 fF of
        pin on any of M2 to M6 (0.15 to 0.19 fF a micron), not 6 fF. On M2
@@ -1342,11 +1333,10 @@ reading.
        nor does a leaf move of under 2 ps. The plan names neither the
        layer nor the wire rule, which the clock-structure check reads.
      - moderate
-     - The plan names the layer and rule of the tree and gives the figures
-       for them, or keeps the clock wire under about 30 um (5 to 6 fF).
-       The flat skew and hold runs take the new sink as built.
-     - Clock structure, and flat skew at SS and FF, of the revision 2
-       layout
+     - The plan's figures are corrected: about 10 fF for 60 um and about 12 ps
+       on M2 and M3. The new clock wires are routed on M2 to M4 (SR16).
+     - ``make rev2-flat``: register spread and insertion of the revision 2
+       layout at SS and FF
    * - SR12
      - The set term reads ``l2_fill_valid`` and ``l2_fill_error`` from the
        pins, which share no clock path with the flag, just as
@@ -1357,14 +1347,14 @@ reading.
        against about 30 ps from the group's BUFx2 and its one free
        inverter pair, before the flag's late clock (SR11) adds to it.
      - moderate
-     - The flag is set from the fill buffer's registered completion
-       (``filled_valid`` with ``filled_error``), which holds the error of
-       either beat, is clocked from the same tree and needs no padding.
-       The bit then comes a cycle later and sets when the error fill
-       completes, which the definition should say, and the revision 2 RTL
-       uses the same term so that equivalence holds.
-     - Flat hold at FF on the revision 2 layout. Equivalence of the
-       revision 2 netlist
+     - The flag keeps the beat-level set term, because a completion-based set
+       would miss an error on a first beat whose second beat never comes when
+       the link goes down. Its D path is padded with spares instead: a BUFx2
+       and three inverter pairs. The first try without padding missed FF hold
+       by 22.7 ps, the second with two pairs left +9.4 ps, and the third gives
+       +14.6 ps, the base's margin.
+     - Flow timing of the revision 2 layout and sign-off's hold at FF (revision
+       2 run)
    * - SR13
      - Stage 1 to stage 2 has 31 - 6.5 - 8 = 16.5 ps at FF less the skew
        between the two flops (section Hold budget of the top). With each
@@ -1374,12 +1364,12 @@ reading.
        has to resolve. The crossing table lists only ``READY`` and
        ``LINK_UP`` under status.
      - moderate
-     - Both stages take the two flops of one group and share one new clock
-       wire, with stage 2 nearer the leaf, and stage 1's ``QN`` drives
-       stage 2's ``D`` with nothing between. The crossing table gains
-       ``FILL_ERROR`` under status.
-     - Flat hold at FF on ``pclk`` of the revision 2 layout. Crossing
-       table of the specification
+     - Both stages took the two flops of group 12 and the same ``pclk`` leaf.
+       An inverter stands between them, as in every synchronizer of the design,
+       because the scan flop has only ``QN``. The crossing table lists
+       ``FILL_ERROR``.
+     - Sign-off's crossing check of the revision 2 layout with the new
+       ``[[crossing]]`` entry. Flat hold at FF on ``pclk``
    * - SR14
      - Every unused spare flop is an SDFH cell on no chain with its ``SE``
        on a tie net. The floorplan check fails a placed level with a scan
@@ -1389,11 +1379,12 @@ reading.
        therefore stops at placement in the bank (24 spare flops) and the
        front end (74).
      - major
-     - Both checks set spare flops apart by name, and fail on a spare flop
-       on a chain or with its ``SE`` off a tie net. Each is shown to refuse
-       one such copy.
-     - Placement of every level with spares. ``make scan-shift`` and its
-       rejects on the spare run
+     - As proposed. The floorplan check sets spare flops apart by name, and the
+       scan trace by their ``SE`` on a group's tie cell, so a used spare that
+       took a register's name is still set apart. No refusal case was added for
+       either.
+     - ``make place-*`` and ``make scan-shift`` of the release 1.4 run (152
+       spare flops outside the chains) and of the revision 2 layout
    * - SR15
      - A used spare flop keeps ``SE`` and ``SI`` on the tie, so it also
        captures its functional D in shift and holds a state that no
@@ -1401,11 +1392,9 @@ reading.
        unknown into ``apb_prdata[3]``, and the flag's set and reset logic
        is not tested.
      - minor
-     - None in the logic, since joining a chain would change the delivered
-       chain order. The scan notes of revision 2 list the three flops as
-       non-scan cells, and the pattern set masks ``apb_prdata[3]`` after a
-       ``STATUS`` read.
-     - Scan-shift trace of the revision 2 netlist
+     - As proposed: the integration guide lists the three flops and the mask on
+       ``apb_prdata`` bit 3.
+     - Scan trace of the revision 2 netlists (``make rev2-scan-shift``)
    * - SR16
      - With the used spares as the only exceptions of the frozen table, the
        change cannot pass. It must also move existing pins (the loads of
@@ -1418,14 +1407,15 @@ reading.
        M1 and the top routes from M2, so every reconnected pin changes a V1
        via and M2.
      - major
-     - The table lists cells, pins and nets by name: the used spares,
-       every moved pin, the nets that gain or lose a pin, the tie nets, and
-       the two leaf nets with one added branch each, whose existing
-       segments stay. The base layers are every layer up to M1, and the
-       change may touch V1 to M6 only. Everything else compares equal with
-       release 1.4.
-     - Sign-off of revision 2 with its frozen table. A comparison of the
-       revision 2 and release 1.4 databases by cell, pin, net and layer
+     - The frozen table holds the base layers (every cell in its place), pins,
+       outline and the clock tree, with the three used flops, under both names,
+       as the only exceptions, and the wires of M8, M9, V7 and V8. Nets are not
+       listed: the change's own report lists every net that it routed (64), and
+       ``make rev2-layers`` compares both layouts net by net and layer by layer
+       and finds no other net changed. The new wires keep to M2 to M4, every
+       new pin lands through V1, and four nets that gained a pin lose old wires
+       on M5 to M7.
+     - Sign-off of revision 2 with its frozen table, and ``make rev2-layers``
    * - SR17
      - An unused spare flop has its clock pin on a tie net, so the timer
        may list it as a register without a clock, or its D pin as an
@@ -1434,12 +1424,12 @@ reading.
        spares are in, and every level's sign-off timing now carries these
        flops. Neither has been run with spares.
      - moderate
-     - The setup reports of the placed levels with spares must show
-       whether the flops are listed. If they are, the constraint check sets
-       spare flops apart by name and still fails on any other unclocked
-       register.
-     - Constraint check of every placed level with spares. Sign-off of
-       every level with spares
+     - The placed levels' setup reports list the spare flops as unclocked pins
+       (24, 74 and 54). The constraint check now fails on any unclocked
+       register pin that is not an unused spare flop's, and is shown to refuse
+       one.
+     - ``make check-constraints-*`` on every placed level, ``make
+       check-constraints-rejects``
    * - SR18
      - No equivalence run covers ``dfu_top`` or any routed netlist, and the
        partitions' runs read the placed netlists, which now hold unused
@@ -1449,13 +1439,12 @@ reading.
        under other names, so a comparison without a map finds unmatched
        registers on both sides.
      - moderate
-     - The release 1.4 top (partitions as boxes, ``scan_en`` low, scan
-       outputs left out) is first shown equal to the revision 1 RTL. The
-       revision 2 netlist is then compared with the revision 2 RTL, with a
-       map from the RTL's three registers to the used spares. The
-       partitions' runs report the spare flops as unobservable rather than
-       drop them unseen.
-     - Equivalence of the release 1.4 top, then of the revision 2 top
+     - Sign-off's equivalence compares each level's routed netlist with its
+       synthesis, and at revision 2 the changed layout with the patched RTL as
+       synthesized. The used spare flops take the RTL's register names, so no
+       map is needed.
+     - Sign-off's equivalence of every level (release 1.4 run) and of the
+       revision 2 layout
    * - SR19
      - The spare check skips every pin of a spare listed as used. A used
        AOI21 with one input taken off the tie and left open, or a used flop
@@ -1464,11 +1453,11 @@ reading.
        groups have lost their NAND3 or NOR3 the check may fail on the
        block's registers although nothing is wrong.
      - moderate
-     - For a used spare the check requires every input on a driven net,
-       ``SE`` and ``SI`` on a tie, and a clock pin on a leaf net of its
-       domain. After a change the reach is reported and does not fail. A
-       copy with one open input on a used spare must be refused.
-     - ``make spare-check`` on the revision 2 layout and on a faulty copy
+     - As proposed for inputs and outputs: a used spare must have every input
+       on a net and its output driving one, and a copy with one open input is
+       refused. The reach rule still holds for the unused spares after a
+       change, and passes at revision 2.
+     - ``make spare-check-rev2`` and ``make spare-check-rev2-rejects``
    * - SR20
      - The four-state reset check reads the RTL. The revision's gates exist
        only in the netlist of the change, where an unknown from power-up
@@ -1477,11 +1466,10 @@ reading.
        ever with their clocks tied. Nothing checks ``STATUS`` bit 3 for
        unknowns after both resets at gate level.
      - minor
-     - The reset check runs on the revision 2 RTL, and a four-state run of
-       the revision 2 netlist with the kit's cell models reads ``STATUS``
-       after each reset, failing on an unknown bit 3. Any count of unknown
-       registers leaves unused spare flops out by name.
-     - Reset check of revision 2 on the RTL and on the netlist
+     - The four-state reset check now also runs on the revision 2 routed
+       netlists with the base's partitions and the kit's cells, reading
+       ``STATUS`` after each reset.
+     - ``make rev2-reset-check``
    * - SR21
      - One ``TIELOx1`` holds the 42 inputs of its group, the ``CLK``,
        ``D``, ``SE`` and ``SI`` pins of both flops among them, nearly 40 fF
@@ -1489,20 +1477,19 @@ reading.
        tie net carries ``dont_touch``, so repair cannot split it if it
        breaks a fanout, capacitance or transition limit.
      - minor
-     - The electrical reports of the placed levels list the tie nets. If
-       one breaks a limit, each group takes two ties.
-     - Fanout, capacitance and transition of the tie nets in the spare
-       run
+     - No limit is broken: sign-off's electrical checks pass at every level
+       with the spares.
+     - Sign-off's electrical group, release 1.4 run
    * - SR22
      - The spare flops go without ``dont_touch`` because the tree builder
        stops on a ``dont_touch`` register, yet their clock pins are tied,
        so the builder never sees them. Unprotected, they may be resized or
        removed by repair and by the ECO stage.
      - minor
-     - Either the flops take ``dont_touch`` or the plan gives the real
-       reason. The spare check already refuses a changed cell, and a
-       missing flop fails the group's mix.
-     - ``make spare-check`` on the final layouts of the spare run
+     - The plan gives the reason: a tied clock pin is no sink of any tree. The
+       flops stay free of ``dont_touch``, and the spare check refuses a changed
+       or missing spare.
+     - ``make spare-check`` on the release 1.4 layouts
    * - SR23
      - A group holds 18 spares (2 + 2 + 2 + 1 + 1 + 1 + 1 + 1 + 1 + 1 +
        3 + 1 + 1), not 19, and with its tie these make the 2.38 um2 of the
@@ -1510,10 +1497,9 @@ reading.
        once. The four banks and the front end alone hold 85 groups, or
        1.5 uW at 18 nW a group, before the top's are added.
      - minor
-     - The plan gives 18 spares, and the leakage with every bank instance
-       and the top's groups from the run record.
-     - ``make spare-check`` figures of every level. Power at TT of the
-       spare run
+     - As proposed: 18 spares a group, and 2.0 uW for the 112 groups of the
+       unit with its four banks.
+     - Reading of the specification. ``make spare-check``
    * - SR24
      - "The ECO" already names the stage on the routed layout that repairs
        slew and hold with new cells, trims the clock balance and pads hold
@@ -1521,7 +1507,8 @@ reading.
        engineering change the ECO too, and its stage must add, move and
        resize nothing, with any hold padding made from spares.
      - moderate
-     - The change's stage gets a name of its own and runs no repair,
-       resizing, buffering or legalisation. Its targets (no cell added or
-       moved) are shown to fail once on a copy with one added buffer.
-     - Log and targets of the revision 2 stage
+     - The stage is called the spare change. It adds, moves, resizes and
+       legalises nothing, and its hold padding is made of spares. Its targets
+       are read from sign-off's frozen table, which the project does not test.
+     - Frozen table of the revision 2 sign-off and ``make rev2-layers`` (cells
+       added, removed and moved: 0)
