@@ -1269,8 +1269,8 @@ the runs of the records "Spare cells" and "Revision 2 on spares".
      - The change patches the D pins of ``apb_prdata`` bits 0, 1 and 3 behind
        their existing logic: an AO22 or AOI21 of the old D net with a decode of
        address 0x000 or 0x010 in the setup cycle, built from the address pins
-       on spares (eighteen gates and a tie-high in the APB block). Every moved
-       pin is in the change's mapping report. Revision bits on protected ties
+       on spares (seventeen gates and a tie-high in the APB block). Every
+       moved pin is in the change's mapping report. Revision bits on protected ties
        are left for the next base, since release 1.4's RTL is frozen.
      - Sign-off's equivalence and ``rtl`` check of the revision 2 layout.
        Revision 2 bench: ``ID`` and every register read
@@ -1305,9 +1305,9 @@ the runs of the records "Spare cells" and "Revision 2 on spares".
        and one NAND3. The APB block's two tiles give it about four groups.
      - moderate
      - The netlist was not searched for decode nets. The change builds both
-       decodes from the address pins, and the APB side took 19 gates and a tie
-       from five groups (18, 19, 22, 23, 25) within the reach. No group density
-       was changed.
+       decodes from the address pins, and the APB side took 17 gates and a
+       tie-high from four groups (19, 22, 23, 25) within the reach. No group
+       density was changed.
      - Mapping report of the revision 2 run. ``make spare-check-rev2``: every
        register of the top still within 43.9 um of an unused spare of each kind
    * - SR10
