@@ -1340,7 +1340,9 @@ the lag of a set and of a clear against back-to-back reads, swept over the
 With the patches and configuration of commit 2f10aa4, sign-off's design,
 bench, coverage and mutant groups passed on the patched copy (``make
 rev2-signoff-ci``, 8 min 39 s), and no line or branch of the new logic was
-left uncovered. Sign-off drew no mutant of the new logic, so nine
-mutants of it are kept with the patches for ``make rev2-mutants-sim``, and
-the ``fill_error`` run catches all of them in the simulator. Revision 2 has not been synthesized
-or laid out, and no layout check has run on it.
+left uncovered. Sign-off drew no mutant of the new logic, so nine mutants
+of it are kept with the patches for ``make rev2-mutants-sim``, and the
+``fill_error`` run catches all of them in the simulator. The change itself is made on the
+spares of release 1.4's top by the gate-level patch ``eco/rev2/spares.tcl``,
+which sign-off's equivalence holds to the patched RTL as synthesized (run
+record "Revision 2 on spares").
