@@ -123,6 +123,7 @@ def main():
     parser.add_argument("--top", default="dfu_top", help="level whose folder holds the scan chains in shift order")
     parser.add_argument("--out", required=True, help="manifest file (JSON)")
     parser.add_argument("--revision", type=int, default=1, help="revision of the unit that the views carry (ID bits 7:0)")
+    parser.add_argument("--model-check", help="report of the model check, whose verdicts the manifest carries")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
@@ -137,6 +138,20 @@ def main():
 
     files = []
     problems = []
+    verdicts = {}
+    if args.model_check:
+        if not os.path.isfile(args.model_check):
+            problems.append(f"{args.model_check}: no model check report")
+        else:
+            with open(args.model_check) as report:
+                for line in report:
+                    found = re.match(r"^(\S+) (\S+) (\S+): (PASS|FAIL), (.*)$", line.rstrip("\n"))
+                    if found:
+                        verdicts[" ".join(found.group(1, 2, 3))] = f"{found.group(4)}, {found.group(5)}"
+            missing = [f"{level} {mode} {corner}" for level in args.levels for mode in args.modes
+                       for corner in SDC_CORNERS if f"{level} {mode} {corner}" not in verdicts]
+            if missing:
+                problems.append(f"{args.model_check} has no verdict for {', '.join(missing)}")
     known = {os.path.abspath(args.out)}
     for level in args.levels:
         for name, (kind, corner, mode) in sorted(expected_views(level, args.modes, models, args.top).items()):
@@ -170,6 +185,7 @@ def main():
     manifest = {
         "generated_by": "checks/handoff_manifest.py, run by make handoff",
         "revision": args.revision,
+        "model_check": verdicts,
         "commit": state["commit"],
         "describe": state["describe"],
         "dirty": state["dirty"],

@@ -142,9 +142,15 @@ handoff-corner-rejects: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
 	grep "^dfu_bank func: FAIL" $(HANDOFF_CORNER_REJECTS)/check.log
 
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) handoff-sdc-check model-check
+# The manifest carries the model check's verdict of every level, mode and
+# corner. A failed model check still fails the hand-off, after the manifest
+# has been written with it.
+handoff: $(HANDOFF_FILES) handoff-sdc-check
+	@status=0; $(MAKE) --no-print-directory model-check || status=1; \
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
-	  --modes $(HANDOFF_MODES) --revision $(REVISION) --out $(HANDOFF)/manifest.json $(LEVELS)
+	  --modes $(HANDOFF_MODES) --revision $(REVISION) --model-check $(MODEL_CHECK)/report.txt \
+	  --out $(HANDOFF)/manifest.json $(LEVELS) || exit 1; \
+	if [ $$status -ne 0 ]; then echo "hand-off written, but its model check failed"; exit 1; fi
 
 # The manifest must refuse a hand-off folder that lacks one view, one whose
 # front-end SDC sources sign-off's procedures, one whose bank SS file is
