@@ -66,12 +66,14 @@ rev2-view: $(REV2)/final.odb
 	$(foreach part,$(PARTITIONS),ln -s $(abspath $(BUILD)/$(part)) $(REV2_VIEW)/$(part) &&) true
 	ln -s $(abspath $(REV2)) $(REV2_VIEW)/dfu_top
 
-# The run's stamp, which the clock budgets read, names the copies it timed
+# The run's stamp, which the clock budgets read, names the copies it timed.
+# Its figures go to a table in the view folder, so that runs/targets.csv
+# keeps the base's.
 rev2-flat: rev2-view
 	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) $(addprefix targets-copy-,$(LEVELS))
 	$(PYTHON) checks/targets/run_stamp.py --run rev2_flat --build $(REV2_VIEW) --inputs $(REV2_VIEW)/targets/inputs \
-	  --table $(TARGET_TABLE) --out $(REV2_VIEW)/targets/targets_flat.json $(LEVELS)
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) TARGET_RUN=rev2_flat \
+	  --table $(REV2_VIEW)/targets.csv --out $(REV2_VIEW)/targets/targets_flat.json $(LEVELS)
+	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) TARGET_RUN=rev2_flat TARGET_TABLE=$(REV2_VIEW)/targets.csv \
 	  targets-timing-dfu_top targets-clock-dfu_top
 
 rev2-clock-budgets: rev2-flat
