@@ -63,6 +63,13 @@ release 1.3, sign-off   front end  sign-off        +58.8      0      +5.1       
 release 1.3, sign-off   top        sign-off        +48.6      0      +11.5          0           0      18,851 placed   3,237 / 82,217   release_1_3.rst
 release 1.3, flat       flat       flat timing     +43.0      0      +6.9           n/a         n/a    n/a             n/a              release_1_3.rst
 hand-off in OpenSTA     all        port timing     n/a        n/a    n/a            n/a         n/a    n/a             n/a              handoff_opensta.rst
+spare cells             all        GDS             n/a        n/a    n/a            0           0      2,016 spares    see record       flow_spares.rst
+release 1.4, sign-off   bank       sign-off        +92.1      0      +4.9           0           0      5,920 routed    955 / 12,509     release_1_4.rst
+release 1.4, sign-off   front end  sign-off        +76.2      0      +5.3           0           0      36,966 routed   5,987 / 14,145   release_1_4.rst
+release 1.4, sign-off   top        sign-off        +49.9      0      +9.5           0           0      19,351 routed   3,306 / 82,217   release_1_4.rst
+release 1.4, flat       flat       flat timing     +55.2      0      +6.2           n/a         n/a    n/a             n/a              release_1_4.rst
+revision 2, spares      top        sign-off        +44.7      0      +9.5           0           0      32 spares used  3,306 / 82,217   flow_spare_change.rst
+release 1.5, flat       flat       flat timing     +53.4      0      +6.2           n/a         n/a    n/a             n/a              release_1_5.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had

@@ -73,7 +73,7 @@ figure                      release 1.3      release 1.4
 ==========================  ===============  ===============
 bank setup, hold (ps)       +72.5, +7.0      +92.1, +4.9
 front-end setup, hold (ps)  +58.8, +5.1      +76.2, +5.3
-top setup, hold (ps)        +48.6, +11.5     TOP_FIGURES
+top setup, hold (ps)        +48.6, +11.5     +49.9, +9.5
 bank cell area (um2)        934.6            955.1
 front-end cell area (um2)   5,881.0          5,987.2
 top cell area (um2)         3,236.5          3,306.0

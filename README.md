@@ -22,25 +22,26 @@ Run records are in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.3 is commit 83a0cc9. Its figures come from the release run at that
-commit (record `runs/release_1_3.rst`), which built every level from an
-empty build folder in a clean clone, ran `make signoff` in the Makefile's
-own order and then the release bars. The hand-off's later checks ran on the
-same layouts from commit f3f351c, which changes no flow stage, constraint
-or RTL. This release took back most of the top's hold padding at its
-causes (run record "Hold recovery"): the top's own scan chains now follow
-the clock tree, the banks' pins are delivered at 220 ps so that their
-registers stand level with the top's at FF, and the top's hold buffers fell
-from 4,259 (8.58% of its cell area) to 1,453 (3.36%).
+Release 1.5 carries revision 2 of the unit (`STATUS.FILL_ERROR` and `ID`
+0x4446_5502), made as a change in metal and vias on the spare cells of
+release 1.4's routed top. Release 1.4 is commit 6c03ca7 and carries
+revision 1 with spare cells in every level. Both are signed off: every
+level of release 1.4 and revision 2's own configuration give SIGNOFF PASS,
+and PASS under `--release`. Their figures come from the release runs in a
+clean clone (records `runs/release_1_4.rst` and `runs/release_1_5.rst`),
+and every own check passes in them. One own check misses: the hand-off's
+model check finds the front end's model 10.38 ps off at one fill input at
+SS, against its 10 ps bound, in both releases (`signoff/pending`, key
+`model-check`, and section Release 1.4).
 
-| level | sign-off | figures (release run, commit 83a0cc9) |
+| level | sign-off | figures (release run, commit 6c03ca7; revision 2 at ef562a3) |
 |---|---|---|
-| `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +72.5 ps, hold +7.0 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
-| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +58.8 ps, hold +5.1 ps, drop 0.61% (4.30 mV, `VSS`), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
-| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +48.6 ps, hold +11.5 ps, drop 1.68% (11.8 mV) with every partition's power (207.4 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
+| `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +92.1 ps, hold +4.9 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
+| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +76.2 ps, hold +5.3 ps, drop 0.61% (4.30 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
+| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +49.9 ps, hold +9.5 ps, drop 1.68% (11.76 mV) with every partition's power (207.3 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
+| `dfu_top-rev2` | SIGNOFF PASS with its frozen table, and PASS under `--release` | setup +44.7 ps, hold +9.5 ps, drop 1.68%, 207.3 mW, 96.7% and 95% of mutants; 32 spares used, 64 nets rerouted, no cell added or moved |
 
-The project's own checks all pass in that run, `make clock-budgets`
-included. `make handoff` writes the views with the scan chains in shift
+`make handoff` writes the views with the scan chains in shift
 order and files of the constraints for one corner, and checks every
 delivered timing model against its routed level (`make model-check`).
 `make handoff-sta` reads every delivered constraint file in OpenSTA and
@@ -57,7 +58,20 @@ deck ran on a sample of windows, and the flow's own final reports pick each
 level's port reference before the wires are extracted, so their port slacks
 differ from sign-off's (*Thiers-DFU integration*, section Delivered
 constraints). The independent reading of the hold plan and its seventeen
-cases are in `doc/design_review.rst` (HP1 to HP17).
+cases are in `doc/design_review.rst` (HP1 to HP17), and that of the spare
+plan and revision 2, with what was done for each of its 24 cases, follows
+them (SR1 to SR24).
+
+Spares and revision 2: the three flops that revision 2 uses stand outside
+the scan chains, so scan does not test the flag's logic and patterns must
+mask `apb_prdata` bit 3 after a `STATUS` read. Four nets that gained a pin
+lost their old wires on M5 to M7, so the change is held to unchanged wires
+only on M8 and M9. Sign-off counts four cells added and three removed where
+the project's comparison by place finds only the three renamed flops, and
+the fourth was not traced. For releases 1.4 and 1.5 `make handoff-sta`,
+`make scan-shift-timed` and the integration guide's generated tables were
+not run again; those tables still name the release 1.3 layouts. The last
+CI dry runs, from clean clones with an empty home at ef562a3 and 519e6e8, passed in 30 minutes and about the same on a machine loaded with release runs, against an aim of 20.
 
 `make place-dfu_top` passes its own constraint check (run with 4 threads
 at commit 4d13f2e). The layout tool's `check_setup` still lists the first
@@ -81,6 +95,28 @@ The RTL is frozen at commit 8f480b0, the last change to `rtl/`, and the
 testbench is locked as it stands. From here an RTL change needs a reason
 from a sign-off report, a review finding or a failing test (specification,
 section RTL freeze).
+
+## Release 1.5
+
+| item | |
+|---|---|
+| revision | 2 (`ID` 0x4446_5502) |
+| commit | the spare change and its sign-off from ef562a3 on release 1.4's build; own checks and hand-off again at 519e6e8 |
+| change | `eco/rev2/spares.tcl` on 32 spares of the top (3 flops, 17 gates and a tie-high on the APB side, the flag's set term and hold pads), mapped and routed by `flow/lib/spare_eco.tcl` with every other net held; new wires on M2 to M4 only (record `runs/flow_spare_change.rst`) |
+| sign-off | `signoff/dfu_top_rev2.toml` (the top's locked limits, the changed layout, the patched RTL, a frozen table against release 1.4): SIGNOFF PASS with `--record`, PASS under `--release` |
+| own checks | flat setup +53.4 ps func and +628.6 ps scan at SS (target at least +30), hold +20.5 / +6.2 ps, insertion 448.1 / 299.2 ps, spread 38.9 / 39.8 ps, `query_ready` branch 128.4 ps, clock budgets, scan shift through 8 chains, reset check on the routed netlists, spare check with used spares, layer comparison: pass |
+| hand-off | `make rev2-handoff`: 40 views, manifest naming revision 2; its model check fails on the front end as in release 1.4 |
+
+## Release 1.4
+
+| item | |
+|---|---|
+| revision | 1 (`ID` 0x4446_5501) |
+| commit | 6c03ca7 (hand-off again at 519e6e8 on the same layouts) |
+| spares | 12, 37 and 27 groups of 18 spares in the bank, front end and top, 3.0%, 1.5% and 1.9% of their cell area, every register within 41 um of each kind (plan 60 um); record `runs/flow_spares.rst` |
+| sign-off | every level SIGNOFF PASS with `--record` in one `make signoff` in the Makefile's own order (77 minutes from an empty build); `--release`: `dfu_bank`, `dfu_fe` and `dfu_top` PASS |
+| own checks | all pass, `make spare-check` included; top's hold buffers 1,328 (3.09%), against release 1.3's 1,453 |
+| hand-off | `make handoff`: 40 views and manifest; its model check fails at one front-end arc (10.38 ps against 10 ps at SS, pessimistic for setup), listed as open. `make handoff-sta`, `make scan-shift-timed` and the regeneration of the integration guide's tables were not run for this release |
 
 ## Release 1.3
 
@@ -164,7 +200,9 @@ Release 1.0 signed off the partitions in one column, 210.006 x 489.24 um
 
 ## Targets
 
-Figures are from the release 1.3 run at commit 83a0cc9. Flat figures come
+Figures are from the release 1.4 run at commit 6c03ca7, and the
+revision 2 layout of release 1.5 gives the same figures but where its
+section says otherwise. Flat figures come
 from the project's own checks with every partition read flat
 (`runs/targets.csv`, run `targets_flat`), the partitions' from run
 `targets_partitions`. Every figure that involves an SRAM pin rests on the
@@ -172,14 +210,14 @@ macros' typical-only timing (10% derate), so those are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +43.0 ps (func), +620.4 ps (scan); sign-off bank +72.5 ps, front end +58.8 ps, top +48.6 ps | `targets_flat`, sign-off |
-| hold at SS and FF | met flat | flat +19.3 ps SS, +6.9 ps FF (func and scan); sign-off bank +7.0 ps, front end +5.1 ps, top +11.5 ps | `targets_flat`, sign-off |
-| hold buffers | under 10% of cell area | bank 6.65%, front end 3.28%, top 3.36% (1,453, by crossing in `doc/hold_buffers.inc`) | `targets_partitions`, `targets_flat`, `make hold-buffers` |
-| insertion, top clock pin to any flop or SRAM pin | 595 ps | 456.4 ps at SS, 302.2 ps at FF, flat | `targets_flat` |
-| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); delivery within 15 ps of the view's latency at SS; every register group, the top's own included, within 20 ps of the groups' mean at SS and FF | front end 226.2 ps, bank 210.9 ps; delivered 186.9 ps (latency 190) and 214.8 to 219.4 ps (latency 220); largest offset -13.7 ps (front end, SS) | `make clock-budgets` |
-| skew across core-clock flops | 100 ps | flat 38.9 ps at SS, 22.0 ps at FF | `targets_flat` |
-| `query_ready` branch | 120 to 170 ps | 133.7 ps at SS | `targets_flat` |
-| SLVT share | at most 28% | bank 0.12%, front end 3.41%, top 3.86%, unit 2.55% | `targets_partitions`, `targets_flat` |
+| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +55.2 ps (func), +628.6 ps (scan); sign-off bank +92.1 ps, front end +76.2 ps, top +49.9 ps | `targets_flat`, sign-off |
+| hold at SS and FF | met flat | flat +20.5 ps SS, +6.2 ps FF (func and scan); sign-off bank +4.9 ps, front end +5.3 ps, top +9.5 ps | `targets_flat`, sign-off |
+| hold buffers | under 10% of cell area | bank 5.86%, front end 3.02%, top 3.09% (1,328, by crossing in `doc/hold_buffers.inc`) | `targets_partitions`, `targets_flat`, `make hold-buffers` |
+| insertion, top clock pin to any flop or SRAM pin | 595 ps | 448.2 ps at SS, 299.2 ps at FF, flat | `targets_flat` |
+| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); delivery within 15 ps of the view's latency at SS; every register group, the top's own included, within 20 ps of the groups' mean at SS and FF | front end 227.0 ps, bank 198.1 ps at most; delivered 194.9 ps (latency 190) and 213.5 to 216.0 ps (latency 220); largest offset +15.3 ps (front end, FF) | `make clock-budgets` |
+| skew across core-clock flops | 100 ps | flat 38.9 ps at SS, 39.8 ps at FF | `targets_flat` |
+| `query_ready` branch | 120 to 170 ps | 128.4 ps at SS | `targets_flat` |
+| SLVT share | at most 28% | bank 0.03%, front end 3.25%, top 3.07%, unit 2.25% | `targets_partitions`, `targets_flat` |
 | starting utilization | 52% | bank 51.92%, front end 52.60% | `targets_partitions` |
 | channels between partitions | at most 12 um | 11.89 um widest | `targets_flat` |
 | die area | at most 85,000 um2 | 82,217 um2, 1.86 to 1 | sign-off goals |
@@ -188,18 +226,18 @@ macros' typical-only timing (10% derate), so those are estimates.
 | DRC | no class beyond a stock block's | no marker outside the stock classes at any level (the top's deck ran on 176 of its 880 windows) | sign-off |
 | scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists, and with SDF at SS and FF (`make scan-shift-timed`) | `make scan-shift`, `make scan-shift-timed` |
 | four-state reset | no unknown control output | passes, and the two planted faults are caught | `make reset-check` |
+| spares | every register within 60 um of each kind of spare; mix and ties as planned | bank 40.9 um, front end 26.4 um, top 28.4 um (43.9 um after revision 2) | `make spare-check`, `make spare-check-rev2` |
+| revision 2 change | spares only, no cell added or moved, flat setup at least +30 ps at SS | 32 spares, none added or moved, 64 nets, new wires on M2 to M4; flat +53.4 ps | `runs/release_1_5.rst` |
 
-Release 1.2's, 1.1's and 1.0's figures stand in their records
-(`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`) and in their sections
+Release 1.3's, 1.2's, 1.1's and 1.0's figures stand in their records
+(`runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`) and in their sections
 above.
 
 Revision 2 adds the sticky `STATUS.FILL_ERROR` bit and reads `ID` as
 0x4446_5502. The RTL stays frozen at revision 1, and revision 2 is kept as
-patches in [eco/rev2](eco/rev2/README.rst), for a metal-only ECO of the
-routed top (*Thiers-DFU descriptor fetch unit*, section Revision 2). Only
-its source checks have run so far: sign-off's design, bench, coverage and
-mutant groups, the patched testbench with its rejection cases, and its
-mutants in the simulator. Its mutant draw leaves one control survivor of
+patches in [eco/rev2](eco/rev2/README.rst), with its gate-level change on
+the spares in `eco/rev2/spares.tcl` (*Thiers-DFU descriptor fetch unit*,
+sections Engineering changes and Revision 2). Its mutant draw leaves one control survivor of
 its own, 104 (the descriptor tag SRAM's chip enable stuck at 1), which
 `make proof-mutant-104` proves to change no output under the
 specification's rules (run record "Mutant survivors").
@@ -218,7 +256,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design, bench, coverage and mutant groups on revision 1 and on revision 2's patched copy, revision 2's testbench with its rejection cases and mutants, the four-state reset check and its faults, the clock-gate rise check against mutant 11, the mutant proofs, the front end through placement with its constraint, floorplan and equivalence checks, and the early sign-off run on every level |
+| `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design, bench, coverage and mutant groups on revision 1, revision 2's patches applied and its testbench run in Verilator and the simulator with its mutants, the four-state reset check and its faults, the clock-gate rise check against mutant 11, the mutant proofs and the refusal cases of 104's, the front end through placement with its constraint, floorplan and spare checks and equivalence, and the early sign-off run on every level |
 | `make bench` | the testbench runs on the RTL, with the clock-gate rise check |
 | `make bench-clock-fault`, `make bench-sim` | the rise check against a copy with the top's mutant 11, in Verilator and in the simulator |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
@@ -226,6 +264,10 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make rev2-rejects` | the copy refusing a patch applied twice, and revision 2's `fill_error` run failing on revision 1's RTL and on two wrong designs |
 | `make rev2-bench-sim`, `make rev2-mutants-sim` | the `fill_error` run in the simulator on the patched copy and on a wrong design, and on each mutant of the new logic |
 | `make rev2-signoff-ci` | sign-off's lock, design, bench, coverage and mutant groups on revision 2 (`signoff/dfu_top_rev2.toml`) |
+| `make spare-check` | every level's spares against the plan (count, mix, area share, reach of each kind, ties and open outputs), with `make spare-check-rejects` refusing three faulty layouts; part of `make signoff`'s own checks |
+| `make final-dfu_top_rev2` | revision 2's spare change on the built top, its final timing and GDS, in `build/dfu_top_rev2` |
+| `make signoff-rev2` | after `make signoff`: the spare change, sign-off of `signoff/dfu_top_rev2.toml` with its figures recorded, and `make rev2-checks` (flat timing, clock budgets, scan shift, reset check on the routed netlists, spare check with used spares, layer comparison, refused inputs) |
+| `make rev2-handoff` | revision 2's views (the base's partitions and the changed top) in `build/rev2_view/handoff`, with a manifest naming the revision |
 | `make place-L`, `cts-L`, `route-L`, `eco-L`, `final-L` | the flow of level L (`dfu_bank`, `dfu_fe`, `dfu_top`) to each stage; the ECO repairs what extraction shows after routing |
 | `make reset-check`, `make scan-shift` | the four-state reset check and the scan shift simulation |
 | `make scan-shift-timed` | the scan shift with the layout's delays: every routed level's SDF at SS and FF, then the shift testbench with the cells' timing checks at both corners side by side, about 10 to 13 minutes (*Thiers-DFU integration*, section Timed shift). `make scan-shift-timed-rejects` shows it failing on two copies of the top's FF SDF whose chain 6 misses hold, and refusing logs with a partition unannotated or its cells unmatched |
