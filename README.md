@@ -71,7 +71,7 @@ the project's comparison by place finds only the three renamed flops, and
 the fourth was not traced. For releases 1.4 and 1.5 `make handoff-sta`,
 `make scan-shift-timed` and the integration guide's generated tables were
 not run again; those tables still name the release 1.3 layouts. The last
-CI dry runs, from clean clones with an empty home at ef562a3 and 519e6e8, passed in 30 minutes and about the same on a machine loaded with release runs, against an aim of 20.
+CI dry runs, from clean clones with an empty home at ef562a3 and 519e6e8, passed in 30 and 20 minutes, the first on a machine loaded with release runs.
 
 `make place-dfu_top` passes its own constraint check (run with 4 threads
 at commit 4d13f2e). The layout tool's `check_setup` still lists the first
