@@ -91,7 +91,8 @@
       "+test=sram_random +sram_random +sram_poison=00001234",
       "+test=tag_flip +tag_flip_writes=ffffff000fff +tag_flip_bit=33",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=fill_error"
     ]
   },
   "spec": "doc/specification.rst",

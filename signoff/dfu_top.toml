@@ -89,6 +89,11 @@ scheme = "synchroniser"
 from = ["query_ready", "u_reset_ctrl.link_up"]
 reason = "status levels READY and LINK_UP, read over APB through dfu_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_buffer.fill_error_flag"]
+reason = "sticky FILL_ERROR level, set on clk and cleared only by the core reset, read over APB through its own dfu_sync"
+
 # The ready register has its own early branch for the port's pin budget
 [[timing.offset]]
 name = ["query_ready$_DFF_P_"]

@@ -35,6 +35,18 @@ module dfu_l2_model
   bit stale = 0;
   int line_latency [line_t];
 
+  // Beats that carry an error: 0 the first only, 1 the second only, 2 both, -1 at random.
+  // With error_noise, l2_fill_error is random in every cycle without a beat.
+  int error_pick = -1;
+  bit error_noise = 0;
+
+  // Error beats forced onto the pins, for FILL_ERROR around link-down: a first beat in
+  // every cycle from now until the link has gone down and come up again, and in that
+  // first cycle up only with force_at_rise
+  bit force_until_rise = 0;
+  bit force_at_rise = 0;
+  bit force_seen_down;
+
   // Counts since the last rise of l2_link_up
   int request_owed;
   int beat_credits;
@@ -156,7 +168,7 @@ module dfu_l2_model
       read.ready = cycle + longint'(error_latency);
     end
     if (is_error(read.line)) begin
-      pick = $urandom_range(2, 0);
+      pick = error_pick >= 0 ? error_pick : $urandom_range(2, 0);
       read.error_first = (pick != 1);
       read.error_second = (pick != 0);
     end
@@ -236,6 +248,9 @@ module dfu_l2_model
         l2_fill_tag = 6'($urandom_range(3, 0));
         l2_fill_last = 1'($urandom);
       end
+      if (stale && error_noise) begin
+        l2_fill_error = 1'($urandom);
+      end
     end else begin
       if (!link) begin
         request_owed = 0;
@@ -285,6 +300,34 @@ module dfu_l2_model
           gap_left = beat_gap > 0 ? $urandom_range(beat_gap, 0) : 0;
         end
       end
+    end
+
+    if (error_noise && l2_fill_valid !== 1'b1) begin
+      l2_fill_error = 1'($urandom);
+    end
+
+    // Forced error beats
+    if (force_until_rise) begin
+      if (l2_link_up !== 1'b1) begin
+        force_seen_down = 1'b1;
+      end
+      if (force_seen_down && l2_link_up === 1'b1) begin
+        force_until_rise = 1'b0;
+        force_seen_down = 1'b0;
+      end
+      if (force_until_rise || force_at_rise) begin
+        l2_fill_valid = 1'b1;
+        l2_fill_last = 1'b0;
+        l2_fill_error = 1'b1;
+      end
+      if (!force_until_rise) begin
+        force_at_rise = 1'b0;
+      end
+    end
+
+    // Reference of STATUS.FILL_ERROR, from what the DUT takes at the next rising edge
+    if (settled && l2_link_up === 1'b1 && l2_fill_valid === 1'b1 && l2_fill_error === 1'b1) begin
+      note_error_beat($realtime + fill_error_clk_ns / 2.0);
     end
   end
 

@@ -33,8 +33,13 @@ module dfu_apb_regs
 
   // Status levels from the core
   input  logic                           core_ready,
-  input  logic                           core_link_up
+  input  logic                           core_link_up,
+  input  logic                           core_fill_error
 );
+
+  // Revision 2. DFU_ID in the package keeps revision 1's value, because the
+  // partitions are built from that package and their views must not change.
+  localparam logic [7:0] REVISION = 8'h02;
 
   // Access decode
   logic write_done;
@@ -147,6 +152,14 @@ module dfu_apb_regs
     .data_out(link_sync)
   );
 
+  logic fill_error_sync;
+
+  dfu_sync u_fill_error_sync (
+    .clk(pclk),
+    .data_in(core_fill_error),
+    .data_out(fill_error_sync)
+  );
+
   // Read decode
   logic [31:0] read_data;
   logic        address_error;
@@ -155,11 +168,11 @@ module dfu_apb_regs
     read_data = '0;
     address_error = 1'b0;
     case (apb_paddr)
-      ADDR_ID: read_data = DFU_ID;
+      ADDR_ID: read_data = {DFU_ID[31:8], REVISION};
       ADDR_CONTROL: read_data[0] = commit_pending || commit_req;
       ADDR_HEAP_BASE_LO: read_data = heap_base_low;
       ADDR_HEAP_BASE_HI: read_data[LINE_WIDTH-33:0] = heap_base_high;
-      ADDR_STATUS: read_data[2:0] = {commit_pending || !commit_idle, link_sync, ready_sync};
+      ADDR_STATUS: read_data[3:0] = {fill_error_sync, commit_pending || !commit_idle, link_sync, ready_sync};
       ADDR_QUERY_COUNT: read_data = counter_copy[0];
       ADDR_RESULT_COUNT: read_data = counter_copy[1];
       ADDR_HIT_COUNT: read_data = counter_copy[2];

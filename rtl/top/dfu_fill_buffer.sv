@@ -31,7 +31,10 @@ module dfu_fill_buffer
   output logic [FETCH_TAG_WIDTH-1:0]  filled_tag,
   output logic                        filled_error,
   output logic [FILL_INDEX_WIDTH-1:0] filled_index,
-  output logic [DESC_WIDTH-1:0]       filled_desc
+  output logic [DESC_WIDTH-1:0]       filled_desc,
+
+  // Any error beat since the core reset, for STATUS.FILL_ERROR
+  output logic                        fill_error_flag
 );
 
   localparam int CREDIT_WIDTH = $clog2(FILL_BEAT_CREDITS) + 1;
@@ -185,6 +188,15 @@ module dfu_fill_buffer
     filled_tag <= l2_fill_tag;
     filled_error <= fill_failed;
     filled_index <= current_entry;
+  end
+
+  // Sticky fill error
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fill_error_flag <= 1'b0;
+    end else if (beat && l2_fill_error) begin
+      fill_error_flag <= 1'b1;
+    end
   end
 
   // Beat credits, two per released entry, one pulse a cycle

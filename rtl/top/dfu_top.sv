@@ -302,6 +302,8 @@ module dfu_top
     .l2_req_credit(l2_req_credit)
   );
 
+  logic fill_error_flag;
+
   dfu_fill_buffer u_fill_buffer (
     .clk(clk),
     .reset_n(core_reset_n),
@@ -321,7 +323,8 @@ module dfu_top
     .filled_tag(filled_tag),
     .filled_error(filled_error),
     .filled_index(filled_index),
-    .filled_desc(filled_desc)
+    .filled_desc(filled_desc),
+    .fill_error_flag(fill_error_flag)
   );
 
   // Configuration and counters
@@ -382,7 +385,8 @@ module dfu_top
     .counter_ack(counter_ack),
     .counter_snapshot(counter_snapshot),
     .core_ready(query_ready),
-    .core_link_up(l2_link_up)
+    .core_link_up(l2_link_up),
+    .core_fill_error(fill_error_flag)
   );
 
   // The top's own chains are stitched by the flow
