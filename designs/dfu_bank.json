@@ -40,6 +40,7 @@
       "rtl/top/dfu_handshake_answer.sv",
       "rtl/top/dfu_cfg_core.sv",
       "rtl/top/dfu_counters.sv",
+      "rtl/top/dfu_revision_straps.sv",
       "rtl/top/dfu_apb_regs.sv",
       "rtl/top/dfu_req_station.sv",
       "rtl/top/dfu_rsp_station.sv",

@@ -9,13 +9,22 @@ import sys
 import time
 from pathlib import Path
 
-# The RTL instantiates this kit clock gate. Sign-off models kit cells from Liberty, and this
-# stand-in behaves the same for simulation: the enable is latched while the clock is low.
+# The RTL instantiates these kit cells. Sign-off models kit cells from Liberty, and these
+# stand-ins behave the same for simulation: the clock gate latches its enable while the
+# clock is low, and the revision straps' tie cells drive constants.
 CELL_MODELS = """\
 module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   logic enable_latched;
   always_latch if (!CLK) enable_latched = ENA | SE;
   assign GCLK = CLK & enable_latched;
+endmodule
+
+module TIEHIx1_ASAP7_75t_L (output logic H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_L (output logic L);
+  assign L = 1'b0;
 endmodule
 """
 

@@ -10,6 +10,19 @@ module ICGx1_ASAP7_75t_L (
 );
 endmodule
 
+// Tie cells of the revision straps
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+  assign L = 1'b0;
+endmodule
+
 // SRAMs leave their read data undriven, and the proofs take it as free in every cycle
 module fakeram7_256x32 (
   input  logic        clk,

@@ -39,7 +39,17 @@ module dfu_apb_regs
 
   // Revision 2. DFU_ID in the package keeps revision 1's value, because the
   // partitions are built from that package and their views must not change.
+  // The ID's low byte comes from strap cells, so that a metal-only change can
+  // give the next revision its number.
   localparam logic [7:0] REVISION = 8'h02;
+
+  logic [7:0] revision;
+
+  dfu_revision_straps #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
 
   // Access decode
   logic write_done;
@@ -168,7 +178,7 @@ module dfu_apb_regs
     read_data = '0;
     address_error = 1'b0;
     case (apb_paddr)
-      ADDR_ID: read_data = {DFU_ID[31:8], REVISION};
+      ADDR_ID: read_data = {DFU_ID[31:8], revision};
       ADDR_CONTROL: read_data[0] = commit_pending || commit_req;
       ADDR_HEAP_BASE_LO: read_data = heap_base_low;
       ADDR_HEAP_BASE_HI: read_data[LINE_WIDTH-33:0] = heap_base_high;
