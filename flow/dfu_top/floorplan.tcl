@@ -161,3 +161,41 @@ foreach net [$block getNets] {
   dict incr buffered $kind
 }
 puts "column buffers: [dict get $buffered fill] fill bits, [dict get $buffered request] request wires"
+
+# Revision straps
+# The tie pairs of the ID's revision byte stand side by side in one row at
+# the east end of the APB block, beside the read registers, high cell then
+# low cell for bits 0 to 7. They are fixed and dont_touch from here on, so
+# that no repair merges, copies or removes them, and the next metal-only
+# change finds every pair where this release left it.
+source $flow/lib/rows.tcl
+set strap_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_apb_regs\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> index side]} {
+    lappend strap_cells [list $index [expr {$side eq "high" ? 0 : 1}] $inst]
+  }
+}
+if {[llength $strap_cells] != 16} {
+  error "revision straps: [llength $strap_cells] tie cells, expected 16"
+}
+set strap_cells [lsort -integer -index 0 [lsort -integer -index 1 $strap_cells]]
+set strap_width 0
+foreach entry $strap_cells {
+  incr strap_width [[[lindex $entry 2] getMaster] getWidth]
+}
+lassign [snap_to_row [expr {$die_width - 16.0}] 1.62 [expr {double($strap_width) / $dbu}]] strap_x strap_y strap_orient
+set strap_x [expr {round($strap_x * $dbu)}]
+foreach entry $strap_cells {
+  set inst [lindex $entry 2]
+  $inst setOrient $strap_orient
+  $inst setLocation $strap_x [expr {round($strap_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr strap_x [[$inst getMaster] getWidth]
+}
+puts "revision straps: [llength $strap_cells] tie cells fixed at ([expr {double($strap_x - $strap_width) / $dbu}], $strap_y)"
