@@ -243,6 +243,26 @@ spare-check-rejects: $(BUILD)/dfu_bank/place.def
 	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_untied.def) --expect-fail "spare_g00_xor2_1/B: input not tied"
 	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_moved.def) --expect-fail "um from the nearest flop spare"
 
+# Revision straps of the top against the RTL's REVISION, on the newer of the
+# routed and the placed top. The floorplan fixes them, so they must stand
+# where it put them.
+STRAP_DEF ?= $(shell ls -t $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/place.def 2>/dev/null | head -n 1)
+STRAP_CHECK = $(PYTHON) checks/revision_straps.py --reference $(BUILD)/dfu_top/floorplan.def
+
+.PHONY: revision-straps revision-straps-rejects
+revision-straps: $(BUILD)/dfu_top/place.def
+	$(STRAP_CHECK) --def $(STRAP_DEF)
+
+# The check must refuse a bit strapped to the wrong cell of its pair, a pair
+# split apart and a strap cell that is not fixed
+STRAP_CASES := $(BUILD)/straps
+revision-straps-rejects: $(BUILD)/dfu_top/place.def
+	mkdir -p $(STRAP_CASES)
+	$(PYTHON) tests/cases/revision_strap_faults.py $(BUILD)/dfu_top/place.def $(STRAP_CASES)
+	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_wrong_cell.def --expect-fail "bit 1: strapped to the tie-low cell"
+	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_split_pair.def --expect-fail "bit 5: u_apb_regs"
+	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_unfixed.def --expect-fail "placed, not fixed"
+
 # The check must reject a bank whose west SRAM has its pins against the die edge
 .PHONY: check-floorplan-rejects
 check-floorplan-rejects:
