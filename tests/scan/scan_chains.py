@@ -11,7 +11,9 @@ from netlist import kit_outputs, read_netlist
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|SL|R)$")
 
 # Spare flops stand outside the chains with SE on their group's tie cell,
-# used or not
+# used or not. A spare change renames the spare flops it uses, and only its
+# mapping report lets such a flop stand outside; every other flop of the
+# design must be on a chain.
 SPARE_FLOP = re.compile(r"^spare_g\d+_flop_\d+$")
 SPARE_TIE = re.compile(r"^spare_g\d+_tie$")
 
@@ -150,7 +152,19 @@ def spare_tied(design, module, instance):
     return end[0] == "cell" and SPARE_TIE.match(end[1]) is not None and end[2].startswith("TIELO")
 
 
-def check_enables(design, failures, spares):
+def used_spares(path):
+    """Names that a spare change's mapping report gives the spare flops it used."""
+    names = set()
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) < 7:
+            raise ValueError(f"unparsed line of {path}: {line.strip()}")
+        if fields[1] == "flop":
+            names.add(fields[-1])
+    return names
+
+
+def check_enables(design, failures, spares, renamed):
     """Every scan flop and clock gate takes SE from scan_en, through buffers or inverter pairs."""
     counts = {"flop": 0, "gate": 0, "spare": 0}
     for module in design.modules.values():
@@ -158,7 +172,7 @@ def check_enables(design, failures, spares):
             if instance.master in design.modules:
                 pins = [("scan_en", instance.pins.get("scan_en", [""])[0])]
             elif cell_kind(instance.master) == "flop" and (SPARE_FLOP.match(instance.name)
-                                                           or spare_tied(design, module, instance)):
+                                                           or instance.name.lstrip("\\").strip() in renamed):
                 if not spare_tied(design, module, instance):
                     failures.append(f"{module.name}/{instance.name} is a spare flop with SE off its tie cell")
                 spares.add(instance.name)
@@ -187,6 +201,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--flops", help="chain and name of every chained flop, one a line")
     parser.add_argument("--order", help="every chain in shift order, with the state of each flop")
+    parser.add_argument("--mapping", help="a spare change's mapping report, whose used spare flops stand outside")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -237,7 +252,8 @@ def main():
     every_flop = [name for _, _, name in design.cells(design.top, "flop")]
     every_gate = [name for _, _, name in design.cells(design.top, "gate")]
     spares = set()
-    counts = check_enables(design, failures, spares)
+    renamed = used_spares(arguments.mapping) if arguments.mapping else set()
+    counts = check_enables(design, failures, spares, renamed)
     unchained = [name for name in every_flop if name not in chained and name.split("/")[-1] not in spares]
     if unchained:
         failures.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")

@@ -17,6 +17,20 @@ def chain_flops(design, module_name, port):
     return [instance for context, instance in reversed(flops) if not context]
 
 
+def chained_flop(design, module_name, text):
+    """The chained flop of a module whose name holds the text, and the flop after it."""
+    for port in design.modules[module_name].port_bits("input"):
+        if not port.startswith("scan_in"):
+            continue
+        flops = chain_flops(design, module_name, port)
+        for position, flop in enumerate(flops):
+            if text in flop.name:
+                if position + 1 == len(flops):
+                    sys.exit(f"{flop.name} ends its chain, so no flop can take its place")
+                return flop, flops[position + 1]
+    sys.exit(f"no chained flop of {module_name} holds '{text}' in its name")
+
+
 def sdf_name(name):
     """An instance name as the SDF writes it, with special characters escaped."""
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name.lstrip("\\").strip())
@@ -78,6 +92,10 @@ def main():
             second = chain_flops(design, module_name, words[3])[int(words[4]) - 1]
             edits[first] = re.search(r"\.SI\(([^()]*)\)", text[second.start:second.end]).group(1)
             edits[second] = re.search(r"\.SI\(([^()]*)\)", text[first.start:first.end]).group(1)
+        elif words[0] == "drop":
+            flop, following = chained_flop(design, module_name, words[1])
+            edits[following] = re.search(r"\.SI\(([^()]*)\)", text[flop.start:flop.end]).group(1)
+            edits[flop] = ""
         elif words[0] in ("late_clock", "hold_limit"):
             if not arguments.sdf:
                 sys.exit(f"{arguments.case}: {words[0]} needs --sdf")
