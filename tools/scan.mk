@@ -10,8 +10,15 @@ SCAN_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_CASES = $(wildcard tests/cases/scan_*.txt)
 SCAN_BENCH = $(CURDIR)/tests/scan/scan_shift_tb.sv
 
-# Routed netlist of a level where there is one, else the placed one
-scan_netlist = $(firstword $(wildcard $(BUILD)/$1/final.v) $(BUILD)/$1/place.v)
+# The newer of a level's routed and placed netlists, so that a placement
+# run after an older route is the one shifted
+scan_netlist = $(shell ls -t $(BUILD)/$1/final.v $(BUILD)/$1/place.v 2>/dev/null | head -n 1)
+
+# A spare change's mapping report, whose used spare flops may stand outside
+# the chains under their new names
+SCAN_SPARE_MAPPING ?=
+scan_trace = $(PYTHON) tests/scan/scan_chains.py --kit-models $(SCAN_KIT_MODELS) \
+  $(if $(SCAN_SPARE_MAPPING),--mapping $(SCAN_SPARE_MAPPING))
 
 # $(call scan_copy,FOLDER): the netlists are copied first, because the layout
 # may rewrite them while the simulation runs
@@ -23,7 +30,7 @@ scan_copy = rm -rf $1 && mkdir -p $1 && \
 # to the exit codes of the last two
 scan_run = $(PYTHON) tests/scan/cell_models.py --kit-models $(SCAN_KIT_MODELS) \
   --macro-liberty $(SCAN_MACRO_LIBS) --out $1/cells.v $(addprefix $1/,$(addsuffix .v,$(SCAN_LEVELS))) || exit 1; \
-  $(PYTHON) tests/scan/scan_chains.py --kit-models $(SCAN_KIT_MODELS) --header $1/scan_chains.svh \
+  $(scan_trace) --header $1/scan_chains.svh \
   --report $1/trace.rpt $(addprefix $1/,$(addsuffix .v,$(SCAN_LEVELS))) > /dev/null; trace=$$?; \
   test -s $1/scan_chains.svh || exit 1; \
   printf '%s\n' cells.v $(addsuffix .v,$(SCAN_LEVELS)) $(SCAN_BENCH) > $1/files.f; \
@@ -57,6 +64,28 @@ scan-shift-rejects:
 	  else \
 	    echo "$$case: not rejected"; exit 1; \
 	  fi; \
+	done
+
+# Each case takes a flop of the design off its chain and joins the flops on
+# either side, so the chain still shifts and only the trace can refuse it.
+# It must fail with the case's expect lines.
+SCAN_TRACE_CASES = $(wildcard tests/cases/chain_*.txt)
+
+.PHONY: scan-trace-rejects
+scan-trace-rejects:
+	test -n "$(SCAN_TRACE_CASES)"
+	@for case in $(SCAN_TRACE_CASES); do \
+	  folder=$(SCAN_DIR)/$$(basename $$case .txt); \
+	  $(call scan_copy,$$folder) || exit 1; \
+	  $(PYTHON) tests/scan/scan_fault.py --kit-models $(SCAN_KIT_MODELS) --folder $$folder $$case || exit 1; \
+	  if $(scan_trace) --header $$folder/scan_chains.svh --report $$folder/trace.rpt \
+	    $(addprefix $$folder/,$(addsuffix .v,$(SCAN_LEVELS))) > /dev/null; then \
+	    echo "$$case: not rejected"; exit 1; fi; \
+	  grep -e '^FAULT' -e '^SCAN TRACE' $$folder/trace.rpt; \
+	  sed -n 's/^expect //p' $$case | while read -r pattern; do \
+	    grep -E -- "$$pattern" $$folder/trace.rpt > /dev/null || { echo "no line matches: $$pattern"; exit 1; }; \
+	  done || exit 1; \
+	  echo "$$case: rejected"; \
 	done
 
 # Timed scan shift
