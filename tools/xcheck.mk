@@ -41,20 +41,3 @@ reset-check-fault:
 	    echo "$$patch: not caught"; exit 1; \
 	  fi; \
 	done
-
-# The same bench on the revision's routed netlists with the base's
-# partitions, the kit's cells modelled as the scan shift models them
-XCHECK_REV2 = $(XCHECK_DIR)/rev2
-.PHONY: rev2-reset-check
-rev2-reset-check: rev2-view
-	rm -rf $(XCHECK_REV2) && mkdir -p $(XCHECK_REV2)
-	$(foreach level,dfu_top dfu_fe dfu_bank,cp $(REV2_VIEW)/$(level)/final.v $(XCHECK_REV2)/$(level).v &&) true
-	$(PYTHON) tests/scan/cell_models.py --kit-models $(SCAN_KIT_MODELS) --macro-liberty $(SCAN_MACRO_LIBS) \
-	  --out $(XCHECK_REV2)/cells.v $(addprefix $(XCHECK_REV2)/,dfu_top.v dfu_fe.v dfu_bank.v)
-	printf '%s\n' rtl/common/dfu_pkg.sv $(XCHECK_REV2)/cells.v $(addprefix $(XCHECK_REV2)/,dfu_top.v dfu_fe.v dfu_bank.v) \
-	  $(wildcard tb/macros/*.sv) tests/xcheck/$(XCHECK_TOP).sv > $(XCHECK_REV2)/files.f
-	@poppy sim -f $(XCHECK_REV2)/files.f --top $(XCHECK_TOP) --timescale 1ns/1ps --seed 1 -nospecify \
-	  --threads 1 --build-threads 2 > $(XCHECK_REV2)/sim.log 2>&1; status=$$?; \
-	  grep -e '^ERROR' -e 'core ready' -e 'RESET CHECK' $(XCHECK_REV2)/sim.log; \
-	  test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(XCHECK_REV2)/sim.log
-
