@@ -19,28 +19,24 @@ include checks/mutants/mutants.mk
 include tools/mutants.mk
 include tools/bench_sim.mk
 
-.PHONY: help ci signoff-ci rev2-signoff-ci early-ci mutant-proofs signoff signoff-dfu_bank signoff-dfu_fe signoff-dfu_top
+.PHONY: help ci signoff-ci early-ci mutant-proofs signoff signoff-dfu_bank signoff-dfu_fe signoff-dfu_top
 
 help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       testbench runs on the RTL, with the clock-gate rise check"
 	@echo "make bench-clock-fault, bench-sim  the rise check against mutant 11, in Verilator and the simulator"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make rev2-bench  revision 2's testbench on the patched copy of the sources (eco/rev2)"
-	@echo "make rev2-rejects  revision 2's copy and fill_error run failing on wrong inputs"
-	@echo "make rev2-bench-sim, rev2-mutants-sim  the fill_error run in the simulator, and on mutants of the new logic"
-	@echo "make rev2-signoff-ci  sign-off's source groups on revision 2"
+	@echo "make fill-error-sim, fill-error-mutants-sim  the fill_error run in the simulator, on wrong designs and on mutants"
 	@echo "make mutant-proofs  proofs that the surviving mutants change no output"
-	@echo "make proof-mutant-104-rejects  the proof of revision 2's mutant 104 failing on mutants that do change outputs"
+	@echo "make proof-mutant-104-rejects  the proof of mutant 104 failing on mutants that do change outputs"
 	@echo "make place-L, final-L  flow of level L to placement or to GDS"
+	@echo "make revision-straps  the top's revision straps against the RTL, on the newer of its routed and placed DEF"
+	@echo "make eco-src, eco-bench, spare-change ECO=NAME  an engineering change's patched sources, bench and spare change"
 	@echo "make signoff     every level to GDS, sign-off at each level and the own checks"
 
 # Sign-off groups that need only the sources
 signoff-ci:
 	signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-
-rev2-signoff-ci: $(ECO_REV2_DESIGN)
-	signoff run signoff/dfu_top_rev2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rev2_design
 
 # Constraints and taps before routing: the placed front end, the synthesized bank and top
 early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/synth.v views-dfu_bank views-dfu_fe
@@ -51,11 +47,9 @@ early-ci: $(BUILD)/dfu_fe/place.def $(BUILD)/dfu_bank/synth.v $(BUILD)/dfu_top/s
 # Surviving mutants that sign-off's own proof leaves undecided
 mutant-proofs: proof-mutant-102 proof-mutant-110 proof-mutant-104
 
-# Revision 2's testbench and the simulator's runs of its new logic land
-# with every change. Its sign-off source groups and refused inputs run with
-# the revision's own checks (make rev2-checks).
-ci: signoff-ci rev2-bench rev2-bench-sim rev2-mutants-sim reset-check reset-check-fault \
-  bench-sim bench-clock-fault mutant-proofs proof-mutant-104-rejects ci-flow early-ci
+ci: signoff-ci fill-error-sim fill-error-mutants-sim reset-check reset-check-fault \
+  bench-sim bench-clock-fault mutant-proofs proof-mutant-104-rejects ci-flow early-ci \
+  revision-straps revision-straps-rejects scan-trace-rejects
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
@@ -64,7 +58,8 @@ ci: signoff-ci rev2-bench rev2-bench-sim rev2-mutants-sim reset-check reset-chec
 # checks, each step with its log in build/signoff/steps/.
 SIGNOFF_FIRST := signoff-run-dfu_bank signoff-run-dfu_fe
 SIGNOFF_SECOND := signoff-run-dfu_top own-checks
-OWN_CHECKS := targets-partitions targets-flat clock-budgets hold-buffers spare-check scan-shift reset-check
+OWN_CHECKS := targets-partitions targets-flat clock-budgets hold-buffers spare-check scan-shift reset-check \
+  revision-straps
 
 # Each level's run writes its figures into runs/signoff.csv, which later runs
 # (and the release bars) compare with. SIGNOFF_ARGS_LEVEL replaces that.
@@ -177,4 +172,4 @@ hold-buffers-rejects: $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/final.v $(BLOC
 .PHONY: rejects
 rejects: check-floorplan-rejects check-constraints-rejects targets-rejects handoff-rejects handoff-sdc-rejects \
   model-check-rejects handoff-corner-rejects handoff-sta-rejects doc-rejects clock-budgets-rejects m7-tracks-rejects \
-  hold-buffers-rejects
+  hold-buffers-rejects revision-straps-rejects scan-trace-rejects

@@ -14,9 +14,12 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--copy", required=True, help="folder that holds the patched rtl/, tb/ and model/")
     parser.add_argument("--run", action="append", default=[], help="plusargs of a bench run to add")
+    parser.add_argument("--runs", help="a file of bench runs to add, one plusargs entry a line")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    if arguments.runs:
+        arguments.run += [line.strip() for line in Path(arguments.runs).read_text().splitlines() if line.strip()]
     design = json.loads(Path(arguments.design).read_text())
     copy = Path(arguments.copy)
 

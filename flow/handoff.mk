@@ -1,7 +1,8 @@
 # Views for chip integration, and the documents generated from the layouts
 
 HANDOFF := $(BUILD)/handoff
-REVISION ?= 1
+# The revision that the views carry, as the APB registers give it to the ID's straps
+REVISION ?= $(shell sed -n 's/.*localparam logic \[7:0\] REVISION = 8.h\([0-9a-fA-F]*\);.*/\1/p' rtl/top/dfu_apb_regs.sv)
 HANDOFF_MODES := func scan
 RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))

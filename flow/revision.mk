@@ -1,122 +1,49 @@
-# Revision 2: a metal-only change on the routed top of the base release.
-# The partitions and their views are the base's, unchanged.
+# Spare change: a change's gate-level patch (eco/NAME/spares.tcl) mapped
+# onto the spares of the routed top, in build/dfu_top_NAME. The partitions
+# keep their views.
 
-REV2 := $(BUILD)/dfu_top_rev2
-REV2_PATCH := eco/rev2/spares.tcl
-REV2_SCRIPTS := flow/lib/kit.tcl flow/lib/spare_eco.tcl flow/dfu_top/setup.tcl flow/dfu_top/route.tcl
+SPARE_CHANGE = $(BUILD)/dfu_top_$(ECO)
+SPARE_PATCH = eco/$(ECO)/spares.tcl
+SPARE_SCRIPTS := flow/lib/kit.tcl flow/lib/spare_eco.tcl flow/dfu_top/setup.tcl flow/dfu_top/route.tcl
 
-.PRECIOUS: $(REV2)/eco.sum $(REV2)/eco.odb $(REV2)/final.odb $(REV2)/final.def $(REV2)/final.v \
-  $(REV2)/final.spef $(REV2)/final.gds
+.PRECIOUS: $(BUILD)/dfu_top_%/eco.sum $(BUILD)/dfu_top_%/eco.odb $(BUILD)/dfu_top_%/final.odb \
+  $(BUILD)/dfu_top_%/final.def $(BUILD)/dfu_top_%/final.v $(BUILD)/dfu_top_%/final.spef $(BUILD)/dfu_top_%/final.gds
 
-$(REV2)/eco.sum: $(BUILD)/dfu_top/final.odb FORCE
-	$(call content_sum,$(BUILD)/dfu_top/final.def $(REV2_PATCH) $(REV2_SCRIPTS))
+$(SPARE_CHANGE)/eco.sum: $(BUILD)/dfu_top/final.odb FORCE
+	@test -n "$(ECO)" && test -f $(SPARE_PATCH) || { echo "name a change with a gate-level patch: ECO=NAME"; exit 1; }
+	$(call content_sum,$(BUILD)/dfu_top/final.def $(SPARE_PATCH) $(SPARE_SCRIPTS))
 
-$(REV2)/eco.odb: $(REV2)/eco.sum
-	mkdir -p $(REV2)/logs
-	$(call layout_env,dfu_top) BUILD_DIR=$(abspath $(REV2)) ECO_BASE=$(abspath $(BUILD)/dfu_top/final.odb) \
-	  ECO_PATCH=$(abspath $(REV2_PATCH)) $(call layout,flow/lib/spare_eco.tcl,$(REV2)/logs/spare_eco.log)
-	@cat $(REV2)/reports/spare_eco_mapping.rpt
+$(SPARE_CHANGE)/eco.odb: $(SPARE_CHANGE)/eco.sum
+	mkdir -p $(SPARE_CHANGE)/logs
+	$(call layout_env,dfu_top) BUILD_DIR=$(abspath $(SPARE_CHANGE)) ECO_BASE=$(abspath $(BUILD)/dfu_top/final.odb) \
+	  ECO_PATCH=$(abspath $(SPARE_PATCH)) $(call layout,flow/lib/spare_eco.tcl,$(SPARE_CHANGE)/logs/spare_eco.log)
+	@cat $(SPARE_CHANGE)/reports/spare_eco_mapping.rpt
 
-$(REV2)/final.odb: $(REV2)/eco.odb $(FINAL_SCRIPTS)
-	$(call layout_env,dfu_top) BUILD_DIR=$(abspath $(REV2)) $(call layout,flow/lib/final.tcl,$(REV2)/logs/final.log)
-	@cat $(REV2)/reports/final_summary.rpt
+$(SPARE_CHANGE)/final.odb: $(SPARE_CHANGE)/eco.odb $(FINAL_SCRIPTS)
+	$(call layout_env,dfu_top) BUILD_DIR=$(abspath $(SPARE_CHANGE)) \
+	  $(call layout,flow/lib/final.tcl,$(SPARE_CHANGE)/logs/final.log)
+	@cat $(SPARE_CHANGE)/reports/final_summary.rpt
 
-$(REV2)/final.def $(REV2)/final.v $(REV2)/final.spef: $(REV2)/final.odb ;
+$(SPARE_CHANGE)/final.def $(SPARE_CHANGE)/final.v $(SPARE_CHANGE)/final.spef: $(SPARE_CHANGE)/final.odb ;
 
-$(REV2)/final.gds: $(REV2)/final.def flow/lib/gds_merge.py $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
-	$(PYTHON_EXE) flow/lib/gds_merge.py --def $(REV2)/final.def --out $@ \
+$(SPARE_CHANGE)/final.gds: $(SPARE_CHANGE)/final.def flow/lib/gds_merge.py \
+  $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
+	$(PYTHON_EXE) flow/lib/gds_merge.py --def $(SPARE_CHANGE)/final.def --out $@ \
 	  $(addprefix --lef ,$(abspath $(BLOCK_LEFS_dfu_top))) \
 	  $(addprefix --block-gds ,$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)) \
-	  > $(REV2)/logs/gds.log 2>&1 || { tail -20 $(REV2)/logs/gds.log; exit 1; }
+	  > $(SPARE_CHANGE)/logs/gds.log 2>&1 || { tail -20 $(SPARE_CHANGE)/logs/gds.log; exit 1; }
 
-runs/dfu_top_rev2_final.png: $(REV2)/final.def
-	QT_QPA_PLATFORM=offscreen MACROS="" BLOCK_LEFS="$(abspath $(BLOCK_LEFS_dfu_top))" \
-	  PICTURE_DEF=$(REV2)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_dfu_top) \
-	  openroad -no_splash -exit flow/lib/picture.tcl > $(REV2)/logs/picture_final.log 2>&1
+# The change's own checks: its used spares against the plan with every other
+# spare still free and within reach, the wires and vias it touched layer by
+# layer, and the revision straps against the patched RTL
+.PHONY: spare-change spare-change-checks
+spare-change: $(SPARE_CHANGE)/final.odb $(SPARE_CHANGE)/final.gds
 
-# The patched RTL synthesized as the base was, for equivalence with the
-# changed layout. Its netlist is not laid out.
-REV2_SYNTH := $(BUILD)/eco/rev2/synth
-
-$(REV2_SYNTH)/synth.v: export SYNTH_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_REV2_DESIGN))
-$(REV2_SYNTH)/synth.v: export SYNTH_SDC = $(call sdc,dfu_top)
-$(REV2_SYNTH)/synth.v: export SYNTH_MACROS =
-$(REV2_SYNTH)/synth.v: export SYNTH_BLACKBOXES = $(BLACKBOXES_dfu_top)
-$(REV2_SYNTH)/synth.v: export SYNTH_BOX_LIBS = $(BLOCK_LIBS_SS_dfu_top)
-$(REV2_SYNTH)/synth.v: $(ECO_REV2_DESIGN) tools/synth.tcl $(call sdc_files,dfu_top) $(BLOCK_LIBS_SS_dfu_top)
-	$(call synthesize_into,dfu_top,$(REV2_SYNTH))
-
-.PHONY: final-dfu_top_rev2 spare-check-rev2
-final-dfu_top_rev2: $(REV2)/final.odb $(REV2)/final.gds
-
-# The revision's spares are listed as used, and every other spare of the
-# top must still be free and within reach
-spare-check-rev2: $(REV2)/final.def
-	$(call SPARE_CHECK,dfu_top,$(REV2)/final.def) \
-	  --mapping $(REV2)/reports/spare_eco_mapping.rpt --json $(BUILD)/spares/dfu_top_rev2.json
-
-# Checks of the revision's layout with the base's partitions. A view folder
-# holds the partitions' and the revision's outputs under the level names, so
-# the base's checks read it as they read a build.
-REV2_VIEW := $(BUILD)/rev2_view
-.PHONY: rev2-view rev2-flat rev2-clock-budgets rev2-scan-shift rev2-checks spare-check-rev2-rejects rev2-layers
-
-rev2-view: $(REV2)/final.odb
-	rm -rf $(REV2_VIEW) && mkdir -p $(REV2_VIEW)
-	$(foreach part,$(PARTITIONS),ln -s $(abspath $(BUILD)/$(part)) $(REV2_VIEW)/$(part) &&) true
-	ln -s $(abspath $(REV2)) $(REV2_VIEW)/dfu_top
-
-# The run's stamp, which the clock budgets read, names the copies it timed.
-# Its figures go to a table in the view folder, so that runs/targets.csv
-# keeps the base's.
-rev2-flat: rev2-view
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) $(addprefix targets-copy-,$(LEVELS))
-	$(PYTHON) checks/targets/run_stamp.py --run rev2_flat --build $(REV2_VIEW) --inputs $(REV2_VIEW)/targets/inputs \
-	  --table $(REV2_VIEW)/targets.csv --out $(REV2_VIEW)/targets/targets_flat.json $(LEVELS)
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) TARGET_RUN=rev2_flat TARGET_TABLE=$(REV2_VIEW)/targets.csv \
-	  targets-timing-dfu_top targets-clock-dfu_top
-
-rev2-clock-budgets: rev2-flat
-	$(PYTHON) checks/clock_budgets.py --build $(REV2_VIEW) --out $(REV2_VIEW)/clock_budgets.inc
-
-rev2-scan-shift: rev2-view
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) scan-shift
-
-# Wires and vias that the change touched, layer by layer, and any net that
-# it did not route but whose wires moved
-rev2-layers: $(REV2)/final.def
-	$(PYTHON) checks/layer_diff.py --base $(BUILD)/dfu_top/final.def --changed $(REV2)/final.def \
-	  --nets $(REV2)/reports/spare_eco_nets.rpt --json $(REV2)/reports/layers.json
-
-rev2-checks: spare-check-rev2 spare-check-rev2-rejects rev2-layers rev2-flat rev2-clock-budgets rev2-scan-shift \
-  rev2-reset-check rev2-rejects
-
-# A used spare with an input taken off its net must be refused
-spare-check-rev2-rejects: $(REV2)/final.def
-	mkdir -p $(BUILD)/spares/cases
-	sed 's/( spare_g25_aoi21_1 A1 )//' $(REV2)/final.def > $(BUILD)/spares/cases/rev2_open_input.def
-	$(call SPARE_CHECK,dfu_top,$(BUILD)/spares/cases/rev2_open_input.def) \
-	  --mapping $(REV2)/reports/spare_eco_mapping.rpt --expect-fail "spare_g25_aoi21_1/A1: input of a used spare left open"
-
-# Hand-off of revision 2: the base's views of the partitions and the
-# revision's top, from the view folder. The layouts there are taken as
-# built, so the flow's rules for them are not run again.
-REV2_KEEP := $(foreach level,$(LEVELS),$(addprefix $(REV2_VIEW)/$(level)/,final.odb final.def final.v final.spef final.gds)) \
-  $(foreach part,$(PARTITIONS),$(addprefix $(REV2_VIEW)/$(part)/,$(part)_ss.lib $(part)_tt.lib $(part)_ff.lib $(part).lef))
-.PHONY: rev2-handoff
-rev2-handoff: rev2-view $(REV2)/final.gds
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) REVISION=2 $(addprefix -o ,$(REV2_KEEP)) handoff
-
-# Sign-off of revision 2 after make signoff: the change on the released top,
-# the command with its own configuration, then the revision's own checks.
-# Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_ARGS_dfu_top_rev2 ?= --record
-.PHONY: signoff-rev2
-signoff-rev2: final-dfu_top_rev2 $(REV2_SYNTH)/synth.v $(ECO_REV2_DESIGN)
-	@mkdir -p $(BUILD)/signoff/steps; failed=""; \
-	signoff run signoff/dfu_top_rev2.toml -j 5 $(SIGNOFF_ARGS_dfu_top_rev2) --out $(BUILD)/signoff/dfu_top_rev2 \
-	  > $(BUILD)/signoff/steps/signoff-rev2.log 2>&1 || failed="$$failed sign-off"; \
-	tail -3 $(BUILD)/signoff/steps/signoff-rev2.log; \
-	$(MAKE) --no-print-directory -k rev2-checks > $(BUILD)/signoff/steps/rev2-checks.log 2>&1 || failed="$$failed rev2-checks"; \
-	tail -3 $(BUILD)/signoff/steps/rev2-checks.log; \
-	if [ -n "$$failed" ]; then echo "revision 2 failed:$$failed"; exit 1; fi; echo "every step of revision 2 passed"
+spare-change-checks: $(SPARE_CHANGE)/final.def $(ECO_DESIGN)
+	mkdir -p $(BUILD)/spares
+	$(call SPARE_CHECK,dfu_top,$(SPARE_CHANGE)/final.def) \
+	  --mapping $(SPARE_CHANGE)/reports/spare_eco_mapping.rpt --json $(BUILD)/spares/dfu_top_$(ECO).json
+	$(PYTHON) checks/layer_diff.py --base $(BUILD)/dfu_top/final.def --changed $(SPARE_CHANGE)/final.def \
+	  --nets $(SPARE_CHANGE)/reports/spare_eco_nets.rpt --json $(SPARE_CHANGE)/reports/layers.json
+	$(PYTHON) checks/revision_straps.py --def $(SPARE_CHANGE)/final.def --rtl $(ECO_SRC)/rtl/top/dfu_apb_regs.sv \
+	  --reference $(BUILD)/dfu_top/final.def

@@ -1,4 +1,4 @@
-// Revision 2's mutant 104, the tag SRAM's chip enable held high
+// Mutant 104, the tag SRAM's chip enable held high
 module dfu_tag_enable_proof
   import dfu_pkg::*;
 (
