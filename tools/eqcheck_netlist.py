@@ -19,7 +19,8 @@ def main():
     if loose:
         wires = "".join(f" wire {port}_removed_{bit or 0};\n" for bit in loose)
         text = re.sub(r"(\bmodule\b[^;]*;\n)", lambda m: m.group(1) + wires, text, count=1)
-    if re.search(rf"\b{port}\b(?!_removed)", text):
+    # A partition's pin of the same name, as in .scan_out(net), is not the port
+    if re.search(rf"(?<![.\w]){port}\b(?!_removed)", text):
         sys.exit(f"{port} is still named in the netlist")
     with open(target, "w") as handle:
         handle.write(text)

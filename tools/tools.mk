@@ -68,3 +68,34 @@ equivalence-dfu_bank equivalence-dfu_fe: equivalence-%: $(BUILD)/%/place.v
 	  tools/eqcheck_job.yaml > $(call eq_dir,$*)/job.yaml
 	cd $(call eq_dir,$*) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -4 eqcheck.log; exit $$status
+
+# Equivalence of the placed top with its RTL, the partitions compared at
+# their pins. Two clocks make the checker leave out its guards against
+# pulses on clocks and resets, so crossings are not judged here. The
+# synthesis stages name the partitions without their ports, so the job
+# takes no hints.
+.PHONY: equivalence-dfu_top equivalence-dfu_top-rejects
+eq_top_run = cd $1 && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log
+
+# $(call eq_top_setup,FOLDER): the reference and the job
+define eq_top_setup
+rm -rf $1 && mkdir -p $1/in
+gatesyn ref --top dfu_top $(addprefix --lib ,$(call eq_libs,dfu_top)) $(addprefix --blackbox ,$(BLACKBOXES_dfu_top)) \
+  --remove-port scan_out -o $1/in/reference.v $(RTL_FILES) > $1/reference.log 2>&1 || { tail -5 $1/reference.log; exit 1; }
+sed "s|@LIBS@|$(call yaml_list,$(call eq_libs,dfu_top))|" tools/eqcheck_top_job.yaml > $1/job.yaml
+endef
+
+equivalence-dfu_top: $(BUILD)/dfu_top/place.v
+	$(call eq_top_setup,$(call eq_dir,dfu_top))
+	$(PYTHON) tools/eqcheck_netlist.py $(BUILD)/dfu_top/place.v $(call eq_dir,dfu_top)/in/netlist.v scan_out
+	$(call eq_top_run,$(call eq_dir,dfu_top)); exit $$status
+
+# A top with revision bit 1 strapped to its tie-low cell must be found not equivalent (exit 1)
+equivalence-dfu_top-rejects: $(BUILD)/dfu_top/place.v
+	$(call eq_top_setup,$(call eq_dir,dfu_top)_strap)
+	$(PYTHON) tests/cases/strap_swapped_netlist.py $(BUILD)/dfu_top/place.v $(call eq_dir,dfu_top)_strap/swapped.v
+	$(PYTHON) tools/eqcheck_netlist.py $(call eq_dir,dfu_top)_strap/swapped.v $(call eq_dir,dfu_top)_strap/in/netlist.v scan_out
+	$(call eq_top_run,$(call eq_dir,dfu_top)_strap); \
+	  if [ $$status -ne 1 ]; then echo "a top with a bit on the wrong strap gave exit $$status, expected 1"; exit 1; fi; \
+	  echo "refused as expected: revision bit 1 on its tie-low cell"
+
