@@ -49,7 +49,7 @@ mutant-proofs: proof-mutant-102 proof-mutant-110 proof-mutant-104
 
 ci: signoff-ci fill-error-sim fill-error-mutants-sim reset-check reset-check-fault \
   bench-sim bench-clock-fault mutant-proofs proof-mutant-104-rejects ci-flow early-ci \
-  revision-straps revision-straps-rejects scan-trace-rejects
+  revision-straps revision-straps-rejects scan-trace-rejects equivalence-dfu_top equivalence-dfu_top-rejects
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
