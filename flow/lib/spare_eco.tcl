@@ -13,6 +13,12 @@ read_db $::env(ECO_BASE)
 source $flow/$block_name/setup.tcl
 source $flow/$block_name/route.tcl
 source $::env(ECO_PATCH)
+# A patch that only re-straps the revision has no cells
+foreach name {patch_cells patch_drives} {
+  if {![info exists $name]} {
+    set $name {}
+  }
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -325,6 +331,55 @@ foreach {register cell} $patch_drives {
   set iterm [pin_of $register D]
   move_pin $iterm [dict get $outputs $cell]
   puts "patch: $register/D now on [[dict get $outputs $cell] getName]"
+}
+
+# Revision straps
+# Each bit of the ID's revision byte that the patch gives another value
+# moves its net to the other tie cell of its pair, and that cell's idle net
+# to the cell left behind. Both cells and nets are dont_touch, which is
+# lifted for the move alone.
+if {[info exists patch_revision]} {
+  set straps [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_apb_regs\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> index side]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set straps $index $side $iterm
+        }
+      }
+    }
+  }
+  for {set index 0} {$index < 8} {incr index} {
+    if {![dict exists $straps $index high] || ![dict exists $straps $index low]} {
+      error "patch: revision bit $index has no pair of tie cells"
+    }
+    set want [expr {($patch_revision >> $index) & 1 ? "high" : "low"}]
+    set from [dict get $straps $index [expr {$want eq "high" ? "low" : "high"}]]
+    set to [dict get $straps $index $want]
+    set bit_net [$from getNet]
+    if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] + [$bit_net getBTermCount] < 2} {
+      continue
+    }
+    set idle_net [$to getNet]
+    set held [list [$from getInst] [$to getInst] $bit_net]
+    if {$idle_net ne "NULL"} {
+      lappend held $idle_net
+    }
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+    $from disconnect
+    if {$idle_net ne "NULL"} {
+      $to disconnect
+      $from connect $idle_net
+    }
+    $to connect $bit_net
+    foreach object $held {
+      $object setDoNotTouch 1
+    }
+    dict set changed_nets [$bit_net getName] 1
+    puts "patch: revision bit $index now on [[$to getInst] getName]"
+  }
 }
 
 # Spare flops take the patched RTL's register names, by which sign-off
