@@ -33,6 +33,21 @@ $(SPARE_CHANGE)/final.gds: $(SPARE_CHANGE)/final.def flow/lib/gds_merge.py \
 	  $(addprefix --block-gds ,$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)) \
 	  > $(SPARE_CHANGE)/logs/gds.log 2>&1 || { tail -20 $(SPARE_CHANGE)/logs/gds.log; exit 1; }
 
+# The patched RTL synthesized as the base was, for equivalence with the
+# changed layout in the change's sign-off. Its netlist is not laid out.
+ECO_SYNTH = $(ECO_COPY)/synth
+
+$(ECO_SYNTH)/synth.v: export SYNTH_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+$(ECO_SYNTH)/synth.v: export SYNTH_SDC = $(call sdc,dfu_top)
+$(ECO_SYNTH)/synth.v: export SYNTH_MACROS =
+$(ECO_SYNTH)/synth.v: export SYNTH_BLACKBOXES = $(BLACKBOXES_dfu_top)
+$(ECO_SYNTH)/synth.v: export SYNTH_BOX_LIBS = $(BLOCK_LIBS_SS_dfu_top)
+$(ECO_SYNTH)/synth.v: $(ECO_DESIGN) tools/synth.tcl $(call sdc_files,dfu_top) $(BLOCK_LIBS_SS_dfu_top)
+	$(call synthesize_into,dfu_top,$(ECO_SYNTH))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/synth.v
+
 # The change's own checks: its used spares against the plan with every other
 # spare still free and within reach, the wires and vias it touched layer by
 # layer, and the revision straps against the patched RTL
