@@ -88,7 +88,8 @@ def read_def(path):
 
 
 def pin_layers(wiring, box, units):
-    """Layers of the wire ends, patches and vias that fall inside a cell's box."""
+    """Layers of the wires, patches and via cuts that reach into a cell's box. A via is
+    counted by its cut alone, since its pads lie on the layers of the shapes it joins."""
     layers = set()
     for segment in re.split(r"\bNEW\b|\+ ROUTED|\+ FIXED|\+ COVER", wiring):
         match = re.match(r"\s*(M\d+)\s+\( (-?\d+) (-?\d+)", segment)
@@ -106,10 +107,10 @@ def pin_layers(wiring, box, units):
             continue
         via = re.search(r"\)\s+(\S*VIA\S*|via\S*)", segment)
         if via:
-            name = via.group(1)
-            number = re.search(r"(?i)via(\d)", name)
-            layers.add(f"V{number.group(1)[0]}" if number else name)
-        layers.add(layer)
+            number = re.search(r"(?i)via(\d)", via.group(1))
+            layers.add(f"V{number.group(1)}" if number else via.group(1))
+        if not via or second:
+            layers.add(layer)
     return layers
 
 
