@@ -977,20 +977,25 @@ group's own tie-low cell and every output open. The chip sees them only as
 cells in the views. They stand outside the scan chains, their flops have
 no clock until a fix uses them, and they draw leakage alone.
 
-The block is delivered in two revisions. Release 1.4 carries revision 1
-with the spares in place. Release 1.5 carries revision 2, made on release
-1.4's routed top as a change in metal and vias on the spares
+The block has been delivered in two revisions. Release 1.4 carries
+revision 1 with the spares in place. Release 1.5 carries revision 2, made
+on release 1.4's routed top as a change in metal and vias on the spares
 (*Thiers-DFU interface*, section Revisions): ``STATUS`` bit 3
 ``FILL_ERROR`` and ``ID`` 0x4446_5502. The partitions and their views are
-the same in both. The hand-off's ``manifest.json`` gives the revision that
-its views carry, and ``ID`` bits 7:0 give it on silicon.
+the same in both. Release 2.0 builds revision 2 from its sources. The
+hand-off's ``manifest.json`` gives the revision that its views carry, and
+``ID`` bits 7:0 give it on silicon. From release 2.0 those bits come from
+pairs of tie cells beside the APB registers, which a later change in metal
+can re-strap (*Thiers-DFU descriptor fetch unit*, section Revision straps).
 
-Revision 2 uses three spare flops as functional registers outside the
-chains: the flag ``u_fill_buffer.fill_error_flag`` and the two stages of
-its synchronizer ``u_apb_regs.u_fill_error_sync``. Shift leaves them
-alone, and they capture their functional inputs in capture cycles. A
-pattern that reads ``STATUS`` in capture must therefore mask bit 3 of
-``apb_prdata``, and the flag's logic is not tested by scan.
+In release 1.5, revision 2 uses three spare flops as functional registers
+outside the chains: the flag ``u_fill_buffer.fill_error_flag`` and the two
+stages of its synchronizer ``u_apb_regs.u_fill_error_sync``. Shift leaves
+them alone, and they capture their functional inputs in capture cycles. A
+pattern for release 1.5 that reads ``STATUS`` in capture must therefore
+mask bit 3 of ``apb_prdata``, and the flag's logic is not tested by scan.
+From release 2.0 the three are ordinary registers of the top, in chains 6
+and 7, and need no mask.
 
 What was checked and what was not
 =================================

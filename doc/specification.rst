@@ -1226,6 +1226,8 @@ counts and the cancellation at link-down in every run. A run is selected with
    * - ``random``
      - random mix with error lines and L2 timing, and a commit in mid-traffic
        on even seeds (``+seed=1`` and ``+seed=2``)
+   * - ``fill_error``
+     - ``STATUS.FILL_ERROR`` and ``ID`` of revision 2 (section Revision 2)
 
 The project's own runs of the testbench also check, in each kit clock
 gate, that the gated clock rises only at a rising edge of ``clk``, since a
@@ -1259,15 +1261,22 @@ change needs a reason from a sign-off report, a review finding or a failing
 test, and the reason is entered in *Thiers-DFU design review* with the run
 that covers it.
 
+Release 2.0's sources take in revision 2, released before as a change on
+spares (section Revision 2), and the revision straps that give ``ID`` its
+low byte (section Revision straps). These are the only RTL changes since
+the freeze, and the freeze holds again from them.
+
 Engineering changes
 ===================
 
 A functional change after release is made as an engineering change on the
 released routed top. The RTL, model, testbench and flow scripts of the base
-stay as they are, so that ``make`` still rebuilds the base database. The
-change lives in ``eco/`` as patches to the RTL, the model and the
-testbench, which ``make`` applies to a copy, and as a flow stage that runs
-on the released database. The stage maps the changed registers' logic onto
+stay as they are, so that ``make`` still rebuilds the base database. A
+change ``NAME`` lives in ``eco/NAME/`` as patches to the RTL, the model and
+the testbench, which ``make eco-src ECO=NAME`` applies to a copy and ``make
+eco-bench ECO=NAME`` tests, and as a gate-level patch ``spares.tcl`` for a
+flow stage that runs on the released database (``make spare-change
+ECO=NAME``). The stage maps the changed registers' logic onto
 spare cells, connects them and reroutes only the changed nets, so no cell
 is added, moved or removed and the base layers stay as released. The
 partitions keep their released views. The change has a sign-off
@@ -1278,6 +1287,8 @@ at least +30 ps at SS. The base and each revision are released separately,
 and ``ID`` names the revision that a release carries. The change's flow
 stage is called the spare change, to keep it apart from the flow's ECO
 stage, which repairs timing with new cells and runs in every base build.
+The next base takes a released revision into its sources, and its patch
+set is then removed, as release 2.0 did with revision 2.
 
 Revision 2
 ----------
@@ -1296,10 +1307,10 @@ as the counters do, and an APB reset alone leaves it. ``ID`` reads
 0x4446_5502, whose bits 7:0 give the revision (0x01 for revision 1, 0x02 for
 revision 2), so the driver knows which of the two it runs on.
 
-The change will be made on the routed top as a metal-only ECO, with spare
-cells near the fill port on the south edge and near the APB registers on
-the east edge, so the logic is kept to the items below. The partitions do
-not change.
+Revision 2 was first made on the routed top as a metal-only change, with
+spare cells near the fill port on the south edge and near the APB registers
+on the east edge, so the logic is kept to the items below. The partitions
+do not change.
 
 .. list-table::
    :header-rows: 1
@@ -1318,7 +1329,8 @@ not change.
        of the ``STATUS`` read
    * - ``REVISION``
      - ``u_apb_regs``
-     - ``ID`` read as ``{DFU_ID[31:8], 8'h02}``
+     - ``ID`` read as ``{DFU_ID[31:8], 8'h02}``, the low byte from the
+       revision straps since release 2.0
 
 ``DFU_ID`` in ``dfu_pkg`` keeps revision 1's value, because the partitions
 are built from that package and their views must stay as they are. The flag
@@ -1326,23 +1338,99 @@ crosses to ``pclk`` as ``READY`` and ``LINK_UP`` do, so it lags by up to
 three ``pclk`` cycles. *Thiers-DFU interface* gives the bound for a set and
 for a clear.
 
-The frozen sources keep revision 1. Revision 2 is kept as patches against
-them for the RTL, the testbench's reference model and the testbench, and
-``make rev2-src`` applies them to a copy in the build folder. The patched
-testbench checks bit 3 of every ``STATUS`` read against its reference, in
-every run, and adds the run ``fill_error``. That run covers error beats on
-the first beat only and the second only, error beats in every cycle that
-the link is down and one in the first cycle that it is up, an APB reset
-and a core reset alone in mid-traffic with an access right after each, and
-the lag of a set and of a clear against back-to-back reads, swept over the
-``pclk`` period.
+The testbench checks bit 3 of every ``STATUS`` read against its reference,
+in every run, and adds the run ``fill_error``. That run covers error beats
+on the first beat only and the second only, error beats in every cycle that
+the link is down and one in the first cycle that it is up, an APB reset and
+a core reset alone in mid-traffic with an access right after each, and the
+lag of a set and of a clear against back-to-back reads, swept over the
+``pclk`` period. Sign-off's mutant draw takes none of the new logic, so ten
+mutants of it stand in ``tests/cases/rev2_mutant_*`` (the flag, its
+synchronizer, ``STATUS`` bit 3, the revision and the straps), and the
+``fill_error`` run catches every one in the simulator (``make
+fill-error-mutants-sim``). ``make fill-error-sim`` shows it refusing a flag
+that also takes beats while the link is down and a ``FILL_ERROR`` read
+without its synchronizer.
 
-With the patches and configuration of commit 2f10aa4, sign-off's design,
-bench, coverage and mutant groups passed on the patched copy (``make
-rev2-signoff-ci``, 8 min 39 s), and no line or branch of the new logic was
-left uncovered. Sign-off drew no mutant of the new logic, so nine mutants
-of it are kept with the patches for ``make rev2-mutants-sim``, and the
-``fill_error`` run catches all of them in the simulator. The change itself is made on the
-spares of release 1.4's top by the gate-level patch ``eco/rev2/spares.tcl``,
-which sign-off's equivalence holds to the patched RTL as synthesized (run
-record "Revision 2 on spares").
+Release 1.5 made the change on the spares of release 1.4's top by a
+gate-level patch, held to the patched RTL by sign-off's equivalence (run
+record "Revision 2 on spares"), and kept the RTL, model and testbench
+changes as patches against the frozen sources. Release 2.0's sources carry
+them, applied as they stood, so the flag and its synchronizer are ordinary
+registers of the top and stand in chains 6 and 7 with the others.
+
+Revision straps
+---------------
+
+From release 2.0 the low byte of ``ID`` comes from strap cells, so that the
+next metal-only change can give its revision a number without spare logic.
+``dfu_revision_straps`` (instance ``u_apb_regs.u_revision``) holds a
+``TIEHIx1_ASAP7_75t_L`` (``g_bit[N].u_high``) and a ``TIELOx1_ASAP7_75t_L``
+(``g_bit[N].u_low``) for every bit ``N``, and the bit's net reaches the one
+that ``REVISION`` names. The other cell of the pair drives a net with no
+load. Both cells carry the ``keep`` attribute, so synthesis keeps the idle
+one and does not fold the other's constant into the read logic.
+
+The top's floorplan places the sixteen cells in one row at the east end of
+the APB block, beside the ``apb_prdata`` registers and their read logic:
+from (194.022, 1.62) um, 0.162 um each, high cell then low cell for bits 0
+to 7, 2.592 um in all. They are fixed there, and the cells and their nets
+are ``dont_touch`` from the floorplan on, ahead of any repair, so that no
+later step merges, copies, moves or removes them. On the routed top of
+release 2.0's sources (route stage, run record "Release 2.0 sources") each
+bit reaches its cell as below. The via's M1 pad lies on the cell's own M1
+pin, so no M1 shape is drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 24 50
+
+   * - Bit
+     - ``REVISION``
+     - Strapped to
+     - Layers over the cell
+   * - 0
+     - 0
+     - ``u_low``
+     - M2, V1
+   * - 1
+     - 1
+     - ``u_high``
+     - M2, V1
+   * - 2, 5, 6
+     - 0
+     - ``u_low``
+     - M2, M3, V1, V2
+   * - 3, 4, 7
+     - 0
+     - ``u_low``
+     - M2, V1
+
+A flip moves the bit's V1 via and its M2 stub from one pin of the pair to
+the other, 0.162 um away. The router's stub may run on an M2 track that
+only one pin of the pair reaches (bit 0's at y = 1.845 um), and the stub
+then moves to another track with a short M3 jog and its V2 via. The spare change draws a flip when its patch sets
+``patch_revision`` to the new byte. Set ``patch_layers M2-M3`` too, so that
+the stage, which routes the bit's whole net again, keeps it on those
+layers. On the routed top above, revision 3 moved bit 0 that way: one net
+routed again on M2, M3, V1 and V2, no cell changed, and no rule broken
+around the change. A flip therefore takes the masks of M2, M3, V1 and V2 at
+most, and leaves M1 and the cells alone.
+
+The tie cells are kit cells in the RTL, so the equivalence checker finds
+them on both sides and compares them by their Liberty function.
+``make equivalence-dfu_top`` proves the placed top equal to its RTL with the
+straps in place, and refuses a copy whose bit 1 sits on the wrong cell. A
+flipped layout must be held to the patched RTL, whose ``REVISION`` gives the
+new byte. The straps hold no state and stand in no chain. A stuck-at fault
+at a strap net's own value cannot be tested by scan, as on any tie, and the
+other value shows in an ``ID`` read in capture.
+
+``make revision-straps`` reads the newer of the top's routed and placed DEF
+and fails unless every pair is present, fixed, side by side in one row and
+where the floorplan put it, and each bit's net reaches exactly one cell of
+its pair, the one that ``REVISION`` in ``rtl/top/dfu_apb_regs.sv`` names.
+The DEF does not carry ``dont_touch``, so the check holds the cells to
+their fixed places instead. ``make revision-straps-rejects`` shows it
+refusing a bit on the wrong cell, a pair split apart and a cell that is not
+fixed.
