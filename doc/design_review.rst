@@ -1173,6 +1173,9 @@ The figures come from the plan, the kit's Liberty and LEF files and the
 flow's layer resistances and capacitances, since no run was made for this
 reading. The fix and covering columns give what was done afterwards, with
 the runs of the records "Spare cells" and "Revision 2 on spares".
+The ``rev2-*`` and ``spare-check-rev2`` targets named below are those of
+release 1.5 (commit 519e6e8). Release 2.0 builds revision 2 from its
+sources and no longer has them (run record "Release 2.0 sources").
 
 .. list-table::
    :header-rows: 1
