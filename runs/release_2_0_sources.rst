@@ -140,6 +140,13 @@ changed placement is the cause. This top therefore has no final DEF,
 netlist, timing or sign-off, and the strap layers above come from its
 route stage.
 
+Landing checks
+--------------
+
+``.ci/run`` passed from a clean clone at commit 49fc661 with an empty home
+in 25 min 17 s, on a machine that also ran other work. The later commits
+change documents only.
+
 Not run or not passed
 ---------------------
 
