@@ -23,6 +23,7 @@
     "rtl/top/dfu_handshake_answer.sv",
     "rtl/top/dfu_cfg_core.sv",
     "rtl/top/dfu_counters.sv",
+    "rtl/top/dfu_revision_straps.sv",
     "rtl/top/dfu_apb_regs.sv",
     "rtl/top/dfu_req_station.sv",
     "rtl/top/dfu_rsp_station.sv",
@@ -62,6 +63,7 @@
       "rtl/top/dfu_handshake_answer.sv",
       "rtl/top/dfu_cfg_core.sv",
       "rtl/top/dfu_counters.sv",
+      "rtl/top/dfu_revision_straps.sv",
       "rtl/top/dfu_apb_regs.sv",
       "rtl/top/dfu_req_station.sv",
       "rtl/top/dfu_rsp_station.sv",
@@ -91,7 +93,8 @@
       "+test=sram_random +sram_random +sram_poison=00001234",
       "+test=tag_flip +tag_flip_writes=ffffff000fff +tag_flip_bit=33",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=fill_error"
     ]
   },
   "spec": "doc/specification.rst",
