@@ -81,7 +81,8 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
 	$(call layout_env,$*) $(call layout,flow/lib/floorplan.tcl,$(BUILD)/$*/logs/floorplan.log)
 
 # Placement, chains and repair
-PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/spares.tcl flow/lib/scan_stitch.tcl flow/lib/direct_outputs.tcl \
+PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/place.tcl flow/lib/port_buffers.tcl flow/lib/rows.tcl flow/lib/spares.tcl \
+  flow/lib/scan_stitch.tcl flow/lib/direct_outputs.tcl \
   flow/lib/bounded_endpoints.tcl tools/layout_hooks/block_wires.tcl
 
 $(BUILD)/%/place.sum: $(BUILD)/%/floorplan.odb FORCE

@@ -47,3 +47,10 @@ set place_density 0.60
 set spare_tile 40.0
 set spare_registers_per_group 250
 set spare_plan_reach 50.0
+
+# Pin strips
+# The fill bits of one channel are the deepest port buffers: 256 buffers of
+# eight sites with their padding fill 12 rows of the 9.8 um channel at best,
+# and 15 as the legaliser packs them. With the row inset and one row more,
+# spares keep 4.59 um from every edge with pins.
+set pin_strip 4.59

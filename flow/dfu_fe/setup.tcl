@@ -68,3 +68,10 @@ set place_density 0.62
 set spare_tile 40.0
 set spare_registers_per_group 250
 set spare_plan_reach 50.0
+
+# Pin strips
+# The 196 request, fetch and completion pins in the 20 um west of the
+# reorder buffer have the deepest port buffers, five rows of eight sites a
+# buffer with their padding. With the row inset and one row more, spares
+# keep 1.89 um from every edge with pins.
+set pin_strip 1.89

@@ -116,3 +116,10 @@ set place_density 0.55
 set spare_tile 40.0
 set spare_registers_per_group 250
 set spare_plan_reach 50.0
+
+# Pin strips
+# The result bits over each register-file pair of the front end take five
+# rows of port buffers, and the query_ready register stands with its
+# inverter and port buffer 2.7 um inside the north edge. Spares keep that
+# far from every edge with pins.
+set pin_strip 2.7

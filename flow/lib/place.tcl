@@ -47,6 +47,8 @@ set held_cells {}
 if {[info exists direct_outputs]} {
   source $flow/lib/direct_outputs.tcl
 }
+source $flow/lib/rows.tcl
+source $flow/lib/port_buffers.tcl
 
 # Registers of named modules are moved into their regions and held there
 # while the gates are placed and repaired around them. Their gates carry no
@@ -95,7 +97,6 @@ if {[info exists module_regions]} {
 
 # Cells that a level places itself before global placement
 if {[file exists $flow/$block_name/held_cells.tcl]} {
-  source $flow/lib/rows.tcl
   source $flow/$block_name/held_cells.tcl
 }
 if {[llength $held_cells]} {

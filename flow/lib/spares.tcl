@@ -56,6 +56,49 @@ proc spare_centre {registers} {
   return $best
 }
 
+# Pin strips
+# No group stands in the band along an edge that carries pins, which the
+# port buffers and their wires take. A group spreads up to about 2 um from
+# its site when it is legalised, so a site keeps that much more from the edge.
+set spare_group_spread 2.0
+set spare_die_box [$spare_block getDieArea]
+set spare_die [lmap value [list [$spare_die_box xMin] [$spare_die_box yMin] [$spare_die_box xMax] \
+  [$spare_die_box yMax]] {expr {double($value) / $spare_dbu}}]
+set spare_pin_edges {}
+foreach bterm [$spare_block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  foreach edge {S N W E} touches [list [expr {[$box yMin] <= [$spare_die_box yMin]}] \
+    [expr {[$box yMax] >= [$spare_die_box yMax]}] [expr {[$box xMin] <= [$spare_die_box xMin]}] \
+    [expr {[$box xMax] >= [$spare_die_box xMax]}]] {
+    if {$touches && $edge ni $spare_pin_edges} {
+      lappend spare_pin_edges $edge
+    }
+  }
+}
+
+proc spare_clear_of_pins {site} {
+  global spare_die spare_pin_edges pin_strip spare_group_spread
+  lassign $site x y
+  lassign $spare_die x0 y0 x1 y1
+  set clearance [expr {$pin_strip + $spare_group_spread}]
+  if {"S" in $spare_pin_edges} {
+    set y [expr {max($y, $y0 + $clearance)}]
+  }
+  if {"N" in $spare_pin_edges} {
+    set y [expr {min($y, $y1 - $clearance)}]
+  }
+  if {"W" in $spare_pin_edges} {
+    set x [expr {max($x, $x0 + $clearance)}]
+  }
+  if {"E" in $spare_pin_edges} {
+    set x [expr {min($x, $x1 - $clearance)}]
+  }
+  return [list $x $y]
+}
+
 # Groups by tile: one for every spare_registers_per_group registers, each at
 # the middle of an equal share of the tile's registers taken along its
 # longer spread
@@ -76,7 +119,7 @@ foreach key [lsort [dict keys $tiles]] {
   for {set share 0} {$share < $count} {incr share} {
     set first [expr {$share * [llength $members] / $count}]
     set last [expr {($share + 1) * [llength $members] / $count - 1}]
-    lappend spare_sites [spare_centre [lrange $members $first $last]]
+    lappend spare_sites [spare_clear_of_pins [spare_centre [lrange $members $first $last]]]
   }
 }
 
@@ -97,7 +140,7 @@ while {1} {
   if {$farthest_distance <= $spare_plan_reach} {
     break
   }
-  lappend spare_sites $farthest
+  lappend spare_sites [spare_clear_of_pins $farthest]
 }
 
 # Cells of each group, inputs on the group's tie net and outputs open. The
@@ -140,4 +183,4 @@ foreach site $spare_sites {
   incr group_index
 }
 global_connect
-puts "spares: $group_index groups for [llength $spare_registers] registers"
+puts "spares: $group_index groups for [llength $spare_registers] registers, clear of pin strips of [format %.2f $pin_strip] um on edges [join $spare_pin_edges {, }]"
