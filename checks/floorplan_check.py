@@ -86,7 +86,7 @@ def read_def(path):
                 design["die"] = numbers[:4]
             elif stripped.startswith("ROW "):
                 words = stripped.split()
-                design["rows"].append((int(words[3]), int(words[4])))
+                design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
             elif re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS) ", stripped):
                 section = stripped.split()[0]
             elif stripped.startswith("END "):

@@ -223,26 +223,45 @@ check-floorplan-%: $(BUILD)/%/place.def
 	$(PYTHON) checks/floorplan_check.py --level $* --def $(BUILD)/$*/place.def --flow flow \
 	  $(addprefix --lef ,$(BLOCK_LEFS_$*))
 	$(call SPARE_CHECK,$*,$(BUILD)/$*/place.def)
+	$(call PIN_STRIP_CHECK,$*,$(BUILD)/$*/place.def)
 
 # Spare cells of each level against the spare plan, on the placed and on the
 # final layout. An ECO's used spares are listed with --used.
 SPARE_CHECK = $(PYTHON) checks/spare_check.py --level $1 --def $2 $(addprefix --lef ,$(BLOCK_LEFS_$1))
 
+# Port buffers at their pins and spares out of the pin strips. The clocks
+# and the scan enable, which the constraints hold by case analysis, get no
+# port buffer.
+UNBUFFERED_dfu_bank := clk scan_en
+UNBUFFERED_dfu_fe := clk scan_en
+UNBUFFERED_dfu_top := clk pclk scan_en
+PIN_STRIP_CHECK = $(PYTHON) checks/pin_strip_check.py --level $1 --def $2 --flow flow $(addprefix --lef ,$(BLOCK_LEFS_$1)) \
+  $(addprefix --unbuffered ,$(UNBUFFERED_$1))
+
 .PHONY: spare-check spare-check-rejects $(addprefix spare-check-,$(LEVELS))
 $(addprefix spare-check-,$(LEVELS)): spare-check-%: $(BUILD)/%/final.def
 	mkdir -p $(BUILD)/spares
 	$(call SPARE_CHECK,$*,$(BUILD)/$*/final.def) --json $(BUILD)/spares/$*.json
+	$(call PIN_STRIP_CHECK,$*,$(BUILD)/$*/final.def) --json $(BUILD)/spares/$*_pins.json
 
 spare-check: $(addprefix spare-check-,$(LEVELS)) spare-check-rejects
 
-# The check must refuse a spare output that drives a net, a spare input off
-# its tie net and a level whose spares stand out of reach
+# The checks must refuse a spare output that drives a net, a spare input off
+# its tie net, a level whose spares stand out of reach, a port buffer moved
+# away from its pin, a port whose net reaches logic beside its buffer and a
+# spare group in a pin strip
 spare-check-rejects: $(BUILD)/dfu_bank/place.def
 	mkdir -p $(BUILD)/spares/cases
 	$(PYTHON) tests/cases/spare_faults.py $(BUILD)/dfu_bank/place.def $(BUILD)/spares/cases
 	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_connected.def) --expect-fail "spare_g00_nor2_1/Y: output connected"
 	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_untied.def) --expect-fail "spare_g00_xor2_1/B: input not tied"
 	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_moved.def) --expect-fail "um from the nearest flop spare"
+	$(PYTHON) tests/cases/pin_strip_faults.py $(BUILD)/dfu_bank/place.def $(BUILD)/spares/cases
+	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/port_buffer_moved.def) --expect-fail "of fill_data[0] stands"
+	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/port_buffer_bypassed.def) \
+	  --expect-fail "port rsp_valid has no buffer of its own"
+	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_in_strip.def) \
+	  --expect-fail "um from the N edge, inside its pin strip"
 
 # The check must reject a bank whose west SRAM has its pins against the die edge
 .PHONY: check-floorplan-rejects
