@@ -335,8 +335,16 @@ record pins of one half at every second M5 track take 24.6 um, which each
 half of its north edge holds. The front end's query pins stay off the data
 SRAM, whose top lies 1 um below the edge. Its request, fetch and completion
 pins stand in the 20 um west of the reorder buffer, at x = 47.6 to 67.6 um
-in the top, over the west bank column. Every port that switches has a
-buffer of its own.
+in the top, over the west bank column.
+
+Every port that switches has a buffer of its own, placed in the rows
+nearest its pin before global placement and held there. Spare groups keep
+out of a strip along every edge with pins, as deep as the port buffers of
+the level's densest pin group need (*Thiers-DFU descriptor fetch unit*,
+section Spare cells). Where a pin stands beside a macro, its buffer stands in the
+nearest rows: the bank's outer fill pins under the SRAMs, the front end's
+east pins beside the register files and the top's east scan pins beside
+the banks.
 
 Power grid
 ----------

@@ -1080,6 +1080,49 @@ chains are stitched before they are placed. The floorplan check and the
 scan trace count spare flops apart and require their SE pins on a tie
 cell.
 
+No group stands in a pin strip, the band along an edge that carries pins,
+because that band belongs to the port buffers and their wires. Each port
+buffer is placed at the row site nearest its pin before global placement,
+legalised with two free sites on its right, so that the next two sizes up
+still fit in place, and held there through placement and repair. The net
+between pin and buffer is kept from repair, so no step removes the buffer
+or puts a cell ahead of it. A strip is as deep as the level's densest group
+of port buffers needs, with the row inset and one row more. A group's site
+keeps another 2 um from the strip, since legalisation spreads a group by
+about that much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 14 18
+
+   * - Level
+     - Densest group of port buffers
+     - Rows
+     - Strip
+   * - ``dfu_bank``
+     - ``fill_data`` of one channel, 256 buffers in rows 9.8 um long
+     - 12 at best, 15 placed
+     - 4.59 um
+   * - ``dfu_fe``
+     - the 196 request, fetch and completion pins in 20 um
+     - 5
+     - 1.89 um
+   * - ``dfu_top``
+     - the result bits over one register-file pair of the front end, and
+       the ``query_ready`` register 2.7 um inside the north edge
+     - 5
+     - 2.7 um
+
+A buffer takes eight sites with its padding (0.432 um). The bank's fill
+group packs 15 rows deep (4.05 um) across its 9.8 um channel, so a buffer can
+stand about the group's depth plus half the channel's width from the site
+nearest its pin. We therefore hold every port buffer to within 9 um of that
+site, measured along the axes between the centres. The pin itself may lie
+farther from the rows. The bank's outer fill pins lie under the SRAMs, up
+to 8.5 um from the channel, a few front-end pins on the east edge lie
+beside the register files (10.9 um), and four of the top's scan pins lie
+beside the banks, where the top has no rows (45.6 um).
+
 .. list-table::
    :header-rows: 1
    :widths: 16 14 14 16 40
@@ -1092,26 +1135,26 @@ cell.
    * - ``dfu_bank``
      - 1,740
      - 12
-     - 3.3%
+     - 3.2%
      - logic rows around the SRAMs
    * - ``dfu_fe``
      - 8,219
-     - 37
+     - 38
      - 1.6%
      - every logic column
    * - ``dfu_top``
      - 4,463
      - 27
-     - 1.9%
+     - 2.3%
      - south strip next to the L2 pins, APB block at its east end, the
        channels between the front end and the banks and between the bank
        rows, the north strip
 
 The shares are of each level's standard-cell area at placement (run record
-"Spare cells"). The partitions' share is large because their own logic is
-small beside their SRAMs. Every spare input is tied, so spares draw only
+"Port buffers at their pins"). The partitions' share is large because their
+own logic is small beside their SRAMs. Every spare input is tied, so spares draw only
 leakage, 18 nW a group at TT from the timer, about 2.0 uW for the whole
-unit with its four banks (112 groups) against 207 mW.
+unit with its four banks (113 groups) against 207 mW.
 
 A used spare flop takes its clock from the nearest ungated leaf net of
 its domain's tree, found by tracing each leaf back through buffers and
@@ -1130,7 +1173,10 @@ observable in shift, which is listed with each fix.
 spares' area share and the largest distance from a register to the nearest
 unused spare of each kind. It fails on a spare whose input is not on a tie
 net or whose output is connected, unless a fix lists it as used, and on a
-register beyond the reach.
+register beyond the reach. It also runs the pin strip check, which fails
+on a spare cell inside a pin strip, on a port without a buffer of its own
+(the clocks and ``scan_en``, which the constraints hold by case analysis,
+have none) and on a port buffer beyond the bound above.
 
 Latency and port budgets
 ========================
