@@ -165,7 +165,8 @@ puts "column buffers: [dict get $buffered fill] fill bits, [dict get $buffered r
 # Revision straps
 # The tie pairs of the ID's revision byte stand side by side in one row at
 # the east end of the APB block, beside the read registers, high cell then
-# low cell for bits 0 to 7. They are fixed and dont_touch from here on, so
+# low cell for bits 0 to 7, above the south pin strip so that they stand
+# clear of the L2 and APB port buffers. They are fixed and dont_touch from here on, so
 # that no repair merges, copies or removes them, and the next metal-only
 # change finds every pair where this release left it.
 source $flow/lib/rows.tcl
@@ -183,7 +184,7 @@ set strap_width 0
 foreach entry $strap_cells {
   incr strap_width [[[lindex $entry 2] getMaster] getWidth]
 }
-lassign [snap_to_row [expr {$die_width - 16.0}] 1.62 [expr {double($strap_width) / $dbu}]] strap_x strap_y strap_orient
+lassign [snap_to_row [expr {$die_width - 16.0}] [expr {$pin_strip + 2.7}] [expr {double($strap_width) / $dbu}]] strap_x strap_y strap_orient
 set strap_x [expr {round($strap_x * $dbu)}]
 foreach entry $strap_cells {
   set inst [lindex $entry 2]
