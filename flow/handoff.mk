@@ -146,7 +146,7 @@ handoff-corner-rejects: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
 # corner. A failed model check still fails the hand-off, after the manifest
 # has been written with it.
 handoff: $(HANDOFF_FILES) handoff-sdc-check
-	@status=0; $(MAKE) --no-print-directory model-check || status=1; \
+	@status=0; $(MAKE) --no-print-directory $(HOLD_OPTIONS) model-check || status=1; \
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
 	  --modes $(HANDOFF_MODES) --revision $(REVISION) --model-check $(MODEL_CHECK)/report.txt \
 	  --out $(HANDOFF)/manifest.json $(LEVELS) || exit 1; \
@@ -389,7 +389,7 @@ $(HANDOFF_STA_BUILD)/summary.csv: ;
 
 .PHONY: handoff-sta-paths
 handoff-sta-paths: handoff-sta
-	$(MAKE) --no-print-directory $(HANDOFF_STA_PATHS)
+	$(MAKE) --no-print-directory $(HOLD_OPTIONS) $(HANDOFF_STA_PATHS)
 
 # The comparison must refuse a slack that no cause explains, here the bank's
 # req_tag[3] given 5 ps more setup at SS, and a paths file that has lost columns

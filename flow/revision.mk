@@ -2,6 +2,23 @@
 # The partitions and their views are the base's, unchanged.
 
 REV2 := $(BUILD)/dfu_top_rev2
+
+# Layouts held as built
+# A make given HOLD_OPTIONS (-o for every stage file of every level and of
+# the revision's top) remakes no layout, and the makes that it starts get
+# the same options from LAYOUTS_HELD=1, since make passes no -o on. A
+# content sum records its inputs by path, so a view folder's path to an
+# unchanged layout reads as a change and rebuilds the level from synthesis.
+# The top's timing views are not held, because a view folder's top needs
+# them written from its own layout.
+LAYOUT_STAGES := synth.sum synth.v floorplan.sum floorplan.odb floorplan.def place.sum place.odb place.def \
+  place.v cts.sum cts.odb cts.def grt.sum grt.odb grt.def route.sum route.odb route.def eco.sum eco.odb eco.def \
+  eco_first.odb eco_first.def final.sum final.odb final.def final.v final.spef final.gds
+held_layouts = $(foreach level,$(LEVELS) dfu_top_rev2,$(addprefix $1/$(level)/,$(LAYOUT_STAGES))) \
+  $(foreach part,$(PARTITIONS),$(addprefix $1/$(part)/,abstract.sum $(part)_ss.lib $(part)_tt.lib $(part)_ff.lib \
+  $(part).lef))
+HOLD_OPTIONS := $(if $(filter 1,$(LAYOUTS_HELD)),$(addprefix -o ,$(call held_layouts,$(BUILD))))
+
 REV2_PATCH := eco/rev2/spares.tcl
 REV2_SCRIPTS := flow/lib/kit.tcl flow/lib/spare_eco.tcl flow/dfu_top/setup.tcl flow/dfu_top/route.tcl
 
@@ -57,30 +74,52 @@ spare-check-rev2: $(REV2)/final.def
 
 # Checks of the revision's layout with the base's partitions. A view folder
 # holds the partitions' and the revision's outputs under the level names, so
-# the base's checks read it as they read a build.
+# the base's checks read it as they read a build. The view takes the layouts
+# as built: it only links them, and every make on it holds them.
 REV2_VIEW := $(BUILD)/rev2_view
-.PHONY: rev2-view rev2-flat rev2-clock-budgets rev2-scan-shift rev2-checks spare-check-rev2-rejects rev2-layers
+rev2_make = $(MAKE) --no-print-directory BUILD=$(REV2_VIEW) LAYOUTS_HELD=1 \
+  $(addprefix -o ,$(call held_layouts,$(REV2_VIEW)))
+REV2_BUILT := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(level)/,final.odb final.def final.v final.spef \
+  final.gds $(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib)) \
+  $(addprefix $(REV2)/,final.odb final.def final.v final.spef final.gds)
+.PHONY: rev2-view rev2-flat rev2-partitions rev2-clock-budgets rev2-scan-shift rev2-checks spare-check-rev2-rejects \
+  rev2-layers
 
-rev2-view: $(REV2)/final.odb
-	rm -rf $(REV2_VIEW) && mkdir -p $(REV2_VIEW)
-	$(foreach part,$(PARTITIONS),ln -s $(abspath $(BUILD)/$(part)) $(REV2_VIEW)/$(part) &&) true
-	ln -s $(abspath $(REV2)) $(REV2_VIEW)/dfu_top
+# Links are replaced one by one, so that the runs already written in the
+# view stay beside each other
+rev2-view:
+	@missing="$(filter-out $(wildcard $(REV2_BUILT)),$(REV2_BUILT))"; \
+	  if [ -n "$$missing" ]; then echo "not built: $$missing"; exit 1; fi
+	mkdir -p $(REV2_VIEW)
+	$(foreach part,$(PARTITIONS),ln -sfn $(abspath $(BUILD)/$(part)) $(REV2_VIEW)/$(part) &&) true
+	ln -sfn $(abspath $(REV2)) $(REV2_VIEW)/dfu_top
 
 # The run's stamp, which the clock budgets read, names the copies it timed.
 # Its figures go to a table in the view folder, so that runs/targets.csv
 # keeps the base's.
 rev2-flat: rev2-view
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) $(addprefix targets-copy-,$(LEVELS))
+	$(rev2_make) $(addprefix targets-copy-,$(LEVELS))
 	$(PYTHON) checks/targets/run_stamp.py --run rev2_flat --build $(REV2_VIEW) --inputs $(REV2_VIEW)/targets/inputs \
 	  --table $(REV2_VIEW)/targets.csv --out $(REV2_VIEW)/targets/targets_flat.json $(LEVELS)
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) TARGET_RUN=rev2_flat TARGET_TABLE=$(REV2_VIEW)/targets.csv \
-	  targets-timing-dfu_top targets-clock-dfu_top
+	$(rev2_make) TARGET_RUN=rev2_flat TARGET_TABLE=$(REV2_VIEW)/targets.csv \
+	  targets-timing-dfu_top targets-hold-dfu_top targets-clock-dfu_top
+
+# The base's partitions timed alone again in the view, so that the clock
+# note's tables all come from runs on the revision's layouts
+rev2-partitions: rev2-view
+	$(rev2_make) $(addprefix targets-copy-,$(PARTITIONS))
+	$(PYTHON) checks/targets/run_stamp.py --run rev2_partitions --build $(REV2_VIEW) \
+	  --inputs $(REV2_VIEW)/targets/inputs --table $(REV2_VIEW)/targets.csv \
+	  --out $(REV2_VIEW)/targets/targets_partitions.json $(PARTITIONS)
+	$(rev2_make) -k TARGET_RUN=rev2_partitions TARGET_TABLE=$(REV2_VIEW)/targets.csv \
+	  $(addprefix targets-timing-,$(PARTITIONS)) $(addprefix targets-hold-,$(PARTITIONS)) \
+	  $(addprefix targets-clock-,$(PARTITIONS))
 
 rev2-clock-budgets: rev2-flat
 	$(PYTHON) checks/clock_budgets.py --build $(REV2_VIEW) --out $(REV2_VIEW)/clock_budgets.inc
 
 rev2-scan-shift: rev2-view
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) scan-shift
+	$(rev2_make) scan-shift
 
 # Wires and vias that the change touched, layer by layer, and any net that
 # it did not route but whose wires moved
@@ -100,12 +139,19 @@ spare-check-rev2-rejects: $(REV2)/final.def
 
 # Hand-off of revision 2: the base's views of the partitions and the
 # revision's top, from the view folder. The layouts there are taken as
-# built, so the flow's rules for them are not run again.
-REV2_KEEP := $(foreach level,$(LEVELS),$(addprefix $(REV2_VIEW)/$(level)/,final.odb final.def final.v final.spef final.gds)) \
-  $(foreach part,$(PARTITIONS),$(addprefix $(REV2_VIEW)/$(part)/,$(part)_ss.lib $(part)_tt.lib $(part)_ff.lib $(part).lef))
+# built, and the top's timing views are written from the revision's layout.
 .PHONY: rev2-handoff
-rev2-handoff: rev2-view $(REV2)/final.gds
-	$(MAKE) --no-print-directory BUILD=$(REV2_VIEW) REVISION=2 $(addprefix -o ,$(REV2_KEEP)) handoff
+rev2-handoff: rev2-view
+	$(rev2_make) REVISION=2 handoff
+
+# The revision's delivered files read in OpenSTA, and the shift of its
+# routed netlists with the layout's delays
+.PHONY: rev2-handoff-sta rev2-scan-shift-timed
+rev2-handoff-sta: rev2-view
+	$(rev2_make) handoff-sta
+
+rev2-scan-shift-timed: rev2-view
+	$(rev2_make) scan-shift-timed
 
 # Sign-off of revision 2 after make signoff: the change on the released top,
 # the command with its own configuration, then the revision's own checks.
