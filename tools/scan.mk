@@ -87,7 +87,8 @@ $(foreach level,$(SCAN_LEVELS),$(foreach corner,$(SCAN_TIMED_CORNERS),\
   $(eval $(call scan_sdf_rule,$(level),$(corner)))))
 
 # $(call scan_timed_setup,FOLDER): netlist copies with their layouts' sums,
-# timed cell models and the chain trace
+# timed cell models and the chain trace, with the chains in shift order as
+# the hand-off writes them
 scan_timed_setup = rm -rf $1 && mkdir -p $1 && \
   $(foreach level,$(SCAN_LEVELS),cp $(BUILD)/$(level)/final.v $1/$(level).v && \
   echo "$(level): netlist $$(sha256sum < $1/$(level).v | cut -c1-12)," \
@@ -95,7 +96,8 @@ scan_timed_setup = rm -rf $1 && mkdir -p $1 && \
   $(PYTHON) tests/scan/cell_models.py --timed --kit-models $(SCAN_KIT_MODELS) --macro-liberty $(SCAN_MACRO_LIBS) \
   --out $1/cells.v $(addprefix $1/,$(addsuffix .v,$(SCAN_LEVELS))) && \
   $(PYTHON) tests/scan/scan_chains.py --kit-models $(SCAN_KIT_MODELS) --header $1/scan_chains.svh \
-  --report $1/trace.rpt --flops $1/flops.txt $(addprefix $1/,$(addsuffix .v,$(SCAN_LEVELS))) > /dev/null && \
+  --report $1/trace.rpt --flops $1/flops.txt --order $1/order.txt $(addprefix $1/,$(addsuffix .v,$(SCAN_LEVELS))) \
+  > /dev/null && \
   printf '%s\n' cells.v $(addsuffix .v,$(SCAN_LEVELS)) $(SCAN_BENCH) > $1/files.f
 
 # $(call scan_sdf_args,INSTANCE LEVEL,FOLDER,CORNER): a partition copy's own
