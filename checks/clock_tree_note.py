@@ -13,7 +13,8 @@ import common  # noqa: E402
 import doc_blocks  # noqa: E402
 from doc_blocks import fixed, table  # noqa: E402
 
-# Which run times which level: the partitions alone, and the top with every partition read flat
+# Which run's stamp file times which level: the partitions alone, and the top with every partition read
+# flat. A table names the run that its stamp gives, which may be another build's run of the same checks.
 RUN_OF = {"dfu_bank": "targets_partitions", "dfu_fe": "targets_partitions", "dfu_top": "targets_flat"}
 COPIES = ("final.v", "final.spef", "final.def")
 PLACES = ("SRAM inputs", "partition inputs", "partition outputs", "input ports", "scan links", "register paths")
@@ -52,7 +53,7 @@ def port_slacks(folder, port):
     return found
 
 
-def check_run(targets, build, stamp, level, outputs):
+def check_run(build, stamp, level, outputs):
     """The outputs must come from this run and the copies it read must still be the layout in the build."""
     entry = stamp["levels"].get(level)
     if entry is None:
@@ -66,7 +67,7 @@ def check_run(targets, build, stamp, level, outputs):
             raise doc_blocks.DocumentError(f"missing {built}")
         if common.sha256_prefix(built) != recorded:
             raise doc_blocks.DocumentError(f"{built} has changed since run {stamp['run']}; run the target checks again")
-    started = os.path.getmtime(os.path.join(targets, f"{stamp['run']}.json"))
+    started = os.path.getmtime(stamp["file"])
     for path in outputs:
         if not os.path.isfile(path):
             raise doc_blocks.DocumentError(f"missing {path}")
@@ -78,7 +79,7 @@ def spread_text(low, high):
     return f"{fixed(low)} to {fixed(high)}"
 
 
-def insertion_block(clocks, corner):
+def insertion_block(clocks, corner, names):
     rows = []
 
     def add(name, run, entry, kind):
@@ -89,28 +90,28 @@ def insertion_block(clocks, corner):
 
     for level in ("dfu_bank", "dfu_fe"):
         groups = clocks[level]["corners"][corner]["groups"]
-        add(f"``{level}`` alone, registers", RUN_OF[level], groups[level], "registers")
-        add(f"``{level}`` alone, SRAM pins", RUN_OF[level], groups[level], "srams")
+        add(f"``{level}`` alone, registers", names[level], groups[level], "registers")
+        add(f"``{level}`` alone, SRAM pins", names[level], groups[level], "srams")
     groups = clocks["dfu_top"]["corners"][corner]["groups"]
-    add("top registers", "targets_flat", groups["dfu_top"], "registers")
+    add("top registers", names["dfu_top"], groups["dfu_top"], "registers")
     for group in sorted(name for name in groups if name.startswith("u_")):
-        add(f"``{group}`` registers", "targets_flat", groups[group], "registers")
-    add("every register, flat", "targets_flat", groups["flat"], "registers")
-    add("every SRAM pin, flat", "targets_flat", groups["flat"], "srams")
+        add(f"``{group}`` registers", names["dfu_top"], groups[group], "registers")
+    add("every register, flat", names["dfu_top"], groups["flat"], "registers")
+    add("every SRAM pin, flat", names["dfu_top"], groups["flat"], "srams")
     return table(["clock pins", "run", "pins", "least", "mean", "most", "latest late", "spread"], rows)
 
 
-def lead_block(clocks):
+def lead_block(clocks, names):
     rows = []
     for level in ("dfu_bank", "dfu_fe"):
         leads = [clocks[level]["corners"][corner]["groups"][level]["sram_lead"] for corner in ("SS", "FF")]
         count = clocks[level]["corners"]["SS"]["groups"][level]["srams"]["count"]
-        rows.append([f"``{level}`` alone", RUN_OF[level], count] +
+        rows.append([f"``{level}`` alone", names[level], count] +
                     [spread_text(lead["least"], lead["most"]) for lead in leads])
     groups = clocks["dfu_top"]["corners"]
     for group in sorted(name for name in groups["SS"]["groups"] if name.startswith("u_")):
         leads = [groups[corner]["groups"][group]["sram_lead"] for corner in ("SS", "FF")]
-        rows.append([f"``{group}``, flat", "targets_flat", groups["SS"]["groups"][group]["srams"]["count"]] +
+        rows.append([f"``{group}``, flat", names["dfu_top"], groups["SS"]["groups"][group]["srams"]["count"]] +
                     [spread_text(lead["least"], lead["most"]) for lead in leads])
     return table(["partition", "run", "SRAM pins", "lead at SS", "lead at FF"], rows)
 
@@ -211,14 +212,14 @@ def wires_block(structures):
     return table(["tree"] + [f"{layer} (um)" for layer in layers] + ["non-default rule"], rows)
 
 
-def hold_blocks(holds):
+def hold_blocks(holds, names):
     summary = []
     places = []
     for level in ("dfu_bank", "dfu_fe", "dfu_top"):
         rows = holds[level]
         area = float(rows[0]["level_area_um2"]) if rows else 0.0
         hold_area = sum(float(row["area_um2"]) for row in rows)
-        summary.append([f"``{level}``", RUN_OF[level], f"{len(rows):,}", fixed(hold_area), fixed(area),
+        summary.append([f"``{level}``", names[level], f"{len(rows):,}", fixed(hold_area), fixed(area),
                         f"{100.0 * hold_area / area:.2f}%" if area else "no cells"])
         by_place = {}
         for row in rows:
@@ -249,7 +250,7 @@ def runs_block(stamps):
         state = "dirty" if stamp["dirty"] else "clean"
         for level, entry in sorted(stamp["levels"].items()):
             layout = "older than the commit" if entry["stale_stages"] else "matches the commit"
-            rows.append([run, stamp["commit"][:7], state, f"``{level}``", layout] +
+            rows.append([stamp["run"], stamp["commit"][:7], state, f"``{level}``", layout] +
                         [entry["copies"][name] for name in COPIES])
     return table(["run", "commit", "tree", "level", "layout"] + [f"``{name}``" for name in COPIES], rows)
 
@@ -267,7 +268,10 @@ def main():
         doc_blocks.stop(f"the note covers exactly {', '.join(sorted(RUN_OF))}")
 
     try:
-        stamps = {run: load_json(os.path.join(args.targets, f"{run}.json")) for run in set(RUN_OF.values())}
+        stamps = {}
+        for run in set(RUN_OF.values()):
+            stamps[run] = load_json(os.path.join(args.targets, f"{run}.json"))
+            stamps[run]["file"] = os.path.join(args.targets, f"{run}.json")
         clocks = {}
         structures = {}
         holds = {}
@@ -275,23 +279,25 @@ def main():
             folder = os.path.join(args.targets, level)
             outputs = [os.path.join(folder, name) for name in ("clock_summary.json", "clock_structure.json",
                                                                 "hold_buffers.csv")]
-            check_run(args.targets, args.build, stamps[RUN_OF[level]], level, outputs)
+            check_run(args.build, stamps[RUN_OF[level]], level, outputs)
             clocks[level] = load_json(outputs[0])
             structures[level] = load_json(outputs[1])
             holds[level] = read_rows(outputs[2])
             if structures[level]["def_sha256"] != stamps[RUN_OF[level]]["levels"][level]["copies"]["final.def"]:
-                raise doc_blocks.DocumentError(f"{outputs[1]} was read from another DEF than run {RUN_OF[level]}'s")
+                raise doc_blocks.DocumentError(f"{outputs[1]} was read from another DEF than run "
+                                               f"{stamps[RUN_OF[level]]['run']}'s")
         # The partitions' own trees also enter the flat levels
         for part in ("dfu_bank", "dfu_fe"):
-            check_run(args.targets, args.build, stamps["targets_partitions"], part,
+            check_run(args.build, stamps["targets_partitions"], part,
                       [os.path.join(args.targets, part, "clock_structure.json")])
         slacks = port_slacks(os.path.join(args.targets, "dfu_top"), args.port)
-        hold_summary, hold_places = hold_blocks(holds)
+        names = {level: stamps[RUN_OF[level]]["run"] for level in args.levels}
+        hold_summary, hold_places = hold_blocks(holds, names)
         blocks = {
             "runs": runs_block(stamps),
-            "insertion-ss": insertion_block(clocks, "SS"),
-            "insertion-ff": insertion_block(clocks, "FF"),
-            "sram-lead": lead_block(clocks),
+            "insertion-ss": insertion_block(clocks, "SS", names),
+            "insertion-ff": insertion_block(clocks, "FF", names),
+            "sram-lead": lead_block(clocks, names),
             "balance": balance_block(clocks, structures),
             "ready": ready_block(clocks, slacks, args.window),
             "structure": structure_block(structures),
@@ -306,7 +312,8 @@ def main():
     except KeyError as error:
         doc_blocks.stop(f"a target output lacks the figure {error}")
     commits = sorted({stamp["describe"] for stamp in stamps.values()})
-    print(f"{args.doc}: {len(written)} tables from runs {', '.join(sorted(stamps))} at {', '.join(commits)}")
+    print(f"{args.doc}: {len(written)} tables from runs {', '.join(sorted(stamp['run'] for stamp in stamps.values()))} "
+          f"at {', '.join(commits)}")
 
 
 if __name__ == "__main__":

@@ -233,7 +233,7 @@ def note_of(report, check, pattern):
 
 def reports_line(reports, sources):
     """Which sign-off runs a table comes from, by their layouts and commits."""
-    named = ", ".join(f"``{name}`` {report_layout(reports[name], name)} (sources of {sources[name]})"
+    named = ", ".join(f"``{reports[name]['name']}`` {report_layout(reports[name], name)} (sources of {sources[name]})"
                       for name in sorted(reports, key=lambda name: list(COPIES).index(name)))
     return f"From the sign-off reports of the routed layouts {named}."
 
@@ -264,7 +264,7 @@ def drop_block(reports):
                              item["text"])
             if not found:
                 raise DocumentError(f"unparsed drop item {item['name']} of {name}")
-            rows.append([f"``{name}``", item["name"].split("/")[-1], f"{float(found.group(1)):.2f}%",
+            rows.append([f"``{report['name']}``", item["name"].split("/")[-1], f"{float(found.group(1)):.2f}%",
                          found.group(3), f"``{found.group(4)}``", f"{found.group(5)}, {found.group(6)}"])
     return table(["level", "net", "drop", "mV", "worst in", "at (um)"], rows)
 
@@ -275,30 +275,45 @@ def scope_block(reports, figures, levels):
         for name in ("drc_violations", "router_violations"):
             if name not in figures[level]:
                 raise DocumentError(f"the sign-off table has no {name} of {level}")
-        rows.append([f"``{level}``", "DRC and routing", "sign-off's judged markers and the router's violations",
+        rows.append([f"``{reports[level]['name']}``", "DRC and routing",
+                     "sign-off's judged markers and the router's violations",
                      f"{figures[level]['drc_violations']:.0f} and {figures[level]['router_violations']:.0f}"])
     for name, report in sorted(reports.items()):
         windows = note_of(report, "drc", r"ran on (\d+) of the die's (\d+) windows")
         stock = note_of(report, "drc", r"(\d+) markers lie in (\d+) rules that stock blocks break too")
-        rows.append([f"``{name}``", "DRC", f"{int(windows.group(1)):,} of {int(windows.group(2)):,} windows",
+        rows.append([f"``{report['name']}``", "DRC", f"{int(windows.group(1)):,} of {int(windows.group(2)):,} windows",
                      f"{int(stock.group(1)):,} markers in {stock.group(2)} rules that stock blocks also break"])
         note_of(report, "lvs", r"no LVS deck")
-        rows.append([f"``{name}``", "LVS", "metal and vias traced to the cells' pins", "no devices extracted"])
+        rows.append([f"``{report['name']}``", "LVS", "metal and vias traced to the cells' pins", "no devices extracted"])
         workload = re.search(r"on the run test=(\S+), mode (\S+), corner (\S+)",
                              " ".join(item["text"] for item in report["checks"]["power"]["items"]))
         if not workload:
             raise DocumentError(f"the sign-off report of {name} names no workload for power")
-        rows.append([f"``{name}``", "power", f"run ``{workload.group(1)}``, {workload.group(2)} mode, "
+        rows.append([f"``{report['name']}``", "power", f"run ``{workload.group(1)}``, {workload.group(2)} mode, "
                                              f"{workload.group(3)}", "activity without cell delays"])
     return table(["level", "check", "what ran", "note"], rows)
 
 
 def report_layout(report, name):
     """First digits of the SHA-256 of the routed DEF that a sign-off report judged."""
-    recorded = report["inputs"].get(f"build/{name}/final.def")
-    if recorded is None:
-        raise DocumentError(f"the sign-off report of {name} names no build/{name}/final.def")
-    return recorded[:12]
+    if "judged_def" not in report:
+        raise DocumentError(f"the sign-off report of {name} was not matched to a layout")
+    return report["judged_def"][:12]
+
+
+def judged_def(report, build, level):
+    """The level's routed DEF in the build, which must be one that the sign-off report read.
+
+    A revision's report reads its own layout and the base's as well, so the
+    DEF is found by its sum rather than by its path.
+    """
+    path = os.path.join(build, level, "final.def")
+    if not os.path.isfile(path):
+        raise DocumentError(f"missing {path}")
+    built = common.sha256_prefix(path, 64)
+    if built not in [value for key, value in report["inputs"].items() if key.endswith("/final.def")]:
+        raise DocumentError(f"the sign-off report of {report['name']} did not judge {path} ({built[:12]})")
+    return built
 
 
 def table_state(path):
@@ -315,7 +330,7 @@ def sources_block(levels, signoff_table, reports, sources, from_table, abstracts
             ["scan chains", "the chain trace of the routed netlists, "
                             + ", ".join(f"``{level}`` {netlist_sums[level]}" for level in levels)]]
     for name, report in sorted(reports.items()):
-        rows.append([f"cell area, power, drop, verdict and sign-off scope of ``{name}``",
+        rows.append([f"cell area, power, drop, verdict and sign-off scope of ``{report['name']}``",
                      f"its sign-off report (version {report['version']}) of the routed DEF "
                      f"{report_layout(report, name)}, from the sources of commit {sources[name]}"])
     for level, names in sorted(from_table.items()):
@@ -729,8 +744,13 @@ NEEDED_FIGURES = ("power_mw", "ir_drop_pct", "ir_drop_mv", "cell_area_um2", "die
                   "router_violations")
 
 
-def read_reports(items, build, signoff_table, levels):
-    """Figures of each level, the reports, their sources' commits and the figures that only the table gives."""
+def read_reports(items, build, signoff_build, signoff_table, levels):
+    """Figures of each level, the reports, their sources' commits and the figures that only the table gives.
+
+    A level's report may be that of a variant of its configuration, such as
+    a revision (dfu_top-rev2 for dfu_top). Sign-off names its inputs under
+    build/, which stands for signoff_build here.
+    """
     table_figures = read_signoff_table(signoff_table, levels)
     figures = {level: {} for level in levels}
     reports = {}
@@ -741,9 +761,11 @@ def read_reports(items, build, signoff_table, levels):
             raise DocumentError(f"missing sign-off report {path}")
         with open(path) as handle:
             reports[name] = json.load(handle)
-        if reports[name].get("name") != name:
-            raise DocumentError(f"{path} is the report of {reports[name].get('name')}, not of {name}")
-        sources[name] = report_sources(reports[name], build)
+        configuration = reports[name].get("name", "")
+        if configuration != name and not configuration.startswith(f"{name}-"):
+            raise DocumentError(f"{path} is the report of {configuration}, not of {name}")
+        sources[name] = report_sources(reports[name], signoff_build)
+        reports[name]["judged_def"] = judged_def(reports[name], build, name)
         figures[name].update(reports[name].get("figures", {}))
         figures[name]["verdict"] = reports[name]["verdict"]
     missing = [level for level in levels if level not in reports]
@@ -764,6 +786,7 @@ def read_reports(items, build, signoff_table, levels):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--signoff-build", help="folder that sign-off's build/ stands for (default: --build)")
     parser.add_argument("--signoff-table", required=True,
                         help="recorded sign-off figures, for any figure that a level's report lacks")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH",
@@ -793,7 +816,9 @@ def main():
             raise DocumentError(f"missing {def_path}")
         blocks = {}
         if names & SIGNOFF_BLOCKS:
-            figures, reports, sources, from_table = read_reports(args.report, args.build, args.signoff_table, levels)
+            figures, reports, sources, from_table = read_reports(args.report, args.build,
+                                                                 args.signoff_build or args.build,
+                                                                 args.signoff_table, levels)
             limits = {}
             for level in levels:
                 with open(os.path.join("signoff", f"{level}.limits.toml"), "rb") as handle:

@@ -596,6 +596,21 @@ def compare(args):
 
 # Tables of the integration guide
 
+def open_levels(path, key="model-check"):
+    """Levels that an open item of the check names, from a pending list (key, then its text)."""
+    if not path:
+        return set()
+    if not os.path.isfile(path):
+        raise DocumentError(f"missing {path}")
+    named = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if len(words) == 2 and words[0] == key:
+                named.update(re.findall(r"\bdfu_\w+", words[1]))
+    return named
+
+
 def figures(args):
     path = os.path.join(args.dir, "run.json")
     if not os.path.isfile(path):
@@ -603,8 +618,10 @@ def figures(args):
     with open(path) as handle:
         run = json.load(handle)
     failed = [f"{case['level']} {case['mode']} {case['corner']}" for case in run["cases"] if case["verdict"] != "PASS"]
-    if failed:
-        raise DocumentError(f"the model check failed in {', '.join(failed)}")
+    opened = open_levels(args.pending)
+    unopened = [case for case in failed if case.split()[0] not in opened]
+    if unopened:
+        raise DocumentError(f"the model check failed in {', '.join(unopened)}, which no open item names")
     levels = list(run["sums"])
     current = {level: run_inputs(level, run["modes"], run["corners"], args.models, args.handoff, args.build)
                for level in levels}
@@ -618,12 +635,16 @@ def figures(args):
     for case in run["cases"]:
         rows.append([f"``{case['level']}``", case["mode"], case["corner"], f"{case['compared']:,}",
                      f"{case['largest_ps']:+.2f}", "``{}``, {}".format(*case["largest_at"].split(" ", 1)),
-                     f"{case['largest_mean_ps']:+.2f}", case["output_credit_ps"], case["verdict"]])
+                     f"{case['largest_mean_ps']:+.2f}", case["output_credit_ps"],
+                     case["verdict"] if case["verdict"] == "PASS" else f"{case['verdict']} (open)"])
     results = table(["level", "mode", "corner", "arcs", "largest (ps)", "at", "largest mean (ps)",
                      "reference credit (ps)", "verdict"], rows)
     layouts = ", ".join(f"``{level}`` {run['sums'][level][f'{level}/final.odb']}" for level in levels)
     results += (f"\n\nRun at commit {run['commit']} on the routed layouts {layouts} (``final.odb`` sums), "
                 f"bound {run['bound_ps']} ps on any arc and {run['bias_ps']} ps on a group's mean.")
+    if failed:
+        results += (f" The check failed in {', '.join(failed)}, which stands as an open item in "
+                    f"``{args.pending}``.")
 
     listed = {}
     for case in run["cases"]:
@@ -700,6 +721,7 @@ def main():
     doc.add_argument("--handoff", required=True)
     doc.add_argument("--build", required=True)
     doc.add_argument("--doc", required=True)
+    doc.add_argument("--pending", help="open items, whose model-check rows let a failed level's figures be written")
     args = parser.parse_args()
 
     try:

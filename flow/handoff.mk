@@ -319,7 +319,7 @@ model-check-rejects: $(call model_check_files,$(MODEL_CHECK_REJECTS),dfu_bank,fu
 	mkdir -p $(MODEL_CHECK_REJECTS)/views/dfu_bank && cp $(MODEL_CHECK_REJECTS)/dfu_bank/*.lib $(MODEL_CHECK_REJECTS)/views/dfu_bank/
 	cp doc/integration.rst $(MODEL_CHECK_REJECTS)/
 	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(MODEL_CHECK_REJECTS)/views $(MODEL_VIEWS) \
-	  --doc $(MODEL_CHECK_REJECTS)/integration.rst > $(MODEL_CHECK_REJECTS)/figures.log; \
+	  --pending signoff/pending --doc $(MODEL_CHECK_REJECTS)/integration.rst > $(MODEL_CHECK_REJECTS)/figures.log; \
 	  $(call expect_refusal,the guide's generator on other bank models)
 	grep "dfu_bank_ss.lib is no longer the file that the model check read" $(MODEL_CHECK_REJECTS)/figures.log
 
@@ -428,16 +428,23 @@ $(DOC_BUILD)/scan_trace.rpt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v
 	$(PYTHON) tests/scan/scan_chains.py --kit-models $(SCAN_KIT_MODELS) --header $(@D)/scan_chains.svh \
 	  --report $@ $^ > $(@D)/scan_trace.log
 
+# Sign-off's reports of the levels, and the folder that their build/ paths
+# stand for. A view folder of a revision gives other ones.
+DOC_REPORTS ?= $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json)
+DOC_SIGNOFF_BUILD ?= $(BUILD)
+
 integration-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef) $(BUILD)/dfu_top/final.def \
   $(DOC_BUILD)/scan_trace.rpt
-	$(PYTHON) checks/integration_figures.py --build $(BUILD) --signoff-table runs/signoff.csv \
-	  $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
+	$(PYTHON) checks/integration_figures.py --build $(BUILD) --signoff-build $(DOC_SIGNOFF_BUILD) \
+	  --signoff-table runs/signoff.csv $(addprefix --report ,$(DOC_REPORTS)) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
 	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) --doc doc/integration.rst $(LEVELS)
 
-# The model check's tables come from its last run, which must have passed
-# on the views and layouts in the build
+# The model check's tables come from its last run on the views and layouts
+# in the build. A level that failed is written only where an open item in
+# signoff/pending names it, and its rows say so.
 model-check-figures:
-	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(HANDOFF) $(MODEL_VIEWS) --doc doc/integration.rst
+	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(HANDOFF) $(MODEL_VIEWS) \
+	  --pending signoff/pending --doc doc/integration.rst
 
 # Both generators must refuse a build whose bank has changed since the runs
 # behind the tables: a copy of the build with the bank's DEF and LEF edited.
