@@ -145,13 +145,125 @@ rev2-handoff: rev2-view
 	$(rev2_make) REVISION=2 handoff
 
 # The revision's delivered files read in OpenSTA, and the shift of its
-# routed netlists with the layout's delays
+# routed netlists with the layout's delays, whose chains must then be the
+# delivered ones (rev2-scan-mask below)
 .PHONY: rev2-handoff-sta rev2-scan-shift-timed
 rev2-handoff-sta: rev2-view
 	$(rev2_make) handoff-sta
 
 rev2-scan-shift-timed: rev2-view
 	$(rev2_make) scan-shift-timed
+	$(MAKE) --no-print-directory rev2-scan-mask
+
+# Flops of the revision outside the chains. The timed shift's chains must
+# be the delivered ones in the delivered order, and what the flops' state
+# reaches in a capture must be the mask that the integration guide states.
+REV2_OUTSIDE := u_fill_buffer.fill_error_flag$$_DFFE_PP_ u_apb_regs.u_fill_error_sync.stage1_q$$_DFF_P_ \
+  u_apb_regs.u_fill_error_sync.stage2_q$$_DFF_P_
+REV2_MASK := u_apb_regs.apb_prdata[3]$$_DFFE_PP_
+REV2_CHAINS := $(REV2_VIEW)/handoff/dfu_top/dfu_top_scan_chains.txt
+scan_mask = cd tests/scan && $(PYTHON) scan_mask.py --netlist $(abspath $(REV2_VIEW))/handoff/dfu_top/dfu_top.v \
+  --kit-models $(SCAN_KIT_MODELS) $(foreach flop,$(REV2_OUTSIDE),--outside '$(flop)') \
+  $(foreach flop,$(REV2_MASK),--mask '$(flop)') --order $(abspath $1) --report $(abspath $2)
+.PHONY: rev2-scan-mask rev2-scan-mask-rejects
+rev2-scan-mask:
+	$(call scan_mask,$(REV2_CHAINS),$(REV2_VIEW)/scan/mask.rpt) \
+	  $(foreach corner,$(SCAN_TIMED_CORNERS),--shifted $(abspath $(REV2_VIEW))/scan/timed/$(corner)/order.txt)
+
+# The check must refuse a chain file that puts the flag on the chain in the
+# place of the register that it reaches
+REV2_MASK_REJECTS := $(REV2_VIEW)/scan/mask_rejects
+rev2-scan-mask-rejects:
+	rm -rf $(REV2_MASK_REJECTS) && mkdir -p $(REV2_MASK_REJECTS)
+	sed -f tests/cases/scan_mask_flag_chained.sed $(REV2_CHAINS) > $(REV2_MASK_REJECTS)/chains.txt
+	! cmp -s $(REV2_CHAINS) $(REV2_MASK_REJECTS)/chains.txt
+	($(call scan_mask,$(REV2_MASK_REJECTS)/chains.txt,$(REV2_MASK_REJECTS)/report.txt)) \
+	  > $(REV2_MASK_REJECTS)/check.log; $(call expect_miss,a chain file with the flag on chain 7)
+	grep -F 'FAIL u_fill_buffer.fill_error_flag$$_DFFE_PP_ is on chain 7' $(REV2_MASK_REJECTS)/check.log
+
+# Sign-off's count of the cells that the change added and removed, in the
+# recorded and the release run, each counted cell put to its cause from the
+# frozen comparison's own files. A cell that is not a renamed spare or a
+# spare given its first pin fails the count.
+REV2_SIGNOFF_RUNS := $(BUILD)/signoff/dfu_top_rev2 $(BUILD)/signoff/release/dfu_top_rev2
+frozen_cells = $(PYTHON) checks/frozen_cells.py --report $1/report.json --frozen $2 --final-netlist $1/layout/final.v
+.PHONY: rev2-frozen-cells rev2-frozen-cells-rejects
+rev2-frozen-cells:
+	$(foreach run,$(REV2_SIGNOFF_RUNS),$(call frozen_cells,$(run),$(run)/frozen) &&) true
+
+# A cell in the changed layout's place list that the released top lacks
+REV2_FROZEN_REJECTS := $(BUILD)/frozen_rejects
+rev2-frozen-cells-rejects:
+	rm -rf $(REV2_FROZEN_REJECTS) && mkdir -p $(REV2_FROZEN_REJECTS)
+	ln -s $(abspath $(firstword $(REV2_SIGNOFF_RUNS)))/frozen/start.txt \
+	  $(abspath $(firstword $(REV2_SIGNOFF_RUNS)))/frozen/start.v $(REV2_FROZEN_REJECTS)/
+	sed -f tests/cases/frozen_cell_added.sed $(firstword $(REV2_SIGNOFF_RUNS))/frozen/final.txt \
+	  > $(REV2_FROZEN_REJECTS)/final.txt
+	$(call frozen_cells,$(firstword $(REV2_SIGNOFF_RUNS)),$(REV2_FROZEN_REJECTS)) > $(REV2_FROZEN_REJECTS)/check.log; \
+	  $(call expect_miss,a place list with a buffer that the released top lacks)
+	grep -F 'FAIL eco_case_buf (BUFx2_ASAP7_75t_L at 100.008 20.25 R0) is a cell the start layout did not have' \
+	  $(REV2_FROZEN_REJECTS)/check.log
+
+# Generated tables and the clock picture of the documents, from the runs on
+# the view: rev2-partitions, rev2-flat, rev2-handoff and rev2-handoff-sta
+# first. Each generator stops where the view's layouts are no longer the
+# ones that those runs read. The top's sign-off report is the revision's,
+# whose build/ paths name the real build.
+REV2_REPORTS := dfu_bank=$(BUILD)/signoff/dfu_bank/report.json dfu_fe=$(BUILD)/signoff/dfu_fe/report.json \
+  dfu_top=$(BUILD)/signoff/dfu_top_rev2/report.json
+.PHONY: rev2-docs rev2-clock-tree-note rev2-integration-figures rev2-model-check-figures rev2-clock-picture \
+  rev2-doc-rejects
+rev2-docs: rev2-integration-figures rev2-model-check-figures rev2-clock-tree-note rev2-clock-picture
+
+rev2-clock-tree-note: rev2-view
+	$(rev2_make) clock-tree-note
+
+rev2-integration-figures: rev2-view
+	$(rev2_make) DOC_REPORTS="$(REV2_REPORTS)" DOC_SIGNOFF_BUILD=$(BUILD) integration-figures
+
+rev2-model-check-figures: rev2-view
+	$(rev2_make) model-check-figures
+
+# Drawn again even where the picture is newer than the DEF, since it may
+# show another layout
+rev2-clock-picture: rev2-view
+	rm -f runs/dfu_top_clock.png
+	$(rev2_make) runs/dfu_top_clock.png
+
+# The generators must refuse the view once its bank differs from the one
+# that the runs read, as doc-rejects does on a build, and the model check's
+# tables must refuse a failed level that no open item names. The copy of
+# the build keeps sign-off's paths, and a view of it the level names.
+REV2_DOC_REJECTS := $(REV2_VIEW)/docs/rejects
+rev2_doc_figures = $(PYTHON) checks/integration_figures.py --build $(REV2_DOC_REJECTS)/view \
+  --signoff-build $(REV2_DOC_REJECTS)/build --signoff-table runs/signoff.csv \
+  --scan-trace $(REV2_VIEW)/docs/scan_trace.rpt --handoff-sdc $(REV2_VIEW)/handoff_sdc \
+  --handoff-sta $(REV2_VIEW)/handoff_sta --doc $(REV2_DOC_REJECTS)/integration.rst
+rev2-doc-rejects: rev2-view
+	$(rev2_make) $(REV2_VIEW)/docs/scan_trace.rpt
+	rm -rf $(REV2_DOC_REJECTS) && mkdir -p $(REV2_DOC_REJECTS)/build $(REV2_DOC_REJECTS)/view
+	cp -as $(foreach level,$(LEVELS) dfu_top_rev2,$(abspath $(BUILD))/$(level)) $(REV2_DOC_REJECTS)/build/
+	rm $(REV2_DOC_REJECTS)/build/dfu_bank/final.def $(REV2_DOC_REJECTS)/build/dfu_bank/dfu_bank.lef
+	sed -f tests/cases/targets_bank_clock_open.sed $(BUILD)/dfu_bank/final.def > $(REV2_DOC_REJECTS)/build/dfu_bank/final.def
+	sed 's/^  SIZE .*/  SIZE 150 BY 86.4 ;/' $(BUILD)/dfu_bank/dfu_bank.lef > $(REV2_DOC_REJECTS)/build/dfu_bank/dfu_bank.lef
+	$(foreach part,$(PARTITIONS),ln -s ../build/$(part) $(REV2_DOC_REJECTS)/view/$(part) &&) true
+	ln -s ../build/dfu_top_rev2 $(REV2_DOC_REJECTS)/view/dfu_top
+	cp doc/clock_tree.rst doc/integration.rst $(REV2_DOC_REJECTS)/
+	$(PYTHON) checks/clock_tree_note.py --targets $(REV2_VIEW)/targets --build $(REV2_DOC_REJECTS)/view \
+	  --doc $(REV2_DOC_REJECTS)/clock_tree.rst $(LEVELS) > $(REV2_DOC_REJECTS)/clock_note.log; \
+	  $(call expect_refusal,the clock note on a bank DEF edited after the revision's runs)
+	grep "dfu_bank/final.def has changed since run rev2_partitions" $(REV2_DOC_REJECTS)/clock_note.log
+	$(rev2_doc_figures) $(addprefix --report ,$(REV2_REPORTS)) $(LEVELS) > $(REV2_DOC_REJECTS)/signoff.log; \
+	  $(call expect_refusal,the integration tables on a bank edited after sign-off)
+	grep "dfu_bank/final.def has changed since the sign-off run of dfu_bank" $(REV2_DOC_REJECTS)/signoff.log
+	$(rev2_doc_figures) --blocks reference handoff-slacks corner-slacks opensta $(LEVELS) \
+	  > $(REV2_DOC_REJECTS)/handoff.log; $(call expect_refusal,the hand-off tables on a bank edited after the hand-off)
+	grep "written on another layout of dfu_bank (final.def" $(REV2_DOC_REJECTS)/handoff.log
+	$(PYTHON) checks/model_check.py figures --dir $(REV2_VIEW)/model_check --models $(REV2_VIEW)/handoff \
+	  --handoff $(REV2_VIEW)/handoff --build $(REV2_VIEW) --pending tests/cases/model_check_open_bank.txt \
+	  --doc $(REV2_DOC_REJECTS)/integration.rst > $(REV2_DOC_REJECTS)/model_check.log; \
+	  $(call expect_refusal,the model check's tables with an open item that names the bank alone)
+	grep "which no open item names" $(REV2_DOC_REJECTS)/model_check.log
 
 # Sign-off of revision 2 after make signoff: the change on the released top,
 # the command with its own configuration, then the revision's own checks.
