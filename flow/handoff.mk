@@ -429,15 +429,18 @@ $(DOC_BUILD)/scan_trace.rpt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v
 	  --report $@ $^ > $(@D)/scan_trace.log
 
 # Sign-off's reports of the levels, and the folder that their build/ paths
-# stand for. A view folder of a revision gives other ones.
+# stand for. A view folder of a revision gives other ones. DOC_BLOCKS names
+# the tables to write where not all of them can be.
 DOC_REPORTS ?= $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json)
 DOC_SIGNOFF_BUILD ?= $(BUILD)
+DOC_BLOCKS ?=
 
 integration-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef) $(BUILD)/dfu_top/final.def \
   $(DOC_BUILD)/scan_trace.rpt
 	$(PYTHON) checks/integration_figures.py --build $(BUILD) --signoff-build $(DOC_SIGNOFF_BUILD) \
 	  --signoff-table runs/signoff.csv $(addprefix --report ,$(DOC_REPORTS)) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
-	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) --doc doc/integration.rst $(LEVELS)
+	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) $(if $(DOC_BLOCKS),--blocks $(DOC_BLOCKS)) \
+	  --doc doc/integration.rst $(LEVELS)
 
 # The model check's tables come from its last run on the views and layouts
 # in the build. A level that failed is written only where an open item in

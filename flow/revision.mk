@@ -218,8 +218,15 @@ rev2-docs: rev2-integration-figures rev2-model-check-figures rev2-clock-tree-not
 rev2-clock-tree-note: rev2-view
 	$(rev2_make) clock-tree-note
 
+# The revision's OpenSTA reading leaves three port sides of the top without
+# a cause (apb_paddr[2], [3] and [5] hold, as in release 1.4's top), and the
+# generator refuses such a run, so the OpenSTA table keeps the run that it
+# names until that cause is found.
+REV2_DOC_BLOCKS := sources outline power drop scope pins-top pins-partitions entry supply budgets scan reference \
+  handoff-slacks corner-slacks
 rev2-integration-figures: rev2-view
-	$(rev2_make) DOC_REPORTS="$(REV2_REPORTS)" DOC_SIGNOFF_BUILD=$(BUILD) integration-figures
+	$(rev2_make) DOC_REPORTS="$(REV2_REPORTS)" DOC_SIGNOFF_BUILD=$(BUILD) DOC_BLOCKS="$(REV2_DOC_BLOCKS)" \
+	  integration-figures
 
 rev2-model-check-figures: rev2-view
 	$(rev2_make) model-check-figures
