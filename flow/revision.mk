@@ -245,7 +245,7 @@ REV2_DOC_REJECTS := $(REV2_VIEW)/docs/rejects
 rev2_doc_figures = $(PYTHON) checks/integration_figures.py --build $(REV2_DOC_REJECTS)/view \
   --signoff-build $(REV2_DOC_REJECTS)/build --signoff-table runs/signoff.csv \
   --scan-trace $(REV2_VIEW)/docs/scan_trace.rpt --handoff-sdc $(REV2_VIEW)/handoff_sdc \
-  --handoff-sta $(REV2_VIEW)/handoff_sta --doc $(REV2_DOC_REJECTS)/integration.rst
+  --handoff-sta $(REV2_VIEW)/handoff_sta
 rev2-doc-rejects: rev2-view
 	$(rev2_make) $(REV2_VIEW)/docs/scan_trace.rpt
 	rm -rf $(REV2_DOC_REJECTS) && mkdir -p $(REV2_DOC_REJECTS)/build $(REV2_DOC_REJECTS)/view
@@ -260,10 +260,12 @@ rev2-doc-rejects: rev2-view
 	  --doc $(REV2_DOC_REJECTS)/clock_tree.rst $(LEVELS) > $(REV2_DOC_REJECTS)/clock_note.log; \
 	  $(call expect_refusal,the clock note on a bank DEF edited after the revision's runs)
 	grep "dfu_bank/final.def has changed since run rev2_partitions" $(REV2_DOC_REJECTS)/clock_note.log
-	$(rev2_doc_figures) $(addprefix --report ,$(REV2_REPORTS)) $(LEVELS) > $(REV2_DOC_REJECTS)/signoff.log; \
+	$(rev2_doc_figures) $(addprefix --report ,$(REV2_REPORTS)) --doc $(REV2_DOC_REJECTS)/integration.rst $(LEVELS) \
+	  > $(REV2_DOC_REJECTS)/signoff.log; \
 	  $(call expect_refusal,the integration tables on a bank edited after sign-off)
 	grep "dfu_bank/final.def has changed since the sign-off run of dfu_bank" $(REV2_DOC_REJECTS)/signoff.log
-	$(rev2_doc_figures) --blocks reference handoff-slacks corner-slacks opensta $(LEVELS) \
+	$(rev2_doc_figures) --blocks reference handoff-slacks corner-slacks opensta --doc $(REV2_DOC_REJECTS)/integration.rst \
+	  $(LEVELS) \
 	  > $(REV2_DOC_REJECTS)/handoff.log; $(call expect_refusal,the hand-off tables on a bank edited after the hand-off)
 	grep "written on another layout of dfu_bank (final.def" $(REV2_DOC_REJECTS)/handoff.log
 	$(PYTHON) checks/model_check.py figures --dir $(REV2_VIEW)/model_check --models $(REV2_VIEW)/handoff \
