@@ -100,16 +100,16 @@ stops if the two modes name other registers.
 
 .. begin generated: reference
 
-From the run at commit f3f351c, on the routed layouts ``dfu_top`` 6d2b0389360f, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+From the run at commit 0f6d213, on the routed layouts ``dfu_top`` 3032c927d6b6, ``dfu_fe`` ed14002475f4, ``dfu_bank`` e8e5a053efaf (first digits of the DEF's SHA-256).
 
-============  ========  ========================================================  =======  ================  =======  ================
-level         clock     reference pin                                             SS (ps)  SS early to late  FF (ps)  FF early to late
-============  ========  ========================================================  =======  ================  =======  ================
-``dfu_top``   ``clk``   ``u_fill_buffer.g_entry[0].stored_high[45]$_DFF_P_/CLK``  400.2    371.1 to 429.4    269.3    251.0 to 287.5
-``dfu_top``   ``pclk``  ``u_apb_regs.counter_copy[171]$_DFFE_PP_/CLK``            91.6     83.2 to 100.0     59.5     54.7 to 64.2
-``dfu_fe``    ``clk``   ``u_reorder.g_slot[21].ray_id_q[3]$_DFF_P_/CLK``          416.2    396.7 to 435.7    341.7    329.5 to 353.9
-``dfu_bank``  ``clk``   ``data_record[334]$_DFF_P_/CLK``                          430.9    412.0 to 449.8    345.1    334.9 to 355.3
-============  ========  ========================================================  =======  ================  =======  ================
+============  ========  =========================================================  =======  ================  =======  ================
+level         clock     reference pin                                              SS (ps)  SS early to late  FF (ps)  FF early to late
+============  ========  =========================================================  =======  ================  =======  ================
+``dfu_top``   ``clk``   ``u_fill_buffer.g_entry[1].stored_high[231]$_DFF_P_/CLK``  404.2    374.8 to 433.6    269.9    251.6 to 288.2
+``dfu_top``   ``pclk``  ``u_apb_regs.counter_copy[171]$_DFFE_PP_/CLK``             92.0     83.7 to 100.4     59.5     54.8 to 64.2
+``dfu_fe``    ``clk``   ``u_reorder.g_slot[61].ray_id_q[0]$_DFF_P_/CLK``           399.0    381.9 to 416.1    327.4    317.0 to 337.8
+``dfu_bank``  ``clk``   ``input_record[200]$_DFF_P_/CLK``                          413.5    396.6 to 430.3    330.5    321.6 to 339.4
+============  ========  =========================================================  =======  ================  =======  ================
 
 .. end generated: reference
 
@@ -124,17 +124,17 @@ difference above 0.1 ps fails. The report is written to
 
 .. begin generated: handoff-slacks
 
-From the run at commit f3f351c, on the routed layouts ``dfu_top`` 6d2b0389360f, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+From the run at commit 0f6d213, on the routed layouts ``dfu_top`` 3032c927d6b6, ``dfu_fe`` ed14002475f4, ``dfu_bank`` e8e5a053efaf (first digits of the DEF's SHA-256).
 
 ============  ====  =====  ===========================  ==========================  =======================
 level         mode  ports  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)  largest difference (ps)
 ============  ====  =====  ===========================  ==========================  =======================
-``dfu_top``   func  1,063  46.32 / 166.48               40.41 / 15.89               0.0000
-``dfu_top``   scan  1,063  912.88 / 957.84              40.41 / 15.89               0.0000
-``dfu_fe``    func  1,408  85.72 / 175.46               33.80 / 6.55                0.0000
-``dfu_fe``    scan  1,408  5,606.26 / 5,732.08          33.80 / 6.55                0.0000
-``dfu_bank``  func  1,095  73.66 / 195.53               29.06 / 8.54                0.0000
-``dfu_bank``  scan  1,095  5,676.07 / 5,769.34          29.06 / 8.54                0.0000
+``dfu_top``   func  1,063  41.10 / 169.64               44.95 / 15.90               0.0000
+``dfu_top``   scan  1,063  908.85 / 955.10              44.95 / 15.90               0.0000
+``dfu_fe``    func  1,408  85.97 / 175.10               28.89 / 8.24                0.0000
+``dfu_fe``    scan  1,408  5,616.05 / 5,740.77          28.89 / 8.24                0.0000
+``dfu_bank``  func  1,095  89.29 / 209.72               22.90 / 7.20                0.0000
+``dfu_bank``  scan  1,095  5,692.22 / 5,777.84          22.90 / 7.20                0.0000
 ============  ====  =====  ===========================  ==========================  =======================
 
 .. end generated: handoff-slacks
@@ -183,17 +183,17 @@ corner.
 
 .. begin generated: corner-slacks
 
-From the run at commit f3f351c, on the routed layouts ``dfu_top`` 6d2b0389360f, ``dfu_fe`` 2205738a20e6, ``dfu_bank`` 1ec25d8c7384 (first digits of the DEF's SHA-256).
+From the run at commit 0f6d213, on the routed layouts ``dfu_top`` 3032c927d6b6, ``dfu_fe`` ed14002475f4, ``dfu_bank`` e8e5a053efaf (first digits of the DEF's SHA-256).
 
 ============  ====  ===========================  ==========================  ====================================  =========================================
 level         mode  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)  largest difference, exact ports (ps)  outputs worse by, SS and FF (ps of bound)
 ============  ====  ===========================  ==========================  ====================================  =========================================
-``dfu_top``   func  46.32 / 166.48               40.41 / 15.89               0.0010                                40.3 of 58.3 / 25.4 of 36.6
-``dfu_top``   scan  912.88 / 957.84              40.41 / 15.89               0.0010                                40.3 of 58.3 / 25.4 of 36.6
-``dfu_fe``    func  85.72 / 175.46               33.80 / 6.55                0.0005                                23.0 of 39.0 / 14.4 of 24.4
-``dfu_fe``    scan  5,606.26 / 5,732.08          33.80 / 6.55                0.0010                                23.0 of 39.0 / 14.4 of 24.4
-``dfu_bank``  func  73.66 / 195.53               29.06 / 8.54                0.0004                                11.0 of 37.9 / 5.7 of 20.3
-``dfu_bank``  scan  5,676.07 / 5,769.34          29.06 / 8.54                0.0010                                11.0 of 37.9 / 5.7 of 20.3
+``dfu_top``   func  41.10 / 169.64               30.49 / 12.32               0.0010                                42.9 of 58.8 / 26.6 of 36.5
+``dfu_top``   scan  908.85 / 955.10              30.49 / 12.32               0.0010                                42.9 of 58.8 / 26.6 of 36.5
+``dfu_fe``    func  85.97 / 175.10               28.89 / 8.24                0.0001                                19.2 of 34.2 / 11.7 of 20.8
+``dfu_fe``    scan  5,616.05 / 5,740.77          28.89 / 8.24                0.0001                                19.2 of 34.2 / 11.7 of 20.8
+``dfu_bank``  func  89.29 / 209.72               22.90 / 7.20                0.0004                                8.6 of 33.7 / 4.1 of 17.8
+``dfu_bank``  scan  5,692.22 / 5,777.84          22.90 / 7.20                0.0010                                8.6 of 33.7 / 4.1 of 17.8
 ============  ====  ===========================  ==========================  ====================================  =========================================
 
 .. end generated: corner-slacks
@@ -255,6 +255,21 @@ handoff-sta-rejects`` shows it refusing a slack moved by 5 ps and a paths
 file that has lost two columns. The table counts port sides, each port's
 setup and hold apart, and gives the largest difference (OpenSTA's slack
 less the flow's) with its port.
+
+The table below is still that of release 1.3's run. On revision 2's views
+(``make rev2-handoff-sta``, commit 0f6d213) the comparison put every
+difference of the partitions to its cause, but left three port sides of
+the top without one in every mode, kind of file and corner: the hold of
+``apb_paddr[2]``, ``[3]`` and ``[5]``, where OpenSTA reads up to 4.40 ps
+more slack at SS (109.68 against 105.28 ps at ``apb_paddr[2]``) and
+2.15 ps more at FF. Both timers take the same path into
+``u_apb_regs.heap_base_low[0]``, and every delay on it agrees but that of
+one ``AO32x1`` (``_16188_``, ``A1`` falling, 21.22 ps in the flow's timer
+and 25.62 ps in OpenSTA). The same session on release 1.4's top gives the
+same figures (+4.39 ps), so the difference is older than revision 2. The
+hold slack is above 40 ps in both timers, so no path is at risk, but no
+cause above covers it, and it stands open (``signoff/pending``, key
+``handoff-sta``).
 
 .. begin generated: opensta
 
@@ -335,13 +350,14 @@ difference of requirement: setup and hold at an input, clock-to-output at
 an output. Session 1 ties the copy to the delivered file. Every input must
 agree with it exactly. An output can have more slack under the delivered
 file, by the common-path credit between the reference register and the register
-that launches the output, which a model cannot carry (up to 36.6 ps at the
-top at SS). That credit must lie between zero and the spread of the
+that launches the output, which a model cannot carry (up to 42.9 ps at the
+top at SS in revision 2's run). That credit must lie between zero and the spread of the
 reference register's early and late arrival, and it is left out of the
 comparison with the model.
 
 A correct model still differs from its layout for these reasons. The figures
-are the largest of the run below.
+are the largest of release 1.3's run, and of revision 2's run below where
+the two differ.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +372,8 @@ are the largest of the run below.
        the routed wire. The ports with 10 to 16 fF behind the pin (the fill
        inputs of both partitions and the top's ``scan_in[6]``) differ most.
        The model is pessimistic for setup and optimistic for hold there.
-     - 7.1 ps (``filled_desc[52]`` of the front end, SS)
+     - 10.38 ps (``filled_desc[52]`` of the front end, SS), 7.1 ps in
+       release 1.3
    * - table interpolation
      - Slew and load at the outputs, and the slew that the clock port's
        outside driver gives the clock pin, are read between the table
@@ -369,15 +386,19 @@ are the largest of the run below.
      - 0.2 ps
    * - common-path credit
      - as above, not compared
-     - 36.6 ps
+     - 42.9 ps
    * - exceptions
      - listed below, not compared
      -
 
 Every compared arc must therefore agree within 10 ps, and the mean of each
 group of arcs (input setup, input hold, output setup and output hold of one
-level, mode and corner) within 3 ps. A correct model stays within 7.1 ps and
-1.2 ps. A model whose clock arcs carry the clock port's outside driver fails.
+level, mode and corner) within 3 ps. In release 1.3 every model stayed
+within 7.1 ps and 1.2 ps. Since the spares went in, the front end's
+``filled_desc[52]`` has 79 um of wire to its port buffer, and its model is
+10.38 ps under the routed level at SS, pessimistic for setup. That arc
+fails the check in both modes, and the table below marks it open
+(``signoff/pending``, key ``model-check``). A model whose clock arcs carry the clock port's outside driver fails.
 At the bank's reference register that driver adds 14.0 ps (early) and
 18.8 ps (late) at SS, and 6.5 and 8.5 ps at FF, its slew into the first
 clock buffer included. Such a bank model is 20.3 ps off at worst at SS. At
@@ -402,24 +423,24 @@ four threads, from a build with the views already written.
 
 .. begin generated: model-check
 
-============  ====  ======  =====  ============  ===============================  =================  =====================  =======
+============  ====  ======  =====  ============  ===============================  =================  =====================  ===========
 level         mode  corner  arcs   largest (ps)  at                               largest mean (ps)  reference credit (ps)  verdict
-============  ====  ======  =====  ============  ===============================  =================  =====================  =======
-``dfu_bank``  func  SS      4,372  -6.69         ``fill_data[460]``, setup fall   -1.08              10.95                  PASS
-``dfu_bank``  func  FF      4,372  -6.20         ``fill_data[499]``, setup fall   -1.21              5.75                   PASS
-``dfu_bank``  scan  SS      4,372  -6.69         ``fill_data[460]``, setup fall   -1.08              10.95                  PASS
-``dfu_bank``  scan  FF      4,372  -6.20         ``fill_data[499]``, setup fall   -1.21              5.74 to 5.75           PASS
-``dfu_fe``    func  SS      5,624  -7.06         ``filled_desc[52]``, setup fall  -0.41              12.37 to 23.03         PASS
-``dfu_fe``    func  FF      5,624  -6.34         ``filled_desc[56]``, setup fall  -0.41              7.44 to 14.39          PASS
-``dfu_fe``    scan  SS      5,624  -7.06         ``filled_desc[52]``, setup fall  -0.41              12.37 to 23.03         PASS
-``dfu_fe``    scan  FF      5,624  -6.34         ``filled_desc[56]``, setup fall  -0.41              7.44 to 14.39          PASS
-``dfu_top``   func  SS      4,232  -6.29         ``scan_in[6]``, setup fall       -0.30              0.00 to 40.31          PASS
-``dfu_top``   func  FF      4,232  -5.97         ``scan_in[6]``, setup fall       -0.35              0.00 to 25.41          PASS
-``dfu_top``   scan  SS      4,232  -6.29         ``scan_in[6]``, setup fall       -0.30              0.00 to 40.31          PASS
-``dfu_top``   scan  FF      4,232  -5.97         ``scan_in[6]``, setup fall       -0.35              0.00 to 25.41          PASS
-============  ====  ======  =====  ============  ===============================  =================  =====================  =======
+============  ====  ======  =====  ============  ===============================  =================  =====================  ===========
+``dfu_bank``  func  SS      4,372  -8.08         ``fill_data[255]``, setup fall   -1.10              8.55                   PASS
+``dfu_bank``  func  FF      4,372  -6.81         ``fill_data[255]``, setup fall   -1.09              4.10                   PASS
+``dfu_bank``  scan  SS      4,372  -8.08         ``fill_data[255]``, setup fall   -1.10              8.55                   PASS
+``dfu_bank``  scan  FF      4,372  -6.81         ``fill_data[255]``, setup fall   -1.09              4.10                   PASS
+``dfu_fe``    func  SS      5,624  -10.38        ``filled_desc[52]``, setup fall  -0.45              10.23 to 19.24         FAIL (open)
+``dfu_fe``    func  FF      5,624  -8.17         ``filled_desc[52]``, setup fall  -0.45              5.54 to 11.72          PASS
+``dfu_fe``    scan  SS      5,624  -10.38        ``filled_desc[52]``, setup fall  -0.45              10.23 to 19.24         FAIL (open)
+``dfu_fe``    scan  FF      5,624  -8.17         ``filled_desc[52]``, setup fall  -0.45              5.54 to 11.72          PASS
+``dfu_top``   func  SS      4,232  -4.10         ``scan_in[4]``, setup fall       -0.36              0.00 to 42.89          PASS
+``dfu_top``   func  FF      4,232  -4.73         ``scan_in[4]``, setup fall       -0.42              0.00 to 26.62          PASS
+``dfu_top``   scan  SS      4,232  -4.10         ``scan_in[4]``, setup fall       -0.36              0.00 to 42.89          PASS
+``dfu_top``   scan  FF      4,232  -4.73         ``scan_in[4]``, setup fall       -0.42              0.00 to 26.62          PASS
+============  ====  ======  =====  ============  ===============================  =================  =====================  ===========
 
-Run at commit f3f351c on the routed layouts ``dfu_bank`` 81339fcd063a, ``dfu_fe`` 7a4a0d7342a4, ``dfu_top`` 80ee6c602812 (``final.odb`` sums), bound 10.0 ps on any arc and 3.0 ps on a group's mean.
+Run at commit 0f6d213 on the routed layouts ``dfu_bank`` 6311a5d0a5be, ``dfu_fe`` 97ffd5005b12, ``dfu_top`` 38335cbee85d (``final.odb`` sums), bound 10.0 ps on any arc and 3.0 ps on a group's mean. The check failed in dfu_fe func SS, dfu_fe scan SS, which stands as an open item in ``signoff/pending``.
 
 .. end generated: model-check
 
@@ -445,9 +466,9 @@ level         port          modes       side            reason                  
 ``dfu_top``   ``clk``       func, scan  setup and hold  unconstrained in both, clock port                                                  -
 ``dfu_top``   ``pclk``      func, scan  setup and hold  unconstrained in both, clock port                                                  -
 ``dfu_top``   ``preset_n``  func, scan  hold            unconstrained in both, bounded by a set_max_delay alone, so it has no hold check   -
-``dfu_top``   ``preset_n``  func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +50.9 to +75.2
+``dfu_top``   ``preset_n``  func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +53.2 to +80.0
 ``dfu_top``   ``rst_n``     func, scan  hold            unconstrained in both, bounded by a set_max_delay alone, so it has no hold check   -
-``dfu_top``   ``rst_n``     func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +244.5 to +356.7
+``dfu_top``   ``rst_n``     func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +245.1 to +359.8
 ``dfu_top``   ``scan_en``   func        setup and hold  unconstrained in both, held at 0 by case analysis                                  -
 ``dfu_top``   ``scan_en``   scan        setup and hold  unconstrained in both, held at 1 by case analysis                                  -
 ============  ============  ==========  ==============  =================================================================================  =======================
@@ -489,18 +510,18 @@ is taken from ``runs/signoff.csv``, and the table below says so.
 
 .. begin generated: sources
 
-==================================================================  ====================================================================================================================
-figures                                                             from
-==================================================================  ====================================================================================================================
-outline, pins, supply pins                                          ``dfu_top.lef`` 9c1b1a59c54c, ``dfu_fe.lef`` 75204f73a831, ``dfu_bank.lef`` faf18c36611a
-scan ports                                                          the top's routed DEF 6d2b0389360f
-scan chains                                                         the chain trace of the routed netlists, ``dfu_top`` 8963ffcfbd0f, ``dfu_fe`` a95290f4e30f, ``dfu_bank`` 0ddda4b202b5
-cell area, power, drop, verdict and sign-off scope of ``dfu_bank``  its sign-off report (version 1.6d) of the routed DEF 1ec25d8c7384, from the sources of commit 40be0ef
-cell area, power, drop, verdict and sign-off scope of ``dfu_fe``    its sign-off report (version 1.6d) of the routed DEF 2205738a20e6, from the sources of commit f4fc988
-cell area, power, drop, verdict and sign-off scope of ``dfu_top``   its sign-off report (version 1.6d) of the routed DEF 6d2b0389360f, from the sources of commit 109ce73
-delivered constraints and their slacks                              the hand-off runs named above each table
-this page's tables                                                  written at commit 754d743
-==================================================================  ====================================================================================================================
+======================================================================  ====================================================================================================================
+figures                                                                 from
+======================================================================  ====================================================================================================================
+outline, pins, supply pins                                              ``dfu_top.lef`` cc4349315cb5, ``dfu_fe.lef`` 75204f73a831, ``dfu_bank.lef`` faf18c36611a
+scan ports                                                              the top's routed DEF 3032c927d6b6
+scan chains                                                             the chain trace of the routed netlists, ``dfu_top`` 855141cc4c28, ``dfu_fe`` bf78b692a2e7, ``dfu_bank`` b8b0af343a05
+cell area, power, drop, verdict and sign-off scope of ``dfu_bank``      its sign-off report (version 1.6d) of the routed DEF e8e5a053efaf, from the sources of commit 40be0ef
+cell area, power, drop, verdict and sign-off scope of ``dfu_fe``        its sign-off report (version 1.6d) of the routed DEF ed14002475f4, from the sources of commit f4fc988
+cell area, power, drop, verdict and sign-off scope of ``dfu_top-rev2``  its sign-off report (version 1.6d) of the routed DEF 3032c927d6b6, from the sources of commit c21fcf0
+delivered constraints and their slacks                                  the hand-off runs named above each table
+this page's tables                                                      written at commit 1e011c8
+======================================================================  ====================================================================================================================
 
 .. end generated: sources
 
@@ -516,9 +537,9 @@ describes.
 ============  ======  =================  ==========  ====================  ===========
 level         placed  outline (um)       area (um2)  standard cells (um2)  signal pins
 ============  ======  =================  ==========  ====================  ===========
-``dfu_top``   1       210.006 x 391.500  82,217.3    3,236.5               1,063
-``dfu_fe``    1       199.962 x 70.740   14,145.3    5,880.9               1,408
-``dfu_bank``  4       94.554 x 132.300   12,509.5    934.6                 1,095
+``dfu_top``   1       210.006 x 391.500  82,217.3    3,306.0               1,063
+``dfu_fe``    1       199.962 x 70.740   14,145.3    5,987.2               1,408
+``dfu_bank``  4       94.554 x 132.300   12,509.5    955.1                 1,095
 ============  ======  =================  ==========  ====================  ===========
 
 .. end generated: outline
@@ -539,31 +560,31 @@ level        ports                    direction  bits  edge   layer  place along
 ``dfu_top``  ``result_ready``         input      1     north  M5     66.78
 ``dfu_top``  ``result_data[0:543]``   output     544   north  M5     66.88 to 199.26
 ``dfu_top``  ``query_ready``          output     1     north  M5     105.95
-``dfu_top``  ``scan_in[0:7]``         input      8     east   M4     5.34 to 351.61
+``dfu_top``  ``scan_in[0:7]``         input      8     east   M4     5.24 to 351.61
 ``dfu_top``  ``scan_en``              input      1     east   M4     8.32
 ``dfu_top``  ``preset_n``             input      1     east   M4     16.96
 ``dfu_top``  ``pclk``                 input      1     east   M4     17.05
 ``dfu_top``  ``apb_pwrite``           input      1     east   M4     17.24
-``dfu_top``  ``apb_pwdata[0:31]``     input      32    east   M4     17.34 to 22.33
+``dfu_top``  ``apb_pwdata[0:31]``     input      32    east   M4     17.34 to 21.85
 ``dfu_top``  ``apb_paddr[0:11]``      input      12    east   M4     19.16 to 24.92
-``dfu_top``  ``apb_psel``             input      1     east   M4     19.74
-``dfu_top``  ``apb_pready``           output     1     east   M4     19.84
-``dfu_top``  ``apb_penable``          input      1     east   M4     19.93
-``dfu_top``  ``apb_prdata[0:31]``     output     32    east   M4     20.03 to 24.16
-``dfu_top``  ``apb_pslverr``          output     1     east   M4     22.43
+``dfu_top``  ``apb_psel``             input      1     east   M4     19.93
+``dfu_top``  ``apb_pready``           output     1     east   M4     20.03
+``dfu_top``  ``apb_prdata[0:31]``     output     32    east   M4     20.12 to 24.35
+``dfu_top``  ``apb_penable``          input      1     east   M4     20.60
+``dfu_top``  ``apb_pslverr``          output     1     east   M4     21.95
 ``dfu_top``  ``scan_out[0:7]``        output     8     east   M4     157.69 to 388.96
-``dfu_top``  ``l2_fill_data[0:255]``  input      256   south  M5     56.41 to 142.52
-``dfu_top``  ``l2_req_data[0:47]``    output     48    south  M5     63.13 to 91.55
-``dfu_top``  ``l2_fill_tag[0:5]``     input      6     south  M5     66.68 to 94.43
-``dfu_top``  ``l2_req_valid``         output     1     south  M5     88.76
-``dfu_top``  ``l2_fill_error``        input      1     south  M5     92.60
-``dfu_top``  ``l2_fill_valid``        input      1     south  M5     93.76
-``dfu_top``  ``l2_fill_last``         input      1     south  M5     93.95
-``dfu_top``  ``l2_req_credit``        input      1     south  M5     94.81
-``dfu_top``  ``l2_fill_credit``       output     1     south  M5     97.31
-``dfu_top``  ``rst_n``                input      1     south  M5     98.75
-``dfu_top``  ``l2_link_up``           output     1     south  M5     100.48
-``dfu_top``  ``clk``                  input      1     south  M5     103.55
+``dfu_top``  ``l2_fill_data[0:255]``  input      256   south  M5     55.64 to 142.91
+``dfu_top``  ``l2_req_data[0:47]``    output     48    south  M5     63.23 to 92.12
+``dfu_top``  ``l2_req_valid``         output     1     south  M5     90.49
+``dfu_top``  ``l2_fill_tag[0:5]``     input      6     south  M5     93.85 to 134.46
+``dfu_top``  ``l2_fill_error``        input      1     south  M5     94.04
+``dfu_top``  ``l2_fill_last``         input      1     south  M5     94.81
+``dfu_top``  ``l2_req_credit``        input      1     south  M5     94.91
+``dfu_top``  ``l2_fill_valid``        input      1     south  M5     95.10
+``dfu_top``  ``l2_fill_credit``       output     1     south  M5     97.50
+``dfu_top``  ``rst_n``                input      1     south  M5     98.65
+``dfu_top``  ``l2_link_up``           output     1     south  M5     100.57
+``dfu_top``  ``clk``                  input      1     south  M5     103.64
 ===========  =======================  =========  ====  =====  =====  =========================
 
 .. end generated: pins-top
@@ -680,12 +701,12 @@ whole unit's.
 
 .. begin generated: power
 
-From the sign-off reports of the routed layouts ``dfu_top`` 6d2b0389360f (sources of 109ce73), ``dfu_fe`` 2205738a20e6 (sources of f4fc988), ``dfu_bank`` 1ec25d8c7384 (sources of 40be0ef).
+From the sign-off reports of the routed layouts ``dfu_top-rev2`` 3032c927d6b6 (sources of c21fcf0), ``dfu_fe`` ed14002475f4 (sources of f4fc988), ``dfu_bank`` e8e5a053efaf (sources of 40be0ef).
 
 ===============  ======  ==========  ===========  =========  =====  ========
 level            placed  power (mW)  static drop  drop (mV)  share  sign-off
 ===============  ======  ==========  ===========  =========  =====  ========
-``dfu_top``      1       207.4       1.68%        11.76      2%     PASS
+``dfu_top``      1       207.3       1.68%        11.76      2%     PASS
 ``dfu_fe``       1       78.2        0.61%        4.30       1%     PASS
 ``dfu_bank``     4       29.8        0.28%        1.97       1%     PASS
 top logic alone          10.0
@@ -698,18 +719,18 @@ drop of the chip's grid down to those straps comes on top of it.
 
 .. begin generated: drop
 
-From the sign-off reports of the routed layouts ``dfu_top`` 6d2b0389360f (sources of 109ce73), ``dfu_fe`` 2205738a20e6 (sources of f4fc988), ``dfu_bank`` 1ec25d8c7384 (sources of 40be0ef).
+From the sign-off reports of the routed layouts ``dfu_top-rev2`` 3032c927d6b6 (sources of c21fcf0), ``dfu_fe`` ed14002475f4 (sources of f4fc988), ``dfu_bank`` e8e5a053efaf (sources of 40be0ef).
 
-============  ===  =====  ====  ==========================================  ================
-level         net  drop   mV    worst in                                    at (um)
-============  ===  =====  ====  ==========================================  ================
-``dfu_bank``  VDD  0.28%  1.97  ``u_tag_ram.g_256x34.u_macro``              47.287, 107.328
-``dfu_bank``  VSS  0.28%  1.96  ``u_tag_ram.g_256x34.u_macro``              47.287, 106.944
-``dfu_fe``    VDD  0.59%  4.14  ``u_reorder.g_record[1].u_record.u_macro``  96.672, 35.52
-``dfu_fe``    VSS  0.61%  4.3   ``u_reorder.g_record[1].u_record.u_macro``  96.672, 35.52
-``dfu_top``   VDD  1.68%  11.8  ``u_fe``                                    120.158, 343.007
-``dfu_top``   VSS  1.28%  8.94  ``u_fe``                                    120.158, 342.86
-============  ===  =====  ====  ==========================================  ================
+================  ===  =====  ====  ==========================================  ================
+level             net  drop   mV    worst in                                    at (um)
+================  ===  =====  ====  ==========================================  ================
+``dfu_bank``      VDD  0.28%  1.97  ``u_tag_ram.g_256x34.u_macro``              47.287, 107.328
+``dfu_bank``      VSS  0.28%  1.96  ``u_tag_ram.g_256x34.u_macro``              47.287, 106.944
+``dfu_fe``        VDD  0.59%  4.14  ``u_reorder.g_record[1].u_record.u_macro``  96.672, 35.52
+``dfu_fe``        VSS  0.61%  4.3   ``u_reorder.g_record[1].u_record.u_macro``  96.672, 35.52
+``dfu_top-rev2``  VDD  1.68%  11.8  ``u_fe``                                    120.158, 343.007
+``dfu_top-rev2``  VSS  1.28%  8.95  ``u_fe``                                    120.158, 342.86
+================  ===  =====  ====  ==========================================  ================
 
 .. end generated: drop
 
@@ -725,8 +746,8 @@ the east edge beside the APB block. Places are in um along the edge.
 ===============  =====  =====  =========================  ===========================
 port             edge   layer  place along the edge (um)  from the edge's middle (um)
 ===============  =====  =====  =========================  ===========================
-``clk``          south  M5     103.548                    -1.455
-``rst_n``        south  M5     98.748                     -6.255
+``clk``          south  M5     103.644                    -1.359
+``rst_n``        south  M5     98.652                     -6.351
 ``query_ready``  north  M5     105.948                    +0.945
 ``pclk``         east   M4     17.052                     -178.698
 ``preset_n``     east   M4     16.956                     -178.794
@@ -798,8 +819,8 @@ chain  flops in     clock     length  ``scan_out``  ``scan_in`` (um)    ``scan_o
 3      ``u_bank1``  ``clk``   1,740   true          east M4 at 258.300  east M4 at 301.980
 4      ``u_bank2``  ``clk``   1,740   true          east M4 at 114.012  east M4 at 157.692
 5      ``u_bank3``  ``clk``   1,740   true          east M4 at 114.108  east M4 at 157.788
-6      top          ``clk``   4,137   complemented  east M4 at 5.340    east M4 at 388.956
-7      top          ``pclk``  326     true          east M4 at 17.148   east M4 at 305.148
+6      top          ``clk``   4,137   complemented  east M4 at 5.244    east M4 at 388.956
+7      top          ``pclk``  326     true          east M4 at 17.148   east M4 at 297.660
 =====  ===========  ========  ======  ============  ==================  ==================
 
 .. end generated: scan
@@ -983,43 +1004,74 @@ with the spares in place. Release 1.5 carries revision 2, made on release
 (*Thiers-DFU interface*, section Revisions): ``STATUS`` bit 3
 ``FILL_ERROR`` and ``ID`` 0x4446_5502. The partitions and their views are
 the same in both. The hand-off's ``manifest.json`` gives the revision that
-its views carry, and ``ID`` bits 7:0 give it on silicon.
+its views carry, and ``ID`` bits 7:0 give it on silicon. Release 1.5.1
+delivers the same layouts, with revision 2's hand-off written again from
+them. Release 1.5's top timing models at SS and FF had been written from
+a rebuild of release 1.4's top, and release 1.5.1 replaces them with
+models of the revision's own layout (run record "Release 1.5.1").
 
 Revision 2 uses three spare flops as functional registers outside the
 chains: the flag ``u_fill_buffer.fill_error_flag`` and the two stages of
-its synchronizer ``u_apb_regs.u_fill_error_sync``. Shift leaves them
-alone, and they capture their functional inputs in capture cycles. A
-pattern that reads ``STATUS`` in capture must therefore mask bit 3 of
-``apb_prdata``, and the flag's logic is not tested by scan.
+its synchronizer ``u_apb_regs.u_fill_error_sync``. They take their
+functional inputs at every clock edge, in shift as in capture, so a tester
+can neither load nor read them and must take their state as unknown. That
+state reaches one chain bit and no port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - register
+     - chain, position
+     - reached
+   * - ``u_apb_regs.apb_prdata[3]$_DFFE_PP_``
+     - 7, 12
+     - through the ``STATUS`` term of its D input (the second
+       synchronizer stage into ``spare_g19_nor2_2``, then the AO22
+       ``spare_g22_mux_1``), which is active only in the setup cycle of an
+       APB read of ``STATUS`` (address 0x010)
+
+A pattern whose capture clocks ``pclk`` in such a read must mask that bit
+on unload, and, if it strobes outputs after the capture, the
+``apb_prdata[3]`` port, which the same register drives. Any other pattern
+needs no mask, because every other read leaves the term low. The flag's
+logic is not tested by scan. ``make rev2-scan-mask`` traces the three flops
+through the delivered netlist and fails if what they reach differs from
+this table or if one of them stands in the delivered chain file. The timed
+shift on the revision's netlists (``make rev2-scan-shift-timed``) passed at
+SS and FF with its chains exactly as that file gives them.
 
 What was checked and what was not
 =================================
 
 Every level has run the whole sign-off in both modes, and each level's
-verdict stands in the power table above. At release 1.3 the open-items list
-beside the sign-off configurations is empty, and every level is signed off
-(run record "Release 1.3").
+verdict stands in the power table above. The top's is that of revision 2's
+own configuration, ``dfu_top-rev2``. Every level is signed off, and the
+open-items list beside the sign-off configurations holds two of the
+project's own checks: the front end's model at one fill input (section
+Timing models against the layout) and three port sides of the OpenSTA
+reading (section Reading the files in OpenSTA).
 
 .. begin generated: scope
 
-From the sign-off reports of the routed layouts ``dfu_top`` 6d2b0389360f (sources of 109ce73), ``dfu_fe`` 2205738a20e6 (sources of f4fc988), ``dfu_bank`` 1ec25d8c7384 (sources of 40be0ef).
+From the sign-off reports of the routed layouts ``dfu_top-rev2`` 3032c927d6b6 (sources of c21fcf0), ``dfu_fe`` ed14002475f4 (sources of f4fc988), ``dfu_bank`` e8e5a053efaf (sources of 40be0ef).
 
-============  ===============  =====================================================  ========================================================
-level         check            what ran                                               note
-============  ===============  =====================================================  ========================================================
-``dfu_top``   DRC and routing  sign-off's judged markers and the router's violations  0 and 0
-``dfu_fe``    DRC and routing  sign-off's judged markers and the router's violations  0 and 0
-``dfu_bank``  DRC and routing  sign-off's judged markers and the router's violations  0 and 0
-``dfu_bank``  DRC              36 of 140 windows                                      10,131 markers in 9 rules that stock blocks also break
-``dfu_bank``  LVS              metal and vias traced to the cells' pins               no devices extracted
-``dfu_bank``  power            run ``workload``, func mode, TT                        activity without cell delays
-``dfu_fe``    DRC              36 of 160 windows                                      24,693 markers in 12 rules that stock blocks also break
-``dfu_fe``    LVS              metal and vias traced to the cells' pins               no devices extracted
-``dfu_fe``    power            run ``workload``, func mode, TT                        activity without cell delays
-``dfu_top``   DRC              176 of 880 windows                                     134,618 markers in 14 rules that stock blocks also break
-``dfu_top``   LVS              metal and vias traced to the cells' pins               no devices extracted
-``dfu_top``   power            run ``workload``, func mode, TT                        activity without cell delays
-============  ===============  =====================================================  ========================================================
+================  ===============  =====================================================  ========================================================
+level             check            what ran                                               note
+================  ===============  =====================================================  ========================================================
+``dfu_top-rev2``  DRC and routing  sign-off's judged markers and the router's violations  0 and 0
+``dfu_fe``        DRC and routing  sign-off's judged markers and the router's violations  0 and 0
+``dfu_bank``      DRC and routing  sign-off's judged markers and the router's violations  0 and 0
+``dfu_bank``      DRC              36 of 140 windows                                      10,201 markers in 10 rules that stock blocks also break
+``dfu_bank``      LVS              metal and vias traced to the cells' pins               no devices extracted
+``dfu_bank``      power            run ``workload``, func mode, TT                        activity without cell delays
+``dfu_fe``        DRC              36 of 160 windows                                      25,627 markers in 12 rules that stock blocks also break
+``dfu_fe``        LVS              metal and vias traced to the cells' pins               no devices extracted
+``dfu_fe``        power            run ``workload``, func mode, TT                        activity without cell delays
+``dfu_top-rev2``  DRC              176 of 880 windows                                     135,683 markers in 14 rules that stock blocks also break
+``dfu_top-rev2``  LVS              metal and vias traced to the cells' pins               no devices extracted
+``dfu_top-rev2``  power            run ``workload``, func mode, TT                        activity without cell delays
+================  ===============  =====================================================  ========================================================
 
 .. end generated: scope
 
@@ -1052,11 +1104,12 @@ These points are not covered, or only in part:
   there ``at_mean_arrival`` picks other reference registers. On release
   1.1's layouts the port slacks in its reports differed from those of the
   delivered files by up to 6 ps in the bank and 23 ps in the front end and
-  the top. This was not measured again on the layouts of releases 1.2 and
-  1.3. The delivered
-  files follow sign-off, which reads the parasitics first.
+  the top. This was not measured again on the layouts of releases 1.2 to
+  1.5. The delivered files follow sign-off, which reads the parasitics
+  first.
 * The delivered files were read in the flow's timer and in OpenSTA 3.1.0
-  only (section Reading the files in OpenSTA). In OpenSTA the scan mode
+  only (section Reading the files in OpenSTA), and the OpenSTA table is
+  that of release 1.3's run. In OpenSTA the scan mode
   leaves the gated registers untimed, and no other timer was tried. No
   timer has read the top with the partitions' netlists and SPEF joined
   at their pins against the delivered files.
