@@ -70,6 +70,7 @@ release 1.4, sign-off   top        sign-off        +49.9      0      +9.5       
 release 1.4, flat       flat       flat timing     +55.2      0      +6.2           n/a         n/a    n/a             n/a              release_1_4.rst
 revision 2, spares      top        sign-off        +44.7      0      +9.5           0           0      32 spares used  3,306 / 82,217   flow_spare_change.rst
 release 1.5, flat       flat       flat timing     +53.4      0      +6.2           n/a         n/a    n/a             n/a              release_1_5.rst
+release 1.5.1, flat     flat       flat timing     +53.4      0      +6.2           n/a         n/a    n/a             n/a              release_1_5_1.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had
