@@ -147,7 +147,7 @@ handoff-corner-rejects: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
 # corner. A failed model check still fails the hand-off, after the manifest
 # has been written with it.
 handoff: $(HANDOFF_FILES) handoff-sdc-check
-	@status=0; $(MAKE) --no-print-directory model-check || status=1; \
+	@status=0; $(MAKE) --no-print-directory $(HOLD_OPTIONS) model-check || status=1; \
 	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
 	  --modes $(HANDOFF_MODES) --revision $(REVISION) --model-check $(MODEL_CHECK)/report.txt \
 	  --out $(HANDOFF)/manifest.json $(LEVELS) || exit 1; \
@@ -320,7 +320,7 @@ model-check-rejects: $(call model_check_files,$(MODEL_CHECK_REJECTS),dfu_bank,fu
 	mkdir -p $(MODEL_CHECK_REJECTS)/views/dfu_bank && cp $(MODEL_CHECK_REJECTS)/dfu_bank/*.lib $(MODEL_CHECK_REJECTS)/views/dfu_bank/
 	cp doc/integration.rst $(MODEL_CHECK_REJECTS)/
 	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(MODEL_CHECK_REJECTS)/views $(MODEL_VIEWS) \
-	  --doc $(MODEL_CHECK_REJECTS)/integration.rst > $(MODEL_CHECK_REJECTS)/figures.log; \
+	  --pending signoff/pending --doc $(MODEL_CHECK_REJECTS)/integration.rst > $(MODEL_CHECK_REJECTS)/figures.log; \
 	  $(call expect_refusal,the guide's generator on other bank models)
 	grep "dfu_bank_ss.lib is no longer the file that the model check read" $(MODEL_CHECK_REJECTS)/figures.log
 
@@ -390,7 +390,7 @@ $(HANDOFF_STA_BUILD)/summary.csv: ;
 
 .PHONY: handoff-sta-paths
 handoff-sta-paths: handoff-sta
-	$(MAKE) --no-print-directory $(HANDOFF_STA_PATHS)
+	$(MAKE) --no-print-directory $(HOLD_OPTIONS) $(HANDOFF_STA_PATHS)
 
 # The comparison must refuse a slack that no cause explains, here the bank's
 # req_tag[3] given 5 ps more setup at SS, and a paths file that has lost columns
@@ -429,16 +429,26 @@ $(DOC_BUILD)/scan_trace.rpt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v
 	$(PYTHON) tests/scan/scan_chains.py --kit-models $(SCAN_KIT_MODELS) --header $(@D)/scan_chains.svh \
 	  --report $@ $^ > $(@D)/scan_trace.log
 
+# Sign-off's reports of the levels, and the folder that their build/ paths
+# stand for. A view folder of a revision gives other ones. DOC_BLOCKS names
+# the tables to write where not all of them can be.
+DOC_REPORTS ?= $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json)
+DOC_SIGNOFF_BUILD ?= $(BUILD)
+DOC_BLOCKS ?=
+
 integration-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef) $(BUILD)/dfu_top/final.def \
   $(DOC_BUILD)/scan_trace.rpt
-	$(PYTHON) checks/integration_figures.py --build $(BUILD) --signoff-table runs/signoff.csv \
-	  $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
-	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) --doc doc/integration.rst $(LEVELS)
+	$(PYTHON) checks/integration_figures.py --build $(BUILD) --signoff-build $(DOC_SIGNOFF_BUILD) \
+	  --signoff-table runs/signoff.csv $(addprefix --report ,$(DOC_REPORTS)) --scan-trace $(DOC_BUILD)/scan_trace.rpt \
+	  --handoff-sdc $(HANDOFF_SDC_BUILD) --handoff-sta $(HANDOFF_STA_BUILD) $(if $(DOC_BLOCKS),--blocks $(DOC_BLOCKS)) \
+	  --doc doc/integration.rst $(LEVELS)
 
-# The model check's tables come from its last run, which must have passed
-# on the views and layouts in the build
+# The model check's tables come from its last run on the views and layouts
+# in the build. A level that failed is written only where an open item in
+# signoff/pending names it, and its rows say so.
 model-check-figures:
-	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(HANDOFF) $(MODEL_VIEWS) --doc doc/integration.rst
+	$(PYTHON) checks/model_check.py figures --dir $(MODEL_CHECK) --models $(HANDOFF) $(MODEL_VIEWS) \
+	  --pending signoff/pending --doc doc/integration.rst
 
 # Both generators must refuse a build whose bank has changed since the runs
 # behind the tables: a copy of the build with the bank's DEF and LEF edited.
