@@ -129,11 +129,16 @@ proc below_balance {iterm} {
 }
 
 # Puts a buffer ahead of one input pin, beside it
+# The pin's own shape gives the place, because the origin of a partition
+# lies up to 130 um from its clock pin, and a buffer put there was counted
+# at one step but came 126 ps late at the ECO stage's measurement.
 proc buffer_ahead {iterm master name} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   set buffer [odb::dbInst_create $block $master $name]
-  lassign [[$iterm getInst] getLocation] x y
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set dbu [$block getDbUnitsPerMicron]
   place_at_site $buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] PLACED
   set new_net [odb::dbNet_create $block ${name}_clock]
