@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] common.sdc]
 # layout would follow every new top. It comes after the port budgets, so
 # that it takes no part in picking their reference register.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_clock_latency -source 190 [get_clocks clk]
+    set_clock_latency -source 205 [get_clocks clk]
 }
 
 # Scan ports

@@ -16,14 +16,16 @@ set cts_max_skew 30
 # Targets at SS on the routed top, in ps from the clk pin (Timing budgets,
 # Clock latency). The front end's pin is the farthest and comes no earlier
 # than 190 ps, so the banks' pins and the top's register tree are delayed
-# to it. The registers' placement estimate reads 11 ps later against the
+# to it. It is given 205 ps since its port buffers stand at their pins,
+# because its own tree came 16 ps shorter and its registers 29 ps before
+# the mean of the six groups at 190. The registers' placement estimate reads 11 ps later against the
 # partition pins than the routed extraction (21 against 10 ps in release
 # 1.1), and that difference is taken off before the register tree is
 # judged. The banks' own trees speed up more from SS to FF than the top's
 # SLVT tree, so at 210 ps their registers came 17 ps before the top's at FF
 # and one delay cell padded each of the 564 response bits into the station.
 # At 220 ps they come level at FF and stay within the balance at SS.
-set clock_balance_pins {u_fe/clk 190 u_bank0/clk 220 u_bank1/clk 220 u_bank2/clk 220 u_bank3/clk 220}
+set clock_balance_pins {u_fe/clk 205 u_bank0/clk 220 u_bank1/clk 220 u_bank2/clk 220 u_bank3/clk 220}
 set clock_balance_register_target 405
 set clock_balance_register_offset 11
 set clock_balance_buffers {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
