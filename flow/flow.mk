@@ -20,6 +20,10 @@ BLOCK_LIBS_SS_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_s
 BLOCK_LIBS_FF_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_ff.lib)
 BLOCK_LIBS_TT_dfu_top := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_tt.lib)
 
+# The top's L2 link counts from a latency that differs by corner, so its
+# layout sessions time each corner in a mode of its own
+CORNER_MODES_dfu_top := 1
+
 SDC_MODE ?= func
 sdc = constraints/$1/$(SDC_MODE).sdc
 sdc_files = $(wildcard constraints/$1/*.sdc)
@@ -29,7 +33,7 @@ layout_env = BLOCK=$1 BUILD_DIR=$(abspath $(BUILD)/$1) FLOW_DIR=$(FLOW_DIR) \
   SDC=$(abspath $(call sdc,$1)) THREADS=$(THREADS) MACROS="$(MACROS_$1)" \
   BLOCK_LEFS="$(abspath $(BLOCK_LEFS_$1))" BLOCK_LIBS_SS="$(abspath $(BLOCK_LIBS_SS_$1))" \
   BLOCK_LIBS_FF="$(abspath $(BLOCK_LIBS_FF_$1))" BLOCK_LIBS_TT="$(abspath $(BLOCK_LIBS_TT_$1))" \
-  LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks
+  LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks CORNER_MODES=$(CORNER_MODES_$1)
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage depends on a sum file that is rewritten only when the sums differ.

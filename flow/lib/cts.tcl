@@ -7,12 +7,13 @@ set reports $build/reports
 file mkdir $reports
 
 set corners {SS FF}
+set constraints_by_corner 1
 source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/place.odb
 source $flow/$block_name/setup.tcl
 source $flow/$block_name/clock.tcl
-read_sdc $::env(SDC)
+read_constraints
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -91,7 +92,7 @@ if {[info exists early_branch_registers]} {
   source $flow/lib/early_branch.tcl
 }
 
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 
 # Balance against the partitions' insertion
@@ -109,8 +110,8 @@ if {[info exists scan_order_chains]} {
 
 # Repair against budgets that follow the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

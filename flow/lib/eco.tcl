@@ -16,6 +16,7 @@ if {[info exists ::env(ECO_INPUT)]} {
 }
 
 set corners {SS FF}
+set constraints_by_corner 1
 source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/$eco_input.odb
@@ -31,8 +32,8 @@ if {[info exists design_slew_margin]} {
   set design_repair_options [list -slew_margin $design_slew_margin]
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -83,6 +84,7 @@ proc read_extraction {} {
     read_spef -corner $corner_name $spef
   }
   file delete $spef
+  constraints_follow_wires
 }
 
 # Slacks in ps of the endpoints under a limit at one corner, worst first

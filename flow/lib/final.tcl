@@ -7,6 +7,7 @@ set reports $build/reports
 file mkdir $reports
 
 set corners {SS FF}
+set constraints_by_corner 1
 source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/eco.odb
@@ -20,12 +21,13 @@ write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+constraints_follow_wires
 
 report_stage final
 check_setup -verbose > $reports/final_check_setup.rpt

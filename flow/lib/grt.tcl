@@ -7,6 +7,7 @@ set reports $build/reports
 file mkdir $reports
 
 set corners {SS FF}
+set constraints_by_corner 1
 source $flow/lib/kit.tcl
 source $flow/lib/clock_report.tcl
 read_db $build/cts.odb
@@ -19,8 +20,8 @@ if {[info exists design_slew_margin]} {
 }
 set hold_margin $routed_hold_margin
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -38,6 +39,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+constraints_follow_wires
 report_stage grt_before_repair
 
 # Repair on routed wires, with the routes of changed nets redone
@@ -50,6 +52,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
 
 estimate_parasitics -global_routing
+constraints_follow_wires
 report_stage grt
 
 write_db $build/grt.odb

@@ -9,7 +9,14 @@ if {![info exists corner]} {
 if {![info exists corners]} {
   set corners [list $corner]
 }
-if {[llength $corners] > 1} {
+
+# A level whose constraints hold numbers that differ by corner (CORNER_MODES)
+# times each corner in a mode of its own, named after the corner, in the
+# stages that read them with read_constraints (constraints_by_corner)
+set corner_modes [expr {[llength $corners] > 1 && [info exists constraints_by_corner]
+  && [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) eq "1"}]
+set corner_libraries {}
+if {[llength $corners] > 1 && !$corner_modes} {
   define_corners {*}$corners
 }
 
@@ -33,7 +40,10 @@ foreach lef $::env(BLOCK_LEFS) {
 # driver in the constraints is an RVT buffer; no RVT cell is placed. The
 # SRAMs have only a typical view, which serves every corner.
 proc read_corner_liberty {corner_name file} {
-  if {[llength $::corners] > 1} {
+  if {$::corner_modes} {
+    read_liberty $file
+    dict lappend ::corner_libraries $corner_name $file
+  } elseif {[llength $::corners] > 1} {
     read_liberty -corner $corner_name $file
   } else {
     read_liberty $file
@@ -53,6 +63,53 @@ foreach corner_name $corners {
   }
   foreach lib $::env(BLOCK_LIBS_$corner_name) {
     read_corner_liberty $corner_name $lib
+  }
+}
+
+if {$corner_modes} {
+  foreach corner_name $corners {
+    set_mode $corner_name
+    define_scene $corner_name -mode $corner_name -liberty [dict get $corner_libraries $corner_name]
+  }
+  set_mode [lindex $corners 0]
+}
+
+# Constraints in every mode
+# Each corner's mode reads them with constraint_corner naming the corner.
+# Their numbers follow the wires only when they are read again, so a stage
+# calls constraints_follow_wires after each new estimate or extraction.
+proc read_constraints {} {
+  if {!$::corner_modes} {
+    read_sdc $::env(SDC)
+    return
+  }
+  foreach corner_name $::corners {
+    set_mode $corner_name
+    set ::constraint_corner $corner_name
+    read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  unset ::constraint_corner
+  set_mode [lindex $::corners 0]
+}
+
+proc propagate_clocks {} {
+  if {!$::corner_modes} {
+    set_propagated_clock [all_clocks]
+    return
+  }
+  foreach corner_name $::corners {
+    set_mode $corner_name
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $::corners 0]
+}
+
+proc constraints_follow_wires {} {
+  if {$::corner_modes} {
+    read_constraints
   }
 }
 

@@ -7,13 +7,14 @@ set reports $build/reports
 file mkdir $reports
 
 set corners {SS FF}
+set constraints_by_corner 1
 source $flow/lib/kit.tcl
 read_db $build/grt.odb
 source $flow/$block_name/setup.tcl
 source $flow/$block_name/route.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 source $platform/setRC.tcl
 
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 \
