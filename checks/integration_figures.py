@@ -398,7 +398,8 @@ def budgets(level, mode):
         clock = re.search(r"\{\*\}\$(\w+)", options)
         named = re.search(r"-clock (\w+)", options)
         if clock:
-            reference = {"core_clock": "mean arrival of ``clk``", "apb_clock": "mean arrival of ``pclk``"}.get(
+            reference = {"core_clock": "mean arrival of ``clk``", "l2_clock": "mean arrival of ``clk``",
+                         "apb_clock": "mean arrival of ``pclk``"}.get(
                 clock.group(1))
             if reference is None:
                 raise DocumentError(f"{level} {mode}: unknown clock reference {clock.group(1)}")

@@ -30,6 +30,22 @@ modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# The L2 side's virtual clock keeps the core clock's period and uncertainty.
+# The constraints make it once the tree is built, so the early check has none.
+[[timing.clock]]
+name = "l2_clock"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+optional = true
+
+[[timing.clock]]
+name = "l2_clock"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+optional = true
+
 # Query ready is timed from the clock pin: its 350 ps include insertion
 [[timing.port]]
 name = "query_ready"

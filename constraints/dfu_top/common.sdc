@@ -33,13 +33,38 @@ set_input_delay {*}$core_clock -max 450 [get_ports result_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports result_ready]
 
 # L2 link
+# Once the tree is built, the link counts from the virtual clock l2_clock,
+# whose latency is the mean arrival of the core registers at the corner
+# timed. That is the point the link's budgets are given against. The L2
+# side's flops are not on our tree, so its derates do not move their launch,
+# and their own spread lies inside the budgets. Counted from a reference
+# register instead, the fill data were launched at that register's early
+# arrival, about 18 ps (FF) and 31 ps (SS) before the mean, and every
+# l2_fill_data bit paid for it in hold buffers. The capture still takes its
+# late arrival. A session that times both corners under one set of
+# constraints cannot give each corner its own mean, so there the link keeps
+# the reference register, the more pessimistic view. The layout flow reads
+# the constraints once for each corner instead and names it in
+# constraint_corner.
+set l2_clock $core_clock
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {[info exists ::constraint_corner] || [llength [sta::scenes]] == 1} {
+    set l2_corner [expr {[info exists ::constraint_corner] ? $::constraint_corner : ""}]
+    create_clock -name l2_clock -period [get_property [get_clocks clk] period]
+    set_clock_uncertainty -setup 30 [get_clocks l2_clock]
+    set_clock_uncertainty -hold 8 [get_clocks l2_clock]
+    set_clock_latency [mean_clock_arrival clk $l2_corner] [get_clocks l2_clock]
+    set l2_clock {-clock l2_clock}
+  }
+}
+
 set l2_inputs [get_ports {l2_req_credit l2_fill_valid l2_fill_data* l2_fill_tag* l2_fill_last l2_fill_error}]
-set_input_delay {*}$core_clock -max 500 $l2_inputs
-set_input_delay {*}$core_clock -min 0 $l2_inputs
+set_input_delay {*}$l2_clock -max 500 $l2_inputs
+set_input_delay {*}$l2_clock -min 0 $l2_inputs
 
 set l2_outputs [get_ports {l2_req_valid l2_req_data* l2_link_up l2_fill_credit}]
-set_output_delay {*}$core_clock -max 500 $l2_outputs
-set_output_delay {*}$core_clock -min 0 $l2_outputs
+set_output_delay {*}$l2_clock -max 500 $l2_outputs
+set_output_delay {*}$l2_clock -min 0 $l2_outputs
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
