@@ -70,6 +70,10 @@ release 1.4, sign-off   top        sign-off        +49.9      0      +9.5       
 release 1.4, flat       flat       flat timing     +55.2      0      +6.2           n/a         n/a    n/a             n/a              release_1_4.rst
 revision 2, spares      top        sign-off        +44.7      0      +9.5           0           0      32 spares used  3,306 / 82,217   flow_spare_change.rst
 release 1.5, flat       flat       flat timing     +53.4      0      +6.2           n/a         n/a    n/a             n/a              release_1_5.rst
+fill hold 1             top        clock tree      n/a        n/a    -33.2 (L2)     n/a         n/a    placed          not recorded     flow_fill_hold.rst
+fill hold 2             top        GDS             +43.9      0      +15.0          0           0      routed          not recorded     flow_fill_hold.rst
+fill hold 3             top        part sign-off   +53.1      0      +12.7          0           0      18,689 routed   3,237 / 82,217   flow_fill_hold.rst
+fill hold 3, flat       flat       flat timing     +61.8      0      +6.2           n/a         n/a    n/a             n/a              flow_fill_hold.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had
