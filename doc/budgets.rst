@@ -109,9 +109,11 @@ partitions through their views, which were written without a driving cell
 on ``clk`` and so give the insertion at the top.
 
 The top's own port budgets count from the mean arrival of the top's own
-registers, which the sign-off helper resolves after the tree. They follow
-the registers, so the balancing step moves none of them, but the top's
-interface is clocked about 35 ps later at SS than in release 1.1. The
+registers, which the sign-off helper resolves after the tree, the L2 link
+as that mean's value at each corner and the other ports as the register
+nearest it. They follow the registers, so the balancing step moves none of
+them, but the top's interface is clocked about 35 ps later at SS than in
+release 1.1. The
 delivered constraints name that arrival (*Thiers-DFU integration*). Hold
 between ``clk`` and ``pclk`` is not timed (every crossing is a synchronizer
 or held data), so the APB side is not touched by the balance. The
@@ -322,20 +324,28 @@ Scan links between gated branches
    own scan links is 300 buffers.
 
 L2 fill data into the fill buffer
-   ``l2_fill_data`` counts from the reference register with a minimum delay
-   of 0 ps. The timer finds no common path between a reference pin and a
-   capture register, so both whole clock paths carry their early and late
-   spread. The reference register reads 251.0 ps early and the capture
-   register 286.1 ps late, while their midpoints are 269.4 and 272.4 ps.
-   Of the 35 ps, only 3 ps are skew of the tree. With 8 ps of uncertainty
-   and 6.4 ps of hold time, less the 11 ps of the input buffer, each bit
-   needs about 38 ps of delay, and 52 ps with the margin (859 buffers in
-   release 1.2, some ahead of the fan-out to the four entries and some
-   behind it). No change of the tree recovers the spread. The entries would
-   have to lead the reference by about 40 ps, which would move the same
-   padding onto the entries' hop into the fill register and cost as much
-   setup on ``l2_fill_data``, so this padding stays. A minimum output delay
-   from the L2 side would recover it (*Thiers-DFU integration*).
+   The L2 link counts from a virtual clock, ``l2_clock``, whose latency is
+   the mean arrival of the top's registers at the corner timed, with a
+   minimum delay of 0 ps. Up to release 1.5 the link counted from a
+   reference register, and the timer launched the data at that register's
+   early arrival and found no common path to the entry that captures it.
+   At FF in release 1.4 the reference read 251.7 ps early and the capture
+   286.2 ps late, against a mean of 269.9 ps, and each bit needed about
+   50 ps of delay with the margin (888 buffers). The L2 side's flops
+   are not on our tree, so its derates do not move their launch, and the
+   budget itself counts from the mean, as sign-off reads it. The virtual
+   clock therefore launches at the mean and leaves the capture its late
+   arrival. A bit then needs about 32 ps ahead of its entries at FF: the
+   entries' late arrival of 19 to 25 ps after the mean, 8 ps of uncertainty,
+   4 to 7 ps of hold time and the 15 ps margin, less 14 ps of port and port
+   buffer. That is one delay cell for most bits, and 491 buffers with the
+   descriptor word's own (run record "Fill data hold").
+
+   A tree that clocks the entries earlier does not serve instead. The fill
+   buffer holds 2,646 of the top's 4,136 registers, so the mean and the
+   reference register follow the entries, while every other port's budget
+   moves by as much. The entries' hop into the fill register has 15 ps of
+   hold slack, so the fill register would have to lead with them too.
 
 Banks into the response station
    A response bit reaches the bank pin at 286 to 292 ps early, and the

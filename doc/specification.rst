@@ -980,10 +980,12 @@ which brings the banks' registers level with the top's at FF, so only some
 response bits need a hold buffer. The fill buffer's entry registers stand
 behind SLVT ICGx3 clock gates, so that their gated branches speed up from
 SS to FF as the SLVT tree does and add no skew of their own behind the L2
-pins. The L2 fill data still needs about two delay cells a bit, because its
-budget counts from the reference register and the timer finds no common
-clock path between that register and the entries (section Hold budget of
-the top).
+pins. The L2 link counts from a virtual clock at the registers' mean
+arrival, taken at each corner once the tree is built, and not from a
+reference register, whose early arrival the timer would take as the L2
+side's launch. The fill buffer holds most of the top's registers, so the
+tree cannot clock its entries ahead of that mean. The fill data need about
+one delay cell a bit (section Hold budget of the top).
 
 Spare cells
 ===========

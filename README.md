@@ -47,11 +47,17 @@ delivered timing model against its routed level (`make model-check`).
 `make handoff-sta` reads every delivered constraint file in OpenSTA and
 puts each difference from the flow's timer to its cause.
 
-Weaknesses: the L2 fill data still carries 840 hold buffers. Its budget
-counts from a reference register, and the timer finds no common clock path
-between that register and the fill entries, so the whole early-late spread
-of both clock paths (about 35 ps at FF, 3 ps of it skew of the tree) must
-be padded. A minimum output delay from the L2 side would recover it. Pads
+Weaknesses: in the releases the L2 fill data carries 888 hold buffers
+(840 in release 1.3). Its budget counts from a reference register, and the
+timer launches the data at that register's early arrival, about 18 ps
+before the registers' mean at FF. The constraints now count the link from
+a virtual clock at that mean, taken at each corner, and the layout stages
+time each corner in a mode of its own. A top built so on the release 1.4
+partitions took 491 buffers on the fill data and 900 in all, with flat and
+sign-off slack met (run record "Fill data hold"). That top is not released:
+sign-off reads one response wire's slew 6 ps over its limit, and the
+hand-off's constraint writer stops at the link, whose latency differs by
+corner and has no form in the file that serves both. Pads
 that the first hold repair sizes are not taken back when a later step moves
 a clock group. The SRAM views are typical only (10% derate), the top's DRC
 deck ran on a sample of windows, and the flow's own final reports pick each
