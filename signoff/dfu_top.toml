@@ -156,3 +156,19 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The L2 side's virtual clock keeps the core clock's period and uncertainty.
+# The constraints make it once the tree is built, so the early check has none.
+[[timing.clock]]
+name = "l2_clock"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+optional = true
+
+[[timing.clock]]
+name = "l2_clock"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+optional = true
