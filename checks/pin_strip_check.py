@@ -12,8 +12,12 @@ import floorplan_check
 # site nearest its pin (specification, section Spare cells)
 PORT_BUFFER_REACH_UM = 9.0
 
-# Height of the kit's rows
+# Height and site width of the kit's rows
 ROW_HEIGHT_UM = 0.27
+SITE_UM = 0.054
+
+# Free sites that port_buffers.tcl leaves on each buffer's right for sizing
+PADDING_SITES = 2
 
 SPARE_NAME = re.compile(r"^spare_g(\d+)_")
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
@@ -114,6 +118,22 @@ def check(args):
                 faults.append(f"spare {name} stands {gap:.2f} um from the {edge} edge, inside its pin strip "
                               f"of {strip:.2f} um")
 
+    # Moves and sizes since placement. The buffers are released after
+    # placement, so the legaliser may move one that outgrew its padding.
+    moves = []
+    unplaced = []
+    if args.placed:
+        placed = floorplan_check.read_def(args.placed)["components"]
+        for name, instance, *_ in buffers:
+            before, after = placed.get(instance), design["components"][instance]
+            if before is None or before["placement"] is None:
+                unplaced.append(instance)
+                continue
+            move = (abs(after["placement"][1] - before["placement"][1])
+                    + abs(after["placement"][2] - before["placement"][2])) / units
+            growth = round((sizes[after["master"]][0] - sizes[before["master"]][0]) / SITE_UM)
+            moves.append((move, instance, name, before["master"], after["master"], growth))
+
     figures = {"level": args.level, "pin_strip_um": strip, "pin_edges": sorted(edges),
                "port_buffers": len(buffers), "unbuffered": sorted(args.unbuffered), "spares": spares}
     print(f"{args.level}: {len(buffers)} port buffers, ports without one: {', '.join(args.unbuffered) or 'none'}")
@@ -126,6 +146,18 @@ def check(args):
               f"{worst_site[3]:.1f} um (bound {PORT_BUFFER_REACH_UM:.0f} um)")
         figures.update({"farthest_from_pin_um": round(worst_pin[2], 2), "farthest_from_pin": worst_pin[0],
                         "farthest_from_site_um": round(worst_site[3], 2), "farthest_from_site": worst_site[0]})
+    if moves:
+        largest = max(moves)
+        grown = [entry for entry in moves if entry[5] > PADDING_SITES]
+        print(f"  since {args.placed}: {sum(1 for entry in moves if entry[0] > 0)} of {len(moves)} port buffers "
+              f"moved, largest {largest[1]} of {largest[2]}, {largest[0]:.3f} um")
+        for move, instance, name, before, after, growth in sorted(grown, reverse=True)[:5]:
+            print(f"  {instance} of {name}: {before} to {after}, {growth} sites wider, moved {move:.3f} um")
+        print(f"  port buffers grown past their padding of {PADDING_SITES} sites: {len(grown)}")
+        if unplaced:
+            print(f"  port buffers not placed in {args.placed}: {len(unplaced)}, {', '.join(unplaced[:3])}")
+        figures.update({"largest_move_um": round(largest[0], 3), "largest_move": largest[2],
+                        "grown_past_padding": len(grown)})
     if closest:
         print(f"  pin strips of {strip:.2f} um on edges {', '.join(sorted(edges))}; nearest spare {closest[1]}, "
               f"{closest[0]:.2f} um from the {closest[2]} edge")
@@ -141,6 +173,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="abstract of a partition")
     parser.add_argument("--unbuffered", action="append", default=[],
                         help="port that has no buffer of its own: a clock, or an input held by case analysis")
+    parser.add_argument("--placed", help="the level's placed DEF, to report each port buffer's move and sizing since")
     parser.add_argument("--json", help="figures for the documents")
     parser.add_argument("--expect-fail", help="pass only if the check fails with this text")
     args = parser.parse_args()

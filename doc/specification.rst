@@ -1084,12 +1084,21 @@ No group stands in a pin strip, the band along an edge that carries pins,
 because that band belongs to the port buffers and their wires. Each port
 buffer is placed at the row site nearest its pin before global placement,
 legalised with two free sites on its right, so that the next two sizes up
-still fit in place, and held there through placement and repair. The net
-between pin and buffer is kept from repair, so no step removes the buffer
-or puts a cell ahead of it. A strip is as deep as the level's densest group
-of port buffers needs, with the row inset and one row more. A group's site
-keeps another 2 um from the strip, since legalisation spreads a group by
-about that much.
+still fit in place, and held there through placement and its repair. The
+net between pin and buffer is kept from repair, so no step removes the
+buffer or puts a cell ahead of it. At the end of placement the buffers are
+released with every other cell that the stage holds, because the tree
+builder's and the repairs' legalisation must be free to place a sized cell.
+From then on a buffer can be sized past its padding, and the legaliser
+then moves it or its neighbours. In the bank and the front end of release
+2.0, 5 of 1,093 and 12 of 1,406 buffers moved between ``place.def`` and
+``final.def``, by 0.22 and 0.81 um at most, and three grew from BUFx3 to
+BUFx6f, two sites past their padding. The pin strip check on the final
+layout is therefore what holds a buffer to its pin.
+
+A strip is as deep as the level's densest group of port buffers needs,
+with the row inset and one row more. A group's site keeps another 2 um from
+the strip, since legalisation spreads a group by about that much.
 
 .. list-table::
    :header-rows: 1
@@ -1176,7 +1185,9 @@ net or whose output is connected, unless a fix lists it as used, and on a
 register beyond the reach. It also runs the pin strip check, which fails
 on a spare cell inside a pin strip, on a port without a buffer of its own
 (the clocks and ``scan_en``, which the constraints hold by case analysis,
-have none) and on a port buffer beyond the bound above.
+have none) and on a port buffer beyond the bound above. It also lists how
+far each port buffer moved since ``place.def`` and which ones grew past
+their padding.
 
 Latency and port budgets
 ========================

@@ -239,10 +239,10 @@ PIN_STRIP_CHECK = $(PYTHON) checks/pin_strip_check.py --level $1 --def $2 --flow
   $(addprefix --unbuffered ,$(UNBUFFERED_$1))
 
 .PHONY: spare-check spare-check-rejects $(addprefix spare-check-,$(LEVELS))
-$(addprefix spare-check-,$(LEVELS)): spare-check-%: $(BUILD)/%/final.def
+$(addprefix spare-check-,$(LEVELS)): spare-check-%: $(BUILD)/%/final.def $(BUILD)/%/place.def
 	mkdir -p $(BUILD)/spares
 	$(call SPARE_CHECK,$*,$(BUILD)/$*/final.def) --json $(BUILD)/spares/$*.json
-	$(call PIN_STRIP_CHECK,$*,$(BUILD)/$*/final.def) --json $(BUILD)/spares/$*_pins.json
+	$(call PIN_STRIP_CHECK,$*,$(BUILD)/$*/final.def) --placed $(BUILD)/$*/place.def --json $(BUILD)/spares/$*_pins.json
 
 spare-check: $(addprefix spare-check-,$(LEVELS)) spare-check-rejects
 
