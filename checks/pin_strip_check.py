@@ -73,6 +73,17 @@ def check(args):
             width, height = height, width
         return (placement[1], placement[2], placement[1] + width * units, placement[2] + height * units)
 
+    # Cells by row, for overlaps
+    by_row = {}
+    for name, component in design["components"].items():
+        if component["placement"] is None or component["master"] not in sizes:
+            continue
+        box = box_of(name)
+        row = round(box[1] / (ROW_HEIGHT_UM * units))
+        while row * ROW_HEIGHT_UM * units < box[3] - 1:
+            by_row.setdefault(row, []).append((name, box))
+            row += 1
+
     # Port buffers
     for name in args.unbuffered:
         if name not in design["pins"]:
@@ -99,6 +110,11 @@ def check(args):
         if from_site > PORT_BUFFER_REACH_UM:
             faults.append(f"port buffer {cells[0]} of {name} stands {from_site:.1f} um from the row site nearest "
                           f"its pin (bound {PORT_BUFFER_REACH_UM:.0f} um)")
+        row = round(box[1] / (ROW_HEIGHT_UM * units))
+        for other, other_box in by_row.get(row, []):
+            if other != cells[0] and floorplan_check.overlaps(box, other_box):
+                faults.append(f"port buffer {cells[0]} of {name} overlaps {other}, as {component['master']}")
+                break
 
     # Spares against the strips of the edges with pins
     edges = pin_edges(design)

@@ -1185,9 +1185,9 @@ net or whose output is connected, unless a fix lists it as used, and on a
 register beyond the reach. It also runs the pin strip check, which fails
 on a spare cell inside a pin strip, on a port without a buffer of its own
 (the clocks and ``scan_en``, which the constraints hold by case analysis,
-have none) and on a port buffer beyond the bound above. It also lists how
-far each port buffer moved since ``place.def`` and which ones grew past
-their padding.
+have none), on a port buffer beyond the bound above and on a port buffer
+that overlaps another cell. It also lists how far each port buffer moved
+since ``place.def`` and which ones grew past their padding.
 
 Latency and port budgets
 ========================

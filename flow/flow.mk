@@ -248,8 +248,8 @@ spare-check: $(addprefix spare-check-,$(LEVELS)) spare-check-rejects
 
 # The checks must refuse a spare output that drives a net, a spare input off
 # its tie net, a level whose spares stand out of reach, a port buffer moved
-# away from its pin, a port whose net reaches logic beside its buffer and a
-# spare group in a pin strip
+# away from its pin, a port buffer over another cell, a port whose net
+# reaches logic beside its buffer and a spare group in a pin strip
 spare-check-rejects: $(BUILD)/dfu_bank/place.def
 	mkdir -p $(BUILD)/spares/cases
 	$(PYTHON) tests/cases/spare_faults.py $(BUILD)/dfu_bank/place.def $(BUILD)/spares/cases
@@ -258,6 +258,8 @@ spare-check-rejects: $(BUILD)/dfu_bank/place.def
 	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_moved.def) --expect-fail "um from the nearest flop spare"
 	$(PYTHON) tests/cases/pin_strip_faults.py $(BUILD)/dfu_bank/place.def $(BUILD)/spares/cases
 	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/port_buffer_moved.def) --expect-fail "of fill_data[0] stands"
+	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/port_buffer_overlap.def) \
+	  --expect-fail "of fill_data[3] overlaps"
 	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/port_buffer_bypassed.def) \
 	  --expect-fail "port rsp_valid has no buffer of its own"
 	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_in_strip.def) \

@@ -33,11 +33,18 @@ if not driver:
 bypassed = text.replace(f"( PIN rsp_valid ) ( {buffer} Y )",
                         f"( PIN rsp_valid ) ( {buffer} Y ) ( {driver.group(1)} {driver.group(2)} )", 1)
 
+# The buffer of fill_data[3] put on the buffer of fill_data[2], as a sized
+# buffer kept in place would stand over its neighbour
+under = re.search(r"\n\s*- " + port_buffer("fill_data[2]") + r" \S+ .*?\+ (?:PLACED|FIXED) (\( -?\d+ -?\d+ \) \w+)", text)
+overlap = re.sub(r"(\n\s*- " + port_buffer("fill_data[3]") + r" \S+ .*?\+ (?:PLACED|FIXED) )\( -?\d+ -?\d+ \) \w+",
+                 lambda match: match.group(1) + under.group(1), text, count=1)
+
 # Spare group 0 moved to four rows under the north edge
 in_strip = re.sub(r"(\n\s*- spare_g00_\S+ \S+ .*?\+ PLACED \( -?\d+ )-?\d+",
                   lambda match: match.group(1) + str(die_top - round(1.08 * units)), text)
 
-for name, case in (("port_buffer_moved", moved), ("port_buffer_bypassed", bypassed), ("spare_in_strip", in_strip)):
+for name, case in (("port_buffer_moved", moved), ("port_buffer_bypassed", bypassed), ("spare_in_strip", in_strip),
+                   ("port_buffer_overlap", overlap)):
     if case == text:
         sys.exit(f"pin strip faults: the {name} case changed nothing")
     with open(f"{folder}/{name}.def", "w") as out:
