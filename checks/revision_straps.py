@@ -89,7 +89,8 @@ def read_def(path):
 
 def pin_layers(wiring, box, units):
     """Layers of the wires, patches and via cuts that reach into a cell's box. A via is
-    counted by its cut alone, since its pads lie on the layers of the shapes it joins."""
+    listed by its cut. Its lower pad is not listed, and a VIA12's M1 pad lies on the tie
+    cell's M1 pin where the cut lands on the pin's straight bar."""
     layers = set()
     for segment in re.split(r"\bNEW\b|\+ ROUTED|\+ FIXED|\+ COVER", wiring):
         match = re.match(r"\s*(M\d+)\s+\( (-?\d+) (-?\d+)", segment)
@@ -211,12 +212,14 @@ def main():
         if component["x"] is not None and net["wiring"].count("ROUTED"):
             box = (component["x"], component["y"], component["x"] + widths.get(component["master"], 0.0),
                    component["y"] + 0.27)
-            layers = " ".join(sorted(pin_layers(net["wiring"], box, units))) or "none over the cell"
+            found = pin_layers(net["wiring"], box, units)
+            layers = " ".join(sorted(found, key=lambda layer: 2 * int(layer[1:]) + (layer[0] == "V"))) or "none over the cell"
         lines.append(f"  bit {index} = {value}: net {net_name} on {name}, layers over the cell: {layers}")
 
     print(f"revision straps: REVISION 0x{revision:02x} from {os.path.relpath(args.rtl)}, {len(components)} tie cells "
           f"in {args.def_path}")
     print("\n".join(lines))
+    print("  the tie outputs are on M1 alone, so a flip moves at least the bit's V1 cut and its M2")
     print("  dont_touch is not written to DEF; fixed and unmoved stand for it here")
     for fault in faults:
         print(f"FAIL {fault}")

@@ -1429,14 +1429,19 @@ load. Both cells carry the ``keep`` attribute, so synthesis keeps the idle
 one and does not fold the other's constant into the read logic.
 
 The top's floorplan places the sixteen cells in one row at the east end of
-the APB block, beside the ``apb_prdata`` registers and their read logic:
-from (194.022, 1.62) um, 0.162 um each, high cell then low cell for bits 0
-to 7, 2.592 um in all. They are fixed there, and the cells and their nets
-are ``dont_touch`` from the floorplan on, ahead of any repair, so that no
-later step merges, copies, moves or removes them. On the routed top of
-release 2.0's sources (route stage, run record "Release 2.0 sources") each
-bit reaches its cell as below. The via's M1 pad lies on the cell's own M1
-pin, so no M1 shape is drawn.
+the APB block, beside the ``apb_prdata`` registers and their read logic,
+high cell then low cell for bits 0 to 7, 0.162 um each and 2.592 um in all.
+The row starts 2.7 um above the south pin strip, so the pairs keep clear
+of the L2 and APB port buffers, and the group starts at the site 16 um from
+the east edge. They are fixed there, and the cells and their nets are
+``dont_touch`` from the floorplan on, ahead of any repair, so that no later
+step merges, copies, moves or removes them.
+
+The tie outputs (``H`` and ``L``) are on M1 alone, and signal routing
+starts at M2, so every strap reaches its cell through a V1 via from an M2
+wire. The via is listed by its cut. Its M1 pad lies on the cell's pin
+where the cut lands on the pin's straight bar. On the routed top of this
+release each bit reaches its cell as below.
 
 .. list-table::
    :header-rows: 1
@@ -1446,33 +1451,33 @@ pin, so no M1 shape is drawn.
      - ``REVISION``
      - Strapped to
      - Layers over the cell
-   * - 0
+   * - 0, 3, 4, 6, 7
      - 0
      - ``u_low``
-     - M2, V1
+     - V1, M2
    * - 1
      - 1
      - ``u_high``
-     - M2, V1
-   * - 2, 5, 6
+     - V1, M2
+   * - 2, 5
      - 0
      - ``u_low``
-     - M2, M3, V1, V2
-   * - 3, 4, 7
-     - 0
-     - ``u_low``
-     - M2, V1
+     - V1, M2, V2, M3
 
 A flip moves the bit's V1 via and its M2 stub from one pin of the pair to
-the other, 0.162 um away. The router's stub may run on an M2 track that
-only one pin of the pair reaches (bit 0's at y = 1.845 um), and the stub
-then moves to another track with a short M3 jog and its V2 via. The spare change draws a flip when its patch sets
+the other, 0.162 um away, so V1 and M2 are the least that any flip
+changes. The router's stub may run on an M2 track that only one pin of the
+pair reaches, and the stub then moves to another track with a short M3 jog
+and its V2 via. The spare change draws a flip when its patch sets
 ``patch_revision`` to the new byte. Set ``patch_layers M2-M3`` too, so that
-the stage, which routes the bit's whole net again, keeps it on those
-layers. On the routed top above, revision 3 moved bit 0 that way: one net
-routed again on M2, M3, V1 and V2, no cell changed, and no rule broken
-around the change. A flip therefore takes the masks of M2, M3, V1 and V2 at
-most, and leaves M1 and the cells alone.
+the stage, which routes the bit's whole net again, keeps its wires on M2
+and M3 (``patch_layers`` names routing layers, and the V1 and V2 cuts come
+with them). On an earlier routed top, revision 3 moved bit 0 that way: one
+net routed again on V1, M2, V2 and M3, no cell changed, and no rule broken
+around the change. A flip therefore takes the masks of V1 and M2 at least
+and of V2 and M3 at most, and leaves the cells alone. Where the new cut
+lands near an end of the pin's bar, the via's M1 pad can reach past the
+pin and change M1 as well. The strap check does not measure that.
 
 The tie cells are kit cells in the RTL, so the equivalence checker finds
 them on both sides and compares them by their Liberty function.
@@ -1488,6 +1493,8 @@ and fails unless every pair is present, fixed, side by side in one row and
 where the floorplan put it, and each bit's net reaches exactly one cell of
 its pair, the one that ``REVISION`` in ``rtl/top/dfu_apb_regs.sv`` names.
 The DEF does not carry ``dont_touch``, so the check holds the cells to
-their fixed places instead. ``make revision-straps-rejects`` shows it
+their fixed places instead. For every bit it lists the layers of the
+strap's wires and via cuts over the cell, as in the table above.
+``make revision-straps-rejects`` shows it
 refusing a bit on the wrong cell, a pair split apart and a cell that is not
 fixed.

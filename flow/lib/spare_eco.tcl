@@ -409,6 +409,8 @@ foreach {name kind pins} $patch_cells {
 close $mapping
 
 # Routing of the changed nets alone
+# patch_layers names routing layers only. Cell pins are on M1, so a changed
+# net always moves V1 cuts as well, and a re-strap touches V1 and M2 at least.
 if {![info exists patch_layers]} {
   set patch_layers $signal_layers
 }
