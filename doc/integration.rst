@@ -834,7 +834,15 @@ from ``scan_in`` and whether it holds the bit shifted in true or
 complemented. Patterns must be built from that file. The manifest refuses
 a chain file with a position missing (``make handoff-rejects``).
 
-``scan_en`` must be low in the functional mode. ``make scan-shift`` shifts
+``scan_en`` must be low in the functional mode. A core reset must follow
+scan test before functional use, because the sticky ``FILL_ERROR`` flag in
+chain 6 keeps pattern data until then. Capture must pulse ``clk`` and
+``pclk`` one at a time, or mask the first stage of
+``u_apb_regs.u_fill_error_sync`` in chain 7, which captures the flag across
+the two clocks (*Thiers-DFU descriptor fetch unit*, section Clocks, resets
+and modes).
+
+``make scan-shift`` shifts
 a pattern through every chain of the routed netlists in the simulator.
 It runs without delays, so it shows that the chains are connected and what
 their polarities are, but not that they shift in time.

@@ -612,6 +612,16 @@ and whether its output is true or complemented, come from the trace of the
 routed netlists (*Thiers-DFU integration*, section Scan), and the tester
 must take them from there, because they change with each layout.
 
+From release 2.0 the sticky ``STATUS.FILL_ERROR`` flag
+(``u_fill_buffer.fill_error_flag``, chain 6, ``clk``) and its synchronizer
+``u_apb_regs.u_fill_error_sync`` (chain 7, ``pclk``) are scanned like every
+other flop. The flag holds pattern data after a test, and only a core reset
+clears it, so a core reset must come between scan test and functional use.
+The synchronizer's first stage captures the flag across ``clk`` and
+``pclk``. A capture must therefore pulse one clock at a time, or mask that
+first stage on unload, because a capture that pulses both clocks gives it
+a value that depends on their skew.
+
 Resets
 ------
 
