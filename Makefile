@@ -49,7 +49,8 @@ mutant-proofs: proof-mutant-102 proof-mutant-110 proof-mutant-104
 
 ci: signoff-ci fill-error-sim fill-error-mutants-sim reset-check reset-check-fault \
   bench-sim bench-clock-fault mutant-proofs proof-mutant-104-rejects ci-flow early-ci \
-  revision-straps revision-straps-rejects scan-trace-rejects equivalence-dfu_top equivalence-dfu_top-rejects
+  revision-straps revision-straps-rejects handoff-revision-rejects scan-trace-rejects equivalence-dfu_top \
+  equivalence-dfu_top-rejects
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
@@ -172,4 +173,4 @@ hold-buffers-rejects: $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/final.v $(BLOC
 .PHONY: rejects
 rejects: check-floorplan-rejects check-constraints-rejects targets-rejects handoff-rejects handoff-sdc-rejects \
   model-check-rejects handoff-corner-rejects handoff-sta-rejects doc-rejects clock-budgets-rejects m7-tracks-rejects \
-  hold-buffers-rejects revision-straps-rejects scan-trace-rejects
+  hold-buffers-rejects revision-straps-rejects handoff-revision-rejects scan-trace-rejects

@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "targets"))
 import common  # noqa: E402
+import revision_straps  # noqa: E402
 
 CORNERS = ("SS", "TT", "FF")
 SDC_CORNERS = ("SS", "FF")
@@ -122,7 +123,10 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "scan"])
     parser.add_argument("--top", default="dfu_top", help="level whose folder holds the scan chains in shift order")
     parser.add_argument("--out", required=True, help="manifest file (JSON)")
-    parser.add_argument("--revision", type=int, default=1, help="revision of the unit that the views carry (ID bits 7:0)")
+    parser.add_argument("--straps", required=True, help="the delivered top's DEF, whose revision straps give ID bits 7:0")
+    parser.add_argument("--revision", type=int, required=True,
+                        help="revision that the straps must give: the RTL's for a base build, the change's own for a "
+                             "spare change")
     parser.add_argument("--model-check", help="report of the model check, whose verdicts the manifest carries")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
@@ -139,6 +143,13 @@ def main():
     files = []
     problems = []
     verdicts = {}
+    try:
+        revision = revision_straps.strapped_revision(args.straps)
+        if revision != args.revision:
+            problems.append(f"the straps in {args.straps} give revision {revision}, expected {args.revision}")
+    except (OSError, ValueError) as error:
+        revision = None
+        problems.append(str(error))
     if args.model_check:
         if not os.path.isfile(args.model_check):
             problems.append(f"{args.model_check}: no model check report")
@@ -184,7 +195,7 @@ def main():
 
     manifest = {
         "generated_by": "checks/handoff_manifest.py, run by make handoff",
-        "revision": args.revision,
+        "revision": revision,
         "model_check": verdicts,
         "commit": state["commit"],
         "describe": state["describe"],
@@ -206,7 +217,7 @@ def main():
         handle.write("\n")
     os.replace(temporary, args.out)
     state_word = "dirty" if state["dirty"] else "clean"
-    print(f"{args.out}: {len(files)} views of revision {args.revision}, {', '.join(args.levels)} at {state['describe']} "
+    print(f"{args.out}: {len(files)} views of revision {revision}, {', '.join(args.levels)} at {state['describe']} "
           f"({state_word} tree), "
           f"RC models {', '.join(manifest['extraction']['models'])}")
 

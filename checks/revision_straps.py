@@ -87,6 +87,24 @@ def read_def(path):
     return components, nets, units
 
 
+def strapped_revision(path):
+    """The revision byte that a layout's straps give, from the cell of each pair whose net has loads."""
+    components, nets, _ = read_def(path)
+    sides = {}
+    for net in nets.values():
+        straps = [pin for pin in net["pins"] if pin[0] in components and STRAP_NAME.match(pin[0])]
+        if len(straps) == 1 and len(net["pins"]) > 1:
+            index, side = STRAP_NAME.match(straps[0][0]).groups()
+            sides.setdefault(int(index), []).append(side)
+    revision = 0
+    for index in range(BITS):
+        if len(sides.get(index, [])) != 1:
+            raise ValueError(f"bit {index} of the straps in {path} reaches {len(sides.get(index, []))} cells, "
+                             f"expected 1")
+        revision |= (sides[index][0] == "high") << index
+    return revision
+
+
 def pin_layers(wiring, box, units):
     """Layers of the wires, patches and via cuts that reach into a cell's box. A via is
     listed by its cut. Its lower pad is not listed, and a VIA12's M1 pad lies on the tie

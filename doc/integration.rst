@@ -1012,7 +1012,11 @@ on release 1.4's routed top as a change in metal and vias on the spares
 (*Thiers-DFU interface*, section Revisions): ``STATUS`` bit 3
 ``FILL_ERROR`` and ``ID`` 0x4446_5502. The partitions and their views are
 the same in both. The hand-off's ``manifest.json`` gives the revision that
-its views carry, and ``ID`` bits 7:0 give it on silicon. Release 1.5.1
+its views carry, as a number read from the top's revision straps in its
+routed layout, and ``ID`` bits 7:0 give it on silicon. The hand-off fails
+when the straps give another revision than ``REVISION`` in the RTL, unless
+the make call names the revision itself, as a spare change's hand-off
+must. Release 1.5.1
 delivers release 1.5's layouts, with revision 2's hand-off written again from
 them. Release 1.5's top timing models at SS and FF had been written from
 a rebuild of release 1.4's top, and release 1.5.1 replaces them with

@@ -1,8 +1,12 @@
 # Views for chip integration, and the documents generated from the layouts
 
 HANDOFF := $(BUILD)/handoff
-# The revision that the views carry, as the APB registers give it to the ID's straps
-REVISION ?= $(shell sed -n 's/.*localparam logic \[7:0\] REVISION = 8.h\([0-9a-fA-F]*\);.*/\1/p' rtl/top/dfu_apb_regs.sv)
+# The revision that the top's straps must give, a number. A base build takes
+# the APB registers' REVISION, and a spare change's hand-off passes its own.
+REVISION ?= $(shell printf '%d' 0x$$(sed -n 's/.*localparam logic \[7:0\] REVISION = 8.h\([0-9a-fA-F]*\);.*/\1/p' \
+  rtl/top/dfu_apb_regs.sv))
+MANIFEST = $(PYTHON) checks/handoff_manifest.py --build $(BUILD) --rules $(RC_RULES) --modes $(HANDOFF_MODES) \
+  --straps $(BUILD)/dfu_top/final.def --revision $(REVISION)
 HANDOFF_MODES := func scan
 RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
@@ -146,10 +150,9 @@ handoff-corner-rejects: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
 # The manifest carries the model check's verdict of every level, mode and
 # corner. A failed model check still fails the hand-off, after the manifest
 # has been written with it.
-handoff: $(HANDOFF_FILES) handoff-sdc-check
+handoff: $(HANDOFF_FILES) handoff-sdc-check $(BUILD)/dfu_top/final.def
 	@status=0; $(MAKE) --no-print-directory $(HOLD_OPTIONS) model-check || status=1; \
-	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF) --build $(BUILD) --rules $(RC_RULES) \
-	  --modes $(HANDOFF_MODES) --revision $(REVISION) --model-check $(MODEL_CHECK)/report.txt \
+	$(MANIFEST) --dir $(HANDOFF) --model-check $(MODEL_CHECK)/report.txt \
 	  --out $(HANDOFF)/manifest.json $(LEVELS) || exit 1; \
 	if [ $$status -ne 0 ]; then echo "hand-off written, but its model check failed"; exit 1; fi
 
@@ -162,24 +165,21 @@ handoff-rejects: handoff
 	rm -rf $(HANDOFF_REJECTS) && mkdir -p $(HANDOFF_REJECTS)
 	cp -al $(HANDOFF) $(HANDOFF_REJECTS)/missing_view
 	rm $(HANDOFF_REJECTS)/missing_view/manifest.json $(HANDOFF_REJECTS)/missing_view/dfu_bank/dfu_bank_ff.lib
-	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/missing_view --build $(BUILD) --rules $(RC_RULES) \
-	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/missing_view/manifest.json $(LEVELS); \
+	$(MANIFEST) --dir $(HANDOFF_REJECTS)/missing_view --out $(HANDOFF_REJECTS)/missing_view/manifest.json $(LEVELS); \
 	  $(call expect_miss,a hand-off folder without the bank's FF Liberty)
 	cp -al $(HANDOFF) $(HANDOFF_REJECTS)/signoff_sdc
 	rm $(HANDOFF_REJECTS)/signoff_sdc/manifest.json $(HANDOFF_REJECTS)/signoff_sdc/dfu_fe/dfu_fe_func.sdc
 	awk -v common=constraints/dfu_fe/common.sdc \
 	  '/^source .*common\.sdc/ { while ((getline line < common) > 0) print line; next } { print }' \
 	  constraints/dfu_fe/func.sdc > $(HANDOFF_REJECTS)/signoff_sdc/dfu_fe/dfu_fe_func.sdc
-	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/signoff_sdc --build $(BUILD) --rules $(RC_RULES) \
-	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/signoff_sdc/manifest.json $(LEVELS) \
+	$(MANIFEST) --dir $(HANDOFF_REJECTS)/signoff_sdc --out $(HANDOFF_REJECTS)/signoff_sdc/manifest.json $(LEVELS) \
 	  > $(HANDOFF_REJECTS)/signoff_sdc.log; \
 	  $(call expect_miss,a front-end SDC that sources sign-off's procedures)
 	grep "dfu_fe_func.sdc still refers to sign-off's procedures" $(HANDOFF_REJECTS)/signoff_sdc.log
 	cp -al $(HANDOFF) $(HANDOFF_REJECTS)/corner_reference
 	rm $(HANDOFF_REJECTS)/corner_reference/manifest.json $(HANDOFF_REJECTS)/corner_reference/dfu_bank/dfu_bank_func_ss.sdc
 	cp $(HANDOFF)/dfu_bank/dfu_bank_func.sdc $(HANDOFF_REJECTS)/corner_reference/dfu_bank/dfu_bank_func_ss.sdc
-	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/corner_reference --build $(BUILD) --rules $(RC_RULES) \
-	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/corner_reference/manifest.json $(LEVELS) \
+	$(MANIFEST) --dir $(HANDOFF_REJECTS)/corner_reference --out $(HANDOFF_REJECTS)/corner_reference/manifest.json $(LEVELS) \
 	  > $(HANDOFF_REJECTS)/corner_reference.log; \
 	  $(call expect_miss,a bank SS file that still names its reference pin)
 	grep "dfu_bank_func_ss.sdc is the SS file but still counts from a reference pin" $(HANDOFF_REJECTS)/corner_reference.log
@@ -187,11 +187,23 @@ handoff-rejects: handoff
 	rm $(HANDOFF_REJECTS)/chain_gap/manifest.json $(HANDOFF_REJECTS)/chain_gap/dfu_top/dfu_top_scan_chains.txt
 	awk '!($$1 == 6 && $$2 == 100)' $(HANDOFF)/dfu_top/dfu_top_scan_chains.txt \
 	  > $(HANDOFF_REJECTS)/chain_gap/dfu_top/dfu_top_scan_chains.txt
-	$(PYTHON) checks/handoff_manifest.py --dir $(HANDOFF_REJECTS)/chain_gap --build $(BUILD) --rules $(RC_RULES) \
-	  --modes $(HANDOFF_MODES) --out $(HANDOFF_REJECTS)/chain_gap/manifest.json $(LEVELS) \
+	$(MANIFEST) --dir $(HANDOFF_REJECTS)/chain_gap --out $(HANDOFF_REJECTS)/chain_gap/manifest.json $(LEVELS) \
 	  > $(HANDOFF_REJECTS)/chain_gap.log; \
 	  $(call expect_miss,a chain file that skips one flop of chain 6)
 	grep "gives position 101 of chain 6 after 99" $(HANDOFF_REJECTS)/chain_gap.log
+
+# The manifest must also refuse a top whose straps give another revision
+# than REVISION. A copy with bit 1 on its tie-low cell gives 0 for 2, and the
+# empty folder only stands in for the views.
+HANDOFF_REVISION_REJECTS := $(BUILD)/handoff_revision_rejects
+.PHONY: handoff-revision-rejects
+handoff-revision-rejects: $(BUILD)/dfu_top/place.def
+	rm -rf $(HANDOFF_REVISION_REJECTS) && mkdir -p $(HANDOFF_REVISION_REJECTS)/views
+	$(PYTHON) tests/cases/revision_strap_faults.py $(BUILD)/dfu_top/place.def $(HANDOFF_REVISION_REJECTS)
+	$(MANIFEST) --straps $(HANDOFF_REVISION_REJECTS)/strap_wrong_cell.def --dir $(HANDOFF_REVISION_REJECTS)/views \
+	  --out $(HANDOFF_REVISION_REJECTS)/manifest.json dfu_top > $(HANDOFF_REVISION_REJECTS)/check.log; \
+	  $(call expect_miss,a top strapped to revision 0 against REVISION $(REVISION))
+	grep "strap_wrong_cell.def give revision 0, expected $(REVISION)" $(HANDOFF_REVISION_REJECTS)/check.log
 
 # The slack comparison must refuse bank constraints whose budgets count
 # from the clock pin, as they would with the reference left out
