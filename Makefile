@@ -30,7 +30,7 @@ help:
 	@echo "make mutant-proofs  proofs that the surviving mutants change no output"
 	@echo "make proof-mutant-104-rejects  the proof of mutant 104 failing on mutants that do change outputs"
 	@echo "make place-L, final-L  flow of level L to placement or to GDS"
-	@echo "make revision-straps  the top's revision straps against the RTL, on the newer of its routed and placed DEF"
+	@echo "make revision-straps  the top's revision straps against the RTL, on its routed DEF if current, else its placed one"
 	@echo "make eco-src, eco-bench, spare-change ECO=NAME  an engineering change's patched sources, bench and spare change"
 	@echo "make signoff     every level to GDS, sign-off at each level and the own checks"
 
@@ -49,8 +49,8 @@ mutant-proofs: proof-mutant-102 proof-mutant-110 proof-mutant-104
 
 ci: signoff-ci fill-error-sim fill-error-mutants-sim reset-check reset-check-fault \
   bench-sim bench-clock-fault mutant-proofs proof-mutant-104-rejects ci-flow early-ci \
-  revision-straps revision-straps-rejects handoff-revision-rejects scan-trace-rejects equivalence-dfu_top \
-  equivalence-dfu_top-rejects
+  revision-straps revision-straps-rejects handoff-revision-rejects layout-stage-rejects scan-trace-rejects \
+  equivalence-dfu_top equivalence-dfu_top-rejects
 
 # Whole sign-off from a clean checkout: every level to GDS, the command at
 # each level, then the project's own checks. Every step runs, and the target
@@ -173,4 +173,4 @@ hold-buffers-rejects: $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/final.v $(BLOC
 .PHONY: rejects
 rejects: check-floorplan-rejects check-constraints-rejects targets-rejects handoff-rejects handoff-sdc-rejects \
   model-check-rejects handoff-corner-rejects handoff-sta-rejects doc-rejects clock-budgets-rejects m7-tracks-rejects \
-  hold-buffers-rejects revision-straps-rejects handoff-revision-rejects scan-trace-rejects
+  hold-buffers-rejects revision-straps-rejects handoff-revision-rejects layout-stage-rejects scan-trace-rejects

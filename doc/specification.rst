@@ -1498,13 +1498,16 @@ new byte. The straps hold no state and stand in no chain. A stuck-at fault
 at a strap net's own value cannot be tested by scan, as on any tie, and the
 other value shows in an ``ID`` read in capture.
 
-``make revision-straps`` reads the newer of the top's routed and placed DEF
-and fails unless every pair is present, fixed, side by side in one row and
+``make revision-straps`` reads the top's routed DEF when every stage from
+placement on is current (each stage sum matches its inputs and is no newer
+than its output), and the placed DEF otherwise, and names the one it took.
+It fails unless every pair is present, fixed, side by side in one row and
 where the floorplan put it, and each bit's net reaches exactly one cell of
 its pair, the one that ``REVISION`` in ``rtl/top/dfu_apb_regs.sv`` names.
 The DEF does not carry ``dont_touch``, so the check holds the cells to
 their fixed places instead. For every bit it lists the layers of the
 strap's wires and via cuts over the cell, as in the table above.
-``make revision-straps-rejects`` shows it
-refusing a bit on the wrong cell, a pair split apart and a cell that is not
-fixed.
+``make revision-straps-rejects`` shows it refusing a bit on the wrong cell,
+a pair split apart and a cell that is not fixed, and ``make
+layout-stage-rejects`` shows the placed DEF taken after a placement that
+ran again.

@@ -265,10 +265,11 @@ spare-check-rejects: $(BUILD)/dfu_bank/place.def
 	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_in_strip.def) \
 	  --expect-fail "um from the N edge, inside its pin strip"
 
-# Revision straps of the top against the RTL's REVISION, on the newer of the
-# routed and the placed top. The floorplan fixes them, so they must stand
-# where it put them.
-STRAP_DEF ?= $(shell ls -t $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/place.def 2>/dev/null | head -n 1)
+# Revision straps of the top against the RTL's REVISION, on the routed top
+# when its stages from placement on are current, else on the placed one. The
+# floorplan fixes them, so they must stand where it put them.
+STRAP_DEF ?= $(shell $(PYTHON) checks/layout_stage.py --build $(BUILD) --level dfu_top --suffix def \
+  --purpose "taken for the strap check")
 STRAP_CHECK = $(PYTHON) checks/revision_straps.py --reference $(BUILD)/dfu_top/floorplan.def
 
 .PHONY: revision-straps revision-straps-rejects
@@ -284,6 +285,12 @@ revision-straps-rejects: $(BUILD)/dfu_top/place.def
 	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_wrong_cell.def --expect-fail "bit 1: strapped to the tie-low cell"
 	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_split_pair.def --expect-fail "bit 5: u_apb_regs"
 	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_unfixed.def --expect-fail "placed, not fixed"
+
+# The choice of layout must pass over a route that is older than its placement
+.PHONY: layout-stage-rejects
+layout-stage-rejects:
+	rm -rf $(BUILD)/layout_stage_case
+	$(PYTHON) tests/cases/layout_stage_case.py $(BUILD)/layout_stage_case
 
 # The check must reject a bank whose west SRAM has its pins against the die edge
 .PHONY: check-floorplan-rejects
