@@ -10,9 +10,10 @@ SCAN_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_CASES = $(wildcard tests/cases/scan_*.txt)
 SCAN_BENCH = $(CURDIR)/tests/scan/scan_shift_tb.sv
 
-# The newer of a level's routed and placed netlists, so that a placement
-# run after an older route is the one shifted
-scan_netlist = $(shell ls -t $(BUILD)/$1/final.v $(BUILD)/$1/place.v 2>/dev/null | head -n 1)
+# A level's routed netlist when its stages from placement on are current,
+# else its placed one, so that a placement run after an older route is the
+# one shifted
+scan_netlist = $(shell $(PYTHON) checks/layout_stage.py --build $(BUILD) --level $1 --suffix v --purpose "taken for scan")
 
 # A spare change's mapping report, whose used spare flops may stand outside
 # the chains under their new names
