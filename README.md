@@ -226,7 +226,7 @@ macros' typical-only timing (10% derate), so those are estimates.
 | DRC | no class beyond a stock block's | no marker outside the stock classes at any level (the top's deck ran on 176 of its 880 windows) | sign-off |
 | scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists, and with SDF at SS and FF (`make scan-shift-timed`) | `make scan-shift`, `make scan-shift-timed` |
 | four-state reset | no unknown control output | passes, and the two planted faults are caught | `make reset-check` |
-| spares | every register within 60 um of each kind of spare; mix and ties as planned | bank 40.9 um, front end 26.4 um, top 28.4 um (43.9 um after revision 2) | `make spare-check`, `make spare-check-rev2` |
+| spares | every register within 60 um of each kind of spare; mix and ties as planned | bank 40.9 um, front end 26.4 um, top 28.4 um (43.9 um after revision 2) | `make spare-check` |
 | revision 2 change | spares only, no cell added or moved, flat setup at least +30 ps at SS | 32 spares, none added or moved, 64 nets, new wires on M2 to M4; flat +53.4 ps | `runs/release_1_5.rst` |
 
 Release 1.3's, 1.2's, 1.1's and 1.0's figures stand in their records
@@ -234,10 +234,11 @@ Release 1.3's, 1.2's, 1.1's and 1.0's figures stand in their records
 above.
 
 Revision 2 adds the sticky `STATUS.FILL_ERROR` bit and reads `ID` as
-0x4446_5502. The RTL stays frozen at revision 1, and revision 2 is kept as
-patches in [eco/rev2](eco/rev2/README.rst), with its gate-level change on
-the spares in `eco/rev2/spares.tcl` (*Thiers-DFU descriptor fetch unit*,
-sections Engineering changes and Revision 2). Its mutant draw leaves one control survivor of
+0x4446_5502. Since release 2.0 it is part of the sources, and `ID` bits 7:0
+come from the revision straps. A later change is kept as patches in
+`eco/NAME/` with its gate-level patch `eco/NAME/spares.tcl`
+(*Thiers-DFU descriptor fetch unit*, sections Engineering changes, Revision
+2 and Revision straps). Its mutant draw leaves one control survivor of
 its own, 104 (the descriptor tag SRAM's chip enable stuck at 1), which
 `make proof-mutant-104` proves to change no output under the
 specification's rules (run record "Mutant survivors").
@@ -256,18 +257,17 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design, bench, coverage and mutant groups on revision 1, revision 2's patches applied and its testbench run in Verilator and the simulator with its mutants, the four-state reset check and its faults, the clock-gate rise check against mutant 11, the mutant proofs and the refusal cases of 104's, the front end through placement with its constraint, floorplan and spare checks and equivalence, and the early sign-off run on every level |
+| `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design, bench, coverage and mutant groups, the `fill_error` run in the simulator with its mutants, the four-state reset check and its faults, the clock-gate rise check against mutant 11, the mutant proofs and the refusal cases of 104's, the front end through placement with its constraint, floorplan and spare checks and equivalence, the early sign-off run on every level, and the top's revision straps and equivalence with their refusal cases |
 | `make bench` | the testbench runs on the RTL, with the clock-gate rise check |
 | `make bench-clock-fault`, `make bench-sim` | the rise check against a copy with the top's mutant 11, in Verilator and in the simulator |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
-| `make rev2-src`, `make rev2-bench` | revision 2's patches applied to a copy in `build/eco/rev2`, and its testbench there with the clock-gate rise check |
-| `make rev2-rejects` | the copy refusing a patch applied twice, and revision 2's `fill_error` run failing on revision 1's RTL and on two wrong designs |
-| `make rev2-bench-sim`, `make rev2-mutants-sim` | the `fill_error` run in the simulator on the patched copy and on a wrong design, and on each mutant of the new logic |
-| `make rev2-signoff-ci` | sign-off's lock, design, bench, coverage and mutant groups on revision 2 (`signoff/dfu_top_rev2.toml`) |
+| `make fill-error-sim`, `make fill-error-mutants-sim` | revision 2's `fill_error` run in the simulator, refusing two wrong designs, and on each mutant of the new logic |
+| `make revision-straps` | the top's revision straps against `REVISION` in the RTL, on the routed top if its stages are current, else the placed one; `make revision-straps-rejects` shows it refusing three faulty layouts |
+| `make equivalence-dfu_top` | the placed top proved equal to its RTL with the straps in place; `make equivalence-dfu_top-rejects` shows a top with one bit on the wrong strap refused |
 | `make spare-check` | every level's spares against the plan (count, mix, area share, reach of each kind, ties and open outputs), with `make spare-check-rejects` refusing three faulty layouts; part of `make signoff`'s own checks |
-| `make final-dfu_top_rev2` | revision 2's spare change on the built top, its final timing and GDS, in `build/dfu_top_rev2` |
-| `make signoff-rev2` | after `make signoff`: the spare change, sign-off of `signoff/dfu_top_rev2.toml` with its figures recorded, and `make rev2-checks` (flat timing, clock budgets, scan shift, reset check on the routed netlists, spare check with used spares, layer comparison, refused inputs) |
-| `make rev2-handoff` | revision 2's views (the base's partitions and the changed top) in `build/rev2_view/handoff`, with a manifest naming the revision |
+| `make eco-src ECO=NAME`, `make eco-bench ECO=NAME` | a change's patches in `eco/NAME/` applied to a copy in `build/eco/NAME`, and every bench run on that copy with the clock-gate rise check |
+| `make spare-change ECO=NAME`, `make spare-change-checks ECO=NAME` | the change's gate-level patch mapped onto the spares of the built top, its changed nets routed again and its final timing and GDS in `build/dfu_top_NAME`; then its spares, the layers it touched and its straps against the patched RTL |
+| `make eco-synth ECO=NAME` | the patched copy synthesized as the base was, for the change's equivalence in its own sign-off |
 | `make place-L`, `cts-L`, `route-L`, `eco-L`, `final-L` | the flow of level L (`dfu_bank`, `dfu_fe`, `dfu_top`) to each stage; the ECO repairs what extraction shows after routing |
 | `make reset-check`, `make scan-shift` | the four-state reset check and the scan shift simulation |
 | `make scan-shift-timed` | the scan shift with the layout's delays: every routed level's SDF at SS and FF, then the shift testbench with the cells' timing checks at both corners side by side, about 10 to 13 minutes (*Thiers-DFU integration*, section Timed shift). `make scan-shift-timed-rejects` shows it failing on two copies of the top's FF SDF whose chain 6 misses hold, and refusing logs with a partition unannotated or its cells unmatched |
