@@ -834,7 +834,15 @@ from ``scan_in`` and whether it holds the bit shifted in true or
 complemented. Patterns must be built from that file. The manifest refuses
 a chain file with a position missing (``make handoff-rejects``).
 
-``scan_en`` must be low in the functional mode. ``make scan-shift`` shifts
+``scan_en`` must be low in the functional mode. A core reset must follow
+scan test before functional use, because the sticky ``FILL_ERROR`` flag in
+chain 6 keeps pattern data until then. Capture must pulse ``clk`` and
+``pclk`` one at a time, or mask the first stage of
+``u_apb_regs.u_fill_error_sync`` in chain 7, which captures the flag across
+the two clocks (*Thiers-DFU descriptor fetch unit*, section Clocks, resets
+and modes).
+
+``make scan-shift`` shifts
 a pattern through every chain of the routed netlists in the simulator.
 It runs without delays, so it shows that the chains are connected and what
 their polarities are, but not that they shift in time.
@@ -1004,7 +1012,11 @@ on release 1.4's routed top as a change in metal and vias on the spares
 (*Thiers-DFU interface*, section Revisions): ``STATUS`` bit 3
 ``FILL_ERROR`` and ``ID`` 0x4446_5502. The partitions and their views are
 the same in both. The hand-off's ``manifest.json`` gives the revision that
-its views carry, and ``ID`` bits 7:0 give it on silicon. Release 1.5.1
+its views carry, as a number read from the top's revision straps in its
+routed layout, and ``ID`` bits 7:0 give it on silicon. The hand-off fails
+when the straps give another revision than ``REVISION`` in the RTL, unless
+the make call names the revision itself, as a spare change's hand-off
+must. Release 1.5.1
 delivers release 1.5's layouts, with revision 2's hand-off written again from
 them. Release 1.5's top timing models at SS and FF had been written from
 a rebuild of release 1.4's top, and release 1.5.1 replaces them with

@@ -612,6 +612,16 @@ and whether its output is true or complemented, come from the trace of the
 routed netlists (*Thiers-DFU integration*, section Scan), and the tester
 must take them from there, because they change with each layout.
 
+From release 2.0 the sticky ``STATUS.FILL_ERROR`` flag
+(``u_fill_buffer.fill_error_flag``, chain 6, ``clk``) and its synchronizer
+``u_apb_regs.u_fill_error_sync`` (chain 7, ``pclk``) are scanned like every
+other flop. The flag holds pattern data after a test, and only a core reset
+clears it, so a core reset must come between scan test and functional use.
+The synchronizer's first stage captures the flag across ``clk`` and
+``pclk``. A capture must therefore pulse one clock at a time, or mask that
+first stage on unload, because a capture that pulses both clocks gives it
+a value that depends on their skew.
+
 Resets
 ------
 
@@ -1086,12 +1096,21 @@ No group stands in a pin strip, the band along an edge that carries pins,
 because that band belongs to the port buffers and their wires. Each port
 buffer is placed at the row site nearest its pin before global placement,
 legalised with two free sites on its right, so that the next two sizes up
-still fit in place, and held there through placement and repair. The net
-between pin and buffer is kept from repair, so no step removes the buffer
-or puts a cell ahead of it. A strip is as deep as the level's densest group
-of port buffers needs, with the row inset and one row more. A group's site
-keeps another 2 um from the strip, since legalisation spreads a group by
-about that much.
+still fit in place, and held there through placement and its repair. The
+net between pin and buffer is kept from repair, so no step removes the
+buffer or puts a cell ahead of it. At the end of placement the buffers are
+released with every other cell that the stage holds, because the tree
+builder's and the repairs' legalisation must be free to place a sized cell.
+From then on a buffer can be sized past its padding, and the legaliser
+then moves it or its neighbours. In the bank and the front end of release
+2.0, 5 of 1,093 and 12 of 1,406 buffers moved between ``place.def`` and
+``final.def``, by 0.22 and 0.81 um at most, and three grew from BUFx3 to
+BUFx6f, two sites past their padding. The pin strip check on the final
+layout is therefore what holds a buffer to its pin.
+
+A strip is as deep as the level's densest group of port buffers needs,
+with the row inset and one row more. A group's site keeps another 2 um from
+the strip, since legalisation spreads a group by about that much.
 
 .. list-table::
    :header-rows: 1
@@ -1178,7 +1197,9 @@ net or whose output is connected, unless a fix lists it as used, and on a
 register beyond the reach. It also runs the pin strip check, which fails
 on a spare cell inside a pin strip, on a port without a buffer of its own
 (the clocks and ``scan_en``, which the constraints hold by case analysis,
-have none) and on a port buffer beyond the bound above.
+have none), on a port buffer beyond the bound above and on a port buffer
+that overlaps another cell. It also lists how far each port buffer moved
+since ``place.def`` and which ones grew past their padding.
 
 Latency and port budgets
 ========================
@@ -1420,14 +1441,19 @@ load. Both cells carry the ``keep`` attribute, so synthesis keeps the idle
 one and does not fold the other's constant into the read logic.
 
 The top's floorplan places the sixteen cells in one row at the east end of
-the APB block, beside the ``apb_prdata`` registers and their read logic:
-from (194.022, 1.62) um, 0.162 um each, high cell then low cell for bits 0
-to 7, 2.592 um in all. They are fixed there, and the cells and their nets
-are ``dont_touch`` from the floorplan on, ahead of any repair, so that no
-later step merges, copies, moves or removes them. On the routed top of
-release 2.0's sources (route stage, run record "Release 2.0 sources") each
-bit reaches its cell as below. The via's M1 pad lies on the cell's own M1
-pin, so no M1 shape is drawn.
+the APB block, beside the ``apb_prdata`` registers and their read logic,
+high cell then low cell for bits 0 to 7, 0.162 um each and 2.592 um in all.
+The row starts 2.7 um above the south pin strip, so the pairs keep clear
+of the L2 and APB port buffers, and the group starts at the site 16 um from
+the east edge. They are fixed there, and the cells and their nets are
+``dont_touch`` from the floorplan on, ahead of any repair, so that no later
+step merges, copies, moves or removes them.
+
+The tie outputs (``H`` and ``L``) are on M1 alone, and signal routing
+starts at M2, so every strap reaches its cell through a V1 via from an M2
+wire. The via is listed by its cut. Its M1 pad lies on the cell's pin
+where the cut lands on the pin's straight bar. On the routed top of this
+release each bit reaches its cell as below.
 
 .. list-table::
    :header-rows: 1
@@ -1437,33 +1463,33 @@ pin, so no M1 shape is drawn.
      - ``REVISION``
      - Strapped to
      - Layers over the cell
-   * - 0
+   * - 0, 3, 4, 6, 7
      - 0
      - ``u_low``
-     - M2, V1
+     - V1, M2
    * - 1
      - 1
      - ``u_high``
-     - M2, V1
-   * - 2, 5, 6
+     - V1, M2
+   * - 2, 5
      - 0
      - ``u_low``
-     - M2, M3, V1, V2
-   * - 3, 4, 7
-     - 0
-     - ``u_low``
-     - M2, V1
+     - V1, M2, V2, M3
 
 A flip moves the bit's V1 via and its M2 stub from one pin of the pair to
-the other, 0.162 um away. The router's stub may run on an M2 track that
-only one pin of the pair reaches (bit 0's at y = 1.845 um), and the stub
-then moves to another track with a short M3 jog and its V2 via. The spare change draws a flip when its patch sets
+the other, 0.162 um away, so V1 and M2 are the least that any flip
+changes. The router's stub may run on an M2 track that only one pin of the
+pair reaches, and the stub then moves to another track with a short M3 jog
+and its V2 via. The spare change draws a flip when its patch sets
 ``patch_revision`` to the new byte. Set ``patch_layers M2-M3`` too, so that
-the stage, which routes the bit's whole net again, keeps it on those
-layers. On the routed top above, revision 3 moved bit 0 that way: one net
-routed again on M2, M3, V1 and V2, no cell changed, and no rule broken
-around the change. A flip therefore takes the masks of M2, M3, V1 and V2 at
-most, and leaves M1 and the cells alone.
+the stage, which routes the bit's whole net again, keeps its wires on M2
+and M3 (``patch_layers`` names routing layers, and the V1 and V2 cuts come
+with them). On an earlier routed top, revision 3 moved bit 0 that way: one
+net routed again on V1, M2, V2 and M3, no cell changed, and no rule broken
+around the change. A flip therefore takes the masks of V1 and M2 at least
+and of V2 and M3 at most, and leaves the cells alone. Where the new cut
+lands near an end of the pin's bar, the via's M1 pad can reach past the
+pin and change M1 as well. The strap check does not measure that.
 
 The tie cells are kit cells in the RTL, so the equivalence checker finds
 them on both sides and compares them by their Liberty function.
@@ -1474,11 +1500,16 @@ new byte. The straps hold no state and stand in no chain. A stuck-at fault
 at a strap net's own value cannot be tested by scan, as on any tie, and the
 other value shows in an ``ID`` read in capture.
 
-``make revision-straps`` reads the newer of the top's routed and placed DEF
-and fails unless every pair is present, fixed, side by side in one row and
+``make revision-straps`` reads the top's routed DEF when every stage from
+placement on is current (each stage sum matches its inputs and is no newer
+than its output), and the placed DEF otherwise, and names the one it took.
+It fails unless every pair is present, fixed, side by side in one row and
 where the floorplan put it, and each bit's net reaches exactly one cell of
 its pair, the one that ``REVISION`` in ``rtl/top/dfu_apb_regs.sv`` names.
 The DEF does not carry ``dont_touch``, so the check holds the cells to
-their fixed places instead. ``make revision-straps-rejects`` shows it
-refusing a bit on the wrong cell, a pair split apart and a cell that is not
-fixed.
+their fixed places instead. For every bit it lists the layers of the
+strap's wires and via cuts over the cell, as in the table above.
+``make revision-straps-rejects`` shows it refusing a bit on the wrong cell,
+a pair split apart and a cell that is not fixed, and ``make
+layout-stage-rejects`` shows the placed DEF taken after a placement that
+ran again.

@@ -243,17 +243,17 @@ PIN_STRIP_CHECK = $(PYTHON) checks/pin_strip_check.py --level $1 --def $2 --flow
   $(addprefix --unbuffered ,$(UNBUFFERED_$1))
 
 .PHONY: spare-check spare-check-rejects $(addprefix spare-check-,$(LEVELS))
-$(addprefix spare-check-,$(LEVELS)): spare-check-%: $(BUILD)/%/final.def
+$(addprefix spare-check-,$(LEVELS)): spare-check-%: $(BUILD)/%/final.def $(BUILD)/%/place.def
 	mkdir -p $(BUILD)/spares
 	$(call SPARE_CHECK,$*,$(BUILD)/$*/final.def) --json $(BUILD)/spares/$*.json
-	$(call PIN_STRIP_CHECK,$*,$(BUILD)/$*/final.def) --json $(BUILD)/spares/$*_pins.json
+	$(call PIN_STRIP_CHECK,$*,$(BUILD)/$*/final.def) --placed $(BUILD)/$*/place.def --json $(BUILD)/spares/$*_pins.json
 
 spare-check: $(addprefix spare-check-,$(LEVELS)) spare-check-rejects
 
 # The checks must refuse a spare output that drives a net, a spare input off
 # its tie net, a level whose spares stand out of reach, a port buffer moved
-# away from its pin, a port whose net reaches logic beside its buffer and a
-# spare group in a pin strip
+# away from its pin, a port buffer over another cell, a port whose net
+# reaches logic beside its buffer and a spare group in a pin strip
 spare-check-rejects: $(BUILD)/dfu_bank/place.def
 	mkdir -p $(BUILD)/spares/cases
 	$(PYTHON) tests/cases/spare_faults.py $(BUILD)/dfu_bank/place.def $(BUILD)/spares/cases
@@ -262,15 +262,18 @@ spare-check-rejects: $(BUILD)/dfu_bank/place.def
 	$(call SPARE_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_moved.def) --expect-fail "um from the nearest flop spare"
 	$(PYTHON) tests/cases/pin_strip_faults.py $(BUILD)/dfu_bank/place.def $(BUILD)/spares/cases
 	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/port_buffer_moved.def) --expect-fail "of fill_data[0] stands"
+	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/port_buffer_overlap.def) \
+	  --expect-fail "of fill_data[3] overlaps"
 	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/port_buffer_bypassed.def) \
 	  --expect-fail "port rsp_valid has no buffer of its own"
 	$(call PIN_STRIP_CHECK,dfu_bank,$(BUILD)/spares/cases/spare_in_strip.def) \
 	  --expect-fail "um from the N edge, inside its pin strip"
 
-# Revision straps of the top against the RTL's REVISION, on the newer of the
-# routed and the placed top. The floorplan fixes them, so they must stand
-# where it put them.
-STRAP_DEF ?= $(shell ls -t $(BUILD)/dfu_top/final.def $(BUILD)/dfu_top/place.def 2>/dev/null | head -n 1)
+# Revision straps of the top against the RTL's REVISION, on the routed top
+# when its stages from placement on are current, else on the placed one. The
+# floorplan fixes them, so they must stand where it put them.
+STRAP_DEF ?= $(shell $(PYTHON) checks/layout_stage.py --build $(BUILD) --level dfu_top --suffix def \
+  --purpose "taken for the strap check")
 STRAP_CHECK = $(PYTHON) checks/revision_straps.py --reference $(BUILD)/dfu_top/floorplan.def
 
 .PHONY: revision-straps revision-straps-rejects
@@ -286,6 +289,12 @@ revision-straps-rejects: $(BUILD)/dfu_top/place.def
 	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_wrong_cell.def --expect-fail "bit 1: strapped to the tie-low cell"
 	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_split_pair.def --expect-fail "bit 5: u_apb_regs"
 	$(STRAP_CHECK) --def $(STRAP_CASES)/strap_unfixed.def --expect-fail "placed, not fixed"
+
+# The choice of layout must pass over a route that is older than its placement
+.PHONY: layout-stage-rejects
+layout-stage-rejects:
+	rm -rf $(BUILD)/layout_stage_case
+	$(PYTHON) tests/cases/layout_stage_case.py $(BUILD)/layout_stage_case
 
 # The check must reject a bank whose west SRAM has its pins against the die edge
 .PHONY: check-floorplan-rejects
