@@ -121,6 +121,19 @@ proc scan_tail {out_name} {
   set net [$bterm getNet]
   set tail $bterm
   for {set guard 0} {$guard < 64} {incr guard} {
+    # A net that also feeds logic is shared with the function from here
+    # back, so the chain's own tail stops at it. Past it, the tail would be
+    # a buffer input that functional loads hang on, and the stitch would
+    # move them to the new last flop.
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      return $tail
+    }
     set driver [scan_driver $net]
     if {$driver eq ""} {
       error "no driver behind $out_name"
@@ -222,7 +235,15 @@ foreach chain $scan_order_chains {
     error "scan chain $in_name has no flops"
   }
   set tail [scan_tail $out_name]
-  if {[$tail getNet] ne $end_net} {
+  set behind [$tail getNet]
+  for {set guard 0} {$behind ne $end_net && $guard < 64} {incr guard} {
+    set driver [scan_driver $behind]
+    if {$driver eq "" || ![scan_link_cell [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set behind [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$behind ne $end_net} {
     error "scan chain $in_name ends on [$end_net getName], away from $out_name"
   }
 
