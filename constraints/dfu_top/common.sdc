@@ -45,7 +45,8 @@ set_input_delay {*}$core_clock -min 0 [get_ports result_ready]
 # constraints cannot give each corner its own mean, so there the link keeps
 # the reference register, the more pessimistic view. The layout flow reads
 # the constraints once for each corner instead and names it in
-# constraint_corner.
+# constraint_corner. The latency is a source latency, because the L2 side is
+# off our tree and a timer must keep it when it propagates the clocks.
 set l2_clock $core_clock
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   if {[info exists ::constraint_corner] || [llength [sta::scenes]] == 1} {
@@ -53,7 +54,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     create_clock -name l2_clock -period [get_property [get_clocks clk] period]
     set_clock_uncertainty -setup 30 [get_clocks l2_clock]
     set_clock_uncertainty -hold 8 [get_clocks l2_clock]
-    set_clock_latency [mean_clock_arrival clk $l2_corner] [get_clocks l2_clock]
+    set_clock_latency -source [mean_clock_arrival clk $l2_corner] [get_clocks l2_clock]
     set l2_clock {-clock l2_clock}
   }
 }

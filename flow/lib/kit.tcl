@@ -74,6 +74,13 @@ if {$corner_modes} {
   set_mode [lindex $corners 0]
 }
 
+# Clocks with a tree
+# The virtual L2 clock is left out, because it has no pin to propagate from
+# and its latency is a source latency in any case.
+proc tree_clocks {} {
+  return [lmap clock [all_clocks] { expr {[$clock is_virtual] ? [continue] : $clock} }]
+}
+
 # Constraints in every mode
 # Each corner's mode reads them with constraint_corner naming the corner.
 # Their numbers follow the wires only when they are read again, so a stage
@@ -88,7 +95,7 @@ proc read_constraints {} {
     set ::constraint_corner $corner_name
     read_sdc $::env(SDC)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      set_propagated_clock [all_clocks]
+      set_propagated_clock [tree_clocks]
     }
   }
   unset ::constraint_corner
@@ -97,12 +104,12 @@ proc read_constraints {} {
 
 proc propagate_clocks {} {
   if {!$::corner_modes} {
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [tree_clocks]
     return
   }
   foreach corner_name $::corners {
     set_mode $corner_name
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [tree_clocks]
   }
   set_mode [lindex $::corners 0]
 }
