@@ -167,12 +167,16 @@ def number(text, path):
 
 
 def read_references(path):
-    """{clock: (variable, pin, early, late)} of a reference record written by the layout tool."""
+    """{clock: (variable, pin, early, late)} of a reference record written by the layout tool. Two variables
+    may name the same register of a clock (the top's L2 link copies the core's), never two registers."""
     references = {}
     for variable, clock, pin, early, late in read_table(path, REFERENCE_HEADER):
+        entry = (variable, pin, number(early, path), number(late, path))
         if clock in references:
-            raise common.CheckError(f"{path} names two references of {clock}")
-        references[clock] = (variable, pin, number(early, path), number(late, path))
+            if references[clock][1:] != entry[1:]:
+                raise common.CheckError(f"{path} names two references of {clock}")
+            continue
+        references[clock] = entry
     if not references:
         raise common.CheckError(f"{path} names no reference")
     return references

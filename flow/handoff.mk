@@ -62,6 +62,7 @@ $(HANDOFF)/$1/$1_%.sdc: constraints/$1/%.sdc constraints/$1/common.sdc flow/lib/
 	mkdir -p $$(@D) $(HANDOFF_SDC_BUILD)/$1
 	$(call layout_env,$1) SDC=$(abspath constraints/$1)/$$*.sdc MODE=$$* HANDOFF_SDC=$$(abspath $$@) \
 	  HANDOFF_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_reference.csv \
+	  HANDOFF_CORNER_BLOCKS=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_blocks.tcl \
 	  $(call layout,flow/lib/handoff_sdc.tcl,$(HANDOFF_SDC_BUILD)/$1/$$*_resolve.log)
 
 # Port slacks of the routed level under the source and the delivered file
@@ -70,6 +71,14 @@ $(HANDOFF_SDC_BUILD)/$1/%_source.csv: constraints/$1/%.sdc constraints/$1/common
 	mkdir -p $$(@D)
 	$(call layout_env,$1) SDC=$(abspath constraints/$1)/$$*.sdc TREE_BUILT=1 PORT_SLACKS=$$(abspath $$@) \
 	  $(call layout,flow/lib/port_slacks.tcl,$$(@D)/$$*_source.log)
+
+# and under the source as the flow reads it, each corner in a mode of its own
+# where the level's numbers differ by corner
+$(HANDOFF_SDC_BUILD)/$1/%_flow.csv: constraints/$1/%.sdc constraints/$1/common.sdc flow/lib/port_slacks.tcl \
+  flow/lib/kit.tcl $(call routed_level,$1)
+	mkdir -p $$(@D)
+	$(call layout_env,$1) SDC=$(abspath constraints/$1)/$$*.sdc TREE_BUILT=1 FLOW_FORM=1 PORT_SLACKS=$$(abspath $$@) \
+	  $(call layout,flow/lib/port_slacks.tcl,$$(@D)/$$*_flow.log)
 
 $(HANDOFF_SDC_BUILD)/$1/%_delivered.csv: $(HANDOFF)/$1/$1_%.sdc flow/lib/port_slacks.tcl
 	mkdir -p $$(@D)
@@ -85,12 +94,14 @@ $(HANDOFF)/$1/$1_%_ss.sdc $(HANDOFF)/$1/$1_%_ff.sdc: $(HANDOFF)/$1/$1_%.sdc flow
 	  HANDOFF_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_reference.csv \
 	  CORNER_RECORD=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_reference.csv \
 	  CORNER_PORTS=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_ports.csv \
+	  HANDOFF_CORNER_BLOCKS=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_blocks.tcl \
+	  CORNER_CLOCKS=$(abspath $(HANDOFF_SDC_BUILD)/$1)/$$*_corner_clocks.csv \
 	  CORNER_SDC_PREFIX=$$(abspath $$(@D))/$1_$$* \
 	  $(call layout,flow/lib/handoff_corner_sdc.tcl,$(HANDOFF_SDC_BUILD)/$1/$$*_corner.log)
 
 HANDOFF_SDC_SLACKS += $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SDC_BUILD)/$1/$(mode),_source.csv _delivered.csv))
 HANDOFF_CORNER_SLACKS += $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SDC_BUILD)/$1/$(mode),_ss_delivered.csv \
-  _ff_delivered.csv))
+  _ff_delivered.csv _flow.csv))
 
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$1/$1,.gds .lef _ss.lib _tt.lib _ff.lib .v _rc0.spef \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_ss.sdc _$(mode)_ff.sdc))
@@ -120,7 +131,10 @@ handoff-sdc-check: $(HANDOFF_SDC_SLACKS)
 # The corner files' port slacks against the source constraints: exact at
 # inputs, and at outputs counted from a reference register no better and at
 # most that register's early to late spread worse, since an output's capture
-# lies outside the level and shares none of its tree
+# lies outside the level and shares none of its tree. Ports that the corner
+# files count from a virtual clock must match the flow's own timing exactly,
+# and the file of both corners must differ there by the reference register's
+# offset from the mean (less, at outputs, the clock path it shares).
 .PHONY: handoff-corner-check
 handoff-corner-check: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
 	$(PYTHON) checks/handoff_corner_check.py --dir $(HANDOFF_SDC_BUILD) --build $(BUILD) --modes $(HANDOFF_MODES) \
@@ -128,19 +142,27 @@ handoff-corner-check: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
 
 handoff: handoff-corner-check
 
-# The corner check must refuse each corner's file timed at the other corner
+# The corner check must refuse each corner's file timed at the other corner,
+# and a top SS file that times the L2 link from the reference register
 HANDOFF_CORNER_REJECTS := $(HANDOFF_SDC_BUILD)/corner_rejects
 .PHONY: handoff-corner-rejects
 handoff-corner-rejects: $(HANDOFF_SDC_SLACKS) $(HANDOFF_CORNER_SLACKS)
-	rm -rf $(HANDOFF_CORNER_REJECTS) && mkdir -p $(HANDOFF_CORNER_REJECTS)/dfu_bank
-	cp $(addprefix $(HANDOFF_SDC_BUILD)/dfu_bank/func_,source.csv corner_reference.csv corner_ports.csv) \
-	  $(HANDOFF_CORNER_REJECTS)/dfu_bank/
+	rm -rf $(HANDOFF_CORNER_REJECTS) && mkdir -p $(HANDOFF_CORNER_REJECTS)/dfu_bank $(HANDOFF_CORNER_REJECTS)/top/dfu_top
+	cp $(addprefix $(HANDOFF_SDC_BUILD)/dfu_bank/func_,source.csv flow.csv corner_reference.csv corner_ports.csv \
+	  corner_clocks.csv) $(HANDOFF_CORNER_REJECTS)/dfu_bank/
 	cp $(HANDOFF_SDC_BUILD)/dfu_bank/func_ff_delivered.csv $(HANDOFF_CORNER_REJECTS)/dfu_bank/func_ss_delivered.csv
 	cp $(HANDOFF_SDC_BUILD)/dfu_bank/func_ss_delivered.csv $(HANDOFF_CORNER_REJECTS)/dfu_bank/func_ff_delivered.csv
 	$(PYTHON) checks/handoff_corner_check.py --dir $(HANDOFF_CORNER_REJECTS) --build $(BUILD) --modes func \
 	  --report $(HANDOFF_CORNER_REJECTS)/report.txt dfu_bank > $(HANDOFF_CORNER_REJECTS)/check.log; \
 	  $(call expect_miss,the bank's corner files timed at each other's corner)
 	grep "^dfu_bank func: FAIL" $(HANDOFF_CORNER_REJECTS)/check.log
+	cp $(addprefix $(HANDOFF_SDC_BUILD)/dfu_top/func_,source.csv flow.csv corner_reference.csv corner_ports.csv \
+	  corner_clocks.csv ff_delivered.csv) $(HANDOFF_CORNER_REJECTS)/top/dfu_top/
+	cp $(HANDOFF_SDC_BUILD)/dfu_top/func_source.csv $(HANDOFF_CORNER_REJECTS)/top/dfu_top/func_ss_delivered.csv
+	$(PYTHON) checks/handoff_corner_check.py --dir $(HANDOFF_CORNER_REJECTS)/top --build $(BUILD) --modes func \
+	  --report $(HANDOFF_CORNER_REJECTS)/top/report.txt dfu_top > $(HANDOFF_CORNER_REJECTS)/top.log; \
+	  $(call expect_miss,the top's SS file with the L2 link on the reference register)
+	grep -m 1 "differs: l2_fill_data.* at SS: the flow's .* against the corner file's" $(HANDOFF_CORNER_REJECTS)/top.log
 
 .PHONY: handoff
 # The manifest carries the model check's verdict of every level, mode and
@@ -275,7 +297,9 @@ model-check: $(foreach level,$(LEVELS),$(call model_check_files,$(MODEL_CHECK),$
 # The layout tool writes the same file with the drivers as without, so the
 # refused models are the delivered ones with every clock arc moved by what
 # the driver adds at the reference register. The guide's generator must
-# then refuse the figures of the passing run on these models.
+# then refuse the figures of the passing run on these models. Last, the
+# comparison must refuse a top whose L2 link counts from another register
+# of clk than the core's budgets.
 MODEL_CHECK_REJECTS := $(MODEL_CHECK)/rejects
 $(eval $(call model_check_level,$(MODEL_CHECK_REJECTS),dfu_bank,$(MODEL_CHECK_REJECTS)))
 $(foreach corner,$(MODEL_CORNERS),\
@@ -323,6 +347,14 @@ model-check-rejects: $(call model_check_files,$(MODEL_CHECK_REJECTS),dfu_bank,fu
 	  --pending signoff/pending --doc $(MODEL_CHECK_REJECTS)/integration.rst > $(MODEL_CHECK_REJECTS)/figures.log; \
 	  $(call expect_refusal,the guide's generator on other bank models)
 	grep "dfu_bank_ss.lib is no longer the file that the model check read" $(MODEL_CHECK_REJECTS)/figures.log
+	rm -rf $(MODEL_CHECK_REJECTS)/references && mkdir -p $(MODEL_CHECK_REJECTS)/references
+	cp -r $(MODEL_CHECK)/dfu_top $(MODEL_CHECK_REJECTS)/references/
+	awk -F, -v OFS=, '$$1 == "l2_clock" { $$3 = "u_fill_buffer.other/CLK" } { print }' \
+	  $(MODEL_CHECK)/dfu_top/func_ss_reference.csv > $(MODEL_CHECK_REJECTS)/references/dfu_top/func_ss_reference.csv
+	$(PYTHON) checks/model_check.py compare --dir $(MODEL_CHECK_REJECTS)/references --models $(HANDOFF) $(MODEL_VIEWS) \
+	  --references $(HANDOFF_SDC_BUILD) --modes func --report $(MODEL_CHECK_REJECTS)/references/report.txt dfu_top \
+	  > $(MODEL_CHECK_REJECTS)/references.log; $(call expect_refusal,the top's L2 link on another register of clk)
+	grep "func_ss_reference.csv names two references of clk" $(MODEL_CHECK_REJECTS)/references.log
 
 # Delivered files read in OpenSTA
 # Each level, mode and corner is read in a session of its own, as the chip
