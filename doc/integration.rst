@@ -90,6 +90,11 @@ kinds of line change on the way:
 * A block that applies only once the tree is built loses its condition and
   keeps its body. This is the source latency of the partitions (220 ps at
   the bank, 190 ps at the front end).
+* A variable that copies a reference, such as the top's ``set l2_clock
+  $core_clock``, becomes the same answer written out.
+* A block inside the routed branch that runs only with one corner, the L2
+  link's virtual clock at the top, is left out with a comment, and its
+  lines go to the files for one corner (section The L2 link below).
 
 Any other line that names those procedures or the tree flag stops the run, and so
 does a pin name that does not find the answer's pin again. The table gives
@@ -180,6 +185,56 @@ constraints, and every output counted from one to no better than 0.1 ps
 and no worse than the spread plus 0.1 ps. ``make handoff-corner-rejects``
 shows it refusing the bank's two functional files timed at each other's
 corner.
+
+The L2 link
+~~~~~~~~~~~
+
+At the top the L2 link (``l2_req_credit``, ``l2_fill_*``, ``l2_req_valid``,
+``l2_req_data``, ``l2_link_up``, ``l2_fill_credit``) counts in the layout
+flow from the virtual clock ``l2_clock``, whose source latency is the mean
+clock arrival of the top's registers at the corner timed (section The L2
+side's clock of the clock-tree note). Each file for one corner carries it
+as the flow has it:
+
+.. code-block:: tcl
+
+   create_clock -name l2_clock -period 1000
+   set_clock_uncertainty -setup 30 [get_clocks l2_clock]
+   set_clock_uncertainty -hold 8 [get_clocks l2_clock]
+   set_clock_latency -source 268.4430 [get_clocks l2_clock]
+   set l2_clock {-clock l2_clock}
+
+with the latency measured on the routed top at that corner, and the link's
+delays left as they are in the source. A mode's file can be loaded with
+both corners, which have two means, so there the link keeps the reference
+register of the core budgets, as any session of both corners does in the
+flow. An input of the link then launches at that register's early arrival
+for hold and its late arrival for setup, which is more pessimistic than the
+mean by the register's offset from it. An output comes out a few ps better
+instead, because the flow's timer credits the clock path that the launching
+register shares with the reference register. The chip should time the link
+with the files for one corner.
+
+``make handoff-corner-check`` times the source constraints as the flow does,
+each corner in a mode of its own, and holds every link port of the corner
+files to 0.1 ps of it. It also holds the mode's file there to the reference
+register's offset from the mean within 0.1 ps, and at outputs to no more
+than the register's spread below that. ``make handoff-corner-rejects`` shows
+it refusing a top SS file whose link kept the reference register. On the
+integrated build of this change the link's worst slacks in the functional
+mode were:
+
+=============================  =================  =================
+file                           SS setup, hold     FF setup, hold
+                               (ps)               (ps)
+=============================  =================  =================
+flow, and the corner files     65.56, 54.27       243.46, 22.28
+mode's file, both corners      35.78, 24.47       224.81, 3.63
+=============================  =================  =================
+
+The corner files matched the flow to 0.0002 ps on all 317 link ports. In
+the mode's file the inputs were up to 29.8 ps (SS) and 18.7 ps (FF) worse,
+and the outputs up to 8.0 ps and 4.7 ps better.
 
 .. begin generated: corner-slacks
 
