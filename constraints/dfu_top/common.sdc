@@ -43,9 +43,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports result_ready]
 # l2_fill_data bit paid for it in hold buffers. The capture still takes its
 # late arrival. A session that times both corners under one set of
 # constraints cannot give each corner its own mean, so there the link keeps
-# the reference register, the more pessimistic view. The layout flow reads
-# the constraints once for each corner instead and names it in
-# constraint_corner. The latency is a source latency, because the L2 side is
+# the reference register. That is more pessimistic at the inputs, while the
+# outputs gain a few ps from the clock path that their registers share with
+# the reference register. The layout flow reads the constraints once for
+# each corner instead and names it in constraint_corner. The latency is a source latency, because the L2 side is
 # off our tree and a timer must keep it when it propagates the clocks.
 set l2_clock $core_clock
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
