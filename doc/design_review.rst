@@ -1515,3 +1515,147 @@ sources and no longer has them (run record "Release 2.0 sources").
        are read from sign-off's frozen table, which the project does not test.
      - Frozen table of the revision 2 sign-off and ``make rev2-layers`` (cells
        added, removed and moved: 0)
+
+Release 2.0 reading
+===================
+
+The changes of release 2.0 (revision 2 and its straps in the sources, every
+flop in a chain, the port buffers at their pins with the spares out of the
+pin strips, and the L2 link's virtual clock) were read by a reader who had
+no part in them, from their commits and working trees, before the
+integration runs (run record "Release 2.0 integration"). The reading made
+no run but two small timing sessions of a four-cell netlist. Its sixteen
+cases are listed as NB1 to NB16, with the severities used above. The fix
+and covering columns give what was done afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - NB1
+     - The hand-off's constraint writer stops at the L2 link's latency line
+       (it refuses a sign-off procedure inside a routed branch), and the
+       corner writer reads only a source latency, so ``make handoff``
+       cannot pass for the top.
+     - major
+     - The corner files carry ``l2_clock`` as a virtual clock with its source latency at the mean of that corner, and the files for both corners keep the reference register, which is the more pessimistic form at the link's inputs (up to 29.8 ps at SS) and reads the outputs up to 8.0 ps better. The integration guide tells the chip team to time the link with the corner files.
+     - ``make handoff`` on the integration build (corner files within 0.0002 ps of the flow on the link's 317 ports); ``make handoff-corner-rejects``
+   * - NB2
+     - The top's sessions now give SS and FF a mode each, but the port
+       slack, hand-off and corner scripts still read the constraints once,
+       into the first mode, and then ask the FF mode for paths.
+     - major
+     - Not as found: the hand-off's sessions set no ``constraints_by_corner``, so they were plain two-corner sessions in the fallback form. The flow's own form is now timed apart, one mode a corner (``MODE_flow.csv``).
+     - ``make handoff-corner-check`` on the integration build
+   * - NB3
+     - The tie cells' outputs are on M1 only, so a strap flip touches at
+       least V1 and M2, and V2 and M3 where the router climbed, not
+       ``M2-M3`` as the change claimed.
+     - major
+     - The specification gives V1 and M2 as the least a flip touches and
+       the layers of each bit as routed; the strap check lists them per
+       bit from the DEF.
+     - ``make revision-straps`` on trial 4 (M2 and V1 at six bits, M2 to
+       M3 with V1 and V2 at two)
+   * - NB4
+     - The virtual clock launches the link at the ideal mean, so the
+       padding is about halved, not removed, and the L2 side's own clock
+       spread is no longer in the model. The specification does not say
+       that the 500 ps budget includes it.
+     - moderate
+     - The specification and the clock-tree note state that the budget is
+       counted from the registers' mean and holds the L2 side's clock
+       spread, as the mean-arrival convention gives it for every port.
+       The fill data's remaining padding is listed as open.
+     - Run record "Fill data hold" (888 to 491 buffers); trial 4 (657)
+   * - NB5
+     - The flat run's mean covers every register of the unit, the layout's
+       the top's own, up to 15 ps apart at FF, more than the top's 14 ps
+       routed hold margin on the fill entries.
+     - moderate
+     - None in the constraints: the flat run is the judge, and its hold
+       must pass as it stands.
+     - ``make targets-flat`` on trial 4: hold +7.1 ps at FF, +18.7 ps at SS
+   * - NB6
+     - The virtual clock's latency is set without ``-source`` and the
+       propagated clocks include it, which the layout tool may drop after
+       the tree.
+     - moderate
+     - The latency is a source latency, and only clocks with a tree are propagated. A small test gave the same slacks in the flow's timer and OpenSTA for either form.
+     - ``make handoff-sta`` on the integration build (every difference on the link put to delay calculation, at most 0.45 ps)
+   * - NB7
+     - The port buffers go back to ``PLACED`` at the end of placement, so
+       they are not held through the later repairs as the specification
+       said.
+     - moderate
+     - The specification now says they are released to the legaliser after
+       placement, and the pin strip check on every final layout reports
+       each buffer's move and fails beyond its bound.
+     - ``make spare-check`` on trial 4 (farthest buffer 6.7 um from the
+       row site nearest its pin, bound 9 um)
+   * - NB8
+     - A held port buffer sized past its two-site padding would overlap its
+       neighbour.
+     - moderate
+     - The pin strip check fails on a port buffer that overlaps another
+       cell.
+     - Refusal case of ``make spare-check-rejects``
+   * - NB9
+     - The passing model check was made on a tree with uncommitted changes
+       while the front end was being rebuilt.
+     - moderate
+     - To be run again on the release 2.0 layouts at the release commit.
+     - Open: the model check was not run on trial 4
+   * - NB10
+     - Four of the top's scan pins lie 45.5 um from the nearest rows beside
+       the banks, the kind of pin wire that put the front end's model off.
+     - moderate
+     - None yet: the top's model check passed at its worst arc
+       (``scan_in[3]``, 1.47 ps) on the port buffer build. Listed as a
+       weakness.
+     - Run record "Port buffers at their pins"
+   * - NB11
+     - The strap pairs stood at (194.022, 1.62) um, inside the top's
+       2.7 um south pin strip, among the L2 and APB port buffers.
+     - moderate
+     - The floorplan places them one row group above the strip (2.7 um
+       clear of it), 16 um from the east edge.
+     - ``make revision-straps`` on trial 4
+   * - NB12
+     - The sticky flag and its synchronizer are now scanned. Nothing said
+       that a core reset must follow scan, or that a capture crosses
+       ``clk`` and ``pclk`` at the synchronizer's first stage.
+     - moderate
+     - The specification's scan section and the integration guide give both
+       rules.
+     - Reading of the specification; ``make scan-shift`` on trial 4
+       (chain 6 4,138 flops, chain 7 328)
+   * - NB13
+     - The hand-off read the revision from the RTL's text, so after a strap
+       change the manifest would name the wrong revision.
+     - moderate
+     - The manifest's revision is the number that the top's straps in ``final.def`` give, and the hand-off fails when it differs from ``REVISION`` (the RTL's for a base build, the change's own for a spare change).
+     - ``make handoff-revision-rejects`` (a wrong revision and a wrong strap refused)
+   * - NB14
+     - The strap check and the scan shift took the newer of the placed and
+       routed files by date.
+     - minor
+     - The strap check and the scan shift take a level's routed file only when every stage from placement on is current by its sums and no output is older than its sum, else the placed one, and the log names the choice.
+     - ``make layout-stage-rejects``
+   * - NB15
+     - The README still listed the removed ``rev2-*`` targets.
+     - minor
+     - The Use table and the Targets section name the current targets.
+     - Reading of the README
+   * - NB16
+     - The budgets document, the specification and the README still gave
+       the reference-register padding, and paths between ``l2_clock`` and
+       ``pclk`` were not looked for.
+     - minor
+     - The three texts describe the virtual clock. Paths between ``l2_clock`` and ``pclk`` were not looked for, and stay a listed weakness. Sign-off's crossing check on trial 4 found one unlisted crossing from ``pclk`` to ``clk``, which was the scan stitch's fault (run record "Release 2.0 integration"), not the link.
+     - Reading of the three texts; sign-off's crossings group on trial 4
