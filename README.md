@@ -22,71 +22,60 @@ Run records are in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.5 carries revision 2 of the unit (`STATUS.FILL_ERROR` and `ID`
-0x4446_5502), made as a change in metal and vias on the spare cells of
-release 1.4's routed top. Release 1.4 is commit 6c03ca7 and carries
-revision 1 with spare cells in every level. Both are signed off: every
-level of release 1.4 and revision 2's own configuration give SIGNOFF PASS,
-and PASS under `--release`. Their figures come from the release runs in a
-clean clone (records `runs/release_1_4.rst` and `runs/release_1_5.rst`),
-and every own check passes in them. One own check misses: the hand-off's
-model check finds the front end's model 10.38 ps off at one fill input at
-SS, against its 10 ps bound, in both releases (`signoff/pending`, key
-`model-check`, and section Release 1.4).
+Release 1.5.1 is the newest delivered release: revision 2 of the unit
+(`STATUS.FILL_ERROR` and `ID` 0x4446_5502) on release 1.5's layouts, with
+revision 2's hand-off, timed scan shift and the documents' tables written
+again from those layouts (commit cafff6b). Releases 1.4 (commit 6c03ca7,
+revision 1 with spares) and 1.5 (revision 2 made in metal and vias on
+release 1.4's spares) are signed off: every level and revision 2's own
+configuration give SIGNOFF PASS, and PASS under `--release` (records
+`runs/release_1_4.rst`, `runs/release_1_5.rst`, `runs/release_1_5_1.rst`).
+
+Release 2.0, the next base, is built but not yet signed off or released
+(section Release 2.0). Its sources carry revision 2, the revision straps
+and every flop in a chain, its flow puts every port buffer at its pin, and
+the L2 link counts from a virtual clock at the registers' mean arrival.
+Its integration build meets every target check but the fill data's hold
+buffers. The release run (`make signoff` from a clean checkout, then
+`--release`, the hand-off and the documents' tables) has not been made.
 
 | level | sign-off | figures (release run, commit 6c03ca7; revision 2 at ef562a3) |
 |---|---|---|
 | `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +92.1 ps, hold +4.9 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
 | `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +76.2 ps, hold +5.3 ps, drop 0.61% (4.30 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
 | `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +49.9 ps, hold +9.5 ps, drop 1.68% (11.76 mV) with every partition's power (207.3 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
-| `dfu_top-rev2` | SIGNOFF PASS with its frozen table, and PASS under `--release` | setup +44.7 ps, hold +9.5 ps, drop 1.68%, 207.3 mW, 96.7% and 95% of mutants; 32 spares used, 64 nets rerouted, no cell added or moved |
+| `dfu_top-rev2` | SIGNOFF PASS with its frozen table, and PASS under `--release` | setup +44.7 ps, hold +9.5 ps, drop 1.68%, 207.3 mW, 96.7% and 95% of mutants; 32 spares used, 64 nets rerouted, no cell added or moved (sign-off's count of four added cells is one tie-high spare that gained its first pin, record `runs/release_1_5_1.rst`) |
 
-`make handoff` writes the views with the scan chains in shift
-order and files of the constraints for one corner, and checks every
-delivered timing model against its routed level (`make model-check`).
-`make handoff-sta` reads every delivered constraint file in OpenSTA and
-puts each difference from the flow's timer to its cause.
+Open items (`signoff/pending` and the records):
+- `model-check`: in releases 1.4, 1.5 and 1.5.1 the front end's model is
+  10.38 ps off at `filled_desc[52]` at SS against the 10 ps bound. With
+  the port buffers at their pins it came within 0.51 ps (run record "Port
+  buffers at their pins"); the row goes when the release 2.0 run passes.
+- `handoff-sta`: OpenSTA reads the hold of `apb_paddr[2]`, `[3]` and `[5]`
+  up to 4.40 ps better than the flow's timer on one `AO32x1` arc, in
+  releases 1.4 and 1.5.1 alike, with no cause found (hold slack above
+  40 ps in both).
+- The fill data's hold buffers: 491 on release 1.4's partitions and 657 in
+  release 2.0's integration build, against at most 420 (half of 840).
+  Three attempts are recorded in run record "Fill data hold".
+@HANDOFF@
+- Not run for release 2.0: sign-off with `--record` and `--release`, the
+  hand-off, the model check, the OpenSTA reading, the timed scan shift and
+  the documents' generated tables. The committed tables
+  (`runs/targets.csv`, `doc/hold_buffers.inc`, `doc/clock_budgets.inc`)
+  stay those of release 1.4; release 1.5.1 wrote the integration guide's
+  and the clock-tree note's.
 
-Weaknesses: in the releases the L2 fill data carries 888 hold buffers
-(840 in release 1.3). Its budget counts from a reference register, and the
-timer launches the data at that register's early arrival, about 18 ps
-before the registers' mean at FF. The constraints now count the link from
-a virtual clock at that mean, taken at each corner, and the layout stages
-time each corner in a mode of its own. A top built so on the release 1.4
-partitions took 491 buffers on the fill data and 900 in all, with flat and
-sign-off slack met (run record "Fill data hold"). That top is not released:
-sign-off reads one response wire's slew 6 ps over its limit, and the
-hand-off's constraint writer stops at the link, whose latency differs by
-corner and has no form in the file that serves both. Pads
-that the first hold repair sizes are not taken back when a later step moves
-a clock group. The SRAM views are typical only (10% derate), the top's DRC
-deck ran on a sample of windows, and the flow's own final reports pick each
-level's port reference before the wires are extracted, so their port slacks
-differ from sign-off's (*Thiers-DFU integration*, section Delivered
-constraints). The independent reading of the hold plan and its seventeen
-cases are in `doc/design_review.rst` (HP1 to HP17), and that of the spare
-plan and revision 2, with what was done for each of its 24 cases, follows
-them (SR1 to SR24).
-
-Spares and revision 2: the three flops that revision 2 uses stand outside
-the scan chains, so scan does not test the flag's logic and patterns must
-mask `apb_prdata` bit 3 after a `STATUS` read. Four nets that gained a pin
-lost their old wires on M5 to M7, so the change is held to unchanged wires
-only on M8 and M9. Sign-off counts four cells added and three removed where
-the project's comparison by place finds only the three renamed flops, and
-the fourth was not traced. For releases 1.4 and 1.5 `make handoff-sta`,
-`make scan-shift-timed` and the integration guide's generated tables were
-not run again; those tables still name the release 1.3 layouts. The last
-CI dry runs, from clean clones with an empty home at ef562a3 and 519e6e8, passed in 30 and 20 minutes, the first on a machine loaded with release runs.
-
-`make place-dfu_top` passes its own constraint check (run with 4 threads
-at commit 4d13f2e). The layout tool's `check_setup` still lists the first
-stages of the two reset synchronizers as unconstrained, because their
-ports carry a bounded delay and no input delay. The check takes off an
-endpoint that a `set_max_delay` path reaches with nothing untimed in its
-fan-in (here +906 and +926 ps), and still refuses an untimed input, as
-`make check-constraints-rejects` shows (run record "Placement of each
-level").
+Weaknesses: pads that the first hold repair sizes are not taken back when
+a later step moves a clock group. The SRAM views are typical only (10%
+derate), the top's DRC deck ran on a sample of windows, and the flow's own
+final reports pick each level's port reference before the wires are
+extracted, so their port slacks differ from sign-off's (*Thiers-DFU
+integration*, section Delivered constraints). Four of the top's scan pins
+lie 45.5 um from the nearest rows, so their port buffers cannot stand at
+the pins. The independent readings and what was done for each case are in
+`doc/design_review.rst`: the hold plan (HP1 to HP17), the spare plan and
+revision 2 (SR1 to SR24) and release 2.0's changes (NB1 to NB16).
 
 Sign-off still counts three surviving mutants, all above its bars. The
 top's mutant 11 (an inverted clock into one clock gate) changes nothing
@@ -95,12 +84,61 @@ check on every clock gate (`make bench-clock-fault`, `make bench-sim`),
 which sign-off's bench may not carry because it binds inside the design.
 The control survivors 102 (front end) and 110 (top) are proved to change no
 output under the specification's rules by `make mutant-proofs` (run record
-"Mutant survivors").
+"Mutant survivors"). `make place-dfu_top` passes its own constraint check,
+and the layout tool's `check_setup` lists the first stages of the two reset
+synchronizers as unconstrained, because their ports carry a bounded delay
+(run record "Placement of each level").
 
-The RTL is frozen at commit 8f480b0, the last change to `rtl/`, and the
-testbench is locked as it stands. From here an RTL change needs a reason
-from a sign-off report, a review finding or a failing test (specification,
-section RTL freeze).
+The RTL changed for release 2.0 with revision 2 and its straps, the reason
+being revision 2's definition and the scan and timing-model findings of
+release 1.5 (specification, section RTL freeze). The testbench changed only
+by revision 2's patch and by added tests.
+
+## Release 2.0 (built, not released)
+
+| item | |
+|---|---|
+| revision | 2 (`ID` 0x4446_5502) in the sources; `ID` bits 7:0 from the revision straps (*Thiers-DFU descriptor fetch unit*, section Revision straps) |
+| sources | revision 2's RTL, model and testbench patches applied unchanged; the bench has the `fill_error` run (11 runs); the flag and its synchronizer in chains 6 and 7; record `runs/release_2_0_sources.rst` |
+| flow | port buffers at the row site nearest their pins and spares out of the pin strips (record `runs/flow_port_buffers.rst`); the bank's clock gates at their registers, balance buffers at the pin they drive, the front end delivered at 205 ps (record `runs/release_2_0_integration.rst`); the L2 link from a virtual clock at the registers' mean (record `runs/flow_fill_hold.rst`) |
+| integration build | trial 4 at commit 7651991: flat setup +36.6 ps func and +543.2 ps scan at SS, hold +18.7 / +7.1 ps, insertion 464.2 / 297.8 ps, spread 44.8 / 23.6 ps, `query_ready` branch 128.3 ps, clock budgets met, top hold buffers 924 (1.89%, 657 of them on the fill data), SLVT 2.24%, scan shift 8 chains in 4,650 cycles, revision straps pass |
+@SIGNOFF@
+| not yet | the release run from a clean checkout, `--record` and `--release`, `make handoff`, `make model-check`, `make handoff-sta`, `make scan-shift-timed`, the documents' tables |
+
+To build and sign off release 2.0 from a checkout: `make signoff
+THREADS=10`, then `signoff run signoff/L.toml --release --out
+build/signoff/release/L` for each level, `make handoff`, `make
+handoff-sta`, `make scan-shift-timed`, `make clock-tree-note` and `make
+integration-figures`.
+
+The next metal-only change is made on release 2.0's routed top with the
+spare-change stage, as revision 2 was on release 1.4's (*Thiers-DFU
+descriptor fetch unit*, section Engineering changes): its patches go in
+`eco/NAME/` (`rtl.patch`, `tb.patch`, `model.patch` and the gate-level
+`spares.tcl`), `make eco-src eco-bench ECO=NAME` checks the patched copy,
+`make spare-change spare-change-checks ECO=NAME` maps the patch onto the
+spares and re-straps the revision (`patch_revision`), and `make eco-synth
+ECO=NAME` gives the netlist for the change's own sign-off configuration,
+which compares with the base's frozen table.
+
+## Release 1.5.1
+
+Revision 2 on release 1.5's layouts as built, commit cafff6b. No layout
+step ran again, and sign-off stands as in release 1.5. To rebuild:
+`git checkout cafff6b`, `make signoff THREADS=10`, `make signoff-rev2
+THREADS=8`, then `make rev2-partitions rev2-flat rev2-handoff
+rev2-handoff-sta rev2-scan-shift-timed rev2-docs` (record
+`runs/release_1_5_1.rst`).
+
+| item | |
+|---|---|
+| layouts | release 1.4's bank e8e5a053efaf and front end ed14002475f4, revision 2's top 3032c927d6b6 (first digits of the DEF's SHA-256), unchanged by every run |
+| target checks | `make rev2-partitions rev2-flat`: pass; flat setup +53.4 ps func and +628.6 ps scan at SS, hold +20.5 / +6.2 ps, spread 38.9 / 39.8 ps, `query_ready` branch 128.4 ps |
+| hand-off | `make rev2-handoff`: 40 views and a manifest of revision 2, the top's timing models written from the revision's layout (release 1.5's had come from a rebuild of release 1.4's top); model check FAIL at the front end's `filled_desc[52]` (10.38 ps at SS, open) |
+| OpenSTA | `make rev2-handoff-sta`: FAIL on three port sides of the top (`apb_paddr[2]`, `[3]`, `[5]` hold, up to 4.40 ps) without a cause, the same on release 1.4's top; open |
+| scan | `make rev2-scan-shift-timed`: pass at SS and FF with the chains in delivered order; the three revision 2 flops reach only chain 7 bit 12 (`apb_prdata[3]`), which a pattern masks after a capture that reads `STATUS` |
+| sign-off's cell count | `make rev2-frozen-cells`: the fourth added cell is the tie-high spare `spare_g23_tiehi_1`, in place in both layouts and counted because it gained its first pin; no cell was added, and the change is metal-only |
+| documents | `make rev2-docs`: the integration guide's and the clock note's tables and the clock picture from these runs, at 0f6d213 and 1e011c8, but for the guide's OpenSTA table, which stays release 1.3's |
 
 ## Release 1.5
 
@@ -111,7 +149,8 @@ section RTL freeze).
 | change | `eco/rev2/spares.tcl` on 32 spares of the top (3 flops, 17 gates and a tie-high on the APB side, the flag's set term and hold pads), mapped and routed by `flow/lib/spare_eco.tcl` with every other net held; new wires on M2 to M4 only (record `runs/flow_spare_change.rst`) |
 | sign-off | `signoff/dfu_top_rev2.toml` (the top's locked limits, the changed layout, the patched RTL, a frozen table against release 1.4): SIGNOFF PASS with `--record`, PASS under `--release` |
 | own checks | flat setup +53.4 ps func and +628.6 ps scan at SS (target at least +30), hold +20.5 / +6.2 ps, insertion 448.1 / 299.2 ps, spread 38.9 / 39.8 ps, `query_ready` branch 128.4 ps, clock budgets, scan shift through 8 chains, reset check on the routed netlists, spare check with used spares, layer comparison: pass |
-| hand-off | `make rev2-handoff`: 40 views, manifest naming revision 2; its model check fails on the front end as in release 1.4 |
+| hand-off | `make rev2-handoff`: 40 views, manifest naming revision 2; its model check fails on the front end as in release 1.4. Its top timing models came from a rebuild of release 1.4's top and were replaced in release 1.5.1 |
+| rebuild | `git checkout 519e6e8`, `make signoff THREADS=10`, `make signoff-rev2 THREADS=8`, `make rev2-handoff` |
 
 ## Release 1.4
 
