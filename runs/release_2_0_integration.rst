@@ -112,15 +112,67 @@ built on release 1.4's partitions, and against the 420 that the target
 allows. The registers' mean moved with the new partitions, and the entries'
 gated branches still arrive up to 14 ps apart at FF. The target stays open.
 
+Sign-off of trial 4 and the scan stitch
+---------------------------------------
+
+Sign-off ran on trial 4's layouts without ``--record``. The bank passed
+every check but the comparison with its recorded figures (setup
++67.3 ps against release 1.4's +92.1 ps, more than 20 ps apart), which a
+release run with ``--record`` replaces. The top failed equivalence with its
+synthesis and with the RTL, a clock crossing and the gate-level simulation,
+all from one cause:
+
+.. code-block:: text
+
+   FAIL  equiv   2 of 4466 registers' next states differ from the synthesised netlist:
+                 u_apb_regs.heap_snapshot[13], u_cfg_core.cfg_heap_base[13]
+   FAIL  crossings  u_apb_regs.counter_copy[1] (pclk) to u_cfg_core.cfg_heap_base[13] (clk)
+   FAIL  gatesim  final/test=core_reset: result record wrong
+
+The buffer ``rebuffer1208``, which placement's repair put on the output of
+``heap_snapshot[13]``, took its input from ``counter_copy[1]`` in the clock
+tree stage. The tree stage stitches chain 7 again in the order of its
+tree, and finds the chain's tail by walking back from ``scan_out[7]``
+through buffers to the last flop. In trial 4 that walk passed through
+``rebuffer1208``, which also feeds the heap base logic, so the stitch moved
+the buffer, and that logic with it, to the new last flop. The walk now
+stops at the first net that also feeds logic (``flow/lib/scan_order.tcl``).
+The project's equivalence of the placed top, in CI, could not see it,
+because the fault came after placement.
+
+Trial 5 (commit cc638c1, the stitch fixed) rebuilt every level from the
+tree. Its final netlist reaches every input pin of synthesis from the same
+register as the synthesized netlist, and:
+
+=============================================  ==============
+figure                                         trial 5
+=============================================  ==============
+flat setup, func and scan, SS (ps)             +37.3, +543.5
+flat hold, SS and FF (ps)                      +18.7, +7.1
+insertion, SS and FF (ps)                      463.6, 298.0
+flat register spread, SS and FF (ps)           45.3, 25.5
+``query_ready`` branch (ps)                    131.0
+clock budgets                                  met
+top hold buffers, fill data                    936 (1.92%), 675
+=============================================  ==============
+
+Sign-off's equivalence and crossing groups on trial 5's top (``--only
+equiv,crossings``) passed, where trial 4's had failed. The front end's
+sign-off on trial 4 passed every check but the comparison with its
+recorded release 1.4 figures (setup +47.9 ps against +76.2 ps), as the
+bank's did. The whole sign-off of trial 5 was not run.
+
+.. image:: release_2_0_trial5_top.png
+   :width: 320
+   :alt: routed top of trial 5
+
 What was not run
 ----------------
 
-The hand-off, the model check on these layouts and the timed scan shift
-were not run, because the hand-off's constraint writer does not yet carry
-the L2 link's virtual clock. Sign-off on trial 4's layouts was started
-without ``--record``; its verdicts are in the section below when they came
-before this record was written. No release run was made.
-
-.. image:: release_2_0_trial4_top.png
-   :width: 320
-   :alt: routed top of trial 4
+No release run was made, and no level was signed off with ``--record``.
+The hand-off ran on trial 4's layouts with the scripts of commit 2af1c68
+(``make handoff`` passed, the model check at every arc of every level with
+the top within 1.45 ps; ``make handoff-sta`` left ``apb_paddr[2]`` hold at
+SS without a cause, +3.0 ps), but not on trial 5's. The timed scan shift,
+the front end's sign-off verdict and the documents' generated tables were
+not made for either trial.
