@@ -159,7 +159,7 @@ top hold buffers, fill data                    936 (1.92%), 675
 Sign-off's equivalence and crossing groups on trial 5's top (``--only
 equiv,crossings``) passed, where trial 4's had failed. The front end's
 sign-off on trial 4 passed every check but the comparison with its
-recorded release 1.4 figures (setup +47.9 ps against +76.2 ps), as the
+recorded release 1.4 figures (setup +52.1 ps against +76.2 ps), as the
 bank's did. The whole sign-off of trial 5 was not run.
 
 .. image:: release_2_0_trial5_top.png
