@@ -77,6 +77,7 @@ fill hold 2             top        GDS             +43.9      0      +15.0      
 fill hold 3             top        part sign-off   +53.1      0      +12.7          0           0      18,689 routed   3,237 / 82,217   flow_fill_hold.rst
 fill hold 3, flat       flat       flat timing     +61.8      0      +6.2           n/a         n/a    n/a             n/a              flow_fill_hold.rst
 release 2.0, trial 4    flat       flat timing     +36.6      0      +7.1           n/a         n/a    n/a             n/a              release_2_0_integration.rst
+release 2.0, trial 5    flat       flat timing     +37.3      0      +7.1           n/a         n/a    n/a             n/a              release_2_0_integration.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had
