@@ -70,6 +70,9 @@ release 1.4, sign-off   top        sign-off        +49.9      0      +9.5       
 release 1.4, flat       flat       flat timing     +55.2      0      +6.2           n/a         n/a    n/a             n/a              release_1_4.rst
 revision 2, spares      top        sign-off        +44.7      0      +9.5           0           0      32 spares used  3,306 / 82,217   flow_spare_change.rst
 release 1.5, flat       flat       flat timing     +53.4      0      +6.2           n/a         n/a    n/a             n/a              release_1_5.rst
+port buffers, sign-off  bank       sign-off        +71.2      0      +3.6           0           0      5,902 routed    968 / 12,509     flow_port_buffers.rst
+port buffers, sign-off  front end  sign-off        +49.2      0      +5.6           0           0      36,659 routed   5,967 / 14,145   flow_port_buffers.rst
+port buffers            top        GDS             +47.2      0      +15.0          226 tracks  0      19,234 routed   3,303 / 82,217   flow_port_buffers.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had
