@@ -18,7 +18,7 @@ nothing held it there. The placer pulled each buffer toward the logic it
 serves, and repair sometimes replaced a buffer with inverters of its own.
 The buffer of ``filled_desc[52]`` stood beside its register in the north
 rows while its pin is on the south edge, so the outside driver of the
-constraints drove 75 um of wire (17 fF). The routed front end, SS,
+constraints drove 79 um of routed wire (17 fF). The routed front end, SS,
 budgets counted from the clock port:
 
 .. code-block:: text
