@@ -193,3 +193,9 @@ project's target checks (flat timing, clock budgets, hold buffers, scan
 shift), ``make handoff`` and the integration guide's tables were not run on
 these layouts. Revision 2's spare change
 names spares of release 1.4's top and was not redone on the new top.
+
+The bank's deeper tree was later put to its cause in the integration
+builds: timing-driven placement pulled the fill clock gate 95 um from its
+registers toward the port buffers at the north edge. The bank now places
+each clock gate at the middle of its registers (run record "Release 2.0
+integration").
