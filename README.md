@@ -111,6 +111,8 @@ by revision 2's patch and by added tests.
 | integration builds | sign-off of trial 4 without `--record`: bank and front end pass every check but the comparison with release 1.4's recorded figures (setup +67.3 against +92.1 ps, +52.1 against +76.2 ps); the top fails equivalence, one crossing and gate simulation, all from the scan stitch after the tree moving a functional buffer to another flop, since fixed. Trial 5 at commit cc638c1: flat setup +37.3 ps, hold +18.7 / +7.1 ps, clock budgets met, top hold buffers 936 (675 on the fill data), and sign-off's equivalence and crossing groups pass on its top (record `runs/release_2_0_integration.rst`) |
 | not yet | the release run from a clean checkout, `--record` and `--release`, `make handoff`, `make model-check`, `make handoff-sta`, `make scan-shift-timed`, the documents' tables |
 
+`.ci/run` passed from a clean clone with an empty home at commit 2af1c68 in 26 minutes, on a machine that also ran sign-off; later commits change documents and records only.
+
 To build and sign off release 2.0 from a checkout: `make signoff
 THREADS=10`, then `signoff run signoff/L.toml --release --out
 build/signoff/release/L` for each level, `make handoff`, `make
