@@ -109,7 +109,7 @@ partitions through their views, which were written without a driving cell
 on ``clk`` and so give the insertion at the top.
 
 The top's own port budgets count from the mean arrival of the top's own
-registers, which the sign-off helper resolves after the tree, the L2 link
+registers, which sign-off's procedures resolve after the tree, the L2 link
 as that mean's value at each corner and the other ports as the register
 nearest it. They follow the registers, so the balancing step moves none of
 them, but the top's interface is clocked about 35 ps later at SS than in
