@@ -160,7 +160,20 @@ Sign-off's equivalence and crossing groups on trial 5's top (``--only
 equiv,crossings``) passed, where trial 4's had failed. The front end's
 sign-off on trial 4 passed every check but the comparison with its
 recorded release 1.4 figures (setup +52.1 ps against +76.2 ps), as the
-bank's did. The whole sign-off of trial 5 was not run.
+bank's did. A whole sign-off of trial 5's top (without ``--record``, at commit
+cc638c1) then passed 23 groups, equivalence with synthesis and the RTL,
+crossings, gate simulation, slack, clocks, constraints, IR drop and LVS
+among them, and failed one:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 53 pins over; worst u_l2_req_queue.credits[3]$_DFF_P_/SE 0.4416 ns (at most 0.32)
+
+The 53 pins are scan enable inputs behind one repair buffer
+(``load_slew4001``), a slew that trial 4's top did not have. Its cause was
+not traced. The DRC, mutant, goal and record groups had not finished when
+this record was written.
 
 .. image:: release_2_0_trial5_top.png
    :width: 320

@@ -65,6 +65,8 @@ Open items (`signoff/pending` and the records):
   keep the reference register (*Thiers-DFU integration*, section The L2
   link).
 - Paths between `l2_clock` and `pclk` were not looked for.
+- Trial 5's top fails sign-off's slew check on 53 scan enable pins behind
+  one repair buffer (441.6 ps against 320 ps), cause not traced.
 - Not run for release 2.0: the release run, sign-off with `--record` and
   `--release`, the hand-off on the final layouts, the timed scan shift and
   the documents' generated tables. The committed tables
@@ -108,7 +110,7 @@ by revision 2's patch and by added tests.
 | sources | revision 2's RTL, model and testbench patches applied unchanged; the bench has the `fill_error` run (11 runs); the flag and its synchronizer in chains 6 and 7; record `runs/release_2_0_sources.rst` |
 | flow | port buffers at the row site nearest their pins and spares out of the pin strips (record `runs/flow_port_buffers.rst`); the bank's clock gates at their registers, balance buffers at the pin they drive, the front end delivered at 205 ps (record `runs/release_2_0_integration.rst`); the L2 link from a virtual clock at the registers' mean (record `runs/flow_fill_hold.rst`) |
 | integration build | trial 4 at commit 7651991: flat setup +36.6 ps func and +543.2 ps scan at SS, hold +18.7 / +7.1 ps, insertion 464.2 / 297.8 ps, spread 44.8 / 23.6 ps, `query_ready` branch 128.3 ps, clock budgets met, top hold buffers 924 (1.89%, 657 of them on the fill data), SLVT 2.24%, scan shift 8 chains in 4,650 cycles, revision straps pass |
-| integration builds | sign-off of trial 4 without `--record`: bank and front end pass every check but the comparison with release 1.4's recorded figures (setup +67.3 against +92.1 ps, +52.1 against +76.2 ps); the top fails equivalence, one crossing and gate simulation, all from the scan stitch after the tree moving a functional buffer to another flop, since fixed. Trial 5 at commit cc638c1: flat setup +37.3 ps, hold +18.7 / +7.1 ps, clock budgets met, top hold buffers 936 (675 on the fill data), and sign-off's equivalence and crossing groups pass on its top (record `runs/release_2_0_integration.rst`) |
+| integration builds | sign-off of trial 4 without `--record`: bank and front end pass every check but the comparison with release 1.4's recorded figures (setup +67.3 against +92.1 ps, +52.1 against +76.2 ps); the top fails equivalence, one crossing and gate simulation, all from the scan stitch after the tree moving a functional buffer to another flop, since fixed. Trial 5 at commit cc638c1: flat setup +37.3 ps, hold +18.7 / +7.1 ps, clock budgets met, top hold buffers 936 (675 on the fill data), and a whole sign-off of its top without `--record` passes 23 groups (equivalence, crossings, gate simulation, slack, IR, LVS among them) but fails one slew check: 53 scan enable pins behind one repair buffer at 441.6 ps against 320 ps, cause not traced; its DRC, mutant and goal groups had not finished (record `runs/release_2_0_integration.rst`) |
 | not yet | the release run from a clean checkout, `--record` and `--release`, `make handoff`, `make model-check`, `make handoff-sta`, `make scan-shift-timed`, the documents' tables |
 
 `.ci/run` passed from a clean clone with an empty home at commit 2af1c68 in 26 minutes, on a machine that also ran sign-off; later commits change documents and records only.
