@@ -7,8 +7,8 @@ ray query per cycle, resolves the query's heap index to the root of a top-level
 acceleration structure through a descriptor cache, forms the line address of
 the instance record, and returns that 64-byte record to the traversal units in
 the order the queries were accepted. Records are cached in four banks. Rays that
-ask for the same instance while it is in flight share one bank lookup and, on a
-miss, one L2 fetch. The unit runs at 1.0 GHz in ASAP7 and is built as three
+ask for the same instance while it is in flight share one tracker entry and, on
+a miss, one L2 fetch. The unit runs at 1.0 GHz in ASAP7 and is built as three
 hardened levels.
 
 .. list-table::

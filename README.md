@@ -6,10 +6,10 @@ top-level acceleration structure through a 256-entry descriptor cache, forms
 the instance line address, and returns the 64-byte instance record on a
 544-bit result port in acceptance order. Records are cached in four banks
 interleaved by line address. Rays that ask for the same instance while it is
-in flight share one lookup and, on a miss, one L2 fetch through a 48-entry
-tracker. The unit is built in ASAP7 at 1.0 GHz as three hardened levels: the
-front end `dfu_fe`, the bank `dfu_bank` placed four times, and the top
-`dfu_top`, with 30 SRAM macros.
+in flight share one tracker entry and, on a miss, one L2 fetch, and the
+tracker holds 48 entries. The unit is built in ASAP7 at 1.0 GHz as three
+hardened levels: the front end `dfu_fe`, the bank `dfu_bank` placed four
+times, and the top `dfu_top`, with 30 SRAM macros.
 
 <img src="runs/dfu_top_final.png" alt="routed top: the front end at the north, four banks below it in two columns, M7 buses over the banks" width="160">
 
@@ -71,8 +71,8 @@ Open items (`signoff/pending` and the records):
   `--release`, the hand-off on the final layouts, the timed scan shift and
   the documents' generated tables. The committed tables
   (`runs/targets.csv`, `doc/hold_buffers.inc`, `doc/clock_budgets.inc`)
-  stay those of release 1.4; release 1.5.1 wrote the integration guide's
-  and the clock-tree note's.
+  are those of release 1.4's release run (section Targets); release 1.5.1
+  wrote the integration guide's and the clock-tree note's.
 
 Weaknesses: pads that the first hold repair sizes are not taken back when
 a later step moves a clock group. The SRAM views are typical only (10%
@@ -255,12 +255,14 @@ Release 1.0 signed off the partitions in one column, 210.006 x 489.24 um
 
 ## Targets
 
-Figures are from the release 1.4 run at commit 6c03ca7, and the
+Figures are from release 1.4's release run at commit 6c03ca7, and the
 revision 2 layout of release 1.5 gives the same figures but where its
 section says otherwise. Flat figures come
-from the project's own checks with every partition read flat
-(`runs/targets.csv`, run `targets_flat`), the partitions' from run
-`targets_partitions`. Every figure that involves an SRAM pin rests on the
+from the project's own checks with every partition read flat (run
+`targets_flat`), the partitions' from run `targets_partitions`. The tables
+behind them (`runs/targets.csv`, `doc/hold_buffers.inc`,
+`doc/clock_budgets.inc`) were written by that run, and the release 2.0 run
+will write them again. Every figure that involves an SRAM pin rests on the
 macros' typical-only timing (10% derate), so those are estimates.
 
 | target | limit | measured | run |
