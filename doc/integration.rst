@@ -891,11 +891,10 @@ a chain file with a position missing (``make handoff-rejects``).
 
 ``scan_en`` must be low in the functional mode. A core reset must follow
 scan test before functional use, because the sticky ``FILL_ERROR`` flag in
-chain 6 keeps pattern data until then. Capture must pulse ``clk`` and
-``pclk`` one at a time, or mask the first stage of
-``u_apb_regs.u_fill_error_sync`` in chain 7, which captures the flag across
-the two clocks (*Thiers-DFU descriptor fetch unit*, section Clocks, resets
-and modes).
+chain 6 keeps pattern data until then. A capture must pulse one clock
+(``clk`` or ``pclk``) at a time, because eleven registers of the top
+capture from the other clock (*Thiers-DFU descriptor fetch unit*, section
+Clocks, resets and modes).
 
 ``make scan-shift`` shifts
 a pattern through every chain of the routed netlists in the simulator.

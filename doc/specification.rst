@@ -617,10 +617,13 @@ From release 2.0 the sticky ``STATUS.FILL_ERROR`` flag
 ``u_apb_regs.u_fill_error_sync`` (chain 7, ``pclk``) are scanned like every
 other flop. The flag holds pattern data after a test, and only a core reset
 clears it, so a core reset must come between scan test and functional use.
-The synchronizer's first stage captures the flag across ``clk`` and
-``pclk``. A capture must therefore pulse one clock at a time, or mask that
-first stage on unload, because a capture that pulses both clocks gives it
-a value that depends on their skew.
+
+A capture must pulse one clock (``clk`` or ``pclk``) at a time, because
+eleven registers of the top capture from the other clock, and a capture
+that pulses both would give them values that depend on the skew. On
+``pclk`` they are ``u_apb_regs.counter_copy`` and the first stages of six
+synchronizers, and on ``clk`` ``u_cfg_core.cfg_heap_base`` and the first
+stages of three.
 
 Resets
 ------
