@@ -842,9 +842,10 @@ Each reset may come alone. After a core reset these events follow:
 1. The core loads ``HEAP_BASE`` as the APB registers hold it. The load needs
    an answer from the APB side, so it waits while ``preset_n`` holds that
    side in reset.
-2. ``l2_link_up`` rises 16 cycles after the core leaves reset, about 21
-   cycles after ``rst_n`` rises. The unit then holds 8 request credits and
-   L2 holds 8 beat credits.
+2. ``l2_link_up`` rises 16 cycles after the core leaves reset, which is at
+   the fourth ``clk`` edge after ``rst_n`` rises, so it is high after the
+   20th edge. The unit then holds 8 request credits and L2 holds 8 beat
+   credits.
 3. Once the load and the INIT sweep are done, ``query_ready`` rises, at
    least 260 cycles after the core leaves reset.
 

@@ -244,8 +244,10 @@ Link up and down
 ----------------
 
 ``l2_link_up`` is low while the core is in reset and rises 16 cycles after the
-core leaves reset, about 21 cycles after ``rst_n`` rises. It falls within six
-cycles of ``rst_n`` falling and at no other time.
+core leaves reset. The core leaves reset at the fourth ``clk`` edge after
+``rst_n`` rises (the fifth if ``rst_n`` changes inside the synchronizer's
+capture window), so ``l2_link_up`` is high after the 20th edge. It falls
+within six cycles of ``rst_n`` falling and at no other time.
 
 While ``l2_link_up`` is low, ``l2_req_valid`` and ``l2_fill_credit`` are low,
 and ``l2_fill_*`` and ``l2_req_credit`` are ignored. When it falls, L2 must
@@ -325,12 +327,14 @@ listed read 0 and ignore writes.
      - ``MISS_COUNT``
      - RO
      - 0
-     - instance line requests sent, refetches included
+     - instance line requests sent, refetches included, counted when the
+       front end passes the request to the top's 8-entry L2 request queue,
+       so the count can lead ``l2_req_valid`` while requests wait for credits
    * - 0x030
      - ``DESC_MISS_COUNT``
      - RO
      - 0
-     - descriptor line requests sent
+     - descriptor line requests sent, counted as ``MISS_COUNT``
    * - 0x034
      - ``FAULT_COUNT``
      - RO
@@ -354,8 +358,9 @@ core reset clears the flag, within six cycles of ``rst_n`` falling, and an
 error beat taken while the reset travels in does not outlast it. The flag
 reaches ``STATUS`` through a synchronizer like ``READY`` and ``LINK_UP``. A
 read's data is registered at the ``pclk`` edge that ends its setup phase,
-and the table gives which value a read returns, with T the time of the
-``clk`` edge that sets or clears the flag.
+or, when it waits through an APB reset, at the edge that raises
+``apb_pready``. The table gives which value a read returns, with T the time
+of the ``clk`` edge that sets or clears the flag.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +412,8 @@ lost with the rest of the traffic.
    * - ``query_ready``
      - 0
      - rises once ``HEAP_BASE`` is loaded and the INIT sweep is done, at least
-       260 cycles after the core leaves reset
+       260 cycles after the core leaves reset (the fourth ``clk`` edge after
+       ``rst_n`` rises)
    * - ``result_valid``
      - 0
      - rises with the first result
@@ -416,7 +422,8 @@ lost with the rest of the traffic.
      - live once ``l2_link_up`` is high
    * - ``l2_link_up``
      - 0
-     - rises 16 cycles after the core leaves reset
+     - rises 16 cycles after the core leaves reset, high after the 20th
+       ``clk`` edge after ``rst_n`` rises
    * - ``result_data``, ``l2_req_data``
      - no meaning
      - meaningful with their valid
@@ -568,7 +575,9 @@ Front end
    * - ``cfg_commit``
      - in
      - 1
-     - level: a commit has been requested and its load has not yet happened
+     - level: a commit has been requested and its load has not yet happened.
+       0 in reset and until the first ``cfg_load`` after it, which answers a
+       commit left pending across the reset
    * - ``evt_query``, ``evt_result``, ``evt_hit``
      - out
      - 1 each
@@ -597,8 +606,9 @@ queue through a third, so at most two fetches are sent that the count has not
 yet seen, and the two free entries take them. ``filled_valid`` comes once per fill, after its last
 beat, and fills complete in the order of their last beats. ``cfg_heap_base``
 is stable from its ``cfg_load`` pulse to the next. ``cfg_commit`` falls in the
-cycle of the ``cfg_load`` pulse that answers it. ``evt_drained`` falls after
-that ``cfg_load``.
+cycle of the ``cfg_load`` pulse that answers it. ``evt_drained`` is low from
+the second cycle after that ``cfg_load``, and a top counts a new drain only
+once it has seen it low.
 
 Bank
 ----
@@ -702,12 +712,16 @@ is given below. Where the order is free, every listed outcome is correct.
      - The waiting queries of that line, a query that joins in the cycle the
        error reaches the front end, a query whose READ misses in that cycle,
        and any query that joins before the entry is freed, complete with a
-       fault. A query after that requests the line again.
+       fault. A query after that requests the line again. The entry is freed
+       once its READs are answered and its slots complete, so a query of the
+       line accepted after every earlier query of that line has been
+       delivered no longer faults from it.
    * - a tag parity error on a line with a live entry
      - The miss sends one more request for the same line with the same tag,
        and the waiting queries complete after its install. If a READ misses
        again after that install, the waiting queries and later joiners
-       complete with a fault until the entry is freed.
+       complete with a fault until the entry is freed (see an instance fill
+       with an error).
    * - fills and credits around a core reset
      - Beats and credits in a cycle with ``l2_link_up`` low are ignored, and
        no fill is installed for a request from before the reset. From the
@@ -733,7 +747,8 @@ is given below. Where the order is free, every listed outcome is correct.
      - It appears in that snapshot or in the next one.
    * - ``result_ready`` held low
      - The reorder buffer fills, then F1 and the skid queue hold and
-       ``query_ready`` falls. No query or result is lost.
+       ``query_ready`` falls. No query or result is lost. At most 69
+       accepted queries wait for their results to be taken.
 
 Revisions
 =========

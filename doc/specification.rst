@@ -68,9 +68,9 @@ A query carries four fields.
 Memory is addressed in 64-byte lines by a 42-bit line address. Line bits 1:0
 select the bank, bits 9:2 the set within the bank, and bits 41:10 are the
 bank's tag. ``HEAP_BASE`` is also a line address. The descriptor for heap index
-``h`` is 64-bit word ``h[2:0]`` of line ``HEAP_BASE + h[31:3]``, where word
-``w`` is line bits ``64w+63:64w``. A descriptor holds ``base_line`` in bits
-41:0 and ``count`` in bits 63:42.
+``h`` is 64-bit word ``h[2:0]`` of line ``HEAP_BASE + h[31:3]``, a 42-bit add
+that wraps, where word ``w`` is line bits ``64w+63:64w``. A descriptor holds
+``base_line`` in bits 41:0 and ``count`` in bits 63:42.
 
 The instance line is ``base_line + instance_index``, a 42-bit add that wraps.
 A query whose ``instance_index`` is at or above ``count`` (unsigned, with
@@ -137,8 +137,8 @@ Front-end pipeline
 ------------------
 
 A query is accepted in a cycle in which ``query_valid`` and ``query_ready`` are
-both high. It takes the next reorder-buffer slot when it enters F1, so results
-leave in acceptance order.
+both high. Queries take the reorder-buffer slots in turn as they enter F1,
+from 0 after a core reset, so results leave in acceptance order.
 
 .. list-table::
    :header-rows: 1
