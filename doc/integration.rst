@@ -842,9 +842,10 @@ Each reset may come alone. After a core reset these events follow:
 1. The core loads ``HEAP_BASE`` as the APB registers hold it. The load needs
    an answer from the APB side, so it waits while ``preset_n`` holds that
    side in reset.
-2. ``l2_link_up`` rises 16 cycles after the core leaves reset, about 21
-   cycles after ``rst_n`` rises. The unit then holds 8 request credits and
-   L2 holds 8 beat credits.
+2. ``l2_link_up`` rises 16 cycles after the core leaves reset, which is at
+   the fourth ``clk`` edge after ``rst_n`` rises, so it is high after the
+   20th edge. The unit then holds 8 request credits and L2 holds 8 beat
+   credits.
 3. Once the load and the INIT sweep are done, ``query_ready`` rises, at
    least 260 cycles after the core leaves reset.
 
@@ -891,11 +892,10 @@ a chain file with a position missing (``make handoff-rejects``).
 
 ``scan_en`` must be low in the functional mode. A core reset must follow
 scan test before functional use, because the sticky ``FILL_ERROR`` flag in
-chain 6 keeps pattern data until then. Capture must pulse ``clk`` and
-``pclk`` one at a time, or mask the first stage of
-``u_apb_regs.u_fill_error_sync`` in chain 7, which captures the flag across
-the two clocks (*Thiers-DFU descriptor fetch unit*, section Clocks, resets
-and modes).
+chain 6 keeps pattern data until then. A capture must pulse one clock
+(``clk`` or ``pclk``) at a time, because eleven registers of the top
+capture from the other clock (*Thiers-DFU descriptor fetch unit*, section
+Clocks, resets and modes).
 
 ``make scan-shift`` shifts
 a pattern through every chain of the routed netlists in the simulator.

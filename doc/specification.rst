@@ -7,8 +7,8 @@ ray query per cycle, resolves the query's heap index to the root of a top-level
 acceleration structure through a descriptor cache, forms the line address of
 the instance record, and returns that 64-byte record to the traversal units in
 the order the queries were accepted. Records are cached in four banks. Rays that
-ask for the same instance while it is in flight share one bank lookup and, on a
-miss, one L2 fetch. The unit runs at 1.0 GHz in ASAP7 and is built as three
+ask for the same instance while it is in flight share one tracker entry and, on
+a miss, one L2 fetch. The unit runs at 1.0 GHz in ASAP7 and is built as three
 hardened levels.
 
 .. list-table::
@@ -68,9 +68,9 @@ A query carries four fields.
 Memory is addressed in 64-byte lines by a 42-bit line address. Line bits 1:0
 select the bank, bits 9:2 the set within the bank, and bits 41:10 are the
 bank's tag. ``HEAP_BASE`` is also a line address. The descriptor for heap index
-``h`` is 64-bit word ``h[2:0]`` of line ``HEAP_BASE + h[31:3]``, where word
-``w`` is line bits ``64w+63:64w``. A descriptor holds ``base_line`` in bits
-41:0 and ``count`` in bits 63:42.
+``h`` is 64-bit word ``h[2:0]`` of line ``HEAP_BASE + h[31:3]``, a 42-bit add
+that wraps, where word ``w`` is line bits ``64w+63:64w``. A descriptor holds
+``base_line`` in bits 41:0 and ``count`` in bits 63:42.
 
 The instance line is ``base_line + instance_index``, a 42-bit add that wraps.
 A query whose ``instance_index`` is at or above ``count`` (unsigned, with
@@ -137,8 +137,8 @@ Front-end pipeline
 ------------------
 
 A query is accepted in a cycle in which ``query_valid`` and ``query_ready`` are
-both high. It takes the next reorder-buffer slot when it enters F1, so results
-leave in acceptance order.
+both high. Queries take the reorder-buffer slots in turn as they enter F1,
+from 0 after a core reset, so results leave in acceptance order.
 
 .. list-table::
    :header-rows: 1
@@ -617,10 +617,13 @@ From release 2.0 the sticky ``STATUS.FILL_ERROR`` flag
 ``u_apb_regs.u_fill_error_sync`` (chain 7, ``pclk``) are scanned like every
 other flop. The flag holds pattern data after a test, and only a core reset
 clears it, so a core reset must come between scan test and functional use.
-The synchronizer's first stage captures the flag across ``clk`` and
-``pclk``. A capture must therefore pulse one clock at a time, or mask that
-first stage on unload, because a capture that pulses both clocks gives it
-a value that depends on their skew.
+
+A capture must pulse one clock (``clk`` or ``pclk``) at a time, because
+eleven registers of the top capture from the other clock, and a capture
+that pulses both would give them values that depend on the skew. On
+``pclk`` they are ``u_apb_regs.counter_copy`` and the first stages of six
+synchronizers, and on ``clk`` ``u_cfg_core.cfg_heap_base`` and the first
+stages of three.
 
 Resets
 ------
