@@ -1631,8 +1631,9 @@ and covering columns give what was done afterwards.
        that a core reset must follow scan, or that a capture crosses
        ``clk`` and ``pclk`` at the synchronizer's first stage.
      - moderate
-     - The specification's scan section and the integration guide give both
-       rules.
+     - The specification's scan section and the integration guide require a
+       core reset after scan and a capture that pulses one clock at a time,
+       naming the eleven registers that capture from the other clock.
      - Reading of the specification; ``make scan-shift`` on trial 4
        (chain 6 4,138 flops, chain 7 328)
    * - NB13

@@ -84,11 +84,10 @@ clock budgets               see the budgets                 groups 13.3 ps apart
                                                             FF)
 ==========================  ==============================  ==========================================
 
-.. include:: ../doc/clock_budgets.inc
-
-The top's hold buffers by crossing are in ``doc/hold_buffers.inc``
-(4,259 buffers, 291.9 um2), the same count as run C2 of the record "Clock
-balance", over a cell area grown by the wider response repeaters.
+This release's top had 4,259 hold buffers (291.9 um2), the same count as run
+C2 of the record "Clock balance", over a cell area grown by the wider response
+repeaters. The clock budget and hold buffer tables in ``doc/`` are rewritten by
+each release run, so they no longer show release 1.2's layout.
 
 Hand-off and rejections
 -----------------------
