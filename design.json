@@ -94,7 +94,8 @@
       "+test=tag_flip +tag_flip_writes=ffffff000fff +tag_flip_bit=33",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=fill_error"
+      "+test=fill_error",
+      "+test=counter_resets"
     ]
   },
   "spec": "doc/specification.rst",

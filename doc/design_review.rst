@@ -1660,3 +1660,52 @@ and covering columns give what was done afterwards.
      - minor
      - The three texts describe the virtual clock. Paths between ``l2_clock`` and ``pclk`` were not looked for, and stay a listed weakness. Sign-off's crossing check on trial 4 found one unlisted crossing from ``pclk`` to ``clk``, which was the scan stitch's fault (run record "Release 2.0 integration"), not the link.
      - Reading of the three texts; sign-off's crossings group on trial 4
+
+Resets across the crossings
+===========================
+
+A testbench run after the integration builds found that a reset of one
+domain could disturb a crossing that the other domain was still using. Each
+end of a handshake was reset by its own domain, so a core reset withdrew
+the counter snapshot's acknowledge and reloaded the snapshot while the APB
+side could be sampling it, and an APB reset cleared the counter copy that
+reads return. The configuration load had the same form in the other
+direction. It is the only RTL change made after release 2.0's sources
+were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR1
+     - Counter reads started in the first ``pclk`` cycles after an APB
+       reset return 0 while the counters are steady.
+     - major
+     - The counter copy keeps its value through an APB reset, and the APB
+       side leaves reset only when its first counter round has filled it.
+     - ``+test=counter_resets``, first part
+   * - CR2
+     - Through a core reset held for microseconds the APB side keeps the
+       counts from before it, because no round completes while the core is
+       held.
+     - major
+     - The answering side of every crossing handshake has no reset. Its
+       acknowledge follows the synchronized request, so rounds go on
+       through a core reset and carry the cleared counts.
+     - ``+test=counter_resets``, second part
+   * - CR3
+     - A core reset in an open round reloads the snapshot up to two
+       ``pclk`` cycles before the APB side samples it, inside the 1.0 ns
+       bound of the crossing, so a read can return bits of two snapshots.
+     - major
+     - As CR2. The snapshot changes only at the edge where the acknowledge
+       rises. The configuration load is answered only while the APB side is
+       out of reset, and an answer given is left alone.
+     - ``+test=counter_resets``, third part (a core reset at each ``clk``
+       cycle of a round), with the handshake check bound to the top in the
+       project's own runs

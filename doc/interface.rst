@@ -260,7 +260,10 @@ APB
 
 The APB port has no wait states. ``apb_pready`` is high in each ``pclk``
 cycle while the APB side is out of reset, so each access ends in its first
-access cycle, and low during the APB reset, so an access then waits. A write
+access cycle, and low during the APB reset, so an access then waits. The APB
+side leaves reset once it holds a first counter snapshot, at the seventh
+``pclk`` edge after ``preset_n`` rises (the eighth if ``preset_n`` changes
+inside the synchronizer's capture window). This needs ``clk`` running. A write
 takes effect at the end of its access cycle. A read returns the value in the
 access cycle.
 
@@ -429,7 +432,7 @@ lost with the rest of the traffic.
      - meaningful with their valid
    * - ``apb_pready``
      - 0 (APB reset)
-     - 1
+     - 1 from the seventh ``pclk`` edge after ``preset_n`` rises
    * - ``apb_pslverr``, ``apb_prdata``
      - 0 (APB reset)
      - per access

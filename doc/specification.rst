@@ -637,7 +637,10 @@ logic uses a copy delayed by the same extra stage, so all levels leave reset
 in the same cycle. All flops have synchronous resets, because the ASAP7 scan
 flops have no asynchronous one. The core reset therefore takes effect about
 five cycles after its pin changes, and the APB reset about three ``pclk``
-cycles after. Each must be held for at least two cycles of its clock.
+cycles after. Each must be held for at least two cycles of its clock. The
+APB side leaves reset with its first counter snapshot, so ``apb_pready``
+rises at the seventh ``pclk`` edge after ``preset_n`` rises, with ``clk``
+running.
 
 No port accepts a transfer while the logic behind it is in reset. Either reset
 can come alone.
@@ -661,7 +664,7 @@ can come alone.
      - Keeps running with its copy of ``HEAP_BASE``. The counters keep
        counting.
      - Registers return to their defaults. An access waits with
-       ``apb_pready`` low until the reset ends. In revision 2
+       ``apb_pready`` low until the APB side leaves reset. In revision 2
        ``STATUS.FILL_ERROR``, which the core holds, keeps its value.
 
 The load after a core reset needs an answer from the APB side, so
@@ -701,6 +704,16 @@ pass through ``dfu_sync`` alone.
    * - resets
      - ``dfu_sync`` without reset
      - ``rst_n``, ``preset_n``
+
+The answering side of each handshake has no reset. Its acknowledge follows
+the synchronized request, and its data is loaded at the edge where the
+acknowledge rises, so a reset of either domain never withdraws an
+acknowledge or changes data that the other side may still sample. The
+configuration load is answered only while the APB side is out of reset. The
+counter snapshot is answered through a core reset too, so reads show the
+cleared counts within a round. The APB side's counter copy keeps its value
+through an APB reset, and the APB side leaves reset once its first round
+after the reset has filled the copy.
 
 All crossing paths are bounded at 1.0 ns without clock latency.
 
@@ -1300,11 +1313,17 @@ counts and the cancellation at link-down in every run. A run is selected with
        on even seeds (``+seed=1`` and ``+seed=2``)
    * - ``fill_error``
      - ``STATUS.FILL_ERROR`` and ``ID`` of revision 2 (section Revision 2)
+   * - ``counter_resets``
+     - counter reads in each of the first ``pclk`` cycles after an APB
+       reset, through core resets held for 2 to 4 us, and after a core
+       reset at each ``clk`` cycle of a counter round
 
 The project's own runs of the testbench also check, in each kit clock
 gate, that the gated clock rises only at a rising edge of ``clk``, since a
 gate on the wrong clock phase changes no result in a simulation without
-delays. Sign-off's runs leave this check out, because sign-off refuses a
+delays. For the same reason they check each crossing handshake of the top:
+an acknowledge never falls while its request is high, and the data changes
+only where the acknowledge rises. Sign-off's runs leave this check out, because sign-off refuses a
 bench that binds inside the design. The runs that cover each hazard are
 listed in *Thiers-DFU design review*, and so are the surviving mutants,
 with the proofs that they change no output.
@@ -1335,8 +1354,11 @@ that covers it.
 
 Release 2.0's sources take in revision 2, released before as a change on
 spares (section Revision 2), and the revision straps that give ``ID`` its
-low byte (section Revision straps). These are the only RTL changes since
-the freeze, and the freeze holds again from them.
+low byte (section Revision straps). Its crossing handshakes are answered
+by a side without reset (section Clock-domain crossings), after a failing
+test listed in *Thiers-DFU design review*, section Resets across the
+crossings. These are the only RTL changes since the freeze, and the freeze
+holds again from them.
 
 Engineering changes
 ===================

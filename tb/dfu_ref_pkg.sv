@@ -23,6 +23,9 @@ package dfu_ref_pkg;
   // Time of the last rising edge of clk, stamped by the clock generator
   realtime clk_rise_time = -1.0;
 
+  // Set once both resets have acted after power-up, for checks bound inside the design
+  bit powered_up = 1'b0;
+
   function automatic void fail(string message);
     $display("BENCH FAIL at cycle %0d: %s", cycle, message);
     $finish;

@@ -652,6 +652,7 @@ module dfu_tb;
     watch_ready = 1'b1;
     last_progress = cycle;
     wait_ready();
+    powered_up = 1'b1;
     clocks(1);
     $display("init: l2_link_up after %0d cycles, query_ready after %0d cycles",
              link_rise_cycle - core_reset_release, ready_rise_cycle - core_reset_release);
@@ -1391,6 +1392,88 @@ module dfu_tb;
     finish_test();
   endtask
 
+  // Counter reads across a reset of either side. The counters are steady when each reset
+  // comes, so a read may return only the count from before the reset or the cleared one.
+  task automatic test_counter_resets();
+    logic [31:0] data;
+    logic [31:0] steady;
+    realtime     fall;
+    realtime     release_time;
+    int          length;
+    int          queries;
+
+    // APB reset alone, with a read started in each of the first pclk cycles after it
+    for (int i = 0; i < 300; i++) push(region_query(i % 8, i, 8'($urandom)));
+    wait_idle();
+    clocks(1500);
+    steady = 32'(accepted_count);
+    for (int delay = 0; delay < 12; delay++) begin
+      apb_reset(2 + delay % 4);
+      repeat (delay) @(posedge pclk);
+      apb_wait_allowed = 1'b1;
+      apb_read(ADDR_QUERY_COUNT, data);
+      apb_wait_allowed = 1'b0;
+      if (data !== steady) begin
+        fail($sformatf("QUERY_COUNT read %0d started %0d pclk cycles after an APB reset, expected %0d",
+                       data, delay, steady));
+      end
+    end
+    apb_expect(ADDR_STATUS, 32'h3, "STATUS after the APB resets");
+
+    // Core reset held for microseconds while the APB side reads. A read whose data was
+    // registered more than 1 us after the reset acted must show the cleared count.
+    for (int k = 0; k < 4; k++) begin
+      queries = 40 + 7 * k;
+      for (int i = 0; i < queries; i++) push(region_query(i % 8, i, 8'($urandom)));
+      wait_idle();
+      clocks(1200);
+      steady = 32'(accepted_count);
+      length = 2000 + 700 * k;
+      fork
+        core_reset(length);
+        begin
+          @(negedge rst_n);
+          fall = $realtime;
+          release_time = fall + real'(length + 1) * clk_period;
+          while ($realtime < release_time + 3000.0) begin
+            #(real'($urandom_range(200, 0)));
+            apb_read(ADDR_QUERY_COUNT, data);
+            if (data !== steady && data !== 32'h0) begin
+              fail($sformatf("QUERY_COUNT read %08h through a core reset, neither %08h nor 0", data, steady));
+            end
+            if (data !== 32'h0 && apb_data_edge > fall + 1000.0 + 10.0 * clk_period) begin
+              fail($sformatf("QUERY_COUNT read %0d, registered %0.1f ns after rst_n fell, expected 0",
+                             data, apb_data_edge - fall));
+            end
+          end
+        end
+      join
+      wait_ready();
+    end
+
+    // Core reset at each clk cycle of a counter round, which takes about six pclk cycles
+    for (int offset = 0; offset < 64; offset++) begin
+      queries = 11 + 2 * (offset % 4);
+      for (int i = 0; i < queries; i++) push(region_query(i % 8, offset + i, 8'($urandom)));
+      wait_idle();
+      clocks(150);
+      steady = 32'(accepted_count);
+      @(posedge pclk);
+      repeat (offset) @(posedge clk);
+      core_reset(RESET_SETTLE + offset % 5);
+      for (int i = 0; i < 3; i++) begin
+        apb_read(ADDR_QUERY_COUNT, data);
+        if (data !== steady && data !== 32'h0) begin
+          fail($sformatf("QUERY_COUNT read %08h after a core reset %0d clk cycles into a round, neither %08h nor 0",
+                         data, offset, steady));
+        end
+      end
+      wait_ready();
+    end
+    for (int i = 0; i < 20; i++) push(region_query(i % 8, i, 8'($urandom)));
+    finish_test();
+  endtask
+
   // Power-up with random SRAM contents, tag words poisoned with valid entries of one tag.
   // Lines of that tag are looked up in every set of every bank after the power-up sweep and
   // after two core resets, with new records each time, so a set that a sweep skipped
@@ -1840,6 +1923,14 @@ module dfu_tb;
     if (test_name == "random") begin
       known = 1'b1;
       test_random();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "counter_resets") begin
+      known = 1'b1;
+      test_counter_resets();
     end
   end
 

@@ -3,9 +3,9 @@
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 3
 
-# The rise check on the clock gates is bound inside the design, which sign-off's bench
-# may not be, so only the project's own runs add it
-BENCH_CHECKS := tb/dfu_clock_gate_check.sv
+# The rise check on the clock gates and the handshake check are bound inside the design,
+# which sign-off's bench may not be, so only the project's own runs add them
+BENCH_CHECKS := tb/dfu_clock_gate_check.sv tb/dfu_handshake_check.sv
 CLOCK_FAULT_TEXT := off the rising edge of clk
 
 .PHONY: bench bench-clock-fault

@@ -1,7 +1,9 @@
 // APB registers on pclk, with the pclk ends of the configuration, commit and
 // counter handshakes and the status synchronizers. Every access completes in its
-// first access cycle once the APB side is out of reset. Read data and the error
-// flag are registered while psel is high, ahead of the cycle that completes.
+// first access cycle once the APB side is out of reset, which it leaves when the
+// first counter round after the reset has filled the counter copy. Read data and
+// the error flag are registered while psel is high, ahead of the cycle that
+// completes.
 module dfu_apb_regs
   import dfu_pkg::*;
 (
@@ -76,20 +78,20 @@ module dfu_apb_regs
     end
   end
 
-  // Snapshot for the core, answered at once
+  // Snapshot for the core, answered once the APB side is out of reset. A load
+  // asked in the reset waits, and one already answered is left alone.
   logic load_asked;
 
   dfu_handshake_answer u_load_answer (
     .clk(pclk),
-    .reset_n(reset_n),
     .req_in(load_req),
-    .answer(1'b1),
+    .answer(reset_n),
     .ack_out(load_ack),
     .asked(load_asked)
   );
 
   always_ff @(posedge pclk) begin
-    if (load_asked) begin
+    if (load_asked && reset_n) begin
       heap_snapshot <= {heap_base_high, heap_base_low};
     end
   end
@@ -122,9 +124,12 @@ module dfu_apb_regs
     end
   end
 
-  // Counter copy, asked again as soon as each round ends
+  // Counter copy, asked again as soon as each round ends. The copy keeps its
+  // value through an APB reset, and apb_pready stays low after the reset until
+  // a round has filled it, so a read never sees a copy that was never loaded.
   logic                           counter_done;
   logic [COUNTER_COUNT-1:0][31:0] counter_copy;
+  logic                           counter_loaded;
 
   dfu_handshake_ask u_counter_ask (
     .clk(pclk),
@@ -139,10 +144,16 @@ module dfu_apb_regs
   );
 
   always_ff @(posedge pclk) begin
-    if (!reset_n) begin
-      counter_copy <= '0;
-    end else if (counter_done) begin
+    if (counter_done) begin
       counter_copy <= counter_snapshot;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      counter_loaded <= 1'b0;
+    end else begin
+      counter_loaded <= counter_loaded || counter_done;
     end
   end
 
@@ -204,7 +215,7 @@ module dfu_apb_regs
         apb_prdata <= read_data;
         apb_pslverr <= address_error;
       end
-      apb_pready <= 1'b1;
+      apb_pready <= counter_loaded;
     end
   end
 

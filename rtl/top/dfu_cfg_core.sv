@@ -66,7 +66,6 @@ module dfu_cfg_core
 
   dfu_handshake_answer u_commit_answer (
     .clk(clk),
-    .reset_n(reset_n),
     .req_in(commit_req),
     .answer(commit_answer),
     .ack_out(commit_ack),

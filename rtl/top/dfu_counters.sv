@@ -41,12 +41,12 @@ module dfu_counters
     end
   end
 
-  // Snapshot, answered at once and held until the next request
+  // Snapshot, answered at once and held until the next request. The answer goes
+  // on through a core reset, so the APB side sees the cleared counts within a round.
   logic snapshot_asked;
 
   dfu_handshake_answer u_snapshot_answer (
     .clk(clk),
-    .reset_n(reset_n),
     .req_in(snapshot_req),
     .answer(1'b1),
     .ack_out(snapshot_ack),

@@ -1,7 +1,10 @@
-// Answering side of a four-phase level handshake across clock domains
+// Answering side of a four-phase level handshake across clock domains. It has no
+// reset: the acknowledge follows the synchronized request, so a reset of either
+// domain never withdraws an acknowledge that the asking side may still be using.
+// The caller loads its data at asked && answer, the edge at which the acknowledge
+// rises, and that data then holds until the next request.
 module dfu_handshake_answer (
   input  logic clk,
-  input  logic reset_n,
   input  logic req_in,
   input  logic answer,
   output logic ack_out,
@@ -19,11 +22,7 @@ module dfu_handshake_answer (
   assign asked = req_sync && !ack_out;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      ack_out <= 1'b0;
-    end else begin
-      ack_out <= req_sync && (ack_out || answer);
-    end
+    ack_out <= req_sync && (ack_out || answer);
   end
 
 endmodule
