@@ -1690,12 +1690,15 @@ module dfu_tb;
   endtask
 
   // An error fill on a line of region 5, with the error on the beats that pick selects
+  // The line lies above the indices 0 to 300 of the random traffic, which a core reset
+  // lets finish, so that no earlier query can have installed it. It keeps the bank and
+  // set of the index.
   task automatic error_fill(int pick, logic [31:0] index);
     line_t line;
-    line = region_line(5, index);
+    line = region_line(5, index + 32'h1000);
     l2.error_pick = pick;
     set_error(line, 1'b1);
-    push(region_query(5, index, 8'hff));
+    push(region_query(5, index + 32'h1000, 8'hff));
     wait_idle();
     set_error(line, 1'b0);
     l2.error_pick = -1;
