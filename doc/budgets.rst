@@ -130,8 +130,8 @@ its input from the top's reset copy and its scan link with the rest.
 
 The flat run reads the layouts with 5% derates and common-path pessimism
 removal, as sign-off does. The derates are not part of the balance, which
-compares midpoints. The tables below are those of release 1.4's release
-run at commit 6c03ca7.
+compares midpoints. The tables below are those of release 2.0's release
+run at commit 8d2d3aa.
 
 .. include:: clock_budgets.inc
 

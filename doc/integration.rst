@@ -105,16 +105,17 @@ stops if the two modes name other registers.
 
 .. begin generated: reference
 
-From the run at commit 0f6d213, on the routed layouts ``dfu_top`` 3032c927d6b6, ``dfu_fe`` ed14002475f4, ``dfu_bank`` e8e5a053efaf (first digits of the DEF's SHA-256).
+From the run at commit 8d2d3aa-dirty, on the routed layouts ``dfu_top`` ecd9bf5c358f, ``dfu_fe`` f8b7a8fd6d73, ``dfu_bank`` e8c86356a42e (first digits of the DEF's SHA-256).
 
-============  ========  =========================================================  =======  ================  =======  ================
-level         clock     reference pin                                              SS (ps)  SS early to late  FF (ps)  FF early to late
-============  ========  =========================================================  =======  ================  =======  ================
-``dfu_top``   ``clk``   ``u_fill_buffer.g_entry[1].stored_high[231]$_DFF_P_/CLK``  404.2    374.8 to 433.6    269.9    251.6 to 288.2
-``dfu_top``   ``pclk``  ``u_apb_regs.counter_copy[171]$_DFFE_PP_/CLK``             92.0     83.7 to 100.4     59.5     54.8 to 64.2
-``dfu_fe``    ``clk``   ``u_reorder.g_slot[61].ray_id_q[0]$_DFF_P_/CLK``           399.0    381.9 to 416.1    327.4    317.0 to 337.8
-``dfu_bank``  ``clk``   ``input_record[200]$_DFF_P_/CLK``                          413.5    396.6 to 430.3    330.5    321.6 to 339.4
-============  ========  =========================================================  =======  ================  =======  ================
+============  ========  ========================================================  =======  ================  =======  ================
+level         clock     reference pin                                             SS (ps)  SS early to late  FF (ps)  FF early to late
+============  ========  ========================================================  =======  ================  =======  ================
+``dfu_top``   ``clk``   ``u_fill_buffer.g_entry[3].stored_low[156]$_DFF_P_/CLK``  399.6    369.5 to 429.6    274.1    254.9 to 293.4
+``dfu_top``   ``pclk``  ``u_apb_regs.counter_copy[127]$_DFFE_PP_/CLK``            92.0     83.3 to 100.7     59.9     54.9 to 64.9
+``dfu_top``   ``clk``   ``u_fill_buffer.g_entry[3].stored_low[156]$_DFF_P_/CLK``  399.6    369.5 to 429.6    274.1    254.9 to 293.4
+``dfu_fe``    ``clk``   ``u_result.result_data[15]$_DFF_P_/CLK``                  408.3    391.4 to 425.2    338.7    328.6 to 348.8
+``dfu_bank``  ``clk``   ``rsp_record[406]$_SDFF_PP0_/CLK``                        433.9    414.8 to 453.0    347.0    336.7 to 357.3
+============  ========  ========================================================  =======  ================  =======  ================
 
 .. end generated: reference
 
@@ -129,17 +130,17 @@ difference above 0.1 ps fails. The report is written to
 
 .. begin generated: handoff-slacks
 
-From the run at commit 0f6d213, on the routed layouts ``dfu_top`` 3032c927d6b6, ``dfu_fe`` ed14002475f4, ``dfu_bank`` e8e5a053efaf (first digits of the DEF's SHA-256).
+From the run at commit 8d2d3aa-dirty, on the routed layouts ``dfu_top`` ecd9bf5c358f, ``dfu_fe`` f8b7a8fd6d73, ``dfu_bank`` e8c86356a42e (first digits of the DEF's SHA-256).
 
 ============  ====  =====  ===========================  ==========================  =======================
 level         mode  ports  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)  largest difference (ps)
 ============  ====  =====  ===========================  ==========================  =======================
-``dfu_top``   func  1,063  41.10 / 169.64               44.95 / 15.90               0.0000
-``dfu_top``   scan  1,063  908.85 / 955.10              44.95 / 15.90               0.0000
-``dfu_fe``    func  1,408  85.97 / 175.10               28.89 / 8.24                0.0000
-``dfu_fe``    scan  1,408  5,616.05 / 5,740.77          28.89 / 8.24                0.0000
-``dfu_bank``  func  1,095  89.29 / 209.72               22.90 / 7.20                0.0000
-``dfu_bank``  scan  1,095  5,692.22 / 5,777.84          22.90 / 7.20                0.0000
+``dfu_top``   func  1,063  48.57 / 166.75               15.35 / -3.55               0.0000
+``dfu_top``   scan  1,063  911.07 / 956.46              15.35 / -3.55               0.0000
+``dfu_fe``    func  1,408  90.90 / 179.13               18.36 / 4.79                0.0000
+``dfu_fe``    scan  1,408  5,618.39 / 5,730.58          18.36 / 4.79                0.0000
+``dfu_bank``  func  1,095  66.76 / 191.61               27.74 / 7.06                0.0000
+``dfu_bank``  scan  1,095  5,707.24 / 5,778.90          27.74 / 7.06                0.0000
 ============  ====  =====  ===========================  ==========================  =======================
 
 .. end generated: handoff-slacks
@@ -238,17 +239,17 @@ and the outputs up to 8.0 ps and 4.7 ps better.
 
 .. begin generated: corner-slacks
 
-From the run at commit 0f6d213, on the routed layouts ``dfu_top`` 3032c927d6b6, ``dfu_fe`` ed14002475f4, ``dfu_bank`` e8e5a053efaf (first digits of the DEF's SHA-256).
+From the run at commit 8d2d3aa-dirty, on the routed layouts ``dfu_top`` ecd9bf5c358f, ``dfu_fe`` f8b7a8fd6d73, ``dfu_bank`` e8c86356a42e (first digits of the DEF's SHA-256).
 
 ============  ====  ===========================  ==========================  ====================================  =========================================
 level         mode  worst setup, SS and FF (ps)  worst hold, SS and FF (ps)  largest difference, exact ports (ps)  outputs worse by, SS and FF (ps of bound)
 ============  ====  ===========================  ==========================  ====================================  =========================================
-``dfu_top``   func  41.10 / 169.64               30.49 / 12.32               0.0010                                42.9 of 58.8 / 26.6 of 36.5
-``dfu_top``   scan  908.85 / 955.10              30.49 / 12.32               0.0010                                42.9 of 58.8 / 26.6 of 36.5
-``dfu_fe``    func  85.97 / 175.10               28.89 / 8.24                0.0001                                19.2 of 34.2 / 11.7 of 20.8
-``dfu_fe``    scan  5,616.05 / 5,740.77          28.89 / 8.24                0.0001                                19.2 of 34.2 / 11.7 of 20.8
-``dfu_bank``  func  89.29 / 209.72               22.90 / 7.20                0.0004                                8.6 of 33.7 / 4.1 of 17.8
-``dfu_bank``  scan  5,692.22 / 5,777.84          22.90 / 7.20                0.0010                                8.6 of 33.7 / 4.1 of 17.8
+``dfu_top``   func  51.34 / 166.75               45.49 / 14.80               0.0005                                22.8 of 60.1 / 14.2 of 38.5
+``dfu_top``   scan  911.07 / 956.46              45.49 / 14.80               0.0010                                22.8 of 60.1 / 14.2 of 38.5
+``dfu_fe``    func  90.90 / 179.13               18.36 / 4.79                0.0005                                33.8 of 33.8 / 20.2 of 20.2
+``dfu_fe``    scan  5,607.95 / 5,724.79          18.36 / 4.79                0.0010                                33.8 of 33.8 / 20.2 of 20.2
+``dfu_bank``  func  66.76 / 191.61               27.74 / 7.06                0.0005                                38.1 of 38.1 / 20.6 of 20.6
+``dfu_bank``  scan  5,698.20 / 5,778.90          27.74 / 7.06                0.0010                                38.1 of 38.1 / 20.6 of 20.6
 ============  ====  ===========================  ==========================  ====================================  =========================================
 
 .. end generated: corner-slacks
@@ -478,24 +479,24 @@ four threads, from a build with the views already written.
 
 .. begin generated: model-check
 
-============  ====  ======  =====  ============  ===============================  =================  =====================  ===========
+============  ====  ======  =====  ============  ===============================  =================  =====================  =======
 level         mode  corner  arcs   largest (ps)  at                               largest mean (ps)  reference credit (ps)  verdict
-============  ====  ======  =====  ============  ===============================  =================  =====================  ===========
-``dfu_bank``  func  SS      4,372  -8.08         ``fill_data[255]``, setup fall   -1.10              8.55                   PASS
-``dfu_bank``  func  FF      4,372  -6.81         ``fill_data[255]``, setup fall   -1.09              4.10                   PASS
-``dfu_bank``  scan  SS      4,372  -8.08         ``fill_data[255]``, setup fall   -1.10              8.55                   PASS
-``dfu_bank``  scan  FF      4,372  -6.81         ``fill_data[255]``, setup fall   -1.09              4.10                   PASS
-``dfu_fe``    func  SS      5,624  -10.38        ``filled_desc[52]``, setup fall  -0.45              10.23 to 19.24         FAIL (open)
-``dfu_fe``    func  FF      5,624  -8.17         ``filled_desc[52]``, setup fall  -0.45              5.54 to 11.72          PASS
-``dfu_fe``    scan  SS      5,624  -10.38        ``filled_desc[52]``, setup fall  -0.45              10.23 to 19.24         FAIL (open)
-``dfu_fe``    scan  FF      5,624  -8.17         ``filled_desc[52]``, setup fall  -0.45              5.54 to 11.72          PASS
-``dfu_top``   func  SS      4,232  -4.10         ``scan_in[4]``, setup fall       -0.36              0.00 to 42.89          PASS
-``dfu_top``   func  FF      4,232  -4.73         ``scan_in[4]``, setup fall       -0.42              0.00 to 26.62          PASS
-``dfu_top``   scan  SS      4,232  -4.10         ``scan_in[4]``, setup fall       -0.36              0.00 to 42.89          PASS
-``dfu_top``   scan  FF      4,232  -4.73         ``scan_in[4]``, setup fall       -0.42              0.00 to 26.62          PASS
-============  ====  ======  =====  ============  ===============================  =================  =====================  ===========
+============  ====  ======  =====  ============  ===============================  =================  =====================  =======
+``dfu_bank``  func  SS      4,372  -0.47         ``rsp_record[421]``, setup rise  -0.38              15.64 to 38.14         PASS
+``dfu_bank``  func  FF      4,372  -0.42         ``scan_out``, setup fall         -0.31              8.70 to 20.59          PASS
+``dfu_bank``  scan  SS      4,372  -0.47         ``rsp_record[421]``, setup rise  -0.38              15.64 to 38.14         PASS
+``dfu_bank``  scan  FF      4,372  -0.42         ``scan_out``, setup fall         -0.31              8.70 to 20.59          PASS
+``dfu_fe``    func  SS      5,624  -0.51         ``result_data[534]``, hold rise  -0.25              10.44 to 33.83         PASS
+``dfu_fe``    func  FF      5,624  -0.33         ``fetch_line[2]``, setup fall    -0.20              5.79 to 20.15          PASS
+``dfu_fe``    scan  SS      5,624  -0.51         ``result_data[534]``, hold rise  -0.25              10.44 to 33.83         PASS
+``dfu_fe``    scan  FF      5,624  -0.33         ``fetch_line[2]``, setup fall    -0.20              5.79 to 20.15          PASS
+``dfu_top``   func  SS      4,232  -1.41         ``scan_in[5]``, setup fall       -0.38              0.00 to 43.44          PASS
+``dfu_top``   func  FF      4,232  -1.53         ``scan_in[5]``, setup fall       -0.37              0.00 to 27.82          PASS
+``dfu_top``   scan  SS      4,232  -1.41         ``scan_in[5]``, setup fall       -0.38              0.00 to 43.44          PASS
+``dfu_top``   scan  FF      4,232  -1.53         ``scan_in[5]``, setup fall       -0.37              0.00 to 27.82          PASS
+============  ====  ======  =====  ============  ===============================  =================  =====================  =======
 
-Run at commit 0f6d213 on the routed layouts ``dfu_bank`` 6311a5d0a5be, ``dfu_fe`` 97ffd5005b12, ``dfu_top`` 38335cbee85d (``final.odb`` sums), bound 10.0 ps on any arc and 3.0 ps on a group's mean. The check failed in dfu_fe func SS, dfu_fe scan SS, which stands as an open item in ``signoff/pending``.
+Run at commit 8d2d3aa-dirty on the routed layouts ``dfu_bank`` d00669b756f6, ``dfu_fe`` 9734c8c3c97e, ``dfu_top`` 0ef6532f1f09 (``final.odb`` sums), bound 10.0 ps on any arc and 3.0 ps on a group's mean.
 
 .. end generated: model-check
 
@@ -521,9 +522,9 @@ level         port          modes       side            reason                  
 ``dfu_top``   ``clk``       func, scan  setup and hold  unconstrained in both, clock port                                                  -
 ``dfu_top``   ``pclk``      func, scan  setup and hold  unconstrained in both, clock port                                                  -
 ``dfu_top``   ``preset_n``  func, scan  hold            unconstrained in both, bounded by a set_max_delay alone, so it has no hold check   -
-``dfu_top``   ``preset_n``  func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +53.2 to +80.0
+``dfu_top``   ``preset_n``  func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +51.9 to +76.7
 ``dfu_top``   ``rst_n``     func, scan  hold            unconstrained in both, bounded by a set_max_delay alone, so it has no hold check   -
-``dfu_top``   ``rst_n``     func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +245.1 to +359.8
+``dfu_top``   ``rst_n``     func, scan  setup           under set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n preset_n}]  +246.6 to +356.1
 ``dfu_top``   ``scan_en``   func        setup and hold  unconstrained in both, held at 0 by case analysis                                  -
 ``dfu_top``   ``scan_en``   scan        setup and hold  unconstrained in both, held at 1 by case analysis                                  -
 ============  ============  ==========  ==============  =================================================================================  =======================
@@ -565,18 +566,18 @@ is taken from ``runs/signoff.csv``, and the table below says so.
 
 .. begin generated: sources
 
-======================================================================  ====================================================================================================================
-figures                                                                 from
-======================================================================  ====================================================================================================================
-outline, pins, supply pins                                              ``dfu_top.lef`` cc4349315cb5, ``dfu_fe.lef`` 75204f73a831, ``dfu_bank.lef`` faf18c36611a
-scan ports                                                              the top's routed DEF 3032c927d6b6
-scan chains                                                             the chain trace of the routed netlists, ``dfu_top`` 855141cc4c28, ``dfu_fe`` bf78b692a2e7, ``dfu_bank`` b8b0af343a05
-cell area, power, drop, verdict and sign-off scope of ``dfu_bank``      its sign-off report (version 1.6d) of the routed DEF e8e5a053efaf, from the sources of commit 40be0ef
-cell area, power, drop, verdict and sign-off scope of ``dfu_fe``        its sign-off report (version 1.6d) of the routed DEF ed14002475f4, from the sources of commit f4fc988
-cell area, power, drop, verdict and sign-off scope of ``dfu_top-rev2``  its sign-off report (version 1.6d) of the routed DEF 3032c927d6b6, from the sources of commit c21fcf0
-delivered constraints and their slacks                                  the hand-off runs named above each table
-this page's tables                                                      written at commit 1e011c8
-======================================================================  ====================================================================================================================
+==================================================================  ====================================================================================================================
+figures                                                             from
+==================================================================  ====================================================================================================================
+outline, pins, supply pins                                          ``dfu_top.lef`` cc4057f79846, ``dfu_fe.lef`` 75204f73a831, ``dfu_bank.lef`` faf18c36611a
+scan ports                                                          the top's routed DEF ecd9bf5c358f
+scan chains                                                         the chain trace of the routed netlists, ``dfu_top`` 0ee7517df495, ``dfu_fe`` bbd94950a718, ``dfu_bank`` 3950c8881e7f
+cell area, power, drop, verdict and sign-off scope of ``dfu_bank``  its sign-off report (version 1.6d) of the routed DEF e8c86356a42e, from the sources of commit 8d2d3aa
+cell area, power, drop, verdict and sign-off scope of ``dfu_fe``    its sign-off report (version 1.6d) of the routed DEF f8b7a8fd6d73, from the sources of commit 8d2d3aa
+cell area, power, drop, verdict and sign-off scope of ``dfu_top``   its sign-off report (version 1.6d) of the routed DEF ecd9bf5c358f, from the sources of commit 8d2d3aa
+delivered constraints and their slacks                              the hand-off runs named above each table
+this page's tables                                                  written at commit 8d2d3aa-dirty
+==================================================================  ====================================================================================================================
 
 .. end generated: sources
 
@@ -592,9 +593,9 @@ describes.
 ============  ======  =================  ==========  ====================  ===========
 level         placed  outline (um)       area (um2)  standard cells (um2)  signal pins
 ============  ======  =================  ==========  ====================  ===========
-``dfu_top``   1       210.006 x 391.500  82,217.3    3,306.0               1,063
-``dfu_fe``    1       199.962 x 70.740   14,145.3    5,987.2               1,408
-``dfu_bank``  4       94.554 x 132.300   12,509.5    955.1                 1,095
+``dfu_top``   1       210.006 x 391.500  82,217.3    3,238.2               1,063
+``dfu_fe``    1       199.962 x 70.740   14,145.3    5,963.0               1,408
+``dfu_bank``  4       94.554 x 132.300   12,509.5    959.6                 1,095
 ============  ======  =================  ==========  ====================  ===========
 
 .. end generated: outline
@@ -617,29 +618,29 @@ level        ports                    direction  bits  edge   layer  place along
 ``dfu_top``  ``query_ready``          output     1     north  M5     105.95
 ``dfu_top``  ``scan_in[0:7]``         input      8     east   M4     5.24 to 351.61
 ``dfu_top``  ``scan_en``              input      1     east   M4     8.32
-``dfu_top``  ``preset_n``             input      1     east   M4     16.96
-``dfu_top``  ``pclk``                 input      1     east   M4     17.05
+``dfu_top``  ``preset_n``             input      1     east   M4     17.05
+``dfu_top``  ``pclk``                 input      1     east   M4     17.15
 ``dfu_top``  ``apb_pwrite``           input      1     east   M4     17.24
-``dfu_top``  ``apb_pwdata[0:31]``     input      32    east   M4     17.34 to 21.85
-``dfu_top``  ``apb_paddr[0:11]``      input      12    east   M4     19.16 to 24.92
-``dfu_top``  ``apb_psel``             input      1     east   M4     19.93
-``dfu_top``  ``apb_pready``           output     1     east   M4     20.03
-``dfu_top``  ``apb_prdata[0:31]``     output     32    east   M4     20.12 to 24.35
-``dfu_top``  ``apb_penable``          input      1     east   M4     20.60
-``dfu_top``  ``apb_pslverr``          output     1     east   M4     21.95
+``dfu_top``  ``apb_pwdata[0:31]``     input      32    east   M4     17.34 to 22.43
+``dfu_top``  ``apb_paddr[0:11]``      input      12    east   M4     19.07 to 24.92
+``dfu_top``  ``apb_psel``             input      1     east   M4     20.12
+``dfu_top``  ``apb_pready``           output     1     east   M4     20.22
+``dfu_top``  ``apb_penable``          input      1     east   M4     20.32
+``dfu_top``  ``apb_prdata[0:31]``     output     32    east   M4     20.41 to 24.16
+``dfu_top``  ``apb_pslverr``          output     1     east   M4     22.52
 ``dfu_top``  ``scan_out[0:7]``        output     8     east   M4     157.69 to 388.96
-``dfu_top``  ``l2_fill_data[0:255]``  input      256   south  M5     55.64 to 142.91
-``dfu_top``  ``l2_req_data[0:47]``    output     48    south  M5     63.23 to 92.12
-``dfu_top``  ``l2_req_valid``         output     1     south  M5     90.49
-``dfu_top``  ``l2_fill_tag[0:5]``     input      6     south  M5     93.85 to 134.46
-``dfu_top``  ``l2_fill_error``        input      1     south  M5     94.04
-``dfu_top``  ``l2_fill_last``         input      1     south  M5     94.81
-``dfu_top``  ``l2_req_credit``        input      1     south  M5     94.91
-``dfu_top``  ``l2_fill_valid``        input      1     south  M5     95.10
-``dfu_top``  ``l2_fill_credit``       output     1     south  M5     97.50
-``dfu_top``  ``rst_n``                input      1     south  M5     98.65
-``dfu_top``  ``l2_link_up``           output     1     south  M5     100.57
-``dfu_top``  ``clk``                  input      1     south  M5     103.64
+``dfu_top``  ``l2_fill_data[0:255]``  input      256   south  M5     55.45 to 142.62
+``dfu_top``  ``l2_req_data[0:47]``    output     48    south  M5     61.50 to 91.45
+``dfu_top``  ``l2_fill_tag[0:5]``     input      6     south  M5     66.68 to 131.29
+``dfu_top``  ``l2_req_valid``         output     1     south  M5     91.64
+``dfu_top``  ``l2_fill_credit``       output     1     south  M5     92.60
+``dfu_top``  ``l2_req_credit``        input      1     south  M5     94.81
+``dfu_top``  ``l2_fill_last``         input      1     south  M5     96.44
+``dfu_top``  ``l2_fill_valid``        input      1     south  M5     96.54
+``dfu_top``  ``l2_fill_error``        input      1     south  M5     96.64
+``dfu_top``  ``l2_link_up``           output     1     south  M5     97.40
+``dfu_top``  ``rst_n``                input      1     south  M5     99.42
+``dfu_top``  ``clk``                  input      1     south  M5     105.95
 ===========  =======================  =========  ====  =====  =====  =========================
 
 .. end generated: pins-top
@@ -756,15 +757,15 @@ whole unit's.
 
 .. begin generated: power
 
-From the sign-off reports of the routed layouts ``dfu_top-rev2`` 3032c927d6b6 (sources of c21fcf0), ``dfu_fe`` ed14002475f4 (sources of f4fc988), ``dfu_bank`` e8e5a053efaf (sources of 40be0ef).
+From the sign-off reports of the routed layouts ``dfu_top`` ecd9bf5c358f (sources of 8d2d3aa), ``dfu_fe`` f8b7a8fd6d73 (sources of 8d2d3aa), ``dfu_bank`` e8c86356a42e (sources of 8d2d3aa).
 
 ===============  ======  ==========  ===========  =========  =====  ========
 level            placed  power (mW)  static drop  drop (mV)  share  sign-off
 ===============  ======  ==========  ===========  =========  =====  ========
-``dfu_top``      1       207.3       1.68%        11.76      2%     PASS
-``dfu_fe``       1       78.2        0.61%        4.30       1%     PASS
-``dfu_bank``     4       29.8        0.28%        1.97       1%     PASS
-top logic alone          10.0
+``dfu_top``      1       207.1       1.68%        11.74      2%     PASS
+``dfu_fe``       1       78.1        0.61%        4.30       1%     PASS
+``dfu_bank``     4       29.8        0.33%        2.30       1%     PASS
+top logic alone          9.6
 ===============  ======  ==========  ===========  =========  =====  ========
 
 .. end generated: power
@@ -774,18 +775,18 @@ drop of the chip's grid down to those straps comes on top of it.
 
 .. begin generated: drop
 
-From the sign-off reports of the routed layouts ``dfu_top-rev2`` 3032c927d6b6 (sources of c21fcf0), ``dfu_fe`` ed14002475f4 (sources of f4fc988), ``dfu_bank`` e8e5a053efaf (sources of 40be0ef).
+From the sign-off reports of the routed layouts ``dfu_top`` ecd9bf5c358f (sources of 8d2d3aa), ``dfu_fe`` f8b7a8fd6d73 (sources of 8d2d3aa), ``dfu_bank`` e8c86356a42e (sources of 8d2d3aa).
 
-================  ===  =====  ====  ==========================================  ================
-level             net  drop   mV    worst in                                    at (um)
-================  ===  =====  ====  ==========================================  ================
-``dfu_bank``      VDD  0.28%  1.97  ``u_tag_ram.g_256x34.u_macro``              47.287, 107.328
-``dfu_bank``      VSS  0.28%  1.96  ``u_tag_ram.g_256x34.u_macro``              47.287, 106.944
-``dfu_fe``        VDD  0.59%  4.14  ``u_reorder.g_record[1].u_record.u_macro``  96.672, 35.52
-``dfu_fe``        VSS  0.61%  4.3   ``u_reorder.g_record[1].u_record.u_macro``  96.672, 35.52
-``dfu_top-rev2``  VDD  1.68%  11.8  ``u_fe``                                    120.158, 343.007
-``dfu_top-rev2``  VSS  1.28%  8.95  ``u_fe``                                    120.158, 342.86
-================  ===  =====  ====  ==========================================  ================
+============  ===  =====  ====  ==========================================  ================
+level         net  drop   mV    worst in                                    at (um)
+============  ===  =====  ====  ==========================================  ================
+``dfu_bank``  VDD  0.33%  2.3   ``clkbuf_leaf_4_clk``                       51.516, 129.6
+``dfu_bank``  VSS  0.28%  1.96  ``u_tag_ram.g_256x34.u_macro``              47.287, 106.944
+``dfu_fe``    VDD  0.59%  4.14  ``u_reorder.g_record[1].u_record.u_macro``  96.672, 35.52
+``dfu_fe``    VSS  0.61%  4.3   ``u_reorder.g_record[1].u_record.u_macro``  96.672, 35.52
+``dfu_top``   VDD  1.68%  11.7  ``u_fe``                                    120.158, 343.007
+``dfu_top``   VSS  1.28%  8.93  ``u_fe``                                    120.158, 342.86
+============  ===  =====  ====  ==========================================  ================
 
 .. end generated: drop
 
@@ -801,11 +802,11 @@ the east edge beside the APB block. Places are in um along the edge.
 ===============  =====  =====  =========================  ===========================
 port             edge   layer  place along the edge (um)  from the edge's middle (um)
 ===============  =====  =====  =========================  ===========================
-``clk``          south  M5     103.644                    -1.359
-``rst_n``        south  M5     98.652                     -6.351
+``clk``          south  M5     105.948                    +0.945
+``rst_n``        south  M5     99.420                     -5.583
 ``query_ready``  north  M5     105.948                    +0.945
-``pclk``         east   M4     17.052                     -178.698
-``preset_n``     east   M4     16.956                     -178.794
+``pclk``         east   M4     17.148                     -178.602
+``preset_n``     east   M4     17.052                     -178.698
 ===============  =====  =====  =========================  ===========================
 
 .. end generated: entry
@@ -875,8 +876,8 @@ chain  flops in     clock     length  ``scan_out``  ``scan_in`` (um)    ``scan_o
 3      ``u_bank1``  ``clk``   1,740   true          east M4 at 258.300  east M4 at 301.980
 4      ``u_bank2``  ``clk``   1,740   true          east M4 at 114.012  east M4 at 157.692
 5      ``u_bank3``  ``clk``   1,740   true          east M4 at 114.108  east M4 at 157.788
-6      top          ``clk``   4,137   complemented  east M4 at 5.244    east M4 at 388.956
-7      top          ``pclk``  326     true          east M4 at 17.148   east M4 at 297.660
+6      top          ``clk``   4,138   true          east M4 at 5.244    east M4 at 388.956
+7      top          ``pclk``  329     complemented  east M4 at 25.020   east M4 at 217.980
 =====  ===========  ========  ======  ============  ==================  ==================
 
 .. end generated: scan
@@ -1127,24 +1128,24 @@ reading (section Reading the files in OpenSTA).
 
 .. begin generated: scope
 
-From the sign-off reports of the routed layouts ``dfu_top-rev2`` 3032c927d6b6 (sources of c21fcf0), ``dfu_fe`` ed14002475f4 (sources of f4fc988), ``dfu_bank`` e8e5a053efaf (sources of 40be0ef).
+From the sign-off reports of the routed layouts ``dfu_top`` ecd9bf5c358f (sources of 8d2d3aa), ``dfu_fe`` f8b7a8fd6d73 (sources of 8d2d3aa), ``dfu_bank`` e8c86356a42e (sources of 8d2d3aa).
 
-================  ===============  =====================================================  ========================================================
-level             check            what ran                                               note
-================  ===============  =====================================================  ========================================================
-``dfu_top-rev2``  DRC and routing  sign-off's judged markers and the router's violations  0 and 0
-``dfu_fe``        DRC and routing  sign-off's judged markers and the router's violations  0 and 0
-``dfu_bank``      DRC and routing  sign-off's judged markers and the router's violations  0 and 0
-``dfu_bank``      DRC              36 of 140 windows                                      10,201 markers in 10 rules that stock blocks also break
-``dfu_bank``      LVS              metal and vias traced to the cells' pins               no devices extracted
-``dfu_bank``      power            run ``workload``, func mode, TT                        activity without cell delays
-``dfu_fe``        DRC              36 of 160 windows                                      25,627 markers in 12 rules that stock blocks also break
-``dfu_fe``        LVS              metal and vias traced to the cells' pins               no devices extracted
-``dfu_fe``        power            run ``workload``, func mode, TT                        activity without cell delays
-``dfu_top-rev2``  DRC              176 of 880 windows                                     135,683 markers in 14 rules that stock blocks also break
-``dfu_top-rev2``  LVS              metal and vias traced to the cells' pins               no devices extracted
-``dfu_top-rev2``  power            run ``workload``, func mode, TT                        activity without cell delays
-================  ===============  =====================================================  ========================================================
+============  ===============  =====================================================  ========================================================
+level         check            what ran                                               note
+============  ===============  =====================================================  ========================================================
+``dfu_top``   DRC and routing  sign-off's judged markers and the router's violations  0 and 0
+``dfu_fe``    DRC and routing  sign-off's judged markers and the router's violations  0 and 0
+``dfu_bank``  DRC and routing  sign-off's judged markers and the router's violations  0 and 0
+``dfu_bank``  DRC              36 of 140 windows                                      11,139 markers in 10 rules that stock blocks also break
+``dfu_bank``  LVS              metal and vias traced to the cells' pins               no devices extracted
+``dfu_bank``  power            run ``workload``, func mode, TT                        activity without cell delays
+``dfu_fe``    DRC              36 of 160 windows                                      25,337 markers in 12 rules that stock blocks also break
+``dfu_fe``    LVS              metal and vias traced to the cells' pins               no devices extracted
+``dfu_fe``    power            run ``workload``, func mode, TT                        activity without cell delays
+``dfu_top``   DRC              176 of 880 windows                                     135,738 markers in 14 rules that stock blocks also break
+``dfu_top``   LVS              metal and vias traced to the cells' pins               no devices extracted
+``dfu_top``   power            run ``workload``, func mode, TT                        activity without cell delays
+============  ===============  =====================================================  ========================================================
 
 .. end generated: scope
 

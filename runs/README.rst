@@ -81,6 +81,10 @@ fill hold 3             top        part sign-off   +53.1      0      +12.7      
 fill hold 3, flat       flat       flat timing     +61.8      0      +6.2           n/a         n/a    n/a             n/a              flow_fill_hold.rst
 release 2.0, trial 4    flat       flat timing     +36.6      0      +7.1           n/a         n/a    n/a             n/a              release_2_0_integration.rst
 release 2.0, trial 5    flat       flat timing     +37.3      0      +7.1           n/a         n/a    n/a             n/a              release_2_0_integration.rst
+release 2.0, sign-off   bank       sign-off        +67.3      0      +5.1           0           0      5,894 placed    960 / 12,509     release_2_0.rst
+release 2.0, sign-off   front end  sign-off        +52.1      0      +4.0           0           0      36,697 placed   5,963 / 14,145   release_2_0.rst
+release 2.0, sign-off   top        sign-off        +50.0      0      +12.9          0           0      18,547 placed   3,238 / 82,217   release_2_0.rst
+release 2.0, flat       flat       flat timing     +41.4      0      +7.1           n/a         n/a    n/a             n/a              release_2_0.rst
 ======================  =========  ==============  =========  =====  =============  ==========  =====  ==============  ===============  ==============================
 
 The top's clock-tree run failed at global routing, because the placer had

@@ -37,8 +37,8 @@ own checks, beside the first top run                   19:40       all pass
 ``signoff run signoff/dfu_top.toml --record``, again   20:28       SIGNOFF PASS
 ``signoff run signoff/dfu_bank.toml --release``        19:51       SIGNOFF PASS
 ``signoff run signoff/dfu_fe.toml --release``          20:19       SIGNOFF PASS
-``signoff run signoff/dfu_top.toml --release``, 1st   20:16       SIGNOFF FAIL on ``record`` alone
-``signoff run signoff/dfu_top.toml --release``, 2nd   20:55       SIGNOFF PASS
+``signoff run signoff/dfu_top.toml --release``, 1st    20:16       SIGNOFF FAIL on ``record`` alone
+``signoff run signoff/dfu_top.toml --release``, 2nd    20:55       SIGNOFF PASS
 =====================================================  ==========  ==================================
 
 The run started at 18:27 (UTC). An earlier run at commit 448ba44, with the

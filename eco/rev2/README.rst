@@ -1,6 +1,12 @@
 Revision 2 patch set
 ====================
 
+Release 2.0's sources carry revision 2, so main's build and CI use none of
+these files. They run at commit cafff6b (release 1.5.1), whose Makefile
+holds the targets below and where the sign-off configuration
+``dfu_top_rev2.toml`` stood in ``signoff/``. The paths below are those of
+that commit.
+
 Revision 2 adds the sticky ``STATUS.FILL_ERROR`` bit and puts the revision
 number in the low byte of ``ID`` (0x4446_5502). The reason and the register
 behaviour are given in *Thiers-DFU descriptor fetch unit*, section

@@ -22,68 +22,53 @@ Run records are in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.5.1 is the newest delivered release: revision 2 of the unit
-(`STATUS.FILL_ERROR` and `ID` 0x4446_5502) on release 1.5's layouts, with
-revision 2's hand-off, timed scan shift and the documents' tables written
-again from those layouts (commit cafff6b). Releases 1.4 (commit 6c03ca7,
-revision 1 with spares) and 1.5 (revision 2 made in metal and vias on
-release 1.4's spares) are signed off: every level and revision 2's own
-configuration give SIGNOFF PASS, and PASS under `--release` (records
-`runs/release_1_4.rst`, `runs/release_1_5.rst`, `runs/release_1_5_1.rst`).
+Release 2.0 is the newest release, commit 8d2d3aa. Its sources carry
+revision 2 (`STATUS.FILL_ERROR` and `ID` 0x4446_5502), the revision straps,
+every flop in a chain and crossing handshakes whose answering side has no
+reset, and its flow puts every port buffer at its pin and counts the L2
+link from a virtual clock at the registers' mean arrival. Every level was
+built from an empty build folder in a clean clone of that commit and signed
+off by one `make signoff` (record `runs/release_2_0.rst`). Releases 1.5.1,
+1.5 and 1.4 stand as delivered (sections below).
 
-Release 2.0, the next base, is built but not yet signed off or released
-(section Release 2.0). Its sources carry revision 2, the revision straps
-and every flop in a chain, its flow puts every port buffer at its pin, and
-the L2 link counts from a virtual clock at the registers' mean arrival.
-Its integration build meets every target check but the fill data's hold
-buffers. The release run (`make signoff` from a clean checkout, then
-`--release`, the hand-off and the documents' tables) has not been made.
-
-| level | sign-off | figures (release run, commit 6c03ca7; revision 2 at ef562a3) |
+| level | sign-off | figures (release run, commit 8d2d3aa) |
 |---|---|---|
-| `dfu_bank` | SIGNOFF PASS, and PASS under `--release` | setup +92.1 ps, hold +4.9 ps, drop 0.28% (1.97 mV), 100% and 100% of mutants, coverage 100% |
-| `dfu_fe` | SIGNOFF PASS, and PASS under `--release` | setup +76.2 ps, hold +5.3 ps, drop 0.61% (4.30 mV), 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
-| `dfu_top` | SIGNOFF PASS, and PASS under `--release` | setup +49.9 ps, hold +9.5 ps, drop 1.68% (11.76 mV) with every partition's power (207.3 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
-| `dfu_top-rev2` | SIGNOFF PASS with its frozen table, and PASS under `--release` | setup +44.7 ps, hold +9.5 ps, drop 1.68%, 207.3 mW, 96.7% and 95% of mutants; 32 spares used, 64 nets rerouted, no cell added or moved (sign-off's count of four added cells is one tie-high spare that gained its first pin, record `runs/release_1_5_1.rst`) |
+| `dfu_bank` | SIGNOFF PASS with `--record`, PASS under `--release` | setup +67.3 ps, hold +5.1 ps, drop 0.33% (2.30 mV), 29.8 mW, 100% and 100% of mutants, coverage 100% |
+| `dfu_fe` | SIGNOFF PASS with `--record`, PASS under `--release` | setup +52.1 ps, hold +4.0 ps, drop 0.61% (4.30 mV), 78.1 mW, 100% and 95% of mutants, coverage 98.6% lines and 98.4% branches |
+| `dfu_top` | SIGNOFF PASS with `--record`, PASS under `--release` | setup +50.0 ps, hold +12.9 ps, drop 1.68% (11.74 mV) with every partition's power (207.1 mW), 96.7% and 95% of mutants, coverage 99.1% and 98.9%, die 82,217 um2 |
 
 Open items (`signoff/pending` and the records):
-- `model-check`: in releases 1.4, 1.5 and 1.5.1 the front end's model is
-  10.38 ps off at `filled_desc[52]` at SS against the 10 ps bound. With
-  the port buffers at their pins it came within 0.51 ps (run record "Port
-  buffers at their pins"); the row goes when the release 2.0 run passes.
-- `handoff-sta`: OpenSTA reads the hold of `apb_paddr[2]`, `[3]` and `[5]`
-  up to 4.40 ps better than the flow's timer on one `AO32x1` arc, in
-  releases 1.4 and 1.5.1 alike, with no cause found (hold slack above
-  40 ps in both).
-- The fill data's hold buffers: 491 on release 1.4's partitions and 657 in
-  release 2.0's integration build, against at most 420 (half of 840).
-  Three attempts are recorded in run record "Fill data hold".
-- On trial 4's layouts `make handoff` passes, the model check at every arc
-  of every level (the top within 1.45 ps), and `make handoff-sta` leaves
-  the hold of `apb_paddr[2]` at SS without a cause (+3.0 ps). The corner
-  files carry the L2 link's virtual clock, and the files for both corners
-  keep the reference register (*Thiers-DFU integration*, section The L2
-  link).
-- Paths between `l2_clock` and `pclk` were not looked for.
-- Trial 5's top fails sign-off's slew check on 53 scan enable pins behind
-  one repair buffer (441.6 ps against 320 ps), cause not traced.
-- Not run for release 2.0: the release run, sign-off with `--record` and
-  `--release`, the hand-off on the final layouts, the timed scan shift and
-  the documents' generated tables. The committed tables
-  (`runs/targets.csv`, `doc/hold_buffers.inc`, `doc/clock_budgets.inc`)
-  are those of release 1.4's release run (section Targets); release 1.5.1
-  wrote the integration guide's and the clock-tree note's.
+- The fill data's hold buffers: 482 in release 2.0 against at most 420
+  (half of 840), missed. Three attempts are recorded in run record "Fill
+  data hold"; the 482 pad the L2 fill data into the fill buffer's
+  entries (`doc/hold_buffers.inc`).
+- `handoff-sta`: OpenSTA reads the hold of `apb_paddr[2]` 4.37 ps better
+  than the flow's timer at SS (108.64 against 104.28 ps) and 2.17 ps at
+  FF, on a path whose cells, slews and loads agree but for one `AO32x1`
+  arc (A1 fall, 32.78 against 28.37 ps). OpenSTA's figure is the cell's
+  fastest conditional arc at that slew and load with the 0.95 early
+  derate. No arc of the cell gives the flow's figure, so the flow's timer
+  is the pessimistic side, and the row stays open until that is
+  explained.
 
-Weaknesses: pads that the first hold repair sizes are not taken back when
+Weaknesses: `make handoff-sta` writes its report a second before its
+summary, so `make integration-figures` refuses the OpenSTA table as
+unchecked, and the guide's OpenSTA table stays release 1.3's. Paths
+between `l2_clock` and `pclk` were looked for on the release layouts and
+none was found (run record "Release 2.0"). Pads that the first hold repair sizes are not taken back when
 a later step moves a clock group. The SRAM views are typical only (10%
 derate), the top's DRC deck ran on a sample of windows, and the flow's own
 final reports pick each level's port reference before the wires are
 extracted, so their port slacks differ from sign-off's (*Thiers-DFU
 integration*, section Delivered constraints). Four of the top's scan pins
 lie 45.5 um from the nearest rows, so their port buffers cannot stand at
-the pins. The independent readings and what was done for each case are in
-`doc/design_review.rst`: the hold plan (HP1 to HP17), the spare plan and
-revision 2 (SR1 to SR24) and release 2.0's changes (NB1 to NB16).
+the pins. An integration build before the release (trial 5) failed
+sign-off's slew check on 53 scan enable pins behind one repair buffer
+(441.6 ps against 320 ps); the release layouts pass it (worst 298.1 ps at
+SS), but the cause in trial 5 was not traced. The independent readings and
+what was done for each case are in `doc/design_review.rst`: the hold plan
+(HP1 to HP17), the spare plan and revision 2 (SR1 to SR24), release 2.0's
+changes (NB1 to NB16) and the resets across the crossings (CR1 to CR3).
 
 Sign-off still counts three surviving mutants, all above its bars. The
 top's mutant 11 (an inverted clock into one clock gate) changes nothing
@@ -97,29 +82,39 @@ and the layout tool's `check_setup` lists the first stages of the two reset
 synchronizers as unconstrained, because their ports carry a bounded delay
 (run record "Placement of each level").
 
-The RTL changed for release 2.0 with revision 2 and its straps, the reason
-being revision 2's definition and the scan and timing-model findings of
-release 1.5 (specification, section RTL freeze). The testbench changed only
-by revision 2's patch and by added tests.
+The RTL changed for release 2.0 with revision 2 and its straps, and with
+the crossing handshakes after a failing test of counter reads across a
+reset of one domain (specification, section RTL freeze, and design review,
+section Resets across the crossings). The testbench changed by revision 2's
+patch, by added tests (the `fill_error` and `counter_resets` runs) and by
+moving the `fill_error` run's error fills off the lines of its random
+traffic.
 
-## Release 2.0 (built, not released)
+## Release 2.0
 
 | item | |
 |---|---|
-| revision | 2 (`ID` 0x4446_5502) in the sources; `ID` bits 7:0 from the revision straps (*Thiers-DFU descriptor fetch unit*, section Revision straps) |
-| sources | revision 2's RTL, model and testbench patches applied unchanged; the bench has the `fill_error` run (11 runs); the flag and its synchronizer in chains 6 and 7; record `runs/release_2_0_sources.rst` |
+| revision | 2 (`ID` 0x4446_5502); `ID` bits 7:0 from the revision straps (*Thiers-DFU descriptor fetch unit*, section Revision straps) |
+| commit | 8d2d3aa; the release run from an empty build in a clean clone, `make signoff THREADS=8` (95 minutes), then the release bars, the hand-off and the documents' tables (record `runs/release_2_0.rst`) |
+| sources | revision 2's RTL, model and testbench patches applied unchanged (record `runs/release_2_0_sources.rst`); the flag and its synchronizer in chains 6 and 7; the crossing handshakes answered by a side without reset, the counter copy kept through an APB reset, and the bench's `counter_resets` run (12 runs, 8.4 s) |
 | flow | port buffers at the row site nearest their pins and spares out of the pin strips (record `runs/flow_port_buffers.rst`); the bank's clock gates at their registers, balance buffers at the pin they drive, the front end delivered at 205 ps (record `runs/release_2_0_integration.rst`); the L2 link from a virtual clock at the registers' mean (record `runs/flow_fill_hold.rst`) |
-| integration build | trial 4 at commit 7651991: flat setup +36.6 ps func and +543.2 ps scan at SS, hold +18.7 / +7.1 ps, insertion 464.2 / 297.8 ps, spread 44.8 / 23.6 ps, `query_ready` branch 128.3 ps, clock budgets met, top hold buffers 924 (1.89%, 657 of them on the fill data), SLVT 2.24%, scan shift 8 chains in 4,650 cycles, revision straps pass |
-| integration builds | sign-off of trial 4 without `--record`: bank and front end pass every check but the comparison with release 1.4's recorded figures (setup +67.3 against +92.1 ps, +52.1 against +76.2 ps); the top fails equivalence, one crossing and gate simulation, all from the scan stitch after the tree moving a functional buffer to another flop, since fixed. Trial 5 at commit cc638c1: flat setup +37.3 ps, hold +18.7 / +7.1 ps, clock budgets met, top hold buffers 936 (675 on the fill data), and a whole sign-off of its top without `--record` passes 23 groups (equivalence, crossings, gate simulation, slack, IR, LVS among them) but fails one slew check: 53 scan enable pins behind one repair buffer at 441.6 ps against 320 ps, cause not traced; its DRC, mutant and goal groups had not finished (record `runs/release_2_0_integration.rst`) |
-| not yet | the release run from a clean checkout, `--record` and `--release`, `make handoff`, `make model-check`, `make handoff-sta`, `make scan-shift-timed`, the documents' tables |
+| layouts | bank e8c86356a42e, front end f8b7a8fd6d73, top ecd9bf5c358f (first digits of the DEF's SHA-256), the same as the working build at 341703c |
+| own checks | all pass: flat setup +41.4 ps func and +559.6 ps scan at SS, hold +18.7 ps SS and +7.1 ps FF, insertion 463.9 / 306.1 ps, spread 48.7 / 25.6 ps, `query_ready` branch 133.2 ps, clock budgets met, top hold buffers 939 (1.85%), SLVT 2.07%, spares, scan shift through 8 chains in 4,650 cycles, reset check, revision straps |
+| hand-off | `make handoff`: 40 views and a manifest of revision 2 at 8d2d3aa (marked dirty by the run's own generated tables and pictures); the model check passes at every arc of every level in both modes at SS and FF (worst 0.47 ps bank, 0.51 ps front end, 1.53 ps top), so release 1.4's `model-check` miss is closed |
+| OpenSTA | `make handoff-sta`: FAIL on one port side only, the top's `apb_paddr[2]` hold (+4.37 ps at SS, +2.17 ps at FF, both modes and both kinds of file), every other difference put to its cause; bank and front end pass (open item above) |
+| scan | `make scan-shift-timed`: pass at SS and FF through all 8 chains with the layouts' SDF, no timing violation |
+| documents | the targets table, the hold buffer and clock budget tables, the integration guide's and the clock-tree note's tables and the pictures, from this run; the guide's OpenSTA table stays release 1.3's, because the comparison fails on one side and its generator refused the run's report (written a second before its summary) |
 
-`.ci/run` passed from a clean clone with an empty home at commit 2af1c68 in 26 minutes, on a machine that also ran sign-off; later commits change documents and records only.
+To build and sign off release 2.0 from a checkout of 8d2d3aa: `make signoff
+THREADS=8`, `make release-signoff`, `signoff run signoff/dfu_top.toml
+--release --out build/signoff/release/dfu_top`, `make handoff`, `make
+handoff-sta`, `make scan-shift-timed`, `make clock-tree-note`, `make
+model-check-figures` and `make integration-figures` with `DOC_BLOCKS` set to
+every table but `opensta` (run record "Release 2.0"). The thread count
+matters: at `THREADS=8` the flow gives the layouts above bit for bit.
 
-To build and sign off release 2.0 from a checkout: `make signoff
-THREADS=10`, then `signoff run signoff/L.toml --release --out
-build/signoff/release/L` for each level, `make handoff`, `make
-handoff-sta`, `make scan-shift-timed`, `make clock-tree-note` and `make
-integration-figures`.
+`.ci/run` passed from a clean clone with an empty home at commit 45d0eaa in
+24 minutes, beside the release run's release bars.
 
 The next metal-only change is made on release 2.0's routed top with the
 spare-change stage, as revision 2 was on release 1.4's (*Thiers-DFU
@@ -129,7 +124,9 @@ descriptor fetch unit*, section Engineering changes): its patches go in
 `make spare-change spare-change-checks ECO=NAME` maps the patch onto the
 spares and re-straps the revision (`patch_revision`), and `make eco-synth
 ECO=NAME` gives the netlist for the change's own sign-off configuration,
-which compares with the base's frozen table.
+which compares with the base's frozen table. Revision 2's patch set,
+spare change script and sign-off configuration stay in `eco/rev2/`,
+outside the build and CI; they run at commit cafff6b (release 1.5.1).
 
 ## Release 1.5.1
 
@@ -255,40 +252,39 @@ Release 1.0 signed off the partitions in one column, 210.006 x 489.24 um
 
 ## Targets
 
-Figures are from release 1.4's release run at commit 6c03ca7, and the
-revision 2 layout of release 1.5 gives the same figures but where its
-section says otherwise. Flat figures come
-from the project's own checks with every partition read flat (run
+Figures are from release 2.0's release run at commit 8d2d3aa. Flat figures
+come from the project's own checks with every partition read flat (run
 `targets_flat`), the partitions' from run `targets_partitions`. The tables
 behind them (`runs/targets.csv`, `doc/hold_buffers.inc`,
-`doc/clock_budgets.inc`) were written by that run, and the release 2.0 run
-will write them again. Every figure that involves an SRAM pin rests on the
-macros' typical-only timing (10% derate), so those are estimates.
+`doc/clock_budgets.inc`) were written by that run. Every figure that
+involves an SRAM pin rests on the macros' typical-only timing (10% derate),
+so those are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +55.2 ps (func), +628.6 ps (scan); sign-off bank +92.1 ps, front end +76.2 ps, top +49.9 ps | `targets_flat`, sign-off |
-| hold at SS and FF | met flat | flat +20.5 ps SS, +6.2 ps FF (func and scan); sign-off bank +4.9 ps, front end +5.3 ps, top +9.5 ps | `targets_flat`, sign-off |
-| hold buffers | under 10% of cell area | bank 5.86%, front end 3.02%, top 3.09% (1,328, by crossing in `doc/hold_buffers.inc`) | `targets_partitions`, `targets_flat`, `make hold-buffers` |
-| insertion, top clock pin to any flop or SRAM pin | 595 ps | 448.2 ps at SS, 299.2 ps at FF, flat | `targets_flat` |
-| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); delivery within 15 ps of the view's latency at SS; every register group, the top's own included, within 20 ps of the groups' mean at SS and FF | front end 227.0 ps, bank 198.1 ps at most; delivered 194.9 ps (latency 190) and 213.5 to 216.0 ps (latency 220); largest offset +15.3 ps (front end, FF) | `make clock-budgets` |
-| skew across core-clock flops | 100 ps | flat 38.9 ps at SS, 39.8 ps at FF | `targets_flat` |
-| `query_ready` branch | 120 to 170 ps | 128.4 ps at SS | `targets_flat` |
-| SLVT share | at most 28% | bank 0.03%, front end 3.25%, top 3.07%, unit 2.25% | `targets_partitions`, `targets_flat` |
+| core clock, setup at SS | 1.0 GHz, both modes, flat | flat +41.4 ps (func), +559.6 ps (scan); sign-off bank +67.3 ps, front end +52.1 ps, top +50.0 ps | `targets_flat`, sign-off |
+| hold at SS and FF | met flat | flat +18.7 ps SS, +7.1 ps FF (func and scan); sign-off bank +5.1 ps, front end +4.0 ps, top +12.9 ps | `targets_flat`, sign-off |
+| hold buffers | under 10% of cell area | bank 6.21%, front end 2.97%, top 1.85% (939, by crossing in `doc/hold_buffers.inc`) | `targets_partitions`, `targets_flat`, `make hold-buffers` |
+| fill data's hold buffers | at most 420 (half of 840) | 482, missed (record "Fill data hold") | `make hold-buffers` |
+| insertion, top clock pin to any flop or SRAM pin | 595 ps | 463.9 ps at SS, 306.1 ps at FF, flat | `targets_flat` |
+| partition clock budgets | own insertion 230 ps (front end), 215 ps (bank); delivery within 15 ps of the view's latency at SS; every register group, the top's own included, within 20 ps of the groups' mean at SS and FF | front end 203.3 ps, bank 213.9 ps (mean); delivered 212.0 ps (latency 205) and 215.8 to 226.4 ps (latency 220); largest offset -13.1 ps (top, SS) | `make clock-budgets` |
+| skew across core-clock flops | 100 ps | flat 48.7 ps at SS, 25.6 ps at FF | `targets_flat` |
+| `query_ready` branch | 120 to 170 ps | 133.2 ps at SS | `targets_flat` |
+| SLVT share | at most 28% | bank 0.14%, front end 2.90%, top 2.87%, unit 2.07% | `targets_partitions`, `targets_flat` |
 | starting utilization | 52% | bank 51.92%, front end 52.60% | `targets_partitions` |
 | channels between partitions | at most 12 um | 11.89 um widest | `targets_flat` |
 | die area | at most 85,000 um2 | 82,217 um2, 1.86 to 1 | sign-off goals |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.28%, front end 0.61%, top 1.68% (11.8 mV), each the worse rail | sign-off |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.33%, front end 0.61%, top 1.68% (11.7 mV), each the worse rail | sign-off |
 | throughput on hits | 1.0 query a cycle | 1.000 | sign-off bench, `bench_hit_queries_per_cycle` |
 | DRC | no class beyond a stock block's | no marker outside the stock classes at any level (the top's deck ran on 176 of its 880 windows) | sign-off |
-| scan shift | every chain, flat | 8 chains pass in 4,649 cycles on the routed netlists, and with SDF at SS and FF (`make scan-shift-timed`) | `make scan-shift`, `make scan-shift-timed` |
+| scan shift | every chain, flat | 8 chains pass in 4,650 cycles on the routed netlists, and with SDF at SS and FF (`make scan-shift-timed`) | `make scan-shift`, `make scan-shift-timed` |
 | four-state reset | no unknown control output | passes, and the two planted faults are caught | `make reset-check` |
-| spares | every register within 60 um of each kind of spare; mix and ties as planned | bank 40.9 um, front end 26.4 um, top 28.4 um (43.9 um after revision 2) | `make spare-check` |
-| revision 2 change | spares only, no cell added or moved, flat setup at least +30 ps at SS | 32 spares, none added or moved, 64 nets, new wires on M2 to M4; flat +53.4 ps | `runs/release_1_5.rst` |
+| spares | every register within 60 um of each kind of spare; mix and ties as planned | bank 32.8 um, front end 27.1 um, top 32.8 um | `make spare-check` |
 
-Release 1.3's, 1.2's, 1.1's and 1.0's figures stand in their records
-(`runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`) and in their sections
-above.
+The figures of earlier releases stand in their records (`runs/release_1_5_1.rst`
+to `runs/release_1_0.rst`) and in their sections above, release 1.5's
+revision 2 change (32 spares, none added or moved, flat +53.4 ps) among
+them.
 
 Revision 2 adds the sticky `STATUS.FILL_ERROR` bit and reads `ID` as
 0x4446_5502. Since release 2.0 it is part of the sources, and `ID` bits 7:0
@@ -315,7 +311,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make ci` (or `.ci/run`, the test command) | the checks run on every landing: sign-off's lock, design, bench, coverage and mutant groups, the `fill_error` run in the simulator with its mutants, the four-state reset check and its faults, the clock-gate rise check against mutant 11, the mutant proofs and the refusal cases of 104's, the front end through placement with its constraint, floorplan and spare checks and equivalence, the early sign-off run on every level, and the top's revision straps and equivalence with their refusal cases |
-| `make bench` | the testbench runs on the RTL, with the clock-gate rise check |
+| `make bench` | the testbench runs on the RTL, with the clock-gate rise check and the check of the top's three crossing handshakes |
 | `make bench-clock-fault`, `make bench-sim` | the rise check against a copy with the top's mutant 11, in Verilator and in the simulator |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
 | `make fill-error-sim`, `make fill-error-mutants-sim` | revision 2's `fill_error` run in the simulator, refusing two wrong designs, and on each mutant of the new logic |
