@@ -262,10 +262,11 @@ The APB port has no wait states. ``apb_pready`` is high in each ``pclk``
 cycle while the APB side is out of reset, so each access ends in its first
 access cycle, and low during the APB reset, so an access then waits. The APB
 side leaves reset once it holds a first counter snapshot, at the seventh
-``pclk`` edge after ``preset_n`` rises (the eighth if ``preset_n`` changes
-inside the synchronizer's capture window). This needs ``clk`` running. A write
-takes effect at the end of its access cycle. A read returns the value in the
-access cycle.
+``pclk`` edge after ``preset_n`` rises. After a reset of under three ``pclk``
+cycles it can be the eighth, and either is one edge later if ``preset_n``
+changes inside the synchronizer's capture window. This needs ``clk``
+running. A write takes effect at the end of its access cycle. A read returns
+the value in the access cycle.
 
 An access to an address outside the table below, including one that is not a
 multiple of 4, has ``apb_pslverr`` high in its access cycle, reads 0 and writes
@@ -432,7 +433,7 @@ lost with the rest of the traffic.
      - meaningful with their valid
    * - ``apb_pready``
      - 0 (APB reset)
-     - 1 from the seventh ``pclk`` edge after ``preset_n`` rises
+     - 1 once the APB side leaves reset (section APB)
    * - ``apb_pslverr``, ``apb_prdata``
      - 0 (APB reset)
      - per access

@@ -638,9 +638,11 @@ in the same cycle. All flops have synchronous resets, because the ASAP7 scan
 flops have no asynchronous one. The core reset therefore takes effect about
 five cycles after its pin changes, and the APB reset about three ``pclk``
 cycles after. Each must be held for at least two cycles of its clock. The
-APB side leaves reset with its first counter snapshot, so ``apb_pready``
-rises at the seventh ``pclk`` edge after ``preset_n`` rises, with ``clk``
-running.
+APB side leaves reset with its first counter snapshot, with ``clk`` running,
+and ``apb_pready`` rises then. The first round after the reset starts only
+once the acknowledge of a round that the reset cut short has fallen, which
+after a reset seen at only two ``pclk`` edges can take one edge more.
+*Thiers-DFU interface*, section APB, gives the ``pclk`` edge.
 
 No port accepts a transfer while the logic behind it is in reset. Either reset
 can come alone.
