@@ -28,8 +28,11 @@ every flop in a chain and crossing handshakes whose answering side has no
 reset, and its flow puts every port buffer at its pin and counts the L2
 link from a virtual clock at the registers' mean arrival. Every level was
 built from an empty build folder in a clean clone of that commit and signed
-off by one `make signoff` (record `runs/release_2_0.rst`). Releases 1.5.1,
-1.5 and 1.4 stand as delivered (sections below).
+off by one `make signoff` (record `runs/release_2_0.rst`). Commits after it
+change documents, records, the open-items list and the copy of revision
+2's patch set in `eco/rev2/`, which no build reads; the design, its
+constraints and its flow are release 2.0's. Releases 1.5.1, 1.5 and 1.4
+stand as delivered (sections below).
 
 | level | sign-off | figures (release run, commit 8d2d3aa) |
 |---|---|---|
